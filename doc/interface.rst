@@ -364,8 +364,9 @@ that spans no ``apb_clk`` edge is not seen by the APB side, which can then
 complete the pending transfer without an error.
 
 No port accepts a transfer while the logic behind it is in reset.
-``sc_tready`` rises after the second rising edge of ``core_clk`` at which
-``core_rst_n`` is sampled high, so the first beat can be accepted on the third.
+``sc_tready`` rises after the third rising edge of ``core_clk`` at which
+``core_rst_n`` is sampled high (two edges in the reset synchronizer, one in the
+ready's own register), so the first beat can be accepted on the fourth.
 The APB slave accepts a transfer whose setup phase is on or after the second
 rising edge of ``apb_clk`` at which ``apb_rst_n`` is sampled high, and answers
 it with ``apb_pslverr`` until the core side has also left reset.

@@ -94,16 +94,32 @@ module register_file (
     .q     (request_synced)
   );
 
+  // Sample the address on the core side
+  // The APB side loads the address at the edge that raises the request, and the crossing bound
+  // (9.7 ns) is shorter than a core_clk period. The request's first synchronizer stage captures it
+  // one edge before request_synced rises, so this register holds the transfer's address from the
+  // edge at which request_synced rises, and the decode below takes a whole core_clk cycle instead
+  // of lying on the crossing.
+  logic [15:0] address_sampled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_sampled <= 16'h0;
+    end else begin
+      address_sampled <= xfer_address;
+    end
+  end
+
   // Decode the transfer
   logic       register_select;
   logic       map_select;
   logic       table_select;
   logic [3:0] register_index;
 
-  assign register_index  = xfer_address[5:2];
-  assign register_select = (xfer_address[15:6] == 10'h0) & (register_index <= REG_PHASE);
-  assign map_select      = (xfer_address[15:13] == 3'b001);
-  assign table_select    = (xfer_address[15:14] == 2'b01) | (xfer_address[15:14] == 2'b10);
+  assign register_index  = address_sampled[5:2];
+  assign register_select = (address_sampled[15:6] == 10'h0) & (register_index <= REG_PHASE);
+  assign map_select      = (address_sampled[15:13] == 3'b001);
+  assign table_select    = (address_sampled[15:14] == 2'b01) | (address_sampled[15:14] == 2'b10);
 
   // Start a transfer once the previous handshake has closed
   logic acknowledge_q;
@@ -128,8 +144,8 @@ module register_file (
       table_request_q[1] <= 1'b0;
     end else if (start) begin
       map_request_q      <= map_select;
-      table_request_q[0] <= table_select & ~xfer_address[2];
-      table_request_q[1] <= table_select & xfer_address[2];
+      table_request_q[0] <= table_select & ~address_sampled[2];
+      table_request_q[1] <= table_select & address_sampled[2];
     end else if (host_done) begin
       map_request_q      <= 1'b0;
       table_request_q[0] <= 1'b0;

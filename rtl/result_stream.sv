@@ -75,6 +75,8 @@ module result_stream (
 
   // Arbitrate for the output register
   // The second beat of a record comes first, then a waiting summary, then a new one, then points.
+  // The next beat is chosen from registered state alone, so res_tready only decides whether the
+  // output register loads and drives no selection logic (its input budget leaves little time).
   logic        output_free;
   logic        second_valid;
   logic [63:0] second_beat;
@@ -87,6 +89,9 @@ module result_stream (
   logic        take_point;
   logic        hold_summary;
   logic        summary_lost;
+  logic        next_valid;
+  logic [63:0] next_data;
+  logic        next_last;
 
   assign output_free  = ~res_tvalid | res_tready;
   assign take_second  = output_free & second_valid;
@@ -96,42 +101,56 @@ module result_stream (
   assign hold_summary = summary_valid & ~take_summary & (~held_valid | take_held);
   assign summary_lost = summary_valid & ~take_summary & ~hold_summary;
 
+  always_comb begin
+    next_valid = second_valid | held_valid | summary_valid | ~fifo_empty;
+    if (second_valid) begin
+      next_data = second_beat;
+      next_last = 1'b1;
+    end else if (held_valid) begin
+      next_data = held_beat0;
+      next_last = 1'b0;
+    end else if (summary_valid) begin
+      next_data = summary_beat0;
+      next_last = 1'b0;
+    end else if (!fifo_empty) begin
+      next_data = {4'd3, 7'd0, entry[read_pointer[2:0]]};
+      next_last = 1'b1;
+    end else begin
+      next_data = res_tdata;
+      next_last = res_tlast;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_tvalid <= 1'b0;
       res_tdata  <= 64'd0;
       res_tlast  <= 1'b0;
     end else if (output_free) begin
-      res_tvalid <= second_valid | held_valid | summary_valid | ~fifo_empty;
-      if (take_second) begin
-        res_tdata <= second_beat;
-        res_tlast <= 1'b1;
-      end else if (take_held) begin
-        res_tdata <= held_beat0;
-        res_tlast <= 1'b0;
-      end else if (take_summary) begin
-        res_tdata <= summary_beat0;
-        res_tlast <= 1'b0;
-      end else if (take_point) begin
-        res_tdata <= {4'd3, 7'd0, entry[read_pointer[2:0]]};
-        res_tlast <= 1'b1;
-      end
+      res_tvalid <= next_valid;
+      res_tdata  <= next_data;
+      res_tlast  <= next_last;
     end
   end
 
   // Hold the record's second beat
+  // While no second beat waits, the register follows the beat that would become one, so its
+  // load does not wait for res_tready: the waiting summary's, else the new summary's.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_valid <= 1'b0;
-      second_beat  <= 64'd0;
-    end else if (take_held) begin
+    end else if (take_held || take_summary) begin
       second_valid <= 1'b1;
-      second_beat  <= held_beat1;
-    end else if (take_summary) begin
-      second_valid <= 1'b1;
-      second_beat  <= summary_beat1;
     end else if (take_second) begin
       second_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_beat <= 64'd0;
+    end else if (!second_valid) begin
+      second_beat <= held_valid ? held_beat1 : summary_beat1;
     end
   end
 

@@ -42,15 +42,24 @@ module sc_input #(
   output logic [6:0]               pilot_cycle
 );
 
-  // Accept every valid beat
-  // The released reset is the ready, so every valid beat seen out of reset is accepted.
-  assign sc_tready = rst_n;
-
+  // Accept every valid beat once the ready is up
+  // The ready rises at the first edge after the reset is released and stays up. A flop of its
+  // own drives the port, so the output does not leave through the reset's buffer tree.
+  logic        ready;
   logic        accept;
   logic        start;
   logic [12:0] index;
 
-  assign accept = sc_tvalid;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= 1'b1;
+    end
+  end
+
+  assign sc_tready = ready;
+  assign accept    = sc_tvalid & ready;
   assign start  = sc_tuser[13];
   assign index  = sc_tuser[12:0];
 
