@@ -5,7 +5,8 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/mer_analyzer.toml
 export TMPDIR := /tmp
 
-.PHONY: ci help bench bench-sky130 lanes2 reference check-floorplan signoff-ci signoff-early signoff views clean
+.PHONY: ci help bench bench-sky130 lanes2 reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
+        own-checks four-state four-state-fault power-sources views clean
 
 help:
 	@echo "make cases          regenerate tests/cases from the model"
@@ -17,7 +18,8 @@ help:
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
 	@echo "make signoff-ci     signoff lock, design, bench and mutants"
 	@echo "make signoff-early  signoff --early on the placed database"
-	@echo "make signoff        the whole sign-off on the routed design"
+	@echo "make signoff        the whole sign-off on the routed design, then the project's own checks"
+	@echo "make own-checks     scan shift, four-state run, netlist comparison and floorplan checks"
 
 include model/model.mk
 include flow/flow.mk
@@ -46,13 +48,31 @@ ci:
 
 # Sign-off
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# The feed points follow the routed grid, so a changed grid shows as a difference here
+power-sources: final
+	openroad -exit -no_init -no_splash -python scripts/power_sources.py $(FLOW_RESULTS)/6_final.odb build/power_sources.toml
+	diff signoff/mer_analyzer.power.toml build/power_sources.toml
+
+# The whole sign-off, then the project's own checks, which run even when sign-off is open
+signoff: gds power-sources
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; \
+	$(MAKE) own-checks || status=1; exit $$status
+
+# Project checks that sign-off does not make
+own-checks: gds
+	$(MAKE) four-state
+	openroad -exit -no_init -no_splash -python scripts/check_floorplan.py $(FLOW_RESULTS)/6_final.odb
+
+four-state: final
+	scripts/four_state.sh --odb $(FLOW_RESULTS)/6_final.odb
+
+four-state-fault: final
+	tests/four_state_fault/run.sh $(FLOW_RESULTS)/6_final.odb
 
 clean:
 	rm -rf build/*

@@ -47,3 +47,26 @@ through the APB handshake, whose two synchronizers are the only places where
 one clock samples the other's data. ``core_rst_n`` and ``apb_rst_n`` can be
 asserted at any time, each on its own. Hold ``scan_en`` and ``test_mode`` at
 0 in functional operation.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 stripes, 3 um wide on a 50.4 um
+pitch for each net, running north to south over the whole L. TopMetal2 is
+left to the chip. The block's IR drop was analysed with the chip's TopMetal2
+straps assumed to run east to west, alternating between ``VDD`` and ``VSS``
+every 100 um, so each net has a strap every 200 um (``VDD`` from y = 100 um,
+``VSS`` from y = 200 um, counted from the block's origin). The block is fed
+where a strap crosses a stripe of its own net. With a wider strap pitch the
+drop rises, so keep the straps at least this dense over the block, or run the
+analysis again with your own strap plan (``scripts/power_sources.py`` holds
+it and writes ``signoff/mer_analyzer.power.toml``).
+
+Scan
+----
+
+Eight chains run on ``core_clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and
+one on ``apb_clk`` (``scan_in[8]`` to ``scan_out[8]``). Each chain's tail is
+gated with ``scan_en``, so ``scan_out`` reads 0 in functional operation. Shift
+with ``test_mode`` and ``scan_en`` at 1: ``scan_en`` opens every clock gate and
+``test_mode`` bypasses the reset synchronizers.

@@ -131,7 +131,7 @@ Ports
      - out
      - 9
      - 
-     - scan chain outputs, 0 in the RTL until scan is inserted
+     - scan chain outputs, 0 in the RTL until scan is inserted, and 0 while ``scan_en`` is 0 after
 
 Subcarrier stream
 -----------------

@@ -25,12 +25,12 @@ SDC_FILES = constraints/flow.sdc constraints/func.sdc
 SYNTH_INPUTS     = flow/config.mk $(RTL_FILE_LIST) $(RTL_FILES) $(SDC_FILES)
 FLOORPLAN_INPUTS = flow/config.mk $(SDC_FILES) flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/route_layers.tcl \
                    flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_INPUTS     = flow/config.mk flow/backend.mk flow/scan_stitch.tcl
-LEGALIZE_INPUTS  = flow/config.mk flow/backend.mk
-CTS_INPUTS       = flow/config.mk flow/backend.mk $(SDC_FILES) flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS     = flow/config.mk flow/backend.mk flow/global_route.tcl
-FINAL_INPUTS     = flow/config.mk flow/backend.mk
-GDS_INPUTS       = flow/config.mk flow/backend.mk
+PLACE_INPUTS     = flow/config.mk flow/backend.mk flow/place.mk flow/scan_stitch.tcl
+LEGALIZE_INPUTS  = flow/config.mk flow/backend.mk flow/place.mk
+CTS_INPUTS       = flow/config.mk flow/backend.mk flow/cts.mk $(SDC_FILES) flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl
+ROUTE_INPUTS     = flow/config.mk flow/backend.mk flow/route.mk flow/global_route.tcl
+FINAL_INPUTS     = flow/config.mk flow/backend.mk flow/route.mk flow/final_report.tcl
+GDS_INPUTS       = flow/config.mk flow/backend.mk flow/route.mk
 
 # Run a stage unless its inputs hash as at its last good run and its database exists.
 # $(1) stage, $(2) inputs, $(3) previous stage, $(4) database, $(5) ORFS targets

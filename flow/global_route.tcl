@@ -1,8 +1,45 @@
-# Signal layers for the router
+# Global routing preparation
 
+# Signal layers for the router
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Reserve more of Metal2 and Metal3 for pin access, which keeps detailed routing short
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Put a diode beside every SRAM input
+# The SRAM abstracts carry no antenna gate area, so the router's antenna repair cannot see the
+# gates behind their input pins, while the layout's rule deck can.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+set protected [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[dict exists $protected [$net getName]]} continue
+        dict set protected [$net getName] 1
+
+        # Skip pins held by tie cells, whose nets are short and have no gate to charge
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {$tied} continue
+
+        set diode [odb::dbInst_create $block $diode_master "sram_diode_$diode_count"]
+        set box [$iterm getBBox]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diode_count
+    }
+}
+puts "Placed $diode_count diodes at SRAM inputs"
+global_connect
+detailed_placement
+check_placement -verbose

@@ -1,5 +1,6 @@
-# Clock tree legalization window
+# Clock tree preparation
 
+# Widen the legalization window
 # The tree builder puts leaf buffers at the centre of their sinks, some of them inside an SRAM's
 # halo, farther from a free row than the legalizer's default window of 240 um (DPL-0036 on nine
 # buffers). ORFS calls detailed_placement without arguments in this stage, and clears the
@@ -9,3 +10,8 @@ rename detailed_placement detailed_placement_default
 proc detailed_placement {args} {
     detailed_placement_default -max_displacement {400 400} {*}$args
 }
+
+# Take the SRAM clock pins off core_clk
+# They are joined to the built tree in the post-CTS hook, with a lead over their capture flops.
+source [file join [file dirname [info script]] sram_clock.tcl]
+sram_clock_detach

@@ -162,8 +162,19 @@ foreach chain $chains {
     if {$driver eq "" || ![string match *tielo* [[[$driver getInst] getMaster] getName]]} {
         error "scan_out\[$index\] is not tied low, so the RTL no longer matches this script"
     }
+    # Gate the tail with scan_en
+    # The last flop of a chain may have no reset, and the port would then be unknown in
+    # functional mode. With the gate scan_out reads 0 while scan_en is 0, as in the RTL.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+    set tail_box [[lindex $chain end] getBBox]
+    $gate setLocation [$tail_box xMin] [$tail_box yMin]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $gated
     $sink disconnect
-    $sink connect $previous
+    $sink connect $gated
     set tie_net [$driver getNet]
     if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
         odb::dbInst_destroy [$driver getInst]
@@ -181,3 +192,6 @@ close $report
 set stitched 0
 foreach chain $chains { incr stitched [llength $chain] }
 if {$stitched != $flop_count} { error "stitched $stitched of $flop_count scan flops" }
+
+# Connect the new gates' supplies
+global_connect

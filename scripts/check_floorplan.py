@@ -451,8 +451,19 @@ def _():
 
 
 # Scan chains, traced from each scan_in port through buffers to its scan_out port
+def gated_by_scan_enable(iterm):
+    """True for the A pin of an AND gate whose B pin is scan_en, as at each chain's tail."""
+    inst = iterm.getInst()
+    enable = block.findBTerm("scan_en")
+    if enable is None or not re.match(r"sg13g2_and2", inst.getMaster().getName()):
+        return False
+    other = inst.findITerm("B")
+    return (iterm.getMTerm().getName() == "A" and other is not None and other.getNet() is not None
+            and other.getNet().getId() == enable.getNet().getId())
+
+
 def loads(net):
-    """Input pins that a net reaches, through buffers, and the ports."""
+    """Input pins that a net reaches, through buffers and scan_out gates, and the ports."""
     pins, ports, todo, seen = [], [], [net], set()
     while todo:
         current = todo.pop()
@@ -464,7 +475,7 @@ def loads(net):
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
-            if re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
+            if re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()) or gated_by_scan_enable(iterm):
                 output = next(i for i in inst.getITerms() if i.isOutputSignal())
                 if output.getNet() is not None:
                     todo.append(output.getNet())

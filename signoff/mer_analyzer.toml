@@ -1,10 +1,13 @@
-include = "signoff/mer_analyzer.limits.toml"
+include = ["signoff/mer_analyzer.limits.toml", "signoff/mer_analyzer.power.toml"]
 design = "design.json"
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/mer_analyzer/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/mer_analyzer/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/mer_analyzer/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mer_analyzer/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

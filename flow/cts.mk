@@ -1,0 +1,14 @@
+# Clock tree settings
+
+# Widen the legalizer's window for leaf buffers near the SRAMs, and take the SRAM clock pins
+# off the tree, to be joined after it with a lead over their capture flops
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# Liberty allows a fanout of 8 on every net, the clock included
+export CTS_CLUSTER_SIZE  = 8
+# Buffer the trunk every 300 um: 100 um gave 16 to 17 buffers from the port to a flop, 300 gives 8 to 9
+export CTS_BUF_DISTANCE  = 300
+# Port budgets follow the built tree, so repair runs in the hook after the SDC is read again
+# and the SRAM clocks are joined
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03

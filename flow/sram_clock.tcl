@@ -1,0 +1,170 @@
+# SRAM clock join
+
+# Each SRAM's clock pins were taken off core_clk before the tree was built. Here each SRAM gets
+# a clock buffer of its own beside its pins, driven from the tree net that makes the SRAM's
+# clock lead its read-data capture flops by 0.2 to 0.5 ns. The lead gives the read path, which
+# binds, that much more of the period, and the address and data inputs, with about 5 ns to
+# spare, lose it.
+
+set ::sram_lead_min 0.2
+set ::sram_lead_max 0.5
+set ::sram_clock_pins {A_CLK B_CLK}
+set ::sram_buffer sg13g2_buf_8
+
+# Find the STA pin of an instance terminal
+proc sram_sta_pin {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} { error "sram_clock: no timing pin for [[$iterm getInst] getName]" }
+    return $pin
+}
+
+# Collect the flops that capture an SRAM's read data, through buffers
+proc sram_capture_clock_pins {inst} {
+    set clock_pins {}
+    set frontier {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+    }
+    set visited [dict create]
+    while {[llength $frontier] > 0} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {[dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[$master isBlock]} continue
+            set clock [[$load getInst] findITerm CLK]
+            if {$clock ne "NULL" && [[$load getMTerm] getName] in {D SCD}} {
+                lappend clock_pins $clock
+            } elseif {[string match sg13g2_buf_* [$master getName]]} {
+                set out [[$load getInst] findITerm X]
+                if {[$out getNet] ne "NULL"} { lappend frontier [$out getNet] }
+            }
+        }
+    }
+    return [lsort -unique $clock_pins]
+}
+
+# Walk up the tree from a clock pin, nearest driver first
+proc sram_tree_drivers {clock_iterm} {
+    set drivers {}
+    set net [$clock_iterm getNet]
+    while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} break
+        lappend drivers $driver
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            set input [[$driver getInst] findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $drivers
+}
+
+proc sram_arrival {iterm} {
+    return [get_property [sram_sta_pin $iterm] arrival_max_rise]
+}
+
+proc sram_load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# Take the SRAM clock pins off the tree before it is built
+proc sram_clock_detach {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name $::sram_clock_pins {
+            set iterm [$inst findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            $iterm disconnect
+            incr count
+        }
+    }
+    puts "sram_clock: detached $count SRAM clock pins"
+    if {$count == 0} { error "sram_clock: no SRAM clock pin found" }
+}
+
+# Give each SRAM its own buffer from the tree net with the wanted lead
+proc sram_clock_join {} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $::sram_buffer]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pins {}
+        foreach name $::sram_clock_pins {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} { lappend pins $iterm }
+        }
+        if {[llength $pins] == 0} continue
+
+        # Capture latency, the latest of the read-data flops
+        set captures [sram_capture_clock_pins $inst]
+        if {[llength $captures] == 0} { error "sram_clock: no capture flop found for [$inst getName]" }
+        set latest_iterm [lindex $captures 0]
+        set latest -1e9
+        foreach clock $captures {
+            set arrival [sram_arrival $clock]
+            if {$arrival > $latest} {
+                set latest $arrival
+                set latest_iterm $clock
+            }
+        }
+
+        # Buffer beside the first clock pin
+        set name "sram_clkbuf_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set pin_box [[lindex $pins 0] getBBox]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        set out_net [odb::dbNet_create $block "${name}_net"]
+        $out_net setSigType CLOCK
+        [$buffer findITerm X] connect $out_net
+        foreach iterm $pins { $iterm connect $out_net }
+        global_connect
+
+        # Try tree nets from the leaf upward until the lead passes 0.25 ns
+        # One level of the tree is worth 0.1 to 0.2 ns, so a step past the maximum goes back one.
+        set input [$buffer findITerm A]
+        set tried {}
+        foreach driver [sram_tree_drivers $latest_iterm] {
+            set net [$driver getNet]
+            if {[sram_load_count $net] >= 8} continue
+            if {[$input getNet] ne "NULL"} { $input disconnect }
+            $input connect $net
+            estimate_parasitics -placement
+            set lead [expr {$latest - [sram_arrival [lindex $pins 0]]}]
+            lappend tried $net $lead
+            if {$lead >= 0.25} break
+        }
+        if {[llength $tried] == 0} { error "sram_clock: no tree net with a free load for [$inst getName]" }
+        lassign [lrange $tried end-1 end] net lead
+        if {$lead > $::sram_lead_max && [llength $tried] >= 4} {
+            lassign [lrange $tried end-3 end-2] net lead
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set lead [expr {$latest - [sram_arrival [lindex $pins 0]]}]
+        }
+        set chosen [$net getName]
+        puts [format "sram_clock: %-40s capture %.3f ns, lead %.3f ns from %s" [$inst getName] $latest $lead $chosen]
+        if {$lead < $::sram_lead_min || $lead > $::sram_lead_max} {
+            puts "sram_clock: lead of [$inst getName] is outside $::sram_lead_min to $::sram_lead_max ns"
+        }
+        incr joined
+    }
+    puts "sram_clock: joined $joined SRAMs"
+    if {$joined == 0} { error "sram_clock: no SRAM joined" }
+}
