@@ -51,7 +51,7 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -D results=$(FLOW_RESULTS) --early $(PLACED_ODB) --out build/signoff/early
 
 # The feed points follow the routed grid, so a changed grid shows as a difference here
 power-sources: final
@@ -60,7 +60,7 @@ power-sources: final
 
 # The whole sign-off, then the project's own checks, which run even when sign-off is open
 signoff: gds power-sources
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(FLOW_RESULTS) --out build/signoff/full; status=$$?; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 # Project checks that sign-off does not make

@@ -1,10 +1,10 @@
 # SRAM clock join
 
-# Each SRAM's clock pins were taken off core_clk before the tree was built. Here each SRAM gets
-# a clock buffer of its own beside its pins, driven from the tree net that makes the SRAM's
-# clock lead its read-data capture flops by 0.2 to 0.5 ns. The lead gives the read path, which
-# binds, that much more of the period, and the address and data inputs, with about 5 ns to
-# spare, lose it.
+# Each SRAM's clock pins were taken off core_clk before the tree was built. Here each SRAM is
+# joined to the tree net that makes its clock lead its read-data capture flops by 0.2 to 0.5 ns,
+# through a clock buffer of its own beside its pins, or straight where the buffer's delay would
+# leave the lead short. The lead gives the read path, which binds, that much more of the period,
+# and the address and data inputs, with about 5 ns to spare, lose it.
 
 set ::sram_lead_min 0.2
 set ::sram_lead_max 0.5
@@ -80,6 +80,22 @@ proc sram_load_count {net} {
     return $count
 }
 
+# Connect an SRAM's clock pins to a tree net, through its buffer or straight
+proc sram_clock_apply {pins buffer out_net tap mode} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    foreach iterm $pins {
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    if {$mode eq "buffered"} {
+        $input connect $tap
+        foreach iterm $pins { $iterm connect $out_net }
+    } elseif {$mode eq "direct"} {
+        foreach iterm $pins { $iterm connect $tap }
+    }
+    if {$mode ne "detached"} { estimate_parasitics -placement }
+}
+
 # Take the SRAM clock pins off the tree before it is built
 proc sram_clock_detach {} {
     set count 0
@@ -96,7 +112,7 @@ proc sram_clock_detach {} {
     if {$count == 0} { error "sram_clock: no SRAM clock pin found" }
 }
 
-# Give each SRAM its own buffer from the tree net with the wanted lead
+# Join each SRAM to the tree net with the wanted lead
 proc sram_clock_join {} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster $::sram_buffer]
@@ -132,34 +148,55 @@ proc sram_clock_join {} {
         set out_net [odb::dbNet_create $block "${name}_net"]
         $out_net setSigType CLOCK
         [$buffer findITerm X] connect $out_net
-        foreach iterm $pins { $iterm connect $out_net }
         global_connect
 
-        # Try tree nets from the leaf upward until the lead passes 0.25 ns
-        # One level of the tree is worth 0.1 to 0.2 ns, so a step past the maximum goes back one.
-        set input [$buffer findITerm A]
-        set tried {}
+        # Rank the tree nets above the latest capture flop by their predicted lead
+        # Each try needs a new parasitic estimate, which takes minutes at this size, so the lead
+        # is first predicted from the tap's own arrival with 0.15 ns for the buffer and its wire
+        # (0.05 ns straight), and at most three candidates nearest 0.35 ns are measured.
+        set candidates {}
+        sram_clock_apply $pins $buffer $out_net "" detached
         foreach driver [sram_tree_drivers $latest_iterm] {
-            set net [$driver getNet]
-            if {[sram_load_count $net] >= 8} continue
-            if {[$input getNet] ne "NULL"} { $input disconnect }
-            $input connect $net
-            estimate_parasitics -placement
-            set lead [expr {$latest - [sram_arrival [lindex $pins 0]]}]
-            lappend tried $net $lead
-            if {$lead >= 0.25} break
+            set tap [$driver getNet]
+            set tap_arrival [sram_arrival $driver]
+            set loads [sram_load_count $tap]
+            if {$loads + 1 <= 8} {
+                lappend candidates [list [expr {abs($latest - $tap_arrival - 0.15 - 0.35)}] $tap buffered]
+            }
+            if {$loads + [llength $pins] <= 8} {
+                lappend candidates [list [expr {abs($latest - $tap_arrival - 0.05 - 0.35)}] $tap direct]
+            }
         }
-        if {[llength $tried] == 0} { error "sram_clock: no tree net with a free load for [$inst getName]" }
-        lassign [lrange $tried end-1 end] net lead
-        if {$lead > $::sram_lead_max && [llength $tried] >= 4} {
-            lassign [lrange $tried end-3 end-2] net lead
-            $input disconnect
-            $input connect $net
-            estimate_parasitics -placement
+        set best ""
+        set best_lead -1e9
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+            lassign $candidate distance tap mode
+            sram_clock_apply $pins $buffer $out_net $tap $mode
+            set applied [list $tap $mode]
             set lead [expr {$latest - [sram_arrival [lindex $pins 0]]}]
+            set in_limits [expr {$lead >= $::sram_lead_min && $lead <= $::sram_lead_max}]
+            if {$in_limits} {
+                set best [list $tap $mode]
+                set best_lead $lead
+                break
+            }
+            if {$best eq "" || abs($lead - 0.35) < abs($best_lead - 0.35)} {
+                set best [list $tap $mode]
+                set best_lead $lead
+            }
+        }
+        if {$best eq ""} { error "sram_clock: no tree net with a free load for [$inst getName]" }
+        lassign $best net mode
+        if {$best ne $applied} {
+            sram_clock_apply $pins $buffer $out_net $net $mode
+        }
+        set lead [expr {$latest - [sram_arrival [lindex $pins 0]]}]
+        if {$mode eq "direct"} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out_net
         }
         set chosen [$net getName]
-        puts [format "sram_clock: %-40s capture %.3f ns, lead %.3f ns from %s" [$inst getName] $latest $lead $chosen]
+        puts [format "sram_clock: %-40s capture %.3f ns, lead %.3f ns, %s from %s" [$inst getName] $latest $lead $mode $chosen]
         if {$lead < $::sram_lead_min || $lead > $::sram_lead_max} {
             puts "sram_clock: lead of [$inst getName] is outside $::sram_lead_min to $::sram_lead_max ns"
         }

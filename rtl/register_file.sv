@@ -94,19 +94,30 @@ module register_file (
     .q     (request_synced)
   );
 
-  // Sample the address on the core side
-  // The APB side loads the address at the edge that raises the request, and the crossing bound
-  // (9.7 ns) is shorter than a core_clk period. The request's first synchronizer stage captures it
-  // one edge before request_synced rises, so this register holds the transfer's address from the
-  // edge at which request_synced rises, and the decode below takes a whole core_clk cycle instead
-  // of lying on the crossing.
+  // Capture the address on the core side
+  // The request's synchronizer qualifies the capture, and the decode below starts one cycle
+  // later from the captured copy, so the register read mux lies in core_clk alone and not on
+  // the crossing.
   logic [15:0] address_sampled;
+  logic        busy;
+  logic        captured;
+  logic        capture;
+
+  assign capture = request_synced & ~busy & ~captured;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_sampled <= 16'h0;
-    end else begin
+    end else if (capture) begin
       address_sampled <= xfer_address;
+    end
+  end
+
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      captured <= 1'b0;
+    end else begin
+      captured <= capture;
     end
   end
 
@@ -125,13 +136,12 @@ module register_file (
   logic acknowledge_q;
   logic map_request_q;
   logic table_request_q [2];
-  logic busy;
   logic start;
   logic direct_done;
   logic host_done;
 
   assign busy        = acknowledge_q | map_request_q | table_request_q[0] | table_request_q[1];
-  assign start       = request_synced & ~busy;
+  assign start       = captured & request_synced & ~busy;
   assign direct_done = start & ~map_select & ~table_select;
   assign host_done   = (map_request_q & map_host_done) | (table_request_q[0] & table_host_done[0]) | (table_request_q[1] & table_host_done[1]);
 

@@ -28,3 +28,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "Registers and table words are 32-bit aligned and byte lanes come from apb_pstrb, so the two low address bits are not decoded. The slave starts a transfer on the first cycle of apb_psel and ends it with apb_pready, so it has no use for apb_penable."
+
+# Clock-domain crossings: the APB handshake and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.xfer_request", "u_register_file.xfer_acknowledge"]
+reason = "Four-phase handshake: the request and the acknowledge each pass a two-flop synchronizer in the receiving domain."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "Asserted asynchronously and released through a reset synchronizer in each domain that it resets."
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+modes = ["func"]
+reason = "Asserted asynchronously and released through a reset synchronizer in each domain that it resets."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.xfer_address", "u_apb_slave.xfer_strobe", "u_apb_slave.xfer_write", "u_apb_slave.xfer_write_data"]
+reason = "Held by the APB slave from the request's rise until the acknowledge; the core side captures or uses them only while the request synchronizer's output is high."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.xfer_read_data", "u_register_file.xfer_error"]
+reason = "Held under the acknowledge; the APB slave loads them into apb_prdata and apb_pslverr only when the acknowledge synchronizer's output completes the transfer."
