@@ -6,7 +6,8 @@ SIGNOFF_CONFIG := signoff/mer_analyzer.toml
 export TMPDIR := /tmp
 
 .PHONY: ci help bench bench-sky130 lanes2 reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
-        own-checks four-state four-state-fault power-sources views clean
+        own-checks four-state four-state-fault scan-shift scan-fault compare-netlists compare-fault \
+        sram-clock-lead power-sources views clean
 
 help:
 	@echo "make cases          regenerate tests/cases from the model"
@@ -64,9 +65,29 @@ signoff: gds power-sources
 	$(MAKE) own-checks || status=1; exit $$status
 
 # Project checks that sign-off does not make
-own-checks: gds
-	$(MAKE) four-state
-	openroad -exit -no_init -no_splash -python scripts/check_floorplan.py $(FLOW_RESULTS)/6_final.odb
+own-checks: gds reference
+	status=0; \
+	for check in scan-shift four-state compare-netlists sram-clock-lead; do \
+	    $(MAKE) $$check || status=1; \
+	done; \
+	openroad -exit -no_init -no_splash -python scripts/check_floorplan.py $(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+scan-shift: final
+	scripts/gate/scan_shift.sh --odb $(FLOW_RESULTS)/6_final.odb
+
+scan-fault: final
+	tests/scan_fault/run.sh $(FLOW_RESULTS)/6_final.odb build/gate/scan_fault
+
+compare-netlists: final
+	scripts/gate/compare_netlists.sh --odb $(FLOW_RESULTS)/6_final.odb
+
+compare-fault: compare-netlists
+	scripts/gate/compare_fault.sh build/gate/compare
+
+sram-clock-lead: final
+	LEAD_ODB=$(FLOW_RESULTS)/6_final.odb LEAD_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    openroad -exit -no_init -no_splash scripts/sram_clock_lead.tcl
 
 four-state: final
 	scripts/four_state.sh --odb $(FLOW_RESULTS)/6_final.odb

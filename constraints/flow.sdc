@@ -5,3 +5,10 @@ source constraints/func.sdc
 # Leave the test controls free while the flow repairs timing, so that the shift paths along the
 # chains get hold repair and the reset bypass is timed too. Sign-off fixes them per mode instead.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Give the chain tails the shift clock's four core periods. scan_out is scan_en AND the chain's
+# last flop, so it is constant 0 in functional mode, and sign-off times it only in shift mode at
+# 40 ns. Timed here at the functional period, a tail placed far from the west-edge pins missed
+# by 2.1 ns and held up repair.
+set_multicycle_path -setup 4 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 3 -to [get_ports {scan_out[*]}]

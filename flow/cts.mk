@@ -11,4 +11,6 @@ export CTS_BUF_DISTANCE  = 300
 # and the SRAM clocks are joined
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# Hold margin for the repairs after the tree and before routing
+# A margin of 0.03 ns at the tree left scan paths 0.4 ns short on a routed trial.
+export HOLD_SLACK_MARGIN = 0.1
