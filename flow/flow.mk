@@ -50,7 +50,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place legalize placed-timing cts route final gds check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place legalize placed-timing cts route final gds eco check-floorplan check-floorplan-fault
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -89,3 +89,22 @@ check-floorplan: place
 # The same check must pass the placed database and catch a copy with one SRAM turned
 check-floorplan-fault: place
 	tests/floorplan_fault/run.sh $(PLACED_ODB) $(FLOW_WORK)/floorplan_fault
+
+# Post-route ECO in the variant eco: hold, slew and capacitance on extracted wires
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/mer_analyzer/eco
+ECO_INPUTS   = flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl
+
+eco: gds
+	@mkdir -p $(ECO_RESULTS) $(FLOW_STAMPS)
+	@set -o pipefail; hash=$$( { cat $(FLOW_STAMPS)/gds.sha256 && sha256sum $(ECO_INPUTS) && \
+	            echo "$$(yosys -V) $$(openroad -version) $(FLOW_HOME) $(PDK_ROOT)"; } | sha256sum | cut -d' ' -f1 ) \
+	    || { echo "eco: cannot hash its inputs"; exit 1; }; \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/eco.sha256 2>/dev/null)" ]; then \
+	    echo "eco: inputs unchanged, keeping $(ECO_RESULTS)/6_final.gds"; \
+	else \
+	    rm -f $(FLOW_STAMPS)/eco.sha256; \
+	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/ && \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	    echo "$$hash" > $(FLOW_STAMPS)/eco.sha256 || exit 1; \
+	fi

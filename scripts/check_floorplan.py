@@ -451,15 +451,31 @@ def _():
 
 
 # Scan chains, traced from each scan_in port through buffers to its scan_out port
+def from_port(net, name):
+    """True if a net is driven by the named input port, through buffers."""
+    for _ in range(64):
+        if any(bterm.getName() == name for bterm in net.getBTerms()):
+            return True
+        source = next((i for i in net.getITerms() if i.isOutputSignal()), None)
+        if source is None or not re.match(r"sg13g2_(buf|dlygate)", source.getInst().getMaster().getName()):
+            return False
+        net = source.getInst().findITerm("A").getNet()
+        if net is None:
+            return False
+    return False
+
+
 def gated_by_scan_enable(iterm):
-    """True for the A pin of an AND gate whose B pin is scan_en, as at each chain's tail."""
+    """True for one input of an AND gate whose other input is scan_en, as at each chain's tail.
+
+    Timing repair may swap the gate's inputs, so either one can be the enable.
+    """
     inst = iterm.getInst()
-    enable = block.findBTerm("scan_en")
-    if enable is None or not re.match(r"sg13g2_and2", inst.getMaster().getName()):
+    pin = iterm.getMTerm().getName()
+    if pin not in ("A", "B") or not re.match(r"sg13g2_and2", inst.getMaster().getName()):
         return False
-    other = inst.findITerm("B")
-    return (iterm.getMTerm().getName() == "A" and other is not None and other.getNet() is not None
-            and other.getNet().getId() == enable.getNet().getId())
+    other = inst.findITerm("B" if pin == "A" else "A")
+    return other is not None and other.getNet() is not None and from_port(other.getNet(), "scan_en")
 
 
 def loads(net):

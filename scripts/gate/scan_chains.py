@@ -165,6 +165,34 @@ class Netlist:
                 return f"{cell} {plain(name)}"
         return "a path deeper than 64 cells"
 
+    def from_port(self, net, port):
+        """True if a net comes from the named input port, through buffers."""
+        for _ in range(64):
+            net = self.source(net)
+            if net == port:
+                return True
+            if net not in self.drivers:
+                return False
+            name, _ = self.drivers[net]
+            if "inv" in self.instances[name][0] or not self.single_input(name):
+                return False
+            net = self.single_input(name)
+        return False
+
+    def enable_gate_input(self, name):
+        """The data input of a chain tail's AND gate with scan_en, or None.
+
+        Timing repair may swap the gate's inputs, so either one can be the enable.
+        """
+        cell, pins = self.instances[name]
+        if not re.match(r"sg13g2_and2_", cell) or not pins.get("A") or not pins.get("B"):
+            return None
+        if self.from_port(pins["B"][0], "scan_en"):
+            return pins["A"][0]
+        if self.from_port(pins["A"][0], "scan_en"):
+            return pins["B"][0]
+        return None
+
     def trace(self, index):
         """Scan flops of chain index from scan_in to scan_out, and the problem that ended it early."""
         flops = []
@@ -195,6 +223,8 @@ class Netlist:
                 if "inv" in cell:
                     inversions += 1
                 net = self.single_input(name)
+            elif self.enable_gate_input(name):
+                net = self.enable_gate_input(name)
             else:
                 return flops[::-1], f"passes {cell} {plain(name)} after {len(flops)} flops from scan_out"
 
