@@ -55,7 +55,11 @@ grid (3.78 um).
      - 19.68
      - 2,199.96
 
-The floorplan check measures 51.9% on the floorplan of commit 98aa73f.
+The floorplan check measures 51.9% on the floorplan of commit 98aa73f. On the
+frozen RTL (commit 846c887) the standard cells cover 0.836 mm2 after scan
+replacement, so the rule asks for (0.836 + 2.377) / 0.52 = 6.18 mm2, and the
+outline above gives 51.6% at global placement. It stays, since the check
+allows 52 +/- 2%.
 ``flow/outline.tcl`` holds the outline, the SRAM places and the pin stretches,
 and every hook and the check read them from there.
 

@@ -80,3 +80,22 @@ produce the figure.
      - -
      - -
      - 0.846 at the floorplan
+   * - `first route <2026-12-20-first-route.rst>`_
+     - d23358a (netlist a963a42)
+     - GDS, sign-off without the function group
+     - -2.997 (crossing), -1.878 in the core, sign-off
+     - -347.5, sign-off
+     - -0.396, sign-off
+     - 0
+     - 0 router violations
+     - -
+   * - `first full pass <2026-12-20-first-full-pass.rst>`_
+     - 846c887 (flow 8ab0121)
+     - GDS and the whole sign-off
+     - -1.96 after the tree (placement parasitics); sign-off: see record
+     - -397 after the tree; sign-off: see record
+     - +0.13 after the tree; sign-off: see record
+     - 0
+     - 0 router violations
+     - 0.836 at global placement
+

@@ -11,11 +11,28 @@ placed flat on IHP SG13G2 at 102.4 MHz in an L-shaped outline with nine SRAM
 macros. The same RTL, with other SRAM and clock-gate wrappers, is synthesized
 for sky130 as a reference that must give bit-identical results.
 
-![Placed block: SRAMs blue, standard cells orange, pins red](runs/layout.png)
+![Routed block: Metal2 red, Metal3 green, Metal4 blue, Metal5 orange, TopMetal1 grey](runs/layout.png)
 
-The picture is the legal placement of run `2026-12-20-third-placement`. The
-block is **not signed off**: it has been placed, but not yet routed or run
-through the whole `signoff`.
+The picture is the routed GDS of run `2026-12-20-first-full-pass`. The block
+is **not signed off**: the whole `signoff` has run on that GDS and its misses
+stand in `signoff/pending`, and the largest of them is setup timing.
+
+## RTL freeze
+
+The RTL is frozen at commit 846c887. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test. On the frozen
+netlist the standard cells cover 0.836 mm2 after scan replacement and the
+SRAMs 2.377 mm2, so the 52% rule asks for a core L of (0.836 + 2.377) / 0.52 =
+6.18 mm2. The outline derived from the first synthesis gives 6.233 mm2, which
+is 51.6% at global placement and inside the 52 +/- 2% that the floorplan check
+allows, so it stays:
+
+| Item | Value |
+| --- | --- |
+| Die bounding box | 3,550 x 2,220 um (7.881 mm2) |
+| Notch, north-east corner | from x = 2,130 um and y = 1,221 um, 1,420 x 999 um |
+| Die L | 6.462 mm2 |
+| Core L | 20 um inside every die edge, on the site and row grid, 6.233 mm2 |
 
 ## Targets and results
 
@@ -24,46 +41,47 @@ slow corner (1.08 V, 125 C) with 5% OCV.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | placed WNS -0.96 ns, TNS -20.7 ns after a trial timing repair (ideal clocks, placement parasitics) | third placement, a963a42 |
-| APB clock | 50 MHz, asynchronous | met at placement | third placement, a963a42 |
+| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | SIGNOFF_SETUP | first full pass, 846c887 |
+| Hold | met at every corner | SIGNOFF_HOLD | first full pass, 846c887 |
+| APB clock | 50 MHz, asynchronous | SIGNOFF_APB | first full pass, 846c887 |
 | Lane count | planned 2, accepted 1 to 2, nearest 31,000 cells | LANES = 1 | first synthesis, 98aa73f |
-| Cells | planned 31,000, ceiling 62,000 | 58,469 logic cells (62,336 with buffers and ties), 5,083 flops | third placement, a963a42 |
-| Input stall on the sustained run | 0 cycles | 0 | bench `test=workload`, a963a42 |
-| Symbol cycles | at most 2,048 | 2,048 | bench `test=workload`, a963a42 |
-| Summary latency | at most 13 cycles | 12 | bench `test=workload`, a963a42 |
-| Utilization over the L | 52% at the floorplan | 51.7% at global placement | third placement, a963a42 |
-| Outline | 1.6:1, notch 40% x 45% at the north-east | die 3,550 x 2,220 um, notch from (2,130, 1,221) | first synthesis, 98aa73f |
-| Static IR drop | 3% per rail | not measured yet | |
-| sky130 reference | synthesized at ss, 1.60 V, 100 C | 59,831 logic cells, WNS -1.601 ns (no wires, SRAM typical view: estimate) | sky130 reference, cd488d4 (smaller estimator) |
-| IHP and sky130 bit-identical | identical sums and summaries | both wrappers pass the same 12 bench runs on the RTL; netlists not compared yet | bench, cd488d4 |
-| Sign-off | SIGNOFF PASS in both modes | lock, design, bench and mutants pass (26 of 30 and 16 of 20 caught); `--early` passes on the placed database; the rest not run | CI, a963a42 |
+| Cells | planned 31,000, ceiling 62,000 | 56,858 logic cells (60,672 with buffers and ties), 5,099 flops | first full pass, 846c887 |
+| Input stall on the sustained run | 0 cycles | 0 | bench `test=workload`, 846c887 |
+| Symbol cycles | at most 2,048 | 2,048 | bench `test=workload`, 846c887 |
+| Summary latency | at most 13 cycles | 12 | bench `test=workload`, 846c887 |
+| Utilization over the L | 52% at the floorplan | 51.6% at global placement | first full pass, 846c887 |
+| Outline | 1.6:1, notch 40% x 45% at the north-east | die 3,550 x 2,220 um, notch from (2,130, 1,221) | first synthesis, 98aa73f; kept at the freeze |
+| Routing | Metal1 to Metal5, no violation | no overflow, 0 router violations | first full pass, 846c887 |
+| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | SIGNOFF_IR | first full pass, 846c887 |
+| SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 14 of 17 clock pins; 0.188 ns (map) and 0.514 ns (`u_table_group0.u_coef_bank0`) outside | first full pass, 846c887 |
+| Scan | 9 chains, no clock mixing, shift through every chain | 8 x 624 or 625 flops on `core_clk`, 92 on `apb_clk`; shift simulation passes | first full pass, 846c887 |
+| Four-state run | no unknown control output after reset | passes, 16 outputs | first full pass, 846c887 |
+| IHP and sky130 bit-identical | identical sums and summaries on the sustained run | final IHP netlist and sky130 netlist: 48 beats and 8,197 APB reads identical | first full pass, 846c887 |
+| sky130 reference | synthesized at ss, 1.60 V, 100 C | 68,067 logic cells, WNS -0.785 ns (no wires, SRAM typical view: estimate) | first full pass, 846c887 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 96.7% of branches | sign-off, dfe8920 |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF_VERDICT | first full pass, 846c887 |
 
 ## Status
 
 Closed:
 
-- The specification, interface, design review table and floorplan are in
-  `doc/`.
+- The specification, interface, design review table, floorplan and
+  integration notes are in `doc/`.
 - The bit-accurate model (`model/`) writes the bench's cases (`tests/cases/`).
-- The RTL of every unit is in `rtl/`, with IHP and sky130 wrappers.
-- The self-checking bench passes all twelve runs at both lane counts.
-- The flow takes the block through synthesis, the L floorplan, the power grid,
-  scan insertion (nine chains), global and detailed placement.
+- The RTL of every unit is in `rtl/`, with IHP and sky130 wrappers, and is
+  frozen at 846c887.
+- The self-checking bench passes all twelve runs at both lane counts, and
+  coverage is part of CI.
+- The flow takes the block from synthesis through the L floorplan, the power
+  grid, scan (nine chains, tails gated by `scan_en`), placement, the clock
+  tree (SRAM clocks joined after it with a lead), repair on a first global
+  route, routing and fill to GDS.
+- The project's own checks pass on the final database, except the SRAM clock
+  lead (above): scan shift, four-state run, netlist comparison and floorplan.
 
 Open:
 
-- Routing, GDS and the whole `signoff` in both modes. The clock tree has been
-  built once: setup -1.340 ns (the `sc_tready` output leaves through the reset
-  tree), hold met (run `2026-12-20-third-placement`, d23358a).
-- Placed setup slack is -0.96 ns after a trial repair, in the error power
-  stage; the target at this stage was -0.49 ns.
-- The synthesized size, 58,469 logic cells, is 89% over the planned 31,000.
-  The plan's estimates left out the multipliers that the arithmetic needs. A
-  smaller channel estimator (commit cd488d4, 7,400 cells fewer) was set aside
-  because its gap selection missed timing by 2.24 ns.
-- The comparison of the IHP and sky130 netlists on the sustained run, the scan
-  shift simulation, the four-state Icarus run and the IR drop.
-- RTL freeze.
+OPEN_LIST
 
 ## Tools
 
@@ -76,7 +94,7 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | what CI runs (`.ci/run`): `signoff` lock, design, bench and mutants, the flow through global placement, the floorplan check and `signoff run --early` |
+| `make ci` | what CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage, the flow through global placement, the floorplan check and `signoff run --early` |
 | `make bench` | every bench run on the RTL at the default lane count |
 | `make lanes2` | the two-lane build against the model's two-lane results |
 | `make bench-sky130` | the sustained run with the sky130 wrappers |
@@ -86,7 +104,9 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make placed-timing` | setup at the slow corner on the legal placement |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make reference` | sky130 reference synthesis and its slow-corner timing |
-| `make signoff` | the whole sign-off on the routed design |
+| `make signoff` | the whole sign-off on the routed design, then the project's own checks |
+| `make own-checks` | scan shift, four-state run, IHP/sky130 netlist comparison, SRAM clock lead and floorplan check on the final database |
+| `make eco` | a trial post-route ECO (hold, slew, capacitance) in the flow variant `eco`; not part of `make signoff` yet |
 
 The documents are in `doc/`: the specification, the interface, the floorplan,
 the design review and the integration notes. Run records are in `runs/`.
