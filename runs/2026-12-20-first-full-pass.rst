@@ -126,9 +126,28 @@ Sign-off
    PASS  lock, design, size, bench, structure, equiv, coverage, crossings
    PASS  placement, antenna, grid, gatesim (24 of 24), parasitics, corners
    PASS  power, macros, constrained, exceptions, sdc, mutants, routing, rtl
+   PASS  ir           2 of 2 items passed, 1318 s
+   PASS  lvs          11 of 11 items passed, 1973 s
    FAIL  electrical   2 of 19 items passed
    FAIL  slack        36 of 39 items passed
    FAIL  clocks       14 of 16 items passed
+
+DRC had not finished when these results were committed: its partitions had
+run for over 20 minutes, and on the first routed trial the longest ran for
+over two hours. Its result, and with it the run's verdict, is not known.
+
+IR drop with the workload's activity at the typical corner, fed at the strap
+crossings that the integration notes assume:
+
+.. code-block:: text
+
+   Net              : VDD
+   Total power      : 4.37e-02 W
+   Worstcase IR drop: 1.54e-03 V
+   Percentage drop  : 0.13 %
+   Net              : VSS
+   Worstcase IR drop: 1.33e-03 V
+   Percentage drop  : 0.11 %
 
 .. code-block:: text
 

@@ -14,8 +14,9 @@ for sky130 as a reference that must give bit-identical results.
 ![Routed block: Metal2 red, Metal3 green, Metal4 blue, Metal5 orange, TopMetal1 grey](runs/layout.png)
 
 The picture is the routed GDS of run `2026-12-20-first-full-pass`. The block
-is **not signed off**: the whole `signoff` has run on that GDS and its misses
-stand in `signoff/pending`, and the largest of them is setup timing.
+is **not signed off**: `signoff` ran every check on that GDS in both modes,
+except that its DRC had not finished when the results were committed. The
+misses stand in `signoff/pending`, and the largest of them is setup timing.
 
 ## RTL freeze
 
@@ -41,9 +42,9 @@ slow corner (1.08 V, 125 C) with 5% OCV.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | SIGNOFF_SETUP | first full pass, 846c887 |
-| Hold | met at every corner | SIGNOFF_HOLD | first full pass, 846c887 |
-| APB clock | 50 MHz, asynchronous | SIGNOFF_APB | first full pass, 846c887 |
+| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | -3.780 ns, TNS -679.4 ns, 904 of 11,039 endpoints (sign-off, routed and extracted) | first full pass, 846c887 |
+| Hold | met at every corner | -0.046 ns on 8 scan paths at the fast corner; met at the slow and typical corners | first full pass, 846c887 |
+| APB clock | 50 MHz, asynchronous | met | first full pass, 846c887 |
 | Lane count | planned 2, accepted 1 to 2, nearest 31,000 cells | LANES = 1 | first synthesis, 98aa73f |
 | Cells | planned 31,000, ceiling 62,000 | 56,858 logic cells (60,672 with buffers and ties), 5,099 flops | first full pass, 846c887 |
 | Input stall on the sustained run | 0 cycles | 0 | bench `test=workload`, 846c887 |
@@ -52,14 +53,14 @@ slow corner (1.08 V, 125 C) with 5% OCV.
 | Utilization over the L | 52% at the floorplan | 51.6% at global placement | first full pass, 846c887 |
 | Outline | 1.6:1, notch 40% x 45% at the north-east | die 3,550 x 2,220 um, notch from (2,130, 1,221) | first synthesis, 98aa73f; kept at the freeze |
 | Routing | Metal1 to Metal5, no violation | no overflow, 0 router violations | first full pass, 846c887 |
-| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | SIGNOFF_IR | first full pass, 846c887 |
+| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | 0.13% on VDD and 0.11% on VSS at 43.7 mW of workload power (typical corner) | first full pass, 846c887 |
 | SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 14 of 17 clock pins; 0.188 ns (map) and 0.514 ns (`u_table_group0.u_coef_bank0`) outside | first full pass, 846c887 |
 | Scan | 9 chains, no clock mixing, shift through every chain | 8 x 624 or 625 flops on `core_clk`, 92 on `apb_clk`; shift simulation passes | first full pass, 846c887 |
 | Four-state run | no unknown control output after reset | passes, 16 outputs | first full pass, 846c887 |
 | IHP and sky130 bit-identical | identical sums and summaries on the sustained run | final IHP netlist and sky130 netlist: 48 beats and 8,197 APB reads identical | first full pass, 846c887 |
 | sky130 reference | synthesized at ss, 1.60 V, 100 C | 68,067 logic cells, WNS -0.785 ns (no wires, SRAM typical view: estimate) | first full pass, 846c887 |
 | Coverage | 90% of lines and branches | 98.3% of lines, 96.7% of branches | sign-off, dfe8920 |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF_VERDICT | first full pass, 846c887 |
+| Sign-off | SIGNOFF PASS in both modes | every check run on the routed GDS in both modes except DRC, which had not finished when this commit was made; fails: slack, electrical, clocks | first full pass, 846c887 |
 
 ## Status
 
@@ -81,7 +82,29 @@ Closed:
 
 Open:
 
-OPEN_LIST
+- Setup timing. Sign-off reads -3.780 ns on the routed block (904 endpoints,
+  TNS -679.4 ns). The worst paths carry the new error sum from the sum bank
+  select to the sum SRAMs, which stand up to 3 mm apart, in one cycle that
+  the SRAM clock's lead shortens. The equalizer (-2.15 ns), slicer (-2.03 ns),
+  channel estimator (-1.74 ns), result stream (-1.46 ns) and error power
+  (-1.14 ns) follow. The placed target of -0.49 ns is missed too: -1.96 ns
+  after the clock tree with placement parasitics.
+- Hold misses by 0.046 ns on 8 scan paths at the fast corner.
+- Slew (84 pins), capacitance (24 pins) and fanout (the roots of three gated
+  clocks in the PLC detector drive 32 loads) break their limits, and 7 clock
+  pins see 209 ps of slew at the typical corner against 150 ps. No repair runs
+  after routing yet: the ECO script (`make eco`) is a first try whose detailed
+  route did not converge on the trial layout.
+- Two of the 17 SRAM clock pins lead their capture flops by 0.188 ns and
+  0.514 ns, outside 0.2 to 0.5 ns.
+- DRC. The sign-off run's layout rule check had not finished on this GDS when
+  the results were committed (its longest partition ran for over two hours on
+  the first routed trial), so the block's DRC is not known. LVS passes.
+- The size, 56,858 logic cells, is 83% over the planned 31,000, because the
+  plan did not count the multipliers that the arithmetic needs.
+- `make signoff` has not yet run end to end from a clean checkout: the first
+  full pass ran by stage targets in a build of its own, and its own checks by
+  hand (run record `2026-12-20-first-full-pass`).
 
 ## Tools
 
