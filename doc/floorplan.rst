@@ -348,10 +348,32 @@ clock are ordered along a serpentine of 100 um bands and cut into chains of
 equal length. The stages of each synchronizer (flops inside an instance named
 ``u_*sync*``) stay together in data order, so that no chain starts or ends
 inside a synchronizer and every stage but the last feeds only the next. Each
-tail replaces the tie cell on its ``scan_out`` port, and ``scan_en`` drives
-every scan enable. At commit 98aa73f the 5,079 flops give eight chains of 623
+tail replaces the tie cell on its ``scan_out`` port through an AND gate with
+``scan_en``, so that ``scan_out`` reads 0 in functional mode, and ``scan_en``
+drives every scan enable. At commit 98aa73f the 5,079 flops give eight chains of 623
 or 624 flops on ``core_clk`` and one of 92 on ``apb_clk``. The chain list
 is written to ``3_3_scan_chains.txt`` in the flow's reports.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge. The tree builder takes it as a buffered
+trunk, with a buffer every 300 um, to the centre of the registers and builds an
+H-tree below it whose nets drive at most 8 loads, the kit's fanout limit. The
+clock gates hang from a separate tree, each with a small tree of its own. On
+the first full pass a flop sits 9 to 10 buffers below the port.
+
+The SRAM clock pins are taken off ``core_clk`` before the tree is built and
+joined to it afterwards (``flow/sram_clock.tcl``). Each SRAM is joined to the
+tree net, through a buffer of its own or straight, that makes its clock lead
+its read-data capture flops by 0.2 to 0.5 ns. The read path, from the clock
+to the read data registered next to the pins, binds, and the lead gives it
+that much more of the period. The address and control inputs give it up, and
+so does the new error sum into the sum SRAMs, which is what limits the lead.
+``scripts/sram_clock_lead.tcl`` checks the leads on the routed block.
+
+After the tree the flow reads the SDC again with ``clock_tree_built`` set, so
+that port budgets count from the built tree, and repairs setup and hold.
 
 Checks
 ------
