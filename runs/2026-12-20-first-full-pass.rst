@@ -132,9 +132,15 @@ Sign-off
    FAIL  slack        36 of 39 items passed
    FAIL  clocks       14 of 16 items passed
 
-DRC had not finished when these results were committed: its partitions had
-run for over 20 minutes, and on the first routed trial the longest ran for
-over two hours. Its result, and with it the run's verdict, is not known.
+DRC had not finished when these results were committed. One of its
+partitions, the kit's maximum rule set, ended after 2,087 s with 0 errors; the
+others were still running after 45 minutes, and on the first routed trial the
+longest ran for over two hours. The DRC result, and with it the run's verdict,
+is not known.
+
+A second run over the function, logic, timing and layout groups with
+``--record`` repeated these results (22 checks pass; slack, clocks and
+electrical are open under signoff/pending) and wrote ``runs/signoff.csv``.
 
 IR drop with the workload's activity at the typical corner, fed at the strap
 crossings that the integration notes assume:

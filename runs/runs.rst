@@ -1,6 +1,10 @@
 Runs
 ====
 
+``signoff.csv`` holds the main figures that sign-off compares later runs
+against. It is written by ``signoff run ... --record``, here on the first full
+pass (every group but the layout rule decks), and is not edited by hand.
+
 One row a flow run that decided something, newest last. Slacks are setup at
 the slow corner unless the row says otherwise; a dash means the stage did not
 produce the figure.
@@ -91,10 +95,10 @@ produce the figure.
      - -
    * - `first full pass <2026-12-20-first-full-pass.rst>`_
      - 846c887 (flow 8ab0121)
-     - GDS and the whole sign-off
-     - -1.96 after the tree (placement parasitics); sign-off: see record
-     - -397 after the tree; sign-off: see record
-     - +0.13 after the tree; sign-off: see record
+     - GDS and every sign-off check but an unfinished DRC
+     - -3.780, sign-off (-1.96 after the tree with placement parasitics)
+     - -679.4, sign-off (-397 after the tree)
+     - -0.046 at the fast corner, sign-off (+0.13 after the tree)
      - 0
      - 0 router violations
      - 0.836 at global placement
