@@ -132,10 +132,10 @@ Sign-off
    FAIL  slack        36 of 39 items passed
    FAIL  clocks       14 of 16 items passed
 
-DRC had not finished when these results were committed. One of its
-partitions, the kit's maximum rule set, ended after 2,087 s with 0 errors; the
-others were still running after 45 minutes, and on the first routed trial the
-longest ran for over two hours. The DRC result, and with it the run's verdict,
+DRC had not finished when these results were committed. Three of its
+partitions ended with 0 errors (the first after 2,087 s, the last after about
+an hour); the others were still running after 65 minutes, and on the first
+routed trial the longest ran for over two hours. The DRC result, and with it the run's verdict,
 is not known.
 
 A second run over the function, logic, timing and layout groups with

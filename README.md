@@ -98,9 +98,10 @@ Open:
 - Two of the 17 SRAM clock pins lead their capture flops by 0.188 ns and
   0.514 ns, outside 0.2 to 0.5 ns.
 - DRC. The sign-off run's layout rule check had not finished on this GDS when
-  the results were committed: one partition (the kit's maximum rule set)
-  ended with 0 errors, and on the first routed trial the longest partition ran
-  for over two hours. The block's DRC is not known. LVS passes.
+  the results were committed: three of its partitions ended with 0 errors
+  after 35 to 60 minutes, the others were still running, and on the first
+  routed trial the longest partition ran for over two hours. The block's DRC
+  is not known. LVS passes.
 - The size, 56,858 logic cells, is 83% over the planned 31,000, because the
   plan did not count the multipliers that the arithmetic needs.
 - `make signoff` has not yet run end to end from a clean checkout: the first
