@@ -249,7 +249,7 @@ ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - 0 ``PLC_LOCKED``, 1 ``COEF_INIT_BUSY``, 2 ``MEASURING``, 3 ``SWEEP_ACTIVE``, 15:8 sweep symbol ``j`` (stops at 128), 22:16 ``c mod 128``
+     - 0 ``PLC_LOCKED``, 1 ``COEF_INIT_BUSY``, 2 ``MEASURING``, 3 ``SWEEP_ACTIVE``, 15:8 sweep symbol ``j`` (stops at 144), 22:16 ``c mod 128``
    * - 0x0010
      - ``COEF_INIT_VALUE``
      - RW
@@ -398,6 +398,9 @@ Requests that meet
        map word is read (with the beat whose ``k[2:1]`` is 0).
    * - ``CONTROL`` or point registers changed during a measurement
      - Taken at the next symbol's first beat.
+   * - ``CONTROL.WINDOW`` changed in the 8K mode
+     - The first symbol with the new window starts the first sweep again,
+       with interpolation, from the coefficients that the table holds.
    * - ``COEF_INIT`` during traffic
      - Pilot updates and interpolation writes during the 1,024 cycles are
        dropped, the pipeline reads old or initialized values, and host

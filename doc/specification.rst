@@ -100,9 +100,11 @@ pilots, where ``c`` is the symbol count since lock. A scattered pilot overrides
 the map's class at that subcarrier. In the upstream mode there are no scattered
 pilots.
 
-A subcarrier is a pilot if it is a scattered pilot or of class 1 or 2. It is
-measured if it is not a pilot, its class is 0 and its profile is 1 to 14.
-Only measured subcarriers add to the error sums and the symbol totals.
+A subcarrier is a pilot if it is a scattered pilot or of class 1 or 2. Every
+subcarrier outside the exclusion bands is measured: a pilot, and a data
+subcarrier whose profile is 1 to 14. A subcarrier of class 3 is never
+measured, even where a scattered pilot falls on it. Only measured subcarriers
+add to the error sums and the symbol totals.
 
 Pilot reference signs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -160,9 +162,10 @@ Edges are counted from the rising edge of ``core_clk`` that accepts a beat
    * - 8
      - error power, sum read data registered
    * - 9
-     - lane total, new sum written
+     - lane total, new sum registered beside its macro
    * - 10
-     - both lane totals added into the output register (summary beat 0)
+     - both lane totals added into the output register (summary beat 0), new
+       sum written
    * - 11
      - beat 0 transferred, beat 1 in the output register
    * - 12
@@ -344,7 +347,14 @@ removed corner::
    e_I = z_I - p_I,  e_Q = z_Q - p_Q                       (17-bit)
 
 The slicer runs for every subcarrier. Profiles 0 and 15 slice as profile 14
-and are never measured.
+and are never measured on a data subcarrier.
+
+A pilot is compared with its reference point ``2 * s(k)`` instead of a sliced
+point, and its error is scaled back by the pilot boost, so that its power is
+on the same scale as a data subcarrier's::
+
+   e_I = (z_I - s(k) * 2^14) >>> 1
+   e_Q = z_Q >>> 1
 
 Error power and sums
 ~~~~~~~~~~~~~~~~~~~~
@@ -367,8 +377,10 @@ Channel estimator
 The coefficient table holds the zero-forcing coefficient ``W = 1/H`` of every
 subcarrier in the window. Every pilot updates its own coefficient by one Newton
 step of the reciprocal, smoothed with the step ``2^-m``
-(``CONTROL.SMOOTH_SHIFT``). With ``W`` the coefficient read for the pilot and
-``z`` its derotated value::
+(``CONTROL.SMOOTH_SHIFT``). While the first sweep runs, a scattered pilot takes
+the whole step (``m = 0``), so an entry takes the full estimate at its first
+pilot and is smoothed only from its next one on. With ``W`` the coefficient
+read for the pilot and ``z`` its derotated value::
 
    e_I = 2^14 - s(k)*z_I
    e_Q = continuous ? 0 : -s(k)*z_Q
@@ -401,16 +413,26 @@ gets::
    A    = (W'(p1) - W'(p0)) * R(d)                          (per component)
    W(q) = sat16(W'(p0) + ((A * (q - p0) + 2^15) >>> 16))
 
-In the downstream mode ``q`` is written only while it has not had a scattered
-pilot of its own since the sweep began, that is while
-``((q - sweep_phase) mod 128) > j``, where ``j`` is the symbol count since the
-sweep began and ``sweep_phase`` is ``(SP_OFFSET + c) mod 128`` in that first
-symbol. The first sweep begins with the first symbol after the lock, and
-again with the first symbol that starts after a ``COEF_INIT`` has finished. It
-ends after 128 symbols. After it, ``W`` changes only at
-pilots, so interpolation never overwrites a smoothed value. Subcarriers below
-the first anchor or above the last anchor of a symbol keep their coefficient.
-Anchors more than 128 apart are not interpolated between.
+The first sweep lasts 144 symbols, a lead-in of 16 symbols followed by the
+128 symbols of the pilot pattern. With ``j`` the symbol count since the sweep
+began, ``sweep_phase = (SP_OFFSET + c) mod 128`` in its first symbol and
+``o = (q - sweep_phase) mod 128``, subcarrier ``q`` gets the pilot that counts
+as its own in symbol ``v = o + 128`` if ``o < 16`` and ``v = o`` otherwise. In
+the downstream mode ``q`` is written by interpolation while ``v > j``. During
+the lead-in every subcarrier between two anchors is therefore interpolated, and
+the anchors, each a whole Newton step from the previous interpolation, converge
+to ``1/H`` before the first entry keeps its own value. The lead-in brings the
+anchors from ``|1 - W * H| = 0.9`` to below ``2^-10`` with one lane, which
+steps each parity every other symbol.
+
+The first sweep begins with the first symbol after the lock, with the first
+symbol that starts after a ``COEF_INIT`` has finished, and with the first
+symbol whose window (``CONTROL.WINDOW`` with ``CONTROL.FFT_8K``) differs from
+the symbol before, because the table then holds the other window's
+coefficients. After the first sweep ``W`` changes only at pilots, so
+interpolation never overwrites a smoothed value. Subcarriers below the first
+anchor or above the last anchor of a symbol keep their coefficient. Anchors
+more than 128 apart are not interpolated between.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``. Every
 coefficient write of a symbol is complete 160 cycles after the window's last

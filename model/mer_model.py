@@ -49,6 +49,8 @@ RESET_VALUES = {
 COEF_INIT_CYCLES = 1024
 COEF_WRITE_CYCLES = 160
 PHASE_GAP_CYCLES = 65
+SWEEP_LEAD_IN = 16
+SWEEP_SYMBOLS = 128 + SWEEP_LEAD_IN
 POINT_MARGIN = 32
 
 # Slicer constants per profile: levels I, levels Q, corner, D_b, G_b
@@ -195,6 +197,11 @@ def interpolate(w_start, w_end, distance, offset):
     return sat(w_start + ((slope * offset + 32768) >> 16), 16)
 
 
+def own_pilot_symbol(q, sweep_phase):
+    offset = (q - sweep_phase) & 127
+    return offset + 128 if offset < SWEEP_LEAD_IN else offset
+
+
 def cordic_angle(t_i, t_q):
     x, y, angle = wrap(t_i, 28), wrap(t_q, 28), 0
     if x < 0:
@@ -275,6 +282,7 @@ class MerModel:
         self.sweep_active = False
         self.sweep_symbol = 0
         self.sweep_phase = 0
+        self.previous_window = 0
 
         self.last_phase = 0
         self.applied_phase = 0
@@ -404,7 +412,7 @@ class MerModel:
                 raise ModelError("COEF_INIT_BUSY depends on APB timing")
             c_field = self.current_c & 127 if self.locked else 0
             return (int(self.locked) | int(self.measuring) << 2 | int(self.sweep_active) << 3
-                    | min(self.sweep_symbol, 128) << 8 | c_field << 16)
+                    | min(self.sweep_symbol, SWEEP_SYMBOLS) << 8 | c_field << 16)
         if register == REG_SYMBOL_COUNT:
             return self.symbol_count & 0xFFFF
         if register == REG_PHASE:
@@ -508,14 +516,18 @@ class MerModel:
             symbol.scattered_phase = (sp_offset + symbol.c) & 127
 
         # Advance the first sweep
-        if self.sweep_pending:
+        # A new window finds the other window's coefficients in the table, so it starts
+        # the sweep again.
+        window_changed = symbol.window != self.previous_window
+        self.previous_window = symbol.window
+        if self.sweep_pending or window_changed:
             self.sweep_pending = False
             self.sweep_active = True
             self.sweep_symbol = 0
             self.sweep_phase = (sp_offset + symbol.c) & 127
         elif self.sweep_active:
             self.sweep_symbol += 1
-            if self.sweep_symbol >= 128:
+            if self.sweep_symbol >= SWEEP_SYMBOLS:
                 self.sweep_active = False
         symbol.sweep_active = self.sweep_active
         symbol.sweep_symbol = self.sweep_symbol
@@ -615,7 +627,7 @@ class MerModel:
             profile = entry & 15
             scattered = scattered_phase is not None and (k - scattered_phase) & 127 == 0
             pilot = scattered or kind == 1 or kind == 2
-            measured = not pilot and kind == 0 and 1 <= profile <= 14
+            measured = kind != 3 and (pilot or 1 <= profile <= 14)
 
             # Equalize and derotate
             y_i, y_q = equalize(x_i[k], x_q[k], weight[0], weight[1])
@@ -623,9 +635,13 @@ class MerModel:
 
             # Slice and accumulate
             power = 0
-            if measured:
+            sign = PILOT_SIGNS[k]
+            if measured and pilot:
+                power = error_power((z_i - sign * 16384) >> 1, z_q >> 1)
+            elif measured:
                 p_i, p_q = slice_point(z_i, z_q, profile)
                 power = error_power(z_i - p_i, z_q - p_q)
+            if measured:
                 total += power
                 count += 1
             if write_sums and (measured or not sparse):
@@ -638,13 +654,13 @@ class MerModel:
                 sums[r] = usat(old + power, 32)
 
             # Track the pilots
-            sign = PILOT_SIGNS[k]
             if kind == 1 and not scattered:
                 cpe_i += sign * y_i
                 cpe_q += sign * y_q
             if pilot:
                 continuous = kind == 1 and not scattered
-                updated = newton_update(weight[0], weight[1], z_i, z_q, sign, shift, continuous)
+                step = 0 if scattered and symbol.sweep_active else shift
+                updated = newton_update(weight[0], weight[1], z_i, z_q, sign, step, continuous)
                 pilot_writes[r] = updated
                 if (scattered and scattered_anchors) or (kind == 2 and upstream):
                     anchors.append((r, updated))
@@ -662,7 +678,7 @@ class MerModel:
             for q in range(start + 1, end):
                 if self.lanes == 1 and q & 1 != symbol.parity:
                     continue
-                if check_visits and (q - symbol.sweep_phase) & 127 <= symbol.sweep_symbol:
+                if check_visits and own_pilot_symbol(q, symbol.sweep_phase) <= symbol.sweep_symbol:
                     continue
                 interpolated[q] = (interpolate(w_start[0], w_end[0], distance, q - start),
                                    interpolate(w_start[1], w_end[1], distance, q - start))

@@ -384,9 +384,15 @@ module channel_estimator #(
     end
   end
 
+  // Count the lead-in's pilots again at the sweep's end
+  // The first 16 offsets of the pattern are visited during the lead-in, while the
+  // anchors still converge, so their own pilot is the one 128 symbols later.
+  logic [7:0] own_pilot_symbol;
+
   assign previous_distance = stage10_index - previous_index;
   assign sweep_offset      = 7'(stage10_index) - stage10_sweep_phase;
-  assign unswept           = {1'b0, sweep_offset} > stage10_sweep_index;
+  assign own_pilot_symbol  = {sweep_offset < 7'd16, sweep_offset};
+  assign unswept           = own_pilot_symbol > stage10_sweep_index;
   assign covered           = ~stage10_upstream & ~stage10_anchor & previous_valid & (previous_distance < 12'd128) & (previous_index < 12'd3968) & unswept;
   assign newton_request    = stage10_valid & stage10_update & ~covered;
 
@@ -643,7 +649,7 @@ module channel_estimator #(
   assign step_offset       = 7'({step_remaining, 1'b0} - 8'd1 + 8'(step_first_two));
   assign step_index        = step_start + 12'(step_offset);
   assign step_sweep_offset = 7'(step_index) - step_sweep_phase;
-  assign step_write        = step_upstream | ({1'b0, step_sweep_offset} > step_sweep_index);
+  assign step_write        = step_upstream | ({step_sweep_offset < 7'd16, step_sweep_offset} > step_sweep_index);
   assign step_reciprocal   = reciprocal_table[step_span];
   assign step_weight       = 17'(signed'({1'b0, step_reciprocal}) * signed'({1'b0, step_offset}));
 

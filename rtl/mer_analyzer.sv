@@ -378,10 +378,10 @@ module mer_analyzer #(
   logic [31:0] coef_write_data   [2];
   logic        sum_read_valid    [2];
   logic [11:0] sum_read_window_index [2];
-  logic [31:0] sum_read_data     [2];
   logic        sum_write_valid   [2];
   logic [11:0] sum_write_window_index [2];
-  logic [31:0] sum_write_data    [2];
+  logic        sum_write_first   [2];
+  logic [23:0] sum_write_power   [2];
 
   // Group requests and read data
   logic        group_coef_read_valid   [2];
@@ -392,10 +392,10 @@ module mer_analyzer #(
   logic [31:0] group_coef_write_data   [2];
   logic        group_sum_read_valid    [2];
   logic [11:0] group_sum_read_window_index [2];
-  logic [31:0] group_sum_read_data     [2];
   logic        group_sum_write_valid   [2];
   logic [11:0] group_sum_write_window_index [2];
-  logic [31:0] group_sum_write_data    [2];
+  logic        group_sum_write_first   [2];
+  logic [23:0] group_sum_write_power   [2];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     mer_lane u_lane (
@@ -422,10 +422,10 @@ module mer_analyzer #(
       .point_record           (point_record[lane]),
       .sum_read_valid         (sum_read_valid[lane]),
       .sum_read_window_index  (sum_read_window_index[lane]),
-      .sum_read_data          (sum_read_data[lane]),
       .sum_write_valid        (sum_write_valid[lane]),
       .sum_write_window_index (sum_write_window_index[lane]),
-      .sum_write_data         (sum_write_data[lane]),
+      .sum_write_first        (sum_write_first[lane]),
+      .sum_write_power        (sum_write_power[lane]),
       .lane_total             (lane_total[lane]),
       .lane_count             (lane_count[lane]),
       .lane_totals_ready      (lane_totals_ready[lane])
@@ -465,7 +465,8 @@ module mer_analyzer #(
     assign sum_read_window_index[1]  = '0;
     assign sum_write_valid[1]        = 1'b0;
     assign sum_write_window_index[1] = '0;
-    assign sum_write_data[1]         = '0;
+    assign sum_write_first[1]        = 1'b0;
+    assign sum_write_power[1]        = '0;
   end
 
   // Route requests to the group of their window index
@@ -473,20 +474,14 @@ module mer_analyzer #(
   // Delay the group select to the edge after the read data
   logic coef_read_group_q1;
   logic coef_read_group_q;
-  logic sum_read_group_q1;
-  logic sum_read_group_q;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       coef_read_group_q1 <= 1'b0;
       coef_read_group_q  <= 1'b0;
-      sum_read_group_q1  <= 1'b0;
-      sum_read_group_q   <= 1'b0;
     end else begin
       coef_read_group_q1 <= coef_read_window_index[0][0];
       coef_read_group_q  <= coef_read_group_q1;
-      sum_read_group_q1  <= sum_read_window_index[0][0];
-      sum_read_group_q   <= sum_read_group_q1;
     end
   end
 
@@ -500,10 +495,10 @@ module mer_analyzer #(
       assign group_coef_write_data[group]         = coef_write_data[group];
       assign group_sum_read_valid[group]          = sum_read_valid[group];
       assign group_sum_read_window_index[group]   = sum_read_window_index[group];
-      assign sum_read_data[group]                 = group_sum_read_data[group];
       assign group_sum_write_valid[group]         = sum_write_valid[group];
       assign group_sum_write_window_index[group]  = sum_write_window_index[group];
-      assign group_sum_write_data[group]          = sum_write_data[group];
+      assign group_sum_write_first[group]         = sum_write_first[group];
+      assign group_sum_write_power[group]         = sum_write_power[group];
     end else begin : gen_routed
       assign group_coef_read_valid[group]         = coef_read_valid[0] & (coef_read_window_index[0][0] == group[0]);
       assign group_coef_read_window_index[group]  = coef_read_window_index[0];
@@ -514,15 +509,14 @@ module mer_analyzer #(
       assign group_sum_read_window_index[group]   = sum_read_window_index[0];
       assign group_sum_write_valid[group]         = sum_write_valid[0] & (sum_write_window_index[0][0] == group[0]);
       assign group_sum_write_window_index[group]  = sum_write_window_index[0];
-      assign group_sum_write_data[group]          = sum_write_data[0];
+      assign group_sum_write_first[group]         = sum_write_first[0];
+      assign group_sum_write_power[group]         = sum_write_power[0];
     end
   end
 
   if (LANES == 1) begin : gen_routed_read_data
     assign coef_read_data[0] = coef_read_group_q ? group_coef_read_data[1] : group_coef_read_data[0];
-    assign sum_read_data[0]  = sum_read_group_q ? group_sum_read_data[1] : group_sum_read_data[0];
     assign coef_read_data[1] = '0;
-    assign sum_read_data[1]  = '0;
   end
 
   table_ports u_table_group0 (
@@ -542,11 +536,11 @@ module mer_analyzer #(
     .sum_read_valid      (group_sum_read_valid[0]),
     .sum_read_bank       (group_sum_read_window_index[0][1]),
     .sum_read_address    (group_sum_read_window_index[0][11:2]),
-    .sum_read_data       (group_sum_read_data[0]),
     .sum_write_valid     (group_sum_write_valid[0]),
     .sum_write_bank      (group_sum_write_window_index[0][1]),
     .sum_write_address   (group_sum_write_window_index[0][11:2]),
-    .sum_write_data      (group_sum_write_data[0]),
+    .sum_write_first     (group_sum_write_first[0]),
+    .sum_write_power     (group_sum_write_power[0]),
     .host_request        (table_host_request[0]),
     .host_write          (table_host_write),
     .host_table          (table_host_table),
@@ -575,11 +569,11 @@ module mer_analyzer #(
     .sum_read_valid      (group_sum_read_valid[1]),
     .sum_read_bank       (group_sum_read_window_index[1][1]),
     .sum_read_address    (group_sum_read_window_index[1][11:2]),
-    .sum_read_data       (group_sum_read_data[1]),
     .sum_write_valid     (group_sum_write_valid[1]),
     .sum_write_bank      (group_sum_write_window_index[1][1]),
     .sum_write_address   (group_sum_write_window_index[1][11:2]),
-    .sum_write_data      (group_sum_write_data[1]),
+    .sum_write_first     (group_sum_write_first[1]),
+    .sum_write_power     (group_sum_write_power[1]),
     .host_request        (table_host_request[1]),
     .host_write          (table_host_write),
     .host_table          (table_host_table),

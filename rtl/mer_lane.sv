@@ -29,10 +29,10 @@ module mer_lane (
 
   output logic                     sum_read_valid,
   output logic [11:0]              sum_read_window_index,
-  input  logic [31:0]              sum_read_data,
   output logic                     sum_write_valid,
   output logic [11:0]              sum_write_window_index,
-  output logic [31:0]              sum_write_data,
+  output logic                     sum_write_first,
+  output logic [23:0]              sum_write_power,
 
   output logic [35:0]              lane_total,
   output logic [12:0]              lane_count,
@@ -167,7 +167,7 @@ module mer_lane (
   assign scattered_update    = scattered_stage & scattered_enable_stage[2];
   assign update              = scattered_update | continuous | host_pilot;
   assign anchor              = upstream_stage[2] ? host_pilot : (scattered_update & sweep_active_stage[2]);
-  assign measured_subcarrier = ~scattered_stage & (map_class == 2'd0) & (map_profile != 4'd0) & (map_profile != 4'd15);
+  assign measured_subcarrier = (map_class != 2'd3) & (update | ((map_profile != 4'd0) & (map_profile != 4'd15)));
 
   logic        continuous_stage          [3:6];
   logic        update_stage              [3:6];
@@ -273,6 +273,7 @@ module mer_lane (
   );
 
   // Send the pilot sample and the point record, edge 6
+  // A scattered pilot of the first sweep takes the whole Newton step.
   assign pilot_sample.valid        = valid_stage[6];
   assign pilot_sample.window_first = window_first_stage[6];
   assign pilot_sample.window_index = window_index_stage[6];
@@ -284,7 +285,7 @@ module mer_lane (
   assign pilot_sample.z_q          = z_q;
   assign pilot_sample.w_i          = coefficient_stage[6][15:0];
   assign pilot_sample.w_q          = coefficient_stage[6][31:16];
-  assign pilot_sample.smooth_shift = smooth_shift_stage[6];
+  assign pilot_sample.smooth_shift = (anchor_stage[6] & ~upstream_stage[6]) ? 3'd0 : smooth_shift_stage[6];
   assign pilot_sample.upstream     = upstream_stage[6];
   assign pilot_sample.sweep_index  = sweep_index_stage[6];
   assign pilot_sample.sweep_phase  = sweep_phase_stage[6];
@@ -300,6 +301,8 @@ module mer_lane (
     .clk       (clk),
     .rst_n     (rst_n),
     .profile   (profile_stage[4]),
+    .pilot     (update_stage[6]),
+    .negative  (negative_stage[6]),
     .rotated_i (rotated_i),
     .rotated_q (rotated_q),
     .z_i       (z_i),
@@ -324,18 +327,15 @@ module mer_lane (
   assign sum_read_valid        = valid_stage[6] & measured_stage[6] & ~first_visit_stage[6];
   assign sum_read_window_index = window_index_stage[6];
 
-  // Update the sum, written at edge 9
+  // Send the power to the sum bank, which adds it beside the macro at edge 9
   logic [23:0] counted_power;
-  logic [31:0] previous_sum;
-  logic [32:0] next_sum;
 
   assign counted_power = measured_subcarrier_stage[8] ? power : 24'd0;
-  assign previous_sum  = first_visit_stage[8] ? 32'd0 : sum_read_data;
-  assign next_sum      = 33'(previous_sum) + 33'(counted_power);
 
   assign sum_write_valid        = valid_stage[8] & measured_stage[8];
   assign sum_write_window_index = window_index_stage[8];
-  assign sum_write_data         = next_sum[32] ? 32'hffffffff : next_sum[31:0];
+  assign sum_write_first        = first_visit_stage[8];
+  assign sum_write_power        = counted_power;
 
   // Add up the lane total, edge 9
   logic [35:0] total_base;

@@ -248,8 +248,15 @@ module sc_input #(
   logic [7:0] sweep_index_next;
   logic [6:0] sweep_phase_next;
 
-  assign sweep_restart     = sweep_pending | plc_lock_event | coef_init_done;
-  assign sweep_active_next = sweep_restart | (symbol_context.sweep_active & (symbol_context.sweep_index != 8'd127));
+  // Restart the sweep on a new window
+  // The table then holds the other window's coefficients.
+  logic window_next;
+  logic window_change;
+
+  assign window_next       = control_window & control_fft_8k;
+  assign window_change     = window_next != symbol_context.window;
+  assign sweep_restart     = sweep_pending | plc_lock_event | coef_init_done | window_change;
+  assign sweep_active_next = sweep_restart | (symbol_context.sweep_active & (symbol_context.sweep_index != 8'd143));
   assign sweep_phase_next  = sweep_restart ? sp_offset + cycle_next : symbol_context.sweep_phase;
 
   always_comb begin
@@ -282,7 +289,7 @@ module sc_input #(
       symbol_context.number           <= number_next;
       symbol_context.upstream         <= control_upstream;
       symbol_context.fft_8k           <= control_fft_8k;
-      symbol_context.window           <= control_window & control_fft_8k;
+      symbol_context.window           <= window_next;
       symbol_context.smooth_shift     <= control_smooth_shift;
       symbol_context.sp_offset        <= sp_offset;
       symbol_context.point_first      <= point_first;

@@ -4,6 +4,8 @@ module slicer (
   input  logic               clk,
   input  logic               rst_n,
   input  logic [3:0]         profile,
+  input  logic               pilot,
+  input  logic               negative,
   input  logic signed [18:0] rotated_i,
   input  logic signed [18:0] rotated_q,
   input  logic signed [15:0] z_i,
@@ -314,10 +316,22 @@ module slicer (
     end
   end
 
+  // Compare a pilot with its reference and scale the boost back
+  logic signed [17:0] reference_error_i;
+  logic signed [16:0] pilot_error_i;
+  logic signed [16:0] pilot_error_q;
+
+  assign reference_error_i = negative ? 18'(z_i) + 18'sd16384 : 18'(z_i) - 18'sd16384;
+  assign pilot_error_i     = 17'(reference_error_i >>> 1);
+  assign pilot_error_q     = 17'(z_q >>> 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_i <= '0;
       error_q <= '0;
+    end else if (pilot) begin
+      error_i <= pilot_error_i;
+      error_q <= pilot_error_q;
     end else begin
       error_i <= 17'(z_i) - point_i;
       error_q <= 17'(z_q) - point_q;

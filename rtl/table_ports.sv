@@ -21,12 +21,12 @@ module table_ports (
   input  logic        sum_read_valid,
   input  logic        sum_read_bank,
   input  logic [9:0]  sum_read_address,
-  output logic [31:0] sum_read_data,
 
   input  logic        sum_write_valid,
   input  logic        sum_write_bank,
   input  logic [9:0]  sum_write_address,
-  input  logic [31:0] sum_write_data,
+  input  logic        sum_write_first,
+  input  logic [23:0] sum_write_power,
 
   input  logic        host_request,
   input  logic        host_write,
@@ -67,13 +67,45 @@ module table_ports (
 
   assign coef_read_meets_init = coef_init_active & (coef_read_address == coef_init_address);
 
+  // Add the power to the old sum beside each sum macro, edge 9
+  // Each bank adds its own read data and writes the new sum from its own register at
+  // edge 10, so the sum never travels between the macros and the lane.
+  logic [1:0]       sum_next_valid;
+  logic [1:0][9:0]  sum_next_address;
+  logic [1:0][31:0] sum_next_data;
+  logic [1:0][31:0] sum_bank_read_data;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : gen_sum_update
+    logic        load;
+    logic [31:0] previous;
+    logic [32:0] total;
+
+    assign load     = sum_write_valid & (sum_write_bank == bank[0]);
+    assign previous = sum_write_first ? 32'd0 : sum_bank_read_data[bank];
+    assign total    = 33'(previous) + 33'(sum_write_power);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_next_valid[bank]   <= 1'b0;
+        sum_next_address[bank] <= '0;
+        sum_next_data[bank]    <= '0;
+      end else begin
+        sum_next_valid[bank] <= load;
+        if (load) begin
+          sum_next_address[bank] <= sum_write_address;
+          sum_next_data[bank]    <= total[32] ? 32'hffffffff : total[31:0];
+        end
+      end
+    end
+  end
+
   // Pick the pipeline's accesses to the host's table
   assign pipe_read_valid    = host_table ? sum_read_valid : coef_read_valid;
   assign pipe_read_bank     = host_table ? sum_read_bank : coef_read_bank;
   assign pipe_read_address  = host_table ? sum_read_address : coef_read_address;
-  assign pipe_write_valid   = host_table ? sum_write_valid : coef_write_live;
-  assign pipe_write_bank    = host_table ? sum_write_bank : coef_write_bank;
-  assign pipe_write_address = host_table ? sum_write_address : coef_write_address;
+  assign pipe_write_valid   = host_table ? sum_next_valid[host_bank] : coef_write_live;
+  assign pipe_write_bank    = host_table ? host_bank : coef_write_bank;
+  assign pipe_write_address = host_table ? sum_next_address[host_bank] : coef_write_address;
 
   // Compare them with the host's bank and entry
   assign read_port_busy        = pipe_read_valid & (pipe_read_bank == host_bank);
@@ -156,21 +188,20 @@ module table_ports (
   logic [1:0][9:0]  sum_bank_write_address;
   logic [1:0][31:0] sum_bank_write_data;
   logic [1:0][3:0]  sum_bank_write_strobe;
-  logic [1:0][31:0] sum_bank_read_data;
 
   for (genvar bank = 0; bank < 2; bank++) begin : gen_sum_bank
     logic host_here;
 
     assign host_here            = host_table & (host_bank == bank[0]);
     assign sum_pipe_read[bank]  = sum_read_valid & (sum_read_bank == bank[0]);
-    assign sum_pipe_write[bank] = sum_write_valid & (sum_write_bank == bank[0]);
+    assign sum_pipe_write[bank] = sum_next_valid[bank];
 
     assign sum_bank_read_enable[bank]  = sum_pipe_read[bank] | (host_read_grant & host_here);
     assign sum_bank_read_address[bank] = sum_pipe_read[bank] ? sum_read_address : host_address;
 
     assign sum_bank_write_enable[bank]  = sum_pipe_write[bank] | (host_write_grant & host_here);
-    assign sum_bank_write_address[bank] = sum_pipe_write[bank] ? sum_write_address : host_address;
-    assign sum_bank_write_data[bank]    = sum_pipe_write[bank] ? sum_write_data : host_write_data;
+    assign sum_bank_write_address[bank] = sum_pipe_write[bank] ? sum_next_address[bank] : host_address;
+    assign sum_bank_write_data[bank]    = sum_pipe_write[bank] ? sum_next_data[bank] : host_write_data;
     assign sum_bank_write_strobe[bank]  = sum_pipe_write[bank] ? 4'hF : host_strobe;
   end
 
@@ -201,8 +232,6 @@ module table_ports (
   logic coef_read_bank_q2;
   logic coef_read_bypass_q1;
   logic coef_read_bypass_q2;
-  logic sum_read_bank_q1;
-  logic sum_read_bank_q2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,20 +239,15 @@ module table_ports (
       coef_read_bank_q2   <= 1'b0;
       coef_read_bypass_q1 <= 1'b0;
       coef_read_bypass_q2 <= 1'b0;
-      sum_read_bank_q1    <= 1'b0;
-      sum_read_bank_q2    <= 1'b0;
     end else begin
       coef_read_bank_q1   <= coef_read_bank;
       coef_read_bank_q2   <= coef_read_bank_q1;
       coef_read_bypass_q1 <= coef_read_meets_init;
       coef_read_bypass_q2 <= coef_read_bypass_q1;
-      sum_read_bank_q1    <= sum_read_bank;
-      sum_read_bank_q2    <= sum_read_bank_q1;
     end
   end
 
   assign coef_read_data = coef_read_bypass_q2 ? coef_init_data : coef_bank_read_data[coef_read_bank_q2];
-  assign sum_read_data  = sum_bank_read_data[sum_read_bank_q2];
 
   // Complete host accesses
   // A write is done on the edge that performs it, a read one edge later with its data.
