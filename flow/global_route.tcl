@@ -44,14 +44,15 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Repair slew, capacitance and hold on a first global route
+# Repair slew, capacitance, setup and hold on a first global route
 # The placement estimate misses the detours of the routed wires: on a routed trial the SRAM
-# data inputs broke their 0.6 ns slew limit, and hold on scan paths missed by up to 0.4 ns at
-# sign-off after a margin of 0.03 ns at the clock tree. Setup is left alone here because it
-# reads pessimistic on global-route wires. The flow's own global route follows from scratch.
+# data inputs broke their 0.6 ns slew limit, hold on scan paths missed by up to 0.4 ns at
+# sign-off after a margin of 0.03 ns at the clock tree, and setup lost 0.5 to 1.8 ns from the
+# tree to sign-off. The flow's own global route follows from scratch.
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 repair_design -verbose
+repair_timing -setup -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
