@@ -155,17 +155,29 @@ module result_stream (
   end
 
   // Hold one waiting summary
+  // The beats load whenever a summary arrives and none is held, whether or not the summary
+  // goes straight out, so res_tready reaches their 128 enables only through take_held.
+  logic hold_beats;
+
+  assign hold_beats = summary_valid & (~held_valid | take_held);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
-      held_beat0 <= 64'd0;
-      held_beat1 <= 64'd0;
     end else if (hold_summary) begin
       held_valid <= 1'b1;
-      held_beat0 <= summary_beat0;
-      held_beat1 <= summary_beat1;
     end else if (take_held) begin
       held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_beat0 <= 64'd0;
+      held_beat1 <= 64'd0;
+    end else if (hold_beats) begin
+      held_beat0 <= summary_beat0;
+      held_beat1 <= summary_beat1;
     end
   end
 
@@ -183,11 +195,21 @@ module result_stream (
   end
 
   // Count drops
-  // A drop in the cycle of a clear is kept, so the clear loses no event.
+  // A lost summary is counted one edge later, which keeps res_tready off the counter. A drop
+  // in the cycle of a clear is kept, so the clear loses no event.
+  logic        summary_lost_q;
   logic [16:0] summary_drops_next;
   logic [16:0] point_drops_next;
 
-  assign summary_drops_next = {1'b0, drop_count_clear ? 16'd0 : summary_drops} + {16'd0, summary_lost};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      summary_lost_q <= 1'b0;
+    end else begin
+      summary_lost_q <= summary_lost;
+    end
+  end
+
+  assign summary_drops_next = {1'b0, drop_count_clear ? 16'd0 : summary_drops} + {16'd0, summary_lost_q};
   assign point_drops_next   = {1'b0, drop_count_clear ? 16'd0 : point_drops} + {15'd0, point_lost};
 
   always_ff @(posedge clk or negedge rst_n) begin
