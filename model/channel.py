@@ -43,6 +43,8 @@ class Channel:
                  phase_step=0.004, phase_jitter=0.001, spacing=50e3):
         self.random = np.random.default_rng(seed)
         self.size = size
+        self.gain = gain
+        self.spacing = spacing
         self.index = np.arange(size)
         self.response = np.full(size, gain, dtype=complex)
         if echo:
@@ -53,6 +55,11 @@ class Channel:
         self.phase_step = phase_step
         self.phase_jitter = phase_jitter
         self.signs = np.array(PILOT_SIGNS[:size], dtype=float)
+
+    def set_echo(self, start, delay, level_db, phase=0.0):
+        """Give the subcarriers from start on an echo of their own."""
+        ripple = np.exp(1j * phase - 2j * np.pi * self.index[start:] * self.spacing * delay)
+        self.response[start:] = self.gain * (1 + 10 ** (level_db / 20) * ripple)
 
     def transmit(self, subcarrier_map, scattered_phase=None, plc_start=None, preamble_symbol=None):
         """Return the transmitted values of one symbol at unit average data power."""

@@ -9,7 +9,7 @@ from concurrent.futures import ProcessPoolExecutor
 
 from channel import Channel, symbol_beats
 from mer_model import (REG_COEF_INIT_VALUE, REG_COMMAND, REG_CONTROL, REG_PLC_START,
-                       REG_SP_OFFSET, MerModel)
+                       REG_SP_OFFSET, SWEEP_SYMBOLS, MerModel)
 
 SP_OFFSET = 21
 PLC_START = 4088
@@ -41,8 +41,8 @@ def reading(records):
     return 10 * math.log10(count * (1 << 20) / total)
 
 
-def run(label, interpolate_every_symbol, shift, sweeps, mer_db, profile, drift):
-    model = MerModel(2, interpolate_every_symbol=interpolate_every_symbol)
+def run(label, interpolate_every_symbol, shift, sweeps, mer_db, profile, drift, options):
+    model = MerModel(2, interpolate_every_symbol=interpolate_every_symbol, **options)
     channel = Channel(seed=808, echo=True, mer_db=mer_db, phase_step=drift,
                       phase_jitter=drift / 4)
     entries = study_map(profile)
@@ -69,17 +69,18 @@ def run(label, interpolate_every_symbol, shift, sweeps, mer_db, profile, drift):
     if not model.locked:
         raise RuntimeError(f"{label}: no lock, score {model.plc_score}")
 
-    # Measure eight symbols after each sweep
+    # Measure eight symbols after each sweep, the first sweep with its lead-in
     readings = []
 
     def take_reading():
         readings.append(reading(model.take_records()))
         print(f"  {label}: sweep {len(readings)} reads {readings[-1]:.1f} dB", flush=True)
 
-    for c in range(128 * sweeps + MEASURED_SYMBOLS):
-        if c % 128 == 0 and c:
+    starts = [SWEEP_SYMBOLS + 128 * n for n in range(sweeps)]
+    for c in range(starts[-1] + MEASURED_SYMBOLS):
+        if c in starts:
             model.apb_write(REG_COMMAND, 1)
-        if c % 128 == MEASURED_SYMBOLS and c > 128:
+        elif c - MEASURED_SYMBOLS in starts:
             model.apb_write(REG_COMMAND, 2)
             take_reading()
         send(c)
@@ -95,21 +96,25 @@ def main():
     parser.add_argument("--drifts", type=float, nargs="+", default=[0.0, 0.004],
                         help="common phase steps in rad a symbol")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--proposed", action="store_true",
+                        help="leave continuous pilots out of interpolation and hold the end anchors to the edges")
     arguments = parser.parse_args()
+    options = {"interpolate_continuous": False, "hold_edges": True} if arguments.proposed else {}
 
     # 64-QAM by default, because the slicer's reading saturates near 36 dB at 4096-QAM
     started = time.time()
     runs = [(every, shift, drift) for drift in arguments.drifts for shift in (0, 2)
             for every in (False, True)]
     print(f"echo study: profile {arguments.profile}, echo 0.5 us at -25 dBc, "
-          f"noise MER {arguments.mer:.1f} dB, {arguments.sweeps} sweeps, {len(runs)} runs", flush=True)
+          f"noise MER {arguments.mer:.1f} dB, {arguments.sweeps} sweeps, {len(runs)} runs"
+          f"{', proposed acquisition rule' if arguments.proposed else ''}", flush=True)
 
     def label(every, shift, drift):
         return f"{'every symbol' if every else 'first sweep'}, shift {shift}, drift {drift:g}"
 
     with ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {key: pool.submit(run, label(*key), key[0], key[1], arguments.sweeps,
-                                    arguments.mer, arguments.profile, key[2])
+                                    arguments.mer, arguments.profile, key[2], options)
                    for key in runs}
         results = {key: future.result() for key, future in futures.items()}
 

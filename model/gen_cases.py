@@ -291,13 +291,16 @@ def case_plc():
     residues = [(k - sp_offset) % 128 for k in range(4096)]
     candidates = spread(20, 4080, 53, avoid=[(1350, 1372), (2600, 2700)])
     mark(entries, [k for k in candidates if residues[k] > 8], CONTINUOUS)
-    channel = Channel(seed=303, echo=True, mer_db=40.0)
+
+    # At this gain 1/H is about 1.85 against COEF_INIT_VALUE 1.0
+    channel = Channel(seed=303, gain=0.135, echo=True, mer_db=40.0, phase_step=0.004, phase_jitter=0.0)
 
     def transmitted(c, preamble_symbol=None):
         return channel.symbol(entries, scattered_phase=(sp_offset + c) % 128,
                               plc_start=plc_start, preamble_symbol=preamble_symbol)
 
-    case.comment("PLC at 4088, scattered pilots from SP_OFFSET 37, 0.5 us echo at -25 dBc")
+    case.comment("PLC at 4088, scattered pilots from SP_OFFSET 37, 0.5 us echo at -25 dBc, 1/H near 1.85")
+    case.comment("constant carrier offset of 0.004 rad a symbol")
     case.write(REG_CONTROL, PLC_ENABLE | smooth(1))
     case.write(REG_SP_OFFSET, sp_offset)
     case.write(REG_PLC_START, plc_start)
@@ -321,20 +324,20 @@ def case_plc():
             raise RuntimeError(f"plc: no lock, score {model.plc_score}")
     case.read(REG_STATUS, 0x1)
 
-    case.comment("first sweep, coefficients after three and after six symbols")
+    case.comment("first sweep, coefficients after 3 symbols, after the lead-in and after 20 symbols")
     case.write(REG_POINT_FIRST, 1357)
     case.write(REG_POINT_COUNT, 8)
     case.command(MEASURE_START)
-    for first in (0, 3):
+    for first, last in ((0, 3), (3, 16), (16, 20)):
         beats = []
-        for c in range(first, first + 3):
+        for c in range(first, last):
             beats += symbol_beats(*transmitted(c), IDLE_4K)
         case.stream(beats)
         case.wait(DRAIN_CYCLES)
         case.records()
         case.table("coefs")
+        case.read(REG_STATUS, 0x007FFF0D)
     case.table("sums")
-    case.read(REG_STATUS, 0x007F0005)
 
     # Send the preamble at 2 LSB on I alone, so that every product lies a few LSB from zero
     # and the lock needs all 56 signs right
@@ -345,7 +348,7 @@ def case_plc():
     case.write(REG_PLC_THRESHOLD, 56)
     beats = []
     for j in range(8):
-        x_i, x_q = transmitted(6 + j)
+        x_i, x_q = transmitted(20 + j)
         for i in range(8):
             x_i[plc_start + i] = 2 - 4 * preamble_bit(j, i)
             x_q[plc_start + i] = 0
@@ -399,38 +402,75 @@ def case_upstream():
 
 def case_window8k():
     case = CaseWriter("window8k")
+    sp_offset = 77
+    plc_start = 2600
     entries = new_map(8192, 10)
     mark(entries, range(4096, 8192), DATA, 8)
     mark(entries, range(1500, 1600), EXCLUDED)
+    mark(entries, range(plc_start, plc_start + 8), EXCLUDED)
     mark(entries, range(5000, 5200), EXCLUDED)
-    mark(entries, spread(30, 8180, 97, avoid=[(1500, 1600), (1990, 2010), (5000, 5200),
-                                                  (5990, 6010)]), CONTINUOUS)
-    channel = Channel(seed=505, size=8192, spacing=25e3, mer_db=40.0)
+    mark(entries, spread(30, 8180, 97, avoid=[(1500, 1600), (1990, 2010), (plc_start - 8, plc_start + 16),
+                                                  (5000, 5200), (5990, 6010)]), CONTINUOUS)
+    channel = Channel(seed=505, size=8192, spacing=25e3, echo=True, mer_db=40.0)
+    channel.set_echo(4096, delay=1.3e-6, level_db=-22.0, phase=2.0)
 
-    case.comment("8K channel, window 0")
-    case.write(REG_CONTROL, FFT_8K | smooth(2))
+    def transmitted(c, preamble_symbol=None):
+        return channel.symbol(entries, scattered_phase=(sp_offset + c) % 128,
+                              plc_start=plc_start, preamble_symbol=preamble_symbol)
+
+    def send(first, last):
+        beats = []
+        for c in range(first, last):
+            beats += symbol_beats(*transmitted(c), IDLE_8K)
+        case.stream(beats)
+        case.wait(DRAIN_CYCLES)
+
+    case.comment("8K channel, 0.5 us echo in window 0 and 1.3 us at -22 dBc in window 1")
+    case.write(REG_CONTROL, FFT_8K | PLC_ENABLE | smooth(2))
+    case.write(REG_SP_OFFSET, sp_offset)
+    case.write(REG_PLC_START, plc_start)
     case.load_map(entries)
     case.coef_init(0x00004000)
-    warm_up(case, channel, entries, IDLE_8K)
+
+    case.comment("preamble symbol 0 is the first symbol after reset")
+    case.stream(symbol_beats(*transmitted(-8, 0), IDLE_8K))
+    case.wait(DRAIN_CYCLES)
+    case.coef_init()
+    case.comment("preamble symbols 1 to 7, lock after the last")
+    beats = []
+    for j in range(1, 8):
+        beats += symbol_beats(*transmitted(j - 8, j), IDLE_8K)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    for model in case.models.values():
+        if not model.locked:
+            raise RuntimeError(f"window8k: no lock, score {model.plc_score}")
+    case.read(REG_STATUS, 0x1)
+
+    # Pass the lead-in, because only then does a sweep that carried on differ from a new one
+    case.comment("window 0, first 17 symbols of the sweep")
     case.write(REG_POINT_FIRST, 2000)
     case.write(REG_POINT_COUNT, 4)
     case.command(MEASURE_START)
-    case.stream(symbols(channel, entries, 2, IDLE_8K))
-    case.wait(DRAIN_CYCLES)
+    send(0, 3)
+    case.read(REG_STATUS, 0x0000FF0D)
+    send(3, 17)
     case.records()
     case.table("sums")
+    case.read(REG_STATUS, 0x0000FF0D)
 
-    case.comment("window 1")
-    case.write(REG_CONTROL, FFT_8K | WINDOW_1 | smooth(2))
+    case.comment("window 1 without COEF_INIT, so the window change alone restarts the sweep")
+    case.write(REG_CONTROL, FFT_8K | WINDOW_1 | PLC_ENABLE | smooth(2))
     case.write(REG_POINT_FIRST, 6000)
     case.write(REG_POINT_COUNT, 8)
-    case.coef_init()
     case.command(MEASURE_START)
-    case.stream(symbols(channel, entries, 2, IDLE_8K))
-    case.wait(DRAIN_CYCLES)
+    send(17, 18)
+    case.read(REG_STATUS, 0x0000FF0D)
+    send(18, 21)
     case.records()
     case.table("sums")
     case.table("coefs")
+    case.read(REG_STATUS, 0x0000FF0D)
     return case
 
 

@@ -197,9 +197,9 @@ def interpolate(w_start, w_end, distance, offset):
     return sat(w_start + ((slope * offset + 32768) >> 16), 16)
 
 
-def own_pilot_symbol(q, sweep_phase):
+def own_pilot_symbol(q, sweep_phase, lead_in=SWEEP_LEAD_IN):
     offset = (q - sweep_phase) & 127
-    return offset + 128 if offset < SWEEP_LEAD_IN else offset
+    return offset + 128 if offset < lead_in else offset
 
 
 def cordic_angle(t_i, t_q):
@@ -242,12 +242,24 @@ class Symbol:
 
 
 class MerModel:
-    def __init__(self, lanes=2, interpolate_every_symbol=False, sparse_sum_writes=False):
+    def __init__(self, lanes=2, interpolate_every_symbol=False, sparse_sum_writes=False,
+                 sweep_lead_in=SWEEP_LEAD_IN, first_sweep_full_step=True, window_restart=True,
+                 interpolate_continuous=False, hold_edges=True):
         if lanes not in (1, 2):
             raise ValueError("lanes must be 1 or 2")
+        if not 0 <= sweep_lead_in < 128:
+            raise ValueError("the lead-in is 0 to 127 symbols")
         self.lanes = lanes
         self.interpolate_every_symbol = interpolate_every_symbol
         self.sparse_sum_writes = sparse_sum_writes
+
+        # Other acquisition rules, for the acquisition study
+        self.sweep_lead_in = sweep_lead_in
+        self.sweep_symbols = 128 + sweep_lead_in
+        self.first_sweep_full_step = first_sweep_full_step
+        self.window_restart = window_restart
+        self.interpolate_continuous = interpolate_continuous
+        self.hold_edges = hold_edges
 
         # Tables hold None until written, because their power-up contents are unknown
         self.subcarrier_map = [None] * MAP_SIZE
@@ -412,7 +424,7 @@ class MerModel:
                 raise ModelError("COEF_INIT_BUSY depends on APB timing")
             c_field = self.current_c & 127 if self.locked else 0
             return (int(self.locked) | int(self.measuring) << 2 | int(self.sweep_active) << 3
-                    | min(self.sweep_symbol, SWEEP_SYMBOLS) << 8 | c_field << 16)
+                    | min(self.sweep_symbol, self.sweep_symbols) << 8 | c_field << 16)
         if register == REG_SYMBOL_COUNT:
             return self.symbol_count & 0xFFFF
         if register == REG_PHASE:
@@ -518,7 +530,7 @@ class MerModel:
         # Advance the first sweep
         # A new window finds the other window's coefficients in the table, so it starts
         # the sweep again.
-        window_changed = symbol.window != self.previous_window
+        window_changed = symbol.window != self.previous_window and self.window_restart
         self.previous_window = symbol.window
         if self.sweep_pending or window_changed:
             self.sweep_pending = False
@@ -527,7 +539,7 @@ class MerModel:
             self.sweep_phase = (sp_offset + symbol.c) & 127
         elif self.sweep_active:
             self.sweep_symbol += 1
-            if self.sweep_symbol >= SWEEP_SYMBOLS:
+            if self.sweep_symbol >= self.sweep_symbols:
                 self.sweep_active = False
         symbol.sweep_active = self.sweep_active
         symbol.sweep_symbol = self.sweep_symbol
@@ -659,7 +671,8 @@ class MerModel:
                 cpe_q += sign * y_q
             if pilot:
                 continuous = kind == 1 and not scattered
-                step = 0 if scattered and symbol.sweep_active else shift
+                full_step = scattered and symbol.sweep_active and self.first_sweep_full_step
+                step = 0 if full_step else shift
                 updated = newton_update(weight[0], weight[1], z_i, z_q, sign, step, continuous)
                 pilot_writes[r] = updated
                 if (scattered and scattered_anchors) or (kind == 2 and upstream):
@@ -676,12 +689,16 @@ class MerModel:
             if distance < 2 or distance > 128:
                 continue
             for q in range(start + 1, end):
-                if self.lanes == 1 and q & 1 != symbol.parity:
-                    continue
-                if check_visits and own_pilot_symbol(q, symbol.sweep_phase) <= symbol.sweep_symbol:
-                    continue
-                interpolated[q] = (interpolate(w_start[0], w_end[0], distance, q - start),
-                                   interpolate(w_start[1], w_end[1], distance, q - start))
+                if self._takes_interpolation(symbol, q, check_visits):
+                    interpolated[q] = (interpolate(w_start[0], w_end[0], distance, q - start),
+                                       interpolate(w_start[1], w_end[1], distance, q - start))
+
+        # Carry the outer anchors out to the window edges
+        if self.hold_edges and check_visits and anchors:
+            (first, w_first), (last, w_last) = anchors[0], anchors[-1]
+            for q in list(range(first)) + list(range(last + 1, WINDOW_SIZE)):
+                if self._takes_interpolation(symbol, q, check_visits):
+                    interpolated[q] = w_first if q < first else w_last
 
         # Interpolation writes come after the pilot updates in hardware order
         for table_writes in (pilot_writes, interpolated):
@@ -693,6 +710,15 @@ class MerModel:
         if symbol.measured:
             self.records.extend(points)
             self.records.extend(self._summary_records(symbol, total, count))
+
+    def _takes_interpolation(self, symbol, q, check_visits):
+        if self.lanes == 1 and q & 1 != symbol.parity:
+            return False
+        if (not self.interpolate_continuous and not symbol.upstream
+                and self.subcarrier_map[symbol.window_base + q] >> 4 & 3 == 1):
+            return False
+        return not check_visits or (own_pilot_symbol(q, symbol.sweep_phase, self.sweep_lead_in)
+                                    > symbol.sweep_symbol)
 
     def _point_record(self, symbol, k, profile, z_i, z_q):
         data = (3 << 60 | (symbol.number & 15) << 49 | profile << 45 | k << 32

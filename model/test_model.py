@@ -5,9 +5,11 @@ import math
 import pytest
 
 from channel import Channel, constellation, symbol_beats
-from mer_model import (PROFILES, REG_COEF_INIT_VALUE, REG_COMMAND, REG_CONTROL, SUM_BASE,
-                       MerModel, ModelError, clamp, cordic_angle, cordic_cos_sin, interpolate, lfsr_outputs,
-                       slice_point, wrap)
+from mer_model import (COEF_BASE, PILOT_SIGNS, PROFILES, REG_COEF_INIT_VALUE, REG_COMMAND, REG_CONTROL,
+                       REG_PHASE, REG_PLC_START, REG_SP_OFFSET, REG_STATUS, SUM_BASE, SWEEP_SYMBOLS,
+                       MerModel, ModelError, clamp, cordic_angle, cordic_cos_sin, derotate, equalize,
+                       interpolate, lfsr_outputs, newton_update, own_pilot_symbol, slice_point,
+                       unpack_coefficient, wrap)
 
 CROSS_PROFILES = [5, 7, 9, 11, 13]
 
@@ -234,3 +236,167 @@ def test_model_refuses_timing_dependent_outcomes():
     model.apb_write(REG_CONTROL, 0)
     with pytest.raises(ModelError, match="APB timing"):
         model.stream(symbol_beats(*channel.symbol(entries), 10))
+
+
+# Acquisition rules
+
+PLC_START = 4088
+
+
+def sweep_field(model):
+    status = model.apb_read(REG_STATUS)[0]
+    return status >> 3 & 1, status >> 8 & 0xFF
+
+
+def locked_model(lanes, entries, sp_offset, shift=3, seed=11):
+    """Lock a model on the PLC preamble and return it with a sender of symbol c."""
+    model = MerModel(lanes)
+    channel = Channel(seed=seed, echo=True, mer_db=40.0)
+    load(model, entries)
+    model.apb_write(REG_CONTROL, 0x8 | shift << 4)
+    model.apb_write(REG_SP_OFFSET, sp_offset)
+    model.apb_write(REG_PLC_START, PLC_START)
+    model.apb_write(REG_COEF_INIT_VALUE, 0x4000)
+    model.apb_write(REG_COMMAND, 4)
+    model.wait(1100)
+
+    def send(c, preamble_symbol=None):
+        x_i, x_q = channel.symbol(entries, scattered_phase=(sp_offset + c) % 128, plc_start=PLC_START,
+                                  preamble_symbol=preamble_symbol)
+        model.stream(symbol_beats(x_i, x_q, 92))
+        model.wait(256)
+        return x_i, x_q
+
+    for j in range(8):
+        send(j - 8, j)
+    assert model.locked
+    return model, send
+
+
+def acquisition_map():
+    entries = small_map()
+    for k in range(PLC_START, PLC_START + 8):
+        entries[k] = 0x30
+    return entries
+
+
+def test_own_pilot_symbol():
+    assert own_pilot_symbol(5, 5) == 128
+    assert own_pilot_symbol(20, 5) == 143
+    assert own_pilot_symbol(21, 5) == 16
+    assert own_pilot_symbol(4, 5) == 127
+    assert own_pilot_symbol(4000, 90) == (4000 - 90) % 128
+    assert sorted(own_pilot_symbol(q, 37) for q in range(300, 428)) == list(range(16, SWEEP_SYMBOLS))
+
+
+def test_pilot_error_power():
+    model = MerModel(2)
+    entries = bytearray([0x30] * 8192)
+    entries[100] = 0x10
+    entries[102] = 0x15
+    load(model, entries)
+    model.apb_write(REG_COEF_INIT_VALUE, 0x2000)
+    model.apb_write(REG_COMMAND, 4)
+    model.wait(1100)
+
+    # Coefficient 8.0 and the reset rotation make z = 8 x
+    x_i, x_q = [0] * 4096, [0] * 4096
+    x_i[100], x_q[100] = PILOT_SIGNS[100] * 1900 + 3, -37
+    x_i[102], x_q[102] = PILOT_SIGNS[102] * 2047, 250
+    model.apb_write(REG_COMMAND, 1)
+    model.stream(symbol_beats(x_i, x_q, 92))
+    model.wait(256)
+
+    expected = {}
+    for k in (100, 102):
+        e_i = (8 * x_i[k] - PILOT_SIGNS[k] * 16384) >> 1
+        e_q = (8 * x_q[k]) >> 1
+        expected[k] = min((e_i * e_i + e_q * e_q + 32) >> 6, (1 << 24) - 1)
+        assert model.apb_read(SUM_BASE + 4 * k)[0] == expected[k]
+    first = [data for _, data in model.take_records() if data >> 60 == 1][0]
+    assert first >> 40 & 0x1FFF == 2
+    assert first & (1 << 40) - 1 == sum(expected.values())
+
+
+def test_excluded_subcarrier_never_measured():
+    entries = acquisition_map()
+    sp_offset = 5
+    entries[133] = 0x38
+    entries[261] = 0x00
+    entries[389] = 0x1F
+    model, send = locked_model(2, entries, sp_offset)
+
+    # Symbol c = 0 has scattered pilots on 133 (class 3), 261 (profile 0) and 389 (profile 15)
+    model.apb_write(REG_COMMAND, 1)
+    send(0)
+    scattered = {k for k in range(4096) if (k - sp_offset) % 128 == 0}
+    measured = [k for k in range(4096) if entries[k] >> 4 & 3 != 3
+                and (k in scattered or entries[k] >> 4 & 3 or 1 <= entries[k] & 15 <= 14)]
+    first = [data for _, data in model.take_records() if data >> 60 == 1][0]
+    assert model.apb_read(SUM_BASE + 4 * 133)[0] == 0
+    assert model.apb_read(SUM_BASE + 4 * 261)[0] > 0
+    assert model.apb_read(SUM_BASE + 4 * 389)[0] > 0
+    assert first >> 40 & 0x1FFF == len(measured)
+
+
+def test_window_change_restarts_sweep():
+    model = MerModel(2)
+    entries = bytearray([8] * 8192)
+    channel = Channel(seed=12, size=8192, spacing=25e3)
+    load(model, entries)
+    model.apb_write(REG_CONTROL, 0x2)
+    model.apb_write(REG_COEF_INIT_VALUE, 0x4000)
+    model.apb_write(REG_COMMAND, 4)
+    model.wait(1100)
+
+    def send(count):
+        for _ in range(count):
+            model.stream(symbol_beats(*channel.symbol(entries), 184))
+            model.wait(256)
+        return sweep_field(model)
+
+    assert send(3) == (1, 2)
+    model.apb_write(REG_CONTROL, 0x6)
+    assert send(1) == (1, 0)
+    assert send(1) == (1, 1)
+    model.apb_write(REG_CONTROL, 0x6)
+    assert send(1) == (1, 2)
+    model.apb_write(REG_CONTROL, 0x2)
+    assert send(1) == (1, 0)
+
+
+def test_whole_step_in_first_sweep_only():
+    entries = acquisition_map()
+    sp_offset = 9
+    shift = 3
+    model, send = locked_model(1, entries, sp_offset, shift)
+    k = 2 * 128 + sp_offset
+
+    def updates(c):
+        """Send symbol c and return its update of coefficient k, with the step 2^0 and 2^-m."""
+        weight = unpack_coefficient(model.apb_read(COEF_BASE + 4 * k)[0])
+        x_i, x_q = send(c)
+        applied = wrap(model.apb_read(REG_PHASE)[0] >> 16, 16)
+        z_i, z_q = derotate(*equalize(x_i[k], x_q[k], *weight), *cordic_cos_sin(applied))
+        result = unpack_coefficient(model.apb_read(COEF_BASE + 4 * k)[0])
+        full = newton_update(*weight, z_i, z_q, PILOT_SIGNS[k], 0)
+        smoothed = newton_update(*weight, z_i, z_q, PILOT_SIGNS[k], shift)
+        assert full != smoothed
+        return result, full, smoothed
+
+    # Scattered pilots sit on k in symbols 0, 128 and 256 after the lock
+    result, full, _ = updates(0)
+    assert result == full
+    for c in range(1, 128):
+        send(c)
+    result, full, _ = updates(128)
+    assert result == full
+    for c in range(129, SWEEP_SYMBOLS):
+        send(c)
+    assert sweep_field(model) == (1, SWEEP_SYMBOLS - 1)
+    send(SWEEP_SYMBOLS)
+    assert sweep_field(model) == (0, SWEEP_SYMBOLS)
+    for c in range(SWEEP_SYMBOLS + 1, 256):
+        send(c)
+    result, _, smoothed = updates(256)
+    assert result == smoothed

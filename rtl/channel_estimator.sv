@@ -27,6 +27,8 @@ module channel_estimator #(
   // Form the pre-sums of the three-product multiply, edge 7
   logic               stage7_valid;
   logic               stage7_window_first;
+  logic               stage7_window_last;
+  logic               stage7_continuous;
   logic [11:0]        stage7_index;
   logic               stage7_update;
   logic               stage7_anchor;
@@ -47,6 +49,8 @@ module channel_estimator #(
     if (!rst_n) begin
       stage7_valid        <= 1'b0;
       stage7_window_first <= 1'b0;
+      stage7_window_last  <= 1'b0;
+      stage7_continuous   <= 1'b0;
       stage7_index        <= '0;
       stage7_update       <= 1'b0;
       stage7_anchor       <= 1'b0;
@@ -65,6 +69,8 @@ module channel_estimator #(
     end else begin
       stage7_valid        <= pilot_sample.valid;
       stage7_window_first <= pilot_sample.window_first;
+      stage7_window_last  <= pilot_sample.window_last;
+      stage7_continuous   <= pilot_sample.continuous;
       stage7_index        <= pilot_sample.window_index;
       stage7_update       <= pilot_sample.update;
       stage7_anchor       <= pilot_sample.anchor;
@@ -88,6 +94,8 @@ module channel_estimator #(
   // takes three products: k1 - k2 is the real part and k1 + k3 the imaginary one.
   logic               stage8_valid;
   logic               stage8_window_first;
+  logic               stage8_window_last;
+  logic               stage8_continuous;
   logic [11:0]        stage8_index;
   logic               stage8_update;
   logic               stage8_anchor;
@@ -106,6 +114,8 @@ module channel_estimator #(
     if (!rst_n) begin
       stage8_valid        <= 1'b0;
       stage8_window_first <= 1'b0;
+      stage8_window_last  <= 1'b0;
+      stage8_continuous   <= 1'b0;
       stage8_index        <= '0;
       stage8_update       <= 1'b0;
       stage8_anchor       <= 1'b0;
@@ -122,6 +132,8 @@ module channel_estimator #(
     end else begin
       stage8_valid        <= stage7_valid;
       stage8_window_first <= stage7_window_first;
+      stage8_window_last  <= stage7_window_last;
+      stage8_continuous   <= stage7_continuous;
       stage8_index        <= stage7_index;
       stage8_update       <= stage7_update;
       stage8_anchor       <= stage7_anchor;
@@ -164,6 +176,8 @@ module channel_estimator #(
 
   logic               stage9_valid;
   logic               stage9_window_first;
+  logic               stage9_window_last;
+  logic               stage9_continuous;
   logic [11:0]        stage9_index;
   logic               stage9_update;
   logic               stage9_anchor;
@@ -180,6 +194,8 @@ module channel_estimator #(
     if (!rst_n) begin
       stage9_valid        <= 1'b0;
       stage9_window_first <= 1'b0;
+      stage9_window_last  <= 1'b0;
+      stage9_continuous   <= 1'b0;
       stage9_index        <= '0;
       stage9_update       <= 1'b0;
       stage9_anchor       <= 1'b0;
@@ -194,6 +210,8 @@ module channel_estimator #(
     end else begin
       stage9_valid        <= stage8_valid;
       stage9_window_first <= stage8_window_first;
+      stage9_window_last  <= stage8_window_last;
+      stage9_continuous   <= stage8_continuous;
       stage9_index        <= stage8_index;
       stage9_update       <= stage8_update;
       stage9_anchor       <= stage8_anchor;
@@ -244,6 +262,8 @@ module channel_estimator #(
 
   logic        stage10_valid;
   logic        stage10_window_first;
+  logic        stage10_window_last;
+  logic        stage10_continuous;
   logic [11:0] stage10_index;
   logic        stage10_update;
   logic        stage10_anchor;
@@ -256,6 +276,8 @@ module channel_estimator #(
     if (!rst_n) begin
       stage10_valid        <= 1'b0;
       stage10_window_first <= 1'b0;
+      stage10_window_last  <= 1'b0;
+      stage10_continuous   <= 1'b0;
       stage10_index        <= '0;
       stage10_update       <= 1'b0;
       stage10_anchor       <= 1'b0;
@@ -266,6 +288,8 @@ module channel_estimator #(
     end else begin
       stage10_valid        <= stage9_valid;
       stage10_window_first <= stage9_window_first;
+      stage10_window_last  <= stage9_window_last;
+      stage10_continuous   <= stage9_continuous;
       stage10_index        <= stage9_index;
       stage10_update       <= stage9_update;
       stage10_anchor       <= stage9_anchor;
@@ -342,26 +366,6 @@ module channel_estimator #(
     end
   end
 
-  // Describe the gap that ends in this beat
-  // A gap is stepped downwards over the subcarriers of this lane's parity.
-  // The step with n steps left writes start + 2n - 1, or start + 2n when the
-  // start has this lane's parity.
-  logic        own_parity;
-  logic [11:0] gap_distance;
-  logic [6:0]  gap_span;
-  logic        gap_first_two;
-  logic        gap_first_one;
-  logic [6:0]  gap_steps;
-  logic        gap_new;
-
-  assign own_parity    = (LANES == 2) ? LANE[0] : stage10_index[0];
-  assign gap_distance  = gap_end_index - track_index;
-  assign gap_span      = 7'(gap_distance - 12'd1);
-  assign gap_first_two = (track_index[0] == own_parity);
-  assign gap_first_one = ~gap_first_two;
-  assign gap_steps     = 7'((8'(gap_span) + 8'(gap_first_one)) >> 1);
-  assign gap_new       = base_valid & beat_has_anchor & (gap_distance >= 12'd2) & (gap_distance <= 12'd128) & (gap_steps != 7'd0);
-
   // Withhold updates that interpolation will overwrite
   // In the downstream sweep the anchors are exactly 128 apart, so a pilot
   // between two of them is known to be interpolated when it arrives. Writing
@@ -393,8 +397,163 @@ module channel_estimator #(
   assign sweep_offset      = 7'(stage10_index) - stage10_sweep_phase;
   assign own_pilot_symbol  = {sweep_offset < 7'd16, sweep_offset};
   assign unswept           = own_pilot_symbol > stage10_sweep_index;
-  assign covered           = ~stage10_upstream & ~stage10_anchor & previous_valid & (previous_distance < 12'd128) & (previous_index < 12'd3968) & unswept;
+  assign covered           = ~stage10_upstream & ~stage10_anchor & ~stage10_continuous & previous_valid & (previous_distance < 12'd128) & (previous_index < 12'd3968) & unswept;
   assign newton_request    = stage10_valid & stage10_update & ~covered;
+
+  // Mark the continuous pilots of the open gap
+  // In the downstream sweep interpolation leaves a continuous pilot's coefficient alone, so
+  // the phase reference of the CPE tracker moves only at the pilot's own updates. Bit n - 1
+  // of a gap's mask stands for the entry that its step with n steps left would write. With
+  // two lanes, a pilot of the odd lane follows an anchor of the even lane in the same beat
+  // and belongs to the gap after it.
+  logic        own_parity;
+  logic [11:0] mark_base;
+  logic [11:0] mark_distance;
+  logic [6:0]  mark_step;
+  logic        mark;
+  logic        mark_after_anchor;
+  logic [63:0] mark_vector;
+  logic [63:0] open_mask;
+  logic [63:0] closing_mask;
+  logic        open_restart;
+
+  assign own_parity        = (LANES == 2) ? LANE[0] : stage10_index[0];
+  assign mark_base         = previous_valid ? previous_index : 12'hfff;
+  assign mark_distance     = stage10_index - mark_base;
+  assign mark_step         = 7'((mark_distance + 12'(mark_base[0] != own_parity)) >> 1);
+  assign mark              = stage10_valid & stage10_continuous & ~stage10_upstream & (mark_distance < 12'd128);
+  assign mark_after_anchor = (LANE == 1) & other_anchor.valid;
+  assign mark_vector       = mark ? (64'd1 << 6'(mark_step - 7'd1)) : 64'd0;
+  assign open_restart      = stage10_valid & stage10_window_first;
+  assign closing_mask      = (open_restart ? 64'd0 : open_mask) | (mark_after_anchor ? 64'd0 : mark_vector);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_mask <= '0;
+    end else if (beat_has_anchor) begin
+      open_mask <= mark_after_anchor ? mark_vector : 64'd0;
+    end else if (open_restart) begin
+      open_mask <= mark_vector;
+    end else begin
+      open_mask <= open_mask | mark_vector;
+    end
+  end
+
+  // Hold the edge gaps of the downstream sweep for one cycle
+  // The entries below the symbol's first anchor take its coefficient and those above its
+  // last anchor take the last one's. An edge gap joins the store one cycle after its anchor
+  // or after the window's last beat, where no other gap can arrive.
+  logic        leading_open;
+  logic        leading_valid;
+  logic [11:0] leading_index;
+  logic [31:0] leading_w;
+  logic        leading_parity;
+  logic [7:0]  leading_sweep_index;
+  logic [6:0]  leading_sweep_phase;
+  logic [63:0] leading_mask;
+  logic        trailing_pending;
+  logic        trailing_parity;
+  logic [7:0]  trailing_sweep_index;
+  logic [6:0]  trailing_sweep_phase;
+  logic        trailing_valid;
+
+  assign leading_open   = ~stage10_upstream & ~base_valid & beat_has_anchor;
+  assign trailing_valid = trailing_pending & track_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leading_valid        <= 1'b0;
+      leading_index        <= '0;
+      leading_w            <= '0;
+      leading_parity       <= 1'b0;
+      leading_sweep_index  <= '0;
+      leading_sweep_phase  <= '0;
+      leading_mask         <= '0;
+      trailing_pending     <= 1'b0;
+      trailing_parity      <= 1'b0;
+      trailing_sweep_index <= '0;
+      trailing_sweep_phase <= '0;
+    end else begin
+      leading_valid    <= leading_open;
+      trailing_pending <= stage10_valid & stage10_window_last & ~stage10_upstream;
+      if (leading_open) begin
+        leading_index       <= gap_end_index;
+        leading_w           <= gap_end_w;
+        leading_parity      <= own_parity;
+        leading_sweep_index <= stage10_sweep_index;
+        leading_sweep_phase <= stage10_sweep_phase;
+        leading_mask        <= closing_mask;
+      end
+      if (stage10_valid && stage10_window_last) begin
+        trailing_parity      <= own_parity;
+        trailing_sweep_index <= stage10_sweep_index;
+        trailing_sweep_phase <= stage10_sweep_phase;
+      end
+    end
+  end
+
+  // Describe the gap that opens in this cycle
+  // A gap is stepped downwards over the subcarriers of its lane's parity. The step with n
+  // steps left writes start + 2n - 1, or start + 2n when the start has that parity. The
+  // leading edge starts at index -1 and the trailing edge ends at 4,096.
+  logic [11:0] gap_start;
+  logic [31:0] gap_start_w;
+  logic [11:0] gap_stop;
+  logic [31:0] gap_stop_w;
+  logic        gap_parity;
+  logic [63:0] gap_mask;
+  logic        gap_upstream;
+  logic [7:0]  gap_sweep_index;
+  logic [6:0]  gap_sweep_phase;
+  logic        gap_opens;
+  logic [11:0] gap_distance;
+  logic [6:0]  gap_span;
+  logic        gap_first_two;
+  logic        gap_first_one;
+  logic [6:0]  gap_steps;
+  logic        gap_new;
+
+  always_comb begin
+    if (trailing_valid) begin
+      gap_start       = track_index;
+      gap_start_w     = track_w;
+      gap_stop        = 12'd0;
+      gap_stop_w      = track_w;
+      gap_parity      = trailing_parity;
+      gap_mask        = open_mask;
+      gap_upstream    = 1'b0;
+      gap_sweep_index = trailing_sweep_index;
+      gap_sweep_phase = trailing_sweep_phase;
+    end else if (leading_valid) begin
+      gap_start       = 12'hfff;
+      gap_start_w     = leading_w;
+      gap_stop        = leading_index;
+      gap_stop_w      = leading_w;
+      gap_parity      = leading_parity;
+      gap_mask        = leading_mask;
+      gap_upstream    = 1'b0;
+      gap_sweep_index = leading_sweep_index;
+      gap_sweep_phase = leading_sweep_phase;
+    end else begin
+      gap_start       = track_index;
+      gap_start_w     = track_w;
+      gap_stop        = gap_end_index;
+      gap_stop_w      = gap_end_w;
+      gap_parity      = own_parity;
+      gap_mask        = closing_mask;
+      gap_upstream    = stage10_upstream;
+      gap_sweep_index = stage10_sweep_index;
+      gap_sweep_phase = stage10_sweep_phase;
+    end
+  end
+
+  assign gap_opens     = trailing_valid | leading_valid | (base_valid & beat_has_anchor);
+  assign gap_distance  = gap_stop - gap_start;
+  assign gap_span      = 7'(gap_distance - 12'd1);
+  assign gap_first_two = (gap_start[0] == gap_parity);
+  assign gap_first_one = ~gap_first_two;
+  assign gap_steps     = 7'((8'(gap_span) + 8'(gap_first_one)) >> 1);
+  assign gap_new       = gap_opens & (gap_distance >= 12'd2) & (gap_distance <= 12'd128) & (gap_steps != 7'd0);
 
   // Time the pilot's own write against the gap of the same beat
   // The even lane writes in the cycle before a gap that ends in this beat
@@ -434,6 +593,7 @@ module channel_estimator #(
   logic        slot_upstream    [SLOTS];
   logic [7:0]  slot_sweep_index [SLOTS];
   logic [6:0]  slot_sweep_phase [SLOTS];
+  logic [63:0] slot_mask        [SLOTS];
 
   // Serve the gap with the fewest steps left
   // Serving the shortest gap first keeps the number of open gaps small. The
@@ -569,6 +729,7 @@ module channel_estimator #(
         slot_upstream[slot]    <= 1'b0;
         slot_sweep_index[slot] <= '0;
         slot_sweep_phase[slot] <= '0;
+        slot_mask[slot]        <= '0;
       end
     end else begin
       if (issue) begin
@@ -582,13 +743,14 @@ module channel_estimator #(
         slot_valid[free_slot]       <= 1'b1;
         slot_remaining[free_slot]   <= gap_steps;
         slot_first_two[free_slot]   <= gap_first_two;
-        slot_start[free_slot]       <= track_index;
+        slot_start[free_slot]       <= gap_start;
         slot_span[free_slot]        <= gap_span;
-        slot_w_start[free_slot]     <= track_w;
-        slot_w_end[free_slot]       <= gap_end_w;
-        slot_upstream[free_slot]    <= stage10_upstream;
-        slot_sweep_index[free_slot] <= stage10_sweep_index;
-        slot_sweep_phase[free_slot] <= stage10_sweep_phase;
+        slot_w_start[free_slot]     <= gap_start_w;
+        slot_w_end[free_slot]       <= gap_stop_w;
+        slot_upstream[free_slot]    <= gap_upstream;
+        slot_sweep_index[free_slot] <= gap_sweep_index;
+        slot_sweep_phase[free_slot] <= gap_sweep_phase;
+        slot_mask[free_slot]        <= gap_mask;
       end
     end
   end
@@ -604,9 +766,11 @@ module channel_estimator #(
   logic        step_upstream;
   logic [7:0]  step_sweep_index;
   logic [6:0]  step_sweep_phase;
+  logic        step_continuous;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      step_continuous  <= 1'b0;
       step_valid       <= 1'b0;
       step_start       <= '0;
       step_remaining   <= '0;
@@ -628,6 +792,7 @@ module channel_estimator #(
       step_upstream    <= slot_upstream[active_slot];
       step_sweep_index <= slot_sweep_index[active_slot];
       step_sweep_phase <= slot_sweep_phase[active_slot];
+      step_continuous  <= slot_mask[active_slot][6'(active_count - 7'd1)];
     end
   end
 
@@ -649,7 +814,7 @@ module channel_estimator #(
   assign step_offset       = 7'({step_remaining, 1'b0} - 8'd1 + 8'(step_first_two));
   assign step_index        = step_start + 12'(step_offset);
   assign step_sweep_offset = 7'(step_index) - step_sweep_phase;
-  assign step_write        = step_upstream | ({step_sweep_offset < 7'd16, step_sweep_offset} > step_sweep_index);
+  assign step_write        = step_upstream | (~step_continuous & ({step_sweep_offset < 7'd16, step_sweep_offset} > step_sweep_index));
   assign step_reciprocal   = reciprocal_table[step_span];
   assign step_weight       = 17'(signed'({1'b0, step_reciprocal}) * signed'({1'b0, step_offset}));
 

@@ -276,6 +276,7 @@ module mer_lane (
   // A scattered pilot of the first sweep takes the whole Newton step.
   assign pilot_sample.valid        = valid_stage[6];
   assign pilot_sample.window_first = window_first_stage[6];
+  assign pilot_sample.window_last  = window_last_stage[6];
   assign pilot_sample.window_index = window_index_stage[6];
   assign pilot_sample.update       = update_stage[6];
   assign pilot_sample.anchor       = anchor_stage[6];

@@ -38,6 +38,7 @@ package mer_pkg;
   typedef struct packed {
     logic        valid;
     logic        window_first;
+    logic        window_last;
     logic [11:0] window_index;
     logic        update;
     logic        anchor;
