@@ -50,7 +50,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place legalize placed-timing cts route final gds eco check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place legalize placed-timing cts route final gds eco views check-floorplan check-floorplan-fault
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -108,3 +108,22 @@ eco: gds
 	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	    echo "$$hash" > $(FLOW_STAMPS)/eco.sha256 || exit 1; \
 	fi
+
+# Hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF and the SDC of each mode
+# Each corner's model is written in a session of its own, because with both corners loaded the
+# fast model takes the slow corner's clock-to-output and would hide hold misses at the top.
+VIEWS := build/views
+
+views: gds
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	    $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	    cp $(FLOW_RESULTS)/mer_analyzer_$$corner.lib $(VIEWS)/mer_analyzer_$$corner.lib || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/mer_analyzer.lef $(VIEWS)/mer_analyzer.lef
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mer_analyzer.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mer_analyzer.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/mer_analyzer.spef
+	cp constraints/func.sdc $(VIEWS)/mer_analyzer_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/mer_analyzer_shift.sdc
+	ls -l $(VIEWS)

@@ -3,7 +3,6 @@
 module apb_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        handshake_rst_n,
 
   input  logic [15:0] apb_paddr,
   input  logic        apb_psel,
@@ -25,15 +24,22 @@ module apb_slave (
   output logic [3:0]  xfer_strobe,
   input  logic        xfer_acknowledge,
   input  logic [31:0] xfer_read_data,
-  input  logic        xfer_error
+  input  logic        xfer_error,
+  input  logic        core_ready,
+  output logic        apb_ready
 );
 
   logic        acknowledge_synced;
+  logic        core_ready_synced;
+  logic [1:0]  settle_q;
+  logic        settled;
+  logic        apb_ready_q;
   logic        request_q;
   logic        idle;
   logic        accept;
   logic        refuse;
   logic        complete;
+  logic        cancel;
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
@@ -42,29 +48,61 @@ module apb_slave (
   logic [31:0] write_data_q;
   logic [3:0]  strobe_q;
 
+  // Synchronize the acknowledge and the core's ready flag
   sync_2ff u_acknowledge_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (xfer_acknowledge),
     .q     (acknowledge_synced)
   );
 
-  // Take a transfer once the previous handshake has closed
-  // A transfer that arrives while the acknowledge is still falling is taken in its access
-  // phase. A pending transfer whose request a core reset cleared is taken again and refused.
-  assign idle     = ~request_q & ~acknowledge_synced & ~pready_q;
-  assign accept   = apb_psel & idle & handshake_rst_n;
-  assign refuse   = apb_psel & idle & ~handshake_rst_n;
-  assign complete = request_q & acknowledge_synced;
+  sync_2ff u_core_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_ready),
+    .q     (core_ready_synced)
+  );
 
-  // Hold the transfer for the core
+  // Wait for both synchronizers to fill after reset
+  // Their outputs read 0 until two edges have passed, which says nothing about the core side.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      address_q    <= 16'h0;
-      write_q      <= 1'b0;
-      write_data_q <= 32'h0;
-      strobe_q     <= 4'h0;
-    end else if (accept) begin
+      settle_q <= 2'b00;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+    end
+  end
+
+  assign settled = settle_q[1];
+
+  // Tell the core side that this side is out of reset and sees it ready
+  // The core side waits for this flag to fall after its own reset, so it never serves a
+  // request that was raised on the view from before that reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apb_ready_q <= 1'b0;
+    end else begin
+      apb_ready_q <= settled & core_ready_synced;
+    end
+  end
+
+  assign apb_ready = apb_ready_q;
+
+  // Take a transfer once the previous handshake has closed
+  // A transfer that arrives while the acknowledge is still falling is taken in its access
+  // phase. Until the synchronizers have filled, a transfer gets wait states, neither taken
+  // nor refused.
+  assign idle     = settled & ~request_q & ~acknowledge_synced & ~pready_q;
+  assign accept   = apb_psel & idle & core_ready_synced;
+  assign refuse   = apb_psel & idle & ~core_ready_synced;
+  assign complete = request_q & acknowledge_synced;
+  assign cancel   = request_q & ~acknowledge_synced & ~core_ready_synced;
+
+  // Hold the transfer for the core
+  // No reset, so that an APB reset never changes them while the core side samples them.
+  // They load only when the request rises.
+  always_ff @(posedge clk) begin
+    if (accept) begin
       address_q    <= apb_paddr;
       write_q      <= apb_pwrite;
       write_data_q <= apb_pwdata;
@@ -72,13 +110,13 @@ module apb_slave (
     end
   end
 
-  // Raise the request until the acknowledge arrives
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  // Raise the request until the acknowledge arrives or the core is seen in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_q <= 1'b0;
     end else if (accept) begin
       request_q <= 1'b1;
-    end else if (complete) begin
+    end else if (complete | cancel) begin
       request_q <= 1'b0;
     end
   end
@@ -93,7 +131,7 @@ module apb_slave (
       pready_q  <= 1'b1;
       pslverr_q <= xfer_error;
       prdata_q  <= xfer_read_data;
-    end else if (refuse) begin
+    end else if (cancel | refuse) begin
       pready_q  <= 1'b1;
       pslverr_q <= 1'b1;
       prdata_q  <= 32'h0;

@@ -11,23 +11,46 @@ module equalizer (
   output logic signed [15:0] y_q
 );
 
-  // Multiply, edge 3
-  logic signed [27:0] product_ii;
-  logic signed [27:0] product_qq;
-  logic signed [27:0] product_iq;
-  logic signed [27:0] product_qi;
+  // Multiply by the coefficient's halves, edge 3
+  // The coefficient comes from one of four macros across the die, so the products are split
+  // at bit 8 of W and added in the next stage, which halves the multiplier's depth here.
+  logic signed [8:0]  w_i_low;
+  logic signed [8:0]  w_q_low;
+  logic signed [7:0]  w_i_high;
+  logic signed [7:0]  w_q_high;
+  logic signed [20:0] product_ii_low;
+  logic signed [20:0] product_qq_low;
+  logic signed [20:0] product_iq_low;
+  logic signed [20:0] product_qi_low;
+  logic signed [19:0] product_ii_high;
+  logic signed [19:0] product_qq_high;
+  logic signed [19:0] product_iq_high;
+  logic signed [19:0] product_qi_high;
+
+  assign w_i_low  = signed'({1'b0, w_i[7:0]});
+  assign w_q_low  = signed'({1'b0, w_q[7:0]});
+  assign w_i_high = w_i[15:8];
+  assign w_q_high = w_q[15:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_ii <= '0;
-      product_qq <= '0;
-      product_iq <= '0;
-      product_qi <= '0;
+      product_ii_low  <= '0;
+      product_qq_low  <= '0;
+      product_iq_low  <= '0;
+      product_qi_low  <= '0;
+      product_ii_high <= '0;
+      product_qq_high <= '0;
+      product_iq_high <= '0;
+      product_qi_high <= '0;
     end else begin
-      product_ii <= x_i * w_i;
-      product_qq <= x_q * w_q;
-      product_iq <= x_i * w_q;
-      product_qi <= x_q * w_i;
+      product_ii_low  <= x_i * w_i_low;
+      product_qq_low  <= x_q * w_q_low;
+      product_iq_low  <= x_i * w_q_low;
+      product_qi_low  <= x_q * w_i_low;
+      product_ii_high <= x_i * w_i_high;
+      product_qq_high <= x_q * w_q_high;
+      product_iq_high <= x_i * w_q_high;
+      product_qi_high <= x_q * w_i_high;
     end
   end
 
@@ -40,8 +63,8 @@ module equalizer (
   logic signed [15:0] saturated_q;
 
   always_comb begin
-    sum_i    = 29'(product_ii) - 29'(product_qq) + 29'sd512;
-    sum_q    = 29'(product_iq) + 29'(product_qi) + 29'sd512;
+    sum_i    = (29'(product_ii_high) <<< 8) + 29'(product_ii_low) - (29'(product_qq_high) <<< 8) - 29'(product_qq_low) + 29'sd512;
+    sum_q    = (29'(product_iq_high) <<< 8) + 29'(product_iq_low) + (29'(product_qi_high) <<< 8) + 29'(product_qi_low) + 29'sd512;
     scaled_i = 19'(sum_i >>> 10);
     scaled_q = 19'(sum_q >>> 10);
 

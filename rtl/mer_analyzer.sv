@@ -40,11 +40,6 @@ module mer_analyzer #(
   // Resets
   logic core_rst_sync_n;
   logic apb_rst_sync_n;
-  logic handshake_rst_n;
-  logic core_handshake_rst_n;
-  logic apb_handshake_rst_n;
-
-  assign handshake_rst_n = core_rst_n & apb_rst_n;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -60,21 +55,6 @@ module mer_analyzer #(
     .rst_n_out (apb_rst_sync_n)
   );
 
-  // Either domain's reset clears the handshake on both sides
-  reset_sync u_core_handshake_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (handshake_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_handshake_rst_n)
-  );
-
-  reset_sync u_apb_handshake_reset_sync (
-    .clk       (apb_clk),
-    .rst_n_in  (handshake_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (apb_handshake_rst_n)
-  );
-
   // APB side
   logic        xfer_request;
   logic [15:0] xfer_address;
@@ -84,11 +64,12 @@ module mer_analyzer #(
   logic        xfer_acknowledge;
   logic [31:0] xfer_read_data;
   logic        xfer_error;
+  logic        xfer_core_ready;
+  logic        xfer_apb_ready;
 
   apb_slave u_apb_slave (
     .clk                 (apb_clk),
     .rst_n               (apb_rst_sync_n),
-    .handshake_rst_n     (apb_handshake_rst_n),
     .apb_paddr           (apb_paddr),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
@@ -105,7 +86,9 @@ module mer_analyzer #(
     .xfer_strobe         (xfer_strobe),
     .xfer_acknowledge    (xfer_acknowledge),
     .xfer_read_data      (xfer_read_data),
-    .xfer_error          (xfer_error)
+    .xfer_error          (xfer_error),
+    .core_ready          (xfer_core_ready),
+    .apb_ready           (xfer_apb_ready)
   );
 
   // Register file
@@ -161,7 +144,6 @@ module mer_analyzer #(
   register_file u_register_file (
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
-    .handshake_rst_n       (core_handshake_rst_n),
     .scan_en               (scan_en),
     .xfer_request          (xfer_request),
     .xfer_address          (xfer_address),
@@ -171,6 +153,8 @@ module mer_analyzer #(
     .xfer_acknowledge      (xfer_acknowledge),
     .xfer_read_data        (xfer_read_data),
     .xfer_error            (xfer_error),
+    .apb_ready             (xfer_apb_ready),
+    .core_ready            (xfer_core_ready),
     .control_upstream      (control_upstream),
     .control_fft_8k        (control_fft_8k),
     .control_window        (control_window),

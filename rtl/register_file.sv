@@ -3,7 +3,6 @@
 module register_file (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        handshake_rst_n,
   input  logic        scan_en,
 
   input  logic        xfer_request,
@@ -17,6 +16,8 @@ module register_file (
   output logic        xfer_acknowledge,
   output logic [31:0] xfer_read_data,
   output logic        xfer_error,
+  input  logic        apb_ready,
+  output logic        core_ready,
 
   output logic        control_upstream,
   output logic        control_fft_8k,
@@ -84,37 +85,85 @@ module register_file (
   localparam logic [3:0] REG_DROP_COUNT      = 4'd11;
   localparam logic [3:0] REG_PHASE           = 4'd12;
 
-  // Synchronize the request
+  // Synchronize the request and the APB side's ready flag
   logic request_synced;
+  logic apb_ready_synced;
 
   sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (rst_n),
     .d     (xfer_request),
     .q     (request_synced)
   );
 
-  // Capture the address on the core side
-  // The request's synchronizer qualifies the capture, and the decode below starts one cycle
-  // later from the captured copy, so the register read mux lies in core_clk alone and not on
-  // the crossing.
-  logic [15:0] address_sampled;
+  sync_2ff u_apb_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_ready),
+    .q     (apb_ready_synced)
+  );
+
+  // Wait for both synchronizers to fill after reset
+  logic [1:0] settle_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q <= 2'b00;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+    end
+  end
+
+  // Report ready once the APB side has seen this side in reset and the request is low
+  // The flag stays low until the APB side has dropped its ready flag, and with it any request
+  // taken on its view from before the reset. A core reset too short for apb_clk to sample
+  // therefore still reaches the APB side, and a request from before it is never served.
+  logic core_ready_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready_q <= 1'b0;
+    end else if (settle_q[1] & ~request_synced & ~apb_ready_synced) begin
+      core_ready_q <= 1'b1;
+    end
+  end
+
+  assign core_ready = core_ready_q;
+
+  // Serve the request only while the APB side is out of reset and ready
+  logic request_valid;
+
+  assign request_valid = request_synced & apb_ready_synced & core_ready_q;
+
+  // Capture the transfer on the core side
+  // The request qualifies the capture. The ports work from these copies, so a transfer taken
+  // after an APB reset cannot change an access that still waits at a port.
+  logic [15:2] address_sampled;
+  logic        write_sampled;
+  logic [31:0] write_data_sampled;
+  logic [3:0]  strobe_sampled;
   logic        busy;
   logic        captured;
   logic        capture;
 
-  assign capture = request_synced & ~busy & ~captured;
+  assign capture = request_valid & ~busy & ~captured;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      address_sampled <= 16'h0;
+      address_sampled    <= 14'h0;
+      write_sampled      <= 1'b0;
+      write_data_sampled <= 32'h0;
+      strobe_sampled     <= 4'h0;
     end else if (capture) begin
-      address_sampled <= xfer_address;
+      address_sampled    <= xfer_address[15:2];
+      write_sampled      <= xfer_write;
+      write_data_sampled <= xfer_write_data;
+      strobe_sampled     <= xfer_strobe;
     end
   end
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       captured <= 1'b0;
     end else begin
       captured <= capture;
@@ -136,19 +185,24 @@ module register_file (
   logic acknowledge_q;
   logic map_request_q;
   logic table_request_q [2];
+  logic cancelled_q;
+  logic port_busy;
   logic start;
   logic direct_done;
   logic host_done;
+  logic host_answer;
 
-  assign busy        = acknowledge_q | map_request_q | table_request_q[0] | table_request_q[1];
-  assign start       = captured & request_synced & ~busy;
+  assign port_busy   = map_request_q | table_request_q[0] | table_request_q[1];
+  assign busy        = acknowledge_q | port_busy;
+  assign start       = captured & request_valid & ~busy;
   assign direct_done = start & ~map_select & ~table_select;
   assign host_done   = (map_request_q & map_host_done) | (table_request_q[0] & table_host_done[0]) | (table_request_q[1] & table_host_done[1]);
+  assign host_answer = host_done & request_valid & ~cancelled_q;
 
   // Hand table transfers to their port
   // Coefficients and sums are split into two groups by the lowest bit of the window index.
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       map_request_q      <= 1'b0;
       table_request_q[0] <= 1'b0;
       table_request_q[1] <= 1'b0;
@@ -163,20 +217,32 @@ module register_file (
     end
   end
 
+  // Let a port access that an APB reset cut off finish unanswered
+  // An issued access completes whole. Its acknowledge would otherwise answer the next transfer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancelled_q <= 1'b0;
+    end else if (host_done) begin
+      cancelled_q <= 1'b0;
+    end else if (port_busy & ~request_valid) begin
+      cancelled_q <= 1'b1;
+    end
+  end
+
   assign map_host_request      = map_request_q;
-  assign map_host_write        = xfer_write;
-  assign map_host_word         = xfer_address[12:2];
-  assign map_host_write_data   = xfer_write_data;
-  assign map_host_strobe       = xfer_strobe;
+  assign map_host_write        = write_sampled;
+  assign map_host_word         = address_sampled[12:2];
+  assign map_host_write_data   = write_data_sampled;
+  assign map_host_strobe       = strobe_sampled;
 
   assign table_host_request[0] = table_request_q[0];
   assign table_host_request[1] = table_request_q[1];
-  assign table_host_write      = xfer_write;
-  assign table_host_table      = xfer_address[15];
-  assign table_host_bank       = xfer_address[3];
-  assign table_host_address    = xfer_address[13:4];
-  assign table_host_write_data = xfer_write_data;
-  assign table_host_strobe     = xfer_strobe;
+  assign table_host_write      = write_sampled;
+  assign table_host_table      = address_sampled[15];
+  assign table_host_bank       = address_sampled[3];
+  assign table_host_address    = address_sampled[13:4];
+  assign table_host_write_data = write_data_sampled;
+  assign table_host_strobe     = strobe_sampled;
 
   // Read the registers
   logic [31:0] status_value;
@@ -211,7 +277,7 @@ module register_file (
     endcase
   end
 
-  // Answer the transfer and hold the answer under the acknowledge
+  // Answer the transfer
   // Unmapped addresses answer at once with an error and read as 0.
   logic [31:0] host_read_data;
   logic [31:0] read_data_q;
@@ -219,21 +285,26 @@ module register_file (
 
   assign host_read_data = map_request_q ? map_host_read_data : (table_request_q[1] ? table_host_read_data[1] : table_host_read_data[0]);
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       acknowledge_q <= 1'b0;
-      read_data_q   <= 32'h0;
-      error_q       <= 1'b0;
-    end else if (direct_done) begin
-      acknowledge_q <= 1'b1;
-      read_data_q   <= (register_select & ~xfer_write) ? register_value : 32'h0;
-      error_q       <= ~register_select;
-    end else if (host_done) begin
-      acknowledge_q <= 1'b1;
-      read_data_q   <= xfer_write ? 32'h0 : host_read_data;
-      error_q       <= 1'b0;
-    end else if (!request_synced) begin
+    end else if (!request_valid) begin
       acknowledge_q <= 1'b0;
+    end else if (direct_done | host_answer) begin
+      acknowledge_q <= 1'b1;
+    end
+  end
+
+  // Hold the answer under the acknowledge
+  // No reset, because the APB side can still load the answer for two apb_clk edges after a
+  // core reset has cleared the acknowledge.
+  always_ff @(posedge clk) begin
+    if (direct_done) begin
+      read_data_q <= (register_select & ~write_sampled) ? register_value : 32'h0;
+      error_q     <= ~register_select;
+    end else if (host_answer) begin
+      read_data_q <= write_sampled ? 32'h0 : host_read_data;
+      error_q     <= 1'b0;
     end
   end
 
@@ -248,8 +319,8 @@ module register_file (
   logic [3:0] byte_write;
   logic       in_reset;
 
-  assign register_write = direct_done & register_select & xfer_write;
-  assign byte_write     = {4{register_write}} & xfer_strobe;
+  assign register_write = direct_done & register_select & write_sampled;
+  assign byte_write     = {4{register_write}} & strobe_sampled;
   assign in_reset       = ~rst_n;
 
   // Load CONTROL
@@ -266,7 +337,7 @@ module register_file (
     if (!rst_n) begin
       control_q <= 7'h0;
     end else begin
-      control_q <= xfer_write_data[6:0];
+      control_q <= write_data_sampled[6:0];
     end
   end
 
@@ -286,7 +357,7 @@ module register_file (
       if (!rst_n) begin
         value_q <= COEF_INIT_RESET[8*byte_lane +: 8];
       end else begin
-        value_q <= xfer_write_data[8*byte_lane +: 8];
+        value_q <= write_data_sampled[8*byte_lane +: 8];
       end
     end
 
@@ -315,7 +386,7 @@ module register_file (
     if (!rst_n) begin
       plc_start_low_q <= 7'h0;
     end else begin
-      plc_start_low_q <= xfer_write_data[7:1];
+      plc_start_low_q <= write_data_sampled[7:1];
     end
   end
 
@@ -323,7 +394,7 @@ module register_file (
     if (!rst_n) begin
       plc_start_high_q <= 5'h0;
     end else begin
-      plc_start_high_q <= xfer_write_data[12:8];
+      plc_start_high_q <= write_data_sampled[12:8];
     end
   end
 
@@ -341,7 +412,7 @@ module register_file (
     if (!rst_n) begin
       plc_threshold_q <= 6'd52;
     end else begin
-      plc_threshold_q <= xfer_write_data[5:0];
+      plc_threshold_q <= write_data_sampled[5:0];
     end
   end
 
@@ -359,7 +430,7 @@ module register_file (
     if (!rst_n) begin
       sp_offset_q <= 7'h0;
     end else begin
-      sp_offset_q <= xfer_write_data[6:0];
+      sp_offset_q <= write_data_sampled[6:0];
     end
   end
 
@@ -385,7 +456,7 @@ module register_file (
     if (!rst_n) begin
       point_first_low_q <= 8'h0;
     end else begin
-      point_first_low_q <= xfer_write_data[7:0];
+      point_first_low_q <= write_data_sampled[7:0];
     end
   end
 
@@ -393,7 +464,7 @@ module register_file (
     if (!rst_n) begin
       point_first_high_q <= 5'h0;
     end else begin
-      point_first_high_q <= xfer_write_data[12:8];
+      point_first_high_q <= write_data_sampled[12:8];
     end
   end
 
@@ -411,7 +482,7 @@ module register_file (
     if (!rst_n) begin
       point_count_q <= 4'h0;
     end else begin
-      point_count_q <= xfer_write_data[3:0];
+      point_count_q <= write_data_sampled[3:0];
     end
   end
 
@@ -438,7 +509,7 @@ module register_file (
   logic coef_init_start;
 
   assign command_write   = byte_write[0] & (register_index == REG_COMMAND);
-  assign coef_init_start = command_write & xfer_write_data[2] & ~coef_init_active;
+  assign coef_init_start = command_write & write_data_sampled[2] & ~coef_init_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -447,9 +518,9 @@ module register_file (
       plc_relock_q       <= 1'b0;
       drop_count_clear_q <= 1'b0;
     end else begin
-      measure_start_q    <= command_write & xfer_write_data[0] & ~xfer_write_data[1];
-      measure_stop_q     <= command_write & xfer_write_data[1];
-      plc_relock_q       <= command_write & xfer_write_data[3];
+      measure_start_q    <= command_write & write_data_sampled[0] & ~write_data_sampled[1];
+      measure_stop_q     <= command_write & write_data_sampled[1];
+      plc_relock_q       <= command_write & write_data_sampled[3];
       drop_count_clear_q <= register_write & (register_index == REG_DROP_COUNT);
     end
   end

@@ -24,6 +24,8 @@ module slicer (
     logic [6:0]         corner_base;
     logic               has_corners;
     logic               bpsk;
+    logic signed [16:0] corner_inner_point;
+    logic signed [16:0] corner_outer_point;
   } constants_t;
 
   function automatic constants_t constants (input logic [3:0] b);
@@ -155,6 +157,10 @@ module slicer (
         constants.bpsk          = 1'b0;
       end
     endcase
+
+    // Place the two points that a removed corner falls back to, B - 1 and -B
+    constants.corner_inner_point = 17'(((2 * int'(constants.corner_base) - 1) * int'(constants.spacing) + 128) >>> 8);
+    constants.corner_outer_point = 17'(((1 - 2 * int'(constants.corner_base)) * int'(constants.spacing) + 128) >>> 8);
   endfunction
 
   // Decode the profile, edge 5
@@ -247,6 +253,8 @@ module slicer (
   logic [6:0]         point_corner_base;
   logic               point_has_corners;
   logic               point_bpsk;
+  logic signed [16:0] point_corner_inner;
+  logic signed [16:0] point_corner_outer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -257,6 +265,8 @@ module slicer (
       point_corner_base <= '0;
       point_has_corners <= 1'b0;
       point_bpsk        <= 1'b0;
+      point_corner_inner <= '0;
+      point_corner_outer <= '0;
     end else begin
       symbol_level_i    <= clamped_i;
       symbol_level_q    <= clamped_q;
@@ -265,33 +275,21 @@ module slicer (
       point_corner_base <= grid.corner_base;
       point_has_corners <= grid.has_corners;
       point_bpsk        <= grid.bpsk;
+      point_corner_inner <= grid.corner_inner_point;
+      point_corner_outer <= grid.corner_outer_point;
     end
   end
 
-  // Move points out of a removed corner
-  logic [6:0]        mirror_i;
-  logic [6:0]        mirror_q;
-  logic signed [7:0] corner_outer;
-  logic signed [7:0] corner_inner;
-  logic signed [7:0] symbol_i;
-  logic signed [7:0] symbol_q;
+  // Decide on a removed corner beside the multiplier
+  // A point in a removed corner moves to a fixed level on one axis, whose point is a profile
+  // constant, so the decision selects that point after the multiplier instead of feeding it.
+  logic [6:0] mirror_i;
+  logic [6:0] mirror_q;
+  logic       in_corner;
 
-  assign mirror_i     = 7'(symbol_level_i[7] ? ~symbol_level_i : symbol_level_i);
-  assign mirror_q     = 7'(symbol_level_q[7] ? ~symbol_level_q : symbol_level_q);
-  assign corner_outer = -signed'(8'(point_corner_base));
-  assign corner_inner = signed'(8'(point_corner_base)) - 8'sd1;
-
-  always_comb begin
-    symbol_i = symbol_level_i;
-    symbol_q = symbol_level_q;
-    if (point_has_corners && (mirror_i >= point_corner_base) && (mirror_q >= point_corner_base)) begin
-      if (larger_i) begin
-        symbol_q = symbol_level_q[7] ? corner_outer : corner_inner;
-      end else begin
-        symbol_i = symbol_level_i[7] ? corner_outer : corner_inner;
-      end
-    end
-  end
+  assign mirror_i  = 7'(symbol_level_i[7] ? ~symbol_level_i : symbol_level_i);
+  assign mirror_q  = 7'(symbol_level_q[7] ? ~symbol_level_q : symbol_level_q);
+  assign in_corner = point_has_corners & (mirror_i >= point_corner_base) & (mirror_q >= point_corner_base);
 
   // Form the nearest point and the error, edge 7
   logic signed [8:0]  odd_i;
@@ -301,8 +299,8 @@ module slicer (
   logic signed [16:0] point_i;
   logic signed [16:0] point_q;
 
-  assign odd_i = signed'({symbol_i, 1'b1});
-  assign odd_q = signed'({symbol_q, 1'b1});
+  assign odd_i = signed'({symbol_level_i, 1'b1});
+  assign odd_q = signed'({symbol_level_q, 1'b1});
 
   always_comb begin
     spread_i = odd_i * point_spacing;
@@ -313,6 +311,14 @@ module slicer (
     // Place the BPSK points on the real axis
     if (point_bpsk) begin
       point_q = '0;
+    end
+
+    if (in_corner) begin
+      if (larger_i) begin
+        point_q = symbol_level_q[7] ? point_corner_outer : point_corner_inner;
+      end else begin
+        point_i = symbol_level_i[7] ? point_corner_outer : point_corner_inner;
+      end
     end
   end
 

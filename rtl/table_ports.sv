@@ -60,6 +60,19 @@ module table_ports (
   // Drop estimator writes during the initialization
   assign coef_write_live = coef_write_valid & ~coef_init_active;
 
+  // Keep a copy of the initialization value beside the group
+  // The value register sits in the register file across the die, and its bypass path runs on
+  // into the equalizer's multipliers. The host writes the value well before the command.
+  logic [31:0] coef_init_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_init_value <= '0;
+    end else begin
+      coef_init_value <= coef_init_data;
+    end
+  end
+
   // Answer a read of the entry being initialized with the new value
   // The initialization writes both banks every cycle and overtakes the pipeline's reads, so
   // such a read is kept off the macro and served from the initialization value instead.
@@ -138,7 +151,7 @@ module table_ports (
   logic [31:0] coef_side_data;
 
   assign coef_side_address = coef_init_active ? coef_init_address : host_address;
-  assign coef_side_data    = coef_init_active ? coef_init_data : host_write_data;
+  assign coef_side_data    = coef_init_active ? coef_init_value : host_write_data;
 
   for (genvar bank = 0; bank < 2; bank++) begin : gen_coef_bank
     logic host_here;
@@ -247,7 +260,7 @@ module table_ports (
     end
   end
 
-  assign coef_read_data = coef_read_bypass_q2 ? coef_init_data : coef_bank_read_data[coef_read_bank_q2];
+  assign coef_read_data = coef_read_bypass_q2 ? coef_init_value : coef_bank_read_data[coef_read_bank_q2];
 
   // Complete host accesses
   // A write is done on the edge that performs it, a read one edge later with its data.

@@ -41,6 +41,11 @@ from = ["u_apb_slave.xfer_request", "u_register_file.xfer_acknowledge"]
 reason = "Four-phase handshake: the request and the acknowledge each pass a two-flop synchronizer in the receiving domain."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.core_ready", "u_apb_slave.apb_ready"]
+reason = "Ready flags between the two resets: each is a flop of its own domain, cleared by that domain's reset, and passes a two-flop synchronizer in the other domain, where it cancels the handshake at a clock edge."
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
