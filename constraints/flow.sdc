@@ -12,3 +12,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # by 2.1 ns and held up repair.
 set_multicycle_path -setup 4 -to [get_ports {scan_out[*]}]
 set_multicycle_path -hold 3 -to [get_ports {scan_out[*]}]
+
+# scan_en reaches each scan_out only through the chain tail's AND gate, and both modes of
+# sign-off hold scan_en constant, so this port-to-port path exists in the flow alone. Left
+# timed, it crossed from the core_clk input budget to the apb_clk output budget under the
+# crossing's 9.7 ns bound and was the worst endpoint of repair at global route.
+set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
