@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, in
 three passes: ordinary operation, limits and errors and mode changes, and
-budgets. Each row gives the failing case that was shown, its severity, the fix
+budgets. A second review of the plan, after the RTL freeze, gave
+R12 to R16. Each row gives the failing case that was shown, its severity, the fix
 that the specification now carries, and the test or run that covers it.
 
 .. list-table::
@@ -64,9 +65,11 @@ that the specification now carries, and the test or run that covers it.
      - A core reset during an APB write left the core's synchronizer holding
        the request, and its late acknowledge completed the next access.
      - serious
-     - The handshake flops of both sides are reset by either reset, released
-       through each side's own synchronizer.
-     - runs ``core_reset`` and ``apb_reset``
+     - Each side takes part in a transfer only while it sees the other side's
+       ready flag, and serves no request that it has not seen low since its
+       own reset (see R14, which replaced the first fix).
+     - runs ``core_reset`` and ``apb_reset``, with short reset pulses at six
+       phases
    * - R7
      - Pin edges of W2, S1 and S4 faced a neighbouring macro 20.6 um away.
        The farthest read-data wire exceeded the pin's 64 fF limit.
@@ -101,3 +104,55 @@ that the specification now carries, and the test or run that covers it.
      - minor
      - The budget uses 0.30 ns, which leaves about 1.2 ns for wire and skew.
      - placed timing report of every macro read path
+   * - R12
+     - A constant carrier offset of 0.002 rad a symbol with step 1/8. If the
+       continuous pilots' coefficients take each symbol's phase, the CPE
+       tracker measures only the remainder, and data coefficients set once a
+       sweep end up near 0.028 rad off, where outer 4096-QAM points are
+       sliced wrongly.
+     - serious
+     - Continuous pilots update only their gain, and in the downstream sweep
+       interpolation leaves their coefficients alone, so the tracker keeps
+       the whole phase and the error stays near one symbol's drift.
+     - ``model/acquisition_study.py`` (offset part, four sweeps), run ``plc``
+       (carrier offset, coefficients compared)
+   * - R13
+     - Initial coefficient 1 for a channel that needs 2, step 1/8. An entry
+       whose pilot comes early in the first sweep moves to 1.125 and then
+       once a sweep, and is still at 1.77 ten sweeps later. Entries above
+       the last anchor of a symbol are never interpolated.
+     - serious
+     - A scattered pilot takes the whole Newton step during the first sweep,
+       which starts with a 16-symbol lead-in, and the entries outside the
+       outer anchors take those anchors' values.
+     - ``model/acquisition_study.py`` (first-pilot part, rejected rules
+       fail), run ``plc`` (initial value far from ``1/H``)
+   * - R14
+     - The host writes a table entry while the stream runs and ``apb_rst_n``
+       falls just before a ``core_clk`` edge. The core's handshake flops
+       clear asynchronously while they steer a macro's address and write
+       enable.
+     - serious
+     - No flop is reset by the other domain's reset. A ready flag of each
+       side crosses through a synchronizer and cancels at a clock edge, and
+       the core works from its own copy of the transfer.
+     - the bench's reset-domain assertion in runs ``core_reset`` and
+       ``apb_reset``, which fails on the previous RTL
+   * - R15
+     - An 8K channel measured in window 0, then in window 1 without
+       ``COEF_INIT``. The table still holds window 0's coefficients and the
+       first sweep does not run again.
+     - serious
+     - A change of window starts the first sweep again.
+     - ``model/acquisition_study.py`` (window part), run ``window8k`` (a
+       different echo in each window)
+   * - R16
+     - An eight-symbol measurement in which a continuous pilot's sum reads 0
+       and a data subcarrier crossed by a scattered pilot holds seven powers.
+       The requirement asks for the error power of every subcarrier outside
+       the exclusion bands.
+     - serious
+     - Pilots are measured against their reference, with the error scaled
+       back by the boost. Only class 3 is left out.
+     - ``model/test_model.py`` (pilot power, class 3), the sums of every
+       bench case

@@ -43,9 +43,10 @@ Clocks and resets
 -----------------
 
 ``core_clk`` and ``apb_clk`` are asynchronous. Every path between them goes
-through the APB handshake, whose two synchronizers are the only places where
-one clock samples the other's data. ``core_rst_n`` and ``apb_rst_n`` can be
-asserted at any time, each on its own. Hold ``scan_en`` and ``test_mode`` at
+through the APB handshake, whose four synchronizers (request, acknowledge and
+the two ready flags) are the only places where one clock samples the other's
+registers. ``core_rst_n`` and ``apb_rst_n`` can be asserted at any time, each
+on its own, and neither resets a register of the other domain. Hold ``scan_en`` and ``test_mode`` at
 0 in functional operation.
 
 Power

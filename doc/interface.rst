@@ -338,7 +338,8 @@ running, and waits for the initialization to end otherwise.
 Resets
 ------
 
-A reset of one domain alone does the following.
+A reset of one domain alone does the following. It never changes a register of
+the other domain asynchronously, and a pulse of any length has the full effect.
 
 .. list-table::
    :header-rows: 1
@@ -350,26 +351,35 @@ A reset of one domain alone does the following.
      - Every core register returns to its reset value. The measurement stops,
        the PLC lock is cleared, ``sc_tready`` and ``res_tvalid`` are 0, and a
        record in progress is abandoned. Table contents stay as they are.
-     - A pending transfer ends with ``apb_pslverr``. A transfer that starts
-       while the core is in reset ends in its first access cycle with
-       ``apb_pslverr`` and no effect.
+     - A pending transfer ends with ``apb_pslverr``, unless the core side had
+       already answered it, and is never performed after the reset. A table
+       write that ends this way may have been performed before it. A transfer
+       that starts while the core side is in reset or not yet ready ends with
+       ``apb_pslverr`` and no effect. Once the slave has seen the reset, at
+       most three ``apb_clk`` edges after ``core_rst_n`` falls, it ends in
+       its first access cycle.
    * - ``apb_rst_n`` low
-     - A transfer in flight is cancelled. A table or register write that the
-       core had already performed stands.
+     - A transfer that the core side has not yet started is dropped. A
+       register write it has performed stands, and a table or map access it
+       has passed to a table port completes whole.
      - ``apb_pready`` is 0 and no transfer completes.
 
 These rows hold in functional operation, with ``test_mode`` at 0. With
-``test_mode`` at 1 the reset synchronizers are bypassed, and a core reset pulse
-that spans no ``apb_clk`` edge is not seen by the APB side, which can then
-complete the pending transfer without an error.
+``test_mode`` at 1 the reset synchronizers are bypassed. A core reset pulse
+then still ends a pending transfer with ``apb_pslverr``, but the cycle counts
+below do not apply.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``sc_tready`` rises after the third rising edge of ``core_clk`` at which
 ``core_rst_n`` is sampled high (two edges in the reset synchronizer, one in the
 ready's own register), so the first beat can be accepted on the fourth.
-The APB slave accepts a transfer whose setup phase is on or after the second
-rising edge of ``apb_clk`` at which ``apb_rst_n`` is sampled high, and answers
-it with ``apb_pslverr`` until the core side has also left reset.
+The APB slave takes a transfer whose setup phase is on or after the second
+rising edge of ``apb_clk`` at which ``apb_rst_n`` is sampled high. That first
+transfer gets two more wait states while the slave's synchronizers settle, and
+it stays within the transfer times above. After a core reset the slave answers
+every transfer with ``apb_pslverr`` until the core side is ready again, at the
+latest from the twelfth rising edge of ``apb_clk`` after ``core_rst_n`` is
+released.
 
 Requests that meet
 ------------------

@@ -400,7 +400,16 @@ the coefficients that scattered pilots set up to 127 symbols earlier would be
 left with the wrong phase. With a 0.5 us echo at -25 dBc and a drift of
 0.004 rad a symbol, ``model/echo_study.py`` read 18.9 dB after the first sweep
 with the full update and 43.0 dB with the gain-only update (64-QAM, step
-``2^0``).
+``2^0``, run record ``2026-12-20-echo-study``, under the first-sweep rules of
+that record).
+
+Under a constant carrier offset the derotation lags the symbol's phase by one
+symbol's drift. Because the continuous pilots keep their phase, the tracker
+still measures the whole phase, and the lag stays a fixed error of about one
+symbol's drift instead of growing. At 0.002 rad a symbol and step ``2^-3``,
+``model/acquisition_study.py`` read a mean residual of 0.0023 rad on the data
+subcarriers in every sweep after the first, with the worst subcarrier falling
+from 0.011 to 0.008 rad over six sweeps.
 
 Interpolation fills the subcarriers between two anchors of the same symbol.
 The anchors are the scattered pilots while the first sweep runs, and the
@@ -421,18 +430,30 @@ as its own in symbol ``v = o + 128`` if ``o < 16`` and ``v = o`` otherwise. In
 the downstream mode ``q`` is written by interpolation while ``v > j``. During
 the lead-in every subcarrier between two anchors is therefore interpolated, and
 the anchors, each a whole Newton step from the previous interpolation, converge
-to ``1/H`` before the first entry keeps its own value. The lead-in brings the
-anchors from ``|1 - W * H| = 0.9`` to below ``2^-10`` with one lane, which
-steps each parity every other symbol.
+to ``1/H`` before the first entry keeps its own value. Without noise the
+lead-in brings the anchors inside the window to below ``2^-10`` from any start
+up to ``|1 - W * H| = 0.5`` with one lane, which steps each parity every other
+symbol, and up to 0.99 with two lanes.
+
+While the downstream sweep runs, interpolation never writes the coefficient of
+a continuous pilot (class 1), which keeps its own gain updates and takes the
+whole step when a scattered pilot falls on it. Rewriting those coefficients
+would move the phase reference of the CPE tracker during the sweep. The
+subcarriers below the symbol's first anchor take the first anchor's new
+coefficient, and those above its last anchor take the last one's, under the
+same rule ``v > j``. In the upstream mode interpolation writes every
+subcarrier between two anchors, continuous pilots included.
 
 The first sweep begins with the first symbol after the lock, with the first
 symbol that starts after a ``COEF_INIT`` has finished, and with the first
 symbol whose window (``CONTROL.WINDOW`` with ``CONTROL.FFT_8K``) differs from
 the symbol before, because the table then holds the other window's
 coefficients. After the first sweep ``W`` changes only at pilots, so
-interpolation never overwrites a smoothed value. Subcarriers below the first
-anchor or above the last anchor of a symbol keep their coefficient. Anchors
-more than 128 apart are not interpolated between.
+interpolation never overwrites a smoothed value. In the upstream mode the
+subcarriers below the first anchor or above the last anchor of a symbol keep
+their coefficient. Anchors more than 128 apart are not interpolated between.
+With the edge gaps, every coefficient write of a symbol is still complete
+within the 160 cycles below.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``. Every
 coefficient write of a symbol is complete 160 cycles after the window's last
@@ -540,15 +561,64 @@ Clock-domain crossing
 ---------------------
 
 The APB slave runs on ``apb_clk`` and holds the address, write data and strobes
-in registers. A four-phase request and acknowledge handshake, each through a
-two-flop synchronizer, carries one transfer to ``core_clk``. The register file
-and the table access run on ``core_clk``. Read data returns in a holding
-register that the acknowledge qualifies. The handshake flops of both sides are
-reset by either domain's reset, asserted asynchronously and released through
-each side's own synchronizer, so a reset of one domain cancels a transfer in
-flight on both sides and no stale request or acknowledge completes a later
-access. Every crossing path is bounded by ``set_max_delay`` of one core period
-(9.7 ns) with hold cut.
+of a transfer in registers. A four-phase request and acknowledge handshake,
+each through a two-flop synchronizer in the receiving domain, carries one
+transfer to ``core_clk``. The register file captures the held transfer while
+its synchronized request is high and works from that copy, so the register
+writes and the table and map ports never see an ``apb_clk`` register. Read data
+and the error flag return in holding registers that the acknowledge qualifies.
+The held transfer and the returned answer have no reset, so a reset of the
+sending domain never changes them while the other side may sample them. Every
+crossing path is bounded by ``set_max_delay`` of one core period (9.7 ns) with
+hold cut.
+
+Every flop is reset only by its own domain's synchronized reset. Each side
+tells the other whether it can take part in a transfer through a ready flag, a
+flop of its own domain that passes a two-flop synchronizer in the other domain.
+The receiving side uses the flag as a synchronous cancel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Low while
+     - What the other side does while it sees the flag low
+   * - ``core_ready`` (``core_clk``)
+     - the core is in reset, and after it until the core side has seen both
+       the request and ``apb_ready`` low
+     - The APB slave ends a pending transfer with ``apb_pslverr`` and drops
+       the request at a clock edge. A transfer that starts ends in its first
+       access cycle with ``apb_pslverr`` and no effect.
+   * - ``apb_ready`` (``apb_clk``)
+     - the APB side is in reset or settling after it, and while it sees
+       ``core_ready`` low
+     - The register file ignores the request and clears the acknowledge at a
+       clock edge. A transfer it has captured but not yet issued to a table
+       or map port is dropped. An issued port access completes whole and
+       gives no acknowledge.
+
+After its own reset each side waits two edges for its synchronizers to fill
+before it acts on the other side's levels. The APB slave raises no request
+until it sees the acknowledge low, and the core side sets ``core_ready`` only
+after it has seen the request low, so a request pending from before a core
+reset is never performed after it.
+
+A core reset of any length, even one that no ``apb_clk`` edge samples, keeps
+``core_ready`` low until the APB side has dropped ``apb_ready`` in answer, and
+with it any request taken on its earlier view, so both sides meet in a common
+idle state. An APB reset of any length keeps ``apb_ready`` low for more than
+four ``apb_clk`` periods, which the core side always sees. The core side stops
+capturing the held transfer and raising the acknowledge within three
+``core_clk`` edges (29.3 ns, 39 ns with the path bound), while the APB side
+first samples the acknowledge 40 ns and first loads a new transfer 80 ns after
+the reset is asserted.
+
+With ``test_mode`` high the reset synchronizers are bypassed and each flop
+still takes only its own domain's reset pin, which the tester holds inactive
+while it shifts. The arguments above hold in functional operation only.
+Sign-off's crossing check does not judge reset-domain crossings, so the
+testbench checks at every reset of one domain that no handshake register of
+the other domain changes before that domain's next clock edge.
 
 Budgets
 -------
