@@ -150,4 +150,11 @@ module apb_slave (
   assign xfer_write_data = write_data_q;
   assign xfer_strobe     = strobe_q;
 
+  // Check that only this domain moves the handshake registers
+  // They change at a rising apb_clk edge or while the APB reset is asserted. A change while
+  // apb_clk is low and the reset is released can only come from the other domain.
+  always @(request_q or acknowledge_synced or core_ready_synced or apb_ready_q or pready_q or pslverr_q) begin
+    assert (clk !== 1'b0 || rst_n !== 1'b1) else $error("apb_slave: a handshake register changed between apb_clk edges");
+  end
+
 endmodule

@@ -558,4 +558,11 @@ module register_file (
   assign coef_init_data    = coef_init_value;
   assign coef_init_done    = coef_init_done_q;
 
+  // Check that only this domain moves the handshake registers
+  // They change at a rising core_clk edge or while the core's reset is asserted. A change
+  // while core_clk is low and the reset is released can only come from the other domain.
+  always @(request_synced or apb_ready_synced or core_ready_q or captured or acknowledge_q or read_data_q) begin
+    assert (clk !== 1'b0 || rst_n !== 1'b1) else $error("register_file: a handshake register changed between core_clk edges");
+  end
+
 endmodule
