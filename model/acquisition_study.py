@@ -40,14 +40,15 @@ LOW_GAIN = 0.135
 EDGES = ("bottom", "inside", "top")
 
 # Model options of each rule, the specified rule first
+PREVIOUS = "interpolated pilots, open edges"
 RULES = {
     "specified": {},
     "no lead-in": {"sweep_lead_in": 0},
     "smoothed": {"first_sweep_full_step": False},
     "neither": {"sweep_lead_in": 0, "first_sweep_full_step": False},
-    "proposed": {"interpolate_continuous": False, "hold_edges": True},
+    PREVIOUS: {"interpolate_continuous": True, "hold_edges": False},
 }
-REJECTED = ("no lead-in", "smoothed", "neither")
+REJECTED = ("no lead-in", "smoothed", "neither", PREVIOUS)
 
 
 def study_map(size):
@@ -71,6 +72,10 @@ def region(name):
 
 def error_db(gains):
     return 10 * np.log10(np.maximum(np.abs(gains - 1) ** 2, 1e-12))
+
+
+def within_bound(rows):
+    return all(abs(mean) <= 2 * OFFSET_STEP and rms <= 2 * OFFSET_STEP for _, mean, rms, _, _ in rows)
 
 
 class Link:
@@ -272,8 +277,8 @@ def main():
     print(f"acquisition study: {lanes} lane(s), 4096-QAM, noise MER {arguments.mer:.1f} dB, "
           f"SMOOTH_SHIFT {SHIFT}, parts {' '.join(arguments.parts)}", flush=True)
 
-    offsets = [("specified", OFFSET_STEP), ("proposed", OFFSET_STEP), ("specified", 0.0)]
-    windows = [("specified", True), ("specified", False), ("proposed", True)]
+    offsets = [("specified", OFFSET_STEP), (PREVIOUS, OFFSET_STEP), ("specified", 0.0)]
+    windows = [("specified", True), ("specified", False), (PREVIOUS, True)]
     starts = [0.5, 0.9, 0.95, 0.96, 0.97, 0.98, 0.99, -0.9, -0.96, -0.97, 0.9j, 0.99j]
 
     # Queue the long runs first
@@ -309,37 +314,47 @@ def main():
     if "offset" in arguments.parts:
         print("\ncarrier offset: residual phase of the data subcarriers after derotation (rad), "
               "reading of the 8 symbols after each sweep")
-        print(f"{'rule':10s} {'offset':>7s} {'sweep':>6s} {'mean':>8s} {'rms':>7s} {'worst':>7s} {'reading':>10s}")
+        width = max(len(label) for label, _ in offsets)
+        print(f"{'rule':{width}s} {'offset':>7s} {'sweep':>6s} {'mean':>8s} {'rms':>7s} {'worst':>7s} "
+              f"{'reading':>10s}")
         for label, step in offsets:
             for sweep, mean, rms, worst, mer in results[("offset", label, step)]:
-                print(f"{label:10s} {step:7.3f} {sweep:6d} {mean:+8.4f} {rms:7.4f} {worst:7.4f} {mer:7.1f} dB")
+                print(f"{label:{width}s} {step:7.3f} {sweep:6d} {mean:+8.4f} {rms:7.4f} {worst:7.4f} "
+                      f"{mer:7.1f} dB")
         rows = results[("offset", "specified", OFFSET_STEP)][1:]
-        bounded = all(abs(mean) <= 2 * OFFSET_STEP and rms <= 2 * OFFSET_STEP for _, mean, rms, _, _ in rows)
         steady = all(later[2] <= earlier[2] * 1.05 for earlier, later in zip(rows, rows[1:]))
         print(f"offset, specified: mean and rms within {2 * OFFSET_STEP:g} rad after the first sweep, "
-              f"{verdict('offset bound', bounded)}")
+              f"{verdict('offset bound', within_bound(rows))}")
         print(f"offset, specified: rms grows by no more than 5% from sweep to sweep, "
               f"{verdict('offset growth', steady)}")
+
+        # Check that the previous rule misses the bound
+        missed = not within_bound(results[("offset", PREVIOUS, OFFSET_STEP)][1:])
+        print(f"offset, {PREVIOUS}: mean or rms beyond {2 * OFFSET_STEP:g} rad in a sweep after the first, "
+              f"{verdict(f'offset bound ({PREVIOUS})', missed)}")
 
     # Report the first pilot
     if "first_pilot" in arguments.parts:
         specified = results[("first_pilot", "specified")]
         print(f"\nfirst pilot, 1/H about {specified['target']:.2f} from COEF_INIT_VALUE 1.0: worst "
               f"coefficient error (dB) at the end of the first sweep")
-        print(f"{'rule':24s}" + "".join(f"{name:>12s}" for name in RULES))
+        widths = {name: max(12, len(name) + 2) for name in RULES}
+        print(f"{'rule':24s}" + "".join(f"{name:>{widths[name]}s}" for name in RULES))
         for group in range(FIRST_SWEEP // 16):
             cells = []
             for name in RULES:
                 value = results[("first_pilot", name)]["groups"][group]
-                cells.append(f"{value:12.1f}" if value is not None else f"{'-':>12s}")
+                cells.append(f"{value:{widths[name]}.1f}" if value is not None else f"{'-':>{widths[name]}s}")
             print(f"{f'own pilot {16 * group} to {16 * group + 15}':24s}" + "".join(cells))
         for edge in ("bottom", "top"):
             print(f"{f'{edge} 128, worst':24s}"
-                  + "".join(f"{results[('first_pilot', name)]['edges'][edge]:12.1f}" for name in RULES))
+                  + "".join(f"{results[('first_pilot', name)]['edges'][edge]:{widths[name]}.1f}"
+                            for name in RULES))
             print(f"{f'{edge} 128, over {USABLE_DB:.0f} dB':24s}"
-                  + "".join(f"{results[('first_pilot', name)]['over'][edge]:12d}" for name in RULES))
+                  + "".join(f"{results[('first_pilot', name)]['over'][edge]:{widths[name]}d}"
+                            for name in RULES))
         print(f"{'CPE change (rad)':24s}"
-              + "".join(f"{results[('first_pilot', name)]['drift']:12.4f}" for name in RULES))
+              + "".join(f"{results[('first_pilot', name)]['drift']:{widths[name]}.4f}" for name in RULES))
         neither = results[("first_pilot", "neither")]
         trail = " ".join(f"{value:.3f}" for value in neither["ratios"])
         print(f"neither: |W * H| of entry {neither['worst']} at the end of the first sweep "
@@ -349,7 +364,8 @@ def main():
             usable = worst < USABLE_DB
             expected = name not in REJECTED
             print(f"first pilot, {name}: worst {worst:.1f} dB, "
-                  f"{'every entry usable' if usable else 'not every entry usable'}, {verdict(f'first pilot {name}', usable == expected)}")
+                  f"{'every entry usable' if usable else 'not every entry usable'}, "
+                  f"{verdict(f'first pilot ({name})', usable == expected)}")
 
     # Report the lead-in
     if "lead_in" in arguments.parts:
@@ -370,11 +386,12 @@ def main():
     if "window" in arguments.parts:
         print("\nwindow change, 8K, another echo in window 1: reading after each window's first sweep, "
               "worst coefficient error in window 1")
-        print(f"{'rule':24s} {'window 0':>9s} {'window 1':>9s} {'bottom':>9s} {'inside':>9s} {'top':>9s}")
+        width = max(len(label) for label, _ in windows) + 12
+        print(f"{'rule':{width}s} {'window 0':>9s} {'window 1':>9s} {'bottom':>9s} {'inside':>9s} {'top':>9s}")
         for label, restart in windows:
             result = results[("window", label, restart)]
             name = f"{label}, {'restart' if restart else 'no restart'}"
-            print(f"{name:24s} {result['first']:6.1f} dB {result['second']:6.1f} dB"
+            print(f"{name:{width}s} {result['first']:6.1f} dB {result['second']:6.1f} dB"
                   + "".join(f" {result['edges'][edge]:6.1f} dB" for edge in EDGES))
         result = results[("window", "specified", True)]
         rejected = results[("window", "specified", False)]

@@ -102,4 +102,12 @@ produce the figure.
      - 0
      - 0 router violations
      - 0.836 at global placement
-
+   * - `acquisition study <2026-12-20-acquisition-study.rst>`_
+     - b84b43b (working tree), first run 7c42cc2
+     - model only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
