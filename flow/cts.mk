@@ -5,8 +5,10 @@
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 # Liberty allows a fanout of 8 on every net, the clock included
 export CTS_CLUSTER_SIZE  = 8
-# Buffer the trunk every 300 um: 100 um gave 16 to 17 buffers from the port to a flop, 300 gives 8 to 9
-export CTS_BUF_DISTANCE  = 300
+# Buffer the trunk every 200 um: 100 um gave 16 to 17 buffers from the port to a flop, and 300
+# left the roots of the PLC detector's gated trees driving 16 to 32 buffers against the fanout
+# limit of 8
+export CTS_BUF_DISTANCE  = 200
 # Port budgets follow the built tree, so repair runs in the hook after the SDC is read again
 # and the SRAM clocks are joined
 export SKIP_CTS_REPAIR_TIMING = 1
