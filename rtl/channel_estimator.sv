@@ -555,6 +555,50 @@ module channel_estimator #(
   assign gap_steps     = 7'((8'(gap_span) + 8'(gap_first_one)) >> 1);
   assign gap_new       = gap_opens & (gap_distance >= 12'd2) & (gap_distance <= 12'd128) & (gap_steps != 7'd0);
 
+  // Register the new gap before it joins the store
+  // The gap's description and the store's eight load enables would not fit in one cycle.
+  logic        new_valid;
+  logic [6:0]  new_steps;
+  logic        new_first_two;
+  logic [11:0] new_start;
+  logic [6:0]  new_span;
+  logic [31:0] new_w_start;
+  logic [31:0] new_w_end;
+  logic        new_upstream;
+  logic [7:0]  new_sweep_index;
+  logic [6:0]  new_sweep_phase;
+  logic [63:0] new_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_valid       <= 1'b0;
+      new_steps       <= '0;
+      new_first_two   <= 1'b0;
+      new_start       <= '0;
+      new_span        <= '0;
+      new_w_start     <= '0;
+      new_w_end       <= '0;
+      new_upstream    <= 1'b0;
+      new_sweep_index <= '0;
+      new_sweep_phase <= '0;
+      new_mask        <= '0;
+    end else begin
+      new_valid <= gap_new;
+      if (gap_new) begin
+        new_steps       <= gap_steps;
+        new_first_two   <= gap_first_two;
+        new_start       <= gap_start;
+        new_span        <= gap_span;
+        new_w_start     <= gap_start_w;
+        new_w_end       <= gap_stop_w;
+        new_upstream    <= gap_upstream;
+        new_sweep_index <= gap_sweep_index;
+        new_sweep_phase <= gap_sweep_phase;
+        new_mask        <= gap_mask;
+      end
+    end
+  end
+
   // Time the pilot's own write against the gap of the same beat
   // The even lane writes in the cycle before a gap that ends in this beat
   // joins the store, the odd lane in the cycle after. Either way the slot
@@ -683,7 +727,7 @@ module channel_estimator #(
   assign issue        = advance & active_valid;
   assign active_count = slot_remaining[active_slot];
   assign active_done  = issue & (active_count == 7'd1);
-  assign arrival      = gap_new & free_valid;
+  assign arrival      = new_valid & free_valid;
 
   // Choose the next active gap
   logic       keep_valid;
@@ -706,7 +750,7 @@ module channel_estimator #(
     if (!rst_n) begin
       active_valid <= 1'b0;
       active_slot  <= '0;
-    end else if (arrival && (!keep_valid || (gap_steps < keep_count))) begin
+    end else if (arrival && (!keep_valid || (new_steps < keep_count))) begin
       active_valid <= 1'b1;
       active_slot  <= free_slot;
     end else begin
@@ -741,16 +785,16 @@ module channel_estimator #(
 
       if (arrival) begin
         slot_valid[free_slot]       <= 1'b1;
-        slot_remaining[free_slot]   <= gap_steps;
-        slot_first_two[free_slot]   <= gap_first_two;
-        slot_start[free_slot]       <= gap_start;
-        slot_span[free_slot]        <= gap_span;
-        slot_w_start[free_slot]     <= gap_start_w;
-        slot_w_end[free_slot]       <= gap_stop_w;
-        slot_upstream[free_slot]    <= gap_upstream;
-        slot_sweep_index[free_slot] <= gap_sweep_index;
-        slot_sweep_phase[free_slot] <= gap_sweep_phase;
-        slot_mask[free_slot]        <= gap_mask;
+        slot_remaining[free_slot]   <= new_steps;
+        slot_first_two[free_slot]   <= new_first_two;
+        slot_start[free_slot]       <= new_start;
+        slot_span[free_slot]        <= new_span;
+        slot_w_start[free_slot]     <= new_w_start;
+        slot_w_end[free_slot]       <= new_w_end;
+        slot_upstream[free_slot]    <= new_upstream;
+        slot_sweep_index[free_slot] <= new_sweep_index;
+        slot_sweep_phase[free_slot] <= new_sweep_phase;
+        slot_mask[free_slot]        <= new_mask;
       end
     end
   end
