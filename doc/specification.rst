@@ -451,7 +451,11 @@ the symbol before, because the table then holds the other window's
 coefficients. After the first sweep ``W`` changes only at pilots, so
 interpolation never overwrites a smoothed value. In the upstream mode the
 subcarriers below the first anchor or above the last anchor of a symbol keep
-their coefficient. Anchors more than 128 apart are not interpolated between.
+their coefficient. The estimator keeps at most eight gaps waiting for
+interpolation. A gap that finds all eight places taken is not interpolated and
+its subcarriers keep their coefficients, so host-loaded pilots must not open
+more than eight gaps at once. Pilots four subcarriers apart after a gap of 128
+fill all eight. Anchors more than 128 apart are not interpolated between.
 With the edge gaps, every coefficient write of a symbol is still complete
 within the 160 cycles below.
 

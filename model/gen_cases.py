@@ -8,7 +8,7 @@ import sys
 import time
 
 from channel import Channel, symbol_beats
-from mer_model import (COEF_BASE, MAP_BASE, REG_COEF_INIT_VALUE, REG_COMMAND, REG_CONTROL,
+from mer_model import (COEF_BASE, MAP_BASE, PROFILES, REG_COEF_INIT_VALUE, REG_COMMAND, REG_CONTROL,
                        REG_DROP_COUNT, REG_ID, REG_PHASE, REG_PLC_START, REG_PLC_THRESHOLD,
                        REG_POINT_COUNT, REG_POINT_FIRST, REG_SP_OFFSET, REG_STATUS,
                        REG_SYMBOL_COUNT, SUM_BASE, MerModel, preamble_bit)
@@ -60,6 +60,27 @@ def spread(start, stop, step, avoid=()):
         if all(not low <= position < high for low, high in avoid):
             positions.append(position)
     return positions
+
+
+def pilot_cluster(entries, start, gaps):
+    """Lay pairs of host-loaded pilots 4 apart from start, each followed by a pair of continuous pilots."""
+    for n in range(gaps + 1):
+        mark(entries, [start + 4 * n, start + 4 * n + 1], HOST_PILOT)
+        mark(entries, [start + 4 * n + 2, start + 4 * n + 3], CONTINUOUS)
+
+
+def corner_points(profile):
+    """Return eight values inside the removed corners of a cross constellation.
+
+    Each quadrant gets one value with the larger I and one with the larger Q. Both lie
+    at least one level inside the corner where it is wider than three levels.
+    """
+    levels, _, corner, step, _ = PROFILES[profile]
+    margin = 1 if corner >= 4 else 0
+    small = (2 * (levels // 2 - corner + margin) + 0.6) * step / 2 ** 21
+    large = (2 * (levels // 2 - 1 - margin) + 1.4) * step / 2 ** 21
+    return [complex(sign_i * a, sign_q * b) for sign_i in (1, -1) for sign_q in (1, -1)
+            for a, b in ((large, small), (small, large))]
 
 
 def map_words(entries):
@@ -268,11 +289,33 @@ def case_profiles():
     case.coef_init(0x00004000)
     warm_up(case, channel, entries)
 
-    case.comment("four measured symbols")
+    # Put every corner value on two neighbours, so that one lane meets each in either parity
+    overrides = {}
+    for profile in (5, 7, 9, 11, 13):
+        start = 80 + 256 * (profile - 1)
+        positions = [k for k in range(start, start + 32) if entries[k] >> 4 == DATA]
+        for n, value in enumerate(corner_points(profile)):
+            overrides[positions[2 * n]] = overrides[positions[2 * n + 1]] = value
+
+    # Drive the recorded points to full scale in all four quadrants
+    # With W = 4 the equalized values lie at the 16-bit limits, and the derotation by the
+    # carrier phase carries one component of each beyond them.
+    full_scale = {}
+    for n, (sign_i, sign_q) in enumerate(((1, 1), (-1, -1), (-1, 1), (1, -1))):
+        full_scale[1184 + 2 * n] = full_scale[1185 + 2 * n] = 6 * complex(sign_i, sign_q)
+
+    case.comment("four measured symbols, points in the removed corners of profiles 5 to 13")
+    case.comment("full-scale inputs at the recorded points of the last two, which saturate the derotator")
     case.write(REG_POINT_FIRST, 1184)
     case.write(REG_POINT_COUNT, 8)
     case.command(MEASURE_START)
-    case.stream(symbols(channel, entries, 4, IDLE_4K))
+    beats = []
+    for n in range(4):
+        values = channel.transmit(entries)
+        for k, value in list(overrides.items()) + (list(full_scale.items()) if n >= 2 else []):
+            values[k] = value
+        beats += symbol_beats(*channel.receive(values), IDLE_4K)
+    case.stream(beats)
     case.wait(DRAIN_CYCLES)
     case.records()
     case.table("sums")
@@ -375,14 +418,24 @@ def case_upstream():
             anchors.append(anchors[-1] + gap)
     mark(entries, anchors, HOST_PILOT)
 
-    # Put continuous pilots where no interpolation reaches
+    # Open a gap of 128 on each parity and close it with a cluster of eight short gaps
+    # Every subcarrier of the cluster is a pilot, so the pilots' own updates hold the
+    # interpolation back. The first short gap is served before the hold begins, and the
+    # long gap and the other seven fill the estimator's eight-entry gap store. A further
+    # open gap would find no free entry.
+    cluster = anchors[-1] + 288
+    mark(entries, [cluster - 128, cluster - 127], HOST_PILOT)
+    pilot_cluster(entries, cluster, 8)
+
+    # Put the other continuous pilots where no interpolation reaches
     gap_start = anchors[len(spacings) * 2]
     continuous = list(range(gap_start + 16, gap_start + 128, 19))
-    continuous += list(range(anchors[-1] + 26, 4090, 21))
+    continuous += list(range(cluster + 48, 4090, 21))
     mark(entries, continuous, CONTINUOUS)
     channel = Channel(seed=404, echo=True, mer_db=40.0)
 
     case.comment("upstream, host-loaded pilots at spacings of 2 to 128 and one of 130")
+    case.comment("then a gap of 128 closed by eight short gaps, all of them open at once")
     case.write(REG_CONTROL, UPSTREAM | smooth(1))
     case.load_map(entries)
     case.coef_init(0x00004000)
@@ -397,6 +450,54 @@ def case_upstream():
     case.records()
     case.table("coefs")
     case.table("sums")
+
+    # Hold back the interpolation of a downstream sweep symbol with continuous pilots above
+    # its last anchor, so that its gaps are still open when the cluster of the upstream
+    # symbol after it arrives. The sweep rule would leave out the cluster's entries at
+    # offsets 16 to 40 of the pilot pattern, so the upstream interpolation is complete
+    # only if every open gap keeps its own mode.
+    sp_offset = 8
+    plc_start = 2080
+    sweep_symbols = 40
+    last_anchor = 3968 + (sp_offset + sweep_symbols - 1) % 128
+    entries = new_map(4096, 8)
+    mark(entries, range(plc_start, plc_start + 8), EXCLUDED)
+    mark(entries, spread(96, 3900, 61, avoid=[(plc_start - 8, plc_start + 16)]), CONTINUOUS)
+    mark(entries, range(last_anchor + 8, 4096), CONTINUOUS)
+    pilot_cluster(entries, 16, 5)
+
+    def transmitted(c, preamble_symbol=None):
+        return channel.symbol(entries, scattered_phase=(sp_offset + c) % 128,
+                              plc_start=plc_start, preamble_symbol=preamble_symbol)
+
+    case.comment("downstream, PLC at 2080, continuous pilots from the last scattered pilot on")
+    case.command(MEASURE_STOP)
+    case.write(REG_CONTROL, PLC_ENABLE | smooth(1))
+    case.write(REG_SP_OFFSET, sp_offset)
+    case.write(REG_PLC_START, plc_start)
+    case.load_map(entries)
+
+    case.comment("preamble symbols 0 to 7, lock after the last")
+    beats = []
+    for j in range(8):
+        beats += symbol_beats(*transmitted(j - 8, j), IDLE_4K)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    for model in case.models.values():
+        if not model.locked:
+            raise RuntimeError(f"upstream: no lock, score {model.plc_score}")
+    case.read(REG_STATUS, 0x1)
+
+    case.comment(f"{sweep_symbols} symbols of the first sweep, then one upstream symbol after 64 idle cycles")
+    beats = []
+    for c in range(sweep_symbols):
+        beats += symbol_beats(*transmitted(c), IDLE_4K)
+    case.stream(beats)
+    case.write(REG_CONTROL, UPSTREAM | PLC_ENABLE | smooth(1))
+    case.stream(symbol_beats(*channel.symbol(entries, plc_start=plc_start), 64))
+    case.wait(DRAIN_CYCLES)
+    case.read(REG_STATUS, 0x0000FF0D)
+    case.table("coefs")
     return case
 
 
