@@ -49,10 +49,14 @@ check_placement -verbose
 # data inputs broke their 0.6 ns slew limit, hold on scan paths missed by up to 0.4 ns at
 # sign-off after a margin of 0.03 ns at the clock tree, and setup lost 0.5 to 1.8 ns from the
 # tree to sign-off. The flow's own global route follows from scratch.
+# The routed wires still came out longer than these estimates: weak gates left on long nets
+# (a22oi_1 into 0.22 pF, 2.8 ns of slew) cost the equalizer and the register file's read data
+# 0.6 and 1.1 ns between global route and the final report. Slew and capacitance are therefore
+# repaired with 30% to spare, and setup with 0.2 ns.
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
-repair_design -verbose
-repair_timing -setup -verbose
+repair_design -slew_margin 30 -cap_margin 30 -verbose
+repair_timing -setup -setup_margin 0.2 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
