@@ -111,3 +111,30 @@ produce the figure.
      - -
      - -
      - -
+   * - `second full pass, run A <2026-12-20-second-full-pass.rst>`_
+     - 8555daa
+     - detailed routing, stopped
+     - -1.379 at global route (-2.31 after the tree)
+     - -58.2 at global route (-251 after the tree)
+     - -
+     - 0
+     - -
+     - -
+   * - `second full pass, run B <2026-12-20-second-full-pass.rst>`_
+     - 30d558c (tree settings of 3f6ae7c)
+     - GDS, timing sign-off
+     - -1.409, sign-off (-0.51 after the tree)
+     - -68.7, sign-off (-30.8 after the tree)
+     - -0.015 at the fast corner, sign-off
+     - 0
+     - 0 router violations
+     - -
+   * - `second full pass, run C <2026-12-20-second-full-pass.rst>`_
+     - 9223088
+     - GDS, ``make signoff``
+     - -2.107, sign-off (-0.52 after the tree)
+     - -46.9, sign-off (-20.8 after the tree)
+     - -0.141 at the slow corner, sign-off
+     - 0
+     - 0 router violations; layout rule check in the README
+     - 0.965 at global placement
