@@ -34,7 +34,7 @@ named the paths that missed setup.
      - 1d3021a
      - C's database from the tree on, global-route repair with 30% slew and
        capacitance margins and 0.2 ns of setup margin
-     - see below
+     - GDS, timing sign-off
 
 Setup through the flow
 ----------------------
@@ -53,36 +53,49 @@ routing it is the flow's final report on its own extraction; sign-off is
      - A
      - B
      - C
+     - D
    * - after the tree, WNS / TNS (ns)
      - -1.96 / -397
      - -2.31 / -251
      - -0.51 / -30.8
      - -0.52 / -20.8
+     - as C
    * - global route after repair, WNS (ns)
      - not repaired
      - -1.379
      - -0.305
      - -0.035
+     - -0.001 (0.2 ns margin)
    * - routed, flow's extraction, WNS / TNS (ns)
      - -
      - -
      - -0.73 / -15.1
      - -1.14 / -9.3
+     - -0.45 / -4.4
    * - sign-off setup, WNS (ns) / endpoints
      - -3.780 / 904
      - -
      - -1.409 / 239
      - -2.107 / 120
+     - -1.332 / 79
    * - sign-off hold, worst (ns) / endpoints
      - -0.046 / 8
      - -
      - -0.015 / 1
      - -0.141 / 89
+     - -0.179 / 89
+   * - sign-off slew / capacitance, pins over
+     - 84 / 24
+     - -
+     - 76 / 16
+     - 68 / 25
+     - 56 / 14
    * - detailed route, violations / time
      - 0 / 5,975 s
      - -
      - 0 / 3,294 s
      - 0 / 3,451 s
+     - 0 / 3,350 s
 
 Run A's worst endpoint at global route was ``scan_out[8]``, fed from the
 ``scan_en`` input through the chain tail's AND gate. That path exists only
@@ -133,7 +146,11 @@ routed wires::
 The same happens on the coefficient bank select into the equalizer (a22oi_1
 into 0.218 pF with 2.8 ns of slew, -0.555 ns). Run D repairs slew and
 capacitance at global route with 30% to spare and setup with 0.2 ns of
-margin.
+margin. It took sign-off from -2.107 to -1.332 ns (79 endpoints, TNS -30.8
+ns), slew from 68 to 56 pins and capacitance from 25 to 14 pins. The worst
+path is the same read data path: its gates are still sized for the estimate,
+so the next step is a register for the host's read data in each table group
+(the data then crosses the die from a flop) or a repair after routing.
 
 Hold on C misses by up to 0.141 ns on 89 scan paths (``SCD`` pins) at the
 fast corner and on 45 at the slow corner, after 879 hold buffers at the tree
@@ -180,5 +197,6 @@ Not run or not finished
 -----------------------
 
 Run A was stopped in detailed routing. The ECO was stopped after its repair
-read the wrong parasitics. The DRC figures and the rest of run C's sign-off
+read the wrong parasitics. Run D had the timing group of sign-off only; its
+layout checks, DRC, LVS and own checks were not run. The DRC figures and the rest of run C's sign-off
 are in the README, with the state they had when this record was written.
