@@ -50,7 +50,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place legalize placed-timing cts route final gds eco views check-floorplan check-floorplan-fault
+.PHONY: synth floorplan place legalize placed-timing placed-timing-final cts route final gds eco views check-floorplan check-floorplan-fault
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -68,7 +68,11 @@ legalize: place
 
 # Setup at the slow corner with placement parasitics, and every SRAM read path
 placed-timing: legalize
-	openroad -exit -no_init -no_splash flow/placed_timing.tcl 2>&1 | tee $(FLOW_WORK)/placed_timing.log
+	FLOW_RESULTS=$(FLOW_RESULTS) PLACED_DB=3_place.odb openroad -exit -no_init -no_splash flow/placed_timing.tcl 2>&1 | tee $(FLOW_WORK)/placed_timing.log
+
+# The same on the last placed database, after the tree and repair on global-route wires
+placed-timing-final: route
+	FLOW_RESULTS=$(FLOW_RESULTS) PLACED_DB=5_1_grt.odb openroad -exit -no_init -no_splash flow/placed_timing.tcl 2>&1 | tee $(FLOW_WORK)/placed_timing_final.log
 
 cts: legalize
 	$(call run_stage,cts,$(CTS_INPUTS),legalize,4_cts.odb,do-cts)

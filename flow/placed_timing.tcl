@@ -1,14 +1,20 @@
 # Placed timing at the slow corner
 
-set results build/flow/results/ihp-sg13g2/mer_analyzer/base
+set results $::env(FLOW_RESULTS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-# Load the slow corner and the legalized database
+# Load the slow corner and a placed database
+# The last placed database is the one after repair on global-route wires (5_1_grt.odb), with
+# the built tree, so the constraints are read with clock_tree_built. Before the tree the
+# legalized database is timed with ideal clocks.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram_lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram_lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
-read_db $results/3_place.odb
+set placed_db $::env(PLACED_DB)
+read_db $results/$placed_db
+set ::clock_tree_built [expr {$placed_db ne "3_place.odb"}]
+puts "Timing $placed_db, clock tree built: $::clock_tree_built"
 read_sdc constraints/func.sdc
 
 # Estimate wires from placement with the platform's layer values

@@ -152,6 +152,11 @@ path is the same read data path: its gates are still sized for the estimate,
 so the next step is a register for the host's read data in each table group
 (the data then crosses the die from a flop) or a repair after routing.
 
+On D's last placed database, after the tree and the repair on global-route
+wires, ``make placed-timing-final`` reads -0.41 ns (TNS -4.6 ns) with
+placement parasitics, inside the placed-timing target of -0.49 ns; right
+after the tree, C read -0.52 ns.
+
 Hold on C misses by up to 0.141 ns on 89 scan paths (``SCD`` pins) at the
 fast corner and on 45 at the slow corner, after 879 hold buffers at the tree
 and 105 at global route with a 0.1 ns margin. B missed on one. The routed
