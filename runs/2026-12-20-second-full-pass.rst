@@ -193,6 +193,26 @@ Sign-off of run C
                       coef_write_window_index[11]), fanout 16 on clkbuf_0_apb_clk
    OPEN  clocks       clock slew 203.4 ps against 150 on 7 pins (typical)
 
+Own checks on run C's final database:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS   9 chains: 8 x 789 or 790 flops on core_clk, 95 on apb_clk
+   PASS  four-state run: 16 checks clean, no bench error (46 s)
+   NETLISTS PASS     48 result beats (8 summaries) and 8197 APB reads identical,
+                     IHP final netlist against the sky130 netlist
+   FAIL  u_map_reader.u_map/u_macro/A_CLK   lead 0.174 ns; 16 of 17 SRAM clock
+                     pins lead their capture flops by 0.2 to 0.5 ns
+   FAIL  utilization: 56.3% = (1.133 mm2 cells + 2.377 mm2 macros) / 6.233 mm2
+                     core L, target 52 +/- 2; 27 of 28 floorplan checks passed
+
+The four-state run first failed with one bench error: its APB read right
+after a core reset ended with ``apb_pslverr``, as the interface now allows
+until the twelfth ``apb_clk`` edge after release. Its bench waits that long
+now. ``make views`` wrote the hand-off views of run C, with the slow and fast
+timing models from sessions of their own (clock to ``res_tvalid`` 2.85 ns
+slow, 1.33 ns fast).
+
 Cells: 72,712 after synthesis, 63,565 logic cells and 6,427 registers by
 sign-off's count (at most 93,000). Utilization over the L at global placement
 53.6% (0.965 mm2 of cells and 2.377 mm2 of SRAM in 6.233 mm2), floorplan

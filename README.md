@@ -68,7 +68,7 @@ record `2026-12-20-second-full-pass`.
 | SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 16 of 17 clock pins; the map SRAM leads by 0.174 ns | second pass C, 9223088 |
 | Scan | 9 chains, no clock mixing, shift through every chain | 8 x 789 or 790 flops on `core_clk`, 95 on `apb_clk`; shift simulation passes | second pass C, 9223088 |
 | Four-state run | no unknown control output after reset | passes, 16 outputs, after the bench waited for the new APB recovery after a core reset | second pass C, 9223088 (bench of this commit) |
-| IHP and sky130 bit-identical | identical sums and summaries on the sustained run | COMPARE_RESULT | second pass C, 9223088 |
+| IHP and sky130 bit-identical | identical sums and summaries on the sustained run | final IHP netlist and sky130 netlist: 48 beats (8 summaries) and 8,197 APB reads identical | second pass C, 9223088 |
 | sky130 reference | synthesized at ss, 1.60 V, 100 C | 74,836 logic cells, WNS -1.752 ns, TNS -12.0 ns (no wires, SRAM typical view: estimate) | `make reference`, 9223088 |
 | Coverage | 90% of lines and branches | passes (`signoff` coverage) | second pass C, 9223088 |
 | Mutants | sign-off's bars | pass; four survivors, listed below | second pass C, 9223088 |
