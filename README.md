@@ -64,7 +64,7 @@ record `2026-12-20-second-full-pass`.
 | Routing | Metal1 to Metal5, no violation | 0 router violations, `signoff` routing passes | second pass C, 9223088 |
 | Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | 0.16% on VDD and 0.15% on VSS at 53.0 mW of workload power (typical corner) | second pass C, 9223088 |
 | LVS | clean | passes | second pass C, 9223088 |
-| DRC | clean, no waiver | DRC_RESULT | DRC_RUN |
+| DRC | clean, no waiver | not known: 7 of the deck's 9 partitions ended with 0 errors on run C's GDS, and the latch-up partition (LU.c) and the well and active partition (NW, Act) were still running when this commit was made | second pass C, 9223088 |
 | SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 16 of 17 clock pins; the map SRAM leads by 0.174 ns | second pass C, 9223088 |
 | Scan | 9 chains, no clock mixing, shift through every chain | 8 x 789 or 790 flops on `core_clk`, 95 on `apb_clk`; shift simulation passes | second pass C, 9223088 |
 | Four-state run | no unknown control output after reset | passes, 16 outputs, after the bench waited for the new APB recovery after a core reset | second pass C, 9223088 (bench of this commit) |
@@ -72,7 +72,7 @@ record `2026-12-20-second-full-pass`.
 | sky130 reference | synthesized at ss, 1.60 V, 100 C | 74,836 logic cells, WNS -1.752 ns, TNS -12.0 ns (no wires, SRAM typical view: estimate) | `make reference`, 9223088 |
 | Coverage | 90% of lines and branches | passes (`signoff` coverage) | second pass C, 9223088 |
 | Mutants | sign-off's bars | pass; four survivors, listed below | second pass C, 9223088 |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF_RESULT | second pass C, 9223088 |
+| Sign-off | SIGNOFF PASS in both modes | not signed off: slack fails (hold at the slow and typical corners was not yet in `signoff/pending` on that commit), electrical and clocks open; DRC unfinished | second pass C, 9223088 |
 
 ## Status
 
@@ -92,8 +92,9 @@ Closed:
   tree (SRAM clocks joined after it with a lead), repair on a first global
   route, routing and fill to GDS. Each stage is redone only when the content
   of its inputs changes.
-- `make signoff` ran end to end in a clean worktree of 9223088 after
-  `make gds` there.
+- `make gds` and then `make signoff` ran in a clean worktree of 9223088.
+  Every sign-off check but DRC reported, and the project's own checks ran
+  by their make targets on the same database.
 - `make views` writes the hand-off views (GDS, LEF, a timing model per
   corner, netlist, SPEF and the SDC of each mode).
 
@@ -118,6 +119,8 @@ Open:
   corner first.
 - The size, 63,565 logic cells, is about twice the planned 31,000, because
   the plan did not count the multipliers that the arithmetic needs.
+- DRC of run C had two partitions still running at this commit (see the
+  table).
 - Mutant survivors: two are equivalent (the slicer's corner constant and the
   derotator's saturation compare change no output for any input, checked over
   all inputs); two more are a lost reset on a pipeline tag that the valid bit
