@@ -24,7 +24,7 @@ The RTL was frozen at commit 846c887. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Since then the RTL
 changed for the cases of the plan's second review (R12 to R16 in
 `doc/design_review.rst`: acquisition rules, measured pilots, the reset
-crossing) and for the paths that the first full pass's sign-off report named
+crossing) and for the paths that the sign-off and placement reports named
 (the sum update, the equalizer, the slicer, the result stream and the
 estimator's gap store). The record `2026-12-20-second-full-pass` gives each
 change with its report lines.
