@@ -358,10 +358,12 @@ Clock tree
 ----------
 
 ``core_clk`` enters on the west edge. The tree builder takes it as a buffered
-trunk, with a buffer every 300 um, to the centre of the registers and builds an
+trunk, with a buffer every 200 um, to the centre of the registers and builds an
 H-tree below it whose nets drive at most 8 loads, the kit's fanout limit. The
-clock gates hang from a separate tree, each with a small tree of its own. On
-the first full pass a flop sits 9 to 10 buffers below the port.
+clock gates hang from a separate tree, each with a small tree of its own. With
+a buffer every 300 um the roots of the PLC detector's gated trees drove 16 to 32
+buffers; with 200 um they drive 8. The root of the ``apb_clk`` tree still
+drives 16, which is listed as open.
 
 The SRAM clock pins are taken off ``core_clk`` before the tree is built and
 joined to it afterwards (``flow/sram_clock.tcl``). Each SRAM is joined to the
@@ -369,7 +371,8 @@ tree net, through a buffer of its own or straight, that makes its clock lead
 its read-data capture flops by 0.2 to 0.5 ns. The read path, from the clock
 to the read data registered next to the pins, binds, and the lead gives it
 that much more of the period. The address and control inputs give it up, and
-so does the new error sum into the sum SRAMs, which is what limits the lead.
+so does the new error sum into the sum SRAMs, which is written from a
+register beside each macro.
 ``scripts/sram_clock_lead.tcl`` checks the leads on the routed block.
 
 After the tree the flow reads the SDC again with ``clock_tree_built`` set, so
