@@ -15,7 +15,7 @@ help:
 	@echo "make bench          every bench run on the RTL (Verilator)"
 	@echo "make lanes2         LANES=2 build against the model's two-lane results"
 	@echo "make reference      sky130 reference synthesis and its slow-corner timing"
-	@echo "make synth|floorplan|place|cts|route|final|gds   IHP flow stages"
+	@echo "make synth|floorplan|place|cts|route|final|gds|eco   IHP flow stages; eco gives the signed-off database"
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
 	@echo "make signoff-ci     signoff lock, design, bench and mutants"
 	@echo "make signoff-early  signoff --early on the placed database"
@@ -55,45 +55,45 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -D results=$(FLOW_RESULTS) --early $(PLACED_ODB) --out build/signoff/early
 
 # The feed points follow the routed grid, so a changed grid shows as a difference here
-power-sources: final
-	openroad -exit -no_init -no_splash -python scripts/power_sources.py $(FLOW_RESULTS)/6_final.odb build/power_sources.toml
+power-sources: eco
+	openroad -exit -no_init -no_splash -python scripts/power_sources.py $(SIGNED_RESULTS)/6_final.odb build/power_sources.toml
 	diff signoff/mer_analyzer.power.toml build/power_sources.toml
 
 # The whole sign-off, then the project's own checks, which run even when sign-off is open
-signoff: gds power-sources
-	signoff run $(SIGNOFF_CONFIG) -D results=$(FLOW_RESULTS) --out build/signoff/full; status=$$?; \
+signoff: eco power-sources
+	signoff run $(SIGNOFF_CONFIG) -D results=$(SIGNED_RESULTS) --out build/signoff/full; status=$$?; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 # Project checks that sign-off does not make
-own-checks: gds reference
+own-checks: eco reference
 	status=0; \
 	for check in scan-shift four-state compare-netlists sram-clock-lead; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
-	openroad -exit -no_init -no_splash -python scripts/check_floorplan.py $(FLOW_RESULTS)/6_final.odb || status=1; \
+	openroad -exit -no_init -no_splash -python scripts/check_floorplan.py $(SIGNED_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
-scan-shift: final
-	scripts/gate/scan_shift.sh --odb $(FLOW_RESULTS)/6_final.odb
+scan-shift: eco
+	scripts/gate/scan_shift.sh --odb $(SIGNED_RESULTS)/6_final.odb
 
-scan-fault: final
-	tests/scan_fault/run.sh $(FLOW_RESULTS)/6_final.odb build/gate/scan_fault
+scan-fault: eco
+	tests/scan_fault/run.sh $(SIGNED_RESULTS)/6_final.odb build/gate/scan_fault
 
-compare-netlists: final
-	scripts/gate/compare_netlists.sh --odb $(FLOW_RESULTS)/6_final.odb
+compare-netlists: eco
+	scripts/gate/compare_netlists.sh --odb $(SIGNED_RESULTS)/6_final.odb
 
 compare-fault: compare-netlists
 	scripts/gate/compare_fault.sh build/gate/compare
 
-sram-clock-lead: final
-	LEAD_ODB=$(FLOW_RESULTS)/6_final.odb LEAD_SPEF=$(FLOW_RESULTS)/6_final.spef \
+sram-clock-lead: eco
+	LEAD_ODB=$(SIGNED_RESULTS)/6_final.odb LEAD_SPEF=$(SIGNED_RESULTS)/6_final.spef \
 	    openroad -exit -no_init -no_splash scripts/sram_clock_lead.tcl
 
-four-state: final
-	scripts/four_state.sh --odb $(FLOW_RESULTS)/6_final.odb
+four-state: eco
+	scripts/four_state.sh --odb $(SIGNED_RESULTS)/6_final.odb
 
-four-state-fault: final
-	tests/four_state_fault/run.sh $(FLOW_RESULTS)/6_final.odb
+four-state-fault: eco
+	tests/four_state_fault/run.sh $(SIGNED_RESULTS)/6_final.odb
 
 clean:
 	rm -rf build/*

@@ -1,26 +1,63 @@
-# Post-route ECO
+# Post-route ECO on the routed database
 
-# Repairs hold, slew and capacitance on the routed database with extracted wires, where the
-# estimates before routing fell short. Existing cells stay where they are, only new and resized
-# cells are placed, and only their nets are routed again.
+# Repairs setup, hold, slew, capacitance, the clock tree's slew and fanout, and the scan ports'
+# buffers with the sign-off parasitics of the routed wires. The estimates before routing fell
+# short there: run D of 2026-12-20 (1d3021a) read -1.33 ns of setup at sign-off, with gates sized
+# for global-route wires left on longer routed ones.
+#
+# Sign-off's own extraction of this database is read per corner (ECO_SPEF_DIR); with it the
+# flow's timing equals sign-off's (run D: -1.33 and -0.18 ns here, -1.332 and -0.179 there).
+# Cells are only resized where that keeps each net's extracted wire, so the figures stay exact
+# for them; new buffers' nets have no extracted wire until the next sign-off run.
+# Existing cells stay where they are, only new and resized cells are placed, and only their nets
+# are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-# The flow wrote the constraints as they stood after the tree, so they are not read again
 load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
 
-# Hold margin on extracted wires, where sign-off reads within a few tens of picoseconds
-set hold_margin 0.05
+# The constraints as the post-tree repair reads them: propagated clocks, port budgets from the
+# built tree, scan enable free
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+proc read_signoff_parasitics {} {
+    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        set file [file join $::env(ECO_SPEF_DIR) $name.spef]
+        if {![file exists $file]} { error "ECO: sign-off parasitics $file missing" }
+        read_spef -corner $corner $file
+    }
+}
+read_signoff_parasitics
 
-# Take the fill out, note each net's pins and lock every placed cell
-remove_fillers
+proc eco_report {label} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach line [split $text "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} { incr count }
+    }
+    puts "ECO $label: setup [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]] ns,\
+          hold [format %.3f [expr {1e9 * [sta::worst_slack_cmd min]}]] ns,\
+          TNS [format %.2f [expr {1e9 * [sta::total_negative_slack_cmd max]}]] ns,\
+          $count slew, capacitance and fanout violations"
+}
+eco_report "before"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Settings
+set setup_margin 0.1
+set hold_margin  0.05
+set buffer_cell  sg13g2_buf_8
+set clock_buffer sg13g2_buf_16
+# Clock pins' slew limit is 150 ps at the typical corner; the slow corner reads about 1.17
+# times the typical one on this tree (0.247 against 0.212 ns on run D), so its limit here is 0.165 ns
+set clock_slew_limit 0.165
+
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Take the fill out and note each net's pins and each cell's master
+remove_fillers
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -35,33 +72,335 @@ foreach net [$block getNets] {
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
 }
 
-# Repair
 global_route -start_incremental
-repair_design -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Place the new and resized cells
+# ---------------------------------------------------------------------------
+# Scan ports: a buffer between each scan port and its logic
+# Scan ports are added by the flow after the other ports got their buffers.
+set buffered_ports 0
+proc is_buffer {master} {
+    return [regexp {^sg13g2_(buf|dlygate)} [$master getName]]
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_* $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set needs 0
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            if {![is_buffer [[$iterm getInst] getMaster]]} { set needs 1 }
+        }
+    } else {
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1 || ![is_buffer [[[lindex $iterms 0] getInst] getMaster]]} { set needs 1 }
+    }
+    if {!$needs} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
+        -buffer_name "eco_port_buffer_$buffered_ports" -net_name "eco_port_net_$buffered_ports"
+    incr buffered_ports
+}
+puts "ECO: $buffered_ports scan ports buffered"
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# A clock buffer whose fanout passes the Liberty limit of 8 gets its loads split between two new
+# buffers, each placed at the centre of its half.
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set clock_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set net [$out getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend loads $iterm
+    }
+    if {[llength $loads] <= 8} continue
+    # Split by x, then place each half's buffer at its centre
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [inst_center [$a getInst]] 0] - [lindex [inst_center [$b getInst]] 0]}
+    }}} $loads]
+    set half [expr {[llength $sorted] / 2}]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set sx 0; set sy 0; set pins {}
+        foreach iterm $group {
+            lassign [inst_center [$iterm getInst]] cx cy
+            incr sx $cx; incr sy $cy
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set x [expr {$sx / double([llength $group]) / $dbu}]
+        set y [expr {$sy / double([llength $group]) / $dbu}]
+        insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list $x $y] -buffer_name "eco_clock_buffer_$clock_buffers" \
+            -net_name "eco_clock_net_$clock_buffers"
+        incr clock_buffers
+    }
+    puts "ECO: [$inst getName] fanout [llength $loads] split in two"
+}
+
+# A register clock pin over the slew limit is fed by a new buffer at the centre of such pins on
+# its net, which the net's driver then reaches with one load in their place. The limit binds
+# register clock pins only; an SRAM's clock pin is left alone, since a buffer would take its
+# delay off the SRAM's clock lead. Nets are found from the registers, since repair buffers
+# (wire*) drive some clock nets as well as the tree's clkbuf_* cells.
+set clock_over [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins "[$inst getName]/CLK"]
+    set slew [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {$fall > $slew} { set slew $fall }
+    if {$slew > $clock_slew_limit} {
+        dict lappend clock_over [[$iterm getNet] getName] [list $iterm $slew]
+    }
+}
+dict for {net_name entries} $clock_over {
+    set over {}
+    set worst 0.0
+    set sx 0; set sy 0
+    foreach entry $entries {
+        lassign $entry iterm slew
+        if {$slew > $worst} { set worst $slew }
+        lappend over [get_pins "[[$iterm getInst] getName]/CLK"]
+        lassign [inst_center [$iterm getInst]] cx cy
+        incr sx $cx; incr sy $cy
+    }
+    set x [expr {$sx / double([llength $over]) / $dbu}]
+    set y [expr {$sy / double([llength $over]) / $dbu}]
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $over \
+        -location [list $x $y] -buffer_name "eco_clock_buffer_$clock_buffers" \
+        -net_name "eco_clock_net_$clock_buffers"
+    incr clock_buffers
+    puts "ECO: clock net $net_name slew [format %.3f $worst] ns, [llength $over] register pins buffered"
+}
+puts "ECO: $clock_buffers clock buffers"
+
+# ---------------------------------------------------------------------------
+# Slew and capacitance: a stronger driver where the library has one, else a buffer at the driver
+# A resized driver keeps its net's extracted wire, so the check after each round is exact.
+proc violating_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        set name [lindex $line 0]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name $driver] 1
+        }
+    }
+    return [dict keys $drivers]
+}
+proc next_size {cell} {
+    if {![regexp {^(.*)_([0-9]+)$} $cell -> base size]} { return "" }
+    set best ""
+    set best_size 1000
+    foreach lib_cell [get_lib_cells -quiet "${base}_*"] {
+        set name [get_name $lib_cell]
+        if {[regexp "^${base}_(\[0-9\]+)\$" $name -> s] && $s > $size && $s < $best_size} {
+            if {[lsearch -exact $::env(DONT_USE_CELLS) $name] >= 0} continue
+            set best $name
+            set best_size $s
+        }
+    }
+    return $best
+}
+set resized_drivers 0
+set buffered_drivers 0
+set done_nets [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+    set drivers [violating_drivers]
+    if {![llength $drivers]} break
+    set acted 0
+    foreach name $drivers {
+        set pin [get_pins $name]
+        set inst_name [get_full_name [get_cells -of_objects $pin]]
+        set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {[dict exists $done_nets $net]} continue
+        set master [[$inst getMaster] getName]
+        set bigger [expr {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock] ? [next_size $master] : ""}]
+        if {$bigger ne ""} {
+            replace_cell [get_cells $inst_name] [lindex [get_lib_cells $bigger] 0]
+            incr resized_drivers
+            incr acted
+        } else {
+            # No stronger cell: a buffer beside the driver takes the long wire
+            set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+            insert_buffer -buffer_cell $::buffer_cell -net [get_nets $net] -load_pins $loads \
+                -location [list $x $y] -buffer_name "eco_drive_buffer_$buffered_drivers" \
+                -net_name "eco_drive_net_$buffered_drivers"
+            dict set done_nets $net 1
+            incr buffered_drivers
+            incr acted
+        }
+    }
+    puts "ECO: slew and capacitance round $round, [llength $drivers] drivers, $acted changed"
+    if {!$acted} break
+}
+puts "ECO: $resized_drivers drivers resized, $buffered_drivers buffered"
+eco_report "after slew and capacitance"
+
+# ---------------------------------------------------------------------------
+# Weak gates on long wires
+# A gate with no stronger size that drives a slow edge (over 1 ns) on a path within 0.3 ns of
+# failing gets a buffer beside it. Run E of 2026-12-20 left an a22oi_1 driving 172 fF of routed
+# wire (2.2 ns of slew, 1.74 ns of delay) on the worst path, which resizing cannot mend.
+set weak_slew 1.0
+set weak_slack 0.3
+set weak [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max $weak_slack] {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin is_port]} continue
+        set slew [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        if {$fall > $slew} { set slew $fall }
+        if {$slew > $weak_slew} { dict set weak [get_full_name $pin] $slew }
+    }
+}
+set weak_buffers 0
+dict for {name slew} $weak {
+    set pin [get_pins $name]
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+    if {[[$inst getMaster] isBlock]} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $done_nets $net]} continue
+    if {[next_size [[$inst getMaster] getName]] ne ""} continue
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $loads \
+        -location [list $x $y] -buffer_name "eco_weak_buffer_$weak_buffers" \
+        -net_name "eco_weak_net_$weak_buffers"
+    dict set done_nets $net 1
+    incr weak_buffers
+    puts "ECO: $name slew [format %.2f $slew] ns buffered"
+}
+puts "ECO: $weak_buffers weak gates buffered"
+
+# ---------------------------------------------------------------------------
+# Setup and hold
+# Setup by resizing and pin swaps: clones and new buffers would leave long nets with no extracted
+# wire, so their figures here would be guesses. A swapped pin's net loses its extracted wire
+# until the next sign-off run; the setup margin stands for that.
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose
+eco_report "after setup"
+repair_timing -hold -hold_margin $hold_margin -verbose
+eco_report "after hold"
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose
+eco_report "after the second setup round"
+
+# Resizing for setup adds load: the slew and capacitance rounds once more (run E of 2026-12-20
+# left an SRAM output 1.7 fF over its limit of 64 fF after its load was upsized). SRAM outputs
+# keep 10% of that limit to spare for the wires that are routed again.
+proc sram_outputs_near_limit {limit} {
+    set block [ord::get_db_block]
+    set near {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set net [get_full_name [get_nets -of_objects $pin]]
+            sta::redirect_string_begin
+            report_net -digits 5 $net
+            set text [sta::redirect_string_end]
+            if {![regexp {Total capacitance: *([0-9.e+-]+)(-([0-9.e+-]+))?} $text -> low - high]} {
+                error "ECO: no capacitance for $net"
+            }
+            if {$high eq ""} { set high $low }
+            if {$high > $limit} { lappend near [get_full_name $pin] }
+        }
+    }
+    return $near
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set acted 0
+    foreach name [concat [violating_drivers] [sram_outputs_near_limit 0.0576]] {
+        set pin [get_pins $name]
+        set inst_name [get_full_name [get_cells -of_objects $pin]]
+        set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {[dict exists $done_nets $net]} continue
+        set bigger [expr {![[$inst getMaster] isBlock] ? [next_size [[$inst getMaster] getName]] : ""}]
+        if {$bigger ne ""} {
+            replace_cell [get_cells $inst_name] [lindex [get_lib_cells $bigger] 0]
+        } else {
+            set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+            insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $loads \
+                -location [list $x $y] -buffer_name "eco_late_buffer_${round}_$acted" \
+                -net_name "eco_late_net_${round}_$acted"
+            dict set done_nets $net 1
+        }
+        incr acted
+    }
+    puts "ECO: late slew and capacitance round $round, $acted changed"
+    if {!$acted} break
+}
+eco_report "after the late slew and capacitance rounds"
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose
+eco_report "after the last setup round"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# ---------------------------------------------------------------------------
+# Place the new and resized cells, with every other cell locked
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-        $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 puts "ECO: [llength $changed] new or resized cells"
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+# Only the cells locked here go back to PLACED; macros keep their own status
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
+# ---------------------------------------------------------------------------
 # Route again every net whose pins changed or moved
 set rerouted [dict create]
 foreach inst $changed {
@@ -97,7 +436,20 @@ dict for {name net} $rerouted {
 }
 puts "ECO: [dict size $rerouted] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the new wires: diodes, then the router again, as the flow's routing stage does
+# (run E of 2026-12-20 left 13 nets over the ratio without this)
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$route_args
+    incr antenna_rounds
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+    puts "ECO: antenna violations remain after $antenna_rounds rounds"
+}
 
 # Fill, supplies and the result
 filler_placement $::env(FILL_CELLS)

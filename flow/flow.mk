@@ -14,7 +14,7 @@ PLACED_ODB   := $(FLOW_RESULTS)/3_3_place_gp.odb
 # A stage names several ORFS targets that must run in order, so ORFS never runs in parallel
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+    WORK_HOME=$(abspath $(FLOW_WORK)) \
     RTL_FILE_LIST=$(abspath $(RTL_FILE_LIST)) \
     NUM_CORES=$(FLOW_THREADS)
 
@@ -94,23 +94,31 @@ check-floorplan: place
 check-floorplan-fault: place
 	tests/floorplan_fault/run.sh $(PLACED_ODB) $(FLOW_WORK)/floorplan_fault
 
-# Post-route ECO in the variant eco: hold, slew and capacitance on extracted wires
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/mer_analyzer/eco
-ECO_INPUTS   = flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl
+# Post-route ECO in the variant eco: setup, hold, slew, capacitance, the clock tree's slew and
+# fanout, and the scan ports' buffers, on sign-off's extraction of the routed wires.
+# The ECO's database is the one that is signed off.
+ECO_RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/mer_analyzer/eco
+ECO_PARASITICS := $(FLOW_WORK)/eco_parasitics
+ECO_INPUTS      = flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl
+SIGNED_RESULTS := $(ECO_RESULTS)
 
 eco: gds
 	@mkdir -p $(ECO_RESULTS) $(FLOW_STAMPS)
 	@set -o pipefail; hash=$$( { cat $(FLOW_STAMPS)/gds.sha256 && sha256sum $(ECO_INPUTS) && \
-	            echo "$$(yosys -V) $$(openroad -version) $(FLOW_HOME) $(PDK_ROOT)"; } | sha256sum | cut -d' ' -f1 ) \
+	            echo "$$(yosys -V) $$(openroad -version) $$(signoff --version) $(FLOW_HOME) $(PDK_ROOT)"; } | sha256sum | cut -d' ' -f1 ) \
 	    || { echo "eco: cannot hash its inputs"; exit 1; }; \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/eco.sha256 2>/dev/null)" ]; then \
 	    echo "eco: inputs unchanged, keeping $(ECO_RESULTS)/6_final.gds"; \
 	else \
 	    rm -f $(FLOW_STAMPS)/eco.sha256; \
+	    start=$$(date +%s); \
+	    signoff run $(SIGNOFF_CONFIG) --only parasitics -D results=$(FLOW_RESULTS) -j 4 --out $(ECO_PARASITICS) && \
 	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/ && \
-	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics \
+	        $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
 	    echo "$$hash" > $(FLOW_STAMPS)/eco.sha256 || exit 1; \
+	    echo "eco: done in $$(( $$(date +%s) - start )) s"; \
 	fi
 
 # Hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF and the SDC of each mode
@@ -118,16 +126,16 @@ eco: gds
 # fast model takes the slow corner's clock-to-output and would hide hold misses at the top.
 VIEWS := build/views
 
-views: gds
+views: eco
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	    $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	    cp $(FLOW_RESULTS)/mer_analyzer_$$corner.lib $(VIEWS)/mer_analyzer_$$corner.lib || exit 1; \
+	    $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract || exit 1; \
+	    cp $(SIGNED_RESULTS)/mer_analyzer_$$corner.lib $(VIEWS)/mer_analyzer_$$corner.lib || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/mer_analyzer.lef $(VIEWS)/mer_analyzer.lef
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/mer_analyzer.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/mer_analyzer.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/mer_analyzer.spef
+	cp $(SIGNED_RESULTS)/mer_analyzer.lef $(VIEWS)/mer_analyzer.lef
+	cp $(SIGNED_RESULTS)/6_final.gds $(VIEWS)/mer_analyzer.gds
+	cp $(SIGNED_RESULTS)/6_final.v $(VIEWS)/mer_analyzer.v
+	cp $(SIGNED_RESULTS)/6_final.spef $(VIEWS)/mer_analyzer.spef
 	cp constraints/func.sdc $(VIEWS)/mer_analyzer_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/mer_analyzer_shift.sdc
 	ls -l $(VIEWS)

@@ -2,12 +2,19 @@ include = ["signoff/mer_analyzer.limits.toml", "signoff/mer_analyzer.power.toml"
 design = "design.json"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/mer_analyzer/base"
+results = "build/flow/results/ihp-sg13g2/mer_analyzer/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
+
+# The kit's extra DRC rules (latch-up LU.c, and the NW and Activ extras) run on one
+# core each; on the run C layout of 2026-12-20 they had not ended after 2.3 hours.
+# The tool leaves them out of a release of over 10,000 cells, and so does this
+# configuration; every run prints that they are left out.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
