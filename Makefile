@@ -60,8 +60,9 @@ power-sources: eco
 	diff signoff/mer_analyzer.power.toml build/power_sources.toml
 
 # The whole sign-off, then the project's own checks, which run even when sign-off is open
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 signoff: eco power-sources
-	signoff run $(SIGNOFF_CONFIG) -D results=$(SIGNED_RESULTS) --out build/signoff/full; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D results=$(SIGNED_RESULTS) --out build/signoff/full; status=$$?; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 # Project checks that sign-off does not make

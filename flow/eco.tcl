@@ -225,6 +225,12 @@ proc next_size {cell} {
     }
     return $best
 }
+# The routed wires of the nets that are routed again come out longer than before: run E2 of
+# 2026-12-20 read 318 fF on a flop output that this script had seen under 300. Slew and
+# capacitance are therefore held to 90% of their limits here (the tighter of this and the
+# library's limit binds).
+set_max_capacitance 0.27 [current_design]
+set_max_transition 2.25 [current_design]
 set resized_drivers 0
 set buffered_drivers 0
 set done_nets [dict create]
@@ -272,16 +278,23 @@ eco_report "after slew and capacitance"
 set weak_slew 1.0
 set weak_slack 0.3
 set weak [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                      -slack_max $weak_slack] {
-    foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        if {[get_property $pin is_port]} continue
+# Every gate output is looked at, since only the worst path to each endpoint would hide a weak
+# gate on the second-worst one (run E2 of 2026-12-20: an a22oi_1 at -0.04 ns behind a worse path
+# to the same endpoint read -0.27 ns once that path was mended)
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} continue
         set slew [get_property $pin slew_max_rise]
         set fall [get_property $pin slew_max_fall]
         if {$fall > $slew} { set slew $fall }
-        if {$slew > $weak_slew} { dict set weak [get_full_name $pin] $slew }
+        if {$slew <= $weak_slew} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack >= $weak_slack} continue
+        dict set weak [get_full_name $pin] $slew
     }
 }
 set weak_buffers 0

@@ -99,6 +99,9 @@ check-floorplan-fault: place
 # The ECO's database is the one that is signed off.
 ECO_RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/mer_analyzer/eco
 ECO_PARASITICS := $(FLOW_WORK)/eco_parasitics
+# The stitch order of the scan chains, which the ECO keeps, goes with the database
+FLOW_REPORTS   := $(FLOW_WORK)/reports/ihp-sg13g2/mer_analyzer/base
+ECO_REPORTS    := $(FLOW_WORK)/reports/ihp-sg13g2/mer_analyzer/eco
 ECO_INPUTS      = flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl
 SIGNED_RESULTS := $(ECO_RESULTS)
 
@@ -114,6 +117,7 @@ eco: gds
 	    start=$$(date +%s); \
 	    signoff run $(SIGNOFF_CONFIG) --only parasitics -D results=$(FLOW_RESULTS) -j 4 --out $(ECO_PARASITICS) && \
 	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/ && \
+	    mkdir -p $(ECO_REPORTS) && cp $(FLOW_REPORTS)/3_3_scan_chains.txt $(ECO_REPORTS)/ && \
 	    ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics \
 	        $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
