@@ -193,6 +193,41 @@ puts "ECO: $clock_buffers clock buffers"
 # ---------------------------------------------------------------------------
 # Slew and capacitance: a stronger driver where the library has one, else a buffer at the driver
 # A resized driver keeps its net's extracted wire, so the check after each round is exact.
+# The clock network: every net from a clock port through buffers, inverters and clock gates to
+# the registers and SRAMs. The slew and capacitance rounds below leave it alone: with their 90%
+# bars, run F of 2026-12-20 put buf_8 cells into clock-tree nets, which moved the capture clocks
+# (hold -0.026 ns at the fast corner, an SRAM clock lead of 0.696 ns). The tree's own slew and
+# fanout are handled above.
+proc clock_network_nets {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set frontier {}
+    foreach name {core_clk apb_clk} {
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend frontier [$bterm getNet] }
+    }
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            set cell [$master getName]
+            if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|mux2|and2|or2|nand2|nor2)_} $cell]} continue
+            if {[$master isSequential] && ![regexp {gcp_} $cell]} continue
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend frontier [$out getNet] }
+            }
+        }
+    }
+    return $nets
+}
+set clock_nets [clock_network_nets]
+puts "ECO: [dict size $clock_nets] nets in the clock network"
+
 proc violating_drivers {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -205,6 +240,7 @@ proc violating_drivers {} {
         if {$pin eq ""} continue
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
+        if {[dict exists $::clock_nets [[sta::sta_to_db_net $net] getName]]} continue
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             dict set drivers [get_full_name $driver] 1
         }
@@ -286,6 +322,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[dict exists $clock_nets [[$iterm getNet] getName]]} continue
         set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {$pin eq "NULL" || $pin eq ""} continue
         set slew [get_property $pin slew_max_rise]
