@@ -2,8 +2,8 @@ Runs
 ====
 
 ``signoff.csv`` holds the main figures that sign-off compares later runs
-against. It is written by ``signoff run ... --record``, here on the first full
-pass (every group but the layout rule decks), and is not edited by hand.
+against. It is written by ``signoff run ... --record``, here on run F2 of the
+post-route ECO (every group, both modes), and is not edited by hand.
 
 One row a flow run that decided something, newest last. Slacks are setup at
 the slow corner unless the row says otherwise; a dash means the stage did not
@@ -138,3 +138,48 @@ produce the figure.
      - 0
      - 0 router violations; layout rule check in the README
      - 0.965 at global placement
+   * - `second full pass, run D <2026-12-20-second-full-pass.rst>`_
+     - 1d3021a
+     - GDS, timing sign-off; DRC of the main decks on 2026-12-20 (post-route ECO record)
+     - -1.332, sign-off
+     - -30.8, sign-off
+     - -0.179 at the slow corner, sign-off
+     - 0
+     - 0 router violations; DRC (main decks) passes
+     - -
+   * - `post-route ECO, run E <2026-12-20-post-route-eco.rst>`_
+     - working tree before 4e1f387, on run D (1d3021a)
+     - ECO, GDS, timing sign-off
+     - -0.264, sign-off
+     - -1.35, sign-off
+     - +0.048, sign-off
+     - -
+     - 13 antenna nets
+     - -
+   * - `post-route ECO, run E2 <2026-12-20-post-route-eco.rst>`_
+     - 4e1f387, on run D
+     - ECO, GDS, ``make signoff``
+     - -0.267, sign-off
+     - -1.09, sign-off
+     - +0.049, sign-off
+     - -
+     - 0 router violations; DRC (main decks) passes
+     - 1.143
+   * - `post-route ECO, run F <2026-12-20-post-route-eco.rst>`_
+     - cdf627b, on run D
+     - ECO, GDS, ``make signoff``
+     - +0.061, sign-off
+     - 0
+     - -0.026 at the fast corner, sign-off
+     - -
+     - 0 router violations; DRC (main decks) passes
+     - 1.148
+   * - `post-route ECO, run F2 <2026-12-20-post-route-eco.rst>`_
+     - 2a77d03, on run D
+     - ECO, GDS, ``signoff run --record``
+     - +0.028, sign-off
+     - 0
+     - +0.050 at the fast corner, sign-off
+     - -
+     - 0 router violations; DRC (main decks) passes
+     - 1.148

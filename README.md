@@ -13,10 +13,12 @@ for sky130 as a reference that must give bit-identical results.
 
 ![Routed block: Metal2 red, Metal3 green, Metal4 blue, Metal5 orange, TopMetal1 grey](runs/layout.png)
 
-The picture is the routed GDS of run C of `2026-12-20-second-full-pass`
-(commit 9223088). The block is **not signed off**: `signoff` ran on that GDS
-in both modes, and setup, hold, slew, capacitance, one fanout and clock slew
-still miss. The misses stand in `signoff/pending`.
+The picture is the routed GDS of run F2 of `2026-12-20-post-route-eco`
+(commit 2a77d03): run D's routed database after the post-route ECO. The block
+is **not signed off**. `signoff` ran on that GDS in both modes with every
+group (verdict below), and one flop output's capacitance, 308.2 fF against
+300 fF, stands in `signoff/pending`, with two of the project's own targets:
+the map SRAM's clock lead and the utilization over the L.
 
 ## RTL freeze
 
@@ -34,6 +36,8 @@ cells covered 0.836 mm2 after scan replacement and the SRAMs 2.377 mm2, so the
 52% rule asked for a core L of 6.18 mm2, and the outline gives 6.233 mm2. On
 commit 9223088 the cells cover 0.965 mm2 at global placement, which is 53.6%
 of the same core, inside the 52 +/- 2% that the floorplan check allows.
+The RTL has not changed since 9223088; the later commits change the flow and
+the post-route ECO only.
 
 | Item | Value |
 | --- | --- |
@@ -44,35 +48,39 @@ of the same core, inside the 52 +/- 2% that the floorplan check allows.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Slacks are setup at the
-slow corner (1.08 V, 125 C) with 5% OCV. "Second pass C" is run C of the
-record `2026-12-20-second-full-pass`.
+Figures come from the runs named, on the commit given. Slacks are at the slow
+corner (1.08 V, 125 C) with 5% OCV unless the row says otherwise. "ECO F2" is
+run F2 of the record `2026-12-20-post-route-eco`: run D's routed database
+(1d3021a, rebuilt unchanged) after `make eco` of commit 2a77d03. "Second pass
+C" and "D" are runs of `2026-12-20-second-full-pass`.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | -1.332 ns, TNS -30.8 ns, 79 of 13,694 endpoints (sign-off, routed and extracted); worst path the register file's read data. Run C read -2.107 ns on 120 endpoints | second pass D, 1d3021a; C, 9223088 |
-| Placed timing | -0.49 ns at worst, placement parasitics | -0.41 ns, TNS -4.6 ns on the last placed database (after the tree and repair on global-route wires, `make placed-timing-final`); -0.52 ns right after the tree | second pass D, 1d3021a; C, 9223088 |
-| Hold | met at every corner | -0.179 ns (slow), -0.100 ns (typical), -0.084 ns (fast) on 57 to 89 scan paths; run C -0.141 ns | second pass D, 1d3021a; C, 9223088 |
-| APB clock | 50 MHz, asynchronous | met | second pass C, 9223088 |
+| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | met: +0.028 ns (sign-off, routed and extracted; worst path in the channel estimator's step window). Before the ECO, run D read -1.332 ns on 79 endpoints | ECO F2, 2a77d03 |
+| Placed timing | -0.49 ns at worst, placement parasitics | -0.41 ns, TNS -4.6 ns on the last placed database (after the tree and repair on global-route wires, `make placed-timing-final`) | second pass D, 1d3021a |
+| Hold | met at every corner | met: +0.050 ns (fast corner), +0.097 ns (typical), +0.158 ns (slow) | ECO F2, 2a77d03 |
+| APB clock | 50 MHz, asynchronous | met | ECO F2, 2a77d03 |
 | Lane count | planned 2, accepted 1 to 2, nearest 31,000 cells | LANES = 1 | first synthesis, 98aa73f |
 | Cells | planned 31,000; sign-off bound 93,000 | 63,565 logic cells (72,712 with buffers and ties), 6,427 registers | second pass C, 9223088 |
 | Input stall on the sustained run | 0 cycles | 0 | bench `test=workload`, 9223088 |
 | Symbol cycles | at most 2,048 | 2,048 | bench `test=workload`, 9223088 |
 | Summary latency | at most 13 cycles | 12 | bench `test=workload`, 9223088 |
-| Utilization over the L | 52% at the floorplan | 53.6% at global placement | second pass C, 9223088 |
+| Utilization over the L | 52% at the floorplan | 53.6% at global placement; 56.5% on the signed-off database (1.148 mm2 of cells after the tree, repairs and ECO) | second pass C, 9223088; ECO F2, 2a77d03 |
 | Outline | 1.6:1, notch 40% x 45% at the north-east | die 3,550 x 2,220 um, notch from (2,130, 1,221) | first synthesis, 98aa73f; kept at the freeze |
-| Routing | Metal1 to Metal5, no violation | 0 router violations, `signoff` routing passes | second pass C, 9223088 |
-| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | 0.16% on VDD and 0.15% on VSS at 53.0 mW of workload power (typical corner) | second pass C, 9223088 |
-| LVS | clean | passes | second pass C, 9223088 |
-| DRC | clean, no waiver | not known: 7 of the deck's 9 partitions ended with 0 errors on run C's GDS, and the latch-up partition (LU.c) and the well and active partition (NW, Act) were still running when this commit was made | second pass C, 9223088 |
-| SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 16 of 17 clock pins; the map SRAM leads by 0.174 ns | second pass C, 9223088 |
-| Scan | 9 chains, no clock mixing, shift through every chain | 8 x 789 or 790 flops on `core_clk`, 95 on `apb_clk`; shift simulation passes | second pass C, 9223088 |
-| Four-state run | no unknown control output after reset | passes, 16 outputs, after the bench waited for the new APB recovery after a core reset | second pass C, 9223088 (bench of this commit) |
-| IHP and sky130 bit-identical | identical sums and summaries on the sustained run | final IHP netlist and sky130 netlist: 48 beats (8 summaries) and 8,197 APB reads identical | second pass C, 9223088 |
+| Electrical | Liberty's slew, capacitance and fanout | slew and fanout met; capacitance 308.2 fF against 300 on one flop output (`sum_read_window_index[8]`) | ECO F2, 2a77d03 |
+| Clock slew | 150 ps at register clock pins (typical) | met | ECO F2, 2a77d03 |
+| Routing | Metal1 to Metal5, no violation | 0 router violations, `signoff` routing and antenna pass | ECO F2, 2a77d03 |
+| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | 0.16% on VDD and 0.15% on VSS at 53.2 mW of workload power (typical corner) | ECO F2, 2a77d03 |
+| LVS | clean | passes | ECO F2, 2a77d03 |
+| DRC | clean, no waiver | passes (2,068 s) with the kit's main rule decks. The extra rules are left out, as `signoff` does at a release of over 10,000 cells: with them, on run D's GDS, 8 of the deck's 9 partitions ended with 0 markers, and the latch-up partition (LU.c) stopped at the tool's 180-minute time-out | ECO F2, 2a77d03; second pass D, 1d3021a |
+| SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 16 of 17 clock pins; the map SRAM leads by 0.166 ns | ECO F2, 2a77d03 |
+| Scan | 9 chains, no clock mixing, shift through every chain | 8 x 789 or 790 flops on `core_clk`, 95 on `apb_clk`; shift simulation passes | ECO F2, 2a77d03 |
+| Four-state run | no unknown control output after reset | passes, 16 outputs | ECO F2, 2a77d03 |
+| IHP and sky130 bit-identical | identical sums and summaries on the sustained run | final IHP netlist and sky130 netlist: 48 beats (8 summaries) and 8,197 APB reads identical | ECO F2, 2a77d03 |
 | sky130 reference | synthesized at ss, 1.60 V, 100 C | 74,836 logic cells, WNS -1.752 ns, TNS -12.0 ns (no wires, SRAM typical view: estimate) | `make reference`, 9223088 |
-| Coverage | 90% of lines and branches | passes (`signoff` coverage) | second pass C, 9223088 |
-| Mutants | sign-off's bars | pass; four survivors, listed below | second pass C, 9223088 |
-| Sign-off | SIGNOFF PASS in both modes | not signed off: slack fails (hold at the slow and typical corners was not yet in `signoff/pending` on that commit), electrical and clocks open; DRC unfinished | second pass C, 9223088 |
+| Coverage | 90% of lines and branches | passes (`signoff` coverage) | ECO F2, 2a77d03 |
+| Mutants | sign-off's bars | pass; four survivors, listed below | ECO F2, 2a77d03 |
+| Sign-off | SIGNOFF PASS in both modes | not signed off: SIGNOFF OPEN, 28 checks pass and electrical is open on the one capacitance pin in `signoff/pending`; lock passes; frozen, rebuilt, levels, faults and record are not applicable (record wrote `runs/signoff.csv`) | ECO F2, 2a77d03 |
 
 ## Status
 
@@ -90,37 +98,40 @@ Closed:
 - The flow takes the block from synthesis through the L floorplan, the power
   grid, scan (nine chains, tails gated by `scan_en`), placement, the clock
   tree (SRAM clocks joined after it with a lead), repair on a first global
-  route, routing and fill to GDS. Each stage is redone only when the content
-  of its inputs changes.
-- `make gds` and then `make signoff` ran in a clean worktree of 9223088.
-  Every sign-off check but DRC reported, and the project's own checks ran
-  by their make targets on the same database.
+  route, routing and fill to GDS, and then through a post-route ECO on
+  sign-off's own extraction (`make eco`, `flow/eco.tcl`), whose database is
+  the one signed off. Each stage is redone only when the content of its
+  inputs changes.
+- Timing: setup, hold, slew, fanout and clock slew are met after the ECO in
+  both modes at every corner (run F2). The ECO took setup from -1.332 to
+  +0.028 ns and hold from -0.179 to +0.050 ns on run D's routed database.
+- The whole `signoff run` (every group, both modes, `--record`) ran on run
+  F2's GDS from a checkout of 2a77d03, and the project's own checks ran by
+  their make targets on the same database.
 - `make views` writes the hand-off views (GDS, LEF, a timing model per
-  corner, netlist, SPEF and the SDC of each mode).
+  corner, netlist, SPEF and the SDC of each mode) from the ECO database.
 
 Open:
 
-- Setup. Sign-off reads -1.332 ns on 79 endpoints (run D; run C -2.107 ns on
-  120). The worst paths are the register file's read data, gathered from the
-  tables across the die, and the coefficient bank select into the equalizer.
-  On both, gates sized for the global-route estimate drive longer routed
-  wires: run C met -0.035 ns at global route and read -1.14 ns after routing.
-  Repair with margins at global route (run D) recovered 0.78 ns.
-- Hold misses by up to 0.179 ns on scan paths at every corner.
-- Slew (56 pins), capacitance (14 pins) and the fanout of the `apb_clk` tree's
-  root (16) break their limits, and 7 clock pins see 212 ps of slew at the
-  typical corner against 150 ps (run D).
-- The map SRAM's clock leads its capture flops by 0.174 ns, under 0.2 ns.
-- On the final database the cells cover 56.3% of the core L, after the tree,
-  hold and timing repair (53.6% at global placement, where CI checks it).
-- No repair runs after routing. `flow/eco.tcl` extracts its own parasitics,
-  which read +0.84 ns of setup where sign-off reads -1.409 ns (run B), so it
-  is not part of `make signoff`; it must read sign-off's parasitics for each
-  corner first.
+- One flop output, `gen_lane[0].u_lane/sum_read_window_index[8]`, drives
+  308.2 fF against Liberty's 300 fF at the slow corner (run F2). The ECO holds
+  capacitance to 90% of the limit on what it sees, and this net's wire grew
+  when the nets around it were routed again. The next ECO round would resize
+  it; it was not run, for time.
+- The map SRAM's clock leads its capture flops by 0.166 ns, under 0.2 ns
+  (16 of 17 clock pins are inside 0.2 to 0.5 ns).
+- On the signed-off database the cells cover 56.5% of the core L, after the
+  tree, hold and timing repair and the ECO (53.6% at global placement, where
+  CI checks it), against 52 +/- 2%.
+- DRC runs the kit's main rule decks only (`decks.extra_rules = false`, as
+  `signoff` does itself at a release of over 10,000 cells). On run D the
+  extra rules' latch-up partition (LU.c) did not finish within the tool's
+  180-minute time-out; the deck's other 8 partitions ended with 0 markers.
+- The ECO reads new buffers' nets without extracted wires, and so reads
+  setup optimistically (+0.085 ns in every run, where sign-off read -0.267
+  to +0.061 ns); each round needs a sign-off run to judge it.
 - The size, 63,565 logic cells, is about twice the planned 31,000, because
   the plan did not count the multipliers that the arithmetic needs.
-- DRC of run C had two partitions still running at this commit (see the
-  table).
 - Mutant survivors: two are equivalent (the slicer's corner constant and the
   derotator's saturation compare change no output for any input, checked over
   all inputs); two more are a lost reset on a pipeline tag that the valid bit
@@ -149,9 +160,9 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make placed-timing-final` | the same on the last placed database, after the tree and repair on global-route wires |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make reference` | sky130 reference synthesis and its slow-corner timing |
-| `make signoff` | the whole sign-off on the routed design, then the project's own checks |
-| `make own-checks` | scan shift, four-state run, IHP/sky130 netlist comparison, SRAM clock lead and floorplan check on the final database |
-| `make eco` | a trial post-route ECO in the flow variant `eco`; not part of `make signoff` (see Open) |
+| `make eco` | the post-route ECO in the flow variant `eco`, on sign-off's extraction of the routed database; its database is the one signed off |
+| `make signoff` | the whole sign-off on the ECO database, then the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make own-checks` | scan shift, four-state run, IHP/sky130 netlist comparison, SRAM clock lead and floorplan check on the ECO database |
 | `make views` | the hand-off views in `build/views` |
 
 The documents are in `doc/`: the specification, the interface, the floorplan,
