@@ -15,7 +15,7 @@ help:
 	@echo "make bench          every bench run on the RTL (Verilator)"
 	@echo "make lanes2         LANES=2 build against the model's two-lane results"
 	@echo "make reference      sky130 reference synthesis and its slow-corner timing"
-	@echo "make synth|floorplan|place|cts|route|final|gds|eco   IHP flow stages; eco gives the signed-off database"
+	@echo "make synth|floorplan|place|cts|route|final|gds|eco   IHP flow stages; eco gives the database that sign-off judges"
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
 	@echo "make signoff-ci     signoff lock, design, bench and mutants"
 	@echo "make signoff-early  signoff --early on the placed database"

@@ -96,7 +96,7 @@ check-floorplan-fault: place
 
 # Post-route ECO in the variant eco: setup, hold, slew, capacitance, the clock tree's slew and
 # fanout, and the scan ports' buffers, on sign-off's extraction of the routed wires.
-# The ECO's database is the one that is signed off.
+# The ECO's database is the one that sign-off judges.
 ECO_RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/mer_analyzer/eco
 ECO_PARASITICS := $(FLOW_WORK)/eco_parasitics
 # The stitch order of the scan chains, which the ECO keeps, goes with the database

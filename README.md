@@ -100,7 +100,7 @@ Closed:
   tree (SRAM clocks joined after it with a lead), repair on a first global
   route, routing and fill to GDS, and then through a post-route ECO on
   sign-off's own extraction (`make eco`, `flow/eco.tcl`), whose database is
-  the one signed off. Each stage is redone only when the content of its
+  the one that sign-off judges. Each stage is redone only when the content of its
   inputs changes.
 - Timing: setup, hold, slew, fanout and clock slew are met after the ECO in
   both modes at every corner (run F2). The ECO took setup from -1.332 to
@@ -160,7 +160,7 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make placed-timing-final` | the same on the last placed database, after the tree and repair on global-route wires |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make reference` | sky130 reference synthesis and its slow-corner timing |
-| `make eco` | the post-route ECO in the flow variant `eco`, on sign-off's extraction of the routed database; its database is the one signed off |
+| `make eco` | the post-route ECO in the flow variant `eco`, on sign-off's extraction of the routed database; its database is the one that sign-off judges |
 | `make signoff` | the whole sign-off on the ECO database, then the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make own-checks` | scan shift, four-state run, IHP/sky130 netlist comparison, SRAM clock lead and floorplan check on the ECO database |
 | `make views` | the hand-off views in `build/views` |
