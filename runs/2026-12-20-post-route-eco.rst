@@ -227,7 +227,7 @@ Left open
   every run); only a sign-off run judges a round.
 - ``flow/eco.tcl`` places a buffer beside a driver in three places with the
   same lines (``duplicates`` finds them). They were not folded into one
-  procedure after F2, since the file is an input of the signed-off database
+  procedure after F2, since the file is an input of the database that sign-off judged
   and a change re-runs the ECO.
 - The map SRAM's clock lead (0.166 ns) and the utilization over the L (56.5%)
   stay in ``signoff/pending`` as the project's own rows.

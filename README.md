@@ -65,7 +65,7 @@ C" and "D" are runs of `2026-12-20-second-full-pass`.
 | Input stall on the sustained run | 0 cycles | 0 | bench `test=workload`, 9223088 |
 | Symbol cycles | at most 2,048 | 2,048 | bench `test=workload`, 9223088 |
 | Summary latency | at most 13 cycles | 12 | bench `test=workload`, 9223088 |
-| Utilization over the L | 52% at the floorplan | 53.6% at global placement; 56.5% on the signed-off database (1.148 mm2 of cells after the tree, repairs and ECO) | second pass C, 9223088; ECO F2, 2a77d03 |
+| Utilization over the L | 52% at the floorplan | 53.6% at global placement; 56.5% on the database that sign-off judges (1.148 mm2 of cells after the tree, repairs and ECO) | second pass C, 9223088; ECO F2, 2a77d03 |
 | Outline | 1.6:1, notch 40% x 45% at the north-east | die 3,550 x 2,220 um, notch from (2,130, 1,221) | first synthesis, 98aa73f; kept at the freeze |
 | Electrical | Liberty's slew, capacitance and fanout | slew and fanout met; capacitance 308.2 fF against 300 on one flop output (`sum_read_window_index[8]`) | ECO F2, 2a77d03 |
 | Clock slew | 150 ps at register clock pins (typical) | met | ECO F2, 2a77d03 |
@@ -120,7 +120,7 @@ Open:
   it; it was not run, for time.
 - The map SRAM's clock leads its capture flops by 0.166 ns, under 0.2 ns
   (16 of 17 clock pins are inside 0.2 to 0.5 ns).
-- On the signed-off database the cells cover 56.5% of the core L, after the
+- On the database that sign-off judges the cells cover 56.5% of the core L, after the
   tree, hold and timing repair and the ECO (53.6% at global placement, where
   CI checks it), against 52 +/- 2%.
 - DRC runs the kit's main rule decks only (`decks.extra_rules = false`, as
