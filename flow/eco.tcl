@@ -5,10 +5,12 @@
 # short there: run D of 2026-12-20 (1d3021a) read -1.33 ns of setup at sign-off, with gates sized
 # for global-route wires left on longer routed ones.
 #
-# Sign-off's own extraction of this database is read per corner (ECO_SPEF_DIR); with it the
-# flow's timing equals sign-off's (run D: -1.33 and -0.18 ns here, -1.332 and -0.179 there).
-# Cells are only resized where that keeps each net's extracted wire, so the figures stay exact
-# for them; new buffers' nets have no extracted wire until the next sign-off run.
+# The ECO runs in rounds (flow/eco.mk). Each round reads sign-off's own extraction of the
+# database that it starts from (ECO_SPEF_DIR), so its figures equal sign-off's (run D: -1.33
+# and -0.18 ns here, -1.332 and -0.179 there). A round that finds every figure within its limit
+# writes the database unchanged and ends the ECO; any other round repairs, routes the changed
+# nets again and leaves the next round to read them back. Run F2 of 2026-12-20 ended after one
+# round, and a flop output that the round had rerouted read 308 fF at sign-off against 300.
 # Existing cells stay where they are, only new and resized cells are placed, and only their nets
 # are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -28,7 +30,11 @@ proc read_signoff_parasitics {} {
 }
 read_signoff_parasitics
 
-proc eco_report {label} {
+set eco_round $::env(ECO_ROUND)
+set status_file [file join $::env(RESULTS_DIR) eco_round_$eco_round.txt]
+file delete -force $status_file
+
+proc electrical_violations {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     set text [sta::redirect_string_end]
@@ -36,10 +42,13 @@ proc eco_report {label} {
     foreach line [split $text "\n"] {
         if {[string match "*(VIOLATED)*" $line]} { incr count }
     }
-    puts "ECO $label: setup [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]] ns,\
+    return $count
+}
+proc eco_report {label} {
+    puts "ECO round $::eco_round $label: setup [format %.3f [expr {1e9 * [sta::worst_slack_cmd max]}]] ns,\
           hold [format %.3f [expr {1e9 * [sta::worst_slack_cmd min]}]] ns,\
           TNS [format %.2f [expr {1e9 * [sta::total_negative_slack_cmd max]}]] ns,\
-          $count slew, capacitance and fanout violations"
+          [electrical_violations] slew, capacitance and fanout violations"
 }
 eco_report "before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -55,6 +64,38 @@ set clock_slew_limit 0.165
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# Register clock pins over the slew limit, by clock net
+proc clock_pins_over {limit} {
+    set over [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins "[$inst getName]/CLK"]
+        set slew [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        if {$fall > $slew} { set slew $fall }
+        if {$slew > $limit} {
+            dict lappend over [[$iterm getNet] getName] [list $iterm $slew]
+        }
+    }
+    return $over
+}
+
+# End the ECO when sign-off's extraction shows every figure within its limit
+set clock_over [clock_pins_over $clock_slew_limit]
+set setup_slack [expr {1e9 * [sta::worst_slack_cmd max]}]
+set hold_slack  [expr {1e9 * [sta::worst_slack_cmd min]}]
+set electrical  [electrical_violations]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && [dict size $clock_over] == 0} {
+    puts "ECO round $eco_round: clean, database unchanged"
+    set status [open $status_file w]
+    puts $status "clean setup $setup_slack hold $hold_slack"
+    close $status
+    exit 0
+}
 
 # Take the fill out and note each net's pins and each cell's master
 remove_fillers
@@ -102,7 +143,8 @@ foreach bterm [$block getBTerms] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
-        -buffer_name "eco_port_buffer_$buffered_ports" -net_name "eco_port_net_$buffered_ports"
+        -buffer_name "eco${::eco_round}_port_buffer_$buffered_ports" \
+        -net_name "eco${::eco_round}_port_net_$buffered_ports"
     incr buffered_ports
 }
 puts "ECO: $buffered_ports scan ports buffered"
@@ -143,8 +185,8 @@ foreach inst [$block getInsts] {
         set x [expr {$sx / double([llength $group]) / $dbu}]
         set y [expr {$sy / double([llength $group]) / $dbu}]
         insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins $pins \
-            -location [list $x $y] -buffer_name "eco_clock_buffer_$clock_buffers" \
-            -net_name "eco_clock_net_$clock_buffers"
+            -location [list $x $y] -buffer_name "eco${::eco_round}_clock_buffer_$clock_buffers" \
+            -net_name "eco${::eco_round}_clock_net_$clock_buffers"
         incr clock_buffers
     }
     puts "ECO: [$inst getName] fanout [llength $loads] split in two"
@@ -155,20 +197,6 @@ foreach inst [$block getInsts] {
 # register clock pins only; an SRAM's clock pin is left alone, since a buffer would take its
 # delay off the SRAM's clock lead. Nets are found from the registers, since repair buffers
 # (wire*) drive some clock nets as well as the tree's clkbuf_* cells.
-set clock_over [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock]} continue
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins "[$inst getName]/CLK"]
-    set slew [get_property $pin slew_max_rise]
-    set fall [get_property $pin slew_max_fall]
-    if {$fall > $slew} { set slew $fall }
-    if {$slew > $clock_slew_limit} {
-        dict lappend clock_over [[$iterm getNet] getName] [list $iterm $slew]
-    }
-}
 dict for {net_name entries} $clock_over {
     set over {}
     set worst 0.0
@@ -183,8 +211,8 @@ dict for {net_name entries} $clock_over {
     set x [expr {$sx / double([llength $over]) / $dbu}]
     set y [expr {$sy / double([llength $over]) / $dbu}]
     insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $over \
-        -location [list $x $y] -buffer_name "eco_clock_buffer_$clock_buffers" \
-        -net_name "eco_clock_net_$clock_buffers"
+        -location [list $x $y] -buffer_name "eco${::eco_round}_clock_buffer_$clock_buffers" \
+        -net_name "eco${::eco_round}_clock_net_$clock_buffers"
     incr clock_buffers
     puts "ECO: clock net $net_name slew [format %.3f $worst] ns, [llength $over] register pins buffered"
 }
@@ -261,6 +289,25 @@ proc next_size {cell} {
     }
     return $best
 }
+
+# A buffer beside the driver takes the whole net's load
+proc buffer_at_driver {name stem} {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    dict incr ::buffer_count $stem
+    set index [dict get $::buffer_count $stem]
+    insert_buffer -buffer_cell $::buffer_cell -net [get_nets $net] -load_pins $loads \
+        -location [list $x $y] -buffer_name "eco${::eco_round}_${stem}_buffer_$index" \
+        -net_name "eco${::eco_round}_${stem}_net_$index"
+    dict set ::done_nets $net 1
+}
+set buffer_count [dict create]
 # The routed wires of the nets that are routed again come out longer than before: run E2 of
 # 2026-12-20 read 318 fF on a flop output that this script had seen under 300. Slew and
 # capacitance are therefore held to 90% of their limits here (the tighter of this and the
@@ -288,14 +335,7 @@ for {set round 1} {$round <= 4} {incr round} {
             incr acted
         } else {
             # No stronger cell: a buffer beside the driver takes the long wire
-            set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-            insert_buffer -buffer_cell $::buffer_cell -net [get_nets $net] -load_pins $loads \
-                -location [list $x $y] -buffer_name "eco_drive_buffer_$buffered_drivers" \
-                -net_name "eco_drive_net_$buffered_drivers"
-            dict set done_nets $net 1
+            buffer_at_driver $name drive
             incr buffered_drivers
             incr acted
         }
@@ -343,14 +383,7 @@ dict for {name slew} $weak {
     set net [get_full_name [get_nets -of_objects $pin]]
     if {[dict exists $done_nets $net]} continue
     if {[next_size [[$inst getMaster] getName]] ne ""} continue
-    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $loads \
-        -location [list $x $y] -buffer_name "eco_weak_buffer_$weak_buffers" \
-        -net_name "eco_weak_net_$weak_buffers"
-    dict set done_nets $net 1
+    buffer_at_driver $name weak
     incr weak_buffers
     puts "ECO: $name slew [format %.2f $slew] ns buffered"
 }
@@ -406,14 +439,7 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$bigger ne ""} {
             replace_cell [get_cells $inst_name] [lindex [get_lib_cells $bigger] 0]
         } else {
-            set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-            insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] -load_pins $loads \
-                -location [list $x $y] -buffer_name "eco_late_buffer_${round}_$acted" \
-                -net_name "eco_late_net_${round}_$acted"
-            dict set done_nets $net 1
+            buffer_at_driver $name late
         }
         incr acted
     }
@@ -507,3 +533,7 @@ global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+set status [open $status_file w]
+puts $status "changed [llength $changed] cells, [dict size $rerouted] nets routed again"
+close $status

@@ -94,36 +94,8 @@ check-floorplan: place
 check-floorplan-fault: place
 	tests/floorplan_fault/run.sh $(PLACED_ODB) $(FLOW_WORK)/floorplan_fault
 
-# Post-route ECO in the variant eco: setup, hold, slew, capacitance, the clock tree's slew and
-# fanout, and the scan ports' buffers, on sign-off's extraction of the routed wires.
-# The ECO's database is the one that sign-off judges.
-ECO_RESULTS    := $(FLOW_WORK)/results/ihp-sg13g2/mer_analyzer/eco
-ECO_PARASITICS := $(FLOW_WORK)/eco_parasitics
-# The stitch order of the scan chains, which the ECO keeps, goes with the database
-FLOW_REPORTS   := $(FLOW_WORK)/reports/ihp-sg13g2/mer_analyzer/base
-ECO_REPORTS    := $(FLOW_WORK)/reports/ihp-sg13g2/mer_analyzer/eco
-ECO_INPUTS      = flow/config.mk flow/backend.mk flow/route.mk flow/eco.tcl
-SIGNED_RESULTS := $(ECO_RESULTS)
-
-eco: gds
-	@mkdir -p $(ECO_RESULTS) $(FLOW_STAMPS)
-	@set -o pipefail; hash=$$( { cat $(FLOW_STAMPS)/gds.sha256 && sha256sum $(ECO_INPUTS) && \
-	            echo "$$(yosys -V) $$(openroad -version) $$(signoff --version) $(FLOW_HOME) $(PDK_ROOT)"; } | sha256sum | cut -d' ' -f1 ) \
-	    || { echo "eco: cannot hash its inputs"; exit 1; }; \
-	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/eco.sha256 2>/dev/null)" ]; then \
-	    echo "eco: inputs unchanged, keeping $(ECO_RESULTS)/6_final.gds"; \
-	else \
-	    rm -f $(FLOW_STAMPS)/eco.sha256; \
-	    start=$$(date +%s); \
-	    signoff run $(SIGNOFF_CONFIG) --only parasitics -D results=$(FLOW_RESULTS) -j 4 --out $(ECO_PARASITICS) && \
-	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/ && \
-	    mkdir -p $(ECO_REPORTS) && cp $(FLOW_REPORTS)/3_3_scan_chains.txt $(ECO_REPORTS)/ && \
-	    ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/parasitics \
-	        $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
-	    echo "$$hash" > $(FLOW_STAMPS)/eco.sha256 || exit 1; \
-	    echo "eco: done in $$(( $$(date +%s) - start )) s"; \
-	fi
+# Post-route ECO in the variant eco, in a file of its own so that its stamp covers its recipe
+include flow/eco.mk
 
 # Hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF and the SDC of each mode
 # Each corner's model is written in a session of its own, because with both corners loaded the
