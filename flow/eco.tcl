@@ -57,7 +57,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set setup_margin 0.1
 set hold_margin  0.05
 set buffer_cell  sg13g2_buf_8
-set clock_buffer sg13g2_buf_16
 # Clock pins' slew limit is 150 ps at the typical corner; the slow corner reads about 1.17
 # times the typical one on this tree (0.247 against 0.212 ns on run D), so its limit here is 0.165 ns
 set clock_slew_limit 0.165
@@ -65,24 +64,8 @@ set clock_slew_limit 0.165
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Register clock pins over the slew limit, by clock net
-proc clock_pins_over {limit} {
-    set over [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock]} continue
-        set iterm [$inst findITerm CLK]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set pin [get_pins "[$inst getName]/CLK"]
-        set slew [get_property $pin slew_max_rise]
-        set fall [get_property $pin slew_max_fall]
-        if {$fall > $slew} { set slew $fall }
-        if {$slew > $limit} {
-            dict lappend over [[$iterm getNet] getName] [list $iterm $slew]
-        }
-    }
-    return $over
-}
+# Clock pins over the slew limit, shared with the clock tree stage
+source [file join [file dirname [info script]] clock_repair.tcl]
 
 # End the ECO when sign-off's extraction shows every figure within its limit
 set clock_over [clock_pins_over $clock_slew_limit]
@@ -151,71 +134,10 @@ puts "ECO: $buffered_ports scan ports buffered"
 
 # ---------------------------------------------------------------------------
 # Clock tree
-# A clock buffer whose fanout passes the Liberty limit of 8 gets its loads split between two new
-# buffers, each placed at the centre of its half.
-proc inst_center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set clock_buffers 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set out [$inst findITerm X]
-    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
-    set net [$out getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
-        lappend loads $iterm
-    }
-    if {[llength $loads] <= 8} continue
-    # Split by x, then place each half's buffer at its centre
-    set sorted [lsort -command {apply {{a b} {
-        expr {[lindex [inst_center [$a getInst]] 0] - [lindex [inst_center [$b getInst]] 0]}
-    }}} $loads]
-    set half [expr {[llength $sorted] / 2}]
-    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-        set sx 0; set sy 0; set pins {}
-        foreach iterm $group {
-            lassign [inst_center [$iterm getInst]] cx cy
-            incr sx $cx; incr sy $cy
-            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-        set x [expr {$sx / double([llength $group]) / $dbu}]
-        set y [expr {$sy / double([llength $group]) / $dbu}]
-        insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins $pins \
-            -location [list $x $y] -buffer_name "eco${::eco_round}_clock_buffer_$clock_buffers" \
-            -net_name "eco${::eco_round}_clock_net_$clock_buffers"
-        incr clock_buffers
-    }
-    puts "ECO: [$inst getName] fanout [llength $loads] split in two"
-}
-
-# A register clock pin over the slew limit is fed by a new buffer at the centre of such pins on
-# its net, which the net's driver then reaches with one load in their place. The limit binds
-# register clock pins only; an SRAM's clock pin is left alone, since a buffer would take its
-# delay off the SRAM's clock lead. Nets are found from the registers, since repair buffers
-# (wire*) drive some clock nets as well as the tree's clkbuf_* cells.
-dict for {net_name entries} $clock_over {
-    set over {}
-    set worst 0.0
-    set sx 0; set sy 0
-    foreach entry $entries {
-        lassign $entry iterm slew
-        if {$slew > $worst} { set worst $slew }
-        lappend over [get_pins "[[$iterm getInst] getName]/CLK"]
-        lassign [inst_center [$iterm getInst]] cx cy
-        incr sx $cx; incr sy $cy
-    }
-    set x [expr {$sx / double([llength $over]) / $dbu}]
-    set y [expr {$sy / double([llength $over]) / $dbu}]
-    insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $over \
-        -location [list $x $y] -buffer_name "eco${::eco_round}_clock_buffer_$clock_buffers" \
-        -net_name "eco${::eco_round}_clock_net_$clock_buffers"
-    incr clock_buffers
-    puts "ECO: clock net $net_name slew [format %.3f $worst] ns, [llength $over] register pins buffered"
-}
+# The tree stage splits fanout and feeds slow register clock pins already; this finds nothing on
+# a tree that held after routing.
+set clock_buffers [clock_split_fanout eco${eco_round}_clock]
+incr clock_buffers [clock_buffer_slow_pins $clock_slew_limit eco${eco_round}_clock]
 puts "ECO: $clock_buffers clock buffers"
 
 # ---------------------------------------------------------------------------

@@ -25,9 +25,10 @@ SDC_FILES = constraints/flow.sdc constraints/func.sdc
 SYNTH_INPUTS     = flow/config.mk $(RTL_FILE_LIST) $(RTL_FILES) $(SDC_FILES)
 FLOORPLAN_INPUTS = flow/config.mk $(SDC_FILES) flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/route_layers.tcl \
                    flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_INPUTS     = flow/config.mk flow/backend.mk flow/place.mk flow/scan_stitch.tcl
+PLACE_INPUTS     = flow/config.mk flow/backend.mk flow/set_rc.tcl flow/place.mk flow/scan_stitch.tcl
 LEGALIZE_INPUTS  = flow/config.mk flow/backend.mk flow/place.mk
-CTS_INPUTS       = flow/config.mk flow/backend.mk flow/cts.mk $(SDC_FILES) flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl
+CTS_INPUTS       = flow/config.mk flow/backend.mk flow/cts.mk $(SDC_FILES) flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl \
+                   flow/clock_repair.tcl
 ROUTE_INPUTS     = flow/config.mk flow/backend.mk flow/route.mk flow/global_route.tcl
 FINAL_INPUTS     = flow/config.mk flow/backend.mk flow/route.mk flow/final_report.tcl
 GDS_INPUTS       = flow/config.mk flow/backend.mk flow/route.mk

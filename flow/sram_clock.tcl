@@ -167,6 +167,9 @@ proc sram_clock_join {} {
                 lappend candidates [list [expr {abs($latest - $tap_arrival - 0.05 - 0.35)}] $tap direct]
             }
         }
+        # A measured lead within 0.08 ns of the window's centre is taken at once, else the nearest
+        # of the three. Taking the first lead inside the window left the map SRAM at 0.224 ns
+        # here and 0.166 ns after routing (run D of 2026-12-20).
         set best ""
         set best_lead -1e9
         foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
@@ -174,16 +177,11 @@ proc sram_clock_join {} {
             sram_clock_apply $pins $buffer $out_net $tap $mode
             set applied [list $tap $mode]
             set lead [expr {$latest - [sram_arrival [lindex $pins 0]]}]
-            set in_limits [expr {$lead >= $::sram_lead_min && $lead <= $::sram_lead_max}]
-            if {$in_limits} {
-                set best [list $tap $mode]
-                set best_lead $lead
-                break
-            }
             if {$best eq "" || abs($lead - 0.35) < abs($best_lead - 0.35)} {
                 set best [list $tap $mode]
                 set best_lead $lead
             }
+            if {abs($lead - 0.35) <= 0.08} break
         }
         if {$best eq ""} { error "sram_clock: no tree net with a free load for [$inst getName]" }
         lassign $best net mode
