@@ -71,7 +71,7 @@ own-checks: eco reference
 	for check in scan-shift four-state compare-netlists sram-clock-lead; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
-	openroad -exit -no_init -no_splash -python scripts/check_floorplan.py $(SIGNED_RESULTS)/6_final.odb || status=1; \
+	openroad -exit -no_init -no_splash -python scripts/check_floorplan.py $(SIGNED_RESULTS)/6_final.odb $(PLACED_ODB) || status=1; \
 	exit $$status
 
 scan-shift: eco

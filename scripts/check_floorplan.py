@@ -1,8 +1,10 @@
 """Floorplan and scan check of the placed MER analyzer.
 
 Run inside OpenROAD's Python, from the project root:
-    openroad -exit -no_init -no_splash -python scripts/check_floorplan.py DATABASE.odb
-Prints one line a check and exits 1 if any check misses or cannot run.
+    openroad -exit -no_init -no_splash -python scripts/check_floorplan.py DATABASE.odb [START.odb]
+Prints one line a check and exits 1 if any check misses or cannot run. The utilization target
+holds for the starting database (global placement), given as START.odb when DATABASE is a later
+one; the later figure is then printed beside it.
 """
 
 import re
@@ -48,7 +50,8 @@ SRAM_2P = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 SRAM_1P = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 (DIE_WIDTH, DIE_HEIGHT, NOTCH_X, NOTCH_Y), MACROS, STRETCHES = load_plan()
 
-# Utilization of standard cells and macros over the core's L, in percent
+# Starting utilization of standard cells (after scan replacement) and macros over the core's L,
+# in percent
 UTILIZATION_TARGET = 52.0
 UTILIZATION_TOLERANCE = 2.0
 
@@ -139,13 +142,18 @@ def wire_crosses(wire, area):
                 return True
 
 
-if len(sys.argv) != 2:
-    sys.exit("usage: check_floorplan.py DATABASE.odb")
+def read_block(path):
+    database = odb.dbDatabase.create()
+    if odb.read_db(database, path) is None:
+        sys.exit(f"cannot read {path}")
+    return database.getChip().getBlock()
+
+
+if len(sys.argv) not in (2, 3):
+    sys.exit("usage: check_floorplan.py DATABASE.odb [START.odb]")
 print(f"Checking {sys.argv[1]}", flush=True)
-database = odb.dbDatabase.create()
-if odb.read_db(database, sys.argv[1]) is None:
-    sys.exit(f"cannot read {sys.argv[1]}")
-block = database.getChip().getBlock()
+block = read_block(sys.argv[1])
+start_block = read_block(sys.argv[2]) if len(sys.argv) == 3 else block
 DBU = block.getDbUnitsPerMicron()
 NOTCH = (NOTCH_X, NOTCH_Y, DIE_WIDTH, DIE_HEIGHT)
 
@@ -231,12 +239,11 @@ def _():
     return True, f"L die {DIE_WIDTH:.0f} x {DIE_HEIGHT:.0f} um, notch from x {NOTCH_X:.0f}, y {NOTCH_Y:.0f}"
 
 
-@check("utilization")
-def _():
-    core = [(um(p.getX()), um(p.getY())) for p in block.getCoreAreaPolygon().getPoints()]
+def utilization(of_block):
+    core = [(um(p.getX()), um(p.getY())) for p in of_block.getCoreAreaPolygon().getPoints()]
     core_area = polygon_area(core)
     cells = macros = 0.0
-    for inst in block.getInsts():
+    for inst in of_block.getInsts():
         master = inst.getMaster()
         area = um(master.getWidth()) * um(master.getHeight())
         if master.isBlock():
@@ -244,8 +251,16 @@ def _():
         elif master.isCore() and not master.isFiller():
             cells += area
     percent = 100.0 * (cells + macros) / core_area
-    detail = (f"{percent:.1f}% = ({cells / 1e6:.3f} mm2 cells + {macros / 1e6:.3f} mm2 macros)"
-              f" / {core_area / 1e6:.3f} mm2 core L, target {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
+    return percent, (f"{percent:.1f}% = ({cells / 1e6:.3f} mm2 cells + {macros / 1e6:.3f} mm2 macros)"
+                     f" / {core_area / 1e6:.3f} mm2 core L")
+
+
+@check("utilization")
+def _():
+    percent, detail = utilization(start_block)
+    detail = f"start {detail}, target {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f}"
+    if start_block is not block:
+        detail += f"; this database {utilization(block)[1]}"
     return abs(percent - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE, detail
 
 
@@ -418,7 +433,7 @@ def _():
 @check("routing layers")
 def _():
     misses = []
-    tech = database.getTech()
+    tech = block.getDataBase().getTech()
     top = tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
     if block.getMaxRoutingLayer() > top:
         misses.append(f"signal routing allowed up to level {block.getMaxRoutingLayer()}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Floorplan check against a deliberately turned macro
+# Floorplan check against a deliberately turned macro and a crowded start
 set -u
 
 good=${1:?usage: run.sh PLACED.odb [WORK_DIR]}
@@ -17,6 +17,13 @@ echo "== check on the turned copy"
 openroad -exit -no_init -no_splash -python scripts/check_floorplan.py "$work/turned.odb" | tee "$work/turned.log"
 turned_status=${PIPESTATUS[0]}
 
+echo "== add cells to the starting database"
+openroad -exit -no_init -no_splash -python tests/floorplan_fault/crowd_core.py "$good" "$work/crowded.odb" || exit 1
+
+echo "== check the placed database against the crowded start"
+openroad -exit -no_init -no_splash -python scripts/check_floorplan.py "$good" "$work/crowded.odb" | tee "$work/crowded.log"
+crowded_status=${PIPESTATUS[0]}
+
 # The turned copy must fail on S1's orientation and the clearance in front of its pins
 fail=0
 if [ "$good_status" -ne 0 ]; then
@@ -33,5 +40,9 @@ for line in "FAIL  macro S1: .*pins face south, planned north" "FAIL  clearance 
         fail=1
     fi
 done
-[ "$fail" -eq 0 ] && echo "PASS  the check passes the placed database and catches the turned macro"
+if [ "$crowded_status" -eq 0 ] || ! grep -q "^FAIL  utilization: start" "$work/crowded.log"; then
+    echo "FAIL  the crowded start passes the utilization check"
+    fail=1
+fi
+[ "$fail" -eq 0 ] && echo "PASS  the check passes the placed database and catches the turned macro and the crowded start"
 exit $fail
