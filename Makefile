@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 
 .PHONY: ci help bench bench-sky130 lanes2 reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
         own-checks four-state four-state-fault scan-shift scan-fault compare-netlists compare-fault \
-        sram-clock-lead power-sources views clean
+        sram-clock-lead power-sources views pin-table pin-table-fault clean
 
 help:
 	@echo "make cases          regenerate tests/cases from the model"
@@ -21,6 +21,7 @@ help:
 	@echo "make signoff-early  signoff --early on the placed database"
 	@echo "make signoff        the whole sign-off on the routed design, then the project's own checks"
 	@echo "make own-checks     scan shift, four-state run, netlist comparison and floorplan checks"
+	@echo "make pin-table      pin-order and clock-cell tables of the integration notes"
 
 include model/model.mk
 include flow/flow.mk
@@ -95,6 +96,13 @@ four-state: eco
 
 four-state-fault: eco
 	tests/four_state_fault/run.sh $(SIGNED_RESULTS)/6_final.odb
+
+# Pin-order and clock-cell tables of the integration notes, from the database that sign-off judges
+pin-table: eco
+	openroad -exit -no_init -no_splash -python scripts/pin_table.py $(SIGNED_RESULTS)/6_final.odb doc/pin_order.rst
+
+pin-table-fault: eco
+	tests/pin_table_fault/run.sh $(SIGNED_RESULTS)/6_final.odb build/pin_table_fault
 
 clean:
 	rm -rf build/*
