@@ -204,13 +204,13 @@ routing track. No signal pin is above Metal5.
      - notch, vertical edge at x 2,130
      - y 1,241 to 1,815
      - Metal3
-     - about 8.2
+     - 8.8 to 9.2
    * - ``res_*`` (67): ``res_tvalid``, ``res_tready``, ``res_tlast``,
        ``res_tdata``
      - south
      - x 1,232 to 1,432
      - Metal2
-     - about 2.9
+     - 2.9 to 3.4
    * - APB, clocks, resets, scan (113): ``apb_prdata`` lowest, then
        ``apb_pready``, ``apb_pslverr``, ``apb_pwdata``, ``apb_rst_n``,
        ``apb_clk``, ``core_clk``, ``core_rst_n``, the other APB inputs,
@@ -218,7 +218,7 @@ routing track. No signal pin is above Metal5.
      - west
      - y 725 to 1,030
      - Metal3
-     - about 2.2
+     - 2.5 to 2.9
 
 The upper subcarrier's data enters lowest on the notch edge, next to T1, and
 the lower subcarrier's highest, next to the map. The result pins fill the stretch between the
@@ -394,6 +394,13 @@ and counts the cells that straddle the notch. On a legalized database it
 judges every cell. The targets are typed into the script, apart from the
 flow's settings that it reads from ``flow/config.mk``.
 
+Utilization is held at the start, on the globally placed database: standard
+cells after scan replacement, and the macros, over the core L. When the check
+judges a later database (``make own-checks``), it takes the placed one as its
+start and prints the later figure beside it, since the tree, the repairs and
+the ECO add cells that the target does not count.
+
 ``make check-floorplan-fault`` runs the same check on a copy with S1 turned
-from MX to R0. That copy must fail on S1's pin side and on its clearance,
-while the placed database passes.
+from MX to R0, and once more with 3,000 ``sg13g2_buf_16`` cells added to the
+start. The first copy must fail on S1's pin side and on its clearance, the
+second on utilization, while the placed database passes.
