@@ -30,6 +30,10 @@ proc read_signoff_parasitics {} {
 }
 read_signoff_parasitics
 
+# Liberty's limits bind again, since an earlier round's SDC carries the 90% bars set below
+set_max_capacitance 1000 [current_design]
+set_max_transition 1000 [current_design]
+
 set eco_round $::env(ECO_ROUND)
 set status_file [file join $::env(RESULTS_DIR) eco_round_$eco_round.txt]
 file delete -force $status_file
@@ -67,12 +71,41 @@ set dbu   [$block getDbUnitsPerMicron]
 # Clock pins over the slew limit, shared with the clock tree stage
 source [file join [file dirname [info script]] clock_repair.tcl]
 
+# Loads over the fanout limit, antenna diodes aside as at sign-off
+proc fanout_over {limit} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set loads 0
+        set driven 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driven 1; continue }
+            if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr loads }
+        }
+        if {$driven && $loads > $limit} { incr count }
+    }
+    return $count
+}
+
 # End the ECO when sign-off's extraction shows every figure within its limit
-set clock_over [clock_pins_over $clock_slew_limit]
+# Setup is judged in the functional mode, as sign-off times it: the flow's SDC leaves
+# test_mode and scan_en free, and their paths into the resets, which neither sign-off mode
+# times, read 0.39 ns worse than the worst functional path on run F2. Shift mode runs at 40 ns.
+# Hold is judged with both free, which covers the shift paths.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set setup_slack [expr {1e9 * [sta::worst_slack_cmd max]}]
-set hold_slack  [expr {1e9 * [sta::worst_slack_cmd min]}]
-set electrical  [electrical_violations]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && [dict size $clock_over] == 0} {
+unset_case_analysis [get_ports {scan_en test_mode}]
+set hold_slack [expr {1e9 * [sta::worst_slack_cmd min]}]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set text [sta::redirect_string_end]
+set electrical [regexp -all {\(VIOLATED\)} $text]
+set fanout [fanout_over 8]
+set clock_over [clock_pins_over $clock_slew_limit]
+puts "ECO round $eco_round: functional setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns,\
+      $electrical slew and capacitance violations, $fanout nets over the fanout limit,\
+      [dict size $clock_over] clock nets over the slew limit"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $fanout == 0 && [dict size $clock_over] == 0} {
     puts "ECO round $eco_round: clean, database unchanged"
     set status [open $status_file w]
     puts $status "clean setup $setup_slack hold $hold_slack"
@@ -449,7 +482,9 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
     puts "ECO: antenna violations remain after $antenna_rounds rounds"
 }
 
-# Fill, supplies and the result
+# Fill, supplies and the result, with Liberty's limits for the next round's SDC
+set_max_capacitance 1000 [current_design]
+set_max_transition 1000 [current_design]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
