@@ -125,21 +125,68 @@ eco: gds
 	    echo "eco: done in $$(( $$(date +%s) - start )) s"; \
 	fi
 
-# Hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF and the SDC of each mode
-# Each corner's model is written in a session of its own, because with both corners loaded the
-# fast model takes the slow corner's clock-to-output and would hide hold misses at the top.
-VIEWS := build/views
+# Hand-off views: GDS, abstract LEF, a timing model and SPEF per corner, netlist and the SDC of
+# each mode, from the database that sign-off judges and sign-off's own extraction of it
+VIEWS                := build/views
+VIEWS_WORK           := build/views-work
+VIEWS_ODB             = $(SIGNED_RESULTS)/6_final.odb
+VIEWS_PARASITICS     ?= $(VIEWS_WORK)/signoff/parasitics
+VIEWS_SIGNOFF_REPORT ?= build/signoff/full/report.json
+VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) VIEWS_PARASITICS=$(abspath $(VIEWS_PARASITICS))
+
+# The worst slacks of the netlist, SPEF and SDC as handed off must come within this of sign-off's.
+# Port delays count from one reference register for all corners, where sign-off picks one per corner.
+VIEWS_TOLERANCE_NS := 0.010
+
+.PHONY: views-only views-check
 
 views: eco
-	@mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	    $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract || exit 1; \
-	    cp $(SIGNED_RESULTS)/mer_analyzer_$$corner.lib $(VIEWS)/mer_analyzer_$$corner.lib || exit 1; \
-	done
-	cp $(SIGNED_RESULTS)/mer_analyzer.lef $(VIEWS)/mer_analyzer.lef
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D results=$(SIGNED_RESULTS) -j 3 --out $(VIEWS_WORK)/signoff
+	$(MAKE) --no-print-directory views-only VIEWS_PARASITICS=$(VIEWS_WORK)/signoff/parasitics
+	$(MAKE) --no-print-directory views-check
+
+# The views from a database that is already there, without the flow or a new extraction
+views-only:
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(VIEWS_WORK)
+	set -o pipefail; $(VIEWS_ENV) openroad -exit -no_init -no_splash scripts/views/export.tcl 2>&1 | tee $(VIEWS_WORK)/export.log
+	set -o pipefail; status=0; pids=(); \
+	for mode in func shift; do \
+	    $(VIEWS_ENV) VIEWS_MODE=$$mode VIEWS_SDC_SOURCE=constraints/$$mode.sdc VIEWS_NETLIST=$(VIEWS)/mer_analyzer.v \
+	        VIEWS_SDC=$(VIEWS)/mer_analyzer_$$mode.sdc \
+	        sta -no_init -no_splash -exit scripts/views/write_sdc.tcl > $(VIEWS_WORK)/sdc_$$mode.log 2>&1 & pids+=($$!); \
+	done; \
+	for pid in $${pids[@]}; do wait $$pid || status=1; done; \
+	grep -h "^views:\|Error" $(VIEWS_WORK)/sdc_*.log; exit $$status
+	set -o pipefail; status=0; pids=(); \
+	for corner in slow typ fast; do \
+	    $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS)/mer_analyzer_func.sdc VIEWS_MODEL=$(VIEWS)/mer_analyzer_$$corner.lib \
+	        openroad -threads 1 -exit -no_init -no_splash scripts/views/timing_model.tcl > $(VIEWS_WORK)/model_$$corner.log 2>&1 & pids+=($$!); \
+	done; \
+	for pid in $${pids[@]}; do wait $$pid || status=1; done; \
+	grep -h "^views:\|Found\|Error" $(VIEWS_WORK)/model_*.log; \
+	if grep -l "STA-16[45][0-9]" $(VIEWS_WORK)/model_*.log; then echo "views: SPEF names that the database lacks"; status=1; fi; \
+	exit $$status
 	cp $(SIGNED_RESULTS)/6_final.gds $(VIEWS)/mer_analyzer.gds
-	cp $(SIGNED_RESULTS)/6_final.v $(VIEWS)/mer_analyzer.v
-	cp $(SIGNED_RESULTS)/6_final.spef $(VIEWS)/mer_analyzer.spef
-	cp constraints/func.sdc $(VIEWS)/mer_analyzer_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/mer_analyzer_shift.sdc
+	cp $(VIEWS_PARASITICS)/slow_1p08V_125C.spef $(VIEWS)/mer_analyzer_slow.spef
+	cp $(VIEWS_PARASITICS)/typ_1p20V_25C.spef $(VIEWS)/mer_analyzer_typ.spef
+	cp $(VIEWS_PARASITICS)/fast_1p32V_m40C.spef $(VIEWS)/mer_analyzer_fast.spef
 	ls -l $(VIEWS)
+
+# Read each view back with the tool that consumes it, and compare its timing with sign-off's figures
+views-check:
+	mkdir -p $(VIEWS_WORK)
+	set -o pipefail; VIEWS_DIR=$(VIEWS) openroad -exit -no_init -no_splash scripts/views/readback_abstract.tcl 2>&1 \
+	    | tee $(VIEWS_WORK)/readback_abstract.log | grep "views-check\|Error"
+	set -o pipefail; status=0; \
+	for mode in func shift; do \
+	    pids=(); \
+	    for corner in slow typ fast; do \
+	        VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SIGNOFF_REPORT=$(VIEWS_SIGNOFF_REPORT) \
+	            VIEWS_TOLERANCE_NS=$(VIEWS_TOLERANCE_NS) \
+	            sta -no_init -no_splash -exit scripts/views/readback_timing.tcl > $(VIEWS_WORK)/readback_$${mode}_$$corner.log 2>&1 & pids+=($$!); \
+	    done; \
+	    for pid in $${pids[@]}; do wait $$pid || status=1; done; \
+	    for corner in slow typ fast; do grep -h "views-check\|Error\|Warning" $(VIEWS_WORK)/readback_$${mode}_$$corner.log; done; \
+	done; \
+	if [ $$status = 0 ]; then echo "views-check: every view read back"; else echo "views-check: FAILED"; fi; \
+	exit $$status
