@@ -145,7 +145,7 @@ views: eco
 	$(MAKE) --no-print-directory views-only VIEWS_PARASITICS=$(VIEWS_WORK)/signoff/parasitics
 	$(MAKE) --no-print-directory views-check
 
-# The views from a database that is already there, without the flow or a new extraction
+# Write the views from an existing database and extraction
 views-only:
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(VIEWS_WORK)
 	set -o pipefail; $(VIEWS_ENV) openroad -exit -no_init -no_splash scripts/views/export.tcl 2>&1 | tee $(VIEWS_WORK)/export.log
@@ -175,6 +175,7 @@ views-only:
 # Read each view back with the tool that consumes it, and compare its timing with sign-off's figures
 views-check:
 	mkdir -p $(VIEWS_WORK)
+	klayout -b -r scripts/views/readback_gds.py -rd gds=$(VIEWS)/mer_analyzer.gds -rd lef=$(VIEWS)/mer_analyzer.lef
 	set -o pipefail; VIEWS_DIR=$(VIEWS) openroad -exit -no_init -no_splash scripts/views/readback_abstract.tcl 2>&1 \
 	    | tee $(VIEWS_WORK)/readback_abstract.log | grep "views-check\|Error"
 	set -o pipefail; status=0; \

@@ -1,7 +1,7 @@
 # Corners and libraries
 
-# Name each corner as sign-off does, with the SRAM view that goes with it. The kit
-# characterises its SRAMs fast at -55 C, against -40 C for the cells.
+# Name corners as sign-off does
+# The kit characterises its SRAMs fast at -55 C, against -40 C for the cells.
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_views   {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set sram_macros  {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}

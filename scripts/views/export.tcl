@@ -8,7 +8,7 @@ read_db $odb
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Die outline in microns
+# Read the die outline
 set outline {}
 set points [[$block getDieAreaPolygon] getPoints]
 for {set i 0} {$i < [$points size]} {incr i} {
@@ -20,7 +20,7 @@ if {[lrange $outline 0 1] eq [lrange $outline end-1 end]} {
 }
 puts "views: die outline $outline"
 
-# Pins from OpenROAD's abstract, without its obstructions
+# Take pins from OpenROAD's abstract
 set pins_only [file join $views ${top}_pins.lef]
 write_abstract_lef $pins_only
 set stream [open $pins_only]
@@ -33,8 +33,8 @@ if {$obs_at < 0} {
 }
 set head [string range $text 0 $obs_at]
 
-# Refuse a layout with shapes of its own on TopMetal2, which the abstract leaves to the chip.
-# OpenROAD obstructs the notch outside the L on every layer, so only shapes inside the outline count.
+# Refuse shapes on TopMetal2
+# OpenROAD obstructs the notch beyond the L on every layer. Only shapes inside the outline are the block's own.
 proc inside {x y outline} {
     set crossings 0
     set count [expr {[llength $outline] / 2}]
@@ -66,9 +66,9 @@ if {$on_top} {
 }
 puts "views: no shape of the layout on TopMetal2 inside the die"
 
-# Obstruct the die outline on Metal1 to TopMetal1, and mark the outline itself on OVERLAP.
-# The die is an L, so the chip can place and route in the notch. TopMetal2 stays free for the
-# chip's own grid and routing.
+# Obstruct Metal1 to TopMetal1
+# The polygons follow the L and leave the notch to the chip, and OVERLAP carries the outline.
+# TopMetal2 is left free for the chip's grid and routing.
 set polygon [join [lmap value $outline { format %.3f $value }] " "]
 set obs "  OBS\n"
 foreach layer {OVERLAP Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
@@ -82,8 +82,8 @@ puts -nonewline $stream $head$obs
 close $stream
 puts "views: wrote $lef"
 
-# Netlist without the cells that have no signal pin (fill and decap). Tie cells and antenna
-# diodes stay, because the SPEF names their pins.
+# Write the netlist without fill
+# Only cells without a signal pin are left out. Tie cells and antenna diodes stay, because the SPEF names their pins.
 set physical {}
 foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]] {
     set signals 0

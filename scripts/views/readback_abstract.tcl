@@ -15,7 +15,7 @@ proc require {path} {
     return $path
 }
 
-# Take the netlist's ports from its declarations, which come before the first wire
+# Collect the netlist's ports
 set stream [open [require [file join $views $top.v]]]
 set declarations ""
 set in_module 0
@@ -42,7 +42,7 @@ set ports [lsort $ports]
 puts "views-check: netlist has [llength $ports] ports"
 if {![llength $ports]} { error "views-check: the netlist's module header gives no ports" }
 
-# Read the abstract over the platform's technology
+# Read the abstract
 read_lef [require $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
 read_lef [require [file join $views $top.lef]]
 set master ""
@@ -55,7 +55,7 @@ set width  [expr {[$master getWidth] / double($micron)}]
 set height [expr {[$master getHeight] / double($micron)}]
 puts "views-check: LEF macro $top is $width by $height um"
 
-# Compare the signal pins with the netlist's ports
+# Compare pins with ports
 set pins {}
 set supplies {}
 foreach term [$master getMTerms] {
@@ -75,7 +75,7 @@ foreach pin $pins {
 puts "views-check: LEF has [llength $pins] signal pins and supplies [lsort $supplies]"
 if {[lsort $supplies] ne {VDD VSS}} { fail "LEF supplies are [lsort $supplies], not VDD and VSS" }
 
-# Check that every signal pin sits on the outline on Metal2 to Metal5, and the supplies on TopMetal1.
+# Check pin edges and layers
 # A pin is on the outline when a point just beyond one of its sides lies outside the OVERLAP shapes.
 set outline {}
 foreach box [$master getObstructions] {
@@ -118,7 +118,7 @@ foreach term [$master getMTerms] {
 }
 dict for {key count} $layers { puts "views-check: [lindex $key 0] pin shapes on [lindex $key 1]: $count" }
 
-# Check the obstructions: Metal1 to TopMetal1 over the whole outline, nothing on TopMetal2
+# Check the obstructions
 set area {}
 foreach box [$master getObstructions] {
     set layer [[$box getTechLayer] getName]
@@ -139,7 +139,7 @@ foreach layer [dict keys $area] {
     if {$layer ni {OVERLAP Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}} { fail "unexpected obstruction on $layer" }
 }
 
-# Read each corner's model and compare its pins and arcs
+# Check each corner's model
 set arcless_first ""
 dict for {corner name} $corner_names {
     set model [require [file join $views ${top}_$corner.lib]]
@@ -196,7 +196,7 @@ dict for {corner name} $corner_names {
     }
 }
 
-# Check that clock-to-output delays fall from the slow to the fast model
+# Order clock-to-output by corner
 set previous ""
 foreach corner {slow typ fast} {
     set stream [open [file join $views ${top}_$corner.lib]]

@@ -13,7 +13,7 @@ proc require {path} {
     return $path
 }
 
-# Take sign-off's figures for this mode and corner
+# Take sign-off's figures
 set stream [open [require $report]]
 set figures [read $stream]
 close $stream
@@ -25,7 +25,7 @@ foreach side {setup hold} {
     }
 }
 
-# Read the views as the chip's timer will
+# Read the views
 foreach lib [corner_libs $corner] { read_liberty $lib }
 read_verilog [require [file join $views $top.v]]
 link_design $top
@@ -34,7 +34,7 @@ report_parasitic_annotation
 read_sdc [require [file join $views ${top}_$mode.sdc]]
 puts "views-check: $mode $corner: netlist, SPEF and SDC read"
 
-# Compare the worst slacks with sign-off's
+# Compare worst slacks
 set failures 0
 foreach side {setup hold} path {max min} {
     set slack [sta::time_sta_ui [sta::worst_slack_cmd $path]]
@@ -43,7 +43,7 @@ foreach side {setup hold} path {max min} {
     puts [format "views-check: %s %s %s WNS %.4f ns, sign-off %.4f ns, difference %+.4f ns, %s" \
               $mode $corner $side $slack $expected($side) $difference $verdict]
 
-    # Name the worst path's ends, and whether an SRAM's view times it
+    # Name the worst path
     set worst [lindex [find_timing_paths -path_delay $path -group_path_count 1 -sort_by_slack] 0]
     set ends {}
     set sram 0

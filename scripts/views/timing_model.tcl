@@ -4,14 +4,14 @@ source [file join [file dirname [info script]] corners.tcl]
 set corner $::env(VIEWS_CORNER)
 set output $::env(VIEWS_MODEL)
 
-# Read the corner's libraries and the signed-off database
+# Read libraries and database
 foreach lib [corner_libs $corner] { read_liberty $lib }
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
 
-# Rename the clock tree's escaped names to the plain form that sign-off's SPEF uses.
-# The tree builder escapes the slash in nets and buffers under a kept module, and the
-# SPEF then misses those 400 objects.
+# Unescape clock tree names
+# The tree builder escapes the slash in the names of its nets and buffers under a kept module,
+# and sign-off's SPEF writes them plain. Renamed in this session only.
 set renamed 0
 foreach object [concat [$block getInsts] [$block getNets]] {
     if {[regsub -all {\\/} [$object getName] / plain]} {
@@ -21,14 +21,15 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 puts "views: $corner: $renamed escaped names made plain"
 
-# Read sign-off's extraction, whose path divider is | because the flat names hold slashes
+# Read sign-off's extraction
+# Its path divider is | because the flat names hold slashes.
 sta::set_path_divider |
 read_spef [corner_spef $corner]
 sta::set_path_divider /
 report_parasitic_annotation
 
-# Read the functional SDC without drivers and loads, which the model would otherwise fold
-# into its arcs. The chip gives the real driver and load.
+# Read the functional SDC
+# Drivers and loads are left out, since the model would fold them into its arcs. The chip gives its own.
 set stream [open $::env(VIEWS_SDC)]
 set constraints [read $stream]
 close $stream
@@ -40,14 +41,16 @@ close $stream
 read_sdc $model_sdc
 file delete $model_sdc
 
-# Leave source latency out, since the model would add it to every clock arc
+# Zero the source latency
+# write_timing_model would add it to every clock arc.
 set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
 write_timing_model -library_name mer_analyzer_$corner -cell_name mer_analyzer $output
 
-# Make the supplies pg_pins, since the model writes them as data inputs that the netlist lacks
+# Turn supplies into pg_pins
+# The model writes VDD and VSS as data inputs, which the netlist does not have.
 set stream [open $output]
 set text [read $stream]
 close $stream

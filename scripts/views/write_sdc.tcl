@@ -5,7 +5,8 @@ set mode   $::env(VIEWS_MODE)
 set source $::env(VIEWS_SDC_SOURCE)
 set output $::env(VIEWS_SDC)
 
-# Load every corner, so that each clock's reference register is the one nearest the mean at all three
+# Load all three corners
+# Each clock's reference register is then the one nearest the mean arrival at every corner.
 define_corners {*}[dict keys $corner_names]
 dict for {corner name} $corner_names {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
@@ -17,11 +18,11 @@ dict for {corner name} $corner_names {
 }
 puts "views: $mode: netlist and parasitics of [dict keys $corner_names] read"
 
-# Read the project's SDC as sign-off does, after the tree
+# Read the project's SDC
 set ::clock_tree_built 1
 source $source
 
-# Resolve the values that the SDC computed, with pins by name
+# Resolve values to text
 proc resolve {value} {
     set words {}
     foreach word $value {
@@ -38,7 +39,7 @@ set stream [open $source]
 set lines [split [string trimright [read $stream] \n] \n]
 close $stream
 
-# Expand sources, variables and the clock-tree condition line by line
+# Expand the SDC
 set written {}
 set tree_body 0
 set count 0
@@ -81,7 +82,7 @@ foreach line $lines {
 }
 if {$tree_body} { error "views: $source: the clock-tree condition is not closed" }
 
-# Write the title, a note of origin and the expanded constraints
+# Write the stand-alone SDC
 set digest [lindex [exec sha256sum $::env(VIEWS_ODB)] 0]
 set stream [open $output w]
 puts $stream [lindex $written 0]
