@@ -189,5 +189,6 @@ views-check:
 	    for pid in $${pids[@]}; do wait $$pid || status=1; done; \
 	    for corner in slow typ fast; do grep -h "views-check\|Error\|Warning" $(VIEWS_WORK)/readback_$${mode}_$$corner.log; done; \
 	done; \
+	if grep -l "^Warning" $(VIEWS_WORK)/readback_*_*.log; then echo "views-check: OpenSTA warned while reading the views"; status=1; fi; \
 	if [ $$status = 0 ]; then echo "views-check: every view read back"; else echo "views-check: FAILED"; fi; \
 	exit $$status

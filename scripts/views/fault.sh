@@ -65,4 +65,16 @@ expect_failure "sign-off figure moved" "differs from sign-off" "$fault/timing_fi
     env VIEWS_DIR="$fault" VIEWS_MODE=func VIEWS_CORNER=slow VIEWS_SIGNOFF_REPORT="$fault/report.json" VIEWS_TOLERANCE_NS=0.010 \
     sta -no_init -no_splash -exit "$here/readback_timing.tcl"
 
+# Give the SDC generator a loop, which it cannot expand into plain lines
+fresh_copy
+for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do
+    ln -s "$(realpath "$views/mer_analyzer_${corner%%:*}.spef")" "$fault/${corner#*:}.spef"
+done
+cp constraints/func.sdc "$fault/looped.sdc"
+echo 'foreach port {res_tready} { set_input_delay -clock core_clk -max 4.9 -add_delay [get_ports $port] }' >> "$fault/looped.sdc"
+expect_failure "SDC with a loop" "cannot expand" "$fault/sdc.log" \
+    env VIEWS_MODE=func VIEWS_SDC_SOURCE="$fault/looped.sdc" VIEWS_SDC="$fault/looped_out.sdc" VIEWS_NETLIST="$views/mer_analyzer.v" \
+    VIEWS_PARASITICS="$fault" VIEWS_ODB="${VIEWS_ODB:-build/flow/results/ihp-sg13g2/mer_analyzer/eco/6_final.odb}" \
+    sta -no_init -no_splash -exit "$here/write_sdc.tcl"
+
 exit $status
