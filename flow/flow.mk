@@ -146,6 +146,8 @@ views: eco
 	$(MAKE) --no-print-directory views-check
 
 # Write the views from an existing database and extraction
+# Each corner's model is written in a session of its own, because with several corners loaded
+# the fast model took the slow corner's clock-to-output.
 views-only:
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(VIEWS_WORK)
 	set -o pipefail; $(VIEWS_ENV) openroad -exit -no_init -no_splash scripts/views/export.tcl 2>&1 | tee $(VIEWS_WORK)/export.log
