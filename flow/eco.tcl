@@ -71,18 +71,24 @@ set dbu   [$block getDbUnitsPerMicron]
 # Clock pins over the slew limit, shared with the clock tree stage
 source [file join [file dirname [info script]] clock_repair.tcl]
 
-# Loads over the fanout limit, antenna diodes aside as at sign-off
+# Pins over the fanout limit, antenna diodes aside as at sign-off
+# The timer counts the diodes that the antenna repair put on a net as loads, and sign-off does
+# not, so each pin that the timer reports is counted again without them.
 proc fanout_over {limit} {
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators
+    set text [sta::redirect_string_end]
     set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} { error "ECO: no pin [lindex $line 0]" }
         set loads 0
-        set driven 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driven 1; continue }
+        foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
+            if {![$iterm isInputSignal]} continue
             if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr loads }
         }
-        if {$driven && $loads > $limit} { incr count }
+        if {$loads > $limit} { incr count }
     }
     return $count
 }
