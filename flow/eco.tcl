@@ -14,7 +14,13 @@
 # Existing cells stay where they are, only new and resized cells are placed, and only their nets
 # are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+
+# Load the database with an empty SDC and read the flow's SDC alone
+# With the routing stage's saved SDC read first, the input delays that both give against other
+# reference registers crashed the timer (ORD-2018 on run G's database of 2026-12-20).
+set empty_sdc [file join $::env(RESULTS_DIR) eco_empty.sdc]
+close [open $empty_sdc w]
+load_design 6_final.odb [file tail $empty_sdc]
 
 # The constraints as the post-tree repair reads them: propagated clocks, port budgets from the
 # built tree, scan enable free
