@@ -276,11 +276,20 @@ proc buffer_at_driver {name stem} {
 }
 set buffer_count [dict create]
 # The routed wires of the nets that are routed again come out longer than before: run E2 of
-# 2026-12-20 read 318 fF on a flop output that this script had seen under 300. Slew and
-# capacitance are therefore held to 90% of their limits here (the tighter of this and the
-# library's limit binds).
-set_max_capacitance 0.27 [current_design]
-set_max_transition 2.25 [current_design]
+# 2026-12-20 read 318 fF on a flop output that this script had seen under 300. The first round
+# therefore holds slew and capacitance to 90% of their limits (the tighter of this and the
+# library's limit binds), and SRAM outputs to 90% of their 64 fF.
+# Later rounds read every net but their own changes exactly, so they repair to the limits, and
+# leave weak gates to the first round, to add as few unread nets as they can. At the 90% bars
+# the third round on run D buffered 71 drivers, and setup fell from -0.028 to -0.185 ns once
+# they were routed (run F3 of 2026-12-20).
+if {$eco_round == 1} {
+    set_max_capacitance 0.27 [current_design]
+    set_max_transition 2.25 [current_design]
+    set sram_output_limit 0.0576
+} else {
+    set sram_output_limit 0.064
+}
 set resized_drivers 0
 set buffered_drivers 0
 set done_nets [dict create]
@@ -324,7 +333,8 @@ set weak [dict create]
 # Every gate output is looked at, since only the worst path to each endpoint would hide a weak
 # gate on the second-worst one (run E2 of 2026-12-20: an a22oi_1 at -0.04 ns behind a worse path
 # to the same endpoint read -0.27 ns once that path was mended)
-foreach inst [$block getInsts] {
+set weak_candidates [expr {$eco_round == 1 ? [$block getInsts] : {}}]
+foreach inst $weak_candidates {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     foreach iterm [$inst getITerms] {
@@ -396,7 +406,7 @@ proc sram_outputs_near_limit {limit} {
 }
 for {set round 1} {$round <= 3} {incr round} {
     set acted 0
-    foreach name [concat [violating_drivers] [sram_outputs_near_limit 0.0576]] {
+    foreach name [concat [violating_drivers] [sram_outputs_near_limit $sram_output_limit]] {
         set pin [get_pins $name]
         set inst_name [get_full_name [get_cells -of_objects $pin]]
         set inst [sta::sta_to_db_inst [get_cells $inst_name]]
