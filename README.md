@@ -160,10 +160,12 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make placed-timing-final` | the same on the last placed database, after the tree and repair on global-route wires |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make reference` | sky130 reference synthesis and its slow-corner timing |
-| `make eco` | the post-route ECO in the flow variant `eco`, on sign-off's extraction of the routed database; its database is the one that sign-off judges |
+| `make check-floorplan-fault` | the floorplan check on a copy with one SRAM turned and on a start with 3,000 cells added; both must fail |
+| `make eco` | the post-route ECO in rounds in the flow variant `eco`, each on sign-off's extraction of the database it starts from, until one finds nothing to repair; its database is the one that sign-off judges |
 | `make signoff` | the whole sign-off on the ECO database, then the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make own-checks` | scan shift, four-state run, IHP/sky130 netlist comparison, SRAM clock lead and floorplan check on the ECO database |
-| `make views` | the hand-off views in `build/views` |
+| `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), read back by `make views-check` |
+| `make pin-table` | the pin-order and clock-cell tables of the integration notes (`doc/pin_order.rst`) from the ECO database |
 
 The documents are in `doc/`: the specification, the interface, the floorplan,
 the design review and the integration notes. Run records are in `runs/`.
