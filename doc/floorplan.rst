@@ -359,24 +359,83 @@ Clock tree
 
 ``core_clk`` enters on the west edge. The tree builder takes it as a buffered
 trunk, with a buffer every 200 um, to the centre of the registers and builds an
-H-tree below it whose nets drive at most 8 loads, the kit's fanout limit. The
-clock gates hang from a separate tree, each with a small tree of its own. With
-a buffer every 300 um the roots of the PLC detector's gated trees drove 16 to 32
-buffers; with 200 um they drive 8. The root of the ``apb_clk`` tree still
-drives 16, which is listed as open.
+H-tree below it, with clusters of at most 8 registers within 50 um. The clock
+gates hang from a separate tree, each with a small tree of its own. With a
+buffer every 300 um the roots of the PLC detector's gated trees drove 16 to 32
+buffers; with 200 um they drive 8.
+
+Two faults of the built tree are mended in the same stage
+(``flow/clock_repair.tcl``, from ``flow/post_cts.tcl``), before timing repair:
+
+- The builder leaves the H-tree's upper branch points unbuffered where their
+  segments are shorter than the buffer distance, so the root of the small
+  ``apb_clk`` tree (95 sinks) drives all 16 leaf buffers. Every tree buffer
+  over the fanout limit of 8 has its loads split by position between new
+  buffers, each at the centre of its group.
+- A few registers sit on upper tree nets or far from their leaf buffer, and
+  their clock pins broke the 150 ps slew limit after routing. Register clock
+  pins over 0.13 ns at the slow corner (about 75% of the limit there) are fed
+  from a buffer at their centre.
 
 The SRAM clock pins are taken off ``core_clk`` before the tree is built and
 joined to it afterwards (``flow/sram_clock.tcl``). Each SRAM is joined to the
 tree net, through a buffer of its own or straight, that makes its clock lead
-its read-data capture flops by 0.2 to 0.5 ns. The read path, from the clock
-to the read data registered next to the pins, binds, and the lead gives it
-that much more of the period. The address and control inputs give it up, and
-so does the new error sum into the sum SRAMs, which is written from a
-register beside each macro.
-``scripts/sram_clock_lead.tcl`` checks the leads on the routed block.
+its read-data capture flops by 0.2 to 0.5 ns. The join measures up to three
+candidates and takes the first within 0.08 ns of 0.35 ns, else the nearest to
+0.35 ns, so that routing can move the lead either way. The read path, from the
+clock to the read data registered next to the pins, binds, and the lead gives
+it that much more of the period. The address and control inputs give it up,
+and so does the new error sum into the sum SRAMs, which is written from a
+register beside each macro. ``scripts/sram_clock_lead.tcl`` checks the leads
+on the routed block.
 
 After the tree the flow reads the SDC again with ``clock_tree_built`` set, so
 that port budgets count from the built tree, and repairs setup and hold.
+
+Wire parasitics
+---------------
+
+Every estimate from placement on uses ``flow/set_rc.tcl``, fitted to
+sign-off's extraction of run D (62,697 routed nets of 5 um or more, record
+``2026-12-20-wire-rc``). Sign-off extracts once and scales capacitance by 1.12
+at the slow corner and 0.88 at the fast one, and the file does the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance, slow (fF/um)
+     - Resistance (ohm/um)
+     - Platform's capacitance (fF/um)
+     - Platform's resistance (ohm/um)
+   * - Metal2
+     - 0.145
+     - 0.44
+     - 0.169
+     - 2.54
+   * - Metal3
+     - 0.190
+     - 0.45
+     - 0.183
+     - 1.54
+   * - Metal4
+     - 0.152
+     - 0.43
+     - 0.166
+     - 0.63
+   * - Metal5
+     - 0.166
+     - 0.44
+     - 0.086
+     - 0.68
+
+Cuts are 20 ohm for Via1 to Via4, as the technology LEF gives them, where the
+platform's file sets 2 ohm. The fit predicts a net's resistance to within
+0.5% and its capacitance with a median of 0.94 and a 10th to 90th percentile
+of 0.75 to 1.21, since coupling depends on the neighbours. Dense buses on
+Metal5 extract up to 42% above the fitted figure, which no per-layer value
+can follow, so the margins of the repairs before routing stay (30% on slew
+and capacitance, 0.2 ns on setup at global route).
 
 Checks
 ------

@@ -305,3 +305,58 @@ Open
 - The models were not checked against the flat netlist in a top-level timing
   run, and cover functional mode only.
 - The LEF pins carry no antenna data, and none was checked.
+
+Rerun on run G
+--------------
+
+``make views-only`` (with sign-off's extraction of the ECO's last round,
+which read the same database) and ``make views-check`` ran on the ECO
+database of run G of ``2026-12-20-third-full-pass`` (commit b0a2e96), which
+sign-off passed. Every view read back, with ``views-check: every view read
+back`` as the last line. The GDS has one top cell, the LEF's 3,550 by 2,220 um
+and no TopMetal2 shape. The LEF has the netlist's 244 pins (177 on Metal3, 67
+on Metal2) and supplies on TopMetal1, and its obstruction on Metal1 to Metal5
+and TopMetal1 covers 6,462,420 um2, the L. OpenSTA read the netlist, SPEF and
+SDC of each mode and corner, against sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Sign-off
+     - Hold (ns)
+     - Sign-off
+   * - func, slow
+     - 0.0288
+     - 0.0288
+     - 0.2585
+     - 0.2585
+   * - func, typ
+     - 2.0795
+     - 2.0780
+     - 0.1400
+     - 0.1400
+   * - func, fast
+     - 2.9987
+     - 2.9993
+     - 0.0568
+     - 0.0568
+   * - shift, slow
+     - 2.8182
+     - 2.8170
+     - 0.2585
+     - 0.2585
+   * - shift, typ
+     - 5.3433
+     - 5.3419
+     - 0.1401
+     - 0.1401
+   * - shift, fast
+     - 6.7753
+     - 6.7758
+     - 0.0568
+     - 0.0568
+
+Every figure agrees within 1.5 ps. The timing models were not checked against
+the flat netlist in a top-level run.

@@ -40,8 +40,7 @@ of this branch (``build/``).
 
 Sign-off extracts once with OpenRCX and the kit's pattern rules and writes the
 same extraction for every corner, with ``*C_UNIT`` set to 1.12 pF at the slow
-corner, 1 pF at typical and 0.88 pF at fast. The 12% is the spread of the
-kit's other rule sets. The platform's file has no such spread. The fit
+corner, 1 pF at typical and 0.88 pF at fast. The platform's file has no such spread. The fit
 therefore uses the nominal capacitance (the slow SPEF with its scale taken
 out), and the proposed file applies the scale per corner.
 
@@ -308,3 +307,12 @@ What was not checked
   reconciled with sign-off's setup.
 - Only the six listed nets were compared for capacitance. The worst
   standard-cell capacitance net of each estimate was not ranked.
+
+Outcome
+-------
+
+``flow/set_rc.tcl`` became the flow's wire RC (``LAYER_PARASITICS_FILE``) for
+the third full pass. On its run G the global-route estimate after repair read
+-0.686 ns and the routed database -1.393 ns, so the fitted RC did not bring
+setup before routing within 0.2 ns of routed setup; the record
+``2026-12-20-third-full-pass`` gives the path and its cause.

@@ -2,8 +2,9 @@ Runs
 ====
 
 ``signoff.csv`` holds the main figures that sign-off compares later runs
-against. It is written by ``signoff run ... --record``, here on run F2 of the
-post-route ECO (every group, both modes), and is not edited by hand.
+against. It is written by ``signoff run ... --record``, here by ``make signoff
+SIGNOFF_FLAGS=--record`` of run G of the third full pass (every group, both
+modes), and is not edited by hand.
 
 One row a flow run that decided something, newest last. Slacks are setup at
 the slow corner unless the row says otherwise; a dash means the stage did not
@@ -183,3 +184,21 @@ produce the figure.
      - -
      - 0 router violations; DRC (main decks) passes
      - 1.148
+   * - `third pass, ECO trial F3 <2026-12-20-third-full-pass.rst>`_
+     - ECO rounds on run D, scripts as the record gives
+     - ECO in five rounds, the fifth clean
+     - +0.047, ECO's reading of sign-off's extraction
+     - 0
+     - +0.054, the same
+     - -
+     - -
+     - -
+   * - `third pass, run G <2026-12-20-third-full-pass.rst>`_
+     - b0a2e96, fresh clone
+     - synthesis to ``make signoff --record`` and the own checks
+     - +0.029, sign-off (-1.393 before the ECO)
+     - 0
+     - +0.057 at the fast corner, sign-off
+     - 0
+     - 0 router violations; DRC (main decks) passes; SIGNOFF PASS
+     - 1.136

@@ -13,12 +13,14 @@ for sky130 as a reference that must give bit-identical results.
 
 ![Routed block: Metal2 red, Metal3 green, Metal4 blue, Metal5 orange, TopMetal1 grey](runs/layout.png)
 
-The picture is the routed GDS of run F2 of `2026-12-20-post-route-eco`
-(commit 2a77d03): run D's routed database after the post-route ECO. The block
-is **not signed off**. `signoff` ran on that GDS in both modes with every
-group (verdict below), and one flop output's capacitance, 308.2 fF against
-300 fF, stands in `signoff/pending`, with two of the project's own targets:
-the map SRAM's clock lead and the utilization over the L.
+The picture is the routed GDS of run G of `2026-12-20-third-full-pass`: a
+fresh clone of the flow at commit b0a2e96 with an empty `build/`, from
+synthesis through the post-route ECO. The block is **signed off**: `make signoff` ended
+`SIGNOFF PASS mer_analyzer: 28 passed; not applicable: lock, frozen, rebuilt,
+levels, faults, record`, in both modes at every corner, and the project's own
+checks pass on the same database. Lock is not applicable in a clone outside
+the project's own folder; `signoff lock` passes on the committed limits.
+`signoff/pending` is empty. Release 1.0 is not declared yet (see Open).
 
 ## RTL freeze
 
@@ -36,8 +38,9 @@ cells covered 0.836 mm2 after scan replacement and the SRAMs 2.377 mm2, so the
 52% rule asked for a core L of 6.18 mm2, and the outline gives 6.233 mm2. On
 commit 9223088 the cells cover 0.965 mm2 at global placement, which is 53.6%
 of the same core, inside the 52 +/- 2% that the floorplan check allows.
-The RTL has not changed since 9223088; the later commits change the flow and
-the post-route ECO only.
+The RTL has not changed since 9223088; the later commits change the flow, the
+post-route ECO, the checks and the testbench (the write-phase sweep of the
+`apb` run, which catches a mutant), and add documents and views.
 
 | Item | Value |
 | --- | --- |
@@ -48,39 +51,44 @@ the post-route ECO only.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Slacks are at the slow
-corner (1.08 V, 125 C) with 5% OCV unless the row says otherwise. "ECO F2" is
-run F2 of the record `2026-12-20-post-route-eco`: run D's routed database
-(1d3021a, rebuilt unchanged) after `make eco` of commit 2a77d03. "Second pass
-C" and "D" are runs of `2026-12-20-second-full-pass`.
+Figures come from the runs named. "G" is run G of the record
+`2026-12-20-third-full-pass`: a fresh clone of commit b0a2e96 (the clone was
+made at 334f0f3 and moved forward by commits that no flow stage before the
+ECO reads), with an empty `build/`, built by `make signoff
+SIGNOFF_FLAGS=--record` at 8 threads. Slacks are at the slow corner (1.08 V,
+125 C) with 5% OCV unless the row says otherwise. "Second pass C" and "D" are
+runs of `2026-12-20-second-full-pass`.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | met: +0.028 ns (sign-off, routed and extracted; worst path in the channel estimator's step window). Before the ECO, run D read -1.332 ns on 79 endpoints | ECO F2, 2a77d03 |
-| Placed timing | -0.49 ns at worst, placement parasitics | -0.41 ns, TNS -4.6 ns on the last placed database (after the tree and repair on global-route wires, `make placed-timing-final`) | second pass D, 1d3021a |
-| Hold | met at every corner | met: +0.050 ns (fast corner), +0.097 ns (typical), +0.158 ns (slow) | ECO F2, 2a77d03 |
-| APB clock | 50 MHz, asynchronous | met | ECO F2, 2a77d03 |
+| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | met: +0.029 ns (sign-off, routed and extracted). The routed database read -1.393 ns before the post-route ECO | G, b0a2e96 |
+| Placed timing | -0.49 ns at worst, placement parasitics | -0.47 ns, TNS -9.8 ns on the last placed database (after the tree and repair on global-route wires, `make placed-timing-final`, fitted wire RC) | G, b0a2e96 |
+| Setup at global route within 0.2 ns of routed | repair before routing predicts routing | not met: -0.686 ns on the global-route estimate after its repair, -1.393 ns routed and extracted; one register read path +0.008 against -1.393 ns | G, b0a2e96 |
+| Hold | met at every corner | met: +0.057 ns (fast corner), +0.140 ns (typical), +0.259 ns (slow) | G, b0a2e96 |
+| APB clock | 50 MHz, asynchronous | met | G, b0a2e96 |
 | Lane count | planned 2, accepted 1 to 2, nearest 31,000 cells | LANES = 1 | first synthesis, 98aa73f |
-| Cells | planned 31,000; sign-off bound 93,000 | 63,565 logic cells (72,712 with buffers and ties), 6,427 registers | second pass C, 9223088 |
-| Input stall on the sustained run | 0 cycles | 0 | bench `test=workload`, 9223088 |
-| Symbol cycles | at most 2,048 | 2,048 | bench `test=workload`, 9223088 |
-| Summary latency | at most 13 cycles | 12 | bench `test=workload`, 9223088 |
-| Utilization over the L | 52% at the floorplan | 53.6% at global placement; 56.5% on the database that sign-off judges (1.148 mm2 of cells after the tree, repairs and ECO) | second pass C, 9223088; ECO F2, 2a77d03 |
+| Cells | planned 31,000; sign-off bound 93,000 | 63,565 logic cells (72,712 with buffers and ties), 6,427 registers; 78,419 placed cells and 1.136 mm2 of cell area after the ECO | G, b0a2e96 |
+| Input stall on the sustained run | 0 cycles | 0 | bench `test=workload`, G |
+| Symbol cycles | at most 2,048 | 2,048 | bench `test=workload`, G |
+| Summary latency | at most 13 cycles | 12 | bench `test=workload`, G |
+| Utilization over the L | 52 +/- 2% at the start | 53.6% at global placement (0.965 mm2 of cells after scan replacement and 2.377 mm2 of SRAMs over the 6.233 mm2 core L); 56.4% on the database that sign-off judges (1.136 mm2 of cells after the tree, repairs and ECO) | G, b0a2e96 |
 | Outline | 1.6:1, notch 40% x 45% at the north-east | die 3,550 x 2,220 um, notch from (2,130, 1,221) | first synthesis, 98aa73f; kept at the freeze |
-| Electrical | Liberty's slew, capacitance and fanout | slew and fanout met; capacitance 308.2 fF against 300 on one flop output (`sum_read_window_index[8]`) | ECO F2, 2a77d03 |
-| Clock slew | 150 ps at register clock pins (typical) | met | ECO F2, 2a77d03 |
-| Routing | Metal1 to Metal5, no violation | 0 router violations, `signoff` routing and antenna pass | ECO F2, 2a77d03 |
-| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | 0.16% on VDD and 0.15% on VSS at 53.2 mW of workload power (typical corner) | ECO F2, 2a77d03 |
-| LVS | clean | passes | ECO F2, 2a77d03 |
-| DRC | clean, no waiver | passes (2,068 s) with the kit's main rule decks. The extra rules are left out, as `signoff` does at a release of over 10,000 cells: with them, on run D's GDS, 8 of the deck's 9 partitions ended with 0 markers, and the latch-up partition (LU.c) stopped at the tool's 180-minute time-out | ECO F2, 2a77d03; second pass D, 1d3021a |
-| SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 16 of 17 clock pins; the map SRAM leads by 0.166 ns | ECO F2, 2a77d03 |
-| Scan | 9 chains, no clock mixing, shift through every chain | 8 x 789 or 790 flops on `core_clk`, 95 on `apb_clk`; shift simulation passes | ECO F2, 2a77d03 |
-| Four-state run | no unknown control output after reset | passes, 16 outputs | ECO F2, 2a77d03 |
-| IHP and sky130 bit-identical | identical sums and summaries on the sustained run | final IHP netlist and sky130 netlist: 48 beats (8 summaries) and 8,197 APB reads identical | ECO F2, 2a77d03 |
-| sky130 reference | synthesized at ss, 1.60 V, 100 C | 74,836 logic cells, WNS -1.752 ns, TNS -12.0 ns (no wires, SRAM typical view: estimate) | `make reference`, 9223088 |
-| Coverage | 90% of lines and branches | passes (`signoff` coverage) | ECO F2, 2a77d03 |
-| Mutants | sign-off's bars | pass; four survivors, listed below | ECO F2, 2a77d03 |
-| Sign-off | SIGNOFF PASS in both modes | not signed off: SIGNOFF OPEN, 28 checks pass and electrical is open on the one capacitance pin in `signoff/pending`; lock passes; frozen, rebuilt, levels, faults and record are not applicable (record wrote `runs/signoff.csv`) | ECO F2, 2a77d03 |
+| Die area | at most 7,881,000 um2 | 7,881,000 um2 (3,550 x 2,220 um bounding box), `signoff` goals pass | G, b0a2e96 |
+| Electrical | Liberty's slew, capacitance and fanout | met at every corner in both modes | G, b0a2e96 |
+| Clock slew | 150 ps at register clock pins (typical) | met | G, b0a2e96 |
+| Clock tree fanout and slew at the tree | no ECO on a clock net | the tree stage split the `apb_clk` root and fed 7 nets; after routing the ECO fed one more register clock net (0.171 ns against its 0.165 ns bar at the slow corner) | G, b0a2e96 |
+| Routing | Metal1 to Metal5, no violation | 0 router violations, `signoff` routing and antenna pass | G, b0a2e96 |
+| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | 0.20% on VDD and 0.14% on VSS at 54.4 mW of workload power (typical corner) | G, b0a2e96 |
+| LVS | clean | passes | G, b0a2e96 |
+| DRC | clean, no waiver | passes (2,090 s) with the kit's main rule decks; the extra rules are left out, as `signoff` does at a release of over 10,000 cells (see Open) | G, b0a2e96 |
+| SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 17 of 17 clock pins, 0.293 to 0.459 ns; the map SRAM leads by 0.306 ns | G, b0a2e96 |
+| Scan | 9 chains, no clock mixing, shift through every chain | 8 x 789 or 790 flops on `core_clk`, 95 on `apb_clk`; shift simulation passes | G, b0a2e96 |
+| Four-state run | no unknown control output after reset | passes, 16 outputs | G, b0a2e96 |
+| IHP and sky130 bit-identical | identical sums and summaries on the sustained run | final IHP netlist and sky130 netlist: 48 beats (8 summaries) and 8,197 APB reads identical | G, b0a2e96 |
+| sky130 reference | synthesized at ss, 1.60 V, 100 C | 74,836 logic cells, WNS -1.752 ns, TNS -12.0 ns (no wires, SRAM typical view: estimate) | `make reference`, G |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.6% of branches | G, b0a2e96 |
+| Mutants | sign-off's bars | pass: 28 of 30 caught over all modules (2 proved equivalent, 2 set aside), 19 of 20 in control logic | G, b0a2e96 |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS: 28 checks pass; lock, frozen, rebuilt, levels, faults and record are not applicable (lock outside the project's folder, where `signoff lock` passes; record wrote `runs/signoff.csv`) | G, b0a2e96 |
 
 ## Status
 
@@ -97,46 +105,66 @@ Closed:
   domain moves the other domain's registers.
 - The flow takes the block from synthesis through the L floorplan, the power
   grid, scan (nine chains, tails gated by `scan_en`), placement, the clock
-  tree (SRAM clocks joined after it with a lead), repair on a first global
-  route, routing and fill to GDS, and then through a post-route ECO on
-  sign-off's own extraction (`make eco`, `flow/eco.tcl`), whose database is
-  the one that sign-off judges. Each stage is redone only when the content of its
+  tree (fanout split and slow leaf pins fed at the tree, SRAM clocks joined
+  after it with a lead aimed at 0.35 ns), repair on a first global route,
+  routing and fill to GDS, and then through the post-route ECO (`make eco`),
+  whose database is the one that sign-off judges. Every estimate from
+  placement on uses wire RC fitted to sign-off's extraction
+  (`flow/set_rc.tcl`). Each stage is redone only when the content of its
   inputs changes.
-- Timing: setup, hold, slew, fanout and clock slew are met after the ECO in
-  both modes at every corner (run F2). The ECO took setup from -1.332 to
-  +0.028 ns and hold from -0.179 to +0.050 ns on run D's routed database.
-- The whole `signoff run` (every group, both modes, `--record`) ran on run
-  F2's GDS from a checkout of 2a77d03, and the project's own checks ran by
-  their make targets on the same database.
-- `make views` writes the hand-off views (GDS, LEF, a timing model per
-  corner, netlist, SPEF and the SDC of each mode) from the ECO database.
+- The ECO runs in rounds, each on sign-off's extraction of the database it
+  starts from, and ends at the first round that reads every figure within its
+  limit, so the database that sign-off judges has been read back in full. On
+  run G it took setup from -1.393 to +0.029 ns and hold from -0.041 to
+  +0.057 ns in three rounds, the third of which read the database clean.
+- Sign-off: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an
+  empty `build/` ended `SIGNOFF PASS` (run G): setup +0.029 ns and hold
+  +0.057 ns at worst, electrical, clocks, routing, antenna, DRC (main decks),
+  LVS, IR drop, power, gate-level simulation (24 of 24), equivalence, RTL,
+  mutants and coverage. The record `2026-12-20-third-full-pass` gives the
+  worst path in each mode and corner.
+- The project's own checks pass on run G: scan shift through all nine
+  chains, the four-state run, the IHP and sky130 netlists bit-identical on the
+  sustained run (exit criterion 2), all 17 SRAM clock leads, and the
+  floorplan check (28 of 28, utilization 53.6% at the start).
+- `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF per
+  corner, netlist, SDC per mode) from the ECO database, and `make
+  views-check` reads them back. On run G every view read back, and the
+  handed-off netlist, SPEF and SDC time within 1.5 ps of sign-off in both
+  modes at every corner (record `2026-12-20-views`).
+- `doc/integration.rst` gives the pin order along each edge (generated by
+  `make pin-table` from run G), the kit map, the port budgets, clocks, resets,
+  supply, scan and the outline for chip integration.
 
 Open:
 
-- One flop output, `gen_lane[0].u_lane/sum_read_window_index[8]`, drives
-  308.2 fF against Liberty's 300 fF at the slow corner (run F2). The ECO holds
-  capacitance to 90% of the limit on what it sees, and this net's wire grew
-  when the nets around it were routed again. The next ECO round would resize
-  it; it was not run, for time.
-- The map SRAM's clock leads its capture flops by 0.166 ns, under 0.2 ns
-  (16 of 17 clock pins are inside 0.2 to 0.5 ns).
-- On the database that sign-off judges the cells cover 56.5% of the core L, after the
-  tree, hold and timing repair and the ECO (53.6% at global placement, where
-  CI checks it), against 52 +/- 2%.
+- Setup before routing does not predict routed setup within 0.2 ns: after the
+  repair at global route the estimate reads -0.686 ns, and the routed database
+  -1.393 ns. The fitted wire RC corrected the capacitance of long nets (median
+  0.96 of extracted, from 0.78), but the register read paths run through
+  `a221oi_1` gates, which have no stronger size, on nets beside the table read
+  buses, whose coupling gives up to 53% more load than any per-layer value.
+  The post-route ECO mends them.
+- The ECO still feeds one register clock net after routing (0.171 ns against
+  its 0.165 ns bar at the slow corner); the tree stage's 0.13 ns bar on the
+  estimate did not cover its routed wire.
 - DRC runs the kit's main rule decks only (`decks.extra_rules = false`, as
-  `signoff` does itself at a release of over 10,000 cells). On run D the
-  extra rules' latch-up partition (LU.c) did not finish within the tool's
-  180-minute time-out; the deck's other 8 partitions ended with 0 markers.
-- The ECO reads new buffers' nets without extracted wires, and so reads
-  setup optimistically (+0.085 ns in every run, where sign-off read -0.267
-  to +0.061 ns); each round needs a sign-off run to judge it.
+  `signoff` does itself at a release of over 10,000 cells). With the extra rules and the tool's time-out raised sevenfold,
+  run F2's GDS (an earlier database; the run was started before run G
+  existed) gave 0 markers in 8 of the deck's 9 partitions, the well and
+  active partition included, and the latch-up partition (LU.c) was still
+  running after 4.5 hours when this was written. LU.c is not known for run G.
+- Release 1.0 is not declared. `signoff run --release`, `make views` from a fresh clone
+  at the release commit and the release record have not been run yet.
 - The size, 63,565 logic cells, is about twice the planned 31,000, because
   the plan did not count the multipliers that the arithmetic needs.
 - Mutant survivors: two are equivalent (the slicer's corner constant and the
   derotator's saturation compare change no output for any input, checked over
-  all inputs); two more are a lost reset on a pipeline tag that the valid bit
-  masks and an enable of the held APB data that legal APB stimulus cannot
-  show.
+  all inputs), and the lost reset on the pipeline tag `window_first_stage`
+  survives because the tag shifts in lockstep with the valid bit and every
+  read of it is gated by that bit, so no input shows it (record
+  `2026-12-20-third-full-pass`). The enable of the held APB write data is now
+  caught by the `apb` run's write-phase sweep.
 
 ## Tools
 
