@@ -35,8 +35,10 @@ Runs
        SIGNOFF_FLAGS=--record`` at 8 threads, with the fitted wire RC, the
        tree-stage clock repair, the SRAM join aimed at 0.35 ns and the ECO in
        rounds. The clone was made at 334f0f3 and fast-forwarded while it ran
-       to commits that change the testbench, documents and ``flow/eco.tcl``
-       only, which no stage before the ECO reads. The first ``make signoff``
+       to commits that change the testbench, documents, ``signoff/pending``,
+       the views target and its scripts, and ``flow/eco.tcl``, none of which
+       a stage before the ECO reads. Later commits change documents and
+       records only. The first ``make signoff``
        stopped in the ECO on a timer crash (below); after the fix (7e4f170)
        the second rebuilt the ECO onward, keeping the earlier stages by
        content hash. The ECO script took the later-round policy (b0a2e96)
