@@ -270,7 +270,14 @@ run on the same database once the ECO had ended, all pass:
    17 of 17 SRAM clock pins lead their capture flops by 0.2 to 0.5 ns
    28 of 28 checks passed
 
-``make signoff`` ran the same own checks again after the sign-off run.
+``make signoff`` ran the same own checks again after the sign-off run and
+exited 0. ``signoff run signoff/mer_analyzer.toml --release`` in the same
+clone afterwards ended:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mer_analyzer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Utilization
 -----------
@@ -319,5 +326,5 @@ Left open
 - The ECO fed one register clock net after routing.
 - LU.c of the DRC extra rules is not known.
 - The ECO took 2 hours on run G, 42 minutes of it in one detailed-route pass.
-- Release 1.0 (``signoff run --release`` and the views from a fresh clone at
-  the release commit) is not run.
+- Release 1.0 (``make signoff``, ``signoff run --release`` and ``make
+  views`` in a fresh clone at the release commit) is not run.

@@ -154,8 +154,12 @@ Open:
   existed) gave 0 markers in 8 of the deck's 9 partitions, the well and
   active partition included, and the latch-up partition (LU.c) was still
   running after 4.5 hours when this was written. LU.c is not known for run G.
-- Release 1.0 is not declared. `signoff run --release`, `make views` from a fresh clone
-  at the release commit and the release record have not been run yet.
+- Release 1.0 is not declared. `signoff run signoff/mer_analyzer.toml
+  --release` in run G's clone (b0a2e96) ended `SIGNOFF PASS mer_analyzer: 29
+  passed; not applicable: lock, frozen, rebuilt, levels, faults` (record
+  compared 18 of 18 figures with `runs/signoff.csv`), but the release run
+  proper (a fresh clone at the release commit with `make signoff`, `signoff
+  run --release` and `make views`) has not been made.
 - The size, 63,565 logic cells, is about twice the planned 31,000, because
   the plan did not count the multipliers that the arithmetic needs.
 - Mutant survivors: two are equivalent (the slicer's corner constant and the
