@@ -3,8 +3,9 @@ Runs
 
 ``signoff.csv`` holds the main figures that sign-off compares later runs
 against. It is written by ``signoff run ... --record``, here by ``make signoff
-SIGNOFF_FLAGS=--record`` of run G of the third full pass (every group, both
-modes), and is not edited by hand.
+SIGNOFF_FLAGS=--record`` of the release 1.0 run (every group, both modes),
+which wrote the same figures as run G of the third full pass, and is not
+edited by hand.
 
 One row a flow run that decided something, newest last. Slacks are setup at
 the slow corner unless the row says otherwise; a dash means the stage did not
@@ -201,4 +202,15 @@ produce the figure.
      - +0.057 at the fast corner, sign-off
      - 0
      - 0 router violations; DRC (main decks) passes; SIGNOFF PASS
+     - 1.136
+   * - `release 1.0 <2026-12-21-release-1.0.rst>`_
+     - 1b1b93f, fresh clone
+     - synthesis to ``make signoff --record``, ``signoff run --release``,
+       ``make views``
+     - +0.029, sign-off (-1.393 before the ECO)
+     - 0
+     - +0.057 at the fast corner, sign-off
+     - 0
+     - 0 router violations; DRC (main decks) passes; SIGNOFF PASS, release
+       bars included
      - 1.136

@@ -13,153 +13,115 @@ for sky130 as a reference that must give bit-identical results.
 
 ![Routed block: Metal2 red, Metal3 green, Metal4 blue, Metal5 orange, TopMetal1 grey](runs/layout.png)
 
-The picture is the routed GDS of run G of `2026-12-20-third-full-pass`: a
-fresh clone of the flow at commit b0a2e96 with an empty `build/`, from
-synthesis through the post-route ECO. The block is **signed off**: `make signoff` ended
-`SIGNOFF PASS mer_analyzer: 28 passed; not applicable: lock, frozen, rebuilt,
-levels, faults, record`, in both modes at every corner, and the project's own
-checks pass on the same database. Lock is not applicable in a clone outside
-the project's own folder; `signoff lock` passes on the committed limits.
-`signoff/pending` is empty. Release 1.0 is not declared yet (see Open).
+## Release 1.0
 
-## RTL freeze
+Release 1.0 is commit 1b1b93f, and the block is **signed off**. In a fresh
+clone of that commit with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt the block from the RTL through the post-route
+ECO at 8 threads, ran the project's own checks after sign-off and exited 0.
+Its sign-off run ended
 
-The RTL was frozen at commit 846c887. After the freeze an RTL change needs a
-reason from a report, a review finding or a failing test. Since then the RTL
-changed for the cases of the plan's second review (R12 to R16 in
-`doc/design_review.rst`: acquisition rules, measured pilots, the reset
-crossing) and for the paths that the sign-off and placement reports named
-(the sum update, the equalizer, the slicer, the result stream and the
-estimator's gap store). The record `2026-12-20-second-full-pass` gives each
-change with its report lines.
+    SIGNOFF PASS mer_analyzer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The outline stays as fixed at the freeze. On the frozen netlist the standard
-cells covered 0.836 mm2 after scan replacement and the SRAMs 2.377 mm2, so the
-52% rule asked for a core L of 6.18 mm2, and the outline gives 6.233 mm2. On
-commit 9223088 the cells cover 0.965 mm2 at global placement, which is 53.6%
-of the same core, inside the 52 +/- 2% that the floorplan check allows.
-The RTL has not changed since 9223088; the later commits change the flow, the
-post-route ECO, the checks and the testbench (the write-phase sweep of the
-`apb` run, which catches a mutant), and add documents and views.
+and `signoff run signoff/mer_analyzer.toml --release` in the same clone then
+ended
 
-| Item | Value |
-| --- | --- |
-| Die bounding box | 3,550 x 2,220 um (7.881 mm2) |
-| Notch, north-east corner | from x = 2,130 um and y = 1,221 um, 1,420 x 999 um |
-| Die L | 6.462 mm2 |
-| Core L | 20 um inside every die edge, on the site and row grid, 6.233 mm2 |
+    SIGNOFF PASS mer_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+`make views` then wrote the hand-off views from that database and read every
+one back. The picture above is the released GDS. The record
+`2026-12-21-release-1.0` gives the run, which rebuilt run G of
+`2026-12-20-third-full-pass` bit for bit, so the analysis in that record holds
+for the released database. `signoff/pending` is empty, and what stays open is
+listed under Status.
 
 ## Targets and results
 
-Figures come from the runs named. "G" is run G of the record
-`2026-12-20-third-full-pass`: a fresh clone of commit b0a2e96 (the clone was
-made at 334f0f3 and moved forward by commits that no flow stage before the
-ECO reads), with an empty `build/`, built by `make signoff
-SIGNOFF_FLAGS=--record` at 8 threads. Slacks are at the slow corner (1.08 V,
-125 C) with 5% OCV unless the row says otherwise. "Second pass C" and "D" are
-runs of `2026-12-20-second-full-pass`.
+"R" is the release run above, at commit 1b1b93f. "G" is run G of
+`2026-12-20-third-full-pass` at commit b0a2e96, whose databases R rebuilt bit
+for bit; two figures were measured on G alone. Slacks are at the slow corner
+(1.08 V, 125 C) with 5% OCV unless the row says otherwise.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | met: +0.029 ns (sign-off, routed and extracted). The routed database read -1.393 ns before the post-route ECO | G, b0a2e96 |
-| Placed timing | -0.49 ns at worst, placement parasitics | -0.47 ns, TNS -9.8 ns on the last placed database (after the tree and repair on global-route wires, `make placed-timing-final`, fitted wire RC) | G, b0a2e96 |
-| Setup at global route within 0.2 ns of routed | repair before routing predicts routing | not met: -0.686 ns on the global-route estimate after its repair, -1.393 ns routed and extracted; one register read path +0.008 against -1.393 ns | G, b0a2e96 |
-| Hold | met at every corner | met: +0.057 ns (fast corner), +0.140 ns (typical), +0.259 ns (slow) | G, b0a2e96 |
-| APB clock | 50 MHz, asynchronous | met | G, b0a2e96 |
+| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | met: +0.029 ns (sign-off, routed and extracted); the routed database read -1.393 ns before the post-route ECO | R, 1b1b93f |
+| Placed timing | -0.49 ns at worst, placement parasitics | -0.47 ns, TNS -9.8 ns on the last placed database (after the tree and repair on global-route wires, `make placed-timing-final`) | G, b0a2e96 (the same database as R) |
+| Setup at global route within 0.2 ns of routed | repair before routing predicts routing | not met: -0.686 ns on the global-route estimate after its repair (G, the same database as R), -1.393 ns routed and extracted (R) | G and R |
+| Hold | met at every corner | met: +0.057 ns (fast corner), +0.140 ns (typical), +0.259 ns (slow) | R, 1b1b93f |
+| APB clock | 50 MHz, asynchronous | met | R, 1b1b93f |
 | Lane count | planned 2, accepted 1 to 2, nearest 31,000 cells | LANES = 1 | first synthesis, 98aa73f |
-| Cells | planned 31,000; sign-off bound 93,000 | 63,565 logic cells (72,712 with buffers and ties), 6,427 registers; 78,419 placed cells and 1.136 mm2 of cell area after the ECO | G, b0a2e96 |
-| Input stall on the sustained run | 0 cycles | 0 | bench `test=workload`, G |
-| Symbol cycles | at most 2,048 | 2,048 | bench `test=workload`, G |
-| Summary latency | at most 13 cycles | 12 | bench `test=workload`, G |
-| Utilization over the L | 52 +/- 2% at the start | 53.6% at global placement (0.965 mm2 of cells after scan replacement and 2.377 mm2 of SRAMs over the 6.233 mm2 core L); 56.4% on the database that sign-off judges (1.136 mm2 of cells after the tree, repairs and ECO) | G, b0a2e96 |
-| Outline | 1.6:1, notch 40% x 45% at the north-east | die 3,550 x 2,220 um, notch from (2,130, 1,221) | first synthesis, 98aa73f; kept at the freeze |
-| Die area | at most 7,881,000 um2 | 7,881,000 um2 (3,550 x 2,220 um bounding box), `signoff` goals pass | G, b0a2e96 |
-| Electrical | Liberty's slew, capacitance and fanout | met at every corner in both modes | G, b0a2e96 |
-| Clock slew | 150 ps at register clock pins (typical) | met | G, b0a2e96 |
-| Clock tree fanout and slew at the tree | no ECO on a clock net | the tree stage split the `apb_clk` root and fed 7 nets; after routing the ECO fed one more register clock net (0.171 ns against its 0.165 ns bar at the slow corner) | G, b0a2e96 |
-| Routing | Metal1 to Metal5, no violation | 0 router violations, `signoff` routing and antenna pass | G, b0a2e96 |
-| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | 0.20% on VDD and 0.14% on VSS at 54.4 mW of workload power (typical corner) | G, b0a2e96 |
-| LVS | clean | passes | G, b0a2e96 |
-| DRC | clean, no waiver | passes (2,090 s) with the kit's main rule decks; the extra rules are left out, as `signoff` does at a release of over 10,000 cells (see Open) | G, b0a2e96 |
-| SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 17 of 17 clock pins, 0.293 to 0.459 ns; the map SRAM leads by 0.306 ns | G, b0a2e96 |
-| Scan | 9 chains, no clock mixing, shift through every chain | 8 x 789 or 790 flops on `core_clk`, 95 on `apb_clk`; shift simulation passes | G, b0a2e96 |
-| Four-state run | no unknown control output after reset | passes, 16 outputs | G, b0a2e96 |
-| IHP and sky130 bit-identical | identical sums and summaries on the sustained run | final IHP netlist and sky130 netlist: 48 beats (8 summaries) and 8,197 APB reads identical | G, b0a2e96 |
-| sky130 reference | synthesized at ss, 1.60 V, 100 C | 74,836 logic cells, WNS -1.752 ns, TNS -12.0 ns (no wires, SRAM typical view: estimate) | `make reference`, G |
-| Coverage | 90% of lines and branches | 98.8% of lines, 97.6% of branches | G, b0a2e96 |
-| Mutants | sign-off's bars | pass: 28 of 30 caught over all modules (2 proved equivalent, 2 set aside), 19 of 20 in control logic | G, b0a2e96 |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS: 28 checks pass; lock, frozen, rebuilt, levels, faults and record are not applicable (lock outside the project's folder, where `signoff lock` passes; record wrote `runs/signoff.csv`) | G, b0a2e96 |
+| Cells | planned 31,000; sign-off bound 93,000 | 63,565 logic cells (72,712 with buffers and ties), 6,427 registers; 78,419 placed cells and 1.136 mm2 of cell area after the ECO | R, 1b1b93f |
+| Input stall on the sustained run | 0 cycles | 0 | bench `test=workload`, R |
+| Symbol cycles | at most 2,048 | 2,048 | bench `test=workload`, R |
+| Summary latency | at most 13 cycles | 12 | bench `test=workload`, R |
+| Utilization over the L | 52 +/- 2% at the start | 53.6% at global placement; 56.4% on the database that sign-off judges, after the tree, repairs and ECO | R, 1b1b93f |
+| Outline | 1.6:1, notch 40% x 45% at the north-east | die 3,550 x 2,220 um, notch of 1,420 x 999 um from (2,130, 1,221) | first synthesis, 98aa73f; kept at the freeze |
+| Die area | at most 7,881,000 um2 | 7,881,000 um2, `signoff` goals pass | R, 1b1b93f |
+| Electrical | Liberty's slew, capacitance and fanout | met at every corner in both modes | R, 1b1b93f |
+| Clock slew | 150 ps at register clock pins (typical) | met, 118.5 ps at worst | R, 1b1b93f |
+| Clock tree fanout and slew at the tree | no ECO on a clock net | not met: the tree stage split the `apb_clk` root and fed 7 nets, and after routing the ECO fed one more register clock net (0.171 ns against its 0.165 ns bar) | R, 1b1b93f |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; `signoff` routing and antenna pass | R, 1b1b93f |
+| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | 0.20% on VDD and 0.14% on VSS at 54.4 mW of workload power (typical corner) | R, 1b1b93f |
+| LVS | clean | passes | R, 1b1b93f |
+| DRC | clean, no waiver | the kit's main rule decks (590 rules) pass in the release run, which leaves the extra rules out as `signoff` does at a release of over 10,000 cells; a separate `signoff run --only drc` with the extra rules (862 rules, latch-up LU.c included) gives 0 markers on run G's GDS, the same layout | R, 1b1b93f; extra rules on G |
+| SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 17 of 17 clock pins, 0.293 to 0.459 ns | R, 1b1b93f |
+| Scan | 9 chains, no clock mixing, shift through every chain | 8 x 789 or 790 flops on `core_clk`, 95 on `apb_clk`; shift simulation passes | R, 1b1b93f |
+| Four-state run | no unknown control output after reset | passes, 16 outputs | R, 1b1b93f |
+| IHP and sky130 bit-identical | identical sums and summaries on the sustained run | the released IHP netlist and the sky130 netlist agree on 48 beats (8 summaries) and 8,197 APB reads | R, 1b1b93f |
+| sky130 reference | synthesized at ss, 1.60 V, 100 C | 74,836 logic cells, WNS -1.752 ns, TNS -12.0 ns (no wires, SRAM typical view: estimate) | `make reference`, R |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.6% of branches | R, 1b1b93f |
+| Mutants | sign-off's bars | pass: 28 of 30 caught over all modules (2 proved equivalent, 2 set aside), 19 of 20 in control logic | R, 1b1b93f |
+| Hand-off views | every view read back by its consumer | read back; the handed-off netlist, SPEF and SDC time within 1.5 ps of sign-off in both modes at every corner | R, 1b1b93f |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks (`make signoff`) and 30 with the release bars (`--release`) | R, 1b1b93f |
 
 ## Status
 
 Closed:
 
-- The specification, interface, design review table (R1 to R16), floorplan
-  and integration notes are in `doc/`.
-- The bit-accurate model (`model/`) writes the bench's cases (`tests/cases/`),
-  and its acquisition and echo studies check the first-sweep rules over
-  several sweeps.
-- The RTL of every unit is in `rtl/`, with IHP and sky130 wrappers.
-- The self-checking bench passes all twelve runs at both lane counts.
-  Assertions in the two handshake modules check that no reset of one clock
-  domain moves the other domain's registers.
+- The specification, interface, design review (R1 to R16), floorplan and
+  integration notes are in `doc/`. The integration notes give the pin order
+  along each edge (generated by `make pin-table`), the kit map, the port
+  budgets, clocks, resets, supply, scan and the outline.
+- The bit-accurate model (`model/`) writes the testbench's cases
+  (`tests/cases/`). The self-checking testbench passes all twelve runs at
+  both lane counts.
+- The RTL of every unit is in `rtl/`, with IHP and sky130 wrappers. It was
+  frozen at commit 846c887 and has not changed since 9223088; the record
+  `2026-12-20-second-full-pass` gives each change after the freeze with its
+  report lines.
 - The flow takes the block from synthesis through the L floorplan, the power
-  grid, scan (nine chains, tails gated by `scan_en`), placement, the clock
-  tree (fanout split and slow leaf pins fed at the tree, SRAM clocks joined
-  after it with a lead aimed at 0.35 ns), repair on a first global route,
-  routing and fill to GDS, and then through the post-route ECO (`make eco`),
-  whose database is the one that sign-off judges. Every estimate from
-  placement on uses wire RC fitted to sign-off's extraction
-  (`flow/set_rc.tcl`). Each stage is redone only when the content of its
-  inputs changes.
+  grid, scan (nine chains), placement, the clock tree, repair on a first
+  global route, routing and fill to GDS, and then through the post-route ECO
+  (`make eco`), whose database is the one that sign-off judges. Every
+  estimate from placement on uses wire RC fitted to sign-off's extraction.
+  Each stage is redone only when the content of its inputs changes.
 - The ECO runs in rounds, each on sign-off's extraction of the database it
   starts from, and ends at the first round that reads every figure within its
-  limit, so the database that sign-off judges has been read back in full. On
-  run G it took setup from -1.393 to +0.029 ns and hold from -0.041 to
-  +0.057 ns in three rounds, the third of which read the database clean.
-- Sign-off: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an
-  empty `build/` ended `SIGNOFF PASS` (run G): setup +0.029 ns and hold
-  +0.057 ns at worst, electrical, clocks, routing, antenna, DRC (main decks),
-  LVS, IR drop, power, gate-level simulation (24 of 24), equivalence, RTL,
-  mutants and coverage. The record `2026-12-20-third-full-pass` gives the
-  worst path in each mode and corner.
-- The project's own checks pass on run G: scan shift through all nine
-  chains, the four-state run, the IHP and sky130 netlists bit-identical on the
-  sustained run (exit criterion 2), all 17 SRAM clock leads, and the
-  floorplan check (28 of 28, utilization 53.6% at the start).
+  limit. In the release run it took setup from -1.393 to +0.029 ns and hold
+  from -0.041 to +0.057 ns in three rounds.
+- Sign-off and the project's own checks pass on the released database (see
+  Release 1.0): scan shift through all nine chains, the four-state run, the
+  IHP and sky130 netlists bit-identical on the sustained run, all 17 SRAM
+  clock leads, and the floorplan check (28 of 28).
 - `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF per
-  corner, netlist, SDC per mode) from the ECO database, and `make
-  views-check` reads them back. On run G every view read back, and the
-  handed-off netlist, SPEF and SDC time within 1.5 ps of sign-off in both
-  modes at every corner (record `2026-12-20-views`).
-- `doc/integration.rst` gives the pin order along each edge (generated by
-  `make pin-table` from run G), the kit map, the port budgets, clocks, resets,
-  supply, scan and the outline for chip integration.
+  corner, netlist, SDC per mode), and `make views-check` reads them back.
+- The kit's extra DRC rules, the latch-up rule LU.c included, pass on the
+  released layout. They ran in a separate `signoff run --only drc` on run G's
+  GDS, which differs from the released one only in its dates, with the tool's
+  time-out raised sevenfold (LU.c took 4.5 hours on one core). The release
+  configuration keeps `decks.extra_rules = false`.
 
 Open:
 
 - Setup before routing does not predict routed setup within 0.2 ns: after the
   repair at global route the estimate reads -0.686 ns, and the routed database
-  -1.393 ns. The fitted wire RC corrected the capacitance of long nets (median
-  0.96 of extracted, from 0.78), but the register read paths run through
-  `a221oi_1` gates, which have no stronger size, on nets beside the table read
-  buses, whose coupling gives up to 53% more load than any per-layer value.
-  The post-route ECO mends them.
+  -1.393 ns. The register read paths run through `a221oi_1` gates, which have
+  no stronger size, on nets beside the table read buses, whose coupling gives
+  up to 53% more load than any per-layer wire value. The post-route ECO
+  mends them.
 - The ECO still feeds one register clock net after routing (0.171 ns against
-  its 0.165 ns bar at the slow corner); the tree stage's 0.13 ns bar on the
-  estimate did not cover its routed wire.
-- DRC runs the kit's main rule decks only (`decks.extra_rules = false`, as
-  `signoff` does itself at a release of over 10,000 cells). With the extra rules and the tool's time-out raised sevenfold,
-  run F2's GDS (an earlier database; the run was started before run G
-  existed) gave 0 markers in 8 of the deck's 9 partitions, the well and
-  active partition included, and the latch-up partition (LU.c) was still
-  running after 4.5 hours when this was written. LU.c is not known for run G.
-- Release 1.0 is not declared. `signoff run signoff/mer_analyzer.toml
-  --release` in run G's clone (b0a2e96) ended `SIGNOFF PASS mer_analyzer: 29
-  passed; not applicable: lock, frozen, rebuilt, levels, faults` (record
-  compared 18 of 18 figures with `runs/signoff.csv`), but the release run
-  proper (a fresh clone at the release commit with `make signoff`, `signoff
-  run --release` and `make views`) has not been made.
+  its 0.165 ns bar at the slow corner), because the tree stage's 0.13 ns bar on
+  the estimate did not cover its routed wire.
 - The size, 63,565 logic cells, is about twice the planned 31,000, because
   the plan did not count the multipliers that the arithmetic needs.
 - Mutant survivors: two are equivalent (the slicer's corner constant and the
@@ -167,8 +129,7 @@ Open:
   all inputs), and the lost reset on the pipeline tag `window_first_stage`
   survives because the tag shifts in lockstep with the valid bit and every
   read of it is gated by that bit, so no input shows it (record
-  `2026-12-20-third-full-pass`). The enable of the held APB write data is now
-  caught by the `apb` run's write-phase sweep.
+  `2026-12-20-third-full-pass`).
 
 ## Tools
 
