@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 
 .PHONY: ci help bench bench-sky130 lanes2 reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
         own-checks four-state four-state-fault scan-shift scan-fault compare-netlists compare-fault check-spares spare-fault \
-        sram-clock-lead power-sources views pin-table pin-table-fault clean
+        sram-clock-lead power-sources views pin-table pin-table-fault pictures clean
 
 help:
 	@echo "make cases          regenerate tests/cases from the model"
@@ -22,6 +22,7 @@ help:
 	@echo "make signoff        the whole sign-off on the routed design, then the project's own checks"
 	@echo "make own-checks     scan shift, four-state run, netlist comparison, floorplan and spare checks"
 	@echo "make pin-table      pin-order and clock-cell tables of the integration notes"
+	@echo "make pictures       the routed GDS's wires, and the placement with the spare groups, in build/pictures"
 
 include model/model.mk
 include flow/flow.mk
@@ -111,6 +112,14 @@ pin-table: eco
 
 pin-table-fault: eco
 	tests/pin_table_fault/run.sh $(SIGNED_RESULTS)/6_final.odb build/pin_table_fault
+
+# Pictures of the database that sign-off judges: its wires (from the GDS), and its cells with the spare groups
+pictures: eco
+	mkdir -p build/pictures
+	$(PYTHON_EXE) scripts/gds_image.py $(SIGNED_RESULTS)/6_final.gds build/pictures/layout.png
+	LAYOUT_ODB=$(SIGNED_RESULTS)/6_final.odb LAYOUT_BOXES=build/pictures/boxes.txt \
+	    openroad -exit -no_init -no_splash flow/layout_boxes.tcl
+	klayout -zz -r scripts/layout_image.py -rd boxes=build/pictures/boxes.txt -rd png=build/pictures/spares.png
 
 clean:
 	rm -rf build/*

@@ -6,11 +6,11 @@ Run with KLayout:
 
 import pya
 
-# Draw the die, the SRAMs, the standard cells and the pins on layers of their own
+# Draw the die, the SRAMs, the standard cells, the spare cells and the pins on layers of their own
 picture = pya.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("mer_analyzer")
-names = ("die", "cell", "sram", "pin")
+names = ("die", "cell", "sram", "spare", "pin")
 layers = {name: picture.layer(index, 0, name) for index, name in enumerate(names, 1)}
 
 counts = dict.fromkeys(names, 0)
@@ -23,7 +23,8 @@ with open(boxes) as dump:
             canvas.shapes(layers["die"]).insert(pya.Polygon(points))
         elif kind in layers:
             box = pya.Box(*numbers)
-            if kind == "pin":
+            # Pins and spare cells are a few um wide: enlarge them to a few pixels
+            if kind in ("pin", "spare"):
                 box = box.enlarged(6000, 6000)
             canvas.shapes(layers[kind]).insert(box)
         else:
@@ -39,7 +40,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 styles = {"die": ("#303030", "#ffffff"), "cell": ("#e07b39", "#f4b183"),
-          "sram": ("#1f4e79", "#9dc3e6"), "pin": ("#c00000", "#c00000")}
+          "sram": ("#1f4e79", "#9dc3e6"), "spare": ("#006100", "#00b050"), "pin": ("#c00000", "#c00000")}
 iterator = view.begin_layers()
 while not iterator.at_end():
     props = iterator.current()
