@@ -180,17 +180,116 @@ The ECO's first round on T:
 
 Release 1.0's first round changed 517 cells.
 
+Sign-off's logic checks on T
+----------------------------
+
+``signoff run --only structure,equiv,rtl,electrical,placement`` on T's
+routed database before the ECO (own ``--out``) judged the spares:
+
+::
+
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  equiv        6 of 6 items passed, 61 s
+   FAIL  electrical   16 of 19 items passed, 334 s
+         fail slew/func/slow_1p08V_125C: 43 pins over; worst gen_lane[0].u_channel_estimator/_43669_/B 2.853 ns (at most 2.507)
+         fail slew/shift/slow_1p08V_125C: 43 pins over
+         fail port_buffers: 10 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], ...
+   PASS  rtl          7 of 7 items passed, 586 s
+   PASS  placement    3 of 3 items passed, 206 s
+
+So the spare cells, with their unconnected outputs, tied inputs and 168
+extra flops, pass the structure check and both equivalence proofs (6,447
+registers against the synthesized netlist). The electrical misses are the
+ones that the ECO repairs (slew at the slow corner and the scan ports'
+buffers). The fanout items pass with 8 at worst, on a fanout buffer: the tie
+nets of 28 loads are not counted there either.
+
+ECO rounds on T
+---------------
+
+T's ECO was started again from its first round on 2026-12-21 at 18:20 UTC,
+at 4 threads beside the release run (a probe outside make's stamps, with
+the committed ``flow/eco.tcl``). Its first round ended at 22:42, 4 hours 22
+minutes later. Its detailed routing ran four times: once after the repair
+(38 nets over the antenna ratio after it) and three times after diodes (85,
+28 and 6). In the second of these one router worker alone held a guide-tile
+iteration for 35 minutes (at 90% with 16 violations). Two nets were still
+over the antenna ratio after the third, which the round logs. The decap
+count stayed at 86,896.
+
+The second round read the first round's result back on sign-off's
+extraction:
+
+::
+
+   ECO round 1 after the last setup round: setup 0.112 ns, hold 0.080 ns (the round's own estimate)
+   ECO round 2 before: setup -0.098 ns, hold -0.052 ns, TNS -0.33 ns
+   ECO round 2 after the second setup round: setup 0.094 ns, hold 0.080 ns
+   ECO: 292 new or resized cells
+
+So a round loses about 0.2 ns of setup and 0.13 ns of hold between its
+estimate and the next extraction, and the second round changed as many cells
+as the first. The hold misses are on short paths between ordinary registers
+(``control_q[5]`` through a ``mux2_1`` into ``u_sc_input.symbol_context[51]``,
+and many like it at -0.03 to -0.05 ns). The same path at the fast corner,
+before and after the first round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Before the ECO
+     - After round 1
+   * - ``core_clk`` port to the root of the macro and gated branch
+     - 0.121 ns
+     - 0.169 ns
+   * - ``core_clk`` port to ``clkbuf_regs_0_core_clk`` (register tree)
+     - 0.202 ns
+     - 0.356 ns
+   * - launch clock at ``control_q[5]``
+     - 1.099 ns
+     - 1.167 ns
+   * - capture clock at ``symbol_context[51]``
+     - 1.324 ns
+     - 1.524 ns
+   * - hold slack
+     - +0.080 ns
+     - -0.052 ns
+
+The cause is the ECO's own rerouting. It destroys and routes again every net
+on an SRAM pin or a block pin, since the router's off-grid jogs onto those
+pins read back as diagonal pieces (DRT-1010, an error) on nets left alone.
+``core_clk`` is such a net: its wire grew from 2,134 to 2,362 um, it now
+drives 5 pins where it drove 2 (the antenna repair's diodes), and the
+register tree's arrival moved 0.15 ns against 0.05 ns for the other branch.
+76 clock nets had another wire length after the first round: by the ECO's
+rule, the two clock ports' nets, 6 leaves that reach SRAM clock pins and 3
+leaves of flops that the round resized; and 65 more, the root of
+``core_clk_regs`` among them, that the router changed while it mended its
+violations nearby (a script of the probe compared each net's wire length in
+the two databases). A clock tree that the ECO may not repair is thus changed by the
+ECO's routing, and the margins of +0.10 and +0.05 ns cannot be reached
+reliably while that goes on. T's ECO was stopped in the second round's
+routing.
+
+A second probe ran T's first ECO round again with a copy of
+``flow/eco.tcl`` (not committed) that takes the clock network's nets out of
+the set to route again. It kept the wires of 11 clock nets (the two ports'
+nets, the 6 SRAM clock leaves and the 3 leaves of resized flops) and routed
+3,972 other nets again. The router read the design without DRT-1010, so the
+jogs on these nets read back; the routing itself had not ended when this
+record was written, so whether the clock then holds at the next extraction
+is not known.
+
 Not run or not reached
 ----------------------
 
 - T is not a fresh clone, and its tree is not the one of the committed bar.
-- The ECO's first round was still in its second detailed route (after the
-  antenna repair, 16 violations left in a guide-tile iteration) when this
-  record was written. Its later rounds, so the figures on the database that
-  sign-off would judge, the sign-off run, power and IR drop over the stream
-  window, the decap count after the ECO, the own checks and the spare fault
-  test on that database were not reached.
-- The layout pictures of release 1.1, with the spare groups shown, are not
-  drawn yet.
+- The ECO's second round was stopped in its routing, so no database of T
+  reached sign-off, and power and IR drop over the stream window, the own
+  checks and the spare fault test on an ECO database were not run on T.
+- The layout pictures of the signed release 1.1 database are not drawn yet;
+  the spare groups are shown on R11's routed database before the ECO
+  (record ``2026-12-21-release-1.1-run``).
 - Release 1.1's fresh-clone run, ``signoff run --release``, ``make views``
   and the pin table are still to come.

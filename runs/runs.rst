@@ -216,11 +216,20 @@ produce the figure.
      - 1.136
    * - `release 1.1 trial, run T <2026-12-21-release-1.1-trial.rst>`_
      - 601367e, working tree
-     - synthesis to the post-route ECO's first round (its routing had not
-       ended when the record was written)
+     - synthesis to the post-route ECO's second round (the first round's
+       estimate +0.112 / +0.080 ns read back as -0.098 / -0.052 ns)
      - -0.963, sign-off's extraction before the ECO (-0.273 at global route)
      - -12.6
      - -0.022 before the ECO
      - 0
      - -
+     - -
+   * - `release 1.1 run, first part, R11 <2026-12-21-release-1.1-run.rst>`_
+     - 64d1a93, fresh clone
+     - synthesis to the post-route ECO's first round, stopped in its routing
+     - -0.520, sign-off's extraction before the ECO (-0.279 at global route)
+     - -4.97 before the ECO
+     - -0.009 before the ECO
+     - 0
+     - 0 router violations before the ECO
      - -

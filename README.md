@@ -78,11 +78,23 @@ target of release 1.0 stay. What has landed:
 The trial run of these changes (run T, the flow inputs of 601367e) is given
 in the record `2026-12-21-release-1.1-trial`. It was built in a working tree,
 not a fresh clone, and its clock tree stage used the earlier bar of 0.11 ns.
-Its first ECO round changed 302 cells (release 1.0: 517), and that round's
-routing had not ended at this commit, so no sign-off figure of the release
-1.1 base layers exists yet. Release 1.1 is made when a fresh clone of its
-commit passes `make signoff SIGNOFF_FLAGS=--record`, `signoff run
-signoff/mer_analyzer.toml --release` and `make views`.
+
+The release run of commit 64d1a93 (run R11, record
+`2026-12-21-release-1.1-run`) started in a fresh clone with an empty
+`build/`. It built the block through routing in 3.5 hours, with no overflow
+at global route and no clock net over its limit after routing, and its
+routed database read -0.520 ns of setup before the ECO (release 1.0:
+-1.393 ns), still on the host table read. Its first ECO round changed 328
+cells (release 1.0: 517), and its routing had not ended when R11 was
+stopped. Meanwhile trial T's ECO showed that the ECO's own routing moves the
+clock tree, so that it cannot reach the margins of +0.10 and +0.05 ns (see
+Open); the ECO must be fixed before the release run is finished. R11's
+databases up to the routed one serve that, since the ECO is the only stage
+that the fix changes.
+
+Release 1.1 is made when that run passes `make signoff
+SIGNOFF_FLAGS=--record`, `signoff run signoff/mer_analyzer.toml --release`
+and `make views`. Until then release 1.0 is the signed-off release.
 
 ## Targets and results
 
@@ -165,17 +177,42 @@ Closed:
 
 Open:
 
-- Release 1.1 is not yet made. Its changes have landed and ran once as a
-  trial in a working tree (record `2026-12-21-release-1.1-trial`), and the
-  fresh-clone run of its commit is still to come.
-- Setup before routing does not predict routed setup within 0.2 ns. On the
-  release 1.1 trial (run T, the flow inputs of 601367e) the estimate after the repair at global route read
-  -0.273 ns (release 1.0: -0.686 ns) and the routed database -0.963 ns
-  (release 1.0: -1.393 ns). The register read no longer binds. The worst
-  class is now the host table read, from `address_sampled` through the table
-  groups' read multiplexers into `read_data_q`, on `nand2_1`, `o21ai_1` and
-  `a21oi_1` gates that drive 0.1 to 0.2 pF of routed wire across the block.
-  The post-route ECO buffers them.
+- Release 1.1 is not yet made. Its changes have landed, ran once as a trial
+  in a working tree (record `2026-12-21-release-1.1-trial`), and the release
+  run of 64d1a93 (run R11, record `2026-12-21-release-1.1-run`) reached the
+  post-route ECO, where it was stopped.
+- The flow has become slow since decap went in.
+  R11 took 3.5 hours to the routed database, where release 1.0 took 1.6
+  hours, because detailed routing with decap took 2.3 hours: its first pass
+  took 48 minutes, and each of three antenna passes after it ran the router's
+  first two iterations over the whole die again. The ECO repeats that in each
+  round. On trial T a first ECO round took about 4 hours at 4 threads, one
+  router worker alone taking 35 minutes in a guide-tile iteration.
+- Setup before routing does not predict routed setup within 0.2 ns. On R11
+  the estimate after the repair at global route read -0.279 ns and the
+  routed database -0.520 ns (release 1.0: -0.686 and -1.393 ns). The
+  register read no longer binds. The worst class is now the host table read,
+  from `address_sampled` through the table groups' read multiplexers into
+  `xfer_read_data`, on `nand2_1`, `o21ai_1` and `a21oi_1` gates that drive
+  0.07 to 0.23 pF of routed wire across the block. The post-route ECO
+  buffers them.
+- The post-route ECO does not reach the margins of release 1.1 (R21),
+  because its own routing moves the clock tree. Each round destroys and
+  routes again every net on an SRAM pin or a block pin, as a workaround for
+  the router's error DRT-1010 on the off-grid jogs it made onto those pins;
+  `core_clk` is such a net. On trial T the first round's estimate read setup
+  +0.112 ns and hold +0.080 ns, and sign-off's extraction of its result
+  -0.098 and -0.052 ns: the rerouted `core_clk` wire (2,134 to 2,362 um, with
+  three antenna diodes) moved the register tree 0.15 ns later against
+  0.05 ns for the macro and gated branch at the fast corner, and 76 clock
+  nets in all had other wires. The second round changed 292 cells, as many
+  as the first. A probe of the ECO that keeps the wires of the 11 clock nets
+  that the rule would route again (the two ports' nets, the 6 SRAM clock
+  leaves and 3 leaves of resized flops) passed the router's reading of the
+  design without DRT-1010 on T's database; its routing had not ended at
+  this commit. The fix still to make: the ECO keeps every clock net's wire
+  and resizes no flop, and the router is kept from rerouting clock nets
+  while it mends violations nearby (65 on T).
 - The spare grid gives 84 groups, where the plan expected about 90, because
   only 84 of the 198 tiles have half their area free.
 - Each spare group's tie cell drives 28 inputs against Liberty's default
