@@ -12,7 +12,10 @@
 # routes the changed nets again and leaves the next round to read them back. Run F2 of
 # 2026-12-20 ended after one round, and a flop output that the round had rerouted read 308 fF
 # at sign-off against 300. Existing cells stay where they are, only new and resized cells are
-# placed, and only their nets are routed again. Decap stays placed and locked.
+# placed, and their nets are routed again, with every net on an SRAM pin or a block pin (see
+# below); the router may change other nets nearby. That rerouting moves the clock tree: on the
+# release 1.1 trial it moved the register tree 0.15 ns against the other branch of core_clk
+# (record 2026-12-21-release-1.1-trial). Decap stays placed and locked.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Load the database with an empty SDC and read the flow's SDC alone
