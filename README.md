@@ -18,7 +18,7 @@ for sky130 as a reference that must give bit-identical results.
 | Release | Commit | State | Record |
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off | `runs/2026-12-21-release-1.0.rst` |
-| 1.1 | not yet made | in progress: base layers ready for metal-only changes | trial `runs/2026-12-21-release-1.1-trial.rst` |
+| 1.1 | not yet made | in progress: base layers ready for metal-only changes; the post-route ECO must stop moving the clock tree first | trial `runs/2026-12-21-release-1.1-trial.rst`, first part of the release run `runs/2026-12-21-release-1.1-run.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -257,6 +257,7 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make check-spares` | the spare groups on the ECO database: groups, cells, grid, ties, clock, scan and dont_touch |
 | `make spare-fault` | the spare check on a copy with a group removed and on one with a spare input floating; both must fail |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), read back by `make views-check` |
+| `make pictures` | the routed GDS's wires and the placement with the spare groups in green, from the ECO database, in `build/pictures` |
 | `make pin-table` | the pin-order and clock-cell tables of the integration notes (`doc/pin_order.rst`) from the ECO database |
 
 The documents are in `doc/`: the specification, the interface, the floorplan,
