@@ -158,7 +158,7 @@ changes estimated; the next round reads them back on a new extraction.
 The round's first detailed route ended at about 22:30 with 0 violations and
 30 nets over the antenna ratio. The second, after diodes, reached its first
 guide-tile iteration before 23:00 and stood there at 80% with 22 violations,
-one worker busy, for over 40 minutes, as on trial T. R11 was stopped there,
+one worker busy, for over 30 minutes until 23:36, as on trial T. R11 was stopped there,
 so this round's result was never read back.
 
 Not reached
