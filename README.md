@@ -181,12 +181,11 @@ Open:
   in a working tree (record `2026-12-21-release-1.1-trial`), and the release
   run of 64d1a93 (run R11, record `2026-12-21-release-1.1-run`) reached the
   post-route ECO, where it was stopped.
-- The flow has become slow since decap went in.
-  R11 took 3.5 hours to the routed database, where release 1.0 took 1.6
+- The flow has become slow since decap went in. R11 took 3.5 hours to the routed database, where release 1.0 took 1.6
   hours, because detailed routing with decap took 2.3 hours: its first pass
   took 48 minutes, and each of three antenna passes after it ran the router's
   first two iterations over the whole die again. The ECO repeats that in each
-  round. On trial T a first ECO round took about 4 hours at 4 threads, one
+  round. On trial T a first ECO round took 4 hours 22 minutes at 4 threads, one
   router worker alone taking 35 minutes in a guide-tile iteration.
 - Setup before routing does not predict routed setup within 0.2 ns. On R11
   the estimate after the repair at global route read -0.279 ns and the
@@ -209,8 +208,8 @@ Open:
   as the first. A probe of the ECO that keeps the wires of the 11 clock nets
   that the rule would route again (the two ports' nets, the 6 SRAM clock
   leaves and 3 leaves of resized flops) passed the router's reading of the
-  design without DRT-1010 on T's database; its routing had not ended at
-  this commit. The fix still to make: the ECO keeps every clock net's wire
+  design without DRT-1010 on T's database; it was stopped before its
+  routing ended. The fix still to make: the ECO keeps every clock net's wire
   and resizes no flop, and the router is kept from rerouting clock nets
   while it mends violations nearby (65 on T).
 - The spare grid gives 84 groups, where the plan expected about 90, because
