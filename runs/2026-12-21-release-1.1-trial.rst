@@ -277,9 +277,8 @@ A second probe ran T's first ECO round again with a copy of
 the set to route again. It kept the wires of 11 clock nets (the two ports'
 nets, the 6 SRAM clock leaves and the 3 leaves of resized flops) and routed
 3,972 other nets again. The router read the design without DRT-1010, so the
-jogs on these nets read back; the routing itself had not ended when this
-record was written, so whether the clock then holds at the next extraction
-is not known.
+jogs on these nets read back. The probe was stopped before its routing
+ended, so whether the clock then holds at the next extraction is not known.
 
 Not run or not reached
 ----------------------
