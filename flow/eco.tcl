@@ -13,9 +13,12 @@
 # 2026-12-20 ended after one round, and a flop output that the round had rerouted read 308 fF
 # at sign-off against 300. Existing cells stay where they are, only new and resized cells are
 # placed, and their nets are routed again, with every net on an SRAM pin or a block pin (see
-# below); the router may change other nets nearby. That rerouting moves the clock tree: on the
-# release 1.1 trial it moved the register tree 0.15 ns against the other branch of core_clk
-# (record 2026-12-21-release-1.1-trial). Decap stays placed and locked.
+# below). The clock network keeps its cells and its wires: no flop, clock gate or clock buffer
+# is resized, and no clock net is routed again. Routing the clock nets again moved the register
+# tree 0.15 ns against the other branch of core_clk on the release 1.1 trial, so that sign-off
+# read setup -0.098 and hold -0.052 ns where the round had estimated +0.112 and +0.080 (record
+# 2026-12-21-release-1.1-trial). The router may still change clock wires nearby while it mends
+# violations; the round reports each clock net whose wire changed. Decap stays placed and locked.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Load the database with an empty SDC and read the flow's SDC alone
@@ -291,6 +294,11 @@ proc next_size {cell} {
     return $best
 }
 
+# SRAMs and sequential cells keep their size: a flop's load gets a buffer beside it instead
+proc resizable {master} {
+    return [expr {![$master isBlock] && ![$master isSequential]}]
+}
+
 # A buffer beside the driver takes the whole net's load
 proc buffer_at_driver {name stem} {
     set pin [get_pins $name]
@@ -338,7 +346,7 @@ for {set round 1} {$round <= 4} {incr round} {
         set net [get_full_name [get_nets -of_objects $pin]]
         if {[dict exists $done_nets $net]} continue
         set master [[$inst getMaster] getName]
-        set bigger [expr {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock] ? [next_size $master] : ""}]
+        set bigger [expr {[$inst getMaster] ne "NULL" && [resizable [$inst getMaster]] ? [next_size $master] : ""}]
         if {$bigger ne ""} {
             replace_cell [get_cells $inst_name] [lindex [get_lib_cells $bigger] 0]
             incr resized_drivers
@@ -393,7 +401,7 @@ dict for {name slew} $weak {
     if {[[$inst getMaster] isBlock]} continue
     set net [get_full_name [get_nets -of_objects $pin]]
     if {[dict exists $done_nets $net]} continue
-    if {[next_size [[$inst getMaster] getName]] ne ""} continue
+    if {[resizable [$inst getMaster]] && [next_size [[$inst getMaster] getName]] ne ""} continue
     buffer_at_driver $name weak
     incr weak_buffers
     puts "ECO: $name slew [format %.2f $slew] ns buffered"
@@ -402,6 +410,21 @@ puts "ECO: $weak_buffers weak gates buffered"
 
 # ---------------------------------------------------------------------------
 # Setup and hold
+# No sequential cell is resized: a flop or clock gate of another size has another clock pin
+# and may move, and its clock net would have to be routed again (3 such leaves on the release
+# 1.1 trial).
+set sequential_masters 0
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] ne "CORE" || ![$master isSequential]} continue
+        set lib_cells [get_lib_cells -quiet [$master getName]]
+        if {$lib_cells eq ""} continue
+        set_dont_use $lib_cells
+        incr sequential_masters
+    }
+}
+if {$sequential_masters == 0} { error "ECO: no sequential cell found to keep from resizing" }
+puts "ECO: $sequential_masters sequential cells kept from resizing"
 # Setup by resizing and pin swaps: clones and new buffers would leave long nets with no extracted
 # wire, so their figures here would be guesses. A swapped pin's net loses its extracted wire
 # until the next sign-off run; the setup margin stands for that.
@@ -446,7 +469,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set inst [sta::sta_to_db_inst [get_cells $inst_name]]
         set net [get_full_name [get_nets -of_objects $pin]]
         if {[dict exists $done_nets $net]} continue
-        set bigger [expr {![[$inst getMaster] isBlock] ? [next_size [[$inst getMaster] getName]] : ""}]
+        set bigger [expr {[resizable [$inst getMaster]] ? [next_size [[$inst getMaster] getName]] : ""}]
         if {$bigger ne ""} {
             replace_cell [get_cells $inst_name] [lindex [get_lib_cells $bigger] 0]
         } else {
@@ -517,6 +540,44 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
 }
+# The clock network keeps its wires. No clock net may have changed its pins or lie on a changed
+# cell, since it would then need new wires.
+set kept_clock 0
+set changed_names [dict create]
+foreach inst $changed { dict set changed_names [$inst getName] 1 }
+foreach name [dict keys $rerouted] {
+    if {![dict exists $clock_nets $name]} continue
+    set net [$block findNet $name]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        error "ECO: clock net $name changed its pins"
+    }
+    foreach iterm [$net getITerms] {
+        if {[dict exists $changed_names [[$iterm getInst] getName]]} {
+            error "ECO: clock net $name is on the changed cell [[$iterm getInst] getName]"
+        }
+    }
+    dict unset rerouted $name
+    incr kept_clock
+}
+puts "ECO: $kept_clock clock nets on SRAM or block pins keep their wires"
+proc clock_wires {} {
+    set wires [dict create]
+    foreach name [dict keys $::clock_nets] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} { error "ECO: clock net $name missing" }
+        # The wire's encoding (its entries and opcodes) changes with any new shape; Tcl reads
+        # no length in um from odb (getLength returns an unwrapped uint64_t)
+        set wire [$net getWire]
+        set code [expr {$wire eq "NULL" ? "0/0" : "[$wire length]/[$wire count]"}]
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr diodes }
+        }
+        dict set wires $name [list $code $diodes]
+    }
+    return $wires
+}
+set clock_wires_before [clock_wires]
 dict for {name net} $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -538,6 +599,18 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
     puts "ECO: antenna violations remain after $antenna_rounds rounds"
 }
 
+# Clock nets whose wire the router changed while it mended violations nearby
+set clock_changed 0
+set clock_wires_after [clock_wires]
+dict for {name entry} $clock_wires_before {
+    lassign $entry code diodes
+    lassign [dict get $clock_wires_after $name] new_code new_diodes
+    if {$new_code eq $code && $new_diodes == $diodes} continue
+    incr clock_changed
+    puts "ECO: clock net $name: wire entries/opcodes $code -> $new_code, diodes $diodes -> $new_diodes"
+}
+puts "ECO: $clock_changed of [dict size $clock_wires_before] clock nets changed their wire"
+
 # Fill, supplies and the result, with Liberty's limits for the next round's SDC
 set_max_capacitance 1000 [current_design]
 set_max_transition 1000 [current_design]
@@ -551,5 +624,5 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 set status [open $status_file w]
-puts $status "changed [llength $changed] cells, [dict size $rerouted] nets routed again"
+puts $status "changed [llength $changed] cells, [dict size $rerouted] nets routed again, $clock_changed clock nets with another wire"
 close $status
