@@ -12,9 +12,8 @@
 # routes the changed nets again and leaves the next round to read them back. Run F2 of
 # 2026-12-20 ended after one round, and a flop output that the round had rerouted read 308 fF
 # at sign-off against 300. Existing cells stay where they are, only new and resized cells are
-# placed, and their nets are routed again, with every net on an SRAM pin or a block pin (see
-# below). The clock network keeps its cells and its wires: no flop, clock gate or clock buffer
-# is resized, and no clock net is routed again. Routing the clock nets again moved the register
+# placed, and only their nets are routed again. The clock network keeps its cells and its
+# wires: no flop, clock gate or clock buffer is resized, and no clock net is routed again. Routing the clock nets again moved the register
 # tree 0.15 ns against the other branch of core_clk on the release 1.1 trial, so that sign-off
 # read setup -0.098 and hold -0.052 ns where the round had estimated +0.112 and +0.080 (record
 # 2026-12-21-release-1.1-trial). The router may still change clock wires nearby while it mends
@@ -526,20 +525,12 @@ foreach net [$block getNets] {
         dict set rerouted $name $net
     }
 }
-# The router's jogs onto the SRAM pins and the block's pins, which lie off the track grid, read
-# back as diagonal pieces (DRT-1010 on nets that the ECO left alone), so those nets are routed
-# again too.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
-    }
-}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
-}
+# Only those nets are routed again. Up to commit 173a9bc every net on an SRAM pin or a block pin
+# was routed again too, since the router had read its jogs onto those off-grid pins back as
+# diagonal pieces (DRT-1010) on the first full pass of 2026-12-20; on release 1.1's routed
+# database (run R11) it read them without that error. With them a round routed 4,066 nets
+# instead of 756, its routing left 30 nets over the antenna ratio, and its second routing,
+# after the diodes, stood in one worker for over an hour (run R12 of 2026-12-22).
 # The clock network keeps its wires. No clock net may have changed its pins or lie on a changed
 # cell, since it would then need new wires.
 set kept_clock 0
@@ -559,7 +550,7 @@ foreach name [dict keys $rerouted] {
     dict unset rerouted $name
     incr kept_clock
 }
-puts "ECO: $kept_clock clock nets on SRAM or block pins keep their wires"
+puts "ECO: $kept_clock clock nets keep their wires"
 proc clock_wires {} {
     set wires [dict create]
     foreach name [dict keys $::clock_nets] {
