@@ -575,11 +575,18 @@ dict for {name net} $rerouted {
 }
 puts "ECO: [dict size $rerouted] nets to route again"
 global_route -end_incremental
+# Antenna diodes on the global routes of the nets to be routed again, before detailed routing.
+# Only those nets have no detailed wire, so only they get diodes: on R11's routed database a
+# probe found 32 nets over the ratio on their global routes and put 72 diodes on them, all on
+# nets routed again. Without this the first detailed route left 30 nets over the ratio, and the
+# second one, after the diodes, stood in one worker's guide-tile iteration for over an hour
+# (runs R12 and R13 of 2026-12-22).
+repair_antennas -ratio_margin 30
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-# Antennas on the new wires: diodes, then the router again, as the flow's routing stage does
-# (run E of 2026-12-20 left 13 nets over the ratio without this)
+# Antennas left on the routed wires: diodes, then the router again, as the flow's routing stage
+# does (run E of 2026-12-20 left 13 nets over the ratio without this)
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas -ratio_margin 30
