@@ -583,14 +583,51 @@ global_route -end_incremental
 # (runs R12 and R13 of 2026-12-22).
 repair_antennas -ratio_margin 30
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+
+# The router can stop with DRT-1231 on a pin that has no access point (fanout7831/X, 1.5
+# minutes into run R14's first detailed route on 2026-12-22, after the diodes above). As the
+# sign-off tool's notes on ECOs advise, that pin's net loses its wire too and the router runs
+# again. The pin's name is read from this round's log, since the error carries only its code.
+# A clock net is never routed again here, and a pin that stops the router twice is an error.
+proc detailed_route_with_access {route_args} {
+    set block [ord::get_db_block]
+    set log [file join $::env(LOG_DIR) "6_0_eco_round$::eco_round.log"]
+    set handled [dict create]
+    while {1} {
+        if {![catch {detailed_route {*}$route_args} message]} { return [dict size $handled] }
+        if {![string match *DRT-1231* $message]} { error $message }
+        after 2000
+        if {[catch {open $log} channel]} { error "ECO: DRT-1231, and the log $log cannot be read" }
+        set text [read $channel]
+        close $channel
+        set matches [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {![llength $matches]} { error "ECO: DRT-1231 without a pin name in $log" }
+        set pin [lindex $matches end]
+        if {[dict exists $handled $pin]} { error "ECO: $pin stops the router again after its net was routed again" }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "ECO: DRT-1231 on $pin, whose cell is not in the design" }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO: DRT-1231 on $pin, which has no net" }
+        set net [$iterm getNet]
+        if {[dict exists $::clock_nets [$net getName]]} { error "ECO: DRT-1231 on $pin of clock net [$net getName]" }
+        puts "ECO: $pin has no access point; net [$net getName] is routed again"
+        dict set handled $pin [$net getName]
+        global_route -start_incremental
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        global_route -end_incremental
+    }
+}
+set access_nets [detailed_route_with_access $route_args]
+puts "ECO: $access_nets nets routed again for pins without access"
 
 # Antennas left on the routed wires: diodes, then the router again, as the flow's routing stage
 # does (run E of 2026-12-20 left 13 nets over the ratio without this)
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas -ratio_margin 30
-    detailed_route {*}$route_args
+    incr access_nets [detailed_route_with_access $route_args]
     incr antenna_rounds
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
