@@ -18,7 +18,7 @@ for sky130 as a reference that must give bit-identical results.
 | Release | Commit | State | Record |
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off | `runs/2026-12-21-release-1.0.rst` |
-| 1.1 | not yet made | in progress: base layers ready for metal-only changes; the post-route ECO must stop moving the clock tree first | trial `runs/2026-12-21-release-1.1-trial.rst`, first part of the release run `runs/2026-12-21-release-1.1-run.rst` |
+| 1.1 | not yet made | in progress: base layers ready for metal-only changes; the post-route ECO no longer moves the clock tree by rule, but its routing has not yet finished a round on the release database | trial `runs/2026-12-21-release-1.1-trial.rst`, first part of the release run `runs/2026-12-21-release-1.1-run.rst`, the ECO's changes and runs `runs/2026-12-22-release-1.1-eco.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -88,11 +88,38 @@ routed database read -0.520 ns of setup before the ECO (release 1.0:
 cells (release 1.0: 517), and its routing had not ended when R11 was
 stopped. Meanwhile trial T's ECO showed that the ECO's own routing moves the
 clock tree, so that it cannot reach the margins of +0.10 and +0.05 ns (see
-Open); the ECO must be fixed before the release run is finished. R11's
-databases up to the routed one serve that, since the ECO is the only stage
-that the fix changes.
+Open). R11's databases up to the routed one serve the runs of the changed
+ECO, since the ECO is the only stage that the changes touch.
 
-Release 1.1 is made when that run passes `make signoff
+On 2026-12-22 the ECO was changed four times (record
+`2026-12-22-release-1.1-eco`), each from what the run before it showed:
+
+- it keeps the clock network's cells and wires: no flop or clock gate is
+  resized, no clock net is routed again, and a round fails if a clock net
+  changed its pins or lies on a changed cell (173a9bc; seen to fail on a copy
+  that resized a clock buffer);
+- it routes again only the nets whose pins changed, 756 instead of 4,066 on
+  R11's database; the rule that also routed every SRAM and block-pin net
+  again was a workaround for DRT-1010 that the router no longer needs there
+  (fd7f9b9);
+- it puts antenna diodes on the global routes of those nets before detailed
+  routing (16e0089), since the second detailed route, after diodes, stood in
+  one router worker for over two hours in R12, as it had in R11 and T;
+- it routes again the net of a pin that stops the router with DRT-1231
+  (a433754), which the diodes brought on in R14.
+
+Runs R12 to R15 continued R11's build folder in fresh clones of those
+commits; the stamps kept R11's databases up to the routed one, whose hashes
+they printed and which equal R11's. R15, the last, made the round's repair
+(324 cells changed, setup +0.151 ns and hold +0.080 ns on the round's own
+estimate) and routed 756 nets again with 72 diodes; its first detailed route
+took 47 minutes and ended with no violation but 24 nets over the antenna
+ratio. Its second detailed route, after 53 diodes, ended in 24 minutes with
+no violation and one net over the ratio, and a third began at about 05:37.
+When this was written no round of the changed ECO had yet been read back on
+sign-off's extraction.
+
+Release 1.1 is made when a release run passes `make signoff
 SIGNOFF_FLAGS=--record`, `signoff run signoff/mer_analyzer.toml --release`
 and `make views`. Until then release 1.0 is the signed-off release.
 
@@ -180,7 +207,9 @@ Open:
 - Release 1.1 is not yet made. Its changes have landed, ran once as a trial
   in a working tree (record `2026-12-21-release-1.1-trial`), and the release
   run of 64d1a93 (run R11, record `2026-12-21-release-1.1-run`) reached the
-  post-route ECO, where it was stopped.
+  post-route ECO, where it was stopped. Its continuations with the changed
+  ECO (R12 to R15, record `2026-12-22-release-1.1-eco`) have not reached
+  sign-off.
 - The flow has become slow since decap went in. R11 took 3.5 hours to the routed database, where release 1.0 took 1.6
   hours, because detailed routing with decap took 2.3 hours: its first pass
   took 48 minutes, and each of three antenna passes after it ran the router's
@@ -195,23 +224,32 @@ Open:
   `xfer_read_data`, on `nand2_1`, `o21ai_1` and `a21oi_1` gates that drive
   0.07 to 0.23 pF of routed wire across the block. The post-route ECO
   buffers them.
-- The post-route ECO does not reach the margins of release 1.1 (R21),
-  because its own routing moves the clock tree. Each round destroys and
-  routes again every net on an SRAM pin or a block pin, as a workaround for
-  the router's error DRT-1010 on the off-grid jogs it made onto those pins;
-  `core_clk` is such a net. On trial T the first round's estimate read setup
-  +0.112 ns and hold +0.080 ns, and sign-off's extraction of its result
-  -0.098 and -0.052 ns: the rerouted `core_clk` wire (2,134 to 2,362 um, with
-  three antenna diodes) moved the register tree 0.15 ns later against
-  0.05 ns for the macro and gated branch at the fast corner, and 76 clock
-  nets in all had other wires. The second round changed 292 cells, as many
-  as the first. A probe of the ECO that keeps the wires of the 11 clock nets
-  that the rule would route again (the two ports' nets, the 6 SRAM clock
-  leaves and 3 leaves of resized flops) passed the router's reading of the
-  design without DRT-1010 on T's database; it was stopped before its
-  routing ended. The fix still to make: the ECO keeps every clock net's wire
-  and resizes no flop, and the router is kept from rerouting clock nets
-  while it mends violations nearby (65 on T).
+- The post-route ECO has not yet reached the margins of release 1.1 (R21)
+  on a release database. On trial T its own routing moved the clock tree:
+  the first round's estimate read setup +0.112 ns and hold +0.080 ns, and
+  sign-off's extraction of its result -0.098 and -0.052 ns, because the
+  rerouted `core_clk` wire moved the register tree 0.15 ns against the other
+  branch (record `2026-12-21-release-1.1-trial`). Since 173a9bc the ECO keeps
+  the clock network's cells and wires, but no round with that change has yet
+  been read back on sign-off's extraction (see Release 1.1). The router may
+  still move clock wires nearby while it mends violations (65 nets on T);
+  each round now lists the clock nets whose wire changed.
+- The ECO's detailed routing is slow and has stood still. Each of its
+  detailed routes runs the router's first iterations over the whole die
+  (about 25 minutes at 8 threads). The second detailed route of a round,
+  after antenna diodes, entered a guide-tile iteration in which one thread
+  built a worker's rule checker alone for over two hours (R12, stopped), as
+  in R11 and for 35 minutes on T. The diodes now come before the first
+  detailed route, but on R15 the routed wires still left 24 nets over the
+  ratio (30 without them), so the second detailed route is still needed, and
+  the first took 47 minutes instead of 26. Not yet tried: diodes on the
+  global routes with a wider margin, or jumpers (`repair_antennas
+  -jumper_only`) there, so that the routed wires need no second route.
+- The 13 scan ports get their buffers only in the ECO, since the flow adds
+  the scan ports after the other ports got theirs. Their loads lie up to
+  2.7 mm from the ports on the west edge, so each round routes those long
+  nets again. Buffering them before routing needs a new build of the base
+  layers.
 - The spare grid gives 84 groups, where the plan expected about 90, because
   only 84 of the 198 tiles have half their area free.
 - Each spare group's tie cell drives 28 inputs against Liberty's default
