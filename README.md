@@ -241,8 +241,9 @@ Open:
   built a worker's rule checker alone for over two hours (R12, stopped), as
   in R11 and for 35 minutes on T. The diodes now come before the first
   detailed route, but on R15 the routed wires still left 24 nets over the
-  ratio (30 without them), so the second detailed route is still needed, and
-  the first took 47 minutes instead of 26. Not yet tried: diodes on the
+  ratio (30 without them), so the second detailed route is still needed
+  (on R15 it passed its guide-tile iteration in 6 minutes and ended in 24),
+  and the first took 47 minutes instead of 26. Not yet tried: diodes on the
   global routes with a wider margin, or jumpers (`repair_antennas
   -jumper_only`) there, so that the routed wires need no second route.
 - The 13 scan ports get their buffers only in the ECO, since the flow adds
