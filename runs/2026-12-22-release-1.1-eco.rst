@@ -212,7 +212,12 @@ iteration, and then passed its guide-tile iteration in 6 minutes (the
 process grew to 8.5 GB there) with 0 violations, 23 minutes 52 seconds in
 all. It
 left one net over the antenna ratio, so the round started a third detailed
-route at about 05:37, and was still running when this record was written.
+route at about 05:37. That one took 17 minutes 22 seconds (40 violations
+after its first iteration, 0 after its second) and left the same count, one
+net over the ratio, so the round put diodes on it again and started a fourth
+detailed route at about 05:59, its last allowed (three antenna passes).
+R15 was stopped in that route at 06:04 UTC, to land this session's work, so
+its round never wrote a database and was never read back.
 
 Not reached
 -----------

@@ -236,7 +236,7 @@ produce the figure.
    * - `release 1.1, ECO runs R12 to R15 <2026-12-22-release-1.1-eco.rst>`_
      - 173a9bc, fd7f9b9, 16e0089, a433754, fresh clones on R11's databases
      - the post-route ECO's first round, each stopped or failed in its
-       detailed routing
+       detailed routing (R15 in its fourth)
      - +0.151 on the round's own estimate (not read back)
      - -
      - +0.080 on the round's own estimate (not read back)

@@ -115,8 +115,9 @@ they printed and which equal R11's. R15, the last, made the round's repair
 estimate) and routed 756 nets again with 72 diodes; its first detailed route
 took 47 minutes and ended with no violation but 24 nets over the antenna
 ratio. Its second detailed route, after 53 diodes, ended in 24 minutes with
-no violation and one net over the ratio, and a third began at about 05:37.
-When this was written no round of the changed ECO had yet been read back on
+no violation and one net over the ratio; a third (17 minutes) left one net
+over the ratio again, and R15 was stopped at 06:04 UTC in the fourth, the
+round's last. So no round of the changed ECO has yet been read back on
 sign-off's extraction.
 
 Release 1.1 is made when a release run passes `make signoff
