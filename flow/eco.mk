@@ -14,6 +14,11 @@ SIGNED_RESULTS := $(ECO_RESULTS)
 # first round that finds nothing to repair and both margins met. A fourth round that still repairs leaves its own
 # changes unread, which the log states.
 ECO_ROUNDS := 4
+# The ECO runs alone after the routed database, and its detailed routes are most of its time:
+# at 8 threads the router's iterations used 7.7 cores' time per elapsed unit (run R15 of
+# 2026-12-22), and a round took over two hours. It runs at 12 threads, pinned, and leaves three
+# cores to the reference synthesis and the benches that run beside it.
+ECO_THREADS := 12
 
 eco: gds
 	@mkdir -p $(FLOW_STAMPS)
@@ -33,7 +38,7 @@ eco: gds
 	        signoff run $(SIGNOFF_CONFIG) --only parasitics -D results=$(ECO_RESULTS) -j 4 \
 	            --out $(ECO_PARASITICS)/round$$round || exit 1; \
 	        ECO_ROUND=$$round ECO_SPEF_DIR=$(abspath $(ECO_PARASITICS))/round$$round/parasitics \
-	            $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	            $(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	            RUN_LOG_NAME_STEM=6_0_eco_round$$round || exit 1; \
 	        status=$$(cat $(ECO_RESULTS)/eco_round_$$round.txt) || exit 1; \
 	        echo "eco: round $$round: $$status"; \

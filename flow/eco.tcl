@@ -123,8 +123,12 @@ report_check_types -max_slew -max_capacitance -violators
 set text [sta::redirect_string_end]
 set electrical [regexp -all {\(VIOLATED\)} $text]
 set fanout [fanout_over 8]
+# Sign-off's antenna check is check_antennas on the routed wires, so a round that leaves a net
+# over the ratio is not clean: the next round mends it (run R15 of 2026-12-22 left one net after
+# its last antenna pass).
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before.log]
 puts "ECO round $eco_round: functional setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns,\
-      $electrical slew and capacitance violations, $fanout nets over the fanout limit"
+      $electrical slew and capacitance violations, $fanout nets over the fanout limit, $antenna_nets nets over the antenna ratio"
 
 # Fail on a clock tree that needs repair after routing
 # The tree stage holds the tree to its limits with room for the routed wire; a clock net
@@ -154,7 +158,7 @@ proc decap_count {} {
 set decap_before [decap_count]
 puts "ECO: $decap_before decap cells"
 
-if {$setup_slack >= $setup_goal && $hold_slack >= $hold_goal && $electrical == 0 && $fanout == 0} {
+if {$setup_slack >= $setup_goal && $hold_slack >= $hold_goal && $electrical == 0 && $fanout == 0 && $antenna_nets == 0} {
     puts "ECO round $eco_round: clean, database unchanged"
     set status [open $status_file w]
     puts $status "clean setup $setup_slack hold $hold_slack"
@@ -621,17 +625,20 @@ proc detailed_route_with_access {route_args} {
 }
 set access_nets [detailed_route_with_access $route_args]
 puts "ECO: $access_nets nets routed again for pins without access"
+# The first detailed route's database, from which the antenna passes below can be studied alone
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 
 # Antennas left on the routed wires: diodes, then the router again, as the flow's routing stage
 # does (run E of 2026-12-20 left 13 nets over the ratio without this)
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
+# Each pass's report names the nets over the ratio
+while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_pass$antenna_rounds.log] && $antenna_rounds < 3} {
     repair_antennas -ratio_margin 30
     incr access_nets [detailed_route_with_access $route_args]
     incr antenna_rounds
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
-    puts "ECO: antenna violations remain after $antenna_rounds rounds"
+    puts "ECO: antenna violations remain after $antenna_rounds rounds; the next round is not clean until they are mended"
 }
 
 # Clock nets whose wire the router changed while it mended violations nearby
