@@ -7,7 +7,7 @@ ECO_PARASITICS := $(FLOW_WORK)/eco_parasitics
 # The stitch order of the scan chains, which the ECO keeps, goes with the database
 FLOW_REPORTS   := $(FLOW_WORK)/reports/ihp-sg13g2/mer_analyzer/base
 ECO_REPORTS    := $(FLOW_WORK)/reports/ihp-sg13g2/mer_analyzer/eco
-ECO_INPUTS      = flow/config.mk flow/backend.mk flow/set_rc.tcl flow/route.mk flow/eco.mk flow/eco.tcl flow/clock_repair.tcl
+ECO_INPUTS      = flow/config.mk flow/backend.mk flow/set_rc.tcl flow/route.mk flow/eco.mk flow/eco.tcl flow/clock_repair.tcl flow/rebuffer_chains.tcl
 SIGNED_RESULTS := $(ECO_RESULTS)
 
 # Each round reads sign-off's extraction of the database it starts from, and the ECO ends at the

@@ -197,9 +197,8 @@ global_route -start_incremental
 # Scan ports: a buffer between each scan port and its logic
 # Scan ports are added by the flow after the other ports got their buffers.
 set buffered_ports 0
-proc is_buffer {master} {
-    return [regexp {^sg13g2_(buf|dlygate)} [$master getName]]
-}
+# is_buffer, and the rebuffer chains taken out before repair below
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![string match scan_* $name]} continue
@@ -428,73 +427,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 if {$sequential_masters == 0} { error "ECO: no sequential cell found to keep from resizing" }
 puts "ECO: $sequential_masters sequential cells kept from resizing"
-# Chains of rebuffer cells: the flow's setup repair at global route strung buffers in series, each
-# driving only the next, on the derotator's and the channel estimator's adders (chains of 31, 22,
-# 20, 5 and 3 sg13g2_buf_1 on release 1.1's database). The worst path that sign-off read after
-# the second round of run R16 of 2026-12-22, symbol_sin[15] to the derotator's rotated_q[5]
-# (-0.182 ns), runs through the chain of 22, which alone takes 2.4 ns there. Every chain of three
-# or more is taken out here; repair below restores hold where a path then needs delay. A round
-# that finds no chain leaves the design as it is.
-proc rebuffer_chains {min_length} {
-    set block [ord::get_db_block]
-    set next [dict create]
-    set has_previous [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![string match *rebuffer* $name] || ![is_buffer [$inst getMaster]] || [$inst isDoNotTouch]} continue
-        set output NULL
-        foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output $iterm } }
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set net [$output getNet]
-        if {[llength [$net getBTerms]]} continue
-        set loads {}
-        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] } }
-        if {[llength $loads] != 1} continue
-        set load [lindex $loads 0]
-        if {![string match *rebuffer* [$load getName]] || ![is_buffer [$load getMaster]] || [$load isDoNotTouch]} continue
-        dict set next $name [$load getName]
-        dict set has_previous [$load getName] 1
-    }
-    set chains {}
-    dict for {first second} $next {
-        if {[dict exists $has_previous $first]} continue
-        set chain [list $first]
-        set name $first
-        while {[dict exists $next $name]} {
-            set name [dict get $next $name]
-            lappend chain $name
-        }
-        if {[llength $chain] >= $min_length} { lappend chains $chain }
-    }
-    return $chains
-}
-set chain_buffers {}
-foreach chain [rebuffer_chains 3] {
-    puts "ECO: rebuffer chain of [llength $chain] from [lindex $chain 0]"
-    lappend chain_buffers {*}$chain
-}
-if {[llength $chain_buffers]} {
-    # remove_buffers passes its names through get_cells, and with an empty or unmatched argument
-    # it strips every buffer: escaped names such as gen_lane\[0\]... did so on a copy of R16's
-    # database (11,299 buffers). The cells are therefore found one by one, each checked against
-    # its database name, and handed over as objects, and the cell count must fall by the chains'
-    # length exactly.
-    set cells {}
-    foreach name $chain_buffers {
-        set found [get_cells -quiet $name]
-        if {[llength $found] != 1 || [[sta::sta_to_db_inst $found] getName] ne $name} {
-            error "ECO: rebuffer $name is not one cell"
-        }
-        lappend cells $found
-    }
-    set count_before [llength [$block getInsts]]
-    rsz::remove_buffers_cmd $cells
-    set removed [expr {$count_before - [llength [$block getInsts]]}]
-    if {$removed != [llength $chain_buffers]} {
-        error "ECO: $removed cells removed for [llength $chain_buffers] buffers in rebuffer chains"
-    }
-}
-puts "ECO: [llength $chain_buffers] buffers in rebuffer chains removed"
+# Chains of rebuffer cells (rebuffer_chains.tcl): the flow's setup repair strung buffers in series,
+# each driving only the next, on the derotator's and the channel estimator's adders (chains of 31,
+# 22, 20, 5 and 3 sg13g2_buf_1 on release 1.1's database). The worst path that sign-off read
+# after the second round of run R16 of 2026-12-22, symbol_sin[15] to the derotator's
+# rotated_q[5] (-0.182 ns), runs through the chain of 22, which alone takes 2.4 ns there. Each
+# chain of three or more is shortened to its first buffer, which keeps its loads off the driver
+# and is sized by the repair below. A round that finds no chain leaves the design as it is.
+shorten_rebuffer_chains 3 ECO odb
 eco_report "after the rebuffer chains"
 
 # Setup by resizing and pin swaps: clones and new buffers would leave long nets with no extracted

@@ -57,6 +57,19 @@ global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 30 -verbose
 repair_timing -setup -setup_margin 0.2 -verbose
+# Setup repair strings rebuffer cells in series, each driving only the next (rebuffer_chains.tcl):
+# on run R11 of 2026-12-21 it left chains of 31, 22, 20, 5 and 3 here, and the worst path that
+# sign-off read after the ECO's second round of run R16 of 2026-12-22 ran through the chain of 22
+# (2.4 ns). Each chain of three or more is shortened to its first buffer, and setup is repaired
+# again by sizing and pin swaps alone, which string no buffers. On R11's database, routed
+# globally again, that took setup from -0.614 to -0.351 ns, and -0.290 ns after the repair;
+# taking the whole chains out instead read -1.332 ns (probes of 2026-12-22, record
+# 2026-12-22-release-1.1-rounds).
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+if {[shorten_rebuffer_chains 3 global_route rsz]} {
+    repair_timing -setup -setup_margin 0.2 -skip_buffering -verbose
+    puts "global_route: [llength [rebuffer_chains 3]] rebuffer chains after the second setup repair"
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
