@@ -99,7 +99,13 @@ proc shorten_rebuffer_chains {min_length label how} {
                 }
                 lappend cells $found
             }
+            set count [llength [$block getInsts]]
             rsz::remove_buffers_cmd $cells
+            # Checked at once, before any cell of the chain is read again
+            set fell [expr {$count - [llength [$block getInsts]]}]
+            if {$fell != [llength $chain] - 1} {
+                error "$label: $fell cells removed for the [expr {[llength $chain] - 1}] after [lindex $chain 0]"
+            }
             # The resizer keeps one of the two nets of each removed buffer
             set first_net [[[lindex $insts 0] findITerm X] getNet]
         } else {
