@@ -243,3 +243,33 @@ produce the figure.
      - 0
      - -
      - -
+   * - `release 1.1, ECO run R16 <2026-12-22-release-1.1-rounds.rst>`_
+     - 7f95f0d, fresh clone on R11's databases
+     - three ECO rounds read back on sign-off's extraction, stopped in the
+       fourth's routing
+     - -0.142 (read before round 4)
+     - -
+     - +0.081 (fast corner)
+     - 0
+     - 0 router violations after each round
+     - -
+   * - `release 1.1, run R18 <2026-12-22-release-1.1-rounds.rst>`_
+     - 816edfc, fresh clone, empty ``build/``, new machine
+     - routed GDS in 77 minutes, bit for bit R11's; the ECO stopped with
+       GRT-0703
+     - -0.520 before the ECO
+     - -4.97 before the ECO
+     - -0.009 before the ECO
+     - 0
+     - 0 router violations before the ECO
+     - -
+   * - `release 1.1, run R20 <2026-12-22-release-1.1-rounds.rst>`_
+     - 7e6e6fe, fresh clone, empty ``build/``
+     - routed GDS; ECO round 1 (247 cells changed, +0.151 ns on its own
+       estimate); see the record for its read-back
+     - -1.222 before the ECO
+     - -6.49 before the ECO
+     - +0.029 before the ECO
+     - 0
+     - 0 router violations before the ECO and after round 1
+     - -

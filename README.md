@@ -18,7 +18,7 @@ for sky130 as a reference that must give bit-identical results.
 | Release | Commit | State | Record |
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off | `runs/2026-12-21-release-1.0.rst` |
-| 1.1 | not yet made | in progress: base layers ready for metal-only changes; the post-route ECO no longer moves the clock tree by rule, but its routing has not yet finished a round on the release database | trial `runs/2026-12-21-release-1.1-trial.rst`, first part of the release run `runs/2026-12-21-release-1.1-run.rst`, the ECO's changes and runs `runs/2026-12-22-release-1.1-eco.rst` |
+| 1.1 | not yet made | in progress: base layers ready for metal-only changes; the post-route ECO's rounds converge but have not yet read the margins of +0.10 ns setup and +0.05 ns hold | trial `runs/2026-12-21-release-1.1-trial.rst`, first part of the release run `runs/2026-12-21-release-1.1-run.rst`, the ECO's changes and runs `runs/2026-12-22-release-1.1-eco.rst`, the ECO's rounds and the rebuffer chains `runs/2026-12-22-release-1.1-rounds.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -120,6 +120,34 @@ over the ratio again, and R15 was stopped at 06:04 UTC in the fourth, the
 round's last. So no round of the changed ECO has yet been read back on
 sign-off's extraction.
 
+Later on 2026-12-22 (record `2026-12-22-release-1.1-rounds`):
+
+- R16 (7f95f0d, on R11's databases) ran three ECO rounds and read each back
+  on sign-off's extraction: setup -0.520, -0.234, -0.182 and -0.142 ns,
+  hold -0.009, -0.006, +0.072 and +0.081 ns, with 324, 33 and 8 cells
+  changed. It was stopped in the fourth round's routing. The rounds converge,
+  but at about 0.05 ns and 1 hour 45 minutes a round.
+- R16's worst path ran through 22 `sg13g2_buf_1` rebuffer cells in series
+  (2.4 ns), one of five such chains (81 buffers) that the repair after the
+  tree and the repair at global route string, a trap that the tool notes
+  name. Taking the chains out whole (816edfc) put their far loads back on
+  their drivers (-1.332 ns against -0.614 ns at global route) and, inside
+  the ECO's incremental route, stopped with GRT-0703 (run R18). From
+  a5e9c54 each chain is shortened to its first buffer, at global route by
+  the resizer and in the ECO by odb edits (`flow/rebuffer_chains.tcl`);
+  at global route that read -0.290 ns where the chains read -0.614 ns.
+  Both ways are checked, and both checks were seen to fail on a bad input.
+- R18 (816edfc) rebuilt the block from an empty `build/` on a new machine in
+  77 minutes to the routed GDS, and its databases are R11's bit for bit.
+- R20 (7e6e6fe, empty `build/`) is the release procedure with the chains
+  shortened. Its routed database read -1.222 ns before the ECO (R11:
+  -0.520 ns), on the host table read's weak gates, not on the derotator;
+  its first ECO round changed 247 cells (release 1.0: 517) and estimated
+  +0.151 ns setup and +0.081 ns hold. Sign-off's extraction of that round
+  read setup -0.023 ns and hold +0.075 ns, with no slew, capacitance, fanout
+  or antenna violation (R16's first round: -0.234 ns). The second round
+  changed 4 cells; its result had not been read back when this was written.
+
 Release 1.1 is made when a release run passes `make signoff
 SIGNOFF_FLAGS=--record`, `signoff run signoff/mer_analyzer.toml --release`
 and `make views`. Until then release 1.0 is the signed-off release.
@@ -209,9 +237,12 @@ Open:
   in a working tree (record `2026-12-21-release-1.1-trial`), and the release
   run of 64d1a93 (run R11, record `2026-12-21-release-1.1-run`) reached the
   post-route ECO, where it was stopped. Its continuations with the changed
-  ECO (R12 to R15, record `2026-12-22-release-1.1-eco`) have not reached
-  sign-off.
-- The flow has become slow since decap went in. R11 took 3.5 hours to the routed database, where release 1.0 took 1.6
+  ECO (R12 to R16) and the release-procedure runs R18 and R20 (record
+  `2026-12-22-release-1.1-rounds`) have not reached sign-off.
+- The flow has become slow since decap went in, though less on the machine
+  of 2026-12-22: there R18 took 77 minutes to the routed GDS (detailed route
+  46 minutes at 8 threads) and R20 108 minutes (81). On the machine before,
+  R11 took 3.5 hours to the routed database, where release 1.0 took 1.6
   hours, because detailed routing with decap took 2.3 hours: its first pass
   took 48 minutes, and each of three antenna passes after it ran the router's
   first two iterations over the whole die again. The ECO repeats that in each
@@ -219,14 +250,22 @@ Open:
   router worker alone taking 35 minutes in a guide-tile iteration.
 - Setup before routing does not predict routed setup within 0.2 ns. On R11
   the estimate after the repair at global route read -0.279 ns and the
-  routed database -0.520 ns (release 1.0: -0.686 and -1.393 ns). The
+  routed database -0.520 ns (release 1.0: -0.686 and -1.393 ns); on R20,
+  with the rebuffer chains shortened, -0.217 and -1.222 ns. The
   register read no longer binds. The worst class is now the host table read,
   from `address_sampled` through the table groups' read multiplexers into
   `xfer_read_data`, on `nand2_1`, `o21ai_1` and `a21oi_1` gates that drive
   0.07 to 0.23 pF of routed wire across the block. The post-route ECO
   buffers them.
 - The post-route ECO has not yet reached the margins of release 1.1 (R21)
-  on a release database. On trial T its own routing moved the clock tree:
+  on a release database. The best read-back is R16's -0.142 ns setup and
+  +0.081 ns hold after three rounds, on R11's base; the rounds lost 0.385,
+  0.318 and 0.225 ns between their own estimate and the read-back. Three
+  attempts were made: the ECO keeps the clock network (R16), whole rebuffer
+  chains taken out (816edfc, which stopped with GRT-0703 in R18), and the
+  chains shortened at global route and in the ECO (R20: -0.023 ns setup
+  and +0.075 ns hold after one round, the best read-back so far; its second
+  round not yet read back when this was written). On trial T its own routing moved the clock tree:
   the first round's estimate read setup +0.112 ns and hold +0.080 ns, and
   sign-off's extraction of its result -0.098 and -0.052 ns, because the
   rerouted `core_clk` wire moved the register tree 0.15 ns against the other
