@@ -359,17 +359,23 @@ first read-back from -0.234 to -0.023 ns. The worst path is now
 ``gen_lane[0].u_channel_estimator/stage10_valid`` to ``new_sweep_index[6]``
 (``eco_parasitics/round2/timing/func/slow_1p08V_125C/setup.rpt``). The
 second round changed 4 cells to an estimate of +0.161 ns setup and
-+0.081 ns hold, and routed 10 nets again. Its routing had not ended when
-this record was written; the third round's read-back decides whether R20
-meets the margins.
++0.081 ns hold, and routed 10 nets again (84 clock nets changed their
+wire). The third round read it back at 17:22 UTC: setup +0.143 ns, hold
++0.080 ns, TNS 0, and no slew, capacitance, fanout or antenna violation in
+the functional mode on sign-off's extraction, so the ECO ended there
+("ECO round 3: clean, database unchanged"). The ECO changed 251 cells in
+all (release 1.0: 643). The margins of R21 are met in the ECO's reading of
+the functional mode; ``make signoff`` then began sign-off of both modes, and
+this record was written before it ended, so neither sign-off's verdict nor
+the scan-shift mode's figures are known here.
 
 Not reached
 -----------
 
-- No round has yet read the margins of +0.10 ns setup and +0.05 ns hold on
-  sign-off's extraction. Release 1.1's sign-off, ``signoff run
-  --release``, ``make views``, the own checks and the figures of the
-  release record were not run on R20.
+- Sign-off's verdict on R20's ECO database, with the goals on
+  ``setup_slack_ns`` and ``hold_slack_ns`` in both modes, was not awaited.
+  ``signoff run --release``, ``make views``, the own checks, the pin table,
+  the pictures and the figures of the release record were not run on R20.
 - Whether the host table read's weak gates can be sized at global route
   for their routed wires, so that the routed database reads within 0.2 ns
   of the estimate, was not tried.

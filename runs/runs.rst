@@ -265,11 +265,11 @@ produce the figure.
      - -
    * - `release 1.1, run R20 <2026-12-22-release-1.1-rounds.rst>`_
      - 7e6e6fe, fresh clone, empty ``build/``
-     - routed GDS; ECO round 1 (247 cells changed, +0.151 ns on its own
-       estimate); see the record for its read-back
-     - -1.222 before the ECO
-     - -6.49 before the ECO
-     - +0.029 before the ECO
+     - the ECO, clean at its third round (251 cells changed in two rounds);
+       sign-off not awaited
+     - +0.143 after the ECO (-1.222 before)
+     - 0 after the ECO (-6.49 before)
+     - +0.080 after the ECO (+0.029 before)
      - 0
      - 0 router violations before the ECO and after round 1
      - -

@@ -146,7 +146,10 @@ Later on 2026-12-22 (record `2026-12-22-release-1.1-rounds`):
   +0.151 ns setup and +0.081 ns hold. Sign-off's extraction of that round
   read setup -0.023 ns and hold +0.075 ns, with no slew, capacitance, fanout
   or antenna violation (R16's first round: -0.234 ns). The second round
-  changed 4 cells; its result had not been read back when this was written.
+  changed 4 cells, and the third read setup +0.143 ns and hold +0.080 ns
+  (functional mode) and ended the ECO clean: 251 cells changed in all
+  (release 1.0: 643). Sign-off of that database in both modes began after
+  it and was not awaited, so release 1.1 is not yet made.
 
 Release 1.1 is made when a release run passes `make signoff
 SIGNOFF_FLAGS=--record`, `signoff run signoff/mer_analyzer.toml --release`
@@ -263,9 +266,10 @@ Open:
   0.318 and 0.225 ns between their own estimate and the read-back. Three
   attempts were made: the ECO keeps the clock network (R16), whole rebuffer
   chains taken out (816edfc, which stopped with GRT-0703 in R18), and the
-  chains shortened at global route and in the ECO (R20: -0.023 ns setup
-  and +0.075 ns hold after one round, the best read-back so far; its second
-  round not yet read back when this was written). On trial T its own routing moved the clock tree:
+  chains shortened at global route and in the ECO (R20: the ECO ended clean
+  after two repairing rounds with +0.143 ns setup and +0.080 ns hold in the
+  functional mode on sign-off's extraction; sign-off's own verdict in both
+  modes was not awaited). On trial T its own routing moved the clock tree:
   the first round's estimate read setup +0.112 ns and hold +0.080 ns, and
   sign-off's extraction of its result -0.098 and -0.052 ns, because the
   rerouted `core_clk` wire moved the register tree 0.15 ns against the other
