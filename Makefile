@@ -61,11 +61,15 @@ power-sources: eco
 	openroad -exit -no_init -no_splash -python scripts/power_sources.py $(SIGNED_RESULTS)/6_final.odb build/power_sources.toml
 	diff signoff/mer_analyzer.power.toml build/power_sources.toml
 
-# The whole sign-off, then the project's own checks, which run even when sign-off is open
-# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
+# The whole sign-off, and beside it the project's own checks, which run even when sign-off is open
+# and whose log is printed after it (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv).
+# The own checks are mostly single-threaded simulations, so they take about a core beside sign-off.
 signoff: eco power-sources
+	@mkdir -p build/signoff
+	$(MAKE) own-checks > build/signoff/own-checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D results=$(SIGNED_RESULTS) --out build/signoff/full; status=$$?; \
-	$(MAKE) own-checks || status=1; exit $$status
+	wait $$checks || { echo "own checks failed"; status=1; }; \
+	echo "--- own checks (build/signoff/own-checks.log)"; cat build/signoff/own-checks.log; exit $$status
 
 # Project checks that sign-off does not make
 own-checks: eco reference

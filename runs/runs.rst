@@ -273,3 +273,13 @@ produce the figure.
      - 0
      - 0 router violations before the ECO and after round 1
      - -
+   * - `release 1.1, run R21 <2026-12-22-release-1.1-r21.rst>`_
+     - 22333ef, fresh clone, empty ``build/``, new machine
+     - routed GDS bit for bit R20's in 4 h 7 min; rule decks and LVS pass on
+       it with decap; stopped in the ECO's first round
+     - -1.222 before the ECO
+     - -6.49 before the ECO
+     - +0.029 before the ECO
+     - 0
+     - 0 router violations; rule decks pass before the ECO
+     - -

@@ -18,7 +18,7 @@ for sky130 as a reference that must give bit-identical results.
 | Release | Commit | State | Record |
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off | `runs/2026-12-21-release-1.0.rst` |
-| 1.1 | not yet made | in progress: base layers ready for metal-only changes; the post-route ECO's rounds converge but have not yet read the margins of +0.10 ns setup and +0.05 ns hold | trial `runs/2026-12-21-release-1.1-trial.rst`, first part of the release run `runs/2026-12-21-release-1.1-run.rst`, the ECO's changes and runs `runs/2026-12-22-release-1.1-eco.rst`, the ECO's rounds and the rebuffer chains `runs/2026-12-22-release-1.1-rounds.rst` |
+| 1.1 | not yet made | in progress: base layers ready for metal-only changes; the post-route ECO's rounds converge but have not yet read the margins of +0.10 ns setup and +0.05 ns hold | trial `runs/2026-12-21-release-1.1-trial.rst`, first part of the release run `runs/2026-12-21-release-1.1-run.rst`, the ECO's changes and runs `runs/2026-12-22-release-1.1-eco.rst`, the ECO's rounds and the rebuffer chains `runs/2026-12-22-release-1.1-rounds.rst`, run R21 on a new machine `runs/2026-12-22-release-1.1-r21.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -151,6 +151,26 @@ Later on 2026-12-22 (record `2026-12-22-release-1.1-rounds`):
   (release 1.0: 643). Sign-off of that database in both modes began after
   it and was not awaited, so release 1.1 is not yet made.
 
+The machine was then replaced, and R20's build folder with it. Run R21
+(record `2026-12-22-release-1.1-r21`) is the release procedure again, in a
+fresh clone of 22333ef (the same flow inputs as R20's 7e6e6fe) with an
+empty `build/`, on a machine about half as fast:
+
+- it rebuilt R20's base bit for bit (`6_final.odb` before the ECO
+  `4415ae8710fbf465`), in 4 hours 7 minutes to the GDS; the routing stage
+  took 12,118 s, with three antenna passes after the first detailed route
+  and one guide-tile iteration that ran 60 minutes on one core;
+- the kit's main rule decks and LVS, run by `signoff run --only drc,lvs` on
+  that base database with its 86,795 decap cells (2.87 nF at the typical
+  corner), pass: no rule is broken by decap. The ECO keeps every decap cell,
+  and the decks' result on the ECO database comes with the sign-off run;
+- its ECO's first round repeated R20's (247 cells, 537 nets), and R21 was
+  stopped in that round's detailed routes so that its record could land.
+
+Since R21, `make signoff` runs the project's own checks beside the sign-off
+run and prints their log after it, so that their time no longer follows
+sign-off's.
+
 Release 1.1 is made when a release run passes `make signoff
 SIGNOFF_FLAGS=--record`, `signoff run signoff/mer_analyzer.toml --release`
 and `make views`. Until then release 1.0 is the signed-off release.
@@ -241,7 +261,11 @@ Open:
   run of 64d1a93 (run R11, record `2026-12-21-release-1.1-run`) reached the
   post-route ECO, where it was stopped. Its continuations with the changed
   ECO (R12 to R16) and the release-procedure runs R18 and R20 (record
-  `2026-12-22-release-1.1-rounds`) have not reached sign-off.
+  `2026-12-22-release-1.1-rounds`) and R21 (record
+  `2026-12-22-release-1.1-r21`) have not reached sign-off. R21's base
+  databases, equal to R20's, are in its build folder; a later run of a
+  commit with the same flow inputs keeps them by their stamps if that folder
+  is still there, and otherwise rebuilds them.
 - The flow has become slow since decap went in, though less on the machine
   of 2026-12-22: there R18 took 77 minutes to the routed GDS (detailed route
   46 minutes at 8 threads) and R20 108 minutes (81). On the machine before,
@@ -250,7 +274,14 @@ Open:
   took 48 minutes, and each of three antenna passes after it ran the router's
   first two iterations over the whole die again. The ECO repeats that in each
   round. On trial T a first ECO round took 4 hours 22 minutes at 4 threads, one
-  router worker alone taking 35 minutes in a guide-tile iteration.
+  router worker alone taking 35 minutes in a guide-tile iteration. On the
+  machine that followed (R21) the base took 4 hours 7 minutes to the GDS,
+  its routing stage 3 hours 22 minutes with four detailed routes, one of them
+  60 minutes in a guide-tile iteration on one core, so the release procedure
+  takes about twice as long there. An antenna margin on the global
+  routes does not help the base: `repair_antennas -ratio_margin 30` on R21's
+  global routes found no violation, where the routed wires left 32 nets over
+  the ratio (probe P21).
 - Setup before routing does not predict routed setup within 0.2 ns. On R11
   the estimate after the repair at global route read -0.279 ns and the
   routed database -0.520 ns (release 1.0: -0.686 and -1.393 ns); on R20,
@@ -334,7 +365,7 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make reference` | sky130 reference synthesis and its slow-corner timing |
 | `make check-floorplan-fault` | the floorplan check on a copy with one SRAM turned and on a start with 3,000 cells added; both must fail |
 | `make eco` | the post-route ECO in rounds in the flow variant `eco`, each on sign-off's extraction of the database it starts from, until one finds nothing to repair and reads both margins; its database is the one that sign-off judges |
-| `make signoff` | the whole sign-off on the ECO database, then the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the whole sign-off on the ECO database, with the project's own checks beside it, whose log (`build/signoff/own-checks.log`) is printed after it (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make own-checks` | scan shift, four-state run, IHP/sky130 netlist comparison, SRAM clock lead, floorplan check and spare check on the ECO database |
 | `make check-spares` | the spare groups on the ECO database: groups, cells, grid, ties, clock, scan and dont_touch |
 | `make spare-fault` | the spare check on a copy with a group removed and on one with a spare input floating; both must fail |
