@@ -128,7 +128,7 @@ The ECO started at 22:02 UTC. Its first round read the routed database on
 sign-off's extraction, repaired, and printed the same figures as R20's first
 round (setup +0.151 ns, hold +0.081 ns on its own estimate; 247 new or
 resized cells, 537 nets to route again). Its first detailed route left 24
-nets over the antenna ratio, the second 14 and the third 3. At 23:15 UTC the
+nets over the antenna ratio, the second 14 and the third 3. At 23:09 UTC the
 round was still in its detailed routes, and R21 was stopped there so that
 this record could land; no round of R21 was read back.
 
