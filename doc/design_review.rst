@@ -180,8 +180,8 @@ that the specification now carries, and the test or run that covers it.
      - Decap on half of each gap in the rows before detailed routing,
        locked. The ECO removes and restores only ``sg13g2_fill_*`` and fails
        if the decap count changes.
-     - decap count and capacitance before and after the ECO, from the final
-       database, in the release 1.1 record
+     - decap count and capacitance before and after the ECO, and the rule
+       decks on the ECO database, in the record ``2026-12-23-release-1.1``
    * - R19
      - A spare flop with its clock tied needs a clock leaf in a metal-only
        change, but the leaves are built to the fanout limit of 8. A ninth

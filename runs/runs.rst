@@ -3,9 +3,9 @@ Runs
 
 ``signoff.csv`` holds the main figures that sign-off compares later runs
 against. It is written by ``signoff run ... --record``, here by ``make signoff
-SIGNOFF_FLAGS=--record`` of the release 1.0 run (every group, both modes),
-which wrote the same figures as run G of the third full pass, and is not
-edited by hand.
+SIGNOFF_FLAGS=--record`` of the release 1.1 run R22 (every group, both
+modes, commit 5894e26), and is not edited by hand. Release 1.0's copy is
+the file at 1b1b93f.
 
 One row a flow run that decided something, newest last. Slacks are setup at
 the slow corner unless the row says otherwise; a dash means the stage did not
@@ -283,3 +283,13 @@ produce the figure.
      - 0
      - 0 router violations; rule decks pass before the ECO
      - -
+   * - `release 1.1, run R22 <2026-12-23-release-1.1.rst>`_
+     - 5894e26, R21's clone and base databases (kept by their stamps)
+     - ECO in three rounds (251 cells), SIGNOFF PASS with the release bars,
+       views read back; release 1.1
+     - +0.143
+     - 0
+     - +0.080 (fast corner)
+     - 0
+     - 0 router violations; rule decks and LVS pass
+     - 1.172
