@@ -449,6 +449,41 @@ Each tie cell drives all 28 tied inputs of its group. The Liberty default
 fanout limit is 8, but the timer does not apply it to constant nets, so the
 electrical checks do not report these nets.
 
+A metal-only change rewires some spares and writes the list of the spares it
+uses as JSON beside its database (``metal_1_2_spares.json`` for release 1.2).
+Each used spare is listed with its group and master, each rewired input with
+the net it joins and the tie net it left, each moved load with its new net,
+and the nets that the change touches. You pass the list to the check with
+``--used FILE``, as ``make own-checks-1.2`` does for release 1.2. The check
+then prints the used and free spares per master and the groups in use, keeps
+the rules above for every spare that the list leaves out, and adds a check of
+the used ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins of a used spare
+     - Rule
+   * - tied inputs in the list
+     - on the net that the list gives, and the tie net that the list says it
+       left is the pin's own tie in its group
+   * - other tied inputs
+     - on their tie net, as on a free spare
+   * - output
+     - drives a net that the list names as changed, alone, with at least one
+       load
+   * - ``CLK``, ``SCD``, ``SCE`` of a flop
+     - ``CLK`` on the ungated ``core_clk`` tree, ``SCD`` and ``SCE`` tied low,
+       and ``Q`` feeds no ``SCD``, so the flop stays out of every chain
+
+A used flop must be dont_touch like the gates, because its leaf is built and
+no repair may resize or move it. A spare that is wired but not in the list
+fails, and so does a moved load that is not on its new net. An input can move
+to its group's other tie net (``spare_3_4_mux2/A0`` goes to ``_hi`` in
+release 1.2), since a tie net must still be driven by its tie cell alone and
+reach only its own group's spares. ``make spare-fault-1.2`` checks that a listed input put back on its tie, an unlisted input moved onto
+a design net and a wired spare left out of the list each fail.
+
 Decap is inserted before detailed routing (``flow/decap.tcl``). In every gap
 of every row, outside the hard blockages, decap cells (``sg13g2_decap_8``,
 then ``sg13g2_decap_4``) fill half of the free sites from the gap's left end.

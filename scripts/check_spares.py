@@ -1,6 +1,7 @@
 """Spare cell check"""
 
 import argparse
+import json
 import math
 import os
 import re
@@ -47,6 +48,11 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def tie_kind(cell, pin):
+    _, low, high = SPARE_CELLS[cell]
+    return "lo" if pin in low else "hi" if pin in high else None
+
+
 def listed(misses, limit=6):
     text = "; ".join(misses[:limit])
     return text + (f" and {len(misses) - limit} more" if len(misses) > limit else "")
@@ -91,6 +97,7 @@ def box_of(rect):
 parser = argparse.ArgumentParser(prog="check_spares.py")
 parser.add_argument("database")
 parser.add_argument("--chains", help="the flow's scan chain report")
+parser.add_argument("--used", help="the change's report of the spares it uses (JSON)")
 arguments = parser.parse_args(sys.argv[1:])
 print(f"Checking the spare cells of {arguments.database}", flush=True)
 database = odb.dbDatabase.create()
@@ -122,6 +129,55 @@ print(f"  {sum(len(cells) for cells in groups.values()) + len(strays)} spare ins
 
 def group_net(key, kind):
     return block.findNet(f"spare_{key[0]}_{key[1]}_{kind}")
+
+
+def wired(key, cell, inst):
+    """True when an output drives a net or a tied input sits on another net than its own tie."""
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None:
+            continue
+        if iterm.isOutputSignal():
+            return True
+        kind = tie_kind(cell, iterm.getMTerm().getName())
+        tie = group_net(key, kind) if kind else None
+        if kind and (tie is None or net.getId() != tie.getId()):
+            return True
+    return False
+
+
+# Count used and free spares by master
+spares = [(key, cell, inst) for key, cells in sorted(groups.items()) for cell, inst in sorted(cells.items())
+          if cell in SPARE_CELLS and cell not in TIES]
+in_use = {plain(inst.getName()): key for key, cell, inst in spares if wired(key, cell, inst)}
+print(f"  {len(spares)} spares: {len(in_use)} used, {len(spares) - len(in_use)} free", flush=True)
+for master in sorted({inst.getMaster().getName() for _, _, inst in spares}):
+    names = [plain(inst.getName()) for _, _, inst in spares if inst.getMaster().getName() == master]
+    used_count = sum(name in in_use for name in names)
+    print(f"    {master:<18} {used_count:>3} used {len(names) - used_count:>5} free", flush=True)
+used_groups = {}
+for key in in_use.values():
+    used_groups[key] = used_groups.get(key, 0) + 1
+if used_groups:
+    print("  used groups: " + ", ".join(f"spare_{column}_{row} ({count} of {len(SPARE_CELLS) - len(TIES)})"
+                                        for (column, row), count in sorted(used_groups.items())), flush=True)
+else:
+    print("  no group used", flush=True)
+
+# Read the change's list of used spares
+listing = {}
+report = {}
+used_error = None
+if arguments.used:
+    try:
+        with open(arguments.used) as handle:
+            report = json.load(handle)
+        for entry in report["spares"]:
+            listing[entry["spare"]] = entry
+        print(f"  {len(listing)} spares listed as used in {arguments.used}", flush=True)
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        used_error = error
+        print(f"  cannot read {arguments.used}: {error}", flush=True)
 
 
 def spare_flops():
@@ -274,10 +330,10 @@ def _():
             if strangers:
                 misses.append(f"{stem}_{kind} also reaches {', '.join(strangers[:3])}")
         for cell, inst in sorted(cells.items()):
-            if cell not in SPARE_CELLS:
+            name = plain(inst.getName())
+            if cell not in SPARE_CELLS or name in listing:
                 continue
             _, low, high = SPARE_CELLS[cell]
-            name = plain(inst.getName())
             for iterm in inst.getITerms():
                 pin = iterm.getMTerm().getName()
                 net = iterm.getNet()
@@ -293,9 +349,113 @@ def _():
                         misses.append(f"{name}/{pin} is no listed input")
                 elif iterm.isOutputSignal() and cell not in TIES and net is not None:
                     misses.append(f"{name}/{pin} drives {net.getName()}")
+    if arguments.used:
+        return not misses, listed(misses) if misses else (
+            f"{inputs} inputs of free spares connected, each listed one on its own group's lo or hi net;"
+            f" {2 * len(groups)} tie nets each driven by their group's tie cell alone and reaching only"
+            f" their group's spares; every output of a free spare open, {len(listing)} used spares checked apart")
     return not misses, listed(misses) if misses else (
         f"{inputs} spare inputs connected, each listed one on its own group's lo or hi net;"
         f" {2 * len(groups)} tie nets each driven by their group's tie cell alone; every output open")
+
+
+def net_name(iterm):
+    net = iterm.getNet() if iterm is not None else None
+    return net.getName() if net is not None else None
+
+
+if arguments.used:
+    @check("used spares")
+    def _():
+        need_groups()
+        if used_error is not None:
+            raise RuntimeError(f"cannot read {arguments.used}: {used_error}")
+        changed = set(report["changed_nets"])
+        by_name = {plain(inst.getName()): (key, cell, inst) for key, cell, inst in spares}
+        misses = []
+
+        # Gather the listed connections by spare and pin
+        made = {}
+        for entry in report["nets"]:
+            spare, pin = entry["spare"], entry["pin"]
+            if spare not in listing:
+                misses.append(f"the file connects {spare}/{pin} but does not list {spare} as used")
+            if pin in made.setdefault(spare, {}):
+                misses.append(f"the file connects {spare}/{pin} twice")
+            made[spare][pin] = entry
+
+        # Compare each used spare with the file
+        connections = kept = outputs = 0
+        for spare, entry in sorted(listing.items()):
+            if spare not in by_name:
+                misses.append(f"{spare} is no spare gate or flop of the database")
+                continue
+            key, cell, inst = by_name[spare]
+            stem = f"spare_{key[0]}_{key[1]}"
+            master = inst.getMaster().getName()
+            if entry["group"] != stem or entry["cell"] != master:
+                misses.append(f"{spare} is {master} in {stem}, the file says {entry['cell']} in {entry['group']}")
+            pins = made.get(spare, {})
+            _, low, high = SPARE_CELLS[cell]
+            for pin in pins:
+                if pin not in low + high:
+                    misses.append(f"the file connects {spare}/{pin}, which is no tied input of {master}")
+            for pin in low + high:
+                kind = tie_kind(cell, pin)
+                here = net_name(inst.findITerm(pin))
+                shown = plain(here) if here else "nothing"
+                if pin in pins:
+                    connections += 1
+                    wanted = pins[pin]
+                    if wanted["was"] != f"{stem}_{kind}":
+                        misses.append(f"the file has {spare}/{pin} leave {wanted['was']}, but its tie is {stem}_{kind}")
+                    if here != wanted["net"]:
+                        misses.append(f"{spare}/{pin} on {shown}, not {plain(wanted['net'])}")
+                else:
+                    kept += 1
+                    if here != f"{stem}_{kind}":
+                        misses.append(f"{spare}/{pin} on {shown}, not {stem}_{kind}, and the file lists no connection")
+            for iterm in inst.getITerms():
+                if not iterm.isOutputSignal():
+                    continue
+                pin = f"{spare}/{iterm.getMTerm().getName()}"
+                net = iterm.getNet()
+                if net is None:
+                    misses.append(f"{pin} open")
+                    continue
+                outputs += 1
+                drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+                drivers += [b for b in net.getBTerms() if b.getIoType() in ("INPUT", "INOUT")]
+                loads = [i for i in net.getITerms() if i.isInputSignal()]
+                loads += [b for b in net.getBTerms() if b.getIoType() in ("OUTPUT", "INOUT")]
+                if len(drivers) != 1:
+                    misses.append(f"{pin} shares {plain(net.getName())} with {len(drivers) - 1} other drivers")
+                if not loads:
+                    misses.append(f"{pin} drives {plain(net.getName())}, which has no load")
+                if SPARE_NAME.match(net.getName()):
+                    misses.append(f"{pin} drives tie net {net.getName()}")
+                elif net.getName() not in changed:
+                    misses.append(f"{pin} drives {plain(net.getName())}, which the file does not list as changed")
+
+        # Catch wired spares that the file leaves out
+        for spare in sorted(set(in_use) - set(listing)):
+            misses.append(f"{spare} is wired, but the file does not list it as used")
+
+        # Follow each moved load to its new net
+        for move in report["moves"]:
+            inst_name, _, pin = move["pin"].rpartition("/")
+            inst = block.findInst(inst_name)
+            here = net_name(inst.findITerm(pin) if inst is not None else None)
+            if here != move["to"]:
+                misses.append(f"moved load {plain(move['pin'])} on {plain(here) if here else 'nothing'},"
+                              f" not {plain(move['to'])}")
+
+        names = ", ".join(f"spare_{column}_{row}" for column, row in sorted({by_name[spare][0] for spare in listing
+                                                                             if spare in by_name}))
+        return not misses, listed(misses) if misses else (
+            f"{len(listing)} used spares in {names} as {arguments.used} lists them: {connections} listed inputs on"
+            f" their new nets, {kept} other tied inputs on their ties, {outputs} outputs driving changed nets,"
+            f" {len(report['moves'])} moved loads on their new nets")
 
 
 @check("clock")
@@ -364,6 +524,7 @@ def _():
     if not flops:
         raise RuntimeError("no spare flop")
     misses = []
+    used_flops = 0
     for _, inst in flops:
         name = plain(inst.getName())
         for pin in ("SCD", "SCE"):
@@ -373,9 +534,18 @@ def _():
             if len(drivers) != 1 or drivers[0].getInst().getMaster().getName() != "sg13g2_tielo" or net.getBTerms():
                 misses.append(f"{name}/{pin} not tied low")
         q = inst.findITerm("Q")
-        if q is None or q.getNet() is not None:
-            misses.append(f"{name}/Q not open")
+        if name not in listing:
+            if q is None or q.getNet() is not None:
+                misses.append(f"{name}/Q not open")
+            continue
+        used_flops += 1
+        feeds = [i for i in q.getNet().getITerms() if i.getMTerm().getName() == "SCD"] if q.getNet() else []
+        for iterm in feeds:
+            misses.append(f"{name}/Q feeds scan input {plain(iterm.getInst().getName())}/SCD")
     detail = f"{len(flops)} spare flops with SCD and SCE tied low and Q open"
+    if used_flops:
+        detail = (f"{len(flops)} spare flops with SCD and SCE tied low, {len(flops) - used_flops} with Q open"
+                  f" and {used_flops} used with Q feeding no scan input")
     if arguments.chains:
         chain_count = 0
         spare = re.compile(r"(^|[./])spare_")
@@ -402,11 +572,17 @@ def _():
 def _():
     need_groups()
     misses = []
-    fixed = free = 0
+    fixed = free = used_flops = 0
     for key, cells in sorted(groups.items()):
         for cell, inst in sorted(cells.items()):
             name = plain(inst.getName())
-            if cell in FLOPS:
+            # Hold a used flop like the gates, because its clock leaf is already built and a repair
+            # that resized or moved it would change the base layers
+            if cell in FLOPS and name in listing:
+                used_flops += 1
+                if not inst.isDoNotTouch():
+                    misses.append(f"{name} is used and not dont_touch")
+            elif cell in FLOPS:
                 free += 1
                 if inst.isDoNotTouch():
                     misses.append(f"{name} is dont_touch")
@@ -414,6 +590,10 @@ def _():
                 fixed += 1
                 if not inst.isDoNotTouch():
                     misses.append(f"{name} is not dont_touch")
+    if used_flops:
+        return not misses, listed(misses) if misses else (
+            f"{fixed} gates and ties and {used_flops} used flop{'s' if used_flops != 1 else ''} dont_touch,"
+            f" {free} flops left free for the tree")
     return not misses, listed(misses) if misses else (
         f"{fixed} gates and ties dont_touch, {free} flops left free for the tree")
 

@@ -1,15 +1,21 @@
 #!/usr/bin/env bash
-# Spare cell check against a removed group and a floating input
+# Spare cell check against deliberate spare faults
 set -u
 
-good=$(realpath "${1:?usage: run.sh DATABASE.odb WORK_DIR}")
-work=$(realpath -m "${2:?usage: run.sh DATABASE.odb WORK_DIR}")
+usage="usage: run.sh DATABASE.odb WORK_DIR [USED.json]"
+good=$(realpath "${1:?$usage}")
+work=$(realpath -m "${2:?$usage}")
+used=()
+if [ -n "${3:-}" ]; then
+    [ -f "$3" ] || { echo "FAIL  no used spare file $3"; exit 1; }
+    used=(--used "$(realpath "$3")")
+fi
 cd "$(dirname "$0")/../.."
 mkdir -p "$work"
-checks="groups|cells per group|grid coverage|ties|clock|no scan|dont_touch"
+checks="groups|cells per group|grid coverage|ties|used spares|clock|no scan|dont_touch"
 
-echo "== check on the database"
-openroad -exit -no_init -no_splash -python scripts/check_spares.py "$good" | tee "$work/good.log"
+echo "== check on the database${3:+ with the used spares of $3}"
+openroad -exit -no_init -no_splash -python scripts/check_spares.py "$good" "${used[@]}" | tee "$work/good.log"
 good_status=${PIPESTATUS[0]}
 
 # Case name, fault, the checks that must fail; every other check must still pass
@@ -17,6 +23,14 @@ cases=(
     "group|group|groups,grid coverage"
     "float|float|ties"
 )
+# A change's own cases: a listed input back on its tie, an unlisted input moved, a free spare wired
+if [ ${#used[@]} -gt 0 ]; then
+    cases+=(
+        "retie|retie|used spares"
+        "extra|extra|used spares"
+        "unlisted|unlisted|ties,used spares"
+    )
+fi
 fail=0
 if [ "$good_status" -ne 0 ]; then
     echo "FAIL  the database does not pass the check, so the broken copies would prove nothing"
@@ -25,12 +39,12 @@ fi
 for entry in "${cases[@]}"; do
     IFS='|' read -r name fault expected <<< "$entry"
     echo "== break the copy: $fault"
-    rm -f "$work/$name.odb"
     openroad -exit -no_init -no_splash -python tests/spare_fault/break_spares.py "$good" "$work/$name.odb" \
-        --fault "$fault" || { echo "FAIL  cannot make the $name copy"; exit 1; }
+        --fault "$fault" "${used[@]}" || { echo "FAIL  cannot make the $name copy"; exit 1; }
 
     echo "== check on the $name copy"
-    openroad -exit -no_init -no_splash -python scripts/check_spares.py "$work/$name.odb" | tee "$work/$name.log"
+    openroad -exit -no_init -no_splash -python scripts/check_spares.py "$work/$name.odb" "${used[@]}" \
+        | tee "$work/$name.log"
     status=${PIPESTATUS[0]}
 
     # Compare the failing checks with the expected ones
@@ -46,5 +60,11 @@ for entry in "${cases[@]}"; do
         echo "  the $name copy fails $expected, as expected"
     fi
 done
-[ "$fail" -eq 0 ] && echo "PASS  the check passes the database and catches the removed group and the floating input"
+if [ "$fail" -eq 0 ]; then
+    if [ ${#used[@]} -gt 0 ]; then
+        echo "PASS  the check passes the database with its used spares and catches all ${#cases[@]} faults"
+    else
+        echo "PASS  the check passes the database and catches the removed group and the floating input"
+    fi
+fi
 exit $fail
