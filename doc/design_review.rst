@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, in
 three passes: ordinary operation, limits and errors and mode changes, and
 budgets. A second review of the plan, after the RTL freeze, gave
 R12 to R16, and the review of the plan for release 1.1 (spare cells, decap
-and timing margin on the base layers) gave R17 to R21. Each row gives the failing case that was shown, its severity, the fix
+and timing margin on the base layers) gave R17 to R21. The review of the plan
+for release 1.2, a change of the register interface made in metal on release
+1.1's database, gave R22 to R24. Each row gives the failing case that was shown, its severity, the fix
 that the specification now carries, and the test or run that covers it.
 
 .. list-table::
@@ -212,3 +214,48 @@ that the specification now carries, and the test or run that covers it.
        as goals.
      - sign-off's goals on ``setup_slack_ns`` and ``hold_slack_ns`` on the
        release 1.1 database
+   * - R22
+     - The input stage acts on commands at the next symbol's first beat and a
+       waiting stop outranks a later start. A clear taken from the
+       ``MEASURE_START`` pulse wipes the counts when a stop and then a start
+       are written before the next first beat, although no measurement
+       starts, and a start written in the middle of a stalled symbol clears
+       the counts while ``SYMBOL_COUNT`` restarts only at the next symbol.
+     - serious
+     - The clear is taken where a measurement starts or restarts
+       (``symbol_begins & restart``, where ``SYMBOL_COUNT`` restarts),
+       registered once, because the clear's path through the counters misses
+       the slow corner otherwise. The spare flop that holds it takes the core
+       reset, stays on its clock leaf and out of the scan chains. The
+       interface gives the exact cycle of the clear.
+     - the testbench's release 1.2 cases (a stop then a start in two writes, a
+       start then a stop, a start with the stream stalled, a start with a
+       stop) on the changed RTL and, in gate-level simulation, on the metal
+       netlist; equivalence of the metal netlist with the resynthesized RTL
+   * - R23
+     - The locked testbench expects ``ID`` 0x4D455201. Run with the project's
+       design description, the change's sign-off would judge release 1.1's
+       RTL, and run from a patched copy it would hold neither the locked
+       limits nor the locked testbench.
+     - serious
+     - The change's configuration runs from the project's root, so that its
+       lock check compares the project's own files, and names a design
+       description of its own for the patched copy's RTL, testbench and cases
+       (the cases by plusarg). The record lists each changed or removed line
+       of the locked testbench with its reason.
+     - the change's sign-off with the lock check passing, and the testbench
+       diff in its run record
+   * - R24
+     - The router moves other nets' wires and clock trunks when it routes
+       changed nets on the database (release 1.1's ECO moved 84 clock nets'
+       wires for 10 rerouted nets), while the frozen clock-tree item compares
+       only cells, places and sinks, and the base stands 43 ps above the
+       setup goal and 30 ps above the hold goal.
+     - serious
+     - The changed nets are routed in a session of their own from the DEF,
+       with every other net held as special wiring, and their wires are
+       spliced into the database. The change's configuration sets a goal on
+       ``nets_rerouted`` of at most the nets the change names and freezes
+       every layer that the change does not use.
+     - the change's sign-off (frozen, goals, slack) and the list of changed
+       GDS layers in its run record

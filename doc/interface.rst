@@ -233,8 +233,8 @@ ignore writes.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D455201
-     - block identifier
+     - 0x4D455202
+     - block identifier; the low byte is the release (release 1.1 reads 0x4D455201)
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -303,6 +303,47 @@ clears ``SYMBOL_COUNT`` and makes that symbol a first visit (with one lane the
 first two symbols). A ``MEASURE_START`` during a measurement restarts it.
 ``MEASURE_STOP`` ends it at the next symbol's first beat. Written together,
 ``MEASURE_STOP`` wins. ``COEF_INIT`` while an initialization runs is ignored.
+
+Drop counts
+~~~~~~~~~~~
+
+From release 1.2 on, a measurement's drop counts start from zero. The input
+stage registers the start at the edge at which ``SYMBOL_COUNT`` restarts, the
+edge that accepts the first beat of the first measured symbol. At the next
+``core_clk`` edge both halves of ``DROP_COUNT`` load the drops of that one
+cycle in place of their old value plus those drops. A write to ``DROP_COUNT``
+clears it in the same way, one cycle after the edge at which the core side
+takes the write.
+
+The table gives each case of the clear. Edge S is the edge at which
+``SYMBOL_COUNT`` restarts, and the clearing cycle is the cycle that ends at
+edge S + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``DROP_COUNT``
+   * - A record dropped before or at edge S
+     - Counted in the ended measurement, then cleared at edge S + 1
+   * - A record dropped in the clearing cycle
+     - Counted after the clear, as 1 in the new measurement
+   * - A record dropped after edge S + 1, also one whose symbol began before
+       edge S (a summary leaves up to 13 cycles after its symbol's last beat)
+     - Counted in the new measurement
+   * - ``MEASURE_START`` written with ``MEASURE_STOP``, or while a stop is
+       still waiting for the next first beat
+     - Not cleared, because no measurement starts
+   * - ``MEASURE_START`` during a measurement
+     - Cleared, because the measurement restarts at the next first beat
+   * - ``MEASURE_START`` while ``res_tready`` is low
+     - Cleared at edge S + 1, and the records that wait are dropped or sent as
+       before
+   * - Both halves saturated at 0xFFFF
+     - Cleared like any other value
+
+Release 1.1 clears ``DROP_COUNT`` only by a write, so its counts run on across
+measurements.
 
 Tables
 ------

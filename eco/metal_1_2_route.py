@@ -1,0 +1,124 @@
+# Release 1.2 routing of the changed nets alone
+
+import json
+import os
+import sys
+import time
+
+import odb
+import openroad
+from openroad import Design, Tech
+
+# The router mends violations by moving other nets' wires, clock trunks too, whatever their wire
+# type or dont_touch says. Here every net but the changed ones becomes a special net whose shapes
+# are special wires, which the router treats as fixed. This runs from the patched DEF in a
+# session of its own, because the same on a database read from .odb crashed the router.
+patched_def = os.environ["METAL_PATCHED_DEF"]
+changed_json = os.environ["METAL_SPARES"]
+routed_def = os.environ["METAL_ROUTED_DEF"]
+threads = os.environ["NUM_CORES"]
+
+tech = Tech()
+for lef in [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split() + os.environ.get("ADDITIONAL_LEFS", "").split():
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(patched_def)
+block = design.getBlock()
+changed = set(json.load(open(changed_json))["changed_nets"])
+
+
+def fail(message):
+    print(f"metal_1_2: {message}")
+    sys.exit(1)
+
+
+# Keep only a window around the changed nets' pins, since the router's iterations walk every
+# region of the die and took over a minute each on the whole block
+margin = int(float(os.environ.get("METAL_WINDOW_UM", "40")) * block.getDbUnitsPerMicron())
+xs, ys = [], []
+for name in changed:
+    net = block.findNet(name)
+    if net is None:
+        fail(f"changed net {name} is missing from the DEF")
+    for it in net.getITerms():
+        box = it.getInst().getBBox()
+        xs += [box.xMin(), box.xMax()]
+        ys += [box.yMin(), box.yMax()]
+window = odb.Rect(min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
+print(f"metal_1_2: routing window ({window.xMin() / 1000:.1f}, {window.yMin() / 1000:.1f}) to "
+      f"({window.xMax() / 1000:.1f}, {window.yMax() / 1000:.1f}) um")
+
+
+def outside(box):
+    return box.xMax() < window.xMin() or box.xMin() > window.xMax() or box.yMax() < window.yMin() or box.yMin() > window.yMax()
+
+
+# Hold every other net: its shapes inside the window become special wires
+start = time.time()
+held = 0
+shapes = 0
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
+for net in block.getNets():
+    name = net.getName()
+    if name in changed:
+        if net.getWire() is not None:
+            fail(f"changed net {name} still has a wire")
+        continue
+    if net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        swire = odb.dbSWire_create(net, "ROUTED")
+        walker = odb.dbWirePathItr()
+        walker.begin(wire)
+        while walker.getNextPath(path):
+            while walker.getNextShape(path_shape):
+                shape = path_shape.shape
+                box = shape.getBox()
+                if outside(box):
+                    continue
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    origin = via.getBBox()
+                    odb.dbSBox_create(swire, via, box.xMin() - origin.xMin(), box.yMin() - origin.yMin(), "NONE")
+                else:
+                    odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                shapes += 1
+        odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+
+# Drop the cells outside the window
+dropped = 0
+for inst in list(block.getInsts()):
+    if outside(inst.getBBox()):
+        odb.dbInst_destroy(inst)
+        dropped += 1
+print(f"metal_1_2: {held} nets held as special wiring ({shapes} shapes in the window), {dropped} cells "
+      f"outside the window dropped, in {time.time() - start:.0f} s")
+
+
+# Run a command, and stop on its error, which evalTclString only prints
+def tcl(command):
+    print(f"metal_1_2: {command}")
+    if design.evalTclString(f"catch {{{command}}} ::metal_message") != "0":
+        fail(f"{command.split()[0]} failed: {design.evalTclString('set ::metal_message')}")
+    return design.evalTclString("set ::metal_message")
+
+
+# Route the changed nets on the flow's lowest signal layers, so that the masks above stay as they are
+tcl(f"set_thread_count {threads}")
+bottom = os.environ["MIN_ROUTING_LAYER"]
+top = os.environ["METAL_TOP_LAYER"]
+end_iteration = os.environ.get("METAL_ROUTE_ITERATIONS", "64")
+report = os.path.join(os.path.dirname(os.path.abspath(routed_def)), "metal_1_2_route_drc.rpt")
+tcl(f"set_routing_layers -signal {bottom}-{top}")
+tcl("global_route -allow_congestion -verbose")
+tcl(f"detailed_route -output_drc {report} -droute_end_iter {end_iteration} -verbose 1")
+
+# Antennas on the new wires, which only a change of layers can mend here
+violations = int(tcl("check_antennas"))
+print(f"metal_1_2: {violations} antenna violations on the changed nets")
+
+odb.write_def(block, routed_def)
