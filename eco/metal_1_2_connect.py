@@ -7,6 +7,9 @@ import sys
 import odb
 import openroad
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_routes  # noqa: E402
+
 # The patch, as the resynthesized RTL differs from release 1.1's: each spare's role, its cell in
 # the spare groups, its output net and its inputs. An input names a net of the start database, a
 # net that an earlier spare drives, or "tie_hi" of the spare's own group. Inputs that are not
@@ -22,7 +25,8 @@ import openroad
 #
 # register_not_id: register_index != 0, from address_sampled[5:2] (the flops' Q nets are
 # map_host_word[3:0]). The read multiplexer's next state for bits 0 and 1 is then forced to
-# the ID value 0x4D455202 whenever the index is 0.
+# the ID value 0x4D455202 whenever the index is 0. Bit 1 takes its 1 from eco_index_low_zero,
+# which is 1 whenever the index is 0, so that no spare input joins a tie net.
 PATCH = [
     # role                   cell      output                    inputs                                         anchor
     ("restart_nand",         "nand2",  "eco_restart_n",          {"A": "_0905_", "B": "_0902_"},                "u_sc_input.start_pending$_DFF_PN0_"),
@@ -35,7 +39,7 @@ PATCH = [
     ("index_high_nor",       "nor2",   "eco_index_high_zero",    {"A": "map_host_word\\[2\\]", "B": "map_host_word\\[3\\]"}, "u_register_file.register_value_q\\[0\\]$_SDFF_PN0_"),
     ("not_id_nand",          "nand2",  "eco_register_not_id",    {"A": "eco_index_low_zero", "B": "eco_index_high_zero"}, "u_register_file.register_value_q\\[0\\]$_SDFF_PN0_"),
     ("id_bit0_mux",          "mux2",   "eco_register_value_next0", {"S": "eco_register_not_id", "A1": "_0232_"},  "_3111_"),
-    ("id_bit1_mux",          "mux2",   "eco_register_value_next1", {"S": "eco_register_not_id", "A0": "tie_hi", "A1": "_0231_"}, "_3102_"),
+    ("id_bit1_mux",          "mux2",   "eco_register_value_next1", {"S": "eco_register_not_id", "A0": "eco_index_low_zero", "A1": "_0231_"}, "_3102_"),
 ]
 
 # Loads that move to a spare's output: the next-state inputs of the ID bits, and every functional
@@ -161,9 +165,53 @@ for inst in block.getInsts():
     groups.setdefault(stem, {})["_".join(parts[3:])] = inst
 print(f"metal_1_2: {len(groups)} spare groups in the start database")
 
-# Choose the spares, nearest first to each role's anchor
+# Find the spare pins that other nets' wires cover on Metal1 or Metal2. Release 1.1's router
+# passed over the open spares freely, and a changed net cannot reach a pin under a wire that
+# stays where it is (the first trial left a short at a spare flop's Q under another net).
+COVER_LAYERS = ("Metal1", "Metal2")
+BIN = 10000
+pin_bins = {}
+for stem, slots in groups.items():
+    for inst in slots.values():
+        for it in inst.getITerms():
+            if it.getSigType() in ("POWER", "GROUND"):
+                continue
+            box = it.getBBox()
+            pin_box = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            for bx in range(box.xMin() // BIN, box.xMax() // BIN + 1):
+                for by in range(box.yMin() // BIN, box.yMax() // BIN + 1):
+                    pin_bins.setdefault((bx, by), []).append((pin_box, inst.getName(), it))
+covered = set()
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.isSpecial():
+        continue
+    walker = odb.dbWirePathItr()
+    walker.begin(wire)
+    while walker.getNextPath(path):
+        while walker.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                continue
+            if shape.getTechLayer().getName() not in COVER_LAYERS:
+                continue
+            box = shape.getBox()
+            for bx in range(box.xMin() // BIN, box.xMax() // BIN + 1):
+                for by in range(box.yMin() // BIN, box.yMax() // BIN + 1):
+                    for pin_box, name, it in pin_bins.get((bx, by), []):
+                        if it.getNet() is not None and it.getNet().getName() == net.getName():
+                            continue
+                        if (box.xMin() < pin_box[2] and box.xMax() > pin_box[0]
+                                and box.yMin() < pin_box[3] and box.yMax() > pin_box[1]):
+                            covered.add((name, it.getMTerm().getName()))
+print(f"metal_1_2: {len(covered)} spare pins lie under other nets' Metal1 or Metal2 wires")
+
+# Choose the spares, nearest first to each role's anchor, among those whose pins are clear
 used = {}
 changed = set()
+ties = {}
 new_nets = {}
 report = {"spares": [], "moves": [], "nets": []}
 for role, cell, output, inputs, anchor in PATCH:
@@ -173,6 +221,9 @@ for role, cell, output, inputs, anchor in PATCH:
         for slot in SPARE_SLOTS[cell]:
             inst = slots.get(slot)
             if inst is None or inst.getName() in used:
+                continue
+            pins = [OUTPUT_PIN[cell]] + list(inputs)
+            if any((inst.getName(), pin) in covered for pin in pins):
                 continue
             reach = distance(point, centre(inst))
             if choice is None or reach < choice[0]:
@@ -205,11 +256,8 @@ for role, cell, output, inputs, anchor in PATCH:
             fail(f"{inst.getName()}/{pin} is not on its group's tie")
         tie.setDoNotTouch(False)
         iterm.disconnect()
-        changed.add(tie.getName())
-        if signal == "tie_hi":
-            target = find_net(stem + "_hi")
-            target.setDoNotTouch(False)
-        elif signal in new_nets:
+        ties.setdefault(tie.getName(), []).append(iterm.getBBox())
+        if signal in new_nets:
             target = new_nets[signal]
         else:
             target = signal_net(signal) if signal.startswith("net:") else tap(signal_net(signal), centre(inst))
@@ -246,25 +294,36 @@ for name in sorted(changed):
     drivers = [it for it in net.getITerms() if it.isOutputSignal()]
     if len(drivers) != 1 and not net.getBTerms():
         fail(f"net {name} has {len(drivers)} drivers after the patch")
-    if len(loads(net)) > MAX_FANOUT and not name.startswith("spare_"):
+    if len(loads(net)) > MAX_FANOUT:
         fail(f"net {name} has {len(loads(net))} loads after the patch")
 
 # Keep the used spares and the tie nets untouchable again, as the later steps expect
 for name in used:
     find_inst(name).setDoNotTouch(True)
-for name in changed:
-    if name.startswith("spare_"):
-        find_net(name).setDoNotTouch(True)
+for name in ties:
+    find_net(name).setDoNotTouch(True)
 
-# Destroy the changed nets' wires, which the scratch session routes again
+# Destroy the changed nets' wires, which the scratch session routes again. A tie net keeps its
+# wire but for the paths that led only to the pins that left it.
 for name in sorted(changed):
     wire = find_net(name).getWire()
     if wire is not None:
         odb.dbWire_destroy(wire)
-
-report["changed_nets"] = sorted(changed)
-print(f"metal_1_2: {len(used)} spares used, {len(report['moves'])} loads moved, {len(changed)} nets to route")
-odb.write_db(db, out_odb)
 odb.write_def(block, out_def)
+entries = def_routes.read_nets(open(out_def).read(), set(ties))
+report["trimmed"] = {}
+for name, gone in sorted(ties.items()):
+    net = find_net(name)
+    pins = [("Metal1", b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in (it.getBBox() for it in net.getITerms())]
+    gone = [("Metal1", b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in gone]
+    keep = def_routes.kept_paths(entries[name], db.getTech(), block, pins, gone)
+    report["trimmed"][name] = keep
+    print(f"metal_1_2: {name}: {len(gone)} pins left it, {len(keep)} of {len(entries[name]['paths'])} wire paths stay")
+
+report["routed_nets"] = sorted(changed)
+report["changed_nets"] = sorted(changed | set(ties))
+print(f"metal_1_2: {len(used)} spares used, {len(report['moves'])} loads moved, {len(changed)} nets to route, "
+      f"{len(ties)} tie nets trimmed")
+odb.write_db(db, out_odb)
 with open(out_json, "w") as stream:
     json.dump(report, stream, indent=1)

@@ -3,11 +3,12 @@
 import json
 import os
 import sys
-import time
 
 import odb
-import openroad
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_routes  # noqa: E402
 
 # The router mends violations by moving other nets' wires, clock trunks too, whatever their wire
 # type or dont_touch says. Here every net but the changed ones becomes a special net whose shapes
@@ -24,7 +25,9 @@ for lef in [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split() + os.environ.
 design = Design(tech)
 design.readDef(patched_def)
 block = design.getBlock()
-changed = set(json.load(open(changed_json))["changed_nets"])
+report = json.load(open(changed_json))
+changed = set(report["routed_nets"])
+trimmed = {name: set(keep) for name, keep in report["trimmed"].items()}
 
 
 def fail(message):
@@ -32,11 +35,19 @@ def fail(message):
     sys.exit(1)
 
 
+# Run a command, and stop on its error, which evalTclString only prints
+def tcl(command):
+    print(f"metal_1_2: {command}")
+    if design.evalTclString(f"catch {{{command}}} ::metal_message") != "0":
+        fail(f"{command.split()[0]} failed: {design.evalTclString('set ::metal_message')}")
+    return design.evalTclString("set ::metal_message")
+
+
 # Keep only a window around the changed nets' pins, since the router's iterations walk every
 # region of the die and took over a minute each on the whole block
 margin = int(float(os.environ.get("METAL_WINDOW_UM", "40")) * block.getDbUnitsPerMicron())
 xs, ys = [], []
-for name in changed:
+for name in set(report["changed_nets"]):
     net = block.findNet(name)
     if net is None:
         fail(f"changed net {name} is missing from the DEF")
@@ -53,12 +64,20 @@ def outside(box):
     return box.xMax() < window.xMin() or box.xMin() > window.xMax() or box.yMax() < window.yMin() or box.yMin() > window.yMax()
 
 
-# Hold every other net: its shapes inside the window become special wires
-start = time.time()
+# Drop the cells outside the window
+dropped = 0
+for inst in list(block.getInsts()):
+    if outside(inst.getBBox()):
+        odb.dbInst_destroy(inst)
+        dropped += 1
+
+
+# Hold every other net: its shapes inside the window become special wires. The shapes come from
+# the DEF, since the database's path iterator leaves out the wires' patch rectangles.
+entries = def_routes.read_nets(open(patched_def).read())
+tech_db = block.getDb().getTech()
 held = 0
 shapes = 0
-path = odb.dbWirePath()
-path_shape = odb.dbWirePathShape()
 for net in block.getNets():
     name = net.getName()
     if name in changed:
@@ -69,51 +88,35 @@ for net in block.getNets():
         continue
     wire = net.getWire()
     if wire is not None:
+        entry = entries.get(name)
+        if entry is None:
+            fail(f"net {name} has a wire but no routing in the DEF")
+        keep = trimmed.get(name)
         swire = odb.dbSWire_create(net, "ROUTED")
-        walker = odb.dbWirePathItr()
-        walker.begin(wire)
-        while walker.getNextPath(path):
-            while walker.getNextShape(path_shape):
-                shape = path_shape.shape
-                box = shape.getBox()
-                if outside(box):
-                    continue
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    origin = via.getBBox()
-                    odb.dbSBox_create(swire, via, box.xMin() - origin.xMin(), box.yMin() - origin.yMin(), "NONE")
+        for index, path in enumerate(entry["paths"]):
+            if keep is not None and index not in keep:
+                continue
+            for shape in def_routes.path_shapes(path, tech_db, block, entry["rule"]):
+                if shape[0] == "box":
+                    if outside(odb.Rect(*shape[2:6])):
+                        continue
+                    odb.dbSBox_create(swire, shape[1], *shape[2:6], "NONE")
                 else:
-                    odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                    odb.dbSBox_create(swire, shape[1], shape[2], shape[3], "NONE")
                 shapes += 1
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
 
-# Drop the cells outside the window
-dropped = 0
-for inst in list(block.getInsts()):
-    if outside(inst.getBBox()):
-        odb.dbInst_destroy(inst)
-        dropped += 1
 print(f"metal_1_2: {held} nets held as special wiring ({shapes} shapes in the window), {dropped} cells "
-      f"outside the window dropped, in {time.time() - start:.0f} s")
+      f"outside the window dropped")
 
 
-# Run a command, and stop on its error, which evalTclString only prints
-def tcl(command):
-    print(f"metal_1_2: {command}")
-    if design.evalTclString(f"catch {{{command}}} ::metal_message") != "0":
-        fail(f"{command.split()[0]} failed: {design.evalTclString('set ::metal_message')}")
-    return design.evalTclString("set ::metal_message")
-
-
-# Route the changed nets on the flow's lowest signal layers, so that the masks above stay as they are
+# Route the changed nets on the lowest layers, so that the masks above stay as they are
 tcl(f"set_thread_count {threads}")
-bottom = os.environ["MIN_ROUTING_LAYER"]
-top = os.environ["METAL_TOP_LAYER"]
+tcl(f"set_routing_layers -signal {os.environ['METAL_BOTTOM_LAYER']}-{os.environ['METAL_TOP_LAYER']}")
 end_iteration = os.environ.get("METAL_ROUTE_ITERATIONS", "64")
 report = os.path.join(os.path.dirname(os.path.abspath(routed_def)), "metal_1_2_route_drc.rpt")
-tcl(f"set_routing_layers -signal {bottom}-{top}")
 tcl("global_route -allow_congestion -verbose")
 tcl(f"detailed_route -output_drc {report} -droute_end_iter {end_iteration} -verbose 1")
 

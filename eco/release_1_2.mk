@@ -53,7 +53,8 @@ $(RELEASE_DESIGN): design.json eco/release_design.py release-cases
 # The stage starts from release 1.1's database only, makes the connections on spare cells,
 # routes the changed nets with every other net held, splices their wiring in and writes the
 # database and GDS through the flow's own report and GDS steps.
-METAL_INPUTS   = eco/start_odb.sha256 eco/metal_1_2_connect.py eco/metal_1_2_route.py eco/metal_1_2_splice.py eco/release_1_2.mk
+METAL_INPUTS   = eco/start_odb.sha256 eco/metal_1_2_connect.py eco/metal_1_2_route.py eco/metal_1_2_splice.py eco/def_routes.py \
+                 eco/release_1_2.mk
 METAL_THREADS := 8
 
 metal-1.2: eco
@@ -79,10 +80,10 @@ metal-1.2: eco
 	        $(METAL_WORK)/patched.odb $(METAL_WORK)/patched.def $(METAL_RESULTS)/metal_1_2_spares.json \
 	        2>&1 | tee $(METAL_LOGS)/6_0_connect.log || exit 1; \
 	    $(ORFS) FLOW_VARIANT=metal_1_2 NUM_CORES=$(METAL_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/metal_1_2_route.py \
-	        RUN_LOG_NAME_STEM=6_0_route METAL_PATCHED_DEF=$(abspath $(METAL_WORK))/patched.def \
+	        RUN_LOG_NAME_STEM=6_0_route METAL_BOTTOM_LAYER=Metal1 METAL_TOP_LAYER=Metal3 METAL_PATCHED_DEF=$(abspath $(METAL_WORK))/patched.def \
 	        METAL_SPARES=$(abspath $(METAL_RESULTS))/metal_1_2_spares.json METAL_ROUTED_DEF=$(abspath $(METAL_WORK))/routed.def || exit 1; \
 	    openroad -exit -no_init -no_splash -threads 1 -python eco/metal_1_2_splice.py $(METAL_WORK)/patched.odb \
-	        $(METAL_RESULTS)/metal_1_2_spares.json $(METAL_WORK)/routed.def $(METAL_RESULTS)/6_1_fill.odb \
+	        $(METAL_WORK)/patched.def $(METAL_RESULTS)/metal_1_2_spares.json $(METAL_WORK)/routed.def $(METAL_RESULTS)/6_1_fill.odb \
 	        2>&1 | tee $(METAL_LOGS)/6_0_splice.log || exit 1; \
 	    cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc && \
 	    $(ORFS) FLOW_VARIANT=metal_1_2 do-6_report do-gds && \
