@@ -158,25 +158,18 @@ def touches(first, second):
             and first[2] <= second[4] and second[2] <= first[4])
 
 
-# Paths of a net that still reach one of its pins once some pins have left it
+# Paths of a net that land on the pins that stay, once some pins have left it: the access to each
+# pin that stays, with no path that touches a pin that left
 # pins: boxes ("Metal1", x0, y0, x1, y1) of the pins that stay; gone: the same for pins that left.
-def kept_paths(entry, tech, block, pins, gone):
-    boxes = [[box for shape in path_shapes(path, tech, block, entry["rule"]) for box in shape_boxes(shape)]
-             for path in entry["paths"]]
-    dropped = {index for index, path_boxes in enumerate(boxes)
-               if any(touches(box, pin) for box in path_boxes for pin in gone)}
-    reached = {index for index, path_boxes in enumerate(boxes)
-               if index not in dropped and any(touches(box, pin) for box in path_boxes for pin in pins)}
-    frontier = list(reached)
-    while frontier:
-        current = frontier.pop()
-        for index, path_boxes in enumerate(boxes):
-            if index in reached or index in dropped:
-                continue
-            if any(touches(box, other) for box in path_boxes for other in boxes[current]):
-                reached.add(index)
-                frontier.append(index)
-    return sorted(reached)
+def pin_paths(entry, tech, block, pins, gone):
+    kept = []
+    for index, path in enumerate(entry["paths"]):
+        boxes = [box for shape in path_shapes(path, tech, block, entry["rule"]) for box in shape_boxes(shape)]
+        if any(touches(box, pin) for box in boxes for pin in gone):
+            continue
+        if any(touches(box, pin) for box in boxes for pin in pins):
+            kept.append(index)
+    return kept
 
 
 # Encode the kept paths of an entry as the net's wire

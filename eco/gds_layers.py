@@ -22,31 +22,70 @@ def load(path):
     return layout, tops[0]
 
 
+start = time.time()
 before, before_top = load(before_path)
 after, after_top = load(after_path)
-print(f"gds_layers: {before_path} ({before_top.name}) against {after_path} ({after_top.name})", flush=True)
+print(f"gds_layers: {before_path} ({before_top.name}) against {after_path} ({after_top.name}), "
+      f"read in {time.time() - start:.0f} s", flush=True)
+if before.dbu != after.dbu:
+    print(f"gds_layers: database units differ ({before.dbu} and {after.dbu})")
+    sys.exit(1)
 
-# Compare every layer and datatype that either layout holds, flattened, by XOR
+
+# Placed cells of the top cell: (cell name, transformation)
+def placements(layout, top):
+    found = []
+    for instance in top.each_inst():
+        for element in range(max(instance.size(), 1)):
+            found.append((layout.cell(instance.cell_index).name, str(instance.cplx_trans), instance.size()))
+    return sorted(found)
+
+
+# Compare the placed cells, then every cell's own shapes and the top cell's wiring layer by layer,
+# without flattening: the cells are the kit's, and the change lies in the top cell's own shapes
+lines = []
+placed_same = placements(before, before_top) == placements(after, after_top)
+lines.append(f"placed cells {'same' if placed_same else 'differ'}")
+print(f"gds_layers: {lines[-1]}", flush=True)
+
 layers = sorted({(info.layer, info.datatype) for info in before.layer_infos()} |
                 {(info.layer, info.datatype) for info in after.layer_infos()})
-lines = []
+names = sorted({cell.name for cell in before.each_cell()} | {cell.name for cell in after.each_cell()})
 changed = 0
 for layer, datatype in layers:
-    start = time.time()
-    regions = []
-    for layout, top in ((before, before_top), (after, after_top)):
-        index = layout.find_layer(layer, datatype)
-        region = db.Region() if index is None else db.Region(top.begin_shapes_rec(index))
-        region.merge()
-        regions.append(region)
-    difference = regions[0] ^ regions[1]
-    area = difference.area() * before.dbu * before.dbu
-    status = "differs" if not difference.is_empty() else "same"
-    changed += status == "differs"
-    line = f"{layer}/{datatype} {status} {difference.count()} polygons {area:.4f} um2"
-    lines.append(line)
-    print(f"gds_layers: {line} ({time.time() - start:.0f} s)", flush=True)
+    before_index = before.find_layer(layer, datatype)
+    after_index = after.find_layer(layer, datatype)
+    differing_cells = []
+    top_difference = None
+    for name in names:
+        regions = []
+        for layout, index in ((before, before_index), (after, after_index)):
+            cell = layout.cell(name)
+            if cell is None or index is None:
+                regions.append(db.Region())
+            else:
+                regions.append(db.Region(cell.shapes(index)))
+        difference = regions[0] ^ regions[1]
+        if difference.is_empty():
+            continue
+        if name == before_top.name:
+            top_difference = difference
+        else:
+            differing_cells.append(name)
+    if top_difference is None and not differing_cells:
+        lines.append(f"{layer}/{datatype} same")
+        continue
+    changed += 1
+    text = f"{layer}/{datatype} differs"
+    if top_difference is not None:
+        area = top_difference.area() * before.dbu * before.dbu
+        text += f": top cell {top_difference.count()} polygons, {area:.4f} um2"
+    if differing_cells:
+        text += f"; cells {', '.join(differing_cells[:5])}" + (" and more" if len(differing_cells) > 5 else "")
+    lines.append(text)
+    print(f"gds_layers: {text}", flush=True)
 
 with open(report_path, "w") as stream:
     stream.write("\n".join(lines) + "\n")
-print(f"gds_layers: {changed} of {len(layers)} layers differ")
+print(f"gds_layers: {changed} of {len(layers)} layers differ, placed cells {'same' if placed_same else 'differ'}, "
+      f"{time.time() - start:.0f} s")

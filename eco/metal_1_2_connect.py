@@ -139,7 +139,8 @@ def signal_net(signal):
     return tree_root(net)
 
 
-# Pick the net of a signal's tree that has room for a load and lies nearest the spare
+# Pick the net of a signal's tree that has room for a load, lies near the spare and spans little,
+# since the whole net is routed again
 def tap(net, point):
     best = None
     for candidate in buffer_tree(net):
@@ -147,8 +148,9 @@ def tap(net, point):
             continue
         pins = [centre(it.getInst()) for it in candidate.getITerms()]
         reach = min(distance(point, pin) for pin in pins)
-        if best is None or reach < best[0]:
-            best = (reach, candidate)
+        span = max(x for x, _ in pins) - min(x for x, _ in pins) + max(y for _, y in pins) - min(y for _, y in pins)
+        if best is None or reach + span < best[0]:
+            best = (reach + span, candidate)
     if best is None:
         fail(f"every net of {net.getName()}'s tree has {MAX_FANOUT} loads")
     return best[1]
@@ -303,27 +305,34 @@ for name in used:
 for name in ties:
     find_net(name).setDoNotTouch(True)
 
-# Destroy the changed nets' wires, which the scratch session routes again. A tie net keeps its
-# wire but for the paths that led only to the pins that left it.
+# Destroy the changed nets' wires, which the scratch session routes again, tie nets too. The DEF
+# keeps the tie nets' old wires, and for each pin that stays on a tie net the paths that land on
+# it are listed, so that the scratch session can give a pin back its old access where the router
+# cannot reach it.
 for name in sorted(changed):
     wire = find_net(name).getWire()
     if wire is not None:
         odb.dbWire_destroy(wire)
 odb.write_def(block, out_def)
 entries = def_routes.read_nets(open(out_def).read(), set(ties))
-report["trimmed"] = {}
+report["tie_stubs"] = {}
 for name, gone in sorted(ties.items()):
     net = find_net(name)
-    pins = [("Metal1", b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in (it.getBBox() for it in net.getITerms())]
     gone = [("Metal1", b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in gone]
-    keep = def_routes.kept_paths(entries[name], db.getTech(), block, pins, gone)
-    report["trimmed"][name] = keep
-    print(f"metal_1_2: {name}: {len(gone)} pins left it, {len(keep)} of {len(entries[name]['paths'])} wire paths stay")
+    stubs = {}
+    for it in net.getITerms():
+        b = it.getBBox()
+        pin = [("Metal1", b.xMin(), b.yMin(), b.xMax(), b.yMax())]
+        stubs[f"{it.getInst().getName()}/{it.getMTerm().getName()}"] = {
+            "box": list(pin[0][1:]), "paths": def_routes.pin_paths(entries[name], db.getTech(), block, pin, gone)}
+    report["tie_stubs"][name] = stubs
+    print(f"metal_1_2: {name}: {len(gone)} pins left it, {len(stubs)} stay")
+    odb.dbWire_destroy(net.getWire())
 
-report["routed_nets"] = sorted(changed)
-report["changed_nets"] = sorted(changed | set(ties))
-print(f"metal_1_2: {len(used)} spares used, {len(report['moves'])} loads moved, {len(changed)} nets to route, "
-      f"{len(ties)} tie nets trimmed")
+report["routed_nets"] = sorted(changed | set(ties))
+report["changed_nets"] = report["routed_nets"]
+print(f"metal_1_2: {len(used)} spares used, {len(report['moves'])} loads moved, {len(changed)} nets to route besides the ties, "
+      f"{len(ties)} tie nets routed again")
 odb.write_db(db, out_odb)
 with open(out_json, "w") as stream:
     json.dump(report, stream, indent=1)

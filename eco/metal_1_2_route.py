@@ -2,6 +2,7 @@
 
 import json
 import os
+import re
 import sys
 
 import odb
@@ -27,7 +28,7 @@ design.readDef(patched_def)
 block = design.getBlock()
 report = json.load(open(changed_json))
 changed = set(report["routed_nets"])
-trimmed = {name: set(keep) for name, keep in report["trimmed"].items()}
+tie_stubs = report["tie_stubs"]
 
 
 def fail(message):
@@ -76,12 +77,13 @@ for inst in list(block.getInsts()):
 # the DEF, since the database's path iterator leaves out the wires' patch rectangles.
 entries = def_routes.read_nets(open(patched_def).read())
 tech_db = block.getDb().getTech()
+
 held = 0
 shapes = 0
 for net in block.getNets():
     name = net.getName()
     if name in changed:
-        if net.getWire() is not None:
+        if net.getWire() is not None and name not in tie_stubs:
             fail(f"changed net {name} still has a wire")
         continue
     if net.isSpecial():
@@ -91,11 +93,8 @@ for net in block.getNets():
         entry = entries.get(name)
         if entry is None:
             fail(f"net {name} has a wire but no routing in the DEF")
-        keep = trimmed.get(name)
         swire = odb.dbSWire_create(net, "ROUTED")
-        for index, path in enumerate(entry["paths"]):
-            if keep is not None and index not in keep:
-                continue
+        for path in entry["paths"]:
             for shape in def_routes.path_shapes(path, tech_db, block, entry["rule"]):
                 if shape[0] == "box":
                     if outside(odb.Rect(*shape[2:6])):
@@ -113,15 +112,56 @@ print(f"metal_1_2: {held} nets held as special wiring ({shapes} shapes in the wi
 
 
 # Route the changed nets on the lowest layers, so that the masks above stay as they are
+# A pass routes every changed net from nothing. Where a tie net's wire cannot reach a pin that
+# stays on it, the next pass gives that pin back the paths of the old wire that land on it.
 tcl(f"set_thread_count {threads}")
 tcl(f"set_routing_layers -signal {os.environ['METAL_BOTTOM_LAYER']}-{os.environ['METAL_TOP_LAYER']}")
 end_iteration = os.environ.get("METAL_ROUTE_ITERATIONS", "64")
-report = os.path.join(os.path.dirname(os.path.abspath(routed_def)), "metal_1_2_route_drc.rpt")
-tcl("global_route -allow_congestion -verbose")
-tcl(f"detailed_route -output_drc {report} -droute_end_iter {end_iteration} -verbose 1")
+report_file = os.path.join(os.path.dirname(os.path.abspath(routed_def)), "metal_1_2_route_drc.rpt")
+tie_entries = {name: entries[name] for name in tie_stubs}
+restored = {name: set() for name in tie_stubs}
+NEAR = 2000
+for attempt in range(1, 4):
+    for name in changed:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    for name, pins in restored.items():
+        paths = {index for pin in pins for index in tie_stubs[name][pin]["paths"]}
+        if paths:
+            def_routes.encode(block.findNet(name), tie_entries[name], tech_db, block, paths)
+    given = sum(len(pins) for pins in restored.values())
+    print(f"metal_1_2: pass {attempt}, {given} tie pins with their old access")
+    tcl("global_route -allow_congestion -verbose")
+    tcl(f"detailed_route -output_drc {report_file} -droute_end_iter {end_iteration} -verbose 1")
+
+    # Read the router's markers, and find the tie pins next to them
+    markers = re.findall(r"srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)",
+                         open(report_file).read())
+    print(f"metal_1_2: pass {attempt}: {len(markers)} router violations")
+    if not markers:
+        break
+    added = 0
+    for sources, *corners in markers:
+        x0, y0, x1, y1 = (round(float(value) * 1000) for value in corners)
+        for name in re.findall(r"net:(\S+)", sources):
+            for pin, stub in tie_stubs.get(name, {}).items():
+                box = stub["box"]
+                if pin in restored[name] or not stub["paths"]:
+                    continue
+                if box[0] - NEAR <= x1 and x0 <= box[2] + NEAR and box[1] - NEAR <= y1 and y0 <= box[3] + NEAR:
+                    restored[name].add(pin)
+                    added += 1
+                    print(f"metal_1_2:   {name}: {pin} gets its old access")
+    if not added:
+        break
+report["router_violations"] = len(markers)
+report["tie_pins_restored"] = {name: sorted(pins) for name, pins in restored.items() if pins}
 
 # Antennas on the new wires, which only a change of layers can mend here
 violations = int(tcl("check_antennas"))
 print(f"metal_1_2: {violations} antenna violations on the changed nets")
 
 odb.write_def(block, routed_def)
+with open(changed_json, "w") as stream:
+    json.dump(report, stream, indent=1)

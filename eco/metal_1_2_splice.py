@@ -10,7 +10,7 @@ import openroad
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import def_routes  # noqa: E402
 
-patched_odb, patched_def, spares_json, routed_def, out_odb = sys.argv[1:6]
+patched_odb, spares_json, routed_def, out_odb = sys.argv[1:5]
 db = openroad.get_db()
 odb.read_db(db, patched_odb)
 block = db.getChip().getBlock()
@@ -33,7 +33,6 @@ def find_net(name):
 
 try:
     routed = def_routes.read_nets(open(routed_def).read(), set(report["routed_nets"]))
-    original = def_routes.read_nets(open(patched_def).read(), set(report["trimmed"]))
 except def_routes.RouteError as error:
     fail(str(error))
 
@@ -50,17 +49,8 @@ for name in report["routed_nets"]:
     added += length
     print(f"metal_1_2: {name}: {length:.1f} um of new wire")
 
-# Cut each tie net's paths to the pins that left it
-removed = 0.0
-for name, keep in report["trimmed"].items():
-    net = find_net(name)
-    before = net.getWire().getLength() / dbu
-    odb.dbWire_destroy(net.getWire())
-    def_routes.encode(net, original[name], tech, block, set(keep))
-    after = net.getWire().getLength() / dbu
-    removed += before - after
-    print(f"metal_1_2: {name}: {len(original[name]['paths']) - len(keep)} paths cut, {before:.1f} to {after:.1f} um")
-
 print(f"metal_1_2: {len(report['routed_nets'])} nets routed with {added:.0f} um of wire, "
-      f"{len(report['trimmed'])} tie nets cut by {removed:.1f} um")
+      f"{len(report['tie_stubs'])} of them tie nets; {report['router_violations']} router violations left")
+if report["router_violations"]:
+    print("metal_1_2: the router left violations on the changed nets, which sign-off's rule decks will show")
 odb.write_db(db, out_odb)

@@ -16,7 +16,7 @@ METAL_CHECKS       := build/release_1_2_checks
 # Release 1.1's signed-off database, as its record gives it; the change is made on this one only
 START_ODB_SHA256   := $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' eco/start_odb.sha256)
 
-.PHONY: release-copy release-cases release-synth release-reference metal-1.2 signoff-1.2 own-checks-1.2
+.PHONY: release-copy release-cases release-synth release-reference metal-1.2 signoff-1.2 own-checks-1.2 spare-fault-1.2 gds-layers-1.2
 
 # Copy the project and apply the patch
 # tests/cases and build/ stay out of the copy: the copy regenerates its cases and builds its own.
@@ -83,7 +83,7 @@ metal-1.2: eco
 	        RUN_LOG_NAME_STEM=6_0_route METAL_BOTTOM_LAYER=Metal1 METAL_TOP_LAYER=Metal3 METAL_PATCHED_DEF=$(abspath $(METAL_WORK))/patched.def \
 	        METAL_SPARES=$(abspath $(METAL_RESULTS))/metal_1_2_spares.json METAL_ROUTED_DEF=$(abspath $(METAL_WORK))/routed.def || exit 1; \
 	    openroad -exit -no_init -no_splash -threads 1 -python eco/metal_1_2_splice.py $(METAL_WORK)/patched.odb \
-	        $(METAL_WORK)/patched.def $(METAL_RESULTS)/metal_1_2_spares.json $(METAL_WORK)/routed.def $(METAL_RESULTS)/6_1_fill.odb \
+	        $(METAL_RESULTS)/metal_1_2_spares.json $(METAL_WORK)/routed.def $(METAL_RESULTS)/6_1_fill.odb \
 	        2>&1 | tee $(METAL_LOGS)/6_0_splice.log || exit 1; \
 	    cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc && \
 	    $(ORFS) FLOW_VARIANT=metal_1_2 do-6_report do-gds && \
@@ -120,3 +120,9 @@ own-checks-1.2: metal-1.2 release-cases release-reference
 # The spare check on the change's database must still fail on a removed group and a floating input
 spare-fault-1.2: metal-1.2
 	tests/spare_fault/run.sh $(METAL_RESULTS)/6_final.odb $(METAL_CHECKS)/spare_fault $(METAL_RESULTS)/metal_1_2_spares.json
+
+# The GDS layers that the change re-makes: every layer of release 1.1's GDS and the change's,
+# compared by XOR, since a GDS header carries the time of writing
+gds-layers-1.2: metal-1.2
+	@mkdir -p $(METAL_CHECKS)
+	$(PYTHON_EXE) eco/gds_layers.py $(ECO_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds $(METAL_CHECKS)/gds_layers.txt

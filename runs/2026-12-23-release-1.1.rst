@@ -1,7 +1,10 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 5894e26. This record gives its release run, R22:
+Release 1.1 is commit 4805893, the first commit that carries this record and
+the ``runs/signoff.csv`` of R22. Its flow inputs equal those of 5894e26, where R22
+ran; 5894e26 itself still carries release 1.0's ``runs/signoff.csv``, so a rebuild
+of 5894e26 fails the record check. This record gives the release run, R22:
 ``make signoff SIGNOFF_FLAGS=--record``, ``signoff run
 signoff/mer_analyzer.toml --release`` and ``make views``, and the figures that
 the release asks for. Sign-off passed in both runs, so the block is

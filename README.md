@@ -18,7 +18,7 @@ for sky130 as a reference that must give bit-identical results.
 | Release | Commit | State | Record |
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off; superseded by 1.1 | `runs/2026-12-21-release-1.0.rst` |
-| 1.1 | 5894e26 | signed off: base layers ready for metal-only changes (spare cells, decap, +0.143 ns setup and +0.080 ns hold) | `runs/2026-12-23-release-1.1.rst`; the runs that led to it: `runs/2026-12-21-release-1.1-trial.rst`, `runs/2026-12-21-release-1.1-run.rst`, `runs/2026-12-22-release-1.1-eco.rst`, `runs/2026-12-22-release-1.1-rounds.rst`, `runs/2026-12-22-release-1.1-r21.rst` |
+| 1.1 | 4805893 | signed off: base layers ready for metal-only changes (spare cells, decap, +0.143 ns setup and +0.080 ns hold) | `runs/2026-12-23-release-1.1.rst`; the runs that led to it: `runs/2026-12-21-release-1.1-trial.rst`, `runs/2026-12-21-release-1.1-run.rst`, `runs/2026-12-22-release-1.1-eco.rst`, `runs/2026-12-22-release-1.1-rounds.rst`, `runs/2026-12-22-release-1.1-r21.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -27,7 +27,12 @@ every database up to `5_2_route.odb` hashed the same as in release 1.0's run.
 
 ## Release 1.1
 
-Release 1.1 is commit 5894e26, and the block is **signed off**. It changes
+Release 1.1 is commit 4805893, and the block is **signed off**. Its release run
+was made at 5894e26, whose flow inputs equal 4805893's, but 5894e26 still carries
+release 1.0's `runs/signoff.csv`: a clean rebuild of 5894e26 on 2026-12-23 hashed
+both databases as R22 and matched every figure, and still ended `SIGNOFF FAIL`
+on the record check alone. 4805893 is the first commit that carries release
+1.1's record. It changes
 the base layers once, so that later changes can be made in metal alone. The
 function, the ports, the outline, the macro places and every target of
 release 1.0 stay. What changed:
@@ -131,7 +136,8 @@ listed under Status.
 
 ## Targets and results
 
-The table gives release 1.1. "R22" is its release run at commit 5894e26
+The table gives release 1.1. "R22" is its release run at commit 5894e26, whose
+flow inputs equal those of the release commit 4805893
 (record `2026-12-23-release-1.1`), whose base databases R21 built from an
 empty `build/` at 22333ef, with the same flow inputs. Release 1.0's figures
 are in its record and in this file at 1b1b93f. Slacks are at the slow
@@ -139,41 +145,41 @@ corner (1.08 V, 125 C) with 5% OCV unless the row says otherwise.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | met: +0.143 ns (sign-off, routed and extracted); the routed database read -1.222 ns before the post-route ECO | R22, 5894e26 |
-| Margin for metal-only changes | setup at least +0.10 ns (slow corner), hold at least +0.05 ns (fast corner), both modes | met: setup +0.143 ns (func) and +2.793 ns (shift), hold +0.080 ns in both; sign-off's goals pass | R22, 5894e26 |
-| Placed timing | -0.49 ns at worst, placement parasitics | no negative slack (`report_wns` 0.00) on the last placed database, after the tree and repair on global-route wires (`make placed-timing-final`) | R22 on R21's database, 5894e26 |
+| Core clock | 102.4 MHz, 0.3 ns setup uncertainty | met: +0.143 ns (sign-off, routed and extracted); the routed database read -1.222 ns before the post-route ECO | R22, 4805893 |
+| Margin for metal-only changes | setup at least +0.10 ns (slow corner), hold at least +0.05 ns (fast corner), both modes | met: setup +0.143 ns (func) and +2.793 ns (shift), hold +0.080 ns in both; sign-off's goals pass | R22, 4805893 |
+| Placed timing | -0.49 ns at worst, placement parasitics | no negative slack (`report_wns` 0.00) on the last placed database, after the tree and repair on global-route wires (`make placed-timing-final`) | R22 on R21's database, 4805893 |
 | Setup at global route within 0.2 ns of routed | repair before routing predicts routing | not met: -0.217 ns on the global-route estimate after its repair (R20, the same database as R21's), -1.222 ns routed and extracted | R20 and R22 |
-| Hold | met at every corner | met: +0.080 ns (fast corner), +0.148 ns (typical), +0.260 ns (slow) | R22, 5894e26 |
-| APB clock | 50 MHz, asynchronous | met | R22, 5894e26 |
+| Hold | met at every corner | met: +0.080 ns (fast corner), +0.148 ns (typical), +0.260 ns (slow) | R22, 4805893 |
+| APB clock | 50 MHz, asynchronous | met | R22, 4805893 |
 | Lane count | planned 2, accepted 1 to 2, nearest 31,000 cells | LANES = 1 | first synthesis, 98aa73f |
-| Cells | planned 31,000; sign-off bound 93,000 | 63,508 logic cells (72,649 with buffers and ties), 6,460 registers; 79,896 placed cells and 1.172 mm2 of cell area after the ECO | R22, 5894e26 |
+| Cells | planned 31,000; sign-off bound 93,000 | 63,508 logic cells (72,649 with buffers and ties), 6,460 registers; 79,896 placed cells and 1.172 mm2 of cell area after the ECO | R22, 4805893 |
 | Input stall on the sustained run | 0 cycles | 0 | bench `test=workload`, R22 |
 | Symbol cycles | at most 2,048 | 2,048 | bench `test=workload`, R22 |
 | Summary latency | at most 13 cycles | 12 | bench `test=workload`, R22 |
 | Register transfer | at most 12 `apb_clk` cycles | 9 at the longest in the bench runs (release 1.0: 8) | bench, f495841 |
-| Utilization over the L | 52 +/- 2% at the start | 53.7% at the start without the spares, 54.0% with them; 56.9% on the database that sign-off judges | R22, 5894e26 |
+| Utilization over the L | 52 +/- 2% at the start | 53.7% at the start without the spares, 54.0% with them; 56.9% on the database that sign-off judges | R22, 4805893 |
 | Outline | 1.6:1, notch 40% x 45% at the north-east | die 3,550 x 2,220 um, notch of 1,420 x 999 um from (2,130, 1,221) | first synthesis, 98aa73f; kept at the freeze |
-| Die area | at most 7,881,000 um2 | 7,881,000 um2, `signoff` goals pass | R22, 5894e26 |
-| Electrical | Liberty's slew, capacitance and fanout | met at every corner in both modes | R22, 5894e26 |
-| Clock slew | 150 ps at register clock pins (typical) | met, 102.7 ps at worst | R22, 5894e26 |
-| Clock tree finished at the tree | no clock net repaired after routing | met: the ECO repaired no clock net and found none over its limit | R22, 5894e26 |
-| Spare cells | about 90 groups on a 200 um grid over the L | 84 groups of 15 cells (1,260), one in each tile with half its area free; the spare check passes 7 of 7 | R22, 5894e26 |
-| Decap | before detailed routing, kept by the ECO | 86,795 cells, 2.87 nF (typical), the same before and after the ECO; rule decks and LVS pass with it | R22, 5894e26 |
-| Post-route ECO | a small fraction of release 1.0's 643 cells | 251 cells in two repairing rounds, a third clean | R22, 5894e26 |
-| Routing | Metal1 to Metal5, no violation | 0 router violations; `signoff` routing and antenna pass | R22, 5894e26 |
-| Power at the operating point | over the sustained stream | 74.8 mW (typical): clock tree 34.8, registers 26.1, logic 10.0, SRAMs 3.9 | R22, 5894e26 |
-| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | 0.156% on VDD and 0.148% on VSS at 74.8 mW | R22, 5894e26 |
-| LVS | clean | passes | R22, 5894e26 |
-| DRC | clean, no waiver | the kit's main rule decks (590 rules) pass; the extra rules were not run on this layout (see Open) | R22, 5894e26 |
-| SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 17 of 17 clock pins, 0.403 to 0.463 ns | R22, 5894e26 |
-| Scan | 9 chains, no clock mixing, shift through every chain | 8 x 794 flops on `core_clk`, 95 on `apb_clk`, the 168 spare flops in none; shift simulation passes | R22, 5894e26 |
-| Four-state run | no unknown control output after reset | passes, 16 outputs | R22, 5894e26 |
-| IHP and sky130 bit-identical | identical sums and summaries on the sustained run | the released IHP netlist and the sky130 netlist agree on 48 beats (8 summaries) and 8,197 APB reads | R22, 5894e26 |
+| Die area | at most 7,881,000 um2 | 7,881,000 um2, `signoff` goals pass | R22, 4805893 |
+| Electrical | Liberty's slew, capacitance and fanout | met at every corner in both modes | R22, 4805893 |
+| Clock slew | 150 ps at register clock pins (typical) | met, 102.7 ps at worst | R22, 4805893 |
+| Clock tree finished at the tree | no clock net repaired after routing | met: the ECO repaired no clock net and found none over its limit | R22, 4805893 |
+| Spare cells | about 90 groups on a 200 um grid over the L | 84 groups of 15 cells (1,260), one in each tile with half its area free; the spare check passes 7 of 7 | R22, 4805893 |
+| Decap | before detailed routing, kept by the ECO | 86,795 cells, 2.87 nF (typical), the same before and after the ECO; rule decks and LVS pass with it | R22, 4805893 |
+| Post-route ECO | a small fraction of release 1.0's 643 cells | 251 cells in two repairing rounds, a third clean | R22, 4805893 |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; `signoff` routing and antenna pass | R22, 4805893 |
+| Power at the operating point | over the sustained stream | 74.8 mW (typical): clock tree 34.8, registers 26.1, logic 10.0, SRAMs 3.9 | R22, 4805893 |
+| Static IR drop | 3% per rail, fed where the chip's TopMetal2 straps cross | 0.156% on VDD and 0.148% on VSS at 74.8 mW | R22, 4805893 |
+| LVS | clean | passes | R22, 4805893 |
+| DRC | clean, no waiver | the kit's main rule decks (590 rules) pass; the extra rules were not run on this layout (see Open) | R22, 4805893 |
+| SRAM clock lead | 0.2 to 0.5 ns over the read-data capture flops | 17 of 17 clock pins, 0.403 to 0.463 ns | R22, 4805893 |
+| Scan | 9 chains, no clock mixing, shift through every chain | 8 x 794 flops on `core_clk`, 95 on `apb_clk`, the 168 spare flops in none; shift simulation passes | R22, 4805893 |
+| Four-state run | no unknown control output after reset | passes, 16 outputs | R22, 4805893 |
+| IHP and sky130 bit-identical | identical sums and summaries on the sustained run | the released IHP netlist and the sky130 netlist agree on 48 beats (8 summaries) and 8,197 APB reads | R22, 4805893 |
 | sky130 reference | synthesized at ss, 1.60 V, 100 C | 74,466 logic cells, WNS -1.546 ns, TNS -14.6 ns (no wires, SRAM typical view: estimate) | `make reference`, R22 |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | R22, 5894e26 |
-| Mutants | sign-off's bars | pass: 27 of 30 caught over all modules (2 proved equivalent, 1 set aside), 19 of 20 in control logic | R22, 5894e26 |
-| Hand-off views | every view read back by its consumer | read back; the handed-off netlist, SPEF and SDC time within 2.7 ps of sign-off in both modes at every corner | R22, 5894e26 |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks (`make signoff`) and 30 with the release bars (`--release`) | R22, 5894e26 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.5% of branches | R22, 4805893 |
+| Mutants | sign-off's bars | pass: 27 of 30 caught over all modules (2 proved equivalent, 1 set aside), 19 of 20 in control logic | R22, 4805893 |
+| Hand-off views | every view read back by its consumer | read back; the handed-off netlist, SPEF and SDC time within 2.7 ps of sign-off in both modes at every corner | R22, 4805893 |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks (`make signoff`) and 30 with the release bars (`--release`) | R22, 4805893 |
 
 ## Status
 
