@@ -142,45 +142,13 @@ def path_shapes(path, tech, block, rule):
     return shapes
 
 
-# Boxes of a shape on each layer it covers, for connectivity
-def shape_boxes(shape):
-    if shape[0] == "box":
-        return [(shape[1].getName(),) + tuple(shape[2:6])]
-    via, x, y = shape[1], shape[2], shape[3]
-    boxes = []
-    for box in via.getBoxes():
-        boxes.append((box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
-    return boxes
-
-
-def touches(first, second):
-    return (first[0] == second[0] and first[1] <= second[3] and second[1] <= first[3]
-            and first[2] <= second[4] and second[2] <= first[4])
-
-
-# Paths of a net that land on the pins that stay, once some pins have left it: the access to each
-# pin that stays, with no path that touches a pin that left
-# pins: boxes ("Metal1", x0, y0, x1, y1) of the pins that stay; gone: the same for pins that left.
-def pin_paths(entry, tech, block, pins, gone):
-    kept = []
-    for index, path in enumerate(entry["paths"]):
-        boxes = [box for shape in path_shapes(path, tech, block, entry["rule"]) for box in shape_boxes(shape)]
-        if any(touches(box, pin) for box in boxes for pin in gone):
-            continue
-        if any(touches(box, pin) for box in boxes for pin in pins):
-            kept.append(index)
-    return kept
-
-
-# Encode the kept paths of an entry as the net's wire
-def encode(net, entry, tech, block, keep=None):
+# Encode an entry's paths as the net's wire
+def encode(net, entry, tech, block):
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     points = 0
-    for index, path in enumerate(entry["paths"]):
-        if keep is not None and index not in keep:
-            continue
+    for path in entry["paths"]:
         layer = tech.findLayer(path["layer"])
         if layer is None:
             raise RouteError(f"unknown layer {path['layer']}")

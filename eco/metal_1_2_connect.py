@@ -7,9 +7,6 @@ import sys
 import odb
 import openroad
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import def_routes  # noqa: E402
-
 # The patch, as the resynthesized RTL differs from release 1.1's: each spare's role, its cell in
 # the spare groups, its output net and its inputs. An input names a net of the start database, a
 # net that an earlier spare drives, or "tie_hi" of the spare's own group. Inputs that are not
@@ -305,34 +302,18 @@ for name in used:
 for name in ties:
     find_net(name).setDoNotTouch(True)
 
-# Destroy the changed nets' wires, which the scratch session routes again, tie nets too. The DEF
-# keeps the tie nets' old wires, and for each pin that stays on a tie net the paths that land on
-# it are listed, so that the scratch session can give a pin back its old access where the router
-# cannot reach it.
-for name in sorted(changed):
+# Destroy the changed nets' wires, tie nets too, which the scratch session routes again
+for name in sorted(changed | set(ties)):
     wire = find_net(name).getWire()
     if wire is not None:
         odb.dbWire_destroy(wire)
-odb.write_def(block, out_def)
-entries = def_routes.read_nets(open(out_def).read(), set(ties))
-report["tie_stubs"] = {}
-for name, gone in sorted(ties.items()):
-    net = find_net(name)
-    gone = [("Metal1", b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in gone]
-    stubs = {}
-    for it in net.getITerms():
-        b = it.getBBox()
-        pin = [("Metal1", b.xMin(), b.yMin(), b.xMax(), b.yMax())]
-        stubs[f"{it.getInst().getName()}/{it.getMTerm().getName()}"] = {
-            "box": list(pin[0][1:]), "paths": def_routes.pin_paths(entries[name], db.getTech(), block, pin, gone)}
-    report["tie_stubs"][name] = stubs
-    print(f"metal_1_2: {name}: {len(gone)} pins left it, {len(stubs)} stay")
-    odb.dbWire_destroy(net.getWire())
 
 report["routed_nets"] = sorted(changed | set(ties))
+report["released"] = []
 report["changed_nets"] = report["routed_nets"]
 print(f"metal_1_2: {len(used)} spares used, {len(report['moves'])} loads moved, {len(changed)} nets to route besides the ties, "
       f"{len(ties)} tie nets routed again")
 odb.write_db(db, out_odb)
+odb.write_def(block, out_def)
 with open(out_json, "w") as stream:
     json.dump(report, stream, indent=1)

@@ -27,8 +27,8 @@ design = Design(tech)
 design.readDef(patched_def)
 block = design.getBlock()
 report = json.load(open(changed_json))
-changed = set(report["routed_nets"])
-tie_stubs = report["tie_stubs"]
+report["released"] = sorted(set(report["released"]) | set(report.get("release_next", [])))
+changed = set(report["routed_nets"]) | set(report["released"])
 
 
 def fail(message):
@@ -48,7 +48,7 @@ def tcl(command):
 # region of the die and took over a minute each on the whole block
 margin = int(float(os.environ.get("METAL_WINDOW_UM", "40")) * block.getDbUnitsPerMicron())
 xs, ys = [], []
-for name in set(report["changed_nets"]):
+for name in changed:
     net = block.findNet(name)
     if net is None:
         fail(f"changed net {name} is missing from the DEF")
@@ -83,8 +83,8 @@ shapes = 0
 for net in block.getNets():
     name = net.getName()
     if name in changed:
-        if net.getWire() is not None and name not in tie_stubs:
-            fail(f"changed net {name} still has a wire")
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
         continue
     if net.isSpecial():
         continue
@@ -112,56 +112,36 @@ print(f"metal_1_2: {held} nets held as special wiring ({shapes} shapes in the wi
 
 
 # Route the changed nets on the lowest layers, so that the masks above stay as they are
-# A pass routes every changed net from nothing. Where a tie net's wire cannot reach a pin that
-# stays on it, the next pass gives that pin back the paths of the old wire that land on it.
 tcl(f"set_thread_count {threads}")
 tcl(f"set_routing_layers -signal {os.environ['METAL_BOTTOM_LAYER']}-{os.environ['METAL_TOP_LAYER']}")
 end_iteration = os.environ.get("METAL_ROUTE_ITERATIONS", "64")
 report_file = os.path.join(os.path.dirname(os.path.abspath(routed_def)), "metal_1_2_route_drc.rpt")
-tie_entries = {name: entries[name] for name in tie_stubs}
-restored = {name: set() for name in tie_stubs}
-NEAR = 2000
-for attempt in range(1, 4):
-    for name in changed:
-        net = block.findNet(name)
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-    for name, pins in restored.items():
-        paths = {index for pin in pins for index in tie_stubs[name][pin]["paths"]}
-        if paths:
-            def_routes.encode(block.findNet(name), tie_entries[name], tech_db, block, paths)
-    given = sum(len(pins) for pins in restored.values())
-    print(f"metal_1_2: pass {attempt}, {given} tie pins with their old access")
-    tcl("global_route -allow_congestion -verbose")
-    tcl(f"detailed_route -output_drc {report_file} -droute_end_iter {end_iteration} -verbose 1")
-
-    # Read the router's markers, and find the tie pins next to them
-    markers = re.findall(r"srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)",
-                         open(report_file).read())
-    print(f"metal_1_2: pass {attempt}: {len(markers)} router violations")
-    if not markers:
-        break
-    added = 0
-    for sources, *corners in markers:
-        x0, y0, x1, y1 = (round(float(value) * 1000) for value in corners)
-        for name in re.findall(r"net:(\S+)", sources):
-            for pin, stub in tie_stubs.get(name, {}).items():
-                box = stub["box"]
-                if pin in restored[name] or not stub["paths"]:
-                    continue
-                if box[0] - NEAR <= x1 and x0 <= box[2] + NEAR and box[1] - NEAR <= y1 and y0 <= box[3] + NEAR:
-                    restored[name].add(pin)
-                    added += 1
-                    print(f"metal_1_2:   {name}: {pin} gets its old access")
-    if not added:
-        break
-report["router_violations"] = len(markers)
-report["tie_pins_restored"] = {name: sorted(pins) for name, pins in restored.items() if pins}
+tcl("global_route -allow_congestion -verbose")
+tcl(f"detailed_route -output_drc {report_file} -droute_end_iter {end_iteration} -verbose 1")
 
 # Antennas on the new wires, which only a change of layers can mend here
-violations = int(tcl("check_antennas"))
-print(f"metal_1_2: {violations} antenna violations on the changed nets")
-
+antennas = int(tcl("check_antennas"))
+print(f"metal_1_2: {antennas} antenna violations on the changed nets")
 odb.write_def(block, routed_def)
+
+# Read the router's markers. A held signal net in one of them is released for the next pass: the
+# router picks its own access point on a pin, and on release 1.1's database two tie pins had
+# theirs next to a held neighbour's wire end, whatever access the old wire had used. Clock and
+# supply nets are never released.
+markers = re.findall(r"srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)",
+                     open(report_file).read())
+print(f"metal_1_2: {len(markers)} router violations, {len(report['released'])} neighbours released before this pass")
+release = set()
+for sources, x0, y0, x1, y1, layer in markers:
+    names = re.findall(r"net:(\S+)", sources)
+    print(f"metal_1_2:   {layer} ({x0}, {y0}) to ({x1}, {y1}): {', '.join(names)}")
+    free = [name for name in names if name not in changed and block.findNet(name) is not None
+            and block.findNet(name).getSigType() == "SIGNAL"]
+    release.update(free)
+report["router_violations"] = len(markers)
+report["antenna_violations"] = antennas
+report["release_next"] = sorted(release)
 with open(changed_json, "w") as stream:
     json.dump(report, stream, indent=1)
+if markers and release:
+    print(f"metal_1_2: release {', '.join(sorted(release))} and route again")

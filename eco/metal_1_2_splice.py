@@ -32,14 +32,17 @@ def find_net(name):
 
 
 try:
-    routed = def_routes.read_nets(open(routed_def).read(), set(report["routed_nets"]))
+    nets = report["routed_nets"] + report["released"]
+    routed = def_routes.read_nets(open(routed_def).read(), set(nets))
 except def_routes.RouteError as error:
     fail(str(error))
 
 # Give each routed net the wire that the scratch session found
 added = 0.0
-for name in report["routed_nets"]:
+for name in nets:
     net = find_net(name)
+    if name in report["released"]:
+        odb.dbWire_destroy(net.getWire())
     if net.getWire() is not None:
         fail(f"net {name} already has a wire in the patched database")
     if name not in routed or not routed[name]["paths"]:
@@ -47,10 +50,11 @@ for name in report["routed_nets"]:
     def_routes.encode(net, routed[name], tech, block)
     length = net.getWire().getLength() / dbu
     added += length
-    print(f"metal_1_2: {name}: {length:.1f} um of new wire")
+    print(f"metal_1_2: {name}: {length:.1f} um of wire")
 
-print(f"metal_1_2: {len(report['routed_nets'])} nets routed with {added:.0f} um of wire, "
-      f"{len(report['tie_stubs'])} of them tie nets; {report['router_violations']} router violations left")
-if report["router_violations"]:
+print(f"metal_1_2: {len(report['routed_nets'])} changed nets and {len(report['released'])} released neighbours "
+      f"({', '.join(report['released']) or 'none'}) routed with {added:.0f} um of wire; "
+      f"{report['router_violations']} router violations and {report['antenna_violations']} antenna violations left")
+if report["router_violations"] or report["antenna_violations"]:
     print("metal_1_2: the router left violations on the changed nets, which sign-off's rule decks will show")
 odb.write_db(db, out_odb)

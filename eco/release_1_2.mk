@@ -52,7 +52,8 @@ $(RELEASE_DESIGN): design.json eco/release_design.py release-cases
 # The change in metal, in the flow variant metal_1_2
 # The stage starts from release 1.1's database only, makes the connections on spare cells,
 # routes the changed nets with every other net held, splices their wiring in and writes the
-# database and GDS through the flow's own report and GDS steps.
+# database and GDS through the flow's own report and GDS steps. A routing pass that leaves a
+# violation against a held signal net releases that net for the next one, three passes at most.
 METAL_INPUTS   = eco/start_odb.sha256 eco/metal_1_2_connect.py eco/metal_1_2_route.py eco/metal_1_2_splice.py eco/def_routes.py \
                  eco/release_1_2.mk
 METAL_THREADS := 8
@@ -79,9 +80,14 @@ metal-1.2: eco
 	    openroad -exit -no_init -no_splash -threads 1 -python eco/metal_1_2_connect.py $(METAL_WORK)/start.odb \
 	        $(METAL_WORK)/patched.odb $(METAL_WORK)/patched.def $(METAL_RESULTS)/metal_1_2_spares.json \
 	        2>&1 | tee $(METAL_LOGS)/6_0_connect.log || exit 1; \
-	    $(ORFS) FLOW_VARIANT=metal_1_2 NUM_CORES=$(METAL_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/metal_1_2_route.py \
-	        RUN_LOG_NAME_STEM=6_0_route METAL_BOTTOM_LAYER=Metal1 METAL_TOP_LAYER=Metal3 METAL_PATCHED_DEF=$(abspath $(METAL_WORK))/patched.def \
-	        METAL_SPARES=$(abspath $(METAL_RESULTS))/metal_1_2_spares.json METAL_ROUTED_DEF=$(abspath $(METAL_WORK))/routed.def || exit 1; \
+	    for pass in 1 2 3; do \
+	        $(ORFS) FLOW_VARIANT=metal_1_2 NUM_CORES=$(METAL_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/metal_1_2_route.py \
+	            RUN_LOG_NAME_STEM=6_0_route_pass$$pass METAL_BOTTOM_LAYER=Metal1 METAL_TOP_LAYER=Metal3 \
+	            METAL_PATCHED_DEF=$(abspath $(METAL_WORK))/patched.def METAL_SPARES=$(abspath $(METAL_RESULTS))/metal_1_2_spares.json \
+	            METAL_ROUTED_DEF=$(abspath $(METAL_WORK))/routed.def || exit 1; \
+	        $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); sys.exit(0 if r["router_violations"] and r["release_next"] else 1)' \
+	            $(METAL_RESULTS)/metal_1_2_spares.json || break; \
+	    done; \
 	    openroad -exit -no_init -no_splash -threads 1 -python eco/metal_1_2_splice.py $(METAL_WORK)/patched.odb \
 	        $(METAL_RESULTS)/metal_1_2_spares.json $(METAL_WORK)/routed.def $(METAL_RESULTS)/6_1_fill.odb \
 	        2>&1 | tee $(METAL_LOGS)/6_0_splice.log || exit 1; \
