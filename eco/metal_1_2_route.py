@@ -114,7 +114,7 @@ print(f"metal_1_2: {held} nets held as special wiring ({shapes} shapes in the wi
 # Route the changed nets on the lowest layers, so that the masks above stay as they are
 tcl(f"set_thread_count {threads}")
 tcl(f"set_routing_layers -signal {os.environ['METAL_BOTTOM_LAYER']}-{os.environ['METAL_TOP_LAYER']}")
-end_iteration = os.environ.get("METAL_ROUTE_ITERATIONS", "64")
+end_iteration = os.environ.get("METAL_ROUTE_ITERATIONS", "20")
 report_file = os.path.join(os.path.dirname(os.path.abspath(routed_def)), "metal_1_2_route_drc.rpt")
 tcl("global_route -allow_congestion -verbose")
 tcl(f"detailed_route -output_drc {report_file} -droute_end_iter {end_iteration} -verbose 1")

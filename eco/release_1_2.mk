@@ -56,7 +56,7 @@ $(RELEASE_DESIGN): design.json eco/release_design.py release-cases
 # violation against a held signal net releases that net for the next one, three passes at most.
 METAL_INPUTS   = eco/start_odb.sha256 eco/metal_1_2_connect.py eco/metal_1_2_route.py eco/metal_1_2_splice.py eco/def_routes.py \
                  eco/release_1_2.mk
-METAL_THREADS := 8
+METAL_THREADS := 12
 
 metal-1.2: eco
 	@mkdir -p $(FLOW_STAMPS)
