@@ -293,3 +293,23 @@ produce the figure.
      - 0
      - 0 router violations; rule decks and LVS pass
      - 1.172
+   * - `release 1.2, run R23 <2026-12-23-release-1.2-trial.rst>`_
+     - 4805893, fresh clone, empty ``build/``
+     - release 1.1's base to the routed GDS, bit for bit R20's; the ECO
+       stopped in its first round
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - `release 1.2, trial T <2026-12-23-release-1.2-trial.rst>`_
+     - the change's scripts on R22's database (release 1.1)
+     - spares rewired (11 cells), changed nets routed with every other net
+       held; 2 router violations left at two tie pins; no sign-off
+     - -
+     - -
+     - -
+     - 0
+     - 2 router violations
+     - -

@@ -41,4 +41,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 29

@@ -1,0 +1,218 @@
+Release 1.2: first runs of the change in metal
+==============================================
+
+Release 1.2 clears ``DROP_COUNT`` where a measurement starts and reads
+``ID`` 0x4D455202, made in metal on release 1.1's database. This record gives
+the runs of its first day: the base build from an empty ``build/`` (R23), and
+trial T of the change on release 1.1's own database from R22. Release 1.2 is
+**not signed off**: the change's sign-off has not run yet.
+
+R23: release 1.1's base from an empty folder
+--------------------------------------------
+
+``make eco`` in a fresh clone of 4805893, with ``build/`` a new empty folder
+under ``/var/cache``, at the pinned 8 threads (12 for the ECO), from 07:36 UTC.
+Every base database up to the routed GDS hashed as in R20 and R21
+(``1_2_yosys.v`` abab7292..., ``3_3_place_gp.odb`` a060ce58...,
+``3_place.odb`` c9694bf0..., ``6_final.odb`` 4415ae8710fbf465...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - synthesis
+     - 505
+   * - floorplan
+     - 87
+   * - placement and legalization
+     - 127 and 569
+   * - clock tree
+     - 894
+   * - routing
+     - 10,895
+   * - final and GDS
+     - 796 and 22
+
+The ECO's first round had run 33 minutes when it was stopped at 12:05 UTC, to
+free the cores for trial T before the day's landing. The folder keeps the base
+stages with their stamps, so the release run starts again at the ECO.
+
+Why the start is registered
+---------------------------
+
+The plan ORs ``symbol_begins & restart`` into the drop counters' clear,
+registered once if the path needs it. On release 1.1's database with sign-off's
+slow-corner extraction and the 5% derate, ``symbol_begins`` arrives at 7.66 ns
+after the edge (from ``sc_tvalid`` through ``_2430_``), and the clear takes
+4.73 ns from the clear's flop output (3.32 ns) to ``point_drops[0]/D`` (8.05
+ns), through the counters' saturating adders. A clear taken at once would
+arrive near 12.9 ns against 11.99 ns required, about 0.9 ns short. The start is
+therefore registered in a spare flop, and the counters clear one edge after
+the edge at which ``SYMBOL_COUNT`` restarts (``doc/interface.rst``, Drop
+counts).
+
+The patch and its testbench
+---------------------------
+
+``eco/release_1_2.patch`` changes ``rtl/sc_input.sv`` (the registered flag),
+``rtl/mer_analyzer.sv`` (the OR into the clear), ``rtl/register_file.sv`` (the
+ID), the model and its tests, and the testbench. ``make release-synth``
+resynthesizes the patched copy with the flow's synthesis (746 s); the new
+register is ``u_sc_input.measurement_begins$_DFF_PN0_``.
+
+Lines of the locked testbench that the patch changes (none is removed; 229
+lines are inserted in ``tb/mer_analyzer_tb.sv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Locked line
+     - Change
+     - Reason
+   * - ``tb/mer_analyzer_tb.sv`` 25, ``ID_VALUE = 32'h4D45_5201``
+     - 0x4D455202
+     - release 1.2's identifier
+   * - ``tb/mer_analyzer_tb.sv`` 35, first entry of the reset values,
+       ``32'h4D45_5201``
+     - ``ID_VALUE``
+     - the reset value of ``ID`` is the identifier, taken from one constant
+   * - ``tb/four_state_tb.sv`` 17, ``ID_VALUE = 32'h4D45_5201``
+     - 0x4D455202
+     - release 1.2's identifier
+
+The inserted checks run in the ``apb`` run: the ``ID`` value, drops before a
+start and zero at the new measurement's first beat, drops counted after it,
+six restarts with the first beat at edges 5, 6, 7, 10, 11 and 12 after the
+previous symbol's last beat (a point drop counts at edge 6 and a summary drop
+at edge 11, so both sides of the clearing edge are taken), a start written
+with a stop, a stop then a start, a start then a stop, a start with
+``res_tready`` low, and a start with the point count saturated. The
+``backpressure`` run's own drop accounting keeps the counts that a start
+clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench (``scripts/run_bench.sh``)
+   * - the change, registered
+     - 12 of 12 pass (28 s of runs)
+   * - release 1.1
+     - ``registers``, ``apb`` and ``core_reset`` fail on the ``ID`` read
+   * - release 1.1 with only the new ``ID``
+     - ``apb`` fails: ``expected 0x00000000, received 0x00030002`` at the first
+       symbol after ``MEASURE_START``
+   * - the change with the clear taken at once
+     - ``apb`` fails at the restart on edge 6 (``expected 0x00000001,
+       received 0x00010001``)
+
+``signoff run signoff/mer_analyzer_1_2.toml --only lock,design,bench`` from the
+project's root, with the copy's design description: lock 2 of 2, design 14 of
+14, bench 16 of 16 (figures as release 1.1's: stall 0, symbol 2,048 cycles,
+summary latency 12). Coverage, mutants, gate-level simulation and equivalence
+were not run today.
+
+Only the point half is saturated by the bench (16,400 symbols cut short after
+four beats). Saturating the summary half would take about 140 million cycles,
+beyond the bench's time. The two-lane build was not run with the new checks.
+
+Trial T: the change on release 1.1's database
+---------------------------------------------
+
+T used R22's folder, whose ``eco/6_final.odb`` hashes 97a515c549265768...,
+release 1.1's record. ``eco/metal_1_2_connect.py`` chose 11 spares in five
+groups, nearest to each role's anchor among spares whose pins no other net's
+Metal1 or Metal2 wire covers (727 of the spare pins are covered):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Spare
+     - Inputs
+   * - ``restart_nand``
+     - ``spare_3_3_nand2_0``
+     - ``_0905_`` (start request), ``_0902_`` (no stop request)
+   * - ``begins_inv``
+     - ``spare_3_3_inv_0``
+     - ``symbol_begins`` (tap ``net5497``)
+   * - ``begins_nor``
+     - ``spare_3_3_nor2_0``
+     - the two above
+   * - ``begins_flop``
+     - ``spare_3_3_flop_0``
+     - D, and ``RESET_B`` from the core reset tree (``net6237``)
+   * - ``clear_nor``, ``clear_inv``
+     - ``spare_3_4_nor2_1``, ``spare_4_3_inv_0``
+     - ``drop_count_clear``, the flop
+   * - ``index_low_nor``, ``index_high_nor``, ``not_id_nand``
+     - ``spare_3_4_nor2_0``, ``spare_3_2_nor2_0``, ``spare_3_3_nand2_1``
+     - ``map_host_word[3:0]`` (``address_sampled[5:2]``)
+   * - ``id_bit0_mux``, ``id_bit1_mux``
+     - ``spare_2_3_mux2``, ``spare_3_4_mux2``
+     - the read multiplexer's next state of bits 0 and 1
+
+Six loads move: the D inputs of ``register_value_q[1:0]`` and four functional
+loads of the clear (``fanout7839`` and three gates), while the clear's scan
+path to ``u_register_file.direct_q/SCD`` stays on the command flop. That makes
+23 changed nets and 6 tie nets that lose pins. The spare check with
+``--used`` passes 8 of 8 on the patched database (before routing).
+
+The changed nets are routed in a scratch session from the DEF, with every
+other net held as special wiring. The router did not finish clean in any
+attempt so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Violations
+     - Finding
+   * - whole die held, Metal2 to Metal5, no patch rectangles held
+     - 132, then 5 from the 7th iteration, about 80 s an iteration
+     - too slow; a window around the change cut an iteration to about 20 s
+   * - window, Metal2 to Metal3 / Metal4
+     - 7 / 5, standing
+     - a spare flop's ``Q`` lies under another net's Metal2 wire
+   * - window, Metal1 to Metal3
+     - 4
+     - the flop's ``Q``, and two tie pins
+   * - access points found before holding
+     - 202,664 at the first iteration
+     - abandoned
+   * - patch rectangles held, tie wires kept less the pins that left
+     - 233, then 60 at the 10th iteration
+     - the kept tie wire blocks the pins that left it
+   * - spares with covered pins passed over, tie nets routed again
+     - 2 at the 30th iteration
+     - tie cell ``spare_3_3_tielo/L_LO`` against held ``_1321_``, and
+       ``spare_4_3_xor2/B`` against held ``sp_offset[4]`` (Metal2)
+   * - the same, the old access of those tie pins given back
+     - 4, at the same places
+     - the router still takes its own access point next to the held wire end
+
+The held wiring now comes from the DEF's paths: the database's path iterator
+leaves out the wires' patch rectangles (134,324 of them), and for all 77,708
+routed nets the segments and vias derived from the DEF equal the database's.
+
+The stage now routes in passes: a pass that leaves a violation against a held
+signal net releases that net for the next pass (clock and supply nets are
+never released), at most three passes of 20 iterations. Its first full run on
+release 1.1's database was started at 12:14 UTC and had not ended when the day
+was landed; it was stopped. So release 1.2 has no routed database yet, no GDS
+layer list and no sign-off figure.
+
+Not run or open
+---------------
+
+- The change's stage to the end, its sign-off (equivalence with the
+  resynthesized RTL, the frozen table and goals, gate-level simulation,
+  coverage, mutants, timing), the own checks on its database and the GDS
+  layers that it re-makes.
+- The extra DRC rules on release 1.2's GDS.
+- Release 1.1's ECO in R23's folder, and the release run of release 1.2.
+- If releasing the two neighbours is what the router needs, the change
+  reroutes 31 nets, not the 29 that it names, and the frozen goal on
+  ``nets_rerouted`` must name them. That departs from holding every other
+  net and is to be weighed against another choice of spares.
