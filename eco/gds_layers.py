@@ -2,6 +2,7 @@
 
 import sys
 import time
+from collections import Counter
 
 import klayout.db as db
 
@@ -43,10 +44,26 @@ def placements(layout, top):
 
 # Compare the placed cells, then every cell's own shapes and the top cell's wiring layer by layer,
 # without flattening: the cells are the kit's, and the change lies in the top cell's own shapes
+# Placed cells that only one layout has, such as the via cells of changed wires, count on the
+# layers that those cells draw on
 lines = []
-placed_same = placements(before, before_top) == placements(after, after_top)
-lines.append(f"placed cells {'same' if placed_same else 'differ'}")
+before_placed = Counter(placements(before, before_top))
+after_placed = Counter(placements(after, after_top))
+moved = (before_placed - after_placed) + (after_placed - before_placed)
+placed_same = not moved
+lines.append(f"placed cells {'same' if placed_same else 'differ'}: {sum(moved.values())} placements in one layout only")
 print(f"gds_layers: {lines[-1]}", flush=True)
+moved_on_layer = Counter()
+for (name, _, _), count in moved.items():
+    for layout in (before, after):
+        cell = layout.cell(name)
+        if cell is None:
+            continue
+        for index in layout.layer_indexes():
+            if not cell.shapes(index).is_empty():
+                info = layout.get_info(index)
+                moved_on_layer[(info.layer, info.datatype)] += count
+        break
 
 layers = sorted({(info.layer, info.datatype) for info in before.layer_infos()} |
                 {(info.layer, info.datatype) for info in after.layer_infos()})
@@ -72,7 +89,8 @@ for layer, datatype in layers:
             top_difference = difference
         else:
             differing_cells.append(name)
-    if top_difference is None and not differing_cells:
+    placed = moved_on_layer[(layer, datatype)]
+    if top_difference is None and not differing_cells and not placed:
         lines.append(f"{layer}/{datatype} same")
         continue
     changed += 1
@@ -80,6 +98,8 @@ for layer, datatype in layers:
     if top_difference is not None:
         area = top_difference.area() * before.dbu * before.dbu
         text += f": top cell {top_difference.count()} polygons, {area:.4f} um2"
+    if placed:
+        text += f"; {placed} placed cells drawn on it in one layout only"
     if differing_cells:
         text += f"; cells {', '.join(differing_cells[:5])}" + (" and more" if len(differing_cells) > 5 else "")
     lines.append(text)

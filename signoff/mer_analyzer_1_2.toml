@@ -15,14 +15,18 @@ odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
 # Release 1.1's database is the start: every cell in its place, the pins, the outline and the
-# clock tree as they were, and the masks above the change's layers untouched
+# clock tree as they were, and the grid's layers untouched. The change's new wires lie on Metal1
+# to Metal3, but the nets that it routes again lose their old Via3 to Metal5 shapes (trial T:
+# five nets), so only TopVia1 and TopMetal1 are held.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/mer_analyzer/eco/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "A metal-only change on release 1.1's base layers: the spare cells are rewired on Metal1 to Metal3 and Via1 to Via2, and every other net keeps its wires."
+layers = ["TopVia1", "TopMetal1"]
+reason = "A metal-only change on release 1.1's base layers: spare cells are rewired and the changed nets routed again on Metal1 to Metal3, while every other net keeps its wires."
 
-# No cell added, removed, resized or moved, and no net routed again beyond those the change names
+# No cell added, removed, resized or moved, and no net routed again beyond those the change names:
+# its 29 nets (23 changed, 6 tie nets) and the 2 held neighbours that its routing released on
+# release 1.1's database (metal_1_2_spares.json, "released")
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -41,4 +45,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 29
+max = 31

@@ -52,11 +52,17 @@ change lives in `eco/`:
   copy, the frozen table and goals of 0 on added, removed, resized and moved
   cells. `make signoff` signs off release 1.1 and then the change.
 
-What ran (record `2026-12-23-release-1.2-trial`): the bench passes all twelve
-runs on the changed RTL, and sign-off's lock, design and bench checks pass
-with the change's configuration. Routed on release 1.1's database, the change
-still leaves two router violations, at two tie pins next to held neighbours'
-wires. The change's sign-off has not run.
+What ran (record `2026-12-23-release-1.2-trial`, trial T on release 1.1's
+database, commit 9de01f0 for the stage): the bench passes all twelve runs on
+the changed RTL, and sign-off's lock, design and bench checks pass with the
+change's configuration. The stage rewired 11 spares in five groups and routed
+29 nets, plus two held neighbours that its first pass released, with no router
+or antenna violation. On that database sign-off reads setup +0.143 ns and hold
++0.080 ns, as on release 1.1; its frozen check finds no cell added, removed,
+resized or moved and the base layers, pins, outline and clock tree unchanged,
+with 31 nets rerouted; the spare check passes 8 of 8. Nine masks change
+(Metal1 to Metal5 and Via1 to Via4), because the nets routed again lose their
+old upper-layer shapes. The change's whole sign-off has not run.
 
 ## Release 1.1
 
@@ -311,14 +317,13 @@ Open:
   shows it. That is reasoning over the RTL, not a proof, and no test can
   catch them (records `2026-12-20-third-full-pass` and
   `2026-12-23-release-1.1`).
-- Release 1.2 (see Release 1.2): the routing of the change leaves two router
-  violations on release 1.1's database. A pass that releases the held
-  neighbour in a violation is written and was not run to its end; it would
-  reroute two nets more than the change names. Not yet run: the change's
-  stage to its GDS, its sign-off, the own checks on its database, the list of
-  GDS layers that it re-makes, the extra DRC rules on its GDS and the release
-  run. Coverage, mutants, gate-level simulation and equivalence of the change
-  have not run.
+- Release 1.2 (see Release 1.2) is not signed off. Not yet run: the change's
+  whole sign-off (equivalence, gate-level simulation, coverage, mutants,
+  decks, LVS, power, record), the own checks on its database other than the
+  spare check, the extra DRC rules on its GDS and the release run from an
+  empty folder. Its routing released two held neighbours and routes existing
+  nets again from nothing, so it departs from holding every other net and
+  re-makes nine masks where its new wires use Metal1 to Metal3.
 - Release 1.1's ECO has not been run in the folder of R23, which rebuilt the
   base from empty up to the routed GDS (bit for bit R20's) on 2026-12-23.
 
