@@ -218,6 +218,11 @@ project's script:
 
    * - Check
      - Result
+   * - ``equiv`` against the resynthesized changed RTL
+     - pass, 6 of 6 in 59 s: 6,448 of 6,448 registers' next states, clocks
+       and resets, 101 of 101 outputs and 2,814 macro inputs proved equal, so
+       the rewiring is the RTL's change (the spare flop matched
+       ``u_sc_input.measurement_begins``)
    * - ``parasitics,slack``
      - pass, 39 of 39: setup +0.14309 ns, hold +0.080425 ns, equal to release
        1.1's (the worst paths lie elsewhere)
@@ -228,8 +233,14 @@ project's script:
        unchanged; Via3, Metal4, Via4 and Metal5 changed, because five rerouted
        nets (``_0231_``, ``map_host_word[2]``, ``net5497``, ``net7837``,
        ``sp_offset[4]``) lose their old shapes there
+   * - ``frozen`` with the configuration's present bounds
+     - pass, 7 of 7 (TopVia1 and TopMetal1 held, 31 nets allowed)
    * - spare check with ``--used``
      - 8 of 8: 11 used spares in five groups, 1,081 free
+   * - scan shift (``make own-checks-1.2``)
+     - 9 chains pass (8 x 794 on ``core_clk``, 95 on ``apb_clk``), 183 s
+   * - four-state run with the patched ``tb/four_state_tb.sv``
+     - pass, 16 checks clean, 79 s
    * - ``eco/gds_layers.py`` against release 1.1's GDS
      - 9 of 34 layers differ: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,
        Via4 and Metal5 (GDS 8, 19, 10, 29, 30, 49, 50, 66, 67); TopVia1,
@@ -239,17 +250,21 @@ project's script:
 So the change re-makes nine masks, not the three that its new wires use,
 because it routes existing nets again from nothing. The configuration now
 holds only TopVia1 and TopMetal1 and allows 31 rerouted nets (the change's
-29 and the two released neighbours); neither change has been run through
-sign-off yet. The earlier frozen run used the draft's bounds (Via3 to Metal5
-held, 28 nets) and failed on them.
+29 and the two released neighbours). The first frozen run used the draft's
+bounds (Via3 to Metal5 held, 28 nets) and failed on them; the second, with the
+present bounds, passed.
 
 Not run or open
 ---------------
 
-- The change's whole sign-off (equivalence with the resynthesized RTL, the
-  rtl check, gate-level simulation, coverage, mutants, the decks and LVS,
-  power, the record), the own checks on its database other than the spare
-  check, the extra DRC rules on its GDS and the release run.
+- The change's whole sign-off in one run (the rtl check, gate-level
+  simulation, coverage, mutants, the decks and LVS, power, the record). A run
+  of ``rtl,gatesim`` had not ended at the landing and was stopped.
+- The own checks on the change's database other than the spare check, the
+  scan shift and the four-state run: the comparison with the sky130 netlist
+  of the changed RTL (stopped at the landing), the SRAM clock leads and the
+  floorplan check.
+- The extra DRC rules on the change's GDS, and the release run.
 - Release 1.1's ECO in R23's folder.
 - The routing releases two held neighbours and routes existing nets again
   from nothing, so it departs from holding every other net and changes six
