@@ -241,6 +241,15 @@ project's script:
      - 9 chains pass (8 x 794 on ``core_clk``, 95 on ``apb_clk``), 183 s
    * - four-state run with the patched ``tb/four_state_tb.sv``
      - pass, 16 checks clean, 79 s
+   * - ``rtl,gatesim``
+     - pass: rtl 7 of 7 against the changed RTL (69 of 22,406 points, in the
+       derotator, rest on 20,000 random cycles, as the tool notes), gatesim 24
+       of 24 (the twelve runs with the new cases on the resynthesized and the
+       metal netlist)
+   * - IHP metal netlist against the sky130 netlist of the changed RTL
+     - pass: 48 result beats (8 summaries) and 8,197 APB reads, 0 differ
+   * - SRAM clock leads, floorplan check
+     - 17 of 17 pins lead by 0.418 to 0.456 ns; 28 of 28
    * - ``eco/gds_layers.py`` against release 1.1's GDS
      - 9 of 34 layers differ: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4,
        Via4 and Metal5 (GDS 8, 19, 10, 29, 30, 49, 50, 66, 67); TopVia1,
@@ -257,14 +266,11 @@ present bounds, passed.
 Not run or open
 ---------------
 
-- The change's whole sign-off in one run (the rtl check, gate-level
-  simulation, coverage, mutants, the decks and LVS, power, the record). A run
-  of ``rtl,gatesim`` had not ended at the landing and was stopped.
-- The own checks on the change's database other than the spare check, the
-  scan shift and the four-state run: the comparison with the sky130 netlist
-  of the changed RTL (stopped at the landing), the SRAM clock leads and the
-  floorplan check.
-- The extra DRC rules on the change's GDS, and the release run.
+- The change's whole sign-off in one run, with coverage, mutants, the decks,
+  LVS, power and the record, and ``--release``. Equivalence, rtl, gatesim,
+  frozen and timing ran each in a run of its own.
+- The extra DRC rules on the change's GDS, ``make views`` for its database,
+  and the release run.
 - Release 1.1's ECO in R23's folder.
 - The routing releases two held neighbours and routes existing nets again
   from nothing, so it departs from holding every other net and changes six

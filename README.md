@@ -62,8 +62,11 @@ netlist equal to the resynthesized RTL (6,448 registers). On that database
 sign-off reads setup +0.143 ns and hold
 +0.080 ns, as on release 1.1; its frozen check finds no cell added, removed,
 resized or moved and the base layers, pins, outline and clock tree unchanged,
-with 31 nets rerouted; the spare check passes 8 of 8, and the scan shift
-through the nine chains and the four-state run pass. Nine masks change
+with 31 nets rerouted; the spare check passes 8 of 8, and every own check
+passes: the scan shift through the nine chains, the four-state run, the
+comparison with the sky130 netlist of the changed RTL (48 beats, 8,197 APB
+reads), the SRAM clock leads and the floorplan check. Sign-off's rtl and
+gate-level simulation checks pass with the new cases. Nine masks change
 (Metal1 to Metal5 and Via1 to Via4), because the nets routed again lose their
 old upper-layer shapes. The change's whole sign-off has not run.
 
@@ -321,11 +324,10 @@ Open:
   catch them (records `2026-12-20-third-full-pass` and
   `2026-12-23-release-1.1`).
 - Release 1.2 (see Release 1.2) is not signed off. Not yet run: the change's
-  whole sign-off in one run (gate-level simulation, coverage, mutants,
-  decks, LVS, power, record; equivalence, timing and frozen ran alone), the
-  comparison with the sky130 netlist of the changed RTL, the SRAM clock
-  leads and the floorplan check on its database, the extra DRC rules on its
-  GDS and the release run from an empty folder. Its routing released two held neighbours and routes existing
+  whole sign-off in one run (coverage, mutants, decks, LVS, power, record;
+  equivalence, rtl, gatesim, timing and frozen ran each alone), `--release`,
+  the views, the extra DRC rules on its GDS and the release run from an
+  empty folder. Its routing released two held neighbours and routes existing
   nets again from nothing, so it departs from holding every other net and
   re-makes nine masks where its new wires use Metal1 to Metal3.
 - Release 1.1's ECO has not been run in the folder of R23, which rebuilt the
