@@ -110,8 +110,8 @@ clears.
 ``signoff run signoff/mer_analyzer_1_2.toml --only lock,design,bench`` from the
 project's root, with the copy's design description: lock 2 of 2, design 14 of
 14, bench 16 of 16 (figures as release 1.1's: stall 0, symbol 2,048 cycles,
-summary latency 12). Coverage, mutants, gate-level simulation and equivalence
-were not run today.
+summary latency 12). Coverage and mutants
+were not run today; gate-level simulation is in trial T below.
 
 Only the point half is saturated by the bench (16,400 symbols cut short after
 four beats). Saturating the summary half would take about 140 million cycles,
