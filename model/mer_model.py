@@ -4,7 +4,7 @@ import math
 
 WINDOW_SIZE = 4096
 MAP_SIZE = 8192
-ID_VALUE = 0x4D455201
+ID_VALUE = 0x4D455202
 PLC_PREAMBLE = 0xB5E319A64C7DF028
 
 REG_ID = 0x0000
@@ -282,6 +282,8 @@ class MerModel:
         self.symbol_number = 0
         self.symbol_count = 0
         self.symbols_since_reset = 0
+        self.summary_drops = 0
+        self.point_drops = 0
 
         self.locked = False
         self.next_c = 0
@@ -358,6 +360,8 @@ class MerModel:
         elif register == REG_COMMAND:
             if strobe & 1:
                 self._command(data & 0xF)
+        elif register == REG_DROP_COUNT:
+            self.summary_drops = self.point_drops = 0
         elif register not in (REG_ID, REG_STATUS, REG_SYMBOL_COUNT, REG_DROP_COUNT, REG_PHASE):
             return False
         return True
@@ -429,6 +433,8 @@ class MerModel:
             return self.symbol_count & 0xFFFF
         if register == REG_PHASE:
             return self.last_phase & 0xFFFF | (self.applied_phase & 0xFFFF) << 16
+        if register == REG_DROP_COUNT:
+            return self.summary_drops | self.point_drops << 16
         return 0
 
     def register_values(self):
@@ -447,6 +453,15 @@ class MerModel:
     def take_records(self):
         records, self.records = self.records, []
         return records
+
+    def drop(self, summaries=0, points=0):
+        """Count records lost on a stalled result stream, which the model does not time.
+
+        Drops count in the measurement that runs at the call. That is also the rule for a
+        record lost after a measurement start whose symbol began before it.
+        """
+        self.summary_drops = min(self.summary_drops + summaries, 0xFFFF)
+        self.point_drops = min(self.point_drops + points, 0xFFFF)
 
     # Subcarrier stream
 
@@ -494,6 +509,7 @@ class MerModel:
             self.symbol_number = 0
             self.symbol_count = 0
             self.first_visit = [True, True]
+            self.summary_drops = self.point_drops = 0
         self.pending_start = self.pending_stop = False
 
         # Take the registers

@@ -6,8 +6,8 @@ import pytest
 
 from channel import Channel, constellation, symbol_beats
 from mer_model import (COEF_BASE, PILOT_SIGNS, PROFILES, REG_COEF_INIT_VALUE, REG_COMMAND, REG_CONTROL,
-                       REG_PHASE, REG_PLC_START, REG_SP_OFFSET, REG_STATUS, SUM_BASE, SWEEP_SYMBOLS,
-                       MerModel, ModelError, clamp, cordic_angle, cordic_cos_sin, derotate, equalize,
+                       REG_DROP_COUNT, REG_ID, REG_PHASE, REG_PLC_START, REG_SP_OFFSET, REG_STATUS,
+                       REG_SYMBOL_COUNT, SUM_BASE, SWEEP_SYMBOLS, MerModel, ModelError, clamp, cordic_angle, cordic_cos_sin, derotate, equalize,
                        interpolate, lfsr_outputs, newton_update, own_pilot_symbol, slice_point,
                        unpack_coefficient, wrap)
 
@@ -236,6 +236,108 @@ def test_model_refuses_timing_dependent_outcomes():
     model.apb_write(REG_CONTROL, 0)
     with pytest.raises(ModelError, match="APB timing"):
         model.stream(symbol_beats(*channel.symbol(entries), 10))
+
+
+
+# Identifier and drop counts
+
+def test_id_value():
+    assert MerModel(2).apb_read(REG_ID) == (0x4D455202, False)
+
+
+def measuring_model(start=True):
+    """Return a model with a loaded map and initialized coefficients, and a sender of one symbol."""
+    model = MerModel(2)
+    entries = small_map()
+    channel = Channel(seed=13)
+    load(model, entries)
+    model.apb_write(REG_COEF_INIT_VALUE, 0x4000)
+    model.apb_write(REG_COMMAND, 4)
+    model.wait(1100)
+    if start:
+        model.apb_write(REG_COMMAND, 1)
+
+    def send(first_beat_only=False):
+        beats = symbol_beats(*channel.symbol(entries), 92)
+        model.stream(beats[:1] if first_beat_only else beats)
+        if first_beat_only:
+            return beats[1:]
+        model.wait(256)
+        return []
+
+    return model, send
+
+
+def drop_fields(model):
+    value = model.register_value(REG_DROP_COUNT)
+    return value & 0xFFFF, value >> 16
+
+
+def status_measuring(model):
+    return model.apb_read(REG_STATUS)[0] >> 2 & 1
+
+
+def test_drop_counts_saturate_and_clear_on_write():
+    model, _ = measuring_model()
+    model.drop(summaries=3, points=70000)
+    assert drop_fields(model) == (3, 0xFFFF)
+    model.drop(summaries=0xFFFF)
+    assert drop_fields(model) == (0xFFFF, 0xFFFF)
+    model.apb_write(REG_DROP_COUNT, 0, strobe=0)
+    assert drop_fields(model) == (0, 0)
+
+
+def test_drop_counts_clear_at_the_first_measured_beat():
+    model, send = measuring_model()
+    send()
+    model.drop(summaries=2, points=5)
+    model.apb_write(REG_COMMAND, 1)
+    assert model.apb_read(REG_DROP_COUNT)[0] == 2 | 5 << 16
+
+    # Clear with the first beat of the next symbol, then count from zero
+    rest = send(first_beat_only=True)
+    assert drop_fields(model) == (0, 0)
+    assert model.register_value(REG_SYMBOL_COUNT) == 1
+    model.drop(summaries=1)
+    model.stream(rest)
+    model.wait(256)
+    model.drop(points=4)
+    assert drop_fields(model) == (1, 4)
+
+
+def test_saturated_drop_counts_clear_at_a_start():
+    model, send = measuring_model()
+    send()
+    model.drop(summaries=0x10000, points=0x10000)
+    model.apb_write(REG_COMMAND, 1)
+    send()
+    assert drop_fields(model) == (0, 0)
+
+
+@pytest.mark.parametrize("commands", [[3], [2, 1], [1, 2]], ids=["together", "stop_then_start", "start_then_stop"])
+def test_start_beaten_by_a_stop_clears_nothing(commands):
+    model, send = measuring_model()
+    send()
+    model.drop(summaries=2, points=7)
+    for bits in commands:
+        model.apb_write(REG_COMMAND, bits)
+    send()
+    assert drop_fields(model) == (2, 7)
+    assert status_measuring(model) == 0
+    assert model.apb_read(REG_SYMBOL_COUNT)[0] == 1
+
+
+def test_stop_keeps_drop_counts():
+    model, send = measuring_model()
+    send()
+    model.drop(points=9)
+    model.apb_write(REG_COMMAND, 2)
+    send()
+    model.apb_write(REG_COMMAND, 1)
+    assert drop_fields(model) == (0, 9)
+    send()
+    assert drop_fields(model) == (0, 0)
+    assert status_measuring(model) == 1
 
 
 # Acquisition rules

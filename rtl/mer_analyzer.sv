@@ -106,6 +106,8 @@ module mer_analyzer #(
   logic        measure_stop;
   logic        plc_relock;
   logic        drop_count_clear;
+  logic        measurement_begins;
+  logic        drop_clear;
   logic        coef_init_active;
   logic [9:0]  coef_init_address;
   logic [31:0] coef_init_data;
@@ -246,6 +248,7 @@ module mer_analyzer #(
     .symbol_context       (symbol_context),
     .measuring            (measuring),
     .symbol_count         (symbol_count),
+    .measurement_begins   (measurement_begins),
     .sweep_active         (sweep_active),
     .sweep_index          (sweep_index),
     .pilot_cycle          (pilot_cycle)
@@ -608,6 +611,9 @@ module mer_analyzer #(
     .summary_beat1     (summary_beat1)
   );
 
+  // Clear the drop counters on a write to DROP_COUNT and at the start of each measurement
+  assign drop_clear = drop_count_clear | measurement_begins;
+
   result_stream u_result_stream (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
@@ -620,7 +626,7 @@ module mer_analyzer #(
     .res_tready       (res_tready),
     .res_tdata        (res_tdata),
     .res_tlast        (res_tlast),
-    .drop_count_clear (drop_count_clear),
+    .drop_count_clear (drop_clear),
     .summary_drops    (summary_drops),
     .point_drops      (point_drops)
   );

@@ -68,7 +68,7 @@ module register_file (
   input  logic [31:0] table_host_read_data [2]
 );
 
-  localparam logic [31:0] BLOCK_ID        = 32'h4D45_5201;
+  localparam logic [31:0] BLOCK_ID        = 32'h4D45_5202;
   localparam logic [31:0] COEF_INIT_RESET = 32'h0000_1000;
 
   localparam logic [3:0] REG_ID              = 4'd0;

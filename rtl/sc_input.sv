@@ -37,6 +37,7 @@ module sc_input #(
 
   output logic                     measuring,
   output logic [15:0]              symbol_count,
+  output logic                     measurement_begins,
   output logic                     sweep_active,
   output logic [7:0]               sweep_index,
   output logic [6:0]               pilot_cycle
@@ -158,6 +159,17 @@ module sc_input #(
   assign start_request = measure_start | start_pending;
   assign stop_request  = measure_stop | stop_pending;
   assign restart       = start_request & ~stop_request;
+
+  // Mark the start of a measurement for the drop counters
+  // Registered, because the counters' clear takes most of a cycle to reach them: the counters
+  // clear at the edge after the one at which SYMBOL_COUNT restarts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measurement_begins <= 1'b0;
+    end else begin
+      measurement_begins <= symbol_begins & restart;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
