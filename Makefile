@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/mer_analyzer.toml
 export TMPDIR := /tmp
 
 .PHONY: ci help bench bench-sky130 lanes2 reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
-        signoff-1.1 own-checks four-state four-state-fault scan-shift scan-fault compare-netlists compare-fault check-spares spare-fault \
+        own-checks four-state four-state-fault scan-shift scan-fault compare-netlists compare-fault check-spares spare-fault \
         sram-clock-lead power-sources views pin-table pin-table-fault pictures clean
 
 help:
@@ -19,15 +19,13 @@ help:
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
 	@echo "make signoff-ci     signoff lock, design, bench and mutants"
 	@echo "make signoff-early  signoff --early on the placed database"
-	@echo "make signoff        sign-off of release 1.1's database and of release 1.2's change on it, with the own checks"
-	@echo "make metal-1.2      release 1.2's change in metal on release 1.1's database"
+	@echo "make signoff        sign-off of the routed database after the ECO, with the own checks"
 	@echo "make own-checks     scan shift, four-state run, netlist comparison, floorplan and spare checks"
 	@echo "make pin-table      pin-order and clock-cell tables of the integration notes"
 	@echo "make pictures       the routed GDS's wires, and the placement with the spare groups, in build/pictures"
 
 include model/model.mk
 include flow/flow.mk
-include eco/release_1_2.mk
 
 # Bench
 bench:
@@ -45,7 +43,7 @@ reference:
 	scripts/run_reference.sh
 
 # CI: sign-off of the sources and bench, and the flow through global placement
-# The sign-off of the sources runs beside the flow, which holds 8 threads
+# The sign-off of the sources runs beside the flow, which holds 12 threads at its few parallel steps
 ci:
 	$(MAKE) -j 2 signoff-ci place
 	$(MAKE) check-floorplan
@@ -63,17 +61,10 @@ power-sources: eco
 	openroad -exit -no_init -no_splash -python scripts/power_sources.py $(SIGNED_RESULTS)/6_final.odb build/power_sources.toml
 	diff signoff/mer_analyzer.power.toml build/power_sources.toml
 
-# The whole sign-off: release 1.1's database, then the change of release 1.2 on it (eco/release_1_2.mk)
-# Release 1.1's sign-off runs beside the project's own checks, which run even when sign-off is open
+# The whole sign-off, beside the project's own checks, which run even when sign-off is open
 # and whose log is printed after it (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv).
 # The own checks are mostly single-threaded simulations, so they take about a core beside sign-off.
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
-	exit $$status
-
-signoff-1.1: eco power-sources
+signoff: eco power-sources
 	@mkdir -p build/signoff
 	$(MAKE) own-checks > build/signoff/own-checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D results=$(SIGNED_RESULTS) --out build/signoff/full; status=$$?; \

@@ -1,4 +1,4 @@
-# Release 1.2: a functional change in metal on release 1.1's database
+# Release 1.2: a functional change in metal on release 1.1's database (runs at commit a0550b3, outside the build)
 
 # The patched copy of the project, where the cases are regenerated and the changed RTL is synthesized
 RELEASE_COPY       := build/release_1_2

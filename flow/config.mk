@@ -7,7 +7,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR     := $(PROJECT_ROOT)/flow
 
 # Threads for every stage, pinned so that runs repeat
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # ---------------------------------------------------------------------------
 # Sources and constraints

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 FLOW_WORK     ?= build/flow
 RTL_FILE_LIST ?= rtl/files_ihp.f
-FLOW_THREADS  := 8
+FLOW_THREADS  := 12
 
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/mer_analyzer/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
