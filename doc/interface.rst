@@ -165,7 +165,7 @@ interleave.
    * - 55
      - parity served (one lane), 0 with two lanes
    * - 56
-     - PLC locked
+     - PLC locked at the symbol's first beat
    * - 59:57
      - 0
    * - 63:60
@@ -209,7 +209,8 @@ interleave.
 
 A symbol is measured when its first beat arrives while a measurement runs. A
 measured symbol gives one summary record when its window's last beat has been
-accepted, and one point record for each selected subcarrier inside the window.
+accepted, and one point record for each selected subcarrier inside the window
+(with one lane, for those of the parity served in that symbol).
 With ``res_tready`` held at 1, beat 1 of the summary is transferred exactly 12
 cycles after the window's last beat is accepted. Point records of a symbol come
 in ascending subcarrier order and ahead of its summary, except that a summary
@@ -242,14 +243,15 @@ ignore writes.
      - 0 ``UPSTREAM``, 1 ``FFT_8K``, 2 ``WINDOW``, 3 ``PLC_ENABLE``, 6:4 ``SMOOTH_SHIFT``
    * - 0x0008
      - ``COMMAND``
-     - WO
+     - WO, reads 0
      - 0
      - 0 ``MEASURE_START``, 1 ``MEASURE_STOP``, 2 ``COEF_INIT``, 3 ``PLC_RELOCK``
    * - 0x000C
      - ``STATUS``
      - RO
      - 0
-     - 0 ``PLC_LOCKED``, 1 ``COEF_INIT_BUSY``, 2 ``MEASURING``, 3 ``SWEEP_ACTIVE``, 15:8 sweep symbol ``j`` (stops at 144), 22:16 ``c mod 128``
+     - 0 ``PLC_LOCKED``, 1 ``COEF_INIT_BUSY``, 2 ``MEASURING``, 3 ``SWEEP_ACTIVE``, 15:8 sweep symbol ``j`` (stops at 144), 22:16 ``c mod 128`` of the current
+       symbol, 0 in a symbol that began unlocked
    * - 0x0010
      - ``COEF_INIT_VALUE``
      - RW
@@ -284,7 +286,8 @@ ignore writes.
      - ``SYMBOL_COUNT``
      - RO
      - 0
-     - 15:0 symbols measured since ``MEASURE_START``
+     - 15:0 symbols of the measurement whose first beat has been accepted (1
+       during the first), restarts at that first beat
    * - 0x002C
      - ``DROP_COUNT``
      - RO, write clears
@@ -299,7 +302,7 @@ ignore writes.
 The lanes take ``CONTROL``, ``SP_OFFSET``, ``POINT_FIRST`` and
 ``POINT_COUNT`` at the first beat of every symbol, so a change never splits a
 symbol. ``MEASURE_START`` starts a measurement at the next symbol's first beat,
-clears ``SYMBOL_COUNT`` and makes that symbol a first visit (with one lane the
+restarts ``SYMBOL_COUNT`` and makes that symbol a first visit (with one lane the
 first two symbols). A ``MEASURE_START`` during a measurement restarts it.
 ``MEASURE_STOP`` ends it at the next symbol's first beat. Written together,
 ``MEASURE_STOP`` wins. ``COEF_INIT`` while an initialization runs is ignored.
@@ -313,7 +316,9 @@ edge that accepts the first beat of the first measured symbol. At the next
 ``core_clk`` edge both halves of ``DROP_COUNT`` load the drops of that one
 cycle in place of their old value plus those drops. A write to ``DROP_COUNT``
 clears it in the same way, one cycle after the edge at which the core side
-takes the write.
+takes the write. A record is dropped at the edge at which it would have entered
+the point FIFO or the output register. A point is counted at that edge, and a
+summary one edge later.
 
 The table gives each case of the clear. Edge S is the edge at which
 ``SYMBOL_COUNT`` restarts, and the clearing cycle is the cycle that ends at
@@ -324,12 +329,13 @@ edge S + 1.
 
    * - Case
      - ``DROP_COUNT``
-   * - A record dropped before or at edge S
+   * - A summary dropped before edge S, or a point dropped at or before it
      - Counted in the ended measurement, then cleared at edge S + 1
-   * - A record dropped in the clearing cycle
-     - Counted after the clear, as 1 in the new measurement
-   * - A record dropped after edge S + 1, also one whose symbol began before
-       edge S (a summary leaves up to 13 cycles after its symbol's last beat)
+   * - A summary dropped at edge S, or a point dropped in the clearing cycle
+     - Counted after the clear, in the new measurement
+   * - A summary dropped after edge S, or a point dropped after edge S + 1,
+       also one whose symbol began before edge S (a summary leaves up to 13
+       cycles after its symbol's last beat)
      - Counted in the new measurement
    * - ``MEASURE_START`` written with ``MEASURE_STOP``, or while a stop is
        still waiting for the next first beat
@@ -373,8 +379,9 @@ APB transfers
 Every transfer has wait states while it crosses to ``core_clk`` and back. A
 transfer is complete when ``apb_pready`` is 1 in its access phase. A
 register transfer takes at most 12 ``apb_clk`` cycles. A table transfer takes
-at most 12 cycles more than a register transfer while ``COEF_INIT`` is not
-running, and waits for the initialization to end otherwise.
+at most 12 cycles more than a register transfer. A coefficient transfer also
+waits for a running ``COEF_INIT`` to end, and map and sum transfers keep this
+bound during it.
 
 The core side registers a register's value at the edge where it starts the
 transfer and answers one ``core_clk`` cycle later, so a register read returns
@@ -420,8 +427,8 @@ No port accepts a transfer while the logic behind it is in reset.
 ``sc_tready`` rises after the third rising edge of ``core_clk`` at which
 ``core_rst_n`` is sampled high (two edges in the reset synchronizer, one in the
 ready's own register), so the first beat can be accepted on the fourth.
-The APB slave takes a transfer whose setup phase is on or after the second
-rising edge of ``apb_clk`` at which ``apb_rst_n`` is sampled high. That first
+The APB slave takes a transfer whose setup phase is sampled at or after the
+second rising edge of ``apb_clk`` that samples ``apb_rst_n`` high. That first
 transfer gets two more wait states while the slave's synchronizers settle, and
 it stays within the transfer times above. After a core reset the slave answers
 every transfer with ``apb_pslverr`` until the core side is ready again, at the
@@ -463,11 +470,17 @@ Requests that meet
        dropped, the pipeline reads old or initialized values, and host
        coefficient accesses wait for the end.
    * - ``res_tready`` low
-     - Records wait. One summary can wait, a further one is dropped and
-       counted. Points wait in the eight-entry FIFO, and a point that finds it
-       full is dropped and counted.
+     - Records wait. A summary is dropped and counted when a whole earlier
+       summary is still waiting, and one whose beat 0 has entered the output
+       register no longer counts as waiting. Points wait in the eight-entry
+       FIFO, and a point that finds it full is dropped and counted.
    * - A symbol that starts less than 65 cycles after the previous symbol's
-       last beat
+       last beat, or after a symbol cut short (one that a symbol start ended
+       before its last beat)
      - It keeps the older phase and its summary sets the stale flag.
    * - A symbol start before the previous symbol's window ended
      - The earlier symbol gives no summary. Its sums written so far stand.
+       Every beat it delivered is processed whole (sum, point and pilot
+       update, and interpolation between the anchors it delivered), and it
+       measures no phase. A pilot above its last anchor may keep its
+       coefficient (see "Channel estimator" in the specification).
