@@ -48,7 +48,9 @@ The lanes see only the beats inside the measurement window. ``LANES`` (1 or 2)
 sets the number of lanes. With two lanes, lane 0 takes the even subcarrier of a
 beat and lane 1 the odd one. With one lane, the lane takes the subcarrier of
 the parity that holds the symbol's scattered pilots and covers the window in
-two symbols.
+two symbols. Without scattered pilots (not locked, or upstream) the parity
+alternates at every symbol start, counted from the core reset (even in the
+first symbol after it).
 
 Each lane reads the subcarrier's class and profile from the subcarrier map and
 its coefficient from the coefficient table, equalizes, derotates by the
@@ -441,7 +443,10 @@ whole step when a scattered pilot falls on it. Rewriting those coefficients
 would move the phase reference of the CPE tracker during the sweep. The
 subcarriers below the symbol's first anchor take the first anchor's new
 coefficient, and those above its last anchor take the last one's, under the
-same rule ``v > j``. In the upstream mode interpolation writes every
+same rule ``v > j``. The fill below the first anchor is written once that
+anchor has passed. A symbol cut short makes no fill above its last anchor, and
+a pilot there keeps its coefficient or takes its own update (either outcome is
+allowed). In the upstream mode interpolation writes every
 subcarrier between two anchors, continuous pilots included.
 
 The first sweep begins with the first symbol after the lock, with the first
@@ -496,8 +501,9 @@ The phase is ready within 48 cycles of the window's last beat. The derotator
 applies it to the next symbol if that symbol's first beat is accepted at least
 65 cycles after the previous symbol's last beat (at least 64 idle cycles).
 Otherwise the symbol keeps the phase applied before and its summary sets the
-stale flag. The first symbol after reset is derotated by phase 0 and is marked
-stale.
+stale flag. The first symbol after reset is derotated by phase 0 with
+``C = 16384`` and ``S = 0`` (the CORDIC gives 16383 and 4 for phase 0) and is
+marked stale.
 
 Symbol summary and result stream
 --------------------------------
@@ -506,10 +512,12 @@ While a measurement runs, every symbol whose window ends gives a two-beat
 summary record. Beat 0 holds the sum of both lane totals and counts and is
 loaded straight into the output register at edge 10. Beat 1 follows. Point
 records carry the derotated values of the subcarriers from ``POINT_FIRST`` to
-``POINT_FIRST + POINT_COUNT - 1`` (at most 8) in every measured symbol. They
-wait in an eight-entry FIFO, and a summary goes ahead of waiting points. A
-point that finds the FIFO full is dropped and counted. A summary that finds an
-earlier summary still waiting for the output register is dropped and counted.
+``POINT_FIRST + POINT_COUNT - 1`` (at most 8) in every measured symbol (with
+one lane, those of the parity served in that symbol). They wait in an
+eight-entry FIFO, and a summary goes ahead of waiting points. A point that
+finds the FIFO full is dropped and counted. A summary is dropped and counted
+when a whole earlier summary is still waiting, and one whose beat 0 has
+entered the output register no longer counts as waiting.
 
 From release 1.2 on, the drop counters are also cleared where a measurement
 starts or restarts. The input stage registers ``symbol_begins & restart``, the
