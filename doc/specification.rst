@@ -482,7 +482,7 @@ second 16-step CORDIC its cosine and sine. With ``A_i = round(atan(2^-i) *
    for i in 0..15:
        if y >= 0: x, y, a = x + (y >>> i), y - (x >>> i), a + A_i
        else:      x, y, a = x - (y >>> i), y + (x >>> i), a - A_i
-   phi = a
+   phi = 0 if T_I = T_Q = 0 else a
 
    # cosine and sine: x, y 18-bit signed
    x, y, a = 9949, 0, phi
@@ -498,6 +498,21 @@ applies it to the next symbol if that symbol's first beat is accepted at least
 Otherwise the symbol keeps the phase applied before and its summary sets the
 stale flag. The first symbol after reset is derotated by phase 0 and is marked
 stale.
+
+A symbol whose sum ``T`` is 0 measures phase 0, and the next symbol is
+derotated by phase 0. This is the normal case in the upstream mode, because an
+OFDMA probe carries no continuous pilot. The host-loaded pilots then correct
+the common phase through their own Newton steps, which include ``e_Q``. The rule
+also covers a window without class 1 subcarriers and, with one lane, a symbol
+whose parity has no continuous pilot in the window. A symbol cut short before
+its window ends measures no phase, and the phase measured before it stays in
+force.
+
+A phase measured before the probe still turns the probe's first symbol, and
+with ``SMOOTH_SHIFT`` 0 or 1 the Newton steps of that symbol can take a turn of
+more than about 60 degrees into the coefficients for good. If a downstream
+measurement ran before the probe, set ``SMOOTH_SHIFT`` to 2 or more for the
+probe's first symbol.
 
 Symbol summary and result stream
 --------------------------------
