@@ -204,6 +204,11 @@ def own_pilot_symbol(q, sweep_phase, lead_in=SWEEP_LEAD_IN):
 
 def cordic_angle(t_i, t_q):
     x, y, angle = wrap(t_i, 28), wrap(t_q, 28), 0
+
+    # Give an empty pilot sum phase 0
+    if x == 0 and y == 0:
+        return 0
+
     if x < 0:
         x, y, angle = -x, -y, 32768
     for i, step in enumerate(CORDIC_ANGLES):

@@ -63,6 +63,7 @@ def corner_violations(slicer):
     (-(1 << 20), 0, -32768),
     (-(1 << 20), -(1 << 20), -24576),
     (3_000_000, 1_000_000, round(math.atan2(1, 3) * 32768 / math.pi)),
+    (0, 0, 0),
 ])
 def test_cordic_angle(t_i, t_q, expected):
     assert angle_error(cordic_angle(t_i, t_q), expected) <= 2
@@ -212,6 +213,66 @@ def test_stale_rule_at_65_cycles():
     phases = [data >> 16 & 0xFFFF for data in summaries[1::2]]
     assert stale == [1, 0, 0, 1]
     assert phases[3] == phases[2] != phases[1]
+
+
+def probe_map():
+    entries = bytearray([0x30] * 8192)
+    entries[:4096] = bytes([8]) * 4096
+    for k in range(0, 4096, 16):
+        entries[k] = entries[k + 7] = 0x20 | 8
+    return entries
+
+
+def mer_readings(records):
+    readings = []
+    for _, data in records:
+        if data >> 60 == 1:
+            readings.append(10 * math.log10((data >> 40 & 0x1FFF) * (1 << 20) / (data & (1 << 40) - 1)))
+    return readings
+
+
+@pytest.mark.parametrize("lanes", [1, 2])
+def test_upstream_probe_without_continuous_pilots(lanes):
+    model = MerModel(lanes)
+    entries = probe_map()
+    channel = Channel(seed=21, mer_db=30.0)
+    load(model, entries)
+    model.apb_write(REG_CONTROL, 0x1)
+    model.apb_write(REG_COEF_INIT_VALUE, 0x4000)
+    model.apb_write(REG_COMMAND, 4)
+    model.wait(1100)
+    model.apb_write(REG_COMMAND, 1)
+    for _ in range(8):
+        model.stream(symbol_beats(*channel.symbol(entries), 100))
+    model.wait(256)
+    records = model.take_records()
+    phases = [data >> 16 & 0xFFFF for _, data in records if data >> 60 == 2]
+    print(f"lanes {lanes}: MER " + " ".join(f"{value:.1f}" for value in mer_readings(records)))
+    assert model.register_value(REG_PHASE) == 0
+    assert phases == [0] * 8
+    assert min(mer_readings(records)[2:]) > 27.0
+
+
+def test_one_lane_parity_without_continuous_pilots():
+    model = MerModel(1)
+    entries = small_map()
+    for k in range(30, 4090, 61):
+        entries[k] = 8
+    for k in range(32, 4090, 62):
+        entries[k] = 0x10 | 8
+    channel = Channel(seed=22, phase=0.5)
+    load(model, entries)
+    model.apb_write(REG_COEF_INIT_VALUE, 0x4000)
+    model.apb_write(REG_COMMAND, 4)
+    model.wait(1100)
+    measured = []
+    for _ in range(4):
+        model.stream(symbol_beats(*channel.symbol(entries), 92))
+        model.wait(256)
+        measured.append(model.register_value(REG_PHASE) & 0xFFFF)
+    assert measured[1] == measured[3] == 0
+    assert angle_error(measured[0], round(0.5 * 32768 / math.pi)) < 300
+    assert angle_error(measured[2], round(0.5 * 32768 / math.pi)) < 300
 
 
 def test_model_refuses_timing_dependent_outcomes():

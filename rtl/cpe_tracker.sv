@@ -106,13 +106,20 @@ module cpe_tracker (
   logic signed [27:0] x_shifted;
   logic signed [27:0] y_shifted;
   logic               toward_positive;
+  logic               total_zero;
+  logic        [15:0] vector_angle;
   logic               fold;
 
   assign x_shifted       = x >>> step;
   assign y_shifted       = y >>> step;
   assign toward_positive = (state == VECTOR) ? ~y[27] : angle[15];
-  assign fold            = angle[15] ^ angle[14];
+  assign fold            = vector_angle[15] ^ vector_angle[14];
   assign cordic_enable   = total_ready | (state != IDLE);
+
+  // Take phase 0 for an empty pilot sum
+  // With T = 0, x and y stay 0 through the vectoring pass and every step adds its angle
+  // (18,182 in all), so the angle is replaced by 0 before it is kept and turned.
+  assign vector_angle = total_zero ? 16'd0 : angle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,10 +144,11 @@ module cpe_tracker (
 
   always_ff @(posedge cordic_clk or negedge rst_n) begin
     if (!rst_n) begin
-      x     <= 28'sd0;
-      y     <= 28'sd0;
-      angle <= 16'd0;
-      step  <= 4'd0;
+      x          <= 28'sd0;
+      y          <= 28'sd0;
+      angle      <= 16'd0;
+      step       <= 4'd0;
+      total_zero <= 1'b0;
     end else begin
       // Iterate through the finishing cycle too, because the results are taken before that edge
       case (state)
@@ -155,13 +163,14 @@ module cpe_tracker (
             y     <= 28'(total_q);
             angle <= 16'h0000;
           end
-          step <= 4'd0;
+          step       <= 4'd0;
+          total_zero <= (total_i == 26'sd0) & (total_q == 26'sd0);
         end
         TURN: begin
           // Start the sine and cosine pass from the measured angle
           x     <= fold ? -28'sd9949 : 28'sd9949;
           y     <= 28'sd0;
-          angle <= fold ? angle ^ 16'h8000 : angle;
+          angle <= fold ? vector_angle ^ 16'h8000 : vector_angle;
           step  <= 4'd0;
         end
         default: begin
@@ -206,7 +215,7 @@ module cpe_tracker (
       measured_sin   <= 16'd0;
     end else begin
       if (state == TURN) begin
-        measured_phase <= angle;
+        measured_phase <= vector_angle;
       end
       if (state == FINISH) begin
         measured_cos <= x_saturated;
