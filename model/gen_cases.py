@@ -2,6 +2,7 @@
 # MER analyzer test cases
 
 import argparse
+import math
 import os
 import shutil
 import sys
@@ -221,6 +222,14 @@ class CaseWriter:
                 handle.write("\n".join(lines) + "\n")
 
 
+def mer_readings(records):
+    readings = []
+    for _, data in records:
+        if data >> 60 == 1:
+            readings.append(10 * math.log10((data >> 40 & 0x1FFF) * (1 << 20) / (data & (1 << 40) - 1)))
+    return readings
+
+
 def symbols(channel, entries, count, idle):
     beats = []
     for _ in range(count):
@@ -405,8 +414,43 @@ def case_plc():
     return case
 
 
+def probe_section(case):
+    """Measure an OFDMA probe, whose map holds no continuous pilot, from reset."""
+    entries = new_map(4096, 8)
+    mark(entries, [k for k in range(4096) if k % 16 in (0, 7)], HOST_PILOT)
+    channel = Channel(seed=808, mer_db=30.0)
+
+    case.comment("upstream probe, host-loaded pilots at k mod 16 = 0 and 7, no continuous pilot")
+    case.write(REG_CONTROL, UPSTREAM)
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, entries, idle=100)
+
+    case.comment("three measured symbols, each derotated by phase 0 from an empty pilot sum")
+    case.write(REG_POINT_FIRST, 2000)
+    case.write(REG_POINT_COUNT, 8)
+    case.command(MEASURE_START)
+    case.stream(symbols(channel, entries, 3, 100))
+    case.wait(DRAIN_CYCLES)
+
+    # Refuse a probe whose model no longer reaches about the channel's SNR by the last symbol
+    for lanes, model in case.models.items():
+        readings = mer_readings(model.records)
+        phase = model.register_value(REG_PHASE)
+        print(f"  {case.name}: probe, {lanes} lanes, PHASE {phase:#010x}, MER "
+              + " ".join(f"{reading:.1f}" for reading in readings) + " dB", flush=True)
+        if phase != 0 or readings[-1] < 27.0:
+            raise RuntimeError(f"{case.name}: the probe falls short of the channel's SNR with {lanes} lanes")
+    case.records()
+    case.read(REG_PHASE)
+    case.table("sums")
+    case.command(MEASURE_STOP)
+
+
 def case_upstream():
     case = CaseWriter("upstream")
+    probe_section(case)
+
     entries = new_map(4096, 8)
     mark(entries, range(0, 32), EXCLUDED)
     spacings = [2, 3, 5, 7, 11, 16, 24, 31, 40, 57, 64, 77, 96, 113, 127, 128]
