@@ -96,15 +96,17 @@ subcarrier, 1 to 14) and bits 5:4 the class. Bits 7:6 are stored and ignored.
 
 In the downstream mode (``CONTROL.UPSTREAM = 0``) and once the PLC detector has
 locked, the subcarriers with ``(k - SP_OFFSET - c) mod 128 = 0`` are scattered
-pilots, where ``c`` is the symbol count since lock. A scattered pilot overrides
-the map's class at that subcarrier. In the upstream mode there are no scattered
-pilots.
+pilots, where ``c`` is the symbol count since lock, unless the map gives them
+class 3. A scattered pilot overrides the map's class 0, 1 or 2 at that
+subcarrier. A class 3 subcarrier carries no scattered pilot, because exclusion
+bands, unused subcarriers and the PLC band have none in the signal. In the
+upstream mode there are no scattered pilots.
 
 A subcarrier is a pilot if it is a scattered pilot or of class 1 or 2. Every
 subcarrier outside the exclusion bands is measured: a pilot, and a data
 subcarrier whose profile is 1 to 14. A subcarrier of class 3 is never
-measured, even where a scattered pilot falls on it. Only measured subcarriers
-add to the error sums and the symbol totals.
+measured. Only measured subcarriers add to the error sums and the symbol
+totals.
 
 Pilot reference signs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -458,6 +460,17 @@ more than eight gaps at once. Pilots four subcarriers apart after a gap of 128
 fill all eight. Anchors more than 128 apart are not interpolated between.
 With the edge gaps, every coefficient write of a symbol is still complete
 within the 160 cycles below.
+
+A class 3 subcarrier in the scattered pattern is no anchor. In the downstream
+sweep the anchors on either side of it are then more than 128 apart, and the
+subcarriers between them keep their coefficients in that symbol. They are
+interpolated in the symbols in which the pattern lies outside class 3. Where
+class 3 covers the window's edge, the edge rule starts from the outermost
+anchor that remains. While the downstream sweep runs, a host-loaded pilot
+(class 2) that lies less than 128 above an anchor below 3,968, and that
+interpolation would write (``v > j``), takes no update of its own, because the
+gap is expected to end 128 above that anchor. Where that position is of class
+3, the pilot keeps its coefficient in that symbol.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``. Every
 coefficient write of a symbol is complete 160 cycles after the window's last

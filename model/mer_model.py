@@ -653,7 +653,7 @@ class MerModel:
                 raise ModelError(f"coefficient {r} read before it was written")
             kind = entry >> 4 & 3
             profile = entry & 15
-            scattered = scattered_phase is not None and (k - scattered_phase) & 127 == 0
+            scattered = scattered_phase is not None and kind != 3 and (k - scattered_phase) & 127 == 0
             pilot = scattered or kind == 1 or kind == 2
             measured = kind != 3 and (pilot or 1 <= profile <= 14)
 
@@ -690,7 +690,16 @@ class MerModel:
                 full_step = scattered and symbol.sweep_active and self.first_sweep_full_step
                 step = 0 if full_step else shift
                 updated = newton_update(weight[0], weight[1], z_i, z_q, sign, step, continuous)
-                pilot_writes[r] = updated
+
+                # Skip a host pilot's own write where the next anchor is due within 128
+                # The interpolation of that gap writes the entry. Where a class 3 subcarrier
+                # takes the anchor's place, the gap is too long and the entry keeps its value.
+                withheld = (kind == 2 and not scattered and scattered_anchors and not upstream
+                            and anchors and r - anchors[-1][0] < 128
+                            and anchors[-1][0] < WINDOW_SIZE - 128
+                            and self._takes_interpolation(symbol, r, not self.interpolate_every_symbol))
+                if not withheld:
+                    pilot_writes[r] = updated
                 if (scattered and scattered_anchors) or (kind == 2 and upstream):
                     anchors.append((r, updated))
 

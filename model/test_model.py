@@ -441,6 +441,27 @@ def test_excluded_subcarrier_never_measured():
     assert first >> 40 & 0x1FFF == len(measured)
 
 
+@pytest.mark.parametrize("lanes", [2, 1])
+def test_excluded_position_is_no_anchor(lanes):
+    entries = acquisition_map()
+    sp_offset = 5
+    for k in range(250, 270):
+        entries[k] = 0x30
+    entries[200] = 0x28
+    model, send = locked_model(lanes, entries, sp_offset)
+
+    # Symbol c = 0 has its pattern on 133, 261 (class 3) and 389, so the gap from 133 to 389
+    # is too long and only the continuous pilots inside it change
+    before = model.table("coefs")
+    send(0)
+    after = model.table("coefs")
+    own_parity = [r for r in range(4096) if lanes == 2 or r & 1 == sp_offset & 1]
+    kept = [r for r in own_parity if 133 < r < 389 and entries[r] >> 4 != 1]
+    interpolated = [r for r in own_parity if 5 < r < 133 and entries[r] >> 4 != 1]
+    assert [r for r in kept if after[r] != before[r]] == []
+    assert [r for r in interpolated if after[r] == before[r]] == []
+
+
 def test_window_change_restarts_sweep():
     model = MerModel(2)
     entries = bytearray([8] * 8192)

@@ -367,9 +367,10 @@ module channel_estimator #(
   end
 
   // Withhold updates that interpolation will overwrite
-  // In the downstream sweep the anchors are exactly 128 apart, so a pilot
-  // between two of them is known to be interpolated when it arrives. Writing
-  // its update as well would cost a second write slot for the same entry.
+  // In the downstream sweep the next anchor is due 128 above the last one, so a
+  // pilot between them is taken to be interpolated when it arrives. Writing its
+  // update as well would cost a second write slot for the same entry. Where a
+  // class 3 subcarrier holds that position, the entry keeps its old value.
   logic        previous_valid;
   logic [11:0] previous_index;
   logic [11:0] previous_distance;

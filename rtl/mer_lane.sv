@@ -150,7 +150,8 @@ module mer_lane (
   end
 
   // Decode the map entry
-  // A scattered pilot overrides the class of its subcarrier.
+  // A scattered pilot overrides classes 0 to 2. A class 3 subcarrier carries no
+  // pilot, so it neither updates its coefficient nor serves as an anchor.
   logic [3:0] map_profile;
   logic [1:0] map_class;
   logic       continuous;
@@ -164,7 +165,7 @@ module mer_lane (
   assign map_class           = map_entry[5:4];
   assign continuous          = ~scattered_stage & (map_class == 2'd1);
   assign host_pilot          = ~scattered_stage & (map_class == 2'd2);
-  assign scattered_update    = scattered_stage & scattered_enable_stage[2];
+  assign scattered_update    = scattered_stage & scattered_enable_stage[2] & (map_class != 2'd3);
   assign update              = scattered_update | continuous | host_pilot;
   assign anchor              = upstream_stage[2] ? host_pilot : (scattered_update & sweep_active_stage[2]);
   assign measured_subcarrier = (map_class != 2'd3) & (update | ((map_profile != 4'd0) & (map_profile != 4'd15)));
