@@ -464,13 +464,16 @@ within the 160 cycles below.
 A class 3 subcarrier in the scattered pattern is no anchor. In the downstream
 sweep the anchors on either side of it are then more than 128 apart, and the
 subcarriers between them keep their coefficients in that symbol. They are
-interpolated in the symbols in which the pattern lies outside class 3. Where
-class 3 covers the window's edge, the edge rule starts from the outermost
-anchor that remains. While the downstream sweep runs, a host-loaded pilot
-(class 2) that lies less than 128 above an anchor below 3,968, and that
-interpolation would write (``v > j``), takes no update of its own, because the
-gap is expected to end 128 above that anchor. Where that position is of class
-3, the pilot keeps its coefficient in that symbol.
+interpolated in the symbols in which the pattern lies outside class 3. An edge
+gap is at most 128 long. The subcarriers below the first anchor are therefore
+filled only where that anchor lies below 128, and those above the last anchor
+up to 127 above it. Where class 3 holds the pattern's lowest positions, the
+subcarriers below the first anchor keep their coefficients in that symbol.
+While the downstream sweep runs, a host-loaded pilot (class 2) that lies less
+than 128 above an anchor below 3,968, and that interpolation would write
+(``v > j``), takes no update of its own, because the gap is expected to end 128
+above that anchor. Where that position is of class 3, the pilot keeps its
+coefficient in that symbol.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``. Every
 coefficient write of a symbol is complete 160 cycles after the window's last

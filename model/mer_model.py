@@ -719,9 +719,14 @@ class MerModel:
                                        interpolate(w_start[1], w_end[1], distance, q - start))
 
         # Carry the outer anchors out to the window edges
+        # The leading edge is a gap from index -1, so it is filled only up to an anchor below
+        # 128. The trailing edge ends 128 above the last anchor or at the window's end. Either
+        # limit matters only where class 3 holds the pattern's outermost positions.
         if self.hold_edges and check_visits and anchors:
             (first, w_first), (last, w_last) = anchors[0], anchors[-1]
-            for q in list(range(first)) + list(range(last + 1, WINDOW_SIZE)):
+            below = list(range(first)) if first < 128 else []
+            above = list(range(last + 1, min(last + 128, WINDOW_SIZE)))
+            for q in below + above:
                 if self._takes_interpolation(symbol, q, check_visits):
                     interpolated[q] = w_first if q < first else w_last
 

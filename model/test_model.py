@@ -462,6 +462,24 @@ def test_excluded_position_is_no_anchor(lanes):
     assert [r for r in interpolated if after[r] == before[r]] == []
 
 
+def test_edge_gaps_beside_class_3():
+    entries = acquisition_map()
+    sp_offset = 5
+    for k in list(range(0, 136)) + list(range(3960, 4096)):
+        entries[k] = 0x30
+    model, send = locked_model(2, entries, sp_offset)
+
+    # Symbol c = 0 has its pattern on 5, 133 and 3973 in class 3, so its anchors run
+    # from 261 to 3845, the leading edge is too long and the trailing one ends at 3972
+    before = model.table("coefs")
+    send(0)
+    after = model.table("coefs")
+    changed = [r for r in range(4096) if after[r] != before[r] and entries[r] >> 4 != 1]
+    assert changed[0] == 261
+    assert changed[-1] == 3972
+    assert [r for r in range(3846, 3973) if after[r] != after[3845] and entries[r] >> 4 != 1] == []
+
+
 def test_window_change_restarts_sweep():
     model = MerModel(2)
     entries = bytearray([8] * 8192)

@@ -366,6 +366,23 @@ module channel_estimator #(
     end
   end
 
+  // End the trailing edge at most 128 above the last anchor
+  // The last anchor lies below 3,968 only where class 3 holds the pattern's top
+  // positions. The end is registered with the anchor to keep it off the gap
+  // description's path.
+  logic [11:0] track_next_index;
+  logic [11:0] trailing_stop;
+
+  assign track_next_index = upper_valid ? upper_index : lower_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trailing_stop <= '0;
+    end else if (beat_has_anchor) begin
+      trailing_stop <= (track_next_index >= 12'd3968) ? 12'd0 : track_next_index + 12'd128;
+    end
+  end
+
   // Withhold updates that interpolation will overwrite
   // In the downstream sweep the next anchor is due 128 above the last one, so a
   // pilot between them is taken to be interpolated when it arrives. Writing its
@@ -496,7 +513,7 @@ module channel_estimator #(
   // Describe the gap that opens in this cycle
   // A gap is stepped downwards over the subcarriers of its lane's parity. The step with n
   // steps left writes start + 2n - 1, or start + 2n when the start has that parity. The
-  // leading edge starts at index -1 and the trailing edge ends at 4,096.
+  // leading edge starts at index -1 and the trailing edge ends at 4,096 or 128 above its anchor.
   logic [11:0] gap_start;
   logic [31:0] gap_start_w;
   logic [11:0] gap_stop;
@@ -518,7 +535,7 @@ module channel_estimator #(
     if (trailing_valid) begin
       gap_start       = track_index;
       gap_start_w     = track_w;
-      gap_stop        = 12'd0;
+      gap_stop        = trailing_stop;
       gap_stop_w      = track_w;
       gap_parity      = trailing_parity;
       gap_mask        = open_mask;
