@@ -68,6 +68,7 @@
       "+test=window8k",
       "+test=early",
       "+test=band",
+      "+test=band_pilots",
       "+test=registers",
       "+test=apb",
       "+test=backpressure",

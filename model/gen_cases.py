@@ -7,7 +7,7 @@ import shutil
 import sys
 import time
 
-from channel import Channel, symbol_beats
+from channel import PILOT_AMPLITUDE, Channel, symbol_beats
 from mer_model import (COEF_BASE, MAP_BASE, PROFILES, REG_COEF_INIT_VALUE, REG_COMMAND, REG_CONTROL,
                        REG_DROP_COUNT, REG_ID, REG_PHASE, REG_PLC_START, REG_PLC_THRESHOLD,
                        REG_POINT_COUNT, REG_POINT_FIRST, REG_SP_OFFSET, REG_STATUS,
@@ -647,6 +647,69 @@ def case_band():
     return case
 
 
+def case_band_pilots():
+    case = CaseWriter("band_pilots")
+    sp_offset = 60
+    plc_start = 2106
+    entries = new_map(4096, 10)
+    mark(entries, range(plc_start, plc_start + 8), EXCLUDED)
+    mark(entries, range(0, 72), EXCLUDED)
+    mark(entries, range(3000, 3040), EXCLUDED)
+    mark(entries, range(3960, 4096), EXCLUDED)
+    mark(entries, [2990], HOST_PILOT)
+
+    # Keep continuous pilots off the scattered positions of this run
+    bands = [(0, 80), (plc_start - 8, plc_start + 16), (2980, 3050), (3940, 4096)]
+    residues = [(k - sp_offset) % 128 for k in range(4096)]
+    mark(entries, [k for k in spread(24, 4040, 64, avoid=bands) if residues[k] > 8], CONTINUOUS)
+    channel = Channel(seed=909, echo=True, mer_db=38.0)
+
+    # Send scattered pilots outside class 3 only, as a DOCSIS signal does
+    def transmitted(c, preamble_symbol=None):
+        values = channel.transmit(entries, plc_start=plc_start, preamble_symbol=preamble_symbol)
+        positions = [k for k in range((sp_offset + c) % 128, 4096, 128) if entries[k] >> 4 != EXCLUDED]
+        values[positions] = PILOT_AMPLITUDE * channel.signs[positions]
+        return channel.receive(values)
+
+    case.comment("scattered pattern across the PLC band at 2106, an exclusion band at 3000 to 3039")
+    case.comment("and unused subcarriers below 72 and from 3960, none of which carries a scattered pilot")
+    case.comment("host-loaded pilot at 2990, 0.5 us echo at -25 dBc, 38 dB")
+    case.write(REG_CONTROL, PLC_ENABLE | smooth(3))
+    case.write(REG_SP_OFFSET, sp_offset)
+    case.write(REG_PLC_START, plc_start)
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+
+    case.comment("preamble symbol 0 is the first symbol after reset")
+    case.stream(symbol_beats(*transmitted(-8, 0), 95))
+    case.wait(DRAIN_CYCLES)
+    case.coef_init()
+
+    case.comment("preamble symbols 1 to 7, lock after the last")
+    beats = []
+    for j in range(1, 8):
+        beats += symbol_beats(*transmitted(j - 8, j), 95)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    for model in case.models.values():
+        if not model.locked:
+            raise RuntimeError(f"band_pilots: no lock, score {model.plc_score}")
+
+    case.comment("six symbols of the lead-in with the pattern inside every band")
+    case.write(REG_POINT_FIRST, 3040)
+    case.write(REG_POINT_COUNT, 4)
+    case.command(MEASURE_START)
+    beats = []
+    for c in range(6):
+        beats += symbol_beats(*transmitted(c), 95)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    case.table("sums")
+    return case
+
+
 def case_registers():
     case = CaseWriter("registers")
     writable = {REG_CONTROL: 0, REG_COEF_INIT_VALUE: 0x1000, REG_PLC_START: 0,
@@ -708,6 +771,7 @@ CASES = {
     "window8k": case_window8k,
     "early": case_early,
     "band": case_band,
+    "band_pilots": case_band_pilots,
     "registers": case_registers,
 }
 
