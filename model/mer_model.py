@@ -658,7 +658,7 @@ class MerModel:
                 raise ModelError(f"coefficient {r} read before it was written")
             kind = entry >> 4 & 3
             profile = entry & 15
-            scattered = scattered_phase is not None and (k - scattered_phase) & 127 == 0
+            scattered = scattered_phase is not None and kind != 3 and (k - scattered_phase) & 127 == 0
             pilot = scattered or kind == 1 or kind == 2
             measured = kind != 3 and (pilot or 1 <= profile <= 14)
 
@@ -695,7 +695,16 @@ class MerModel:
                 full_step = scattered and symbol.sweep_active and self.first_sweep_full_step
                 step = 0 if full_step else shift
                 updated = newton_update(weight[0], weight[1], z_i, z_q, sign, step, continuous)
-                pilot_writes[r] = updated
+
+                # Skip a host pilot's own write where the next anchor is due within 128
+                # The interpolation of that gap writes the entry. Where a class 3 subcarrier
+                # takes the anchor's place, the gap is too long and the entry keeps its value.
+                withheld = (kind == 2 and not scattered and scattered_anchors and not upstream
+                            and anchors and r - anchors[-1][0] < 128
+                            and anchors[-1][0] < WINDOW_SIZE - 128
+                            and self._takes_interpolation(symbol, r, not self.interpolate_every_symbol))
+                if not withheld:
+                    pilot_writes[r] = updated
                 if (scattered and scattered_anchors) or (kind == 2 and upstream):
                     anchors.append((r, updated))
 
@@ -715,9 +724,14 @@ class MerModel:
                                        interpolate(w_start[1], w_end[1], distance, q - start))
 
         # Carry the outer anchors out to the window edges
+        # The leading edge is a gap from index -1, so it is filled only up to an anchor below
+        # 128. The trailing edge ends 128 above the last anchor or at the window's end. Either
+        # limit matters only where class 3 holds the pattern's outermost positions.
         if self.hold_edges and check_visits and anchors:
             (first, w_first), (last, w_last) = anchors[0], anchors[-1]
-            for q in list(range(first)) + list(range(last + 1, WINDOW_SIZE)):
+            below = list(range(first)) if first < 128 else []
+            above = list(range(last + 1, min(last + 128, WINDOW_SIZE)))
+            for q in below + above:
                 if self._takes_interpolation(symbol, q, check_visits):
                     interpolated[q] = w_first if q < first else w_last
 
