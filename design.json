@@ -68,6 +68,7 @@
       "+test=window8k",
       "+test=early",
       "+test=band",
+      "+test=cut_first",
       "+test=registers",
       "+test=apb",
       "+test=backpressure",

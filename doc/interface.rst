@@ -298,11 +298,12 @@ ignore writes.
 
 The lanes take ``CONTROL``, ``SP_OFFSET``, ``POINT_FIRST`` and
 ``POINT_COUNT`` at the first beat of every symbol, so a change never splits a
-symbol. ``MEASURE_START`` starts a measurement at the next symbol's first beat,
-clears ``SYMBOL_COUNT`` and makes that symbol a first visit (with one lane the
-first two symbols). A ``MEASURE_START`` during a measurement restarts it.
-``MEASURE_STOP`` ends it at the next symbol's first beat. Written together,
-``MEASURE_STOP`` wins. ``COEF_INIT`` while an initialization runs is ignored.
+symbol. ``MEASURE_START`` starts a measurement at the next symbol's first beat
+and clears ``SYMBOL_COUNT``. The first symbol that reaches a sum entry in the
+measurement (with one lane, the first of that entry's parity) starts it from 0.
+A ``MEASURE_START`` during a measurement restarts it. ``MEASURE_STOP`` ends it
+at the next symbol's first beat. Written together, ``MEASURE_STOP`` wins.
+``COEF_INIT`` while an initialization runs is ignored.
 
 Drop counts
 ~~~~~~~~~~~
@@ -471,3 +472,5 @@ Requests that meet
      - It keeps the older phase and its summary sets the stale flag.
    * - A symbol start before the previous symbol's window ended
      - The earlier symbol gives no summary. Its sums written so far stand.
+       Entries beyond the cut that the measurement has not reached before
+       start from 0 in the next symbol that reaches them.

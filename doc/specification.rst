@@ -366,10 +366,17 @@ Error power and sums
 
 Every in-window sum entry is written in every measured symbol, measured or not,
 so no entry keeps an older measurement's value and no clear sweep is needed.
-``first_visit`` is 1 in the first symbol of a measurement, and with one lane in
-the first symbol of each parity. The lane total of a symbol is the sum of
-``P`` over its measured subcarriers (36 bits), and its count is the number of
-measured subcarriers.
+``first_visit`` is 1 where no earlier symbol of the measurement has reached the
+entry (with one lane, no earlier symbol of the same parity). Every symbol runs
+through the window from ``r = 0`` up, so the entries reached so far form a
+prefix. The input stage keeps its length in beats, one count for each parity
+with one lane, and clears it when a measurement starts. A beat at the end of
+the prefix is a first visit and extends the prefix by one beat. A whole symbol
+leaves the prefix at all 2,048 beats of the window. A symbol cut short by the
+next symbol's start leaves the entries beyond the cut to the next symbol that
+reaches them, which starts them from 0. The lane total of a symbol is the sum
+of ``P`` over its measured subcarriers (36 bits), and its count is the number
+of measured subcarriers.
 
 Channel estimator
 ~~~~~~~~~~~~~~~~~

@@ -647,6 +647,37 @@ def case_band():
     return case
 
 
+def case_cut_first():
+    case = CaseWriter("cut_first")
+    cut = 300
+    entries = new_map(4096, 8)
+    mark(entries, spread(2 * cut + 100, 4090, 64), CONTINUOUS)
+    channel = Channel(seed=808, mer_db=38.0)
+
+    case.comment("continuous pilots only beyond the cut, so the cut symbol reaches no pilot")
+    case.write(REG_CONTROL, smooth(2))
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, entries)
+
+    case.comment("older measurement of two whole symbols")
+    case.command(MEASURE_START)
+    case.stream(symbols(channel, entries, 2, 100))
+    case.wait(DRAIN_CYCLES)
+
+    case.comment(f"new measurement whose first symbol is cut after {cut} beats, then two whole symbols")
+    case.command(MEASURE_START)
+    beats = symbol_beats(*channel.symbol(entries), 100)[:cut]
+    beats += symbols(channel, entries, 1, 0)
+    beats += symbols(channel, entries, 1, 100)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("sums")
+    case.read(REG_SYMBOL_COUNT)
+    return case
+
+
 def case_registers():
     case = CaseWriter("registers")
     writable = {REG_CONTROL: 0, REG_COEF_INIT_VALUE: 0x1000, REG_PLC_START: 0,
@@ -708,6 +739,7 @@ CASES = {
     "window8k": case_window8k,
     "early": case_early,
     "band": case_band,
+    "cut_first": case_cut_first,
     "registers": case_registers,
 }
 

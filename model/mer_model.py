@@ -278,7 +278,7 @@ class MerModel:
         self.measuring = False
         self.pending_start = False
         self.pending_stop = False
-        self.first_visit = [False, False]
+        self.reach = [0, 0]
         self.symbol_number = 0
         self.symbol_count = 0
         self.symbols_since_reset = 0
@@ -301,6 +301,7 @@ class MerModel:
         self.last_phase = 0
         self.applied_phase = 0
         self.applied_rotation = (16384, 0)
+        self.cut = False
 
     # Timing bookkeeping
 
@@ -478,6 +479,8 @@ class MerModel:
         if tuser >> 13 & 1:
             if index != 0:
                 raise ModelError("symbol start with a nonzero index")
+            if self.symbol is not None:
+                self._cut_symbol()
             self._start_symbol()
         symbol = self.symbol
         if symbol is None:
@@ -490,14 +493,14 @@ class MerModel:
         symbol.x_i[index + 1] = wrap(tdata >> 24, 12)
         symbol.x_q[index + 1] = wrap(tdata >> 36, 12)
         symbol.next_index += 2
+        if index == symbol.plc_start + 6:
+            symbol.band_end = self._stamp()
         if index == symbol.window_base + WINDOW_SIZE - 2:
             symbol.window_end = self._stamp()
         if index == symbol.size - 2:
             self._finish_symbol()
 
     def _start_symbol(self):
-        if self.symbol is not None:
-            raise ModelError("a symbol started before the previous one ended")
         if self.coef_init_start is not None and self._elapsed(self.coef_init_start)[0] < COEF_INIT_CYCLES:
             raise ModelError("symbol overlaps a COEF_INIT")
 
@@ -508,7 +511,7 @@ class MerModel:
             self.measuring = True
             self.symbol_number = 0
             self.symbol_count = 0
-            self.first_visit = [True, True]
+            self.reach = [0, 0]
             self.summary_drops = self.point_drops = 0
         self.pending_start = self.pending_stop = False
 
@@ -531,6 +534,7 @@ class MerModel:
         symbol.x_q = [0] * symbol.size
         symbol.next_index = 0
         symbol.window_end = None
+        symbol.band_end = None
 
         # Count symbols since lock
         symbol.locked = self.locked
@@ -566,6 +570,8 @@ class MerModel:
             self.applied_phase = 0
             self.applied_rotation = (16384, 0)
             symbol.stale = True
+        elif self.cut:
+            symbol.stale = True
         else:
             gap, exact = self._elapsed(self.last_beat)
             if gap >= PHASE_GAP_CYCLES:
@@ -576,6 +582,7 @@ class MerModel:
                 symbol.stale = True
             else:
                 raise ModelError("symbol gap depends on APB timing")
+        self.cut = False
         symbol.phase = self.applied_phase
         symbol.rotation = self.applied_rotation
 
@@ -589,19 +596,12 @@ class MerModel:
             symbol.parity = 0
         self.symbols_since_reset += 1
 
-        # Number the measured symbol and mark first visits
+        # Number the measured symbol
         symbol.measured = self.measuring
-        symbol.first_visit = False
         if self.measuring:
             symbol.number = self.symbol_number
             self.symbol_number += 1
             self.symbol_count += 1
-            if self.lanes == 1:
-                symbol.first_visit = self.first_visit[symbol.parity]
-                self.first_visit[symbol.parity] = False
-            else:
-                symbol.first_visit = self.first_visit[0]
-                self.first_visit = [False, False]
         self.symbol = symbol
 
     def _finish_symbol(self):
@@ -612,7 +612,23 @@ class MerModel:
         self._process_window(symbol)
         self._detect_plc(symbol)
 
-    def _process_window(self, symbol):
+    def _cut_symbol(self):
+        """End a symbol at the next symbol's start.
+
+        Its beats so far add to the sums, a whole PLC band counts, and it gives no summary and
+        no phase. The model leaves out the estimator's work on a cut symbol, so it refuses
+        pilots and points in the part that arrived, and a cut after the window's end.
+        """
+        symbol = self.symbol
+        self.symbol = None
+        self.cut = True
+        if symbol.window_end is not None:
+            raise ModelError("symbol cut after its window ended")
+        self._process_window(symbol, max(symbol.next_index - symbol.window_base, 0))
+        if symbol.band_end is not None:
+            self._detect_plc(symbol)
+
+    def _process_window(self, symbol, reached=WINDOW_SIZE):
         base = symbol.window_base
         subcarrier_map = self.subcarrier_map
         coefficients = self.coefficients
@@ -623,7 +639,7 @@ class MerModel:
         scattered_phase = symbol.scattered_phase
         upstream = symbol.upstream
         write_sums = symbol.measured
-        first_visit = symbol.first_visit
+        reach = self.reach[symbol.parity]
         sparse = self.sparse_sum_writes
         scattered_anchors = scattered_phase is not None and (
             symbol.sweep_active or self.interpolate_every_symbol)
@@ -644,6 +660,8 @@ class MerModel:
         indices = range(symbol.parity, WINDOW_SIZE, 2) if self.lanes == 1 else range(WINDOW_SIZE)
 
         for r in indices:
+            if r >= reached:
+                break
             k = base + r
             entry = subcarrier_map[k]
             if entry is None:
@@ -673,7 +691,8 @@ class MerModel:
                 total += power
                 count += 1
             if write_sums and (measured or not sparse):
-                if first_visit:
+                # Entries beyond the part of the window visited in this measurement start from 0
+                if r >> 1 >= reach:
                     old = 0
                 else:
                     old = sums[r]
@@ -696,6 +715,13 @@ class MerModel:
 
             if point_low <= k < point_high:
                 points.append(self._point_record(symbol, k, profile, z_i, z_q))
+            if reached < WINDOW_SIZE and (pilot or point_low <= k < point_high):
+                raise ModelError("pilot or point in the part of a cut symbol that arrived")
+
+        if write_sums:
+            self.reach[symbol.parity] = max(reach, reached >> 1)
+        if reached < WINDOW_SIZE:
+            return
 
         # Interpolate between anchors
         interpolated = {}

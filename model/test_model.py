@@ -214,6 +214,53 @@ def test_stale_rule_at_65_cycles():
     assert phases[3] == phases[2] != phases[1]
 
 
+@pytest.mark.parametrize("lanes", [2, 1])
+def test_cut_first_symbol_leaves_the_rest_to_a_first_visit(lanes):
+    entries = bytearray([0x30] * 8192)
+    entries[:4096] = bytes([8]) * 4096
+    tables = []
+    for old_value in (None, 0x00A00000):
+        model = MerModel(lanes)
+        channel = Channel(seed=8)
+        load(model, entries)
+        model.apb_write(REG_COEF_INIT_VALUE, 0x4000)
+        model.apb_write(REG_COMMAND, 4)
+        model.wait(1100)
+        model.apb_write(REG_COMMAND, 1)
+        model.stream(symbol_beats(*channel.symbol(entries), 92))
+        model.stream(symbol_beats(*channel.symbol(entries), 92))
+        model.wait(256)
+        model.take_records()
+        if old_value is not None:
+            for r in range(4096):
+                model.apb_write(SUM_BASE + 4 * r, old_value + r)
+
+        # Cut the first symbol after 300 beats, then send whole symbols
+        model.apb_write(REG_COMMAND, 1)
+        beats = symbol_beats(*channel.symbol(entries), 100)[:300]
+        beats += symbol_beats(*channel.symbol(entries), 0)
+        beats += symbol_beats(*channel.symbol(entries), 100)
+        model.stream(beats)
+        model.wait(256)
+        tables.append(model.table("sums"))
+        summaries = [data for _, data in model.take_records() if data >> 60 == 1]
+        assert len(summaries) == 2
+        assert summaries[0] >> 53 & 1 == 1
+    assert tables[0] == tables[1]
+
+
+def test_cut_symbol_with_a_pilot_is_refused():
+    model = MerModel(2)
+    entries = small_map()
+    channel = Channel(seed=10)
+    load(model, entries)
+    model.apb_write(REG_COMMAND, 4)
+    model.wait(1100)
+    beats = symbol_beats(*channel.symbol(entries), 92)[:100]
+    with pytest.raises(ModelError, match="cut symbol"):
+        model.stream(beats + symbol_beats(*channel.symbol(entries), 0))
+
+
 def test_model_refuses_timing_dependent_outcomes():
     model = MerModel(2)
     entries = small_map()

@@ -219,16 +219,38 @@ module sc_input #(
   end
 
   // Choose parity and first visit
-  logic parity_next;
-  logic first_visit_next;
+  // Every symbol visits its window from r = 0 up, so the entries that a measurement has visited form
+  // a prefix, counted in beats for each parity. First visits run from the end of the prefix to the end
+  // of the window, so a symbol cut short leaves the rest to the next symbol. The count steps a cycle
+  // late from the registered beat to keep the compare off the stream input, so a start in that cycle
+  // takes the step as made.
+  logic        parity_next;
+  logic        measured;
+  logic        visit_step;
+  logic [11:0] reach;
+  logic        reach_empty;
+  logic        previous_in_window;
+  logic        reach_met;
+  logic        first_visit_next;
+
+  assign measured           = start ? measured_next : symbol_context.measured;
+  assign visit_step         = beat_valid & beat_in_window & symbol_context.first_visit;
+  assign previous_in_window = beat_index[12] == symbol_context.window;
+  assign reach_met          = previous_in_window ? ({1'b0, beat_index[11:1]} + 12'd1 == reach) : (reach == 12'd0);
+  assign first_visit_next   = measured & in_window & (start ? (restart | reach_empty) : (symbol_context.first_visit | reach_met));
 
   if (LANES == 1) begin : gen_one_lane
-    logic start_toggle;
-    logic visited_even;
-    logic visited_odd;
+    logic        start_toggle;
+    logic [11:0] reach_even;
+    logic [11:0] reach_odd;
+    logic        even_empty;
+    logic        odd_empty;
 
-    assign parity_next      = scattered_next ? (cycle_next[0] ^ sp_offset[0]) : start_toggle;
-    assign first_visit_next = restart | (parity_next ? ~visited_odd : ~visited_even);
+    assign parity_next = scattered_next ? (cycle_next[0] ^ sp_offset[0]) : start_toggle;
+    assign reach       = symbol_context.parity ? reach_odd : reach_even;
+    assign even_empty  = (reach_even == 12'd0) & ~(visit_step & ~symbol_context.parity);
+    assign odd_empty   = (reach_odd == 12'd0) & ~(visit_step & symbol_context.parity);
+    assign reach_empty = parity_next ? odd_empty : even_empty;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -238,19 +260,36 @@ module sc_input #(
       end
     end
 
-    // Record the parities visited
+    // Extend the prefix of each parity
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        visited_even <= 1'b0;
-        visited_odd  <= 1'b0;
-      end else if (symbol_begins & measured_next) begin
-        visited_even <= ~parity_next | (visited_even & ~restart);
-        visited_odd  <= parity_next | (visited_odd & ~restart);
+        reach_even <= 12'd0;
+        reach_odd  <= 12'd0;
+      end else if (symbol_begins & restart) begin
+        reach_even <= 12'd0;
+        reach_odd  <= 12'd0;
+      end else if (visit_step) begin
+        if (symbol_context.parity) begin
+          reach_odd <= reach_odd + 12'd1;
+        end else begin
+          reach_even <= reach_even + 12'd1;
+        end
       end
     end
   end else begin : gen_two_lanes
-    assign parity_next      = 1'b0;
-    assign first_visit_next = restart;
+    assign parity_next = 1'b0;
+    assign reach_empty = (reach == 12'd0) & ~visit_step;
+
+    // Extend the prefix
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reach <= 12'd0;
+      end else if (symbol_begins & restart) begin
+        reach <= 12'd0;
+      end else if (visit_step) begin
+        reach <= reach + 12'd1;
+      end
+    end
   end
 
   // Track the first sweep
@@ -292,6 +331,7 @@ module sc_input #(
   end
 
   // Take the symbol context
+  // The first-visit flag alone follows every beat.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_context <= '0;
@@ -313,6 +353,8 @@ module sc_input #(
       symbol_context.sweep_active     <= sweep_active_next;
       symbol_context.sweep_index      <= sweep_index_next;
       symbol_context.sweep_phase      <= sweep_phase_next;
+    end else if (accept) begin
+      symbol_context.first_visit      <= first_visit_next;
     end
   end
 
