@@ -69,6 +69,7 @@
       "+test=early",
       "+test=band",
       "+test=cut_first",
+      "+test=late_lock",
       "+test=registers",
       "+test=apb",
       "+test=backpressure",

@@ -474,3 +474,7 @@ Requests that meet
      - The earlier symbol gives no summary. Its sums written so far stand.
        Entries beyond the cut that the measurement has not reached before
        start from 0 in the next symbol that reaches them.
+   * - A symbol start before the lock decision on the previous symbol's PLC
+       band (timing in the specification, PLC preamble and lock)
+     - The symbol is not locked and counts as ``c = 0``. The next symbol has
+       ``c = 1``.

@@ -136,6 +136,15 @@ that locked has ``c = 0``. ``c`` counts every symbol start from then on
 detector needs seven earlier symbols, so it cannot lock before the eighth
 symbol after reset or relock.
 
+The lock decision takes 21 cycles. A symbol whose first beat is accepted fewer
+than 21 cycles after the last beat of the locking band is not locked: it has no
+scattered pilots and its summary shows it unlocked with ``c = 0``. It still
+counts as the symbol with ``c = 0``, so the symbol after it has ``c = 1`` and
+``c`` stays with the frame. With the band on the last beat of the symbol
+(``PLC_START = N - 8``) the next symbol is locked in time after 20 or more idle
+cycles, and with the band ``m`` beats earlier after ``20 - m`` (none from
+``m = 20`` on).
+
 Lane pipeline
 -------------
 

@@ -678,6 +678,52 @@ def case_cut_first():
     return case
 
 
+def case_late_lock(name="late_lock", idle=12):
+    case = CaseWriter(name)
+    sp_offset = 21
+    plc_start = 4080
+    entries = new_map(4096, 10)
+    mark(entries, range(plc_start, plc_start + 8), EXCLUDED)
+    residues = [(k - sp_offset) % 128 for k in range(4096)]
+    mark(entries, [k for k in spread(20, 4070, 71) if residues[k] > 8], CONTINUOUS)
+    channel = Channel(seed=909, echo=True, mer_db=40.0)
+
+    def transmitted(c, preamble_symbol=None):
+        return channel.symbol(entries, scattered_phase=(sp_offset + c) % 128,
+                              plc_start=plc_start, preamble_symbol=preamble_symbol)
+
+    case.comment("PLC at 4080, four beats before the last, scattered pilots from SP_OFFSET 21")
+    case.write(REG_CONTROL, PLC_ENABLE | smooth(2))
+    case.write(REG_SP_OFFSET, sp_offset)
+    case.write(REG_PLC_START, plc_start)
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+
+    case.comment("preamble symbol 0 is the first symbol after reset")
+    case.stream(symbol_beats(*transmitted(-8, 0), IDLE_4K))
+    case.wait(DRAIN_CYCLES)
+    case.coef_init()
+
+    case.comment(f"preamble symbols 1 to 7, then symbol c = 0 after {idle} idle cycles, before the lock decision")
+    case.command(MEASURE_START)
+    beats = []
+    for j in range(1, 8):
+        beats += symbol_beats(*transmitted(j - 8, j), IDLE_4K)
+    beats += symbol_beats(*transmitted(0), idle)
+    for c in range(1, 3):
+        beats += symbol_beats(*transmitted(c), IDLE_4K)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    for model in case.models.values():
+        if not model.locked:
+            raise RuntimeError(f"{name}: no lock, score {model.plc_score}")
+    case.records()
+    case.read(REG_STATUS, 0x007FFF0D)
+    case.table("coefs")
+    case.table("sums")
+    return case
+
+
 def case_registers():
     case = CaseWriter("registers")
     writable = {REG_CONTROL: 0, REG_COEF_INIT_VALUE: 0x1000, REG_PLC_START: 0,
@@ -740,6 +786,7 @@ CASES = {
     "early": case_early,
     "band": case_band,
     "cut_first": case_cut_first,
+    "late_lock": case_late_lock,
     "registers": case_registers,
 }
 

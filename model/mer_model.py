@@ -49,6 +49,7 @@ RESET_VALUES = {
 COEF_INIT_CYCLES = 1024
 COEF_WRITE_CYCLES = 160
 PHASE_GAP_CYCLES = 65
+PLC_LOCK_CYCLES = 21
 SWEEP_LEAD_IN = 16
 SWEEP_SYMBOLS = 128 + SWEEP_LEAD_IN
 POINT_MARGIN = 32
@@ -286,6 +287,7 @@ class MerModel:
         self.point_drops = 0
 
         self.locked = False
+        self.lock_band = None
         self.next_c = 0
         self.current_c = 0
         self.plc_previous = None
@@ -314,6 +316,7 @@ class MerModel:
 
     def wait(self, cycles):
         self.cycle += cycles
+        self._decide_lock()
 
     def _host_access(self):
         if self.symbol is not None:
@@ -376,6 +379,7 @@ class MerModel:
             self._coef_init()
         if bits & 8:
             self.locked = False
+            self.lock_band = None
             self.next_c = 0
             self.plc_previous = None
             self.plc_flips = []
@@ -425,6 +429,8 @@ class MerModel:
         if register == REG_ID:
             return ID_VALUE
         if register == REG_STATUS:
+            if self._decide_lock():
+                raise ModelError("PLC_LOCKED read before the lock decision")
             if self.coef_init_start is not None and self._elapsed(self.coef_init_start)[0] < COEF_INIT_CYCLES:
                 raise ModelError("COEF_INIT_BUSY depends on APB timing")
             c_field = self.current_c & 127 if self.locked else 0
@@ -500,7 +506,23 @@ class MerModel:
         if index == symbol.size - 2:
             self._finish_symbol()
 
+    def _decide_lock(self):
+        """Take a lock whose decision is due and return whether one is still being decided."""
+        if self.lock_band is None:
+            return False
+        gap, exact = self._elapsed(self.lock_band)
+        if gap < PLC_LOCK_CYCLES:
+            if not exact:
+                raise ModelError("lock decision against a symbol start depends on APB timing")
+            return True
+        self.lock_band = None
+        self.locked = True
+        self.next_c = 0
+        self.sweep_pending = True
+        return False
+
     def _start_symbol(self):
+        late_lock = self._decide_lock()
         if self.coef_init_start is not None and self._elapsed(self.coef_init_start)[0] < COEF_INIT_CYCLES:
             raise ModelError("symbol overlaps a COEF_INIT")
 
@@ -602,6 +624,14 @@ class MerModel:
             symbol.number = self.symbol_number
             self.symbol_number += 1
             self.symbol_count += 1
+
+        # Take a lock decided during this symbol's first beats
+        # The symbol stays unlocked but counts as c = 0, so the next one has c = 1.
+        if late_lock:
+            self.lock_band = None
+            self.locked = True
+            self.next_c = 1
+            self.sweep_pending = True
         self.symbol = symbol
 
     def _finish_symbol(self):
@@ -789,7 +819,5 @@ class MerModel:
                                      for j in range(1, 8) for i in range(8))
                 if (not self.locked and symbol.plc_enable
                         and self.plc_score >= self.registers[REG_PLC_THRESHOLD]):
-                    self.locked = True
-                    self.next_c = 0
-                    self.sweep_pending = True
+                    self.lock_band = symbol.band_end
         self.plc_previous = values

@@ -261,6 +261,42 @@ def test_cut_symbol_with_a_pilot_is_refused():
         model.stream(beats + symbol_beats(*channel.symbol(entries), 0))
 
 
+def late_lock_summaries(lanes, idle):
+    """Lock on a band at 4088 and return (locked, c) of the next three symbols, the first after idle cycles."""
+    entries = small_map()
+    for k in range(4088, 4096):
+        entries[k] = 0x30
+    model = MerModel(lanes)
+    channel = Channel(seed=13)
+    load(model, entries)
+    model.apb_write(REG_CONTROL, 0x8)
+    model.apb_write(REG_PLC_START, 4088)
+    model.apb_write(REG_COEF_INIT_VALUE, 0x4000)
+    model.apb_write(REG_COMMAND, 4)
+    model.wait(1100)
+
+    def beats(c, preamble_symbol=None, gap=92):
+        values = channel.symbol(entries, scattered_phase=c % 128, plc_start=4088,
+                                preamble_symbol=preamble_symbol)
+        return symbol_beats(*values, gap)
+
+    for j in range(7):
+        model.stream(beats(j - 8, j))
+        model.wait(256)
+    model.apb_write(REG_COMMAND, 1)
+    model.stream(beats(-1, 7) + beats(0, gap=idle) + beats(1) + beats(2))
+    model.wait(256)
+    assert model.locked
+    summaries = [data for _, data in model.take_records() if data >> 60 in (1, 2)]
+    return [(first >> 56 & 1, second >> 32 & 127) for first, second in zip(summaries[2::2], summaries[3::2])]
+
+
+@pytest.mark.parametrize("lanes", [2, 1])
+def test_lock_after_a_short_gap_keeps_c_with_the_frame(lanes):
+    assert late_lock_summaries(lanes, 19) == [(0, 0), (1, 1), (1, 2)]
+    assert late_lock_summaries(lanes, 20) == [(1, 0), (1, 1), (1, 2)]
+
+
 def test_model_refuses_timing_dependent_outcomes():
     model = MerModel(2)
     entries = small_map()

@@ -115,6 +115,7 @@ module mer_analyzer #(
 
   logic        plc_locked;
   logic        plc_lock_event;
+  logic        plc_band_pending;
   logic        measuring;
   logic [15:0] symbol_count;
   logic        sweep_active;
@@ -236,6 +237,7 @@ module mer_analyzer #(
     .coef_init_done       (coef_init_done),
     .plc_lock_event       (plc_lock_event),
     .plc_locked           (plc_locked),
+    .plc_band_pending     (plc_band_pending),
     .beat_valid           (beat_valid),
     .beat_start           (beat_start),
     .beat_index           (beat_index),
@@ -256,19 +258,20 @@ module mer_analyzer #(
 
   // PLC detector
   plc_detector u_plc_detector (
-    .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
-    .scan_en        (scan_en),
-    .beat_valid     (beat_valid),
-    .beat_start     (beat_start),
-    .beat_index     (beat_index),
-    .beat_data      (beat_data),
-    .plc_enable     (control_plc_enable),
-    .plc_start      (plc_start),
-    .plc_threshold  (plc_threshold),
-    .plc_relock     (plc_relock),
-    .plc_locked     (plc_locked),
-    .plc_lock_event (plc_lock_event)
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
+    .beat_valid       (beat_valid),
+    .beat_start       (beat_start),
+    .beat_index       (beat_index),
+    .beat_data        (beat_data),
+    .plc_enable       (control_plc_enable),
+    .plc_start        (plc_start),
+    .plc_threshold    (plc_threshold),
+    .plc_relock       (plc_relock),
+    .plc_locked       (plc_locked),
+    .plc_lock_event   (plc_lock_event),
+    .plc_band_pending (plc_band_pending)
   );
 
   // Pilot positions and reference signs

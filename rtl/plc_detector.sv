@@ -20,7 +20,8 @@ module plc_detector (
   input  logic        plc_relock,
 
   output logic        plc_locked,
-  output logic        plc_lock_event
+  output logic        plc_lock_event,
+  output logic        plc_band_pending
 );
 
   // Derive the differential preamble
@@ -52,6 +53,9 @@ module plc_detector (
   assign band_end    = band_beat & (band_offset[1:0] == 2'd3);
 
   // Arm once per symbol
+  // The flag also tells the input stage that a symbol began after the last band.
+  assign plc_band_pending = armed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;

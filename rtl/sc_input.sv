@@ -23,6 +23,7 @@ module sc_input #(
   input  logic                     coef_init_done,
   input  logic                     plc_lock_event,
   input  logic                     plc_locked,
+  input  logic                     plc_band_pending,
 
   output logic                     beat_valid,
   output logic                     beat_start,
@@ -201,20 +202,28 @@ module sc_input #(
 
   // Count symbols since the lock
   // The count restarts in the first symbol that begins after the lock event and stays 0 while unlocked.
+  // A symbol that begins between the locking band and the lock event is not locked, but it takes
+  // c = 0 all the same, so the next symbol goes on with c = 1 and the count stays with the frame.
   logic       lock_pending;
+  logic       lock_late;
   logic [6:0] cycle_next;
   logic       scattered_next;
 
-  assign cycle_next     = (plc_locked & ~plc_lock_event & ~lock_pending) ? symbol_context.pilot_cycle + 7'd1 : 7'd0;
+  assign cycle_next     = (plc_locked & ~plc_lock_event & ~lock_pending) ? symbol_context.pilot_cycle + 7'd1 : {6'd0, plc_locked & lock_late};
   assign scattered_next = plc_locked & ~control_upstream;
 
+  // Note a symbol that began after the locking band
+  // The detector sees each start one cycle later, so the registered start covers that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_pending <= 1'b0;
+      lock_late    <= 1'b0;
     end else if (symbol_begins) begin
       lock_pending <= 1'b0;
+      lock_late    <= 1'b0;
     end else if (plc_lock_event) begin
       lock_pending <= 1'b1;
+      lock_late    <= plc_band_pending | beat_start;
     end
   end
 
