@@ -69,6 +69,8 @@
       "+test=early",
       "+test=band",
       "+test=band_pilots",
+      "+test=cut_first",
+      "+test=late_lock",
       "+test=registers",
       "+test=apb",
       "+test=backpressure",

@@ -301,11 +301,12 @@ ignore writes.
 
 The lanes take ``CONTROL``, ``SP_OFFSET``, ``POINT_FIRST`` and
 ``POINT_COUNT`` at the first beat of every symbol, so a change never splits a
-symbol. ``MEASURE_START`` starts a measurement at the next symbol's first beat,
-restarts ``SYMBOL_COUNT`` and makes that symbol a first visit (with one lane the
-first two symbols). A ``MEASURE_START`` during a measurement restarts it.
-``MEASURE_STOP`` ends it at the next symbol's first beat. Written together,
-``MEASURE_STOP`` wins. ``COEF_INIT`` while an initialization runs is ignored.
+symbol. ``MEASURE_START`` starts a measurement at the next symbol's first beat
+and restarts ``SYMBOL_COUNT``. The first symbol that reaches a sum entry in the
+measurement (with one lane, the first of that entry's parity) starts it from 0.
+A ``MEASURE_START`` during a measurement restarts it. ``MEASURE_STOP`` ends it
+at the next symbol's first beat. Written together, ``MEASURE_STOP`` wins.
+``COEF_INIT`` while an initialization runs is ignored.
 
 Drop counts
 ~~~~~~~~~~~
@@ -483,4 +484,10 @@ Requests that meet
        Every beat it delivered is processed whole (sum, point and pilot
        update, and interpolation between the anchors it delivered), and it
        measures no phase. A pilot above its last anchor may keep its
-       coefficient (see "Channel estimator" in the specification).
+       coefficient (see "Channel estimator" in the specification). Entries
+       beyond the cut that the measurement has not reached before start from 0
+       in the next symbol that reaches them.
+   * - A symbol start before the lock decision on the previous symbol's PLC
+       band (timing in the specification, PLC preamble and lock)
+     - The symbol is not locked and counts as ``c = 0``. The next symbol has
+       ``c = 1``.

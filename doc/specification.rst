@@ -140,6 +140,15 @@ that locked has ``c = 0``. ``c`` counts every symbol start from then on
 detector needs seven earlier symbols, so it cannot lock before the eighth
 symbol after reset or relock.
 
+The lock decision takes 21 cycles. A symbol whose first beat is accepted fewer
+than 21 cycles after the last beat of the locking band is not locked: it has no
+scattered pilots and its summary shows it unlocked with ``c = 0``. It still
+counts as the symbol with ``c = 0``, so the symbol after it has ``c = 1`` and
+``c`` stays with the frame. With the band on the last beat of the symbol
+(``PLC_START = N - 8``) the next symbol is locked in time after 20 or more idle
+cycles, and with the band ``m`` beats earlier after ``20 - m`` (none from
+``m = 20`` on).
+
 Lane pipeline
 -------------
 
@@ -370,10 +379,17 @@ Error power and sums
 
 Every in-window sum entry is written in every measured symbol, measured or not,
 so no entry keeps an older measurement's value and no clear sweep is needed.
-``first_visit`` is 1 in the first symbol of a measurement, and with one lane in
-the first symbol of each parity. The lane total of a symbol is the sum of
-``P`` over its measured subcarriers (36 bits), and its count is the number of
-measured subcarriers.
+``first_visit`` is 1 where no earlier symbol of the measurement has reached the
+entry (with one lane, no earlier symbol of the same parity). Every symbol runs
+through the window from ``r = 0`` up, so the entries reached so far form a
+prefix. The input stage keeps its length in beats, one count for each parity
+with one lane, and clears it when a measurement starts. A beat at the end of
+the prefix is a first visit and extends the prefix by one beat. A whole symbol
+leaves the prefix at all 2,048 beats of the window. A symbol cut short by the
+next symbol's start leaves the entries beyond the cut to the next symbol that
+reaches them, which starts them from 0. The lane total of a symbol is the sum
+of ``P`` over its measured subcarriers (36 bits), and its count is the number
+of measured subcarriers.
 
 Channel estimator
 ~~~~~~~~~~~~~~~~~

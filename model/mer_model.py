@@ -49,6 +49,7 @@ RESET_VALUES = {
 COEF_INIT_CYCLES = 1024
 COEF_WRITE_CYCLES = 160
 PHASE_GAP_CYCLES = 65
+PLC_LOCK_CYCLES = 21
 SWEEP_LEAD_IN = 16
 SWEEP_SYMBOLS = 128 + SWEEP_LEAD_IN
 POINT_MARGIN = 32
@@ -283,7 +284,7 @@ class MerModel:
         self.measuring = False
         self.pending_start = False
         self.pending_stop = False
-        self.first_visit = [False, False]
+        self.reach = [0, 0]
         self.symbol_number = 0
         self.symbol_count = 0
         self.symbols_since_reset = 0
@@ -291,6 +292,7 @@ class MerModel:
         self.point_drops = 0
 
         self.locked = False
+        self.lock_band = None
         self.next_c = 0
         self.current_c = 0
         self.plc_previous = None
@@ -306,6 +308,7 @@ class MerModel:
         self.last_phase = 0
         self.applied_phase = 0
         self.applied_rotation = (16384, 0)
+        self.cut = False
 
     # Timing bookkeeping
 
@@ -318,6 +321,7 @@ class MerModel:
 
     def wait(self, cycles):
         self.cycle += cycles
+        self._decide_lock()
 
     def _host_access(self):
         if self.symbol is not None:
@@ -380,6 +384,7 @@ class MerModel:
             self._coef_init()
         if bits & 8:
             self.locked = False
+            self.lock_band = None
             self.next_c = 0
             self.plc_previous = None
             self.plc_flips = []
@@ -429,6 +434,8 @@ class MerModel:
         if register == REG_ID:
             return ID_VALUE
         if register == REG_STATUS:
+            if self._decide_lock():
+                raise ModelError("PLC_LOCKED read before the lock decision")
             if self.coef_init_start is not None and self._elapsed(self.coef_init_start)[0] < COEF_INIT_CYCLES:
                 raise ModelError("COEF_INIT_BUSY depends on APB timing")
             c_field = self.current_c & 127 if self.locked else 0
@@ -483,6 +490,8 @@ class MerModel:
         if tuser >> 13 & 1:
             if index != 0:
                 raise ModelError("symbol start with a nonzero index")
+            if self.symbol is not None:
+                self._cut_symbol()
             self._start_symbol()
         symbol = self.symbol
         if symbol is None:
@@ -495,14 +504,30 @@ class MerModel:
         symbol.x_i[index + 1] = wrap(tdata >> 24, 12)
         symbol.x_q[index + 1] = wrap(tdata >> 36, 12)
         symbol.next_index += 2
+        if index == symbol.plc_start + 6:
+            symbol.band_end = self._stamp()
         if index == symbol.window_base + WINDOW_SIZE - 2:
             symbol.window_end = self._stamp()
         if index == symbol.size - 2:
             self._finish_symbol()
 
+    def _decide_lock(self):
+        """Take a lock whose decision is due and return whether one is still being decided."""
+        if self.lock_band is None:
+            return False
+        gap, exact = self._elapsed(self.lock_band)
+        if gap < PLC_LOCK_CYCLES:
+            if not exact:
+                raise ModelError("lock decision against a symbol start depends on APB timing")
+            return True
+        self.lock_band = None
+        self.locked = True
+        self.next_c = 0
+        self.sweep_pending = True
+        return False
+
     def _start_symbol(self):
-        if self.symbol is not None:
-            raise ModelError("a symbol started before the previous one ended")
+        late_lock = self._decide_lock()
         if self.coef_init_start is not None and self._elapsed(self.coef_init_start)[0] < COEF_INIT_CYCLES:
             raise ModelError("symbol overlaps a COEF_INIT")
 
@@ -513,7 +538,7 @@ class MerModel:
             self.measuring = True
             self.symbol_number = 0
             self.symbol_count = 0
-            self.first_visit = [True, True]
+            self.reach = [0, 0]
             self.summary_drops = self.point_drops = 0
         self.pending_start = self.pending_stop = False
 
@@ -536,6 +561,7 @@ class MerModel:
         symbol.x_q = [0] * symbol.size
         symbol.next_index = 0
         symbol.window_end = None
+        symbol.band_end = None
 
         # Count symbols since lock
         symbol.locked = self.locked
@@ -571,6 +597,8 @@ class MerModel:
             self.applied_phase = 0
             self.applied_rotation = (16384, 0)
             symbol.stale = True
+        elif self.cut:
+            symbol.stale = True
         else:
             gap, exact = self._elapsed(self.last_beat)
             if gap >= PHASE_GAP_CYCLES:
@@ -581,6 +609,7 @@ class MerModel:
                 symbol.stale = True
             else:
                 raise ModelError("symbol gap depends on APB timing")
+        self.cut = False
         symbol.phase = self.applied_phase
         symbol.rotation = self.applied_rotation
 
@@ -594,19 +623,20 @@ class MerModel:
             symbol.parity = 0
         self.symbols_since_reset += 1
 
-        # Number the measured symbol and mark first visits
+        # Number the measured symbol
         symbol.measured = self.measuring
-        symbol.first_visit = False
         if self.measuring:
             symbol.number = self.symbol_number
             self.symbol_number += 1
             self.symbol_count += 1
-            if self.lanes == 1:
-                symbol.first_visit = self.first_visit[symbol.parity]
-                self.first_visit[symbol.parity] = False
-            else:
-                symbol.first_visit = self.first_visit[0]
-                self.first_visit = [False, False]
+
+        # Take a lock decided during this symbol's first beats
+        # The symbol stays unlocked but counts as c = 0, so the next one has c = 1.
+        if late_lock:
+            self.lock_band = None
+            self.locked = True
+            self.next_c = 1
+            self.sweep_pending = True
         self.symbol = symbol
 
     def _finish_symbol(self):
@@ -617,7 +647,23 @@ class MerModel:
         self._process_window(symbol)
         self._detect_plc(symbol)
 
-    def _process_window(self, symbol):
+    def _cut_symbol(self):
+        """End a symbol at the next symbol's start.
+
+        Its beats so far add to the sums, a whole PLC band counts, and it gives no summary and
+        no phase. The model leaves out the estimator's work on a cut symbol, so it refuses
+        pilots and points in the part that arrived, and a cut after the window's end.
+        """
+        symbol = self.symbol
+        self.symbol = None
+        self.cut = True
+        if symbol.window_end is not None:
+            raise ModelError("symbol cut after its window ended")
+        self._process_window(symbol, max(symbol.next_index - symbol.window_base, 0))
+        if symbol.band_end is not None:
+            self._detect_plc(symbol)
+
+    def _process_window(self, symbol, reached=WINDOW_SIZE):
         base = symbol.window_base
         subcarrier_map = self.subcarrier_map
         coefficients = self.coefficients
@@ -628,7 +674,7 @@ class MerModel:
         scattered_phase = symbol.scattered_phase
         upstream = symbol.upstream
         write_sums = symbol.measured
-        first_visit = symbol.first_visit
+        reach = self.reach[symbol.parity]
         sparse = self.sparse_sum_writes
         scattered_anchors = scattered_phase is not None and (
             symbol.sweep_active or self.interpolate_every_symbol)
@@ -649,6 +695,8 @@ class MerModel:
         indices = range(symbol.parity, WINDOW_SIZE, 2) if self.lanes == 1 else range(WINDOW_SIZE)
 
         for r in indices:
+            if r >= reached:
+                break
             k = base + r
             entry = subcarrier_map[k]
             if entry is None:
@@ -678,7 +726,8 @@ class MerModel:
                 total += power
                 count += 1
             if write_sums and (measured or not sparse):
-                if first_visit:
+                # Entries beyond the part of the window visited in this measurement start from 0
+                if r >> 1 >= reach:
                     old = 0
                 else:
                     old = sums[r]
@@ -710,6 +759,13 @@ class MerModel:
 
             if point_low <= k < point_high:
                 points.append(self._point_record(symbol, k, profile, z_i, z_q))
+            if reached < WINDOW_SIZE and (pilot or point_low <= k < point_high):
+                raise ModelError("pilot or point in the part of a cut symbol that arrived")
+
+        if write_sums:
+            self.reach[symbol.parity] = max(reach, reached >> 1)
+        if reached < WINDOW_SIZE:
+            return
 
         # Interpolate between anchors
         interpolated = {}
@@ -782,7 +838,5 @@ class MerModel:
                                      for j in range(1, 8) for i in range(8))
                 if (not self.locked and symbol.plc_enable
                         and self.plc_score >= self.registers[REG_PLC_THRESHOLD]):
-                    self.locked = True
-                    self.next_c = 0
-                    self.sweep_pending = True
+                    self.lock_band = symbol.band_end
         self.plc_previous = values
