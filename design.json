@@ -63,14 +63,11 @@
     "plusargs": [
       "+test=workload",
       "+test=profiles",
-      "+test=plc",
+      "+test=plc,late_lock",
       "+test=upstream",
       "+test=window8k",
-      "+test=early",
-      "+test=band",
-      "+test=band_pilots",
-      "+test=cut_first",
-      "+test=late_lock",
+      "+test=early,cut_first",
+      "+test=band,band_pilots",
       "+test=registers",
       "+test=apb",
       "+test=backpressure",

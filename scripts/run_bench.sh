@@ -10,6 +10,7 @@ Usage: scripts/run_bench.sh [--kit ihp|sky130] [--lanes 1|2] [--files LIST] [--b
                             [TEST ...] [+PLUSARG ...]
 
 Builds the testbench with Verilator into build/tb/KIT and runs the named tests,
+where a test is a case name or a comma-separated list of cases run in one simulation,
 or every test when none is named. Plusargs are passed to every run.
 Without --lanes the bench is built at the LANES default of the top level.
 Any other lane count is built against a copy of the top level with that
@@ -40,7 +41,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 
-all_tests=(workload profiles plc upstream window8k early band band_pilots cut_first late_lock registers apb backpressure core_reset apb_reset)
+all_tests=(workload profiles plc,late_lock upstream window8k early,cut_first band,band_pilots registers apb backpressure core_reset apb_reset)
 if [ ${#tests[@]} -eq 0 ]; then
     tests=("${all_tests[@]}")
 fi
