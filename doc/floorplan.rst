@@ -450,11 +450,12 @@ fanout limit is 8, but the timer does not apply it to constant nets, so the
 electrical checks do not report these nets.
 
 A metal-only change rewires some spares and writes the list of the spares it
-uses as JSON beside its database (``metal_1_2_spares.json`` for release 1.2).
+uses as JSON beside its database (``metal_1_2_spares.json`` from the metal
+stage in ``eco/``, which runs at commit a0550b3).
 Each used spare is listed with its group and master, each rewired input with
 the net it joins and the tie net it left, each moved load with its new net,
 and the nets that the change touches. You pass the list to the check with
-``--used FILE``, as ``make own-checks-1.2`` does for release 1.2. The check
+``--used FILE``. The check
 then prints the used and free spares per master and the groups in use, keeps
 the rules above for every spare that the list leaves out, and adds a check of
 the used ones.
@@ -479,10 +480,12 @@ the used ones.
 A used flop must be dont_touch like the gates, because its leaf is built and
 no repair may resize or move it. A spare that is wired but not in the list
 fails, and so does a moved load that is not on its new net. An input can move
-to its group's other tie net (``spare_3_4_mux2/A0`` goes to ``_hi`` in
-release 1.2), since a tie net must still be driven by its tie cell alone and
-reach only its own group's spares. ``make spare-fault-1.2`` checks that a listed input put back on its tie, an unlisted input moved onto
-a design net and a wired spare left out of the list each fail.
+to its group's other tie net (``spare_3_4_mux2/A0`` went to ``_hi`` in the
+metal stage), since a tie net must still be driven by its tie cell alone and
+reach only its own group's spares. Given a used list,
+``tests/spare_fault/run.sh`` checks that a listed input put back on its tie, an
+unlisted input moved onto a design net and a wired spare left out of the list
+each fail.
 
 Decap is inserted before detailed routing (``flow/decap.tcl``). In every gap
 of every row, outside the hard blockages, decap cells (``sg13g2_decap_8``,

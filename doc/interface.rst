@@ -235,7 +235,7 @@ ignore writes.
      - ``ID``
      - RO
      - 0x4D455202
-     - block identifier; the low byte is the release (release 1.1 reads 0x4D455201)
+     - block identifier; the low byte is the release (0x02 for release 1.2, 0x01 for release 1.1)
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -311,7 +311,7 @@ at the next symbol's first beat. Written together, ``MEASURE_STOP`` wins.
 Drop counts
 ~~~~~~~~~~~
 
-From release 1.2 on, a measurement's drop counts start from zero. The input
+A measurement's drop counts start from zero. The input
 stage registers the start at the edge at which ``SYMBOL_COUNT`` restarts, the
 edge that accepts the first beat of the first measured symbol. At the next
 ``core_clk`` edge both halves of ``DROP_COUNT`` load the drops of that one
@@ -348,9 +348,6 @@ edge S + 1.
        before
    * - Both halves saturated at 0xFFFF
      - Cleared like any other value
-
-Release 1.1 clears ``DROP_COUNT`` only by a write, so its counts run on across
-measurements.
 
 Tables
 ------

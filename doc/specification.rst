@@ -566,16 +566,13 @@ finds the FIFO full is dropped and counted. A summary is dropped and counted
 when a whole earlier summary is still waiting, and one whose beat 0 has
 entered the output register no longer counts as waiting.
 
-From release 1.2 on, the drop counters are also cleared where a measurement
-starts or restarts. The input stage registers ``symbol_begins & restart``, the
+The drop counters are also cleared where a measurement starts or restarts. The input stage registers ``symbol_begins & restart``, the
 condition on which ``SYMBOL_COUNT`` restarts, and the registered flag is ORed
 into the counters' clear beside the clear by a ``DROP_COUNT`` write, so the
 counters clear one cycle after ``SYMBOL_COUNT`` restarts. The flag is
 registered because the clear reaches the counters' next state through their
 saturating adders, 4.7 ns at the slow corner, and ``symbol_begins`` arrives
-7.7 ns after the edge (release 1.1's routed database). Release 1.2 also
-changes the ``ID`` value to 0x4D455202. Both changes are made in metal on
-release 1.1's database, on spare cells (``integration.rst``).
+7.7 ns after the edge (release 1.1's routed database).
 
 Tables and port schedule
 ------------------------
