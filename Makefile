@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/mer_analyzer.toml
 export TMPDIR := /tmp
 
 .PHONY: ci help bench bench-sky130 lanes2 reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
-        signoff-1.1 own-checks four-state four-state-fault scan-shift scan-fault compare-netlists compare-fault check-spares spare-fault \
+        signoff-1.1 own-checks macro-pins macro-pins-fault four-state four-state-fault scan-shift scan-fault compare-netlists compare-fault check-spares spare-fault \
         sram-clock-lead power-sources views pin-table pin-table-fault pictures clean
 
 help:
@@ -21,7 +21,8 @@ help:
 	@echo "make signoff-early  signoff --early on the placed database"
 	@echo "make signoff        sign-off of release 1.1's database and of release 1.2's change on it, with the own checks"
 	@echo "make metal-1.2      release 1.2's change in metal on release 1.1's database"
-	@echo "make own-checks     scan shift, four-state run, netlist comparison, floorplan and spare checks"
+	@echo "make own-checks     scan shift, four-state run, macro pins, netlist comparison, floorplan and spare checks"
+	@echo "make macro-pins     macro write pins against the asynchronous core reset, on the RTL"
 	@echo "make pin-table      pin-order and clock-cell tables of the integration notes"
 	@echo "make pictures       the routed GDS's wires, and the placement with the spare groups, in build/pictures"
 
@@ -49,6 +50,7 @@ reference:
 ci:
 	$(MAKE) -j 2 signoff-ci place
 	$(MAKE) check-floorplan
+	$(MAKE) macro-pins
 	$(MAKE) signoff-early
 
 # Sign-off
@@ -83,11 +85,19 @@ signoff-1.1: eco power-sources
 # Project checks that sign-off does not make
 own-checks: eco reference
 	status=0; \
-	for check in scan-shift four-state compare-netlists sram-clock-lead check-spares; do \
+	for check in scan-shift four-state macro-pins compare-netlists sram-clock-lead check-spares; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	openroad -exit -no_init -no_splash -python scripts/check_floorplan.py $(SIGNED_RESULTS)/6_final.odb $(PLACED_ODB) || status=1; \
 	exit $$status
+
+# Macro write pins on the RTL at both lane counts, and the check on a reset address and an ungated enable
+macro-pins:
+	scripts/check_macro_pins.py --lanes 1 --build build/macro_pins/lanes1
+	scripts/check_macro_pins.py --lanes 2 --build build/macro_pins/lanes2
+
+macro-pins-fault:
+	tests/macro_pins_fault/run.sh build/macro_pins/fault
 
 # Spare groups on the database that sign-off judges, and the check on a removed group and a floating input
 check-spares: eco

@@ -397,7 +397,11 @@ the other domain asynchronously, and a pulse of any length has the full effect.
    * - ``core_rst_n`` low
      - Every core register returns to its reset value. The measurement stops,
        the PLC lock is cleared, ``sc_tready`` and ``res_tvalid`` are 0, and a
-       record in progress is abandoned. Table contents stay as they are.
+       record in progress is abandoned. Table contents stay as they are,
+       and no table or map entry is written while ``core_rst_n`` is low,
+       whether ``core_clk`` runs or not. A write at the ``core_clk`` edge
+       that the reset meets leaves its own entry with the old or the new
+       word, and no other entry changes.
      - A pending transfer ends with ``apb_pslverr``, unless the core side had
        already answered it, and is never performed after the reset. A table
        write that ends this way may have been performed before it. A transfer

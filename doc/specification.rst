@@ -559,6 +559,19 @@ datasheet gives no outcome for it. The table port compares the addresses, and a
 host access that would meet the pipeline's access waits one slot. Host
 accesses never stall the stream.
 
+The IHP macros sample address, data and byte mask up to about 1 ns after the
+clock edge, later than a core reset can clear a register. So no register that
+drives these write pins or selects their source has an asynchronous reset.
+These are ``sum_next_*``, ``coef_write_*``, the initialization flag and
+address, the host's captured address, data and strobes, and the input stage's
+beat index and valid flags. The valid and initialization flags are cleared at
+the ``core_clk`` edges in reset. The reset synchronizer holds the internal
+reset for two edges after ``core_rst_n`` rises, so these flags are clear before
+any write can start, even when ``core_clk`` stopped during the reset. Every
+write enable is gated with the synchronized core reset. The reset therefore
+moves only the enables between edges, and no entry is written while it is
+asserted. ``make macro-pins`` checks both rules on the RTL.
+
 The wrappers ``sram_1p_1024x64`` and ``sram_2p_1024x32`` give both kits the same
 behaviour at their boundary: the address is sampled at edge ``N`` and the read
 data is in the wrapper's register after edge ``N + 1``. That register loads

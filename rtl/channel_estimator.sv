@@ -960,18 +960,20 @@ module channel_estimator #(
   // Drive the write port from registers
   // The table port compares the write with a host access in the same cycle, and its grant
   // drives the macro pins, so the write leaves the estimator from flops. Writes that meet a
-  // coefficient initialization are dropped.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // coefficient initialization are dropped. None of them is cleared by the asynchronous
+  // reset, because the macros sample their pins after the edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      coef_write_valid        <= 1'b0;
-      coef_write_window_index <= '0;
-      coef_write_data         <= '0;
+      coef_write_valid <= 1'b0;
     end else begin
       coef_write_valid <= (newton_valid | interp_valid) & ~coef_init_active;
-      if (newton_valid || interp_valid) begin
-        coef_write_window_index <= newton_valid ? newton_index : interp_index;
-        coef_write_data         <= newton_valid ? newton_data : interp_data;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (newton_valid || interp_valid) begin
+      coef_write_window_index <= newton_valid ? newton_index : interp_index;
+      coef_write_data         <= newton_valid ? newton_data : interp_data;
     end
   end
 

@@ -137,7 +137,8 @@ module register_file (
 
   // Capture the transfer on the core side
   // The request qualifies the capture. The ports work from these copies, so a transfer taken
-  // after an APB reset cannot change an access that still waits at a port.
+  // after an APB reset cannot change an access that still waits at a port. The address, data
+  // and strobes reach the table and map macro pins, so they have no reset.
   logic [15:2] address_sampled;
   logic        write_sampled;
   logic [31:0] write_data_sampled;
@@ -150,13 +151,15 @@ module register_file (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      address_sampled    <= 14'h0;
-      write_sampled      <= 1'b0;
-      write_data_sampled <= 32'h0;
-      strobe_sampled     <= 4'h0;
+      write_sampled <= 1'b0;
     end else if (capture) begin
+      write_sampled <= xfer_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
       address_sampled    <= xfer_address[15:2];
-      write_sampled      <= xfer_write;
       write_data_sampled <= xfer_write_data;
       strobe_sampled     <= xfer_strobe;
     end
@@ -555,24 +558,35 @@ module register_file (
 
   // Sweep the coefficient table
   // Both groups write both banks at one address, so 1,024 cycles cover all 4,096 entries.
+  // The flag selects the coefficient macros' address, data and strobes, so it is cleared at
+  // the edges in reset rather than at the reset's arrival, and the address has no reset.
   logic       coef_init_active_q;
   logic [9:0] coef_init_address_q;
   logic       coef_init_done_q;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_init_active_q <= 1'b0;
+    end else if (coef_init_start) begin
+      coef_init_active_q <= 1'b1;
+    end else if (coef_init_active_q) begin
+      coef_init_active_q <= (coef_init_address_q != 10'h3FF);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (coef_init_start) begin
+      coef_init_address_q <= 10'h0;
+    end else if (coef_init_active_q) begin
+      coef_init_address_q <= coef_init_address_q + 10'h1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_init_active_q  <= 1'b0;
-      coef_init_address_q <= 10'h0;
-      coef_init_done_q    <= 1'b0;
+      coef_init_done_q <= 1'b0;
     end else begin
       coef_init_done_q <= coef_init_active_q & (coef_init_address_q == 10'h3FF);
-      if (coef_init_start) begin
-        coef_init_active_q  <= 1'b1;
-        coef_init_address_q <= 10'h0;
-      end else if (coef_init_active_q) begin
-        coef_init_active_q  <= (coef_init_address_q != 10'h3FF);
-        coef_init_address_q <= coef_init_address_q + 10'h1;
-      end
     end
   end
 

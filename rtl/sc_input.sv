@@ -116,19 +116,27 @@ module sc_input #(
   end
 
   // Register the beat
+  // The valid flags and the index select and drive the map macro's address, which the macro
+  // samples after the edge, so they are not cleared by the asynchronous reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid     <= 1'b0;
+      beat_in_window <= 1'b0;
+    end else begin
+      beat_valid     <= accept;
+      beat_in_window <= accept & in_window;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid        <= 1'b0;
       beat_start        <= 1'b0;
-      beat_in_window    <= 1'b0;
       beat_window_first <= 1'b0;
       beat_window_last  <= 1'b0;
       beat_last         <= 1'b0;
       beat_fresh        <= 1'b0;
     end else begin
-      beat_valid        <= accept;
       beat_start        <= accept & start;
-      beat_in_window    <= accept & in_window;
       beat_window_first <= accept & window_first;
       beat_window_last  <= accept & window_last;
       beat_last         <= accept & last;
@@ -136,13 +144,17 @@ module sc_input #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beat_index <= index;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_index <= 13'd0;
-      beat_data  <= 48'd0;
+      beat_data <= 48'd0;
     end else if (accept) begin
-      beat_index <= index;
-      beat_data  <= sc_tdata;
+      beat_data <= sc_tdata;
     end
   end
 

@@ -63,14 +63,11 @@ module table_ports (
   // Keep a copy of the initialization value beside the group
   // The value register sits in the register file across the die, and its bypass path runs on
   // into the equalizer's multipliers. The host writes the value well before the command.
+  // The copy drives the data pins during the initialization, so it has no reset.
   logic [31:0] coef_init_value;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_init_value <= '0;
-    end else begin
-      coef_init_value <= coef_init_data;
-    end
+  always_ff @(posedge clk) begin
+    coef_init_value <= coef_init_data;
   end
 
   // Answer a read of the entry being initialized with the new value
@@ -82,7 +79,9 @@ module table_ports (
 
   // Add the power to the old sum beside each sum macro, edge 9
   // Each bank adds its own read data and writes the new sum from its own register at
-  // edge 10, so the sum never travels between the macros and the lane.
+  // edge 10, so the sum never travels between the macros and the lane. These registers drive
+  // the macro pins, which the macro samples up to about 1 ns after the edge, so none of them
+  // is cleared by the asynchronous reset. The valid bit is cleared at the edges in reset.
   logic [1:0]       sum_next_valid;
   logic [1:0][9:0]  sum_next_address;
   logic [1:0][31:0] sum_next_data;
@@ -97,17 +96,18 @@ module table_ports (
     assign previous = sum_write_first ? 32'd0 : sum_bank_read_data[bank];
     assign total    = 33'(previous) + 33'(sum_write_power);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        sum_next_valid[bank]   <= 1'b0;
-        sum_next_address[bank] <= '0;
-        sum_next_data[bank]    <= '0;
+        sum_next_valid[bank] <= 1'b0;
       end else begin
         sum_next_valid[bank] <= load;
-        if (load) begin
-          sum_next_address[bank] <= sum_write_address;
-          sum_next_data[bank]    <= total[32] ? 32'hffffffff : total[31:0];
-        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        sum_next_address[bank] <= sum_write_address;
+        sum_next_data[bank]    <= total[32] ? 32'hffffffff : total[31:0];
       end
     end
   end
@@ -134,6 +134,10 @@ module table_ports (
   assign host_write_grant = host_active & host_write & ~write_port_busy & ~read_port_same_entry;
 
   // Drive the coefficient banks
+  // Each write enable is held off by the reset, which is the only input that can move a
+  // write pin between edges. Addresses, data, strobes and their selects come from registers
+  // without asynchronous reset, so a reset that arrives while the macro samples its pins
+  // decides only whether the write at those pins is made.
   logic [1:0]       coef_pipe_read;
   logic [1:0]       coef_pipe_write;
   logic [1:0]       coef_bank_read_enable;
@@ -164,7 +168,7 @@ module table_ports (
     assign coef_bank_read_address[bank] = coef_pipe_read[bank] ? coef_read_address : host_address;
 
     // Let the initialization take both banks
-    assign coef_bank_write_enable[bank]  = coef_init_active | coef_pipe_write[bank] | (host_write_grant & host_here);
+    assign coef_bank_write_enable[bank]  = rst_n & (coef_init_active | coef_pipe_write[bank] | (host_write_grant & host_here));
     assign coef_bank_write_address[bank] = coef_pipe_write[bank] ? coef_write_address : coef_side_address;
     assign coef_bank_write_data[bank]    = coef_pipe_write[bank] ? coef_write_data : coef_side_data;
     assign coef_bank_write_strobe[bank]  = (coef_init_active | coef_pipe_write[bank]) ? 4'hF : host_strobe;
@@ -212,7 +216,7 @@ module table_ports (
     assign sum_bank_read_enable[bank]  = sum_pipe_read[bank] | (host_read_grant & host_here);
     assign sum_bank_read_address[bank] = sum_pipe_read[bank] ? sum_read_address : host_address;
 
-    assign sum_bank_write_enable[bank]  = sum_pipe_write[bank] | (host_write_grant & host_here);
+    assign sum_bank_write_enable[bank]  = rst_n & (sum_pipe_write[bank] | (host_write_grant & host_here));
     assign sum_bank_write_address[bank] = sum_pipe_write[bank] ? sum_next_address[bank] : host_address;
     assign sum_bank_write_data[bank]    = sum_pipe_write[bank] ? sum_next_data[bank] : host_write_data;
     assign sum_bank_write_strobe[bank]  = sum_pipe_write[bank] ? 4'hF : host_strobe;
