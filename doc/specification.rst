@@ -644,9 +644,13 @@ the reset is asserted.
 With ``test_mode`` high the reset synchronizers are bypassed and each flop
 still takes only its own domain's reset pin, which the tester holds inactive
 while it shifts. The arguments above hold in functional operation only.
-Sign-off's crossing check does not judge reset-domain crossings, so the
-testbench checks at every reset of one domain that no handshake register of
-the other domain changes before that domain's next clock edge.
+Sign-off's crossing check does not judge reset-domain crossings, so
+``apb_slave`` and ``register_file`` each hold a simulation assertion on their
+handshake and answer registers, the synchronizer stages included. A register
+may change only in the time step of a rising edge of its own clock or while its
+own reset is asserted. The assertion runs in every testbench run on the RTL
+and covers every reset of the other domain at any point of the clock period.
+Synthesis does not read it.
 
 Budgets
 -------

@@ -151,10 +151,23 @@ module apb_slave (
   assign xfer_strobe     = strobe_q;
 
   // Check that only this domain moves the handshake registers
-  // They change at a rising apb_clk edge or while the APB reset is asserted. A change while
-  // apb_clk is low and the reset is released can only come from the other domain.
-  always @(request_q or acknowledge_synced or core_ready_synced or apb_ready_q or pready_q or pslverr_q) begin
-    assert (clk !== 1'b0 || rst_n !== 1'b1) else $error("apb_slave: a handshake register changed between apb_clk edges");
+  // Each may change only in the time step of a rising apb_clk edge or while the APB reset is
+  // asserted. A change at any other point of the period, with the clock high or low, can only
+  // come from the core domain.
+`ifndef SYNTHESIS
+  realtime edge_time;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
   end
+
+  always @(request_q or address_q or write_q or write_data_q or strobe_q
+           or u_acknowledge_sync.sync_stage1_q or acknowledge_synced
+           or u_core_ready_sync.sync_stage1_q or core_ready_synced or settle_q or apb_ready_q
+           or pready_q or pslverr_q or prdata_q) begin
+    assert (rst_n !== 1'b1 || $realtime == edge_time)
+      else $error("apb_slave: a handshake register changed between apb_clk edges");
+  end
+`endif
 
 endmodule

@@ -596,10 +596,24 @@ module register_file (
   assign coef_init_done    = coef_init_done_q;
 
   // Check that only this domain moves the handshake registers
-  // They change at a rising core_clk edge or while the core's reset is asserted. A change
-  // while core_clk is low and the reset is released can only come from the other domain.
-  always @(request_synced or apb_ready_synced or core_ready_q or captured or acknowledge_q or read_data_q) begin
-    assert (clk !== 1'b0 || rst_n !== 1'b1) else $error("register_file: a handshake register changed between core_clk edges");
+  // Each may change only in the time step of a rising core_clk edge or while the core reset is
+  // asserted. A change at any other point of the period, with the clock high or low, can only
+  // come from the APB domain.
+`ifndef SYNTHESIS
+  realtime edge_time;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
   end
+
+  always @(u_request_sync.sync_stage1_q or request_synced
+           or u_apb_ready_sync.sync_stage1_q or apb_ready_synced or settle_q or core_ready_q
+           or captured or address_sampled or write_sampled or write_data_sampled or strobe_sampled
+           or map_request_q or table_request_q[0] or table_request_q[1] or cancelled_q or direct_q
+           or acknowledge_q or read_data_q or error_q) begin
+    assert (rst_n !== 1'b1 || $realtime == edge_time)
+      else $error("register_file: a handshake register changed between core_clk edges");
+  end
+`endif
 
 endmodule
