@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -67,6 +68,8 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     os.chdir(root)
     os.makedirs(args.build, exist_ok=True)
+    if not shutil.which("yosys"):
+        fail("yosys is not installed")
     kit = os.environ.get("PDK_ROOT")
     if not kit:
         fail("PDK_ROOT is not set")
@@ -126,8 +129,10 @@ def main():
         return ",".join(names) or cell
 
     # Walk back from a pin through logic to the registers
+    # A kit cell in the way would hide what drives it, so it is reported instead.
     def registers_behind(bits):
         found = set()
+        hidden = set()
         seen = set()
         stack = [bit for bit in bits if isinstance(bit, int)]
         while stack:
@@ -143,12 +148,13 @@ def main():
                 found.add(cell)
                 continue
             if not kind.startswith("$"):
+                hidden.add(cell)
                 continue
             directions = cells[cell].get("port_directions", {})
             for port, inputs in cells[cell]["connections"].items():
                 if directions.get(port) == "input":
                     stack.extend(b for b in inputs if isinstance(b, int))
-        return found
+        return found, hidden
 
     macros = [(name, cell) for name, cell in sorted(cells.items()) if cell["type"] in MACROS]
     if not macros:
@@ -163,14 +169,18 @@ def main():
     for name, cell in macros:
         pins = MACROS[cell["type"]]
         for pin in pins["data"]:
-            registers = registers_behind(cell["connections"][pin])
+            registers, hidden = registers_behind(cell["connections"][pin])
             reset = sorted(register_name(r) for r in registers if cells[r]["type"] in ASYNC_TYPES)
-            result = "PASS" if not reset else "FAIL"
+            result = "PASS" if registers and not reset and not hidden else "FAIL"
             print(f"{name:58} {pin:7} {len(registers):9} {len(reset):5}  {result}")
-            if reset:
+            if result == "FAIL":
                 failures += 1
-                for register in reset:
-                    print(f"    asynchronous reset: {register}")
+            for register in reset:
+                print(f"    asynchronous reset: {register}")
+            for blocker in sorted(hidden):
+                print(f"    behind kit cell {blocker} ({cells[blocker]['type']})")
+            if not registers:
+                print("    no register found behind the pin")
         for pin, idle in pins["enable"] + pins["tied"]:
             proofs.append((name, pin, idle, cell["connections"][pin]))
 

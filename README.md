@@ -358,7 +358,9 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make check-floorplan-fault` | the floorplan check on a copy with one SRAM turned and on a start with 3,000 cells added; both must fail |
 | `make eco` | the post-route ECO in rounds in the flow variant `eco`, each on sign-off's extraction of the database it starts from, until one finds nothing to repair and reads both margins; its database is the one that sign-off judges |
 | `make signoff` | the whole sign-off: release 1.1's ECO database with the project's own checks beside it (log `build/signoff/own-checks.log`), then release 1.2's change (log `build/signoff/own-checks-1.2.log`); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make own-checks` | scan shift, four-state run, IHP/sky130 netlist comparison, SRAM clock lead, floorplan check and spare check on the ECO database |
+| `make own-checks` | scan shift, four-state run, macro pin check, IHP/sky130 netlist comparison, SRAM clock lead, floorplan check and spare check on the ECO database |
+| `make macro-pins` | on the RTL at both lane counts: no macro address, data or mask pin behind a register with an asynchronous reset, and no write enable active in reset |
+| `make macro-pins-fault` | the macro pin check on a copy with a sum address reset again and on one with an ungated sum write enable; both must fail |
 | `make check-spares` | the spare groups on the ECO database: groups, cells, grid, ties, clock, scan and dont_touch |
 | `make spare-fault` | the spare check on a copy with a group removed and on one with a spare input floating; both must fail |
 | `make signoff-1.1`, `make signoff-1.2` | sign-off of release 1.1's database, and of release 1.2's change on it with its own checks (`make own-checks-1.2`) |
