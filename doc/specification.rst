@@ -611,6 +611,19 @@ datasheet gives no outcome for it. The table port compares the addresses, and a
 host access that would meet the pipeline's access waits one slot. Host
 accesses never stall the stream.
 
+The IHP macros sample address, data and byte mask up to about 1 ns after the
+clock edge, later than a core reset can clear a register. So no register that
+drives these write pins or selects their source has an asynchronous reset.
+These are ``sum_next_*``, ``coef_write_*``, the initialization flag and
+address, the host's captured address, data and strobes, and the input stage's
+beat index and valid flags. The valid and initialization flags are cleared at
+the ``core_clk`` edges in reset. The reset synchronizer holds the internal
+reset for two edges after ``core_rst_n`` rises, so these flags are clear before
+any write can start, even when ``core_clk`` stopped during the reset. Every
+write enable is gated with the synchronized core reset. The reset therefore
+moves only the enables between edges, and no entry is written while it is
+asserted. ``make macro-pins`` checks both rules on the RTL.
+
 The wrappers ``sram_1p_1024x64`` and ``sram_2p_1024x32`` give both kits the same
 behaviour at their boundary: the address is sampled at edge ``N`` and the read
 data is in the wrapper's register after edge ``N + 1``. That register loads
@@ -683,9 +696,13 @@ the reset is asserted.
 With ``test_mode`` high the reset synchronizers are bypassed and each flop
 still takes only its own domain's reset pin, which the tester holds inactive
 while it shifts. The arguments above hold in functional operation only.
-Sign-off's crossing check does not judge reset-domain crossings, so the
-testbench checks at every reset of one domain that no handshake register of
-the other domain changes before that domain's next clock edge.
+Sign-off's crossing check does not judge reset-domain crossings, so
+``apb_slave`` and ``register_file`` each hold a simulation assertion on their
+handshake and answer registers, the synchronizer stages included. A register
+may change only in the time step of a rising edge of its own clock or while its
+own reset is asserted. The assertion runs in every testbench run on the RTL
+and covers every reset of the other domain at any point of the clock period.
+Synthesis does not read it.
 
 Budgets
 -------

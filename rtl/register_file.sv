@@ -137,7 +137,8 @@ module register_file (
 
   // Capture the transfer on the core side
   // The request qualifies the capture. The ports work from these copies, so a transfer taken
-  // after an APB reset cannot change an access that still waits at a port.
+  // after an APB reset cannot change an access that still waits at a port. The address, data
+  // and strobes reach the table and map macro pins, so they have no reset.
   logic [15:2] address_sampled;
   logic        write_sampled;
   logic [31:0] write_data_sampled;
@@ -150,13 +151,15 @@ module register_file (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      address_sampled    <= 14'h0;
-      write_sampled      <= 1'b0;
-      write_data_sampled <= 32'h0;
-      strobe_sampled     <= 4'h0;
+      write_sampled <= 1'b0;
     end else if (capture) begin
+      write_sampled <= xfer_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
       address_sampled    <= xfer_address[15:2];
-      write_sampled      <= xfer_write;
       write_data_sampled <= xfer_write_data;
       strobe_sampled     <= xfer_strobe;
     end
@@ -555,24 +558,35 @@ module register_file (
 
   // Sweep the coefficient table
   // Both groups write both banks at one address, so 1,024 cycles cover all 4,096 entries.
+  // The flag selects the coefficient macros' address, data and strobes, so it is cleared at
+  // the edges in reset rather than at the reset's arrival, and the address has no reset.
   logic       coef_init_active_q;
   logic [9:0] coef_init_address_q;
   logic       coef_init_done_q;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_init_active_q <= 1'b0;
+    end else if (coef_init_start) begin
+      coef_init_active_q <= 1'b1;
+    end else if (coef_init_active_q) begin
+      coef_init_active_q <= (coef_init_address_q != 10'h3FF);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (coef_init_start) begin
+      coef_init_address_q <= 10'h0;
+    end else if (coef_init_active_q) begin
+      coef_init_address_q <= coef_init_address_q + 10'h1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_init_active_q  <= 1'b0;
-      coef_init_address_q <= 10'h0;
-      coef_init_done_q    <= 1'b0;
+      coef_init_done_q <= 1'b0;
     end else begin
       coef_init_done_q <= coef_init_active_q & (coef_init_address_q == 10'h3FF);
-      if (coef_init_start) begin
-        coef_init_active_q  <= 1'b1;
-        coef_init_address_q <= 10'h0;
-      end else if (coef_init_active_q) begin
-        coef_init_active_q  <= (coef_init_address_q != 10'h3FF);
-        coef_init_address_q <= coef_init_address_q + 10'h1;
-      end
     end
   end
 
@@ -582,10 +596,24 @@ module register_file (
   assign coef_init_done    = coef_init_done_q;
 
   // Check that only this domain moves the handshake registers
-  // They change at a rising core_clk edge or while the core's reset is asserted. A change
-  // while core_clk is low and the reset is released can only come from the other domain.
-  always @(request_synced or apb_ready_synced or core_ready_q or captured or acknowledge_q or read_data_q) begin
-    assert (clk !== 1'b0 || rst_n !== 1'b1) else $error("register_file: a handshake register changed between core_clk edges");
+  // Each may change only in the time step of a rising core_clk edge or while the core reset is
+  // asserted. A change at any other point of the period, with the clock high or low, can only
+  // come from the APB domain.
+`ifndef SYNTHESIS
+  realtime edge_time;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
   end
+
+  always @(u_request_sync.sync_stage1_q or request_synced
+           or u_apb_ready_sync.sync_stage1_q or apb_ready_synced or settle_q or core_ready_q
+           or captured or address_sampled or write_sampled or write_data_sampled or strobe_sampled
+           or map_request_q or table_request_q[0] or table_request_q[1] or cancelled_q or direct_q
+           or acknowledge_q or read_data_q or error_q) begin
+    assert (rst_n !== 1'b1 || $realtime == edge_time)
+      else $error("register_file: a handshake register changed between core_clk edges");
+  end
+`endif
 
 endmodule
