@@ -69,6 +69,7 @@
       "+test=early",
       "+test=band",
       "+test=registers",
+      "+test=upstream_pilots",
       "+test=apb",
       "+test=backpressure",
       "+test=core_reset",

@@ -435,14 +435,13 @@ lead-in brings the anchors inside the window to below ``2^-10`` from any start
 up to ``|1 - W * H| = 0.5`` with one lane, which steps each parity every other
 symbol, and up to 0.99 with two lanes.
 
-While the downstream sweep runs, interpolation never writes the coefficient of
-a continuous pilot (class 1), which keeps its own gain updates and takes the
-whole step when a scattered pilot falls on it. Rewriting those coefficients
-would move the phase reference of the CPE tracker during the sweep. The
+Interpolation never writes the coefficient of a continuous pilot (class 1), in
+either mode. The pilot keeps its own gain updates and takes the whole step
+when a scattered pilot falls on it, because rewriting its coefficient would
+move the phase reference of the CPE tracker. In the downstream sweep the
 subcarriers below the symbol's first anchor take the first anchor's new
 coefficient, and those above its last anchor take the last one's, under the
-same rule ``v > j``. In the upstream mode interpolation writes every
-subcarrier between two anchors, continuous pilots included.
+same rule ``v > j``.
 
 The first sweep begins with the first symbol after the lock, with the first
 symbol that starts after a ``COEF_INIT`` has finished, and with the first

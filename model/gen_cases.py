@@ -2,7 +2,9 @@
 # MER analyzer test cases
 
 import argparse
+import math
 import os
+import random
 import shutil
 import sys
 import time
@@ -501,6 +503,46 @@ def case_upstream():
     return case
 
 
+def upstream_grid(spacing, second, share, seed):
+    """Lay host pilots at k mod spacing = 0 and second from 64 to 4000, with a share of the rest continuous."""
+    entries = new_map(4096, 8)
+    pilots = [k for k in range(64, 4001) if k % spacing in (0, second)]
+    mark(entries, pilots, HOST_PILOT)
+    between = [k for k in range(pilots[0] + 1, pilots[-1]) if k % spacing not in (0, second)]
+    picker = random.Random(seed)
+    mark(entries, sorted(picker.sample(between, round(share * len(between)))), CONTINUOUS)
+    return entries
+
+
+def case_upstream_pilots():
+    case = CaseWriter("upstream_pilots")
+    entries = upstream_grid(64, 31, 0.02, 505)
+    channel = Channel(seed=505, mer_db=18.0)
+
+    # Start 0.4 rad off the channel's phase
+    angle = channel.phase + 0.4
+    start_i = round(16384 * math.cos(angle))
+    start_q = round(-16384 * math.sin(angle))
+
+    case.comment("upstream, host-loaded pilots at k mod 64 = 0 and 31, 2% continuous pilots between them")
+    case.comment("COEF_INIT_VALUE 0.4 rad off the channel, SNR 18 dB")
+    case.write(REG_CONTROL, UPSTREAM | smooth(0))
+    case.load_map(entries)
+    case.coef_init((start_q & 0xFFFF) << 16 | start_i & 0xFFFF)
+    warm_up(case, channel, entries)
+
+    case.comment("two symbols at step 2^0, then four measured symbols at 2^-4")
+    case.stream(symbols(channel, entries, 2, IDLE_4K))
+    case.write(REG_CONTROL, UPSTREAM | smooth(4))
+    case.command(MEASURE_START)
+    case.stream(symbols(channel, entries, 4, IDLE_4K))
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    case.read(REG_PHASE)
+    return case
+
+
 def case_window8k():
     case = CaseWriter("window8k")
     sp_offset = 77
@@ -709,6 +751,7 @@ CASES = {
     "early": case_early,
     "band": case_band,
     "registers": case_registers,
+    "upstream_pilots": case_upstream_pilots,
 }
 
 

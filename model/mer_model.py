@@ -730,7 +730,7 @@ class MerModel:
     def _takes_interpolation(self, symbol, q, check_visits):
         if self.lanes == 1 and q & 1 != symbol.parity:
             return False
-        if (not self.interpolate_continuous and not symbol.upstream
+        if (not self.interpolate_continuous
                 and self.subcarrier_map[symbol.window_base + q] >> 4 & 3 == 1):
             return False
         return not check_visits or (own_pilot_symbol(q, symbol.sweep_phase, self.sweep_lead_in)

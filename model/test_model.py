@@ -239,6 +239,37 @@ def test_model_refuses_timing_dependent_outcomes():
 
 
 
+@pytest.mark.parametrize("lanes", [2, 1])
+def test_upstream_interpolation_leaves_continuous_pilots(lanes):
+    entries = bytearray([0x30] * 8192)
+    entries[:4096] = bytes([8]) * 4096
+    entries[64] = entries[65] = entries[128] = entries[129] = 0x28
+    entries[96] = entries[97] = 0x18
+    model = MerModel(lanes)
+    channel = Channel(seed=13, mer_db=30.0)
+    load(model, entries)
+    model.apb_write(REG_CONTROL, 0x1)
+    model.apb_write(REG_COEF_INIT_VALUE, 0x4000)
+    model.apb_write(REG_COMMAND, 4)
+    model.wait(1100)
+    for _ in range(2):
+        model.stream(symbol_beats(*channel.symbol(entries), 92))
+        model.wait(256)
+    coefficients = [unpack_coefficient(model.apb_read(COEF_BASE + 4 * r)[0]) for r in range(4096)]
+
+    # One lane interpolates each parity between its own anchors
+    def line(q):
+        start, end = (65, 128) if lanes == 2 else (64 + (q & 1), 128 + (q & 1))
+        return tuple(interpolate(coefficients[start][n], coefficients[end][n], end - start, q - start)
+                     for n in (0, 1))
+
+    for q in (66, 67, 95, 98, 127):
+        assert coefficients[q] == line(q)
+    for q in (96, 97):
+        assert coefficients[q] != line(q)
+        assert coefficients[q][0] != 0x4000
+
+
 # Identifier and drop counts
 
 def test_id_value():

@@ -401,8 +401,8 @@ module channel_estimator #(
   assign newton_request    = stage10_valid & stage10_update & ~covered;
 
   // Mark the continuous pilots of the open gap
-  // In the downstream sweep interpolation leaves a continuous pilot's coefficient alone, so
-  // the phase reference of the CPE tracker moves only at the pilot's own updates. Bit n - 1
+  // Interpolation leaves a continuous pilot's coefficient alone in both modes, so the phase
+  // reference of the CPE tracker moves only at the pilot's own updates. Bit n - 1
   // of a gap's mask stands for the entry that its step with n steps left would write. With
   // two lanes, a pilot of the odd lane follows an anchor of the even lane in the same beat
   // and belongs to the gap after it.
@@ -421,7 +421,7 @@ module channel_estimator #(
   assign mark_base         = previous_valid ? previous_index : 12'hfff;
   assign mark_distance     = stage10_index - mark_base;
   assign mark_step         = 7'((mark_distance + 12'(mark_base[0] != own_parity)) >> 1);
-  assign mark              = stage10_valid & stage10_continuous & ~stage10_upstream & (mark_distance < 12'd128);
+  assign mark              = stage10_valid & stage10_continuous & (mark_distance < 12'd128);
   assign mark_after_anchor = (LANE == 1) & other_anchor.valid;
   assign mark_vector       = mark ? (64'd1 << 6'(mark_step - 7'd1)) : 64'd0;
   assign open_restart      = stage10_valid & stage10_window_first;
@@ -858,7 +858,7 @@ module channel_estimator #(
   assign step_offset       = 7'({step_remaining, 1'b0} - 8'd1 + 8'(step_first_two));
   assign step_index        = step_start + 12'(step_offset);
   assign step_sweep_offset = 7'(step_index) - step_sweep_phase;
-  assign step_write        = step_upstream | (~step_continuous & ({step_sweep_offset < 7'd16, step_sweep_offset} > step_sweep_index));
+  assign step_write        = ~step_continuous & (step_upstream | ({step_sweep_offset < 7'd16, step_sweep_offset} > step_sweep_index));
   assign step_reciprocal   = reciprocal_table[step_span];
   assign step_weight       = 17'(signed'({1'b0, step_reciprocal}) * signed'({1'b0, step_offset}));
 
