@@ -70,6 +70,7 @@
       "+test=band",
       "+test=registers",
       "+test=upstream_pilots",
+      "+test=upstream_gaps",
       "+test=apb",
       "+test=backpressure",
       "+test=core_reset",

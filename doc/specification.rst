@@ -450,13 +450,25 @@ the symbol before, because the table then holds the other window's
 coefficients. After the first sweep ``W`` changes only at pilots, so
 interpolation never overwrites a smoothed value. In the upstream mode the
 subcarriers below the first anchor or above the last anchor of a symbol keep
-their coefficient. The estimator keeps at most eight gaps waiting for
-interpolation. A gap that finds all eight places taken is not interpolated and
-its subcarriers keep their coefficients, so host-loaded pilots must not open
-more than eight gaps at once. Pilots four subcarriers apart after a gap of 128
-fill all eight. Anchors more than 128 apart are not interpolated between.
-With the edge gaps, every coefficient write of a symbol is still complete
-within the 160 cycles below.
+their coefficient. Anchors more than 128 apart are not interpolated between.
+
+Each lane writes at most one coefficient a cycle. A pilot's own update takes
+the write port in the cycle it is formed, and interpolation uses the other
+cycles. A gap between two anchors waits in the lane's gap store from its
+closing anchor on and is then written from the top down, one subcarrier of the
+lane's parity a cycle. The subcarriers that the sweep rule leaves alone take
+their cycle without a write. A continuous pilot takes no cycle of the gap,
+because its own update has used one. Every subcarrier therefore costs its lane
+at most one cycle, and the interpolation keeps pace with the stream. The
+exception is a host-loaded pilot inside a gap of the downstream sweep, which
+can take a second cycle for its step.
+
+The gap with the fewest writes left is served first, and the gap being written
+keeps the port until it is done or a shorter gap arrives. The store holds eight
+gaps. A gap that finds all eight places taken is not interpolated and its
+subcarriers keep their coefficients, so host-loaded pilots must not open more
+than eight gaps at once. Pilots on a regular grid with anchors 2 to 128 apart
+never come near that, whatever continuous pilots lie between them.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``. Every
 coefficient write of a symbol is complete 160 cycles after the window's last

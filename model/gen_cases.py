@@ -421,10 +421,9 @@ def case_upstream():
     mark(entries, anchors, HOST_PILOT)
 
     # Open a gap of 128 on each parity and close it with a cluster of eight short gaps
-    # Every subcarrier of the cluster is a pilot, so the pilots' own updates hold the
-    # interpolation back. The first short gap is served before the hold begins, and the
-    # long gap and the other seven fill the estimator's eight-entry gap store. A further
-    # open gap would find no free entry.
+    # Every subcarrier of the cluster is a pilot, so the pilots' own updates take every
+    # write cycle and hold the long gap back until the cluster ends. The short gaps hold
+    # only continuous pilots, which interpolation leaves alone.
     cluster = anchors[-1] + 288
     mark(entries, [cluster - 128, cluster - 127], HOST_PILOT)
     pilot_cluster(entries, cluster, 8)
@@ -437,7 +436,7 @@ def case_upstream():
     channel = Channel(seed=404, echo=True, mer_db=40.0)
 
     case.comment("upstream, host-loaded pilots at spacings of 2 to 128 and one of 130")
-    case.comment("then a gap of 128 closed by eight short gaps, all of them open at once")
+    case.comment("then a gap of 128 held back by a cluster of pilots")
     case.write(REG_CONTROL, UPSTREAM | smooth(1))
     case.load_map(entries)
     case.coef_init(0x00004000)
@@ -453,10 +452,11 @@ def case_upstream():
     case.table("coefs")
     case.table("sums")
 
-    # Hold back the interpolation of a downstream sweep symbol with continuous pilots above
-    # its last anchor, so that its gaps are still open when the cluster of the upstream
-    # symbol after it arrives. The sweep rule would leave out the cluster's entries at
-    # offsets 16 to 40 of the pilot pattern, so the upstream interpolation is complete
+    # Hold back the interpolation of a downstream sweep symbol with host-loaded pilots
+    # above its last anchor, whose own updates and interpolation steps both take a write
+    # cycle, so that its gaps still wait when the gaps between the host pilots 16 to 40 of
+    # the upstream symbol after it close. The sweep rule would leave out those entries
+    # (offsets 16 to 40 of the pilot pattern), so the upstream interpolation is complete
     # only if every open gap keeps its own mode.
     sp_offset = 8
     plc_start = 2080
@@ -465,14 +465,14 @@ def case_upstream():
     entries = new_map(4096, 8)
     mark(entries, range(plc_start, plc_start + 8), EXCLUDED)
     mark(entries, spread(96, 3900, 61, avoid=[(plc_start - 8, plc_start + 16)]), CONTINUOUS)
-    mark(entries, range(last_anchor + 8, 4096), CONTINUOUS)
-    pilot_cluster(entries, 16, 5)
+    mark(entries, range(last_anchor + 8, 4096), HOST_PILOT)
+    mark(entries, range(16, 44, 4), HOST_PILOT)
 
     def transmitted(c, preamble_symbol=None):
         return channel.symbol(entries, scattered_phase=(sp_offset + c) % 128,
                               plc_start=plc_start, preamble_symbol=preamble_symbol)
 
-    case.comment("downstream, PLC at 2080, continuous pilots from the last scattered pilot on")
+    case.comment("downstream, PLC at 2080, host-loaded pilots from the last scattered pilot on")
     case.command(MEASURE_STOP)
     case.write(REG_CONTROL, PLC_ENABLE | smooth(1))
     case.write(REG_SP_OFFSET, sp_offset)
@@ -501,6 +501,7 @@ def case_upstream():
     case.read(REG_STATUS, 0x0000FF0D)
     case.table("coefs")
     return case
+
 
 
 def upstream_grid(spacing, second, share, seed):
@@ -540,6 +541,27 @@ def case_upstream_pilots():
     case.records()
     case.table("coefs")
     case.read(REG_PHASE)
+    return case
+
+
+def case_upstream_gaps():
+    case = CaseWriter("upstream_gaps")
+    channel = Channel(seed=606, mer_db=35.0)
+    grids = [(16, 7, 0.02), (8, 3, 0.05), (4, 1, 0.05)]
+
+    case.comment("upstream, one symbol for each grid of host-loaded pilots with continuous pilots between")
+    case.write(REG_CONTROL, UPSTREAM | smooth(1))
+    case.load_map(upstream_grid(*grids[0], 606))
+    case.coef_init(0x00004000)
+    warm_up(case, channel, upstream_grid(*grids[0], 606))
+    for spacing, second, share in grids:
+        entries = upstream_grid(spacing, second, share, 606 + spacing)
+        case.comment(f"pilots at k mod {spacing} = 0 and {second}, {round(100 * share)}% continuous pilots")
+        case.load_map(entries)
+        case.coef_init()
+        case.stream(symbols(channel, entries, 1, IDLE_4K))
+        case.wait(DRAIN_CYCLES)
+        case.table("coefs")
     return case
 
 
@@ -752,6 +774,7 @@ CASES = {
     "band": case_band,
     "registers": case_registers,
     "upstream_pilots": case_upstream_pilots,
+    "upstream_gaps": case_upstream_gaps,
 }
 
 

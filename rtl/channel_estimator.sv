@@ -402,19 +402,21 @@ module channel_estimator #(
 
   // Mark the continuous pilots of the open gap
   // Interpolation leaves a continuous pilot's coefficient alone in both modes, so the phase
-  // reference of the CPE tracker moves only at the pilot's own updates. Bit n - 1
-  // of a gap's mask stands for the entry that its step with n steps left would write. With
-  // two lanes, a pilot of the odd lane follows an anchor of the even lane in the same beat
-  // and belongs to the gap after it.
+  // reference of the CPE tracker moves only at the pilot's own updates. Bit n - 1 of a
+  // gap's mask stands for its step n. With two lanes, a pilot of the odd lane follows an
+  // anchor of the even lane in the same beat and belongs to the gap after it.
   logic        own_parity;
   logic [11:0] mark_base;
   logic [11:0] mark_distance;
   logic [6:0]  mark_step;
   logic        mark;
   logic        mark_after_anchor;
+  logic        mark_closing;
   logic [63:0] mark_vector;
   logic [63:0] open_mask;
   logic [63:0] closing_mask;
+  logic [6:0]  open_marks;
+  logic [6:0]  closing_marks;
   logic        open_restart;
 
   assign own_parity        = (LANES == 2) ? LANE[0] : stage10_index[0];
@@ -426,16 +428,22 @@ module channel_estimator #(
   assign mark_vector       = mark ? (64'd1 << 6'(mark_step - 7'd1)) : 64'd0;
   assign open_restart      = stage10_valid & stage10_window_first;
   assign closing_mask      = (open_restart ? 64'd0 : open_mask) | (mark_after_anchor ? 64'd0 : mark_vector);
+  assign mark_closing      = mark & ~mark_after_anchor;
+  assign closing_marks     = (open_restart ? 7'd0 : open_marks) + 7'(mark_closing);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_mask <= '0;
+      open_mask  <= '0;
+      open_marks <= '0;
     end else if (beat_has_anchor) begin
-      open_mask <= mark_after_anchor ? mark_vector : 64'd0;
+      open_mask  <= mark_after_anchor ? mark_vector : 64'd0;
+      open_marks <= 7'(mark & mark_after_anchor);
     end else if (open_restart) begin
-      open_mask <= mark_vector;
+      open_mask  <= mark_vector;
+      open_marks <= 7'(mark);
     end else begin
-      open_mask <= open_mask | mark_vector;
+      open_mask  <= open_mask | mark_vector;
+      open_marks <= open_marks + 7'(mark);
     end
   end
 
@@ -451,6 +459,7 @@ module channel_estimator #(
   logic [7:0]  leading_sweep_index;
   logic [6:0]  leading_sweep_phase;
   logic [63:0] leading_mask;
+  logic [6:0]  leading_marks;
   logic        trailing_pending;
   logic        trailing_parity;
   logic [7:0]  trailing_sweep_index;
@@ -469,6 +478,7 @@ module channel_estimator #(
       leading_sweep_index  <= '0;
       leading_sweep_phase  <= '0;
       leading_mask         <= '0;
+      leading_marks        <= '0;
       trailing_pending     <= 1'b0;
       trailing_parity      <= 1'b0;
       trailing_sweep_index <= '0;
@@ -483,6 +493,7 @@ module channel_estimator #(
         leading_sweep_index <= stage10_sweep_index;
         leading_sweep_phase <= stage10_sweep_phase;
         leading_mask        <= closing_mask;
+        leading_marks       <= closing_marks;
       end
       if (stage10_valid && stage10_window_last) begin
         trailing_parity      <= own_parity;
@@ -493,15 +504,17 @@ module channel_estimator #(
   end
 
   // Describe the gap that opens in this cycle
-  // A gap is stepped downwards over the subcarriers of its lane's parity. The step with n
-  // steps left writes start + 2n - 1, or start + 2n when the start has that parity. The
-  // leading edge starts at index -1 and the trailing edge ends at 4,096.
+  // A gap is stepped downwards over the subcarriers of its lane's parity. Step n writes
+  // start + 2n - 1, or start + 2n when the start has that parity. The leading edge starts
+  // at index -1 and the trailing edge ends at 4,096. The count leaves out the continuous
+  // pilots.
   logic [11:0] gap_start;
   logic [31:0] gap_start_w;
   logic [11:0] gap_stop;
   logic [31:0] gap_stop_w;
   logic        gap_parity;
   logic [63:0] gap_mask;
+  logic [6:0]  gap_marks;
   logic        gap_upstream;
   logic [7:0]  gap_sweep_index;
   logic [6:0]  gap_sweep_phase;
@@ -511,6 +524,7 @@ module channel_estimator #(
   logic        gap_first_two;
   logic        gap_first_one;
   logic [6:0]  gap_steps;
+  logic [6:0]  gap_count;
   logic        gap_new;
 
   always_comb begin
@@ -521,6 +535,7 @@ module channel_estimator #(
       gap_stop_w      = track_w;
       gap_parity      = trailing_parity;
       gap_mask        = open_mask;
+      gap_marks       = open_marks;
       gap_upstream    = 1'b0;
       gap_sweep_index = trailing_sweep_index;
       gap_sweep_phase = trailing_sweep_phase;
@@ -531,6 +546,7 @@ module channel_estimator #(
       gap_stop_w      = leading_w;
       gap_parity      = leading_parity;
       gap_mask        = leading_mask;
+      gap_marks       = leading_marks;
       gap_upstream    = 1'b0;
       gap_sweep_index = leading_sweep_index;
       gap_sweep_phase = leading_sweep_phase;
@@ -541,6 +557,7 @@ module channel_estimator #(
       gap_stop_w      = gap_end_w;
       gap_parity      = own_parity;
       gap_mask        = closing_mask;
+      gap_marks       = closing_marks;
       gap_upstream    = stage10_upstream;
       gap_sweep_index = stage10_sweep_index;
       gap_sweep_phase = stage10_sweep_phase;
@@ -553,12 +570,14 @@ module channel_estimator #(
   assign gap_first_two = (gap_start[0] == gap_parity);
   assign gap_first_one = ~gap_first_two;
   assign gap_steps     = 7'((8'(gap_span) + 8'(gap_first_one)) >> 1);
+  assign gap_count     = gap_steps - gap_marks;
   assign gap_new       = gap_opens & (gap_distance >= 12'd2) & (gap_distance <= 12'd128) & (gap_steps != 7'd0);
 
   // Register the new gap before it joins the store
   // The gap's description and the store's eight load enables would not fit in one cycle.
   logic        new_valid;
   logic [6:0]  new_steps;
+  logic [6:0]  new_count;
   logic        new_first_two;
   logic [11:0] new_start;
   logic [6:0]  new_span;
@@ -573,6 +592,7 @@ module channel_estimator #(
     if (!rst_n) begin
       new_valid       <= 1'b0;
       new_steps       <= '0;
+      new_count       <= '0;
       new_first_two   <= 1'b0;
       new_start       <= '0;
       new_span        <= '0;
@@ -586,6 +606,7 @@ module channel_estimator #(
       new_valid <= gap_new;
       if (gap_new) begin
         new_steps       <= gap_steps;
+        new_count       <= gap_count;
         new_first_two   <= gap_first_two;
         new_start       <= gap_start;
         new_span        <= gap_span;
@@ -638,6 +659,7 @@ module channel_estimator #(
   logic [7:0]  slot_sweep_index [SLOTS];
   logic [6:0]  slot_sweep_phase [SLOTS];
   logic [63:0] slot_mask        [SLOTS];
+  logic [6:0]  slot_next        [SLOTS];
 
   // Serve the gap with the fewest steps left
   // Serving the shortest gap first keeps the number of open gaps small. The
@@ -715,19 +737,60 @@ module channel_estimator #(
 
   // Step the active gap while the write port is not blocked
   // A pilot's own write always takes the port, so the interpolation pipeline
-  // holds for that cycle when it has a write ready.
-  logic       interp_valid;
-  logic       advance;
-  logic       issue;
-  logic [6:0] active_count;
-  logic       active_done;
-  logic       arrival;
+  // holds for that cycle when it has a write ready. A continuous pilot has
+  // already spent its entry's cycle on its own write, so the stepper passes
+  // over its step without a cycle of its own. A slot counts the steps left to
+  // write and points at the next one.
+  logic        interp_valid;
+  logic        advance;
+  logic        issue;
+  logic [6:0]  active_count;
+  logic [6:0]  active_step;
+  logic [63:0] active_mask;
+  logic [6:0]  following_step;
+  logic [6:0]  new_top;
+  logic        active_done;
+  logic        arrival;
 
-  assign advance      = ~(interp_valid & newton_valid);
-  assign issue        = advance & active_valid;
-  assign active_count = slot_remaining[active_slot];
-  assign active_done  = issue & (active_count == 7'd1);
-  assign arrival      = new_valid & free_valid;
+  // Find the highest step below a limit that is not a continuous pilot
+  // Step n stands for bit n - 1. The search runs over eight groups of eight bits.
+  function automatic logic [6:0] highest_step(input logic [63:0] mask, input logic [6:0] limit);
+    logic [63:0] open;
+    logic [7:0]  group_open;
+    logic [2:0]  group;
+    logic [7:0]  group_bits;
+    logic [2:0]  position;
+
+    for (int n = 0; n < 64; n++) begin
+      open[n] = ~mask[n] & (7'(n) < limit);
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_open[g] = |open[8 * g +: 8];
+    end
+
+    group = '0;
+    for (int g = 1; g < 8; g++) begin
+      if (group_open[g]) group = 3'(g);
+    end
+    group_bits = open[8 * group +: 8];
+
+    position = '0;
+    for (int n = 1; n < 8; n++) begin
+      if (group_bits[n]) position = 3'(n);
+    end
+
+    highest_step = (group_open != 8'd0) ? 7'({group, position}) + 7'd1 : 7'd0;
+  endfunction
+
+  assign advance        = ~(interp_valid & newton_valid);
+  assign issue          = advance & active_valid;
+  assign active_count   = slot_remaining[active_slot];
+  assign active_step    = slot_next[active_slot];
+  assign active_mask    = slot_mask[active_slot];
+  assign following_step = highest_step(active_mask, active_step - 7'd1);
+  assign new_top        = highest_step(new_mask, new_steps);
+  assign active_done    = issue & (active_count == 7'd1);
+  assign arrival        = new_valid & (new_count != 7'd0) & free_valid;
 
   // Choose the next active gap
   logic       keep_valid;
@@ -750,7 +813,7 @@ module channel_estimator #(
     if (!rst_n) begin
       active_valid <= 1'b0;
       active_slot  <= '0;
-    end else if (arrival && (!keep_valid || (new_steps < keep_count))) begin
+    end else if (arrival && (!keep_valid || (new_count < keep_count))) begin
       active_valid <= 1'b1;
       active_slot  <= free_slot;
     end else begin
@@ -774,10 +837,12 @@ module channel_estimator #(
         slot_sweep_index[slot] <= '0;
         slot_sweep_phase[slot] <= '0;
         slot_mask[slot]        <= '0;
+        slot_next[slot]        <= '0;
       end
     end else begin
       if (issue) begin
         slot_remaining[active_slot] <= active_count - 7'd1;
+        slot_next[active_slot]      <= following_step;
       end
       if (active_done) begin
         slot_valid[active_slot] <= 1'b0;
@@ -785,7 +850,8 @@ module channel_estimator #(
 
       if (arrival) begin
         slot_valid[free_slot]       <= 1'b1;
-        slot_remaining[free_slot]   <= new_steps;
+        slot_remaining[free_slot]   <= new_count;
+        slot_next[free_slot]        <= new_top;
         slot_first_two[free_slot]   <= new_first_two;
         slot_start[free_slot]       <= new_start;
         slot_span[free_slot]        <= new_span;
@@ -810,11 +876,9 @@ module channel_estimator #(
   logic        step_upstream;
   logic [7:0]  step_sweep_index;
   logic [6:0]  step_sweep_phase;
-  logic        step_continuous;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_continuous  <= 1'b0;
       step_valid       <= 1'b0;
       step_start       <= '0;
       step_remaining   <= '0;
@@ -828,7 +892,7 @@ module channel_estimator #(
     end else if (advance) begin
       step_valid       <= active_valid;
       step_start       <= slot_start[active_slot];
-      step_remaining   <= active_count;
+      step_remaining   <= active_step;
       step_first_two   <= slot_first_two[active_slot];
       step_span        <= slot_span[active_slot];
       step_w_start     <= slot_w_start[active_slot];
@@ -836,7 +900,6 @@ module channel_estimator #(
       step_upstream    <= slot_upstream[active_slot];
       step_sweep_index <= slot_sweep_index[active_slot];
       step_sweep_phase <= slot_sweep_phase[active_slot];
-      step_continuous  <= slot_mask[active_slot][6'(active_count - 7'd1)];
     end
   end
 
@@ -858,7 +921,7 @@ module channel_estimator #(
   assign step_offset       = 7'({step_remaining, 1'b0} - 8'd1 + 8'(step_first_two));
   assign step_index        = step_start + 12'(step_offset);
   assign step_sweep_offset = 7'(step_index) - step_sweep_phase;
-  assign step_write        = ~step_continuous & (step_upstream | ({step_sweep_offset < 7'd16, step_sweep_offset} > step_sweep_index));
+  assign step_write        = step_upstream | ({step_sweep_offset < 7'd16, step_sweep_offset} > step_sweep_index);
   assign step_reciprocal   = reciprocal_table[step_span];
   assign step_weight       = 17'(signed'({1'b0, step_reciprocal}) * signed'({1'b0, step_offset}));
 
