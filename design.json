@@ -71,6 +71,7 @@
       "+test=registers",
       "+test=upstream_pilots",
       "+test=upstream_gaps",
+      "+test=short_gaps",
       "+test=apb",
       "+test=backpressure",
       "+test=core_reset",

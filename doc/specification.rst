@@ -463,16 +463,35 @@ at most one cycle, and the interpolation keeps pace with the stream. The
 exception is a host-loaded pilot inside a gap of the downstream sweep, which
 can take a second cycle for its step.
 
-The gap with the fewest writes left is served first, and the gap being written
-keeps the port until it is done or a shorter gap arrives. The store holds eight
-gaps. A gap that finds all eight places taken is not interpolated and its
-subcarriers keep their coefficients, so host-loaded pilots must not open more
-than eight gaps at once. Pilots on a regular grid with anchors 2 to 128 apart
-never come near that, whatever continuous pilots lie between them.
+The gaps are served in this order:
+
+#. gaps of the window before, while fewer than four gaps wait
+#. the gap with the fewest writes left
+#. the gap that closed first
+
+The gap being written keeps the port until it is done or a gap ahead of it in
+this order arrives. The store holds eight gaps. A gap that finds all eight
+places taken is not interpolated and its subcarriers keep their coefficients,
+so host-loaded pilots must not open more than eight gaps at once. Pilots on a
+regular grid with anchors 2 to 128 apart never come near that, whatever
+continuous pilots lie between them.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``. Every
 coefficient write of a symbol is complete 160 cycles after the window's last
-beat.
+beat. At that beat a lane has at most 128 writes left, those of its last gap
+and of the trailing edge gap. The gap store hands them out one a cycle, and
+each reaches the table 6 cycles later, so the last one lands about 140 cycles
+after the beat. Each of these delays the remaining writes by at most one
+cycle:
+
+* a host-loaded pilot inside a gap of the symbol's downstream sweep
+* a pilot update of the next symbol in that time
+* a step of a gap of the next symbol served ahead of them while four or more
+  gaps wait, which needs many short gaps at the start of an upstream symbol
+  that follows within 160 cycles
+
+The writes left at the last beat belong to the gaps that closed last, so they
+land long before the next symbol reads those entries.
 
 ``COEF_INIT`` writes ``COEF_INIT_VALUE`` to all 4,096 entries in 1,024 cycles.
 Pilot updates and interpolation writes that fall in that time are dropped.

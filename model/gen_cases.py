@@ -565,6 +565,57 @@ def case_upstream_gaps():
     return case
 
 
+def case_short_gaps():
+    case = CaseWriter("short_gaps")
+    sp_offset = 21
+    plc_start = 1040
+    entries = new_map(4096, 10)
+    mark(entries, range(plc_start, plc_start + 8), EXCLUDED)
+    mark(entries, spread(40, 4080, 97, avoid=[(plc_start - 8, plc_start + 16)]), CONTINUOUS)
+    channel = Channel(seed=707, echo=True, mer_db=40.0, phase_jitter=0.0)
+
+    def transmitted(c, preamble_symbol=None):
+        return channel.symbol(entries, scattered_phase=(sp_offset + c) % 128,
+                              plc_start=plc_start, preamble_symbol=preamble_symbol)
+
+    case.comment("downstream, PLC at 1040, scattered pilots from SP_OFFSET 21, 0.5 us echo at -25 dBc")
+    case.write(REG_CONTROL, PLC_ENABLE | smooth(2))
+    case.write(REG_SP_OFFSET, sp_offset)
+    case.write(REG_PLC_START, plc_start)
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+
+    case.comment("preamble symbol 0 is the first symbol after reset")
+    case.stream(symbol_beats(*transmitted(-8, 0), IDLE_4K))
+    case.wait(DRAIN_CYCLES)
+    case.coef_init()
+
+    case.comment("preamble symbols 1 to 7, lock after the last")
+    beats = []
+    for j in range(1, 8):
+        beats += symbol_beats(*transmitted(j - 8, j), IDLE_4K)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    for model in case.models.values():
+        if not model.locked:
+            raise RuntimeError(f"short_gaps: no lock, score {model.plc_score}")
+    case.read(REG_STATUS, 0x1)
+
+    case.comment("first sweep, pairs of symbols with 92, 8, 4, 1 and 0 idle cycles before each")
+    case.command(MEASURE_START)
+    beats = []
+    c = 0
+    for idle in (IDLE_4K, 8, 4, 1, 0):
+        for _ in range(2):
+            beats += symbol_beats(*transmitted(c), idle)
+            c += 1
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    return case
+
+
 def case_window8k():
     case = CaseWriter("window8k")
     sp_offset = 77
@@ -775,6 +826,7 @@ CASES = {
     "registers": case_registers,
     "upstream_pilots": case_upstream_pilots,
     "upstream_gaps": case_upstream_gaps,
+    "short_gaps": case_short_gaps,
 }
 
 

@@ -447,6 +447,19 @@ module channel_estimator #(
     end
   end
 
+  // Count the windows modulo 2
+  // A gap takes the count of the window it belongs to, so that the gaps of the window
+  // before can be served ahead of those of a window that starts early.
+  logic window_symbol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_symbol <= 1'b0;
+    end else if (stage10_valid && stage10_window_first) begin
+      window_symbol <= ~window_symbol;
+    end
+  end
+
   // Hold the edge gaps of the downstream sweep for one cycle
   // The entries below the symbol's first anchor take its coefficient and those above its
   // last anchor take the last one's. An edge gap joins the store one cycle after its anchor
@@ -464,6 +477,7 @@ module channel_estimator #(
   logic        trailing_parity;
   logic [7:0]  trailing_sweep_index;
   logic [6:0]  trailing_sweep_phase;
+  logic        trailing_symbol;
   logic        trailing_valid;
 
   assign leading_open   = ~stage10_upstream & ~base_valid & beat_has_anchor;
@@ -483,6 +497,7 @@ module channel_estimator #(
       trailing_parity      <= 1'b0;
       trailing_sweep_index <= '0;
       trailing_sweep_phase <= '0;
+      trailing_symbol      <= 1'b0;
     end else begin
       leading_valid    <= leading_open;
       trailing_pending <= stage10_valid & stage10_window_last & ~stage10_upstream;
@@ -499,6 +514,7 @@ module channel_estimator #(
         trailing_parity      <= own_parity;
         trailing_sweep_index <= stage10_sweep_index;
         trailing_sweep_phase <= stage10_sweep_phase;
+        trailing_symbol      <= window_symbol;
       end
     end
   end
@@ -515,6 +531,7 @@ module channel_estimator #(
   logic        gap_parity;
   logic [63:0] gap_mask;
   logic [6:0]  gap_marks;
+  logic        gap_symbol;
   logic        gap_upstream;
   logic [7:0]  gap_sweep_index;
   logic [6:0]  gap_sweep_phase;
@@ -536,6 +553,7 @@ module channel_estimator #(
       gap_parity      = trailing_parity;
       gap_mask        = open_mask;
       gap_marks       = open_marks;
+      gap_symbol      = trailing_symbol;
       gap_upstream    = 1'b0;
       gap_sweep_index = trailing_sweep_index;
       gap_sweep_phase = trailing_sweep_phase;
@@ -547,6 +565,7 @@ module channel_estimator #(
       gap_parity      = leading_parity;
       gap_mask        = leading_mask;
       gap_marks       = leading_marks;
+      gap_symbol      = window_symbol;
       gap_upstream    = 1'b0;
       gap_sweep_index = leading_sweep_index;
       gap_sweep_phase = leading_sweep_phase;
@@ -558,6 +577,7 @@ module channel_estimator #(
       gap_parity      = own_parity;
       gap_mask        = closing_mask;
       gap_marks       = closing_marks;
+      gap_symbol      = window_symbol;
       gap_upstream    = stage10_upstream;
       gap_sweep_index = stage10_sweep_index;
       gap_sweep_phase = stage10_sweep_phase;
@@ -578,6 +598,7 @@ module channel_estimator #(
   logic        new_valid;
   logic [6:0]  new_steps;
   logic [6:0]  new_count;
+  logic        new_symbol;
   logic        new_first_two;
   logic [11:0] new_start;
   logic [6:0]  new_span;
@@ -593,6 +614,7 @@ module channel_estimator #(
       new_valid       <= 1'b0;
       new_steps       <= '0;
       new_count       <= '0;
+      new_symbol      <= 1'b0;
       new_first_two   <= 1'b0;
       new_start       <= '0;
       new_span        <= '0;
@@ -607,6 +629,7 @@ module channel_estimator #(
       if (gap_new) begin
         new_steps       <= gap_steps;
         new_count       <= gap_count;
+        new_symbol      <= gap_symbol;
         new_first_two   <= gap_first_two;
         new_start       <= gap_start;
         new_span        <= gap_span;
@@ -660,63 +683,91 @@ module channel_estimator #(
   logic [6:0]  slot_sweep_phase [SLOTS];
   logic [63:0] slot_mask        [SLOTS];
   logic [6:0]  slot_next        [SLOTS];
+  logic [2:0]  slot_age         [SLOTS];
+  logic        slot_symbol      [SLOTS];
+  logic        slot_behind      [SLOTS];
+  logic [3:0]  slot_count;
 
-  // Serve the gap with the fewest steps left
+  // Serve the gaps of the window before first, then the gap with the fewest steps left
   // Serving the shortest gap first keeps the number of open gaps small. The
-  // active gap stays the shortest while it is served, so the others are
-  // searched only when it finishes or a shorter gap arrives.
+  // active gap stays the first in this order while it is served, so the others
+  // are searched only when it finishes or a gap ahead of it arrives. Equal gaps
+  // are served in the order they arrived, because in the downstream sweep every
+  // gap has the same length and a fixed order would leave one waiting. The age
+  // of a gap is the number of older gaps in the store. While four or more gaps
+  // wait, the window is ignored, so that short gaps of a window that starts
+  // early cannot fill the store behind the window before.
   logic       active_valid;
   logic [2:0] active_slot;
+  logic       crowded;
 
-  // Find the shortest of the other gaps
-  logic       candidate    [SLOTS];
-  logic       level1_valid [4];
-  logic [6:0] level1_count [4];
-  logic [2:0] level1_slot  [4];
-  logic       level2_valid [2];
-  logic [6:0] level2_count [2];
-  logic [2:0] level2_slot  [2];
+  assign crowded = (slot_count >= 4'd4);
+
+  // Find the first of the other gaps
+  logic       candidate     [SLOTS];
+  logic       level1_valid  [4];
+  logic       level1_behind [4];
+  logic [6:0] level1_count  [4];
+  logic [2:0] level1_age    [4];
+  logic [2:0] level1_slot   [4];
+  logic       level2_valid  [2];
+  logic       level2_behind [2];
+  logic [6:0] level2_count  [2];
+  logic [2:0] level2_age    [2];
+  logic [2:0] level2_slot   [2];
   logic       other_valid;
+  logic       other_behind;
   logic [6:0] other_count;
   logic [2:0] other_slot;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      candidate[slot] = slot_valid[slot] & ~(active_valid & (active_slot == 3'(slot)));
+      candidate[slot]   = slot_valid[slot] & ~(active_valid & (active_slot == 3'(slot)));
+      slot_behind[slot] = ~crowded & (slot_symbol[slot] == window_symbol);
     end
 
     for (int pair = 0; pair < 4; pair++) begin
-      if (candidate[2 * pair] && (!candidate[2 * pair + 1] || (slot_remaining[2 * pair] <= slot_remaining[2 * pair + 1]))) begin
-        level1_valid[pair] = 1'b1;
-        level1_count[pair] = slot_remaining[2 * pair];
-        level1_slot[pair]  = 3'(2 * pair);
+      if (candidate[2 * pair] && (!candidate[2 * pair + 1] || ({slot_behind[2 * pair], slot_remaining[2 * pair], slot_age[2 * pair]} < {slot_behind[2 * pair + 1], slot_remaining[2 * pair + 1], slot_age[2 * pair + 1]}))) begin
+        level1_valid[pair]  = 1'b1;
+        level1_behind[pair] = slot_behind[2 * pair];
+        level1_count[pair]  = slot_remaining[2 * pair];
+        level1_age[pair]    = slot_age[2 * pair];
+        level1_slot[pair]   = 3'(2 * pair);
       end else begin
-        level1_valid[pair] = candidate[2 * pair + 1];
-        level1_count[pair] = slot_remaining[2 * pair + 1];
-        level1_slot[pair]  = 3'(2 * pair + 1);
+        level1_valid[pair]  = candidate[2 * pair + 1];
+        level1_behind[pair] = slot_behind[2 * pair + 1];
+        level1_count[pair]  = slot_remaining[2 * pair + 1];
+        level1_age[pair]    = slot_age[2 * pair + 1];
+        level1_slot[pair]   = 3'(2 * pair + 1);
       end
     end
 
     for (int pair = 0; pair < 2; pair++) begin
-      if (level1_valid[2 * pair] && (!level1_valid[2 * pair + 1] || (level1_count[2 * pair] <= level1_count[2 * pair + 1]))) begin
-        level2_valid[pair] = 1'b1;
-        level2_count[pair] = level1_count[2 * pair];
-        level2_slot[pair]  = level1_slot[2 * pair];
+      if (level1_valid[2 * pair] && (!level1_valid[2 * pair + 1] || ({level1_behind[2 * pair], level1_count[2 * pair], level1_age[2 * pair]} < {level1_behind[2 * pair + 1], level1_count[2 * pair + 1], level1_age[2 * pair + 1]}))) begin
+        level2_valid[pair]  = 1'b1;
+        level2_behind[pair] = level1_behind[2 * pair];
+        level2_count[pair]  = level1_count[2 * pair];
+        level2_age[pair]    = level1_age[2 * pair];
+        level2_slot[pair]   = level1_slot[2 * pair];
       end else begin
-        level2_valid[pair] = level1_valid[2 * pair + 1];
-        level2_count[pair] = level1_count[2 * pair + 1];
-        level2_slot[pair]  = level1_slot[2 * pair + 1];
+        level2_valid[pair]  = level1_valid[2 * pair + 1];
+        level2_behind[pair] = level1_behind[2 * pair + 1];
+        level2_count[pair]  = level1_count[2 * pair + 1];
+        level2_age[pair]    = level1_age[2 * pair + 1];
+        level2_slot[pair]   = level1_slot[2 * pair + 1];
       end
     end
 
-    if (level2_valid[0] && (!level2_valid[1] || (level2_count[0] <= level2_count[1]))) begin
-      other_valid = 1'b1;
-      other_count = level2_count[0];
-      other_slot  = level2_slot[0];
+    if (level2_valid[0] && (!level2_valid[1] || ({level2_behind[0], level2_count[0], level2_age[0]} < {level2_behind[1], level2_count[1], level2_age[1]}))) begin
+      other_valid  = 1'b1;
+      other_behind = level2_behind[0];
+      other_count  = level2_count[0];
+      other_slot   = level2_slot[0];
     end else begin
-      other_valid = level2_valid[1];
-      other_count = level2_count[1];
-      other_slot  = level2_slot[1];
+      other_valid  = level2_valid[1];
+      other_behind = level2_behind[1];
+      other_count  = level2_count[1];
+      other_slot   = level2_slot[1];
     end
   end
 
@@ -746,6 +797,7 @@ module channel_estimator #(
   logic        issue;
   logic [6:0]  active_count;
   logic [6:0]  active_step;
+  logic [2:0]  active_age;
   logic [63:0] active_mask;
   logic [6:0]  following_step;
   logic [6:0]  new_top;
@@ -786,6 +838,7 @@ module channel_estimator #(
   assign issue          = advance & active_valid;
   assign active_count   = slot_remaining[active_slot];
   assign active_step    = slot_next[active_slot];
+  assign active_age     = slot_age[active_slot];
   assign active_mask    = slot_mask[active_slot];
   assign following_step = highest_step(active_mask, active_step - 7'd1);
   assign new_top        = highest_step(new_mask, new_steps);
@@ -794,26 +847,32 @@ module channel_estimator #(
 
   // Choose the next active gap
   logic       keep_valid;
+  logic       keep_behind;
   logic [6:0] keep_count;
   logic [2:0] keep_slot;
+  logic       new_behind;
 
   always_comb begin
     if (active_valid && !active_done) begin
-      keep_valid = 1'b1;
-      keep_count = active_count - 7'(issue);
-      keep_slot  = active_slot;
+      keep_valid  = 1'b1;
+      keep_behind = slot_behind[active_slot];
+      keep_count  = active_count - 7'(issue);
+      keep_slot   = active_slot;
     end else begin
-      keep_valid = other_valid;
-      keep_count = other_count;
-      keep_slot  = other_slot;
+      keep_valid  = other_valid;
+      keep_behind = other_behind;
+      keep_count  = other_count;
+      keep_slot   = other_slot;
     end
   end
+
+  assign new_behind = ~crowded & (new_symbol == window_symbol);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_valid <= 1'b0;
       active_slot  <= '0;
-    end else if (arrival && (!keep_valid || (new_count < keep_count))) begin
+    end else if (arrival && (!keep_valid || ({new_behind, new_count} < {keep_behind, keep_count}))) begin
       active_valid <= 1'b1;
       active_slot  <= free_slot;
     end else begin
@@ -838,7 +897,10 @@ module channel_estimator #(
         slot_sweep_phase[slot] <= '0;
         slot_mask[slot]        <= '0;
         slot_next[slot]        <= '0;
+        slot_age[slot]         <= '0;
+        slot_symbol[slot]      <= 1'b0;
       end
+      slot_count <= '0;
     end else begin
       if (issue) begin
         slot_remaining[active_slot] <= active_count - 7'd1;
@@ -846,6 +908,14 @@ module channel_estimator #(
       end
       if (active_done) begin
         slot_valid[active_slot] <= 1'b0;
+      end
+
+      // Age the younger gaps when one finishes
+      slot_count <= slot_count + 4'(arrival) - 4'(active_done);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (active_done && slot_valid[slot] && (slot_age[slot] > active_age)) begin
+          slot_age[slot] <= slot_age[slot] - 3'd1;
+        end
       end
 
       if (arrival) begin
@@ -861,6 +931,8 @@ module channel_estimator #(
         slot_sweep_index[free_slot] <= new_sweep_index;
         slot_sweep_phase[free_slot] <= new_sweep_phase;
         slot_mask[free_slot]        <= new_mask;
+        slot_age[free_slot]         <= 3'(slot_count - 4'(active_done));
+        slot_symbol[free_slot]      <= new_symbol;
       end
     end
   end

@@ -40,7 +40,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 
-all_tests=(workload profiles plc upstream window8k early band registers upstream_pilots upstream_gaps apb backpressure core_reset apb_reset)
+all_tests=(workload profiles plc upstream window8k early band registers upstream_pilots upstream_gaps short_gaps apb backpressure core_reset apb_reset)
 if [ ${#tests[@]} -eq 0 ]; then
     tests=("${all_tests[@]}")
 fi
