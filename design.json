@@ -64,8 +64,8 @@
       "+test=workload",
       "+test=profiles",
       "+test=plc,late_lock",
-      "+test=upstream",
-      "+test=window8k",
+      "+test=upstream,upstream_pilots,upstream_gaps",
+      "+test=window8k,short_gaps",
       "+test=early,cut_first",
       "+test=band,band_pilots",
       "+test=registers",

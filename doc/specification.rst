@@ -455,17 +455,16 @@ lead-in brings the anchors inside the window to below ``2^-10`` from any start
 up to ``|1 - W * H| = 0.5`` with one lane, which steps each parity every other
 symbol, and up to 0.99 with two lanes.
 
-While the downstream sweep runs, interpolation never writes the coefficient of
-a continuous pilot (class 1), which keeps its own gain updates and takes the
-whole step when a scattered pilot falls on it. Rewriting those coefficients
-would move the phase reference of the CPE tracker during the sweep. The
+Interpolation never writes the coefficient of a continuous pilot (class 1), in
+either mode. The pilot keeps its own gain updates and takes the whole step
+when a scattered pilot falls on it, because rewriting its coefficient would
+move the phase reference of the CPE tracker. In the downstream sweep the
 subcarriers below the symbol's first anchor take the first anchor's new
 coefficient, and those above its last anchor take the last one's, under the
 same rule ``v > j``. The fill below the first anchor is written once that
 anchor has passed. A symbol cut short makes no fill above its last anchor, and
 a pilot there keeps its coefficient or takes its own update (either outcome is
-allowed). In the upstream mode interpolation writes every
-subcarrier between two anchors, continuous pilots included.
+allowed).
 
 The first sweep begins with the first symbol after the lock, with the first
 symbol that starts after a ``COEF_INIT`` has finished, and with the first
@@ -474,13 +473,31 @@ the symbol before, because the table then holds the other window's
 coefficients. After the first sweep ``W`` changes only at pilots, so
 interpolation never overwrites a smoothed value. In the upstream mode the
 subcarriers below the first anchor or above the last anchor of a symbol keep
-their coefficient. The estimator keeps at most eight gaps waiting for
-interpolation. A gap that finds all eight places taken is not interpolated and
-its subcarriers keep their coefficients, so host-loaded pilots must not open
-more than eight gaps at once. Pilots four subcarriers apart after a gap of 128
-fill all eight. Anchors more than 128 apart are not interpolated between.
-With the edge gaps, every coefficient write of a symbol is still complete
-within the 160 cycles below.
+their coefficient. Anchors more than 128 apart are not interpolated between.
+
+Each lane writes at most one coefficient a cycle. A pilot's own update takes
+the write port in the cycle it is formed, and interpolation uses the other
+cycles. A gap between two anchors waits in the lane's gap store from its
+closing anchor on and is then written from the top down, one subcarrier of the
+lane's parity a cycle. The subcarriers that the sweep rule leaves alone take
+their cycle without a write. A continuous pilot takes no cycle of the gap,
+because its own update has used one. Every subcarrier therefore costs its lane
+at most one cycle, and the interpolation keeps pace with the stream. The
+exception is a host-loaded pilot inside a gap of the downstream sweep, which
+can take a second cycle for its step.
+
+The gaps are served in this order:
+
+#. gaps of the window before, while fewer than four gaps wait
+#. the gap with the fewest writes left
+#. the gap that closed first
+
+The gap being written keeps the port until it is done or a gap ahead of it in
+this order arrives. The store holds eight gaps. A gap that finds all eight
+places taken is not interpolated and its subcarriers keep their coefficients,
+so host-loaded pilots must not open more than eight gaps at once. Pilots on a
+regular grid with anchors 2 to 128 apart never come near that, whatever
+continuous pilots lie between them.
 
 A class 3 subcarrier in the scattered pattern is no anchor. In the downstream
 sweep the anchors on either side of it are then more than 128 apart, and the
@@ -498,7 +515,20 @@ coefficient in that symbol.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``. Every
 coefficient write of a symbol is complete 160 cycles after the window's last
-beat.
+beat. At that beat a lane has at most 128 writes left, those of its last gap
+and of the trailing edge gap. The gap store hands them out one a cycle, and
+each reaches the table 6 cycles later, so the last one lands about 140 cycles
+after the beat. Each of these delays the remaining writes by at most one
+cycle:
+
+* a host-loaded pilot inside a gap of the symbol's downstream sweep
+* a pilot update of the next symbol in that time
+* a step of a gap of the next symbol served ahead of them while four or more
+  gaps wait, which needs many short gaps at the start of an upstream symbol
+  that follows within 160 cycles
+
+The writes left at the last beat belong to the gaps that closed last, so they
+land long before the next symbol reads those entries.
 
 ``COEF_INIT`` writes ``COEF_INIT_VALUE`` to all 4,096 entries in 1,024 cycles.
 Pilot updates and interpolation writes that fall in that time are dropped.

@@ -4,6 +4,7 @@
 import argparse
 import math
 import os
+import random
 import shutil
 import sys
 import time
@@ -463,10 +464,9 @@ def case_upstream():
     mark(entries, anchors, HOST_PILOT)
 
     # Open a gap of 128 on each parity and close it with a cluster of eight short gaps
-    # Every subcarrier of the cluster is a pilot, so the pilots' own updates hold the
-    # interpolation back. The first short gap is served before the hold begins, and the
-    # long gap and the other seven fill the estimator's eight-entry gap store. A further
-    # open gap would find no free entry.
+    # Every subcarrier of the cluster is a pilot, so the pilots' own updates take every
+    # write cycle and hold the long gap back until the cluster ends. The short gaps hold
+    # only continuous pilots, which interpolation leaves alone.
     cluster = anchors[-1] + 288
     mark(entries, [cluster - 128, cluster - 127], HOST_PILOT)
     pilot_cluster(entries, cluster, 8)
@@ -479,7 +479,7 @@ def case_upstream():
     channel = Channel(seed=404, echo=True, mer_db=40.0)
 
     case.comment("upstream, host-loaded pilots at spacings of 2 to 128 and one of 130")
-    case.comment("then a gap of 128 closed by eight short gaps, all of them open at once")
+    case.comment("then a gap of 128 held back by a cluster of pilots")
     case.write(REG_CONTROL, UPSTREAM | smooth(1))
     case.load_map(entries)
     case.coef_init(0x00004000)
@@ -495,10 +495,11 @@ def case_upstream():
     case.table("coefs")
     case.table("sums")
 
-    # Hold back the interpolation of a downstream sweep symbol with continuous pilots above
-    # its last anchor, so that its gaps are still open when the cluster of the upstream
-    # symbol after it arrives. The sweep rule would leave out the cluster's entries at
-    # offsets 16 to 40 of the pilot pattern, so the upstream interpolation is complete
+    # Hold back the interpolation of a downstream sweep symbol with host-loaded pilots
+    # above its last anchor, whose own updates and interpolation steps both take a write
+    # cycle, so that its gaps still wait when the gaps between the host pilots 16 to 40 of
+    # the upstream symbol after it close. The sweep rule would leave out those entries
+    # (offsets 16 to 40 of the pilot pattern), so the upstream interpolation is complete
     # only if every open gap keeps its own mode.
     sp_offset = 8
     plc_start = 2080
@@ -507,14 +508,14 @@ def case_upstream():
     entries = new_map(4096, 8)
     mark(entries, range(plc_start, plc_start + 8), EXCLUDED)
     mark(entries, spread(96, 3900, 61, avoid=[(plc_start - 8, plc_start + 16)]), CONTINUOUS)
-    mark(entries, range(last_anchor + 8, 4096), CONTINUOUS)
-    pilot_cluster(entries, 16, 5)
+    mark(entries, range(last_anchor + 8, 4096), HOST_PILOT)
+    mark(entries, range(16, 44, 4), HOST_PILOT)
 
     def transmitted(c, preamble_symbol=None):
         return channel.symbol(entries, scattered_phase=(sp_offset + c) % 128,
                               plc_start=plc_start, preamble_symbol=preamble_symbol)
 
-    case.comment("downstream, PLC at 2080, continuous pilots from the last scattered pilot on")
+    case.comment("downstream, PLC at 2080, host-loaded pilots from the last scattered pilot on")
     case.command(MEASURE_STOP)
     case.write(REG_CONTROL, PLC_ENABLE | smooth(1))
     case.write(REG_SP_OFFSET, sp_offset)
@@ -541,6 +542,119 @@ def case_upstream():
     case.stream(symbol_beats(*channel.symbol(entries, plc_start=plc_start), 64))
     case.wait(DRAIN_CYCLES)
     case.read(REG_STATUS, 0x0000FF0D)
+    case.table("coefs")
+    return case
+
+
+
+def upstream_grid(spacing, second, share, seed):
+    """Lay host pilots at k mod spacing = 0 and second from 64 to 4000, with a share of the rest continuous."""
+    entries = new_map(4096, 8)
+    pilots = [k for k in range(64, 4001) if k % spacing in (0, second)]
+    mark(entries, pilots, HOST_PILOT)
+    between = [k for k in range(pilots[0] + 1, pilots[-1]) if k % spacing not in (0, second)]
+    picker = random.Random(seed)
+    mark(entries, sorted(picker.sample(between, round(share * len(between)))), CONTINUOUS)
+    return entries
+
+
+def case_upstream_pilots():
+    case = CaseWriter("upstream_pilots")
+    entries = upstream_grid(64, 31, 0.02, 505)
+    channel = Channel(seed=505, mer_db=18.0)
+
+    # Start 0.4 rad off the channel's phase
+    angle = channel.phase + 0.4
+    start_i = round(16384 * math.cos(angle))
+    start_q = round(-16384 * math.sin(angle))
+
+    case.comment("upstream, host-loaded pilots at k mod 64 = 0 and 31, 2% continuous pilots between them")
+    case.comment("COEF_INIT_VALUE 0.4 rad off the channel, SNR 18 dB")
+    case.write(REG_CONTROL, UPSTREAM | smooth(0))
+    case.load_map(entries)
+    case.coef_init((start_q & 0xFFFF) << 16 | start_i & 0xFFFF)
+    warm_up(case, channel, entries)
+
+    case.comment("two symbols at step 2^0, then four measured symbols at 2^-4")
+    case.stream(symbols(channel, entries, 2, IDLE_4K))
+    case.write(REG_CONTROL, UPSTREAM | smooth(4))
+    case.command(MEASURE_START)
+    case.stream(symbols(channel, entries, 4, IDLE_4K))
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    case.read(REG_PHASE)
+    return case
+
+
+def case_upstream_gaps():
+    case = CaseWriter("upstream_gaps")
+    channel = Channel(seed=606, mer_db=35.0)
+    grids = [(16, 7, 0.02), (8, 3, 0.05), (4, 1, 0.05)]
+
+    case.comment("upstream, one symbol for each grid of host-loaded pilots with continuous pilots between")
+    case.write(REG_CONTROL, UPSTREAM | smooth(1))
+    case.load_map(upstream_grid(*grids[0], 606))
+    case.coef_init(0x00004000)
+    warm_up(case, channel, upstream_grid(*grids[0], 606))
+    for spacing, second, share in grids:
+        entries = upstream_grid(spacing, second, share, 606 + spacing)
+        case.comment(f"pilots at k mod {spacing} = 0 and {second}, {round(100 * share)}% continuous pilots")
+        case.load_map(entries)
+        case.coef_init()
+        case.stream(symbols(channel, entries, 1, IDLE_4K))
+        case.wait(DRAIN_CYCLES)
+        case.table("coefs")
+    return case
+
+
+def case_short_gaps():
+    case = CaseWriter("short_gaps")
+    sp_offset = 21
+    plc_start = 1040
+    entries = new_map(4096, 10)
+    mark(entries, range(plc_start, plc_start + 8), EXCLUDED)
+    mark(entries, spread(40, 4080, 97, avoid=[(plc_start - 8, plc_start + 16)]), CONTINUOUS)
+    channel = Channel(seed=707, echo=True, mer_db=40.0, phase_jitter=0.0)
+
+    def transmitted(c, preamble_symbol=None):
+        return channel.symbol(entries, scattered_phase=(sp_offset + c) % 128,
+                              plc_start=plc_start, preamble_symbol=preamble_symbol)
+
+    case.comment("downstream, PLC at 1040, scattered pilots from SP_OFFSET 21, 0.5 us echo at -25 dBc")
+    case.write(REG_CONTROL, PLC_ENABLE | smooth(2))
+    case.write(REG_SP_OFFSET, sp_offset)
+    case.write(REG_PLC_START, plc_start)
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+
+    case.comment("preamble symbol 0 is the first symbol after reset")
+    case.stream(symbol_beats(*transmitted(-8, 0), IDLE_4K))
+    case.wait(DRAIN_CYCLES)
+    case.coef_init()
+
+    case.comment("preamble symbols 1 to 7, lock after the last")
+    beats = []
+    for j in range(1, 8):
+        beats += symbol_beats(*transmitted(j - 8, j), IDLE_4K)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    for model in case.models.values():
+        if not model.locked:
+            raise RuntimeError(f"short_gaps: no lock, score {model.plc_score}")
+    case.read(REG_STATUS, 0x1)
+
+    case.comment("first sweep, pairs of symbols with 92, 8, 4, 1 and 0 idle cycles before each")
+    case.command(MEASURE_START)
+    beats = []
+    c = 0
+    for idle in (IDLE_4K, 8, 4, 1, 0):
+        for _ in range(2):
+            beats += symbol_beats(*transmitted(c), idle)
+            c += 1
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
     case.table("coefs")
     return case
 
@@ -896,6 +1010,9 @@ CASES = {
     "cut_first": case_cut_first,
     "late_lock": case_late_lock,
     "registers": case_registers,
+    "upstream_pilots": case_upstream_pilots,
+    "upstream_gaps": case_upstream_gaps,
+    "short_gaps": case_short_gaps,
 }
 
 
