@@ -297,7 +297,7 @@ ignore writes.
      - ``PHASE``
      - RO
      - 0
-     - 15:0 last measured phase (0 when the pilot sum ``T`` was 0), 31:16 phase applied to the current symbol
+     - 15:0 last measured phase, 31:16 phase applied to the current symbol (see "CPE tracker" in the specification for a pilot sum ``T`` of 0)
 
 The lanes take ``CONTROL``, ``SP_OFFSET``, ``POINT_FIRST`` and
 ``POINT_COUNT`` at the first beat of every symbol, so a change never splits a

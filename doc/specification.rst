@@ -560,21 +560,30 @@ second 16-step CORDIC its cosine and sine. With ``A_i = round(atan(2^-i) *
    C, S = sat16(x), sat16(y)
 
 The phase is ready within 48 cycles of the window's last beat. The derotator
-applies it to the next symbol if that symbol's first beat is accepted at least
-65 cycles after the previous symbol's last beat (at least 64 idle cycles).
-Otherwise the symbol keeps the phase applied before and its summary sets the
-stale flag. The first symbol after reset is derotated by phase 0 with
-``C = 16384`` and ``S = 0`` (the CORDIC gives 16383 and 4 for phase 0) and is
-marked stale.
+applies it to the next symbol if the previous symbol measured a phase and the
+next symbol's first beat is accepted at least 65 cycles after the previous
+symbol's last beat (at least 64 idle cycles). Otherwise the symbol keeps the
+phase applied before and its summary sets the stale flag. The first symbol
+after reset is derotated by phase 0 with ``C = 16384`` and ``S = 0`` (the
+CORDIC gives 16383 and 4 for phase 0) and is marked stale.
 
-A symbol whose sum ``T`` is 0 measures phase 0, and the next symbol is
-derotated by phase 0. This is the normal case in the upstream mode, because an
-OFDMA probe carries no continuous pilot. The host-loaded pilots then correct
-the common phase through their own Newton steps, which include ``e_Q``. The rule
-also covers a window without class 1 subcarriers and, with one lane, a symbol
-whose parity has no continuous pilot in the window. A symbol cut short before
-its window ends measures no phase, and the phase measured before it stays in
-force.
+A sum ``T`` of 0 is handled by the mode of the symbol whose sum it is
+(``CONTROL.UPSTREAM`` as taken at that symbol's first beat):
+
+* In the upstream mode the symbol measures phase 0, and the next symbol is
+  derotated by phase 0. This is the normal case there, because an OFDMA probe
+  carries no continuous pilot. The host-loaded pilots then correct the common
+  phase through their own Newton steps, which include ``e_Q``.
+* In the downstream mode the symbol measures no phase, and ``PHASE[15:0]``
+  keeps the phase measured before. The next symbol therefore keeps the phase
+  applied before and is marked stale.
+
+With one lane the downstream case arises in a symbol whose parity has no
+continuous pilot in the window apart from that symbol's scattered pilots. Phase
+0 would turn the next symbol by the whole carrier phase, and in the first sweep
+the anchors would write that turn into the coefficients with their whole Newton
+step. A symbol cut short before its window ends measures no phase in either
+mode.
 
 A phase measured before the probe still turns the probe's first symbol, and
 with ``SMOOTH_SHIFT`` 0 or 1 the Newton steps of that symbol can take a turn of
