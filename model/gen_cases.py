@@ -752,7 +752,7 @@ def case_early():
     case.stream(symbols(channel, entries, 1, IDLE_4K))
     case.wait(DRAIN_CYCLES)
 
-    case.comment("second symbol, derotated by phase 0 after the empty pilot sum of the first")
+    case.comment("second symbol, which keeps the reset phase after the empty pilot sum of the first")
     case.coef_init(0x00004000)
     case.stream(symbols(channel, entries, 1, IDLE_4K))
     case.wait(DRAIN_CYCLES)

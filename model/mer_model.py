@@ -306,6 +306,7 @@ class MerModel:
         self.previous_window = 0
 
         self.last_phase = 0
+        self.phase_held = False
         self.applied_phase = 0
         self.applied_rotation = (16384, 0)
         self.cut = False
@@ -597,7 +598,7 @@ class MerModel:
             self.applied_phase = 0
             self.applied_rotation = (16384, 0)
             symbol.stale = True
-        elif self.cut:
+        elif self.cut or self.phase_held:
             symbol.stale = True
         else:
             gap, exact = self._elapsed(self.last_beat)
@@ -796,7 +797,11 @@ class MerModel:
             for r, value in table_writes.items():
                 coefficients[r] = value
 
-        self.last_phase = cordic_angle(wrap(cpe_i, 26), wrap(cpe_q, 26))
+        # Measure no phase from an empty downstream sum
+        cpe_i, cpe_q = wrap(cpe_i, 26), wrap(cpe_q, 26)
+        self.phase_held = cpe_i == 0 and cpe_q == 0 and not upstream
+        if not self.phase_held:
+            self.last_phase = cordic_angle(cpe_i, cpe_q)
 
         if symbol.measured:
             self.records.extend(points)

@@ -336,7 +336,8 @@ def test_upstream_probe_without_continuous_pilots(lanes):
     assert min(mer_readings(records)[2:]) > 27.0
 
 
-def test_one_lane_parity_without_continuous_pilots():
+@pytest.mark.parametrize("upstream", [0, 1])
+def test_one_lane_parity_without_continuous_pilots(upstream):
     model = MerModel(1)
     entries = small_map()
     for k in range(30, 4090, 61):
@@ -345,17 +346,32 @@ def test_one_lane_parity_without_continuous_pilots():
         entries[k] = 0x10 | 8
     channel = Channel(seed=22, phase=0.5)
     load(model, entries)
+    model.apb_write(REG_CONTROL, upstream)
     model.apb_write(REG_COEF_INIT_VALUE, 0x4000)
     model.apb_write(REG_COMMAND, 4)
     model.wait(1100)
+    model.apb_write(REG_COMMAND, 1)
     measured = []
     for _ in range(4):
         model.stream(symbol_beats(*channel.symbol(entries), 92))
         model.wait(256)
         measured.append(model.register_value(REG_PHASE) & 0xFFFF)
-    assert measured[1] == measured[3] == 0
-    assert angle_error(measured[0], round(0.5 * 32768 / math.pi)) < 300
-    assert angle_error(measured[2], round(0.5 * 32768 / math.pi)) < 300
+    summaries = [data for _, data in model.take_records() if data >> 60 in (1, 2)]
+    stale = [data >> 53 & 1 for data in summaries[0::2]]
+    applied = [data >> 16 & 0xFFFF for data in summaries[1::2]]
+    phase = round(0.5 * 32768 / math.pi)
+    assert angle_error(measured[0], phase) < 300
+    assert angle_error(measured[2], phase) < 300
+
+    # Check that an empty sum gives phase 0 upstream and keeps the phase in force downstream
+    if upstream:
+        assert measured[1] == measured[3] == 0
+        assert stale == [1, 0, 0, 0]
+        assert applied == [0, measured[0], 0, measured[2]]
+    else:
+        assert measured[1] == measured[0] and measured[3] == measured[2]
+        assert stale == [1, 0, 1, 0]
+        assert applied == [0, measured[0], measured[0], measured[2]]
 
 
 def test_model_refuses_timing_dependent_outcomes():

@@ -45,19 +45,24 @@ module cpe_tracker (
   logic signed [25:0] total_i;
   logic signed [25:0] total_q;
   logic               total_ready;
+  logic               total_upstream;
 
   assign window_first = cpe_sample[0].valid & cpe_sample[0].window_first;
   assign window_last  = cpe_sample[0].valid & cpe_sample[0].window_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      total_i     <= 26'sd0;
-      total_q     <= 26'sd0;
-      total_ready <= 1'b0;
+      total_i        <= 26'sd0;
+      total_q        <= 26'sd0;
+      total_ready    <= 1'b0;
+      total_upstream <= 1'b0;
     end else begin
       total_i     <= (window_first ? 26'sd0 : total_i) + term_i[0] + term_i[1] + carry[0] + carry[1];
       total_q     <= (window_first ? 26'sd0 : total_q) + term_q[0] + term_q[1] + carry[0] + carry[1];
       total_ready <= window_last;
+      if (window_last) begin
+        total_upstream <= cpe_sample[0].upstream;
+      end
     end
   end
 
@@ -107,6 +112,7 @@ module cpe_tracker (
   logic signed [27:0] y_shifted;
   logic               toward_positive;
   logic               total_zero;
+  logic               phase_held;
   logic        [15:0] vector_angle;
   logic               fold;
 
@@ -116,9 +122,10 @@ module cpe_tracker (
   assign fold            = vector_angle[15] ^ vector_angle[14];
   assign cordic_enable   = total_ready | (state != IDLE);
 
-  // Take phase 0 for an empty pilot sum
+  // Take phase 0 for an empty upstream pilot sum
   // With T = 0, x and y stay 0 through the vectoring pass and every step adds its angle
-  // (18,182 in all), so the angle is replaced by 0 before it is kept and turned.
+  // (18,182 in all), so the angle is replaced by 0 before it is kept and turned. An empty
+  // downstream sum sets phase_held instead, which keeps the measured and applied values.
   assign vector_angle = total_zero ? 16'd0 : angle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,6 +156,7 @@ module cpe_tracker (
       angle      <= 16'd0;
       step       <= 4'd0;
       total_zero <= 1'b0;
+      phase_held <= 1'b0;
     end else begin
       // Iterate through the finishing cycle too, because the results are taken before that edge
       case (state)
@@ -165,6 +173,7 @@ module cpe_tracker (
           end
           step       <= 4'd0;
           total_zero <= (total_i == 26'sd0) & (total_q == 26'sd0);
+          phase_held <= (total_i == 26'sd0) & (total_q == 26'sd0) & ~total_upstream;
         end
         TURN: begin
           // Start the sine and cosine pass from the measured angle
@@ -214,10 +223,10 @@ module cpe_tracker (
       measured_cos   <= 16'd16384;
       measured_sin   <= 16'd0;
     end else begin
-      if (state == TURN) begin
+      if (state == TURN && !phase_held) begin
         measured_phase <= vector_angle;
       end
-      if (state == FINISH) begin
+      if (state == FINISH && !phase_held) begin
         measured_cos <= x_saturated;
         measured_sin <= y_saturated;
       end
@@ -225,7 +234,13 @@ module cpe_tracker (
   end
 
   // Apply the phase at the symbol start
-  // A symbol that starts too soon after the previous one keeps the older phase and is marked stale.
+  // A symbol that starts too soon after the previous one, or after an empty downstream sum,
+  // keeps the older phase and is marked stale. A fresh start comes at least 65 cycles after
+  // the previous symbol's last beat, so phase_held already belongs to that symbol's window.
+  logic apply;
+
+  assign apply = beat_fresh & ~phase_held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       applied_cos   <= 16'd16384;
@@ -233,12 +248,12 @@ module cpe_tracker (
       applied_phase <= 16'd0;
       symbol_stale  <= 1'b1;
     end else if (beat_valid & beat_start) begin
-      if (beat_fresh) begin
+      if (apply) begin
         applied_cos   <= measured_cos;
         applied_sin   <= measured_sin;
         applied_phase <= measured_phase;
       end
-      symbol_stale <= ~beat_fresh;
+      symbol_stale <= ~apply;
     end
   end
 

@@ -235,6 +235,7 @@ module mer_lane (
   assign cpe_sample.negative     = negative_stage[4];
   assign cpe_sample.window_first = window_first_stage[4];
   assign cpe_sample.window_last  = window_last_stage[4];
+  assign cpe_sample.upstream     = upstream_stage[4];
   assign cpe_sample.y_i          = y_i;
   assign cpe_sample.y_q          = y_q;
 

@@ -30,6 +30,7 @@ package mer_pkg;
     logic        negative;
     logic        window_first;
     logic        window_last;
+    logic        upstream;
     logic [15:0] y_i;
     logic [15:0] y_q;
   } cpe_sample_t;
