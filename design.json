@@ -66,7 +66,7 @@
       "+test=plc,late_lock",
       "+test=upstream,upstream_pilots,upstream_gaps",
       "+test=window8k,short_gaps",
-      "+test=early,cut_first",
+      "+test=early,cut_first,empty_sum",
       "+test=band,band_pilots",
       "+test=registers",
       "+test=apb",

@@ -899,6 +899,70 @@ def case_cut_first():
     return case
 
 
+def case_empty_sum():
+    case = CaseWriter("empty_sum")
+    sp_offset = 22
+    plc_start = 2106
+    entries = new_map(4096, 8)
+    mark(entries, range(plc_start, plc_start + 8), EXCLUDED)
+    mark(entries, range(3000, 3040), EXCLUDED)
+
+    # Lay every even continuous pilot at 24 mod 128 and every odd one at 89
+    positions = [k + n % 2 for n, k in enumerate(range(24, 4080, 64))]
+    mark(entries, [k for k in positions if entries[k] >> 4 != EXCLUDED], CONTINUOUS)
+    channel = Channel(seed=909, echo=True, mer_db=38.0, phase=1.3)
+
+    def transmitted(c, preamble_symbol=None):
+        values = channel.transmit(entries, plc_start=plc_start, preamble_symbol=preamble_symbol)
+        positions = [k for k in range((sp_offset + c) % 128, 4096, 128) if entries[k] >> 4 != EXCLUDED]
+        values[positions] = PILOT_AMPLITUDE * channel.signs[positions]
+        return channel.receive(values)
+
+    case.comment("continuous pilots at 24 and 89 mod 128, carrier phase 1.3 rad, 0.5 us echo at -25 dBc, 38 dB")
+    case.write(REG_CONTROL, PLC_ENABLE | smooth(3))
+    case.write(REG_SP_OFFSET, sp_offset)
+    case.write(REG_PLC_START, plc_start)
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+
+    case.comment("preamble symbol 0 is the first symbol after reset")
+    case.stream(symbol_beats(*transmitted(-8, 0), 95))
+    case.wait(DRAIN_CYCLES)
+    case.coef_init()
+
+    case.comment("preamble symbols 1 to 7, lock after the last")
+    beats = []
+    for j in range(1, 8):
+        beats += symbol_beats(*transmitted(j - 8, j), 95)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    for model in case.models.values():
+        if not model.locked:
+            raise RuntimeError(f"empty_sum: no lock, score {model.plc_score}")
+
+    # Scattered phase 24 at c = 2 covers every even continuous pilot, so one lane sums nothing
+    case.comment("first sweep from c = 0, where c = 2 leaves one lane an empty pilot sum")
+    case.command(MEASURE_START)
+    beats = []
+    for c in range(12):
+        beats += symbol_beats(*transmitted(c), 95)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    for lanes, model in case.models.items():
+        readings = " ".join(f"{value:.1f}" for value in mer_readings(model.records))
+        print(f"  empty_sum, {lanes} lanes: MER {readings} dB", flush=True)
+
+    # Check that one lane kept the phase in force for c = 3 only
+    stale = [data >> 53 & 1 for _, data in case.models[1].records if data >> 60 == 1]
+    if stale != [0, 0, 0, 1] + [0] * 8:
+        raise RuntimeError(f"empty_sum: one-lane stale flags {stale}, expected only c = 3")
+    case.records()
+    case.read(REG_PHASE)
+    case.table("coefs")
+    case.table("sums")
+    return case
+
+
 def case_late_lock(name="late_lock", idle=12):
     case = CaseWriter(name)
     sp_offset = 21
@@ -1013,6 +1077,7 @@ CASES = {
     "upstream_pilots": case_upstream_pilots,
     "upstream_gaps": case_upstream_gaps,
     "short_gaps": case_short_gaps,
+    "empty_sum": case_empty_sum,
 }
 
 
