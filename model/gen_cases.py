@@ -656,6 +656,34 @@ def case_short_gaps():
     case.wait(DRAIN_CYCLES)
     case.records()
     case.table("coefs")
+
+    # Leave the last gap of an upstream symbol waiting behind the shorter gaps of the next
+    # Host pilots 56 apart on each parity keep every lane cycle busy with gaps of about 28
+    # steps, and the gap of 128 at the top closes only with the window's last beat. The
+    # odd subcarriers of that gap are continuous pilots, so with one lane an odd symbol
+    # writes in every cycle up to its own last beat too. A store that served by length
+    # alone would hold the top gap back until the stream reached those entries again.
+    even_pilots = list(range(3966 % 56, 3967, 56))
+    entries = new_map(4096, 8)
+    mark(entries, [0, 1, 4094, 4095] + even_pilots + [k + 1 for k in even_pilots], HOST_PILOT)
+    mark(entries, range(3969, 4094, 2), CONTINUOUS)
+
+    case.comment("upstream, host-loaded pilot pairs at k mod 56 = 46 and 47 up to 3967, then 4094 and 4095")
+    case.comment("continuous pilots on the odd subcarriers between 3967 and 4095")
+    case.command(MEASURE_STOP)
+    case.write(REG_CONTROL, UPSTREAM | smooth(1))
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    case.stream(symbols(channel, entries, 1, IDLE_4K))
+    case.wait(DRAIN_CYCLES)
+    case.coef_init()
+
+    case.comment("four measured symbols without idle cycles between them")
+    case.command(MEASURE_START)
+    case.stream(symbols(channel, entries, 4, 0))
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
     return case
 
 
