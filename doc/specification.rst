@@ -513,13 +513,12 @@ than 128 above an anchor below 3,968, and that interpolation would write
 above that anchor. Where that position is of class 3, the pilot keeps its
 coefficient in that symbol.
 
-Coefficients written during symbol ``n`` apply from symbol ``n + 1``. Every
-coefficient write of a symbol is complete 160 cycles after the window's last
-beat. At that beat a lane has at most 128 writes left, those of its last gap
+Coefficients written during symbol ``n`` apply from symbol ``n + 1``. At the
+window's last beat a lane has at most 128 writes left, those of its last gap
 and of the trailing edge gap. The gap store hands them out one a cycle, and
-each reaches the table 6 cycles later, so the last one lands about 140 cycles
-after the beat. Each of these delays the remaining writes by at most one
-cycle:
+each reaches the table 6 cycles later, so with no other traffic the last one
+lands about 140 cycles after the beat. Each of these delays the remaining
+writes by one cycle:
 
 * a host-loaded pilot inside a gap of the symbol's downstream sweep
 * a pilot update of the next symbol in that time
@@ -527,8 +526,15 @@ cycle:
   gaps wait, which needs many short gaps at the start of an upstream symbol
   that follows within 160 cycles
 
-The writes left at the last beat belong to the gaps that closed last, so they
-land long before the next symbol reads those entries.
+Every write of a symbol is therefore complete 160 cycles after the last beat
+when the next symbol leaves the port that free, and the writes left at the last
+beat belong to the gaps that closed last, so they normally land long before
+the next symbol reads those entries. A next symbol whose pilots update in
+nearly every cycle holds them back until its stream passes its pilots. With
+host-loaded pilots on every subcarrier below the last gap and two lanes, the
+last gap of one symbol was still unwritten when the next symbol read it at 64
+idle cycles between the symbols, and was written in time at 92. Such a map
+needs at least 92 idle cycles before each symbol.
 
 ``COEF_INIT`` writes ``COEF_INIT_VALUE`` to all 4,096 entries in 1,024 cycles.
 Pilot updates and interpolation writes that fall in that time are dropped.
