@@ -6,6 +6,9 @@ Release 1.2 clears ``DROP_COUNT`` where a measurement starts and reads
 the runs of its first day: the base build from an empty ``build/`` (R23), and
 trial T of the change on release 1.1's own database from R22. Release 1.2 is
 **not signed off**: the change's whole sign-off has not run yet.
+Release 1.2 was then built as new base layers with eight design repairs
+(record ``2026-12-24-design-repairs``), and this metal change was not
+released; its scripts run at a0550b3.
 
 R23: release 1.1's base from an empty folder
 --------------------------------------------

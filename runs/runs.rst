@@ -306,10 +306,30 @@ produce the figure.
    * - `release 1.2, trial T <2026-12-23-release-1.2-trial.rst>`_
      - the change's scripts on R22's database (release 1.1)
      - spares rewired (11 cells), changed nets routed with every other net
-       held; 2 router violations left at two tie pins; no sign-off
+       held but two released; sign-off's checks each in a run of its own,
+       not released
+     - +0.143
      - -
+     - +0.080 (fast corner)
+     - 0
+     - 0 router violations
+     - -
+   * - `release 1.2, probe P1 <2026-12-24-design-repairs.rst>`_
+     - c3cb30e, main working tree
+     - the repaired RTL to the first global route, then stopped
+     - -0.082 after the repair at global route (-10.0 on the legal placement
+       before repair)
      - -
      - -
      - 0
-     - 2 router violations
+     - -
+     - -
+   * - `release 1.2, run R24 <2026-12-24-design-repairs.rst>`_
+     - 790d132, fresh clone, empty ``build/``
+     - ``make signoff SIGNOFF_FLAGS=--record``, under way
+     - -
+     - -
+     - -
+     - -
+     - -
      - -

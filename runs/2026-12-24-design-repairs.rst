@@ -1,0 +1,170 @@
+Release 1.2: design repairs and the new base
+============================================
+
+Release 1.2 is now a new build of the base layers. Its RTL is release 1.1's
+with the drop-count clear and ``ID`` 0x4D455202 that the metal trial T
+carried (record ``2026-12-23-release-1.2-trial``), and with eight repairs of
+faults seen at the ports, two of the project's own checks and a set of
+corrections to the documents. The metal stage in ``eco/`` is not used for
+it; it runs at a0550b3. This record gives the faults, their tests, the
+placement probe P1 and the release run R24, which had not reached sign-off
+when this record was written. Release 1.2 is **not signed off**.
+
+Faults and tests
+----------------
+
+Each fault was repaired at its cause and has a bench case that the model
+writes. The bench keeps its twelve runs, since sign-off allows no more: a run
+now names a list of cases, run in order with a power-up reset between them.
+Before is the RTL of 2a23b4b (release 1.1 with the drop-count change), except
+for the empty CPE sum, whose before is c3cb30e; after is 790d132. Every case
+was run on IHP at one and two lanes and on sky130 at one lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault and cause
+     - Repair
+     - Case (run)
+     - Before
+     - After
+   * - A cut-short first symbol of a measurement spent the first visit, so
+       entries beyond the cut kept the older sums (``sc_input.sv``,
+       ``visited_even`` and ``visited_odd``)
+     - a count of the window beats visited in the measurement, per parity with
+       one lane; every beat beyond it is a first visit
+     - ``cut_first`` (``early,cut_first,empty_sum``)
+     - fails, sum entry 601 0x73 for 0x5a (one lane), entry 600 0x424 for
+       0x169 (two lanes)
+     - passes
+   * - Scattered positions in class 3 took Newton steps and ended gaps
+       (``mer_lane.sv``, ``scattered_update``)
+     - a class 3 position is no pilot and no anchor; the trailing edge gap
+       ends 128 above the last anchor
+     - ``band_pilots`` (``band,band_pilots``)
+     - fails, point r = 3040 (-6205, -451) for (-3617, -236)
+     - passes
+   * - ``T = 0`` gave the CORDIC's sum of step angles, 99.9 degrees
+       (``cpe_tracker.sv``)
+     - upstream: phase 0; downstream: no phase measured, the phase in force
+       stays and the next symbol is stale
+     - probe section of ``upstream``; ``empty_sum``
+     - fails, ``PHASE`` 0x47064706; at c3cb30e ``empty_sum`` fails at the
+       summary of c = 3 (12.6 dB where 24.5 dB is expected)
+     - passes
+   * - A symbol that starts before the lock decision took c = 0 from the
+       symbol after it (``sc_input.sv``, ``lock_pending``)
+     - the detector's ``armed`` flag tells ``sc_input`` that a symbol began
+       after the locking band, and the next symbol then takes c = 1
+     - ``late_lock`` (``plc,late_lock``)
+     - fails, the tenth summary shows c = 0
+     - passes
+   * - Upstream continuous pilots inside a gap were interpolated
+       (``channel_estimator.sv``, ``mark``)
+     - interpolation writes no class 1 subcarrier in either mode
+     - ``upstream_pilots`` (``upstream,...``)
+     - fails, records0 beat 0
+     - passes
+   * - A continuous pilot in an upstream gap cost a step and a stall, and gaps
+       were dropped (``advance``, ``arrival``)
+     - a slot counts only the steps that write and skips a continuous pilot
+       for free; a gap with nothing to write is not stored
+     - ``upstream_gaps`` (``upstream,...``)
+     - fails, coefficient entry 93 keeps its ``COEF_INIT`` value
+     - passes
+   * - A waiting gap lost every tie and a later symbol read it stale
+       (slot order)
+     - gaps of the window before first while fewer than four wait, then
+       fewest writes, then the gap that closed first
+     - ``short_gaps`` (``window8k,short_gaps``)
+     - fails; its upstream section also fails on 790d132's estimator with
+       only the old service order put back (beat 6, total 8,535,188 for
+       8,529,143)
+     - passes
+   * - The registers that drive the SRAMs' address, data and mask pins had
+       the asynchronous core reset, which moves those pins inside the
+       macros' hold window
+     - no register behind those pins has an asynchronous reset; the valid
+       flags clear at the edges in reset, and every write enable is ANDed
+       with the synchronized reset
+     - ``make macro-pins`` (own check, in CI)
+     - fails, 27 of 27 pins behind asynchronous resets
+     - passes, 17 enables proved 0 in reset at one lane
+
+``make macro-pins-fault`` fails the check on a copy with a sum address reset
+again (the four sum ``B_ADDR`` pins) and on one with an ungated sum write
+enable (four ``B_WEN`` pins). The whole bench passed twelve of twelve runs at
+790d132 on IHP at one and two lanes; sign-off's bench check read 21.1 s of
+simulation for the twelve runs.
+
+The reset-domain check in ``apb_slave`` and ``register_file`` now takes the
+time of each rising edge of its own clock and fails when a watched register
+changes at any other time while its own reset is released; the watched lists
+hold every handshake and answer register, ``prdata_q`` included. The sign-off
+fault entry ``tests/faults/core_reset_in_apb_high_phase.patch`` clears the APB
+side's ``core_ready`` copy at a core reset while ``apb_clk`` is high. With the
+old assertion all twelve runs pass on that patch; with the new one
+``core_reset`` fails, and ``signoff run ... --only faults`` passed 1 of 1.
+
+Placement probe P1
+------------------
+
+``make place``, ``placed-timing`` and the routing stage up to its global
+route, in the main working tree at c3cb30e (the RTL of 790d132 except the
+downstream rule for an empty CPE sum), 12 threads. The routing stage was
+stopped once detailed routing had started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Figure
+   * - synthesis
+     - 74,021 cells, 3.34 mm2 of chip area with the macros
+   * - legal placement, ideal clocks, before repair
+     - WNS -10.0 ns, TNS -4,062 ns, all in the estimator's new gap store
+       (``new_w_end``, ``slot_next``) behind ``buf_1`` fanout chains
+   * - after the tree's repair
+     - WNS -1.428 ns (``u_equalizer/product_ii_low[18]``)
+   * - after the repair on the first global route
+     - WNS -0.082 ns (``u_channel_estimator/slot_next[14]``), 0 overflow,
+       Metal2 42.5% and Metal3 39.2% used
+
+Release 1.1's R20 read -0.217 ns at the same point, so the repairs cost no
+timing that the flow does not recover before routing.
+
+R24: release run
+----------------
+
+A fresh clone of 790d132 with ``build/`` an empty folder under
+``/var/cache``, ``make signoff SIGNOFF_FLAGS=--record`` at 12 threads, from
+01:05 UTC on 2026-12-24. Commits after 790d132 change documents and records
+only, so its stages stand for them.
+
+Found and not repaired
+----------------------
+
+* A symbol cut after one beat, with the next start 0 to 2 cycles later, loses
+  the earlier symbol's sums for entries 0 and 1: the table is read again
+  before the earlier write lands. Seen on 2a23b4b and 790d132 in scratch
+  cases, not in the bench.
+* With host-loaded pilots on every subcarrier below the last gap, two lanes
+  and 64 idle cycles or fewer between symbols, a symbol's last gap is read
+  stale by the next symbol; at 92 idle cycles it is written in time (scratch
+  cases on 790d132). The specification now gives that condition.
+* The write enables still move with the reset's arrival. The interface's
+  outcome for a write at that edge (the old or the new word in its own entry)
+  assumes that the macro writes a whole word or nothing when only its enable
+  misses its hold time; the kit's datasheet does not say so.
+* The reset-domain check passes a change made in the very time step of an own
+  clock edge.
+* The lowest data subcarrier above a class 3 band at the bottom of the window
+  is not filled by the leading edge gap (model study: r = 148 stays 0.22 off
+  after the first sweep when ``COEF_INIT`` is far from 1/H).
+* Icarus 13 stops on ``rtl/cpe_tracker.sv`` line 33 (an array-of-struct port),
+  so ``scripts/four_state.sh --rtl`` cannot run; the four-state check runs on
+  the flow's netlist, which Icarus reads.
+* The testbench's own runs (``apb``, ``core_reset``, ``apb_reset``) send a
+  map with no continuous pilot, so every symbol in them is stale under the
+  empty-sum rule, and they no longer tell a stale symbol from a fresh one.
+  ``early``, ``empty_sum`` and the model's tests cover the stale flag.

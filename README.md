@@ -19,7 +19,7 @@ for sky130 as a reference that must give bit-identical results.
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off; superseded by 1.1 | `runs/2026-12-21-release-1.0.rst` |
 | 1.1 | 4805893 | signed off: base layers ready for metal-only changes (spare cells, decap, +0.143 ns setup and +0.080 ns hold) | `runs/2026-12-23-release-1.1.rst`; the runs that led to it: `runs/2026-12-21-release-1.1-trial.rst`, `runs/2026-12-21-release-1.1-run.rst`, `runs/2026-12-22-release-1.1-eco.rst`, `runs/2026-12-22-release-1.1-rounds.rst`, `runs/2026-12-22-release-1.1-r21.rst` |
-| 1.2 | not yet | in progress: `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202, made in metal on release 1.1's database; **not signed off** | `runs/2026-12-23-release-1.2-trial.rst` |
+| 1.2 | not yet | in progress: new base layers with eight design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not laid out or signed off yet** | `runs/2026-12-24-design-repairs.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -28,47 +28,42 @@ every database up to `5_2_route.odb` hashed the same as in release 1.0's run.
 
 ## Release 1.2
 
-Release 1.2 is in progress and **not signed off**. It is the first change made
-in metal alone on release 1.1's database: a measurement's drop counts start
-from zero (`DROP_COUNT` is cleared one edge after the edge at which
-`SYMBOL_COUNT` restarts, see `doc/interface.rst`), and `ID` reads 0x4D455202.
-The main branch keeps release 1.1's RTL, testbench, model and scripts, so
-that `make` rebuilds and signs off release 1.1's database as before. The
-change lives in `eco/`:
+Release 1.2 is in progress and **not signed off**. The RTL, model,
+testbench and documents on the main branch are release 1.2's, and its layout
+is a new build of the base layers, which had not reached sign-off when this
+file was written (run R24, record `2026-12-24-design-repairs`). The figures
+in the targets table are therefore still release 1.1's.
 
-- `eco/release_1_2.patch`: the RTL, model and testbench changes, which
-  `make release-copy` applies to a copy of the project in `build/release_1_2`,
-  where the cases are regenerated and the changed RTL is resynthesized.
-- `make metal-1.2`: the flow variant `metal_1_2`. It stops unless the start
-  database hashes as release 1.1's record (`eco/start_odb.sha256`), rewires 11
-  spare cells (`eco/metal_1_2_connect.py`), routes the changed nets in a
-  scratch session with every other net held as special wiring
-  (`eco/metal_1_2_route.py`), splices their wires into the database
-  (`eco/metal_1_2_splice.py`) and writes the database and GDS through the
-  flow's report and GDS steps.
-- `signoff/mer_analyzer_1_2.toml`: the change's own sign-off configuration,
-  with the locked limits, the settings shared with release 1.1
-  (`signoff/mer_analyzer.common.toml`), a design description of the patched
-  copy, the frozen table and goals of 0 on added, removed, resized and moved
-  cells. `make signoff` signs off release 1.1 and then the change.
+What changes from release 1.1, each with a bench case that fails on the
+RTL before the change (record `2026-12-24-design-repairs`):
 
-What ran (record `2026-12-23-release-1.2-trial`, trial T on release 1.1's
-database, commit 9de01f0 for the stage): the bench passes all twelve runs on
-the changed RTL, and sign-off's lock, design and bench checks pass with the
-change's configuration. The stage rewired 11 spares in five groups and routed
-29 nets, plus two held neighbours that its first pass released, with no router
-or antenna violation. Sign-off's equivalence check proves the rewired
-netlist equal to the resynthesized RTL (6,448 registers). On that database
-sign-off reads setup +0.143 ns and hold
-+0.080 ns, as on release 1.1; its frozen check finds no cell added, removed,
-resized or moved and the base layers, pins, outline and clock tree unchanged,
-with 31 nets rerouted; the spare check passes 8 of 8, and every own check
-passes: the scan shift through the nine chains, the four-state run, the
-comparison with the sky130 netlist of the changed RTL (48 beats, 8,197 APB
-reads), the SRAM clock leads and the floorplan check. Sign-off's rtl and
-gate-level simulation checks pass with the new cases. Nine masks change
-(Metal1 to Metal5 and Via1 to Via4), because the nets routed again lose their
-old upper-layer shapes. The change's whole sign-off has not run.
+- A measurement's drop counts start from zero (`DROP_COUNT` is cleared one
+  edge after the edge at which `SYMBOL_COUNT` restarts), and `ID` reads
+  0x4D455202.
+- A measurement whose first symbol is cut short starts every sum entry that
+  the cut symbol did not reach from 0 in the next symbol that reaches it.
+- A scattered-pilot position in class 3 is no pilot for the estimator and no
+  anchor.
+- A symbol whose continuous-pilot sum is 0 measures phase 0 in the upstream
+  mode and no phase in the downstream mode, where the phase in force stays.
+- A symbol that starts before the PLC lock decision keeps the pilot pattern's
+  count `c` with the frame.
+- Interpolation writes no continuous pilot in either mode, a continuous pilot
+  costs its gap no cycle, and gaps are served in a fair order.
+- No register behind an SRAM address, data or mask pin has an asynchronous
+  reset, so a core reset in mid-traffic changes no other entry than the one
+  written at that edge (`make macro-pins`).
+- The testbench checks at every reset of one domain that no handshake
+  register of the other domain moves at any point of its own clock period,
+  and sign-off plants a fault that it must catch.
+- The interface and specification correct one row and two sentences and
+  fill eleven gaps.
+
+The metal change that was tried for release 1.2 on release 1.1's database
+(trial T, record `2026-12-23-release-1.2-trial`) is not used. Its stage,
+patch and sign-off configuration stay in `eco/` and
+`signoff/mer_analyzer_1_2.toml`, outside the build and CI, and they run at
+commit a0550b3, where the main branch still held release 1.1's RTL.
 
 ## Release 1.1
 
@@ -181,7 +176,7 @@ listed under Status.
 
 ## Targets and results
 
-The table gives release 1.1, since release 1.2 has no sign-off figure yet.
+The table gives release 1.1, since release 1.2 has no layout figure yet.
 "R22" is its release run at commit 5894e26, whose
 flow inputs equal those of the release commit 4805893
 (record `2026-12-23-release-1.1`), whose base databases R21 built from an
@@ -237,14 +232,21 @@ Closed:
   budgets, clocks, resets, supply, scan and the outline.
 - The bit-accurate model (`model/`) writes the testbench's cases
   (`tests/cases/`). The self-checking testbench passes all twelve runs at
-  both lane counts. Release 1.1 changed it only by the two FIGURE lines of
-  the stream's start and end.
+  both lane counts on release 1.2's RTL (790d132); a run names one case or a
+  list of cases, since sign-off allows twelve runs.
+- The eight design repairs of release 1.2 each have a case that fails on the
+  RTL before the repair and passes after it, on IHP at both lane counts and
+  on sky130 (record `2026-12-24-design-repairs`). The macro pin check
+  (`make macro-pins`, in CI) fails on release 1.1's RTL and on two planted
+  faults, and the restored reset-domain check catches sign-off's planted
+  fault that the earlier assertion let through.
 - The RTL of every unit is in `rtl/`, with IHP and sky130 wrappers. It was
   frozen at commit 846c887; the record `2026-12-20-second-full-pass` gives
   each change after the freeze up to 9223088 with its report lines. Release
   1.1 changes it once more, at f495841: a register stage after the register
   read multiplexer, for the worst path of release 1.0's routed report before
-  the ECO (-1.393 ns, record `2026-12-20-third-full-pass`).
+  the ECO (-1.393 ns, record `2026-12-20-third-full-pass`). Release 1.2 changes
+  it again for the drop-count clear and the eight repairs (see Release 1.2).
 - The flow takes the block from synthesis through the L floorplan, the power
   grid, scan (nine chains), spare groups, placement, the clock tree, repair on
   a first global route, decap, routing and fill to GDS, and then through the
@@ -258,12 +260,10 @@ Closed:
   network, the decap and the spare groups.
 - Release 1.1 is signed off (see Release 1.1), with sign-off's goals on the
   margins, and the project's own checks pass on its database.
-- The testbench of release 1.1 (`tb/`) is locked; sign-off's lock check
-  compares it, and a change's testbench is release 1.1's with a patch.
 - The spare check counts used and free spares and, with a change's list of
   used spares, checks each used one; it fails on a removed group, a floating
-  input and three miswired used spares (`make spare-fault-1.2`, on a patched
-  database of trial T; not yet on a routed one).
+  input and three miswired used spares (on a patched database of trial T;
+  not yet on a routed one).
 - `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF per
   corner, netlist, SDC per mode), and `make views-check` reads them back.
 - The kit's extra DRC rules, the latch-up rule LU.c included, pass on release
@@ -323,13 +323,28 @@ Open:
   shows it. That is reasoning over the RTL, not a proof, and no test can
   catch them (records `2026-12-20-third-full-pass` and
   `2026-12-23-release-1.1`).
-- Release 1.2 (see Release 1.2) is not signed off. Not yet run: the change's
-  whole sign-off in one run (coverage, mutants, decks, LVS, power, record;
-  equivalence, rtl, gatesim, timing and frozen ran each alone), `--release`,
-  the views, the extra DRC rules on its GDS and the release run from an
-  empty folder. Its routing released two held neighbours and routes existing
-  nets again from nothing, so it departs from holding every other net and
-  re-makes nine masks where its new wires use Metal1 to Metal3.
+- Release 1.2 is not laid out or signed off. Run R24 (a fresh clone of
+  790d132 with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`)
+  was building it when this file was written; before it, probe P1 took the
+  repaired RTL to the first global route with -0.082 ns of setup after the
+  repair there and no overflow. Not yet run on release 1.2: the layout,
+  sign-off, `--release`, the views, the pin table, the extra DRC rules and the
+  own checks that need a database.
+- Found while repairing and not repaired (record
+  `2026-12-24-design-repairs`): a symbol cut after one beat and followed 0 to
+  2 cycles later loses the earlier symbol's sums for entries 0 and 1; a map
+  with host-loaded pilots on every subcarrier and fewer than 92 idle cycles
+  between symbols lets the next symbol read a symbol's last gap stale with
+  two lanes (the specification gives the rule); the write enables still move
+  with the reset's arrival, and the outcome stated for a write at that edge
+  assumes a whole-word write, which the kit's datasheet does not give; the
+  reset-domain check passes a change in the very time step of an own clock
+  edge; the lowest data subcarrier above a class 3 band at the bottom of the
+  window is not filled by the leading edge gap; the testbench's `apb`,
+  `core_reset` and `apb_reset` runs see only stale symbols.
+- Icarus 13 stops on `rtl/cpe_tracker.sv` line 33, so the four-state run
+  cannot take the RTL (`scripts/four_state.sh --rtl`); it runs on the flow's
+  netlist.
 - Release 1.1's ECO has not been run in the folder of R23, which rebuilt the
   base from empty up to the routed GDS (bit for bit R20's) on 2026-12-23.
 
@@ -344,7 +359,7 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | what CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage, the flow through global placement, the floorplan check and `signoff run --early` |
+| `make ci` | what CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage, the flow through global placement, the floorplan check, the macro pin check and `signoff run --early` |
 | `make bench` | every bench run on the RTL at the default lane count |
 | `make lanes2` | the two-lane build against the model's two-lane results |
 | `make bench-sky130` | the sustained run with the sky130 wrappers |
@@ -357,17 +372,12 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make reference` | sky130 reference synthesis and its slow-corner timing |
 | `make check-floorplan-fault` | the floorplan check on a copy with one SRAM turned and on a start with 3,000 cells added; both must fail |
 | `make eco` | the post-route ECO in rounds in the flow variant `eco`, each on sign-off's extraction of the database it starts from, until one finds nothing to repair and reads both margins; its database is the one that sign-off judges |
-| `make signoff` | the whole sign-off: release 1.1's ECO database with the project's own checks beside it (log `build/signoff/own-checks.log`), then release 1.2's change (log `build/signoff/own-checks-1.2.log`); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | the whole sign-off of the ECO database, with the project's own checks beside it (log `build/signoff/own-checks.log`); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make own-checks` | scan shift, four-state run, macro pin check, IHP/sky130 netlist comparison, SRAM clock lead, floorplan check and spare check on the ECO database |
 | `make macro-pins` | on the RTL at both lane counts: no macro address, data or mask pin behind a register with an asynchronous reset, and no write enable active in reset |
 | `make macro-pins-fault` | the macro pin check on a copy with a sum address reset again and on one with an ungated sum write enable; both must fail |
 | `make check-spares` | the spare groups on the ECO database: groups, cells, grid, ties, clock, scan and dont_touch |
 | `make spare-fault` | the spare check on a copy with a group removed and on one with a spare input floating; both must fail |
-| `make signoff-1.1`, `make signoff-1.2` | sign-off of release 1.1's database, and of release 1.2's change on it with its own checks (`make own-checks-1.2`) |
-| `make release-copy`, `release-cases`, `release-synth`, `release-reference` | the patched copy of release 1.2 in `build/release_1_2`, its cases, and its IHP and sky130 synthesis |
-| `make metal-1.2` | release 1.2's change in metal on release 1.1's database, in the flow variant `metal_1_2` |
-| `make gds-layers-1.2` | the GDS layers that differ between release 1.1's GDS and the change's, by XOR |
-| `make spare-fault-1.2` | the spare check on the change's database and on copies with a used spare miswired |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), read back by `make views-check` |
 | `make pictures` | the routed GDS's wires and the placement with the spare groups in green, from the ECO database, in `build/pictures` |
 | `make pin-table` | the pin-order and clock-cell tables of the integration notes (`doc/pin_order.rst`) from the ECO database |
