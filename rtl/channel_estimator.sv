@@ -368,18 +368,19 @@ module channel_estimator #(
 
   // End the trailing edge at most 128 above the last anchor
   // The last anchor lies below 3,968 only where class 3 holds the pattern's top
-  // positions. The end is registered with the anchor to keep it off the gap
-  // description's path.
+  // positions. An anchor below the top 128 entries ends its edge 128 above it, and
+  // one within them ends it at 4,096. Whether the anchor lies in the top 128
+  // entries is registered with it to keep the gap description's path short.
   logic [11:0] track_next_index;
-  logic [11:0] trailing_stop;
+  logic        track_top;
 
   assign track_next_index = upper_valid ? upper_index : lower_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trailing_stop <= '0;
+      track_top <= 1'b0;
     end else if (beat_has_anchor) begin
-      trailing_stop <= (track_next_index >= 12'd3968) ? 12'd0 : track_next_index + 12'd128;
+      track_top <= &track_next_index[11:7];
     end
   end
 
@@ -544,6 +545,7 @@ module channel_estimator #(
   // leaves out the continuous pilots.
   logic [11:0] gap_start;
   logic [31:0] gap_start_w;
+  logic [11:0] gap_origin;
   logic [11:0] gap_stop;
   logic [31:0] gap_stop_w;
   logic        gap_parity;
@@ -566,7 +568,8 @@ module channel_estimator #(
     if (trailing_valid) begin
       gap_start       = track_index;
       gap_start_w     = track_w;
-      gap_stop        = trailing_stop;
+      gap_origin      = {5'd0, track_top ? track_index[6:0] : 7'd0};
+      gap_stop        = 12'd128;
       gap_stop_w      = track_w;
       gap_parity      = trailing_parity;
       gap_mask        = open_mask;
@@ -578,6 +581,7 @@ module channel_estimator #(
     end else if (leading_valid) begin
       gap_start       = 12'hfff;
       gap_start_w     = leading_w;
+      gap_origin      = 12'hfff;
       gap_stop        = leading_index;
       gap_stop_w      = leading_w;
       gap_parity      = leading_parity;
@@ -590,6 +594,7 @@ module channel_estimator #(
     end else begin
       gap_start       = track_index;
       gap_start_w     = track_w;
+      gap_origin      = track_index;
       gap_stop        = gap_end_index;
       gap_stop_w      = gap_end_w;
       gap_parity      = own_parity;
@@ -603,7 +608,7 @@ module channel_estimator #(
   end
 
   assign gap_opens     = trailing_valid | leading_valid | (base_valid & beat_has_anchor);
-  assign gap_distance  = gap_stop - gap_start;
+  assign gap_distance  = gap_stop - gap_origin;
   assign gap_span      = 7'(gap_distance - 12'd1);
   assign gap_first_two = (gap_start[0] == gap_parity);
   assign gap_first_one = ~gap_first_two;
@@ -700,7 +705,7 @@ module channel_estimator #(
   logic [7:0]  slot_sweep_index [SLOTS];
   logic [6:0]  slot_sweep_phase [SLOTS];
   logic [63:0] slot_mask        [SLOTS];
-  logic [6:0]  slot_next        [SLOTS];
+  logic [6:0]  slot_limit       [SLOTS];
   logic [2:0]  slot_age         [SLOTS];
   logic        slot_symbol      [SLOTS];
   logic        slot_behind      [SLOTS];
@@ -809,22 +814,23 @@ module channel_estimator #(
   // holds for that cycle when it has a write ready. A continuous pilot has
   // already spent its entry's cycle on its own write, so the stepper passes
   // over its step without a cycle of its own. A slot counts the steps left to
-  // write and points at the next one.
+  // write and a limit, which is the gap's step count until the first write and
+  // then the bit of the step last written. The next step is the highest open
+  // bit below the limit, which exists while steps are left.
   logic        interp_valid;
   logic        advance;
   logic        issue;
   logic [6:0]  active_count;
-  logic [6:0]  active_step;
+  logic [6:0]  active_limit;
+  logic [5:0]  active_bit;
   logic [2:0]  active_age;
   logic [63:0] active_mask;
-  logic [6:0]  following_step;
-  logic [6:0]  new_top;
   logic        active_done;
   logic        arrival;
 
-  // Find the highest step below a limit that is not a continuous pilot
-  // Step n stands for bit n - 1. The search runs over eight groups of eight bits.
-  function automatic logic [6:0] highest_step(input logic [63:0] mask, input logic [6:0] limit);
+  // Find the highest bit below a limit that is not a continuous pilot
+  // Bit n stands for step n + 1. The search runs over eight groups of eight bits.
+  function automatic logic [5:0] highest_open_bit(input logic [63:0] mask, input logic [6:0] limit);
     logic [63:0] open;
     logic [7:0]  group_open;
     logic [2:0]  group;
@@ -849,17 +855,16 @@ module channel_estimator #(
       if (group_bits[n]) position = 3'(n);
     end
 
-    highest_step = (group_open != 8'd0) ? 7'({group, position}) + 7'd1 : 7'd0;
+    highest_open_bit = {group, position};
   endfunction
 
   assign advance        = ~(interp_valid & newton_valid);
   assign issue          = advance & active_valid;
   assign active_count   = slot_remaining[active_slot];
-  assign active_step    = slot_next[active_slot];
+  assign active_limit   = slot_limit[active_slot];
   assign active_age     = slot_age[active_slot];
   assign active_mask    = slot_mask[active_slot];
-  assign following_step = highest_step(active_mask, active_step - 7'd1);
-  assign new_top        = highest_step(new_mask, new_steps);
+  assign active_bit     = highest_open_bit(active_mask, active_limit);
   assign active_done    = issue & (active_count == 7'd1);
   assign arrival        = new_valid & (new_count != 7'd0) & free_valid;
 
@@ -914,7 +919,7 @@ module channel_estimator #(
         slot_sweep_index[slot] <= '0;
         slot_sweep_phase[slot] <= '0;
         slot_mask[slot]        <= '0;
-        slot_next[slot]        <= '0;
+        slot_limit[slot]       <= '0;
         slot_age[slot]         <= '0;
         slot_symbol[slot]      <= 1'b0;
       end
@@ -922,7 +927,7 @@ module channel_estimator #(
     end else begin
       if (issue) begin
         slot_remaining[active_slot] <= active_count - 7'd1;
-        slot_next[active_slot]      <= following_step;
+        slot_limit[active_slot]     <= 7'(active_bit);
       end
       if (active_done) begin
         slot_valid[active_slot] <= 1'b0;
@@ -939,7 +944,7 @@ module channel_estimator #(
       if (arrival) begin
         slot_valid[free_slot]       <= 1'b1;
         slot_remaining[free_slot]   <= new_count;
-        slot_next[free_slot]        <= new_top;
+        slot_limit[free_slot]       <= new_steps;
         slot_first_two[free_slot]   <= new_first_two;
         slot_start[free_slot]       <= new_start;
         slot_span[free_slot]        <= new_span;
@@ -958,7 +963,7 @@ module channel_estimator #(
   // Read out the step
   logic        step_valid;
   logic [11:0] step_start;
-  logic [6:0]  step_remaining;
+  logic [5:0]  step_bit;
   logic        step_first_two;
   logic [6:0]  step_span;
   logic [31:0] step_w_start;
@@ -971,7 +976,7 @@ module channel_estimator #(
     if (!rst_n) begin
       step_valid       <= 1'b0;
       step_start       <= '0;
-      step_remaining   <= '0;
+      step_bit         <= '0;
       step_first_two   <= 1'b0;
       step_span        <= '0;
       step_w_start     <= '0;
@@ -982,7 +987,7 @@ module channel_estimator #(
     end else if (advance) begin
       step_valid       <= active_valid;
       step_start       <= slot_start[active_slot];
-      step_remaining   <= active_step;
+      step_bit         <= active_bit;
       step_first_two   <= slot_first_two[active_slot];
       step_span        <= slot_span[active_slot];
       step_w_start     <= slot_w_start[active_slot];
@@ -1008,7 +1013,7 @@ module channel_estimator #(
   logic [15:0]        step_reciprocal;
   logic signed [16:0] step_weight;
 
-  assign step_offset       = 7'({step_remaining, 1'b0} - 8'd1 + 8'(step_first_two));
+  assign step_offset       = {step_bit, 1'b1} + 7'(step_first_two);
   assign step_index        = step_start + 12'(step_offset);
   assign step_sweep_offset = 7'(step_index) - step_sweep_phase;
   assign step_write        = step_upstream | ({step_sweep_offset < 7'd16, step_sweep_offset} > step_sweep_index);
