@@ -7,8 +7,9 @@ carried (record ``2026-12-23-release-1.2-trial``), and with eight repairs of
 faults seen at the ports, two of the project's own checks and a set of
 corrections to the documents. The metal stage in ``eco/`` is not used for
 it; it runs at a0550b3. This record gives the faults, their tests, the
-placement probe P1 and the release run R24, which had not reached sign-off
-when this record was written. Release 1.2 is **not signed off**.
+placement probe P1, the area that the repairs cost, and the release runs R24
+and R25, neither of which had reached sign-off when this record was written.
+Release 1.2 is **not signed off**.
 
 Faults and tests
 ----------------
@@ -17,7 +18,8 @@ Each fault was repaired at its cause and has a bench case that the model
 writes. The bench keeps its twelve runs, since sign-off allows no more: a run
 now names a list of cases, run in order with a power-up reset between them.
 Before is the RTL of 2a23b4b (release 1.1 with the drop-count change), except
-for the empty CPE sum, whose before is c3cb30e; after is 790d132. Every case
+for the empty CPE sum, whose before is c3cb30e; after is 790d132, and the
+bench passes the same on 4b9ed38. Every case
 was run on IHP at one and two lanes and on sky130 at one lane.
 
 .. list-table::
@@ -133,13 +135,40 @@ stopped once detailed routing had started.
 Release 1.1's R20 read -0.217 ns at the same point, so the repairs cost no
 timing that the flow does not recover before routing.
 
-R24: release run
-----------------
+Utilization and runs R24 and R25
+--------------------------------
 
-A fresh clone of 790d132 with ``build/`` an empty folder under
-``/var/cache``, ``make signoff SIGNOFF_FLAGS=--record`` at 12 threads, from
-01:05 UTC on 2026-12-24. Commits after 790d132 change documents and records
-only, so its stages stand for them.
+R24 was a fresh clone of 790d132 with ``build/`` an empty folder under
+``/var/cache``, running ``make signoff SIGNOFF_FLAGS=--record`` at 12 threads
+from 01:05 UTC on 2026-12-24. The CI run of 1e79b1e (fresh clone, empty
+``build/`` and ``HOME``, ``.ci/run``) then failed the floorplan check on the
+same RTL:
+
+.. code-block:: text
+
+   FAIL  utilization: start without spares 54.0% = (0.991 mm2 cells + 2.377 mm2 macros) / 6.233 mm2 core L, target 52 +/- 2 judged on this figure
+
+The repairs had added 17,812 um2 to the synthesized netlist (3,321,967 um2 at
+2a23b4b, 3,339,779 um2 at 1e79b1e), 13,762 of it in the channel estimator's
+gap store. Commit 4b9ed38 finds a gap's next step by one search a cycle, from
+a per-slot limit, in place of two searches and a 7-bit next-step register per
+slot, and replaces the registered 12-bit trailing end by one bit. The bench is
+unchanged and passes at both lane counts and on sky130. Synthesis then reads
+3,333,421 um2, and the check passes at the edge of its band:
+
+.. code-block:: text
+
+   PASS  utilization: start without spares 54.0% = (0.987 mm2 cells + 2.377 mm2 macros) / 6.233 mm2 core L, target 52 +/- 2 judged on this figure
+
+R24 was stopped at 02:16 UTC as its detailed route began, since its RTL was
+no longer the release's. Its stages to that point took 253 s (synthesis),
+58 s, 153 s, 299 s and 588 s (clock tree); the tree's repair left -0.685 ns
+and the repair at global route -0.090 ns (``slot_next[43]``), with no
+overflow.
+
+R25 is a fresh clone of 4b9ed38 with an empty ``build/``, running the same
+command from 02:16 UTC. Commits after 4b9ed38 change tests, documents and
+records only, so its stages stand for them.
 
 Found and not repaired
 ----------------------

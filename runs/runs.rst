@@ -326,6 +326,16 @@ produce the figure.
      - -
    * - `release 1.2, run R24 <2026-12-24-design-repairs.rst>`_
      - 790d132, fresh clone, empty ``build/``
+     - ``make signoff SIGNOFF_FLAGS=--record``, stopped as detailed routing
+       began, when the floorplan check failed on its RTL (54.0%)
+     - -0.090 after the repair at global route
+     - -29.0
+     - -
+     - 0
+     - -
+     - -
+   * - `release 1.2, run R25 <2026-12-24-design-repairs.rst>`_
+     - 4b9ed38, fresh clone, empty ``build/``
      - ``make signoff SIGNOFF_FLAGS=--record``, under way
      - -
      - -
