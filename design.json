@@ -65,7 +65,7 @@
       "+test=profiles",
       "+test=plc,late_lock",
       "+test=upstream,upstream_pilots,upstream_gaps",
-      "+test=window8k,short_gaps",
+      "+test=window8k,short_gaps,held_gap",
       "+test=early,cut_first,empty_sum",
       "+test=band,band_pilots",
       "+test=registers",

@@ -687,6 +687,36 @@ def case_short_gaps():
     return case
 
 
+def case_held_gap():
+    case = CaseWriter("held_gap")
+    channel = Channel(seed=808, mer_db=35.0)
+
+    # Leave a gap of the window before waiting behind a chain of shorter gaps of the next
+    # Each parity has host pilots 42 apart, so every lane cycle is busy. The even top gap of
+    # 128 closes with the window's last beat, and the odd top gap of 62 is still open at
+    # the next window's first beat, so the next even chain queues behind it. A store that
+    # tagged every gap with the same window would serve the even top gap after that chain
+    # and write it only when the stream had reached it again.
+    even_pilots = list(range(0, 3966, 42)) + [3966, 4094]
+    odd_pilots = list(range(1, 4034, 42)) + [4095]
+    entries = new_map(4096, 8)
+    mark(entries, even_pilots + odd_pilots, HOST_PILOT)
+
+    case.comment("upstream, host-loaded pilots 42 apart on each parity, even top gap 128, odd top gap 62")
+    case.write(REG_CONTROL, UPSTREAM | smooth(1))
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, entries)
+
+    case.comment("four measured symbols without idle cycles between them")
+    case.command(MEASURE_START)
+    case.stream(symbols(channel, entries, 4, 0))
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    return case
+
+
 def case_window8k():
     case = CaseWriter("window8k")
     sp_offset = 77
@@ -1105,6 +1135,7 @@ CASES = {
     "upstream_pilots": case_upstream_pilots,
     "upstream_gaps": case_upstream_gaps,
     "short_gaps": case_short_gaps,
+    "held_gap": case_held_gap,
     "empty_sum": case_empty_sum,
 }
 
