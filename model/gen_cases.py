@@ -497,10 +497,12 @@ def case_upstream():
 
     # Hold back the interpolation of a downstream sweep symbol with host-loaded pilots
     # above its last anchor, whose own updates and interpolation steps both take a write
-    # cycle, so that its gaps still wait when the gaps between the host pilots 16 to 40 of
+    # cycle, so that its gaps still wait when the gaps between the host pilots 16 to 41 of
     # the upstream symbol after it close. The sweep rule would leave out those entries
     # (offsets 16 to 40 of the pilot pattern), so the upstream interpolation is complete
-    # only if every open gap keeps its own mode.
+    # only if every open gap keeps its own mode. The host pilots lie on both parities, so
+    # that one lane finds short gaps there in either parity. Three of them queue behind the
+    # two downstream gaps, and the fifth open gap takes a slot of the upper half.
     sp_offset = 8
     plc_start = 2080
     sweep_symbols = 40
@@ -509,7 +511,7 @@ def case_upstream():
     mark(entries, range(plc_start, plc_start + 8), EXCLUDED)
     mark(entries, spread(96, 3900, 61, avoid=[(plc_start - 8, plc_start + 16)]), CONTINUOUS)
     mark(entries, range(last_anchor + 8, 4096), HOST_PILOT)
-    mark(entries, range(16, 44, 4), HOST_PILOT)
+    mark(entries, [k for k in range(16, 42) if k % 4 < 2], HOST_PILOT)
 
     def transmitted(c, preamble_symbol=None):
         return channel.symbol(entries, scattered_phase=(sp_offset + c) % 128,
