@@ -67,7 +67,7 @@
       "+test=upstream,upstream_pilots,upstream_gaps",
       "+test=window8k,short_gaps,held_gap",
       "+test=early,cut_first,empty_sum",
-      "+test=band,band_pilots",
+      "+test=band,band_pilots,equal_gaps",
       "+test=registers",
       "+test=apb",
       "+test=backpressure",

@@ -717,6 +717,39 @@ def case_held_gap():
     return case
 
 
+def case_equal_gaps():
+    case = CaseWriter("equal_gaps")
+    channel = Channel(seed=919, mer_db=35.0)
+
+    # Keep five equal gaps waiting and read their entries one symbol later
+    # Host pilots 30 apart on each parity give gaps of 14 steps, and the even top gap of
+    # 128 closes with the window's last beat, so five gaps wait early in every odd symbol.
+    # With one lane the even symbol cut after one beat reaches no pilot, so the next odd
+    # symbol reads the entries of the odd symbol before. A store that lost the arrival
+    # order of equal gaps would leave one of them waiting until the stream had passed it.
+    even_pilots = list(range(3966 % 30, 3967, 30)) + [4094]
+    odd_pilots = list(range(4095 % 30, 4096, 30))
+    entries = new_map(4096, 8)
+    mark(entries, even_pilots + odd_pilots, HOST_PILOT)
+
+    case.comment("upstream, host-loaded pilots 30 apart on each parity from 6 and 15, even top gap 128")
+    case.write(REG_CONTROL, UPSTREAM | smooth(1))
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, entries)
+
+    case.comment("measured symbols without idle cycles, the fourth cut after one beat")
+    case.command(MEASURE_START)
+    beats = symbols(channel, entries, 3, 0)
+    beats += symbol_beats(*channel.symbol(entries), 0)[:1]
+    beats += symbols(channel, entries, 1, 0)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    return case
+
+
 def case_window8k():
     case = CaseWriter("window8k")
     sp_offset = 77
@@ -1136,6 +1169,7 @@ CASES = {
     "upstream_gaps": case_upstream_gaps,
     "short_gaps": case_short_gaps,
     "held_gap": case_held_gap,
+    "equal_gaps": case_equal_gaps,
     "empty_sum": case_empty_sum,
 }
 
