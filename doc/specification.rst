@@ -533,8 +533,11 @@ the next symbol reads those entries. A next symbol whose pilots update in
 nearly every cycle holds them back until its stream passes its pilots. With
 host-loaded pilots on every subcarrier below the last gap and two lanes, the
 last gap of one symbol was still unwritten when the next symbol read it at 64
-idle cycles between the symbols, and was written in time at 92. Such a map
-needs at least 92 idle cycles before each symbol.
+idle cycles between the symbols, and was written in time at 92. With one lane
+and host-loaded pilots 24 to 26 apart on each parity, a gap was read stale at
+0 idle cycles, with five gaps waiting. Keep at least 92 idle cycles before
+each symbol with host-loaded maps that dense. That spacing was checked on the
+first map only.
 
 ``COEF_INIT`` writes ``COEF_INIT_VALUE`` to all 4,096 entries in 1,024 cycles.
 Pilot updates and interpolation writes that fall in that time are dropped.

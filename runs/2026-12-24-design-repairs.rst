@@ -170,6 +170,49 @@ R25 is a fresh clone of 4b9ed38 with an empty ``build/``, running the same
 command from 02:16 UTC. Commits after 4b9ed38 change tests, documents and
 records only, so its stages stand for them.
 
+Mutants
+-------
+
+Sign-off's draw on 1e79b1e passed (27 of 30 over all modules, 18 of 20 in
+control logic) with three survivors in the new gap store. The estimator's
+smaller form (4b9ed38) changed the draw, and the CI run of 1dfb595 failed:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 446 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+
+Three cases answer the gap-store survivors, each seen to fail on the mutant at
+one lane and to pass on the RTL at both lane counts and on sky130:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Case
+     - Mutant's result
+   * - ``slot_symbol[free_slot] <= new_symbol`` stuck at 0 (draw of 1e79b1e)
+     - ``held_gap`` (upstream, pilots 42 apart on each parity, 0 idle
+       cycles), in ``window8k,short_gaps,held_gap``
+     - records0 beat 6 ``0_10280000003c2d2c`` for ``0_10280000003ac4f6``
+   * - ``active_slot[2]`` stuck at 0 in ``slot_upstream[active_slot]``
+     - the mode change in ``upstream``, now with host pilots on both parities,
+       so that a fifth gap takes slot 4 while slot 0 holds a downstream gap
+     - coefficient entries 31 and 39 differ
+   * - ``slot_valid[4]`` inverted in the age update
+     - ``equal_gaps`` (upstream, pilots 30 apart on each parity, a symbol cut
+       after one beat), in ``band,band_pilots,equal_gaps``
+     - records0 beat 6 ``0_10a80000001f5f76`` for ``0_10a80000001f1983``
+
+``signoff run --only mutants`` on 6f6a715 (with the second case, before the
+third) passed 2 of 2, with ``slot_valid[4]`` still a survivor. ``candidate[1]``
+stuck at 0 in the selection tree (control draw) survives: it reorders service
+between slots 0 and 1, and no stimulus found made a write land after the entry
+was read (240 random upstream maps at one lane and 61 at two). The survivors
+``measured_stage`` and ``window_first_stage`` never reset are the pipeline tags
+of release 1.1's record, and the slicer and derotator survivors are proved
+equivalent by sign-off.
+
 Found and not repaired
 ----------------------
 
@@ -181,6 +224,15 @@ Found and not repaired
   and 64 idle cycles or fewer between symbols, a symbol's last gap is read
   stale by the next symbol; at 92 idle cycles it is written in time (scratch
   cases on 790d132). The specification now gives that condition.
+* With one lane, 0 idle cycles and host-loaded pilots 30 apart on each parity,
+  the stream cut (odd), whole (even), cut (odd), whole (even) lets a symbol
+  read its top entries before they are written: a cut symbol flips the window
+  tag a second time, so a gap of two symbols before counts as one of the
+  current window and is overtaken (IHP and sky130 at 05909ba; two lanes
+  pass).
+* With one lane, 0 idle cycles and host-loaded pilots 24 to 26 apart on each
+  parity, a gap was read stale with five gaps waiting. The specification now
+  asks for 92 idle cycles with such maps, checked on a denser map only.
 * The write enables still move with the reset's arrival. The interface's
   outcome for a write at that edge (the old or the new word in its own entry)
   assumes that the macro writes a whole word or nothing when only its enable

@@ -314,7 +314,11 @@ Open:
 - The size, 63,508 logic cells in release 1.1, is about twice the planned
   31,000, because the plan did not count the multipliers that the arithmetic
   needs.
-- Mutant survivors: two are equivalent (the slicer's corner constant and the
+- Release 1.2's mutant draw passes with tests for three survivors in the new
+  gap store; `candidate[1]` stuck at 0 in its selection tree still survives,
+  since no stimulus found made the changed order visible (record
+  `2026-12-24-design-repairs`).
+- Mutant survivors of release 1.1: two are equivalent (the slicer's corner constant and the
   derotator's saturation compare change no output for any input, checked over
   all inputs). Two lost resets survive, on the pipeline tags
   `window_first_stage` (also in release 1.0) and `measured_stage` (new in
@@ -336,7 +340,10 @@ Open:
   own checks that need a database.
 - Found while repairing and not repaired (record
   `2026-12-24-design-repairs`): a symbol cut after one beat and followed 0 to
-  2 cycles later loses the earlier symbol's sums for entries 0 and 1; a map
+  2 cycles later loses the earlier symbol's sums for entries 0 and 1; with
+  one lane, 0 idle cycles and dense host-loaded pilots, a symbol cut short
+  between whole ones, or pilots 24 to 26 apart on each parity, let a later
+  symbol read a gap before it is written; a map
   with host-loaded pilots on every subcarrier and fewer than 92 idle cycles
   between symbols lets the next symbol read a symbol's last gap stale with
   two lanes (the specification gives the rule); the write enables still move
