@@ -252,6 +252,33 @@ def warm_up(case, channel, entries, idle=IDLE_4K):
 
 # Cases
 
+def acquire_lock(case, transmitted, idle):
+    case.comment("preamble symbol 0 is the first symbol after reset")
+    case.stream(symbol_beats(*transmitted(-8, 0), idle))
+    case.wait(DRAIN_CYCLES)
+    case.coef_init()
+
+    case.comment("preamble symbols 1 to 7, lock after the last")
+    beats = []
+    for j in range(1, 8):
+        beats += symbol_beats(*transmitted(j - 8, j), idle)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    for model in case.models.values():
+        if not model.locked:
+            raise RuntimeError(f"{case.name}: no lock, score {model.plc_score}")
+
+
+def outside_class_3(channel, entries, sp_offset, plc_start):
+    # Send scattered pilots outside class 3 only, as a DOCSIS signal does
+    def transmitted(c, preamble_symbol=None):
+        values = channel.transmit(entries, plc_start=plc_start, preamble_symbol=preamble_symbol)
+        positions = [k for k in range((sp_offset + c) % 128, 4096, 128) if entries[k] >> 4 != EXCLUDED]
+        values[positions] = PILOT_AMPLITUDE * channel.signs[positions]
+        return channel.receive(values)
+    return transmitted
+
+
 def case_workload():
     case = CaseWriter("workload")
     entries = new_map(4096, 12)
@@ -361,20 +388,7 @@ def case_plc():
     case.load_map(entries)
     case.coef_init(0x00004000)
 
-    case.comment("preamble symbol 0 is the first symbol after reset")
-    case.stream(symbol_beats(*transmitted(-8, 0), IDLE_4K))
-    case.wait(DRAIN_CYCLES)
-    case.coef_init()
-
-    case.comment("preamble symbols 1 to 7, lock after the last")
-    beats = []
-    for j in range(1, 8):
-        beats += symbol_beats(*transmitted(j - 8, j), IDLE_4K)
-    case.stream(beats)
-    case.wait(DRAIN_CYCLES)
-    for model in case.models.values():
-        if not model.locked:
-            raise RuntimeError(f"plc: no lock, score {model.plc_score}")
+    acquire_lock(case, transmitted, IDLE_4K)
     case.read(REG_STATUS, 0x1)
 
     case.comment("first sweep, coefficients after 3 symbols, after the lead-in and after 20 symbols")
@@ -630,20 +644,7 @@ def case_short_gaps():
     case.load_map(entries)
     case.coef_init(0x00004000)
 
-    case.comment("preamble symbol 0 is the first symbol after reset")
-    case.stream(symbol_beats(*transmitted(-8, 0), IDLE_4K))
-    case.wait(DRAIN_CYCLES)
-    case.coef_init()
-
-    case.comment("preamble symbols 1 to 7, lock after the last")
-    beats = []
-    for j in range(1, 8):
-        beats += symbol_beats(*transmitted(j - 8, j), IDLE_4K)
-    case.stream(beats)
-    case.wait(DRAIN_CYCLES)
-    for model in case.models.values():
-        if not model.locked:
-            raise RuntimeError(f"short_gaps: no lock, score {model.plc_score}")
+    acquire_lock(case, transmitted, IDLE_4K)
     case.read(REG_STATUS, 0x1)
 
     case.comment("first sweep, pairs of symbols with 92, 8, 4, 1 and 0 idle cycles before each")
@@ -784,19 +785,7 @@ def case_window8k():
     case.load_map(entries)
     case.coef_init(0x00004000)
 
-    case.comment("preamble symbol 0 is the first symbol after reset")
-    case.stream(symbol_beats(*transmitted(-8, 0), IDLE_8K))
-    case.wait(DRAIN_CYCLES)
-    case.coef_init()
-    case.comment("preamble symbols 1 to 7, lock after the last")
-    beats = []
-    for j in range(1, 8):
-        beats += symbol_beats(*transmitted(j - 8, j), IDLE_8K)
-    case.stream(beats)
-    case.wait(DRAIN_CYCLES)
-    for model in case.models.values():
-        if not model.locked:
-            raise RuntimeError(f"window8k: no lock, score {model.plc_score}")
+    acquire_lock(case, transmitted, IDLE_8K)
     case.read(REG_STATUS, 0x1)
 
     # Pass the lead-in, because only then does a sweep that carried on differ from a new one
@@ -916,11 +905,7 @@ def case_band_pilots():
     channel = Channel(seed=909, echo=True, mer_db=38.0)
 
     # Send scattered pilots outside class 3 only, as a DOCSIS signal does
-    def transmitted(c, preamble_symbol=None):
-        values = channel.transmit(entries, plc_start=plc_start, preamble_symbol=preamble_symbol)
-        positions = [k for k in range((sp_offset + c) % 128, 4096, 128) if entries[k] >> 4 != EXCLUDED]
-        values[positions] = PILOT_AMPLITUDE * channel.signs[positions]
-        return channel.receive(values)
+    transmitted = outside_class_3(channel, entries, sp_offset, plc_start)
 
     case.comment("scattered pattern across the PLC band at 2106, an exclusion band at 3000 to 3039")
     case.comment("and unused subcarriers below 72 and from 3960, none of which carries a scattered pilot")
@@ -931,20 +916,7 @@ def case_band_pilots():
     case.load_map(entries)
     case.coef_init(0x00004000)
 
-    case.comment("preamble symbol 0 is the first symbol after reset")
-    case.stream(symbol_beats(*transmitted(-8, 0), 95))
-    case.wait(DRAIN_CYCLES)
-    case.coef_init()
-
-    case.comment("preamble symbols 1 to 7, lock after the last")
-    beats = []
-    for j in range(1, 8):
-        beats += symbol_beats(*transmitted(j - 8, j), 95)
-    case.stream(beats)
-    case.wait(DRAIN_CYCLES)
-    for model in case.models.values():
-        if not model.locked:
-            raise RuntimeError(f"band_pilots: no lock, score {model.plc_score}")
+    acquire_lock(case, transmitted, 95)
 
     case.comment("six symbols of the lead-in with the pattern inside every band")
     case.write(REG_POINT_FIRST, 3040)
@@ -1005,11 +977,7 @@ def case_empty_sum():
     mark(entries, [k for k in positions if entries[k] >> 4 != EXCLUDED], CONTINUOUS)
     channel = Channel(seed=909, echo=True, mer_db=38.0, phase=1.3)
 
-    def transmitted(c, preamble_symbol=None):
-        values = channel.transmit(entries, plc_start=plc_start, preamble_symbol=preamble_symbol)
-        positions = [k for k in range((sp_offset + c) % 128, 4096, 128) if entries[k] >> 4 != EXCLUDED]
-        values[positions] = PILOT_AMPLITUDE * channel.signs[positions]
-        return channel.receive(values)
+    transmitted = outside_class_3(channel, entries, sp_offset, plc_start)
 
     case.comment("continuous pilots at 24 and 89 mod 128, carrier phase 1.3 rad, 0.5 us echo at -25 dBc, 38 dB")
     case.write(REG_CONTROL, PLC_ENABLE | smooth(3))
@@ -1018,20 +986,7 @@ def case_empty_sum():
     case.load_map(entries)
     case.coef_init(0x00004000)
 
-    case.comment("preamble symbol 0 is the first symbol after reset")
-    case.stream(symbol_beats(*transmitted(-8, 0), 95))
-    case.wait(DRAIN_CYCLES)
-    case.coef_init()
-
-    case.comment("preamble symbols 1 to 7, lock after the last")
-    beats = []
-    for j in range(1, 8):
-        beats += symbol_beats(*transmitted(j - 8, j), 95)
-    case.stream(beats)
-    case.wait(DRAIN_CYCLES)
-    for model in case.models.values():
-        if not model.locked:
-            raise RuntimeError(f"empty_sum: no lock, score {model.plc_score}")
+    acquire_lock(case, transmitted, 95)
 
     # Scattered phase 24 at c = 2 covers every even continuous pilot, so one lane sums nothing
     case.comment("first sweep from c = 0, where c = 2 leaves one lane an empty pilot sum")
