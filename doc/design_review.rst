@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before design work began, in
 three passes: ordinary operation, limits and errors and mode changes, and
 budgets. A second review of the plan, after the RTL freeze, gave
 R12 to R16, and the review of the plan for release 1.1 (spare cells, decap
-and timing margin on the base layers) gave R17 to R21. The review of the plan
+and timing margin on the base layers) gave R17 to R21. The review of the first plan
 for release 1.2, a change of the register interface made in metal on release
-1.1's database, gave R22 to R24. Each row gives the failing case that was shown, its severity, the fix
+1.1's database, gave R22 to R24. Release 1.2 was then built as new base layers
+instead, with that change in the RTL. Each row gives the failing case that was shown, its severity, the fix
 that the specification now carries, and the test or run that covers it.
 
 .. list-table::
