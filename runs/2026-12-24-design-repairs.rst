@@ -167,8 +167,48 @@ and the repair at global route -0.090 ns (``slot_next[43]``), with no
 overflow.
 
 R25 is a fresh clone of 4b9ed38 with an empty ``build/``, running the same
-command from 02:16 UTC. Commits after 4b9ed38 change tests, documents and
-records only, so its stages stand for them.
+command from 02:16 UTC, and brought to b472b0e by a fast-forward pull while
+its ECO ran, so that its sign-off would judge the latest cases. Commits after
+4b9ed38 change tests, documents and records only, so its stages stand for
+them. It had not reached sign-off when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figure
+   * - synthesis, floorplan, placement, legalization
+     - 264, 62, 86, 295
+     - floorplan check 28 of 28 in CI on the same RTL
+   * - clock tree
+     - 636
+     - -1.128 ns after its repair
+   * - routing
+     - 3,141
+     - -0.256 ns after the repair at global route, no overflow; 0 router and
+       0 antenna violations
+   * - final report, GDS
+     - 411, 14
+     -
+   * - ECO round 1
+     - about 2,800
+     - before: setup -1.034 ns, hold +0.007 ns on sign-off's extraction; 498
+       cells changed, 1,090 nets routed again
+   * - ECO round 2
+     - under way
+     - before: setup -0.456 ns, hold +0.047 ns
+
+The routing stage took 52 minutes, against 3 hours in R23 at 8 threads, with
+no antenna pass after the first detailed route standing in a guide-tile
+iteration. The routed database has one clock buffer over the Liberty fanout
+limit of 8: ``clkbuf_5_10_0_core_clk_regs``, which drives an SRAM clock pin,
+has 6 loads after the tree, 7 after the diode that the global-route hook puts
+at every SRAM input, and 17 after detailed routing, whose antenna repair adds
+ten ``sg13g2_antennanp`` diodes to its net. The ECO keeps the clock network,
+so sign-off's fanout item will fail on it unless the routing stage keeps
+diodes off clock nets (for example by jumpers or by routing that net on the
+upper layers); that change needs a new routing stage.
 
 Mutants
 -------

@@ -336,10 +336,11 @@ produce the figure.
      - -
    * - `release 1.2, run R25 <2026-12-24-design-repairs.rst>`_
      - 4b9ed38, fresh clone, empty ``build/``
-     - ``make signoff SIGNOFF_FLAGS=--record``, under way
-     - -
-     - -
-     - -
-     - -
-     - -
+     - ``make signoff SIGNOFF_FLAGS=--record``: routed GDS, ECO in its second
+       round
+     - -1.034 routed (sign-off extraction), -0.456 after ECO round 1
+     - -14.29 after ECO round 1
+     - +0.047 after ECO round 1
+     - 0
+     - 0 router violations; one clock buffer at fanout 17 (antenna diodes)
      - -

@@ -31,7 +31,7 @@ every database up to `5_2_route.odb` hashed the same as in release 1.0's run.
 Release 1.2 is in progress and **not signed off**. The RTL, model,
 testbench and documents on the main branch are release 1.2's, and its layout
 is a new build of the base layers, which had not reached sign-off when this
-file was written (run R25, record `2026-12-24-design-repairs`). The figures
+file was written (run R25 at 4b9ed38, record `2026-12-24-design-repairs`). The figures
 in the targets table are therefore still release 1.1's.
 
 What changes from release 1.1, each with a bench case that fails on the
@@ -327,11 +327,16 @@ Open:
   shows it. That is reasoning over the RTL, not a proof, and no test can
   catch them (records `2026-12-20-third-full-pass` and
   `2026-12-23-release-1.1`).
-- Release 1.2 is not laid out or signed off. Run R25 (a fresh clone of
-  4b9ed38 with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`)
-  was building it when this file was written; before it, probe P1 and run
-  R24 took the repaired RTL to the first global route with -0.082 and
-  -0.090 ns of setup after the repair there and no overflow.
+- Release 1.2 is not signed off. Run R25 (a fresh clone of 4b9ed38 with
+  an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`) built the base
+  layers to the routed GDS (routing 52 minutes, 0 router and antenna
+  violations; -1.034 ns setup and +0.007 ns hold on sign-off's extraction)
+  and was in the ECO's second round (-0.456 ns and +0.047 ns after the
+  first) when this file was written. On its routed database the clock
+  buffer `clkbuf_5_10_0_core_clk_regs` drives 17 loads against Liberty's
+  fanout limit of 8, because detailed routing's antenna repair put ten
+  diodes on its net; the ECO keeps the clock network, so the routing stage
+  must keep diodes off clock nets before sign-off can pass.
 - The starting utilization of release 1.2 is 54.0% (0.987 mm2 of cells at
   4b9ed38), at the top of the floorplan check's band of 52 +/- 2%; the
   repairs added about 11,000 um2 of cells after the estimator was made
