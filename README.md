@@ -19,7 +19,7 @@ for sky130 as a reference that must give bit-identical results.
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off; superseded by 1.1 | `runs/2026-12-21-release-1.0.rst` |
 | 1.1 | 4805893 | signed off: base layers ready for metal-only changes (spare cells, decap, +0.143 ns setup and +0.080 ns hold) | `runs/2026-12-23-release-1.1.rst`; the runs that led to it: `runs/2026-12-21-release-1.1-trial.rst`, `runs/2026-12-21-release-1.1-run.rst`, `runs/2026-12-22-release-1.1-eco.rst`, `runs/2026-12-22-release-1.1-rounds.rst`, `runs/2026-12-22-release-1.1-r21.rst` |
-| 1.2 | not yet | in progress: new base layers with eight design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not laid out or signed off yet** | `runs/2026-12-24-design-repairs.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
+| 1.2 | not yet | in progress: new base layers with eight design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: the base layers are routed (run R25), the ECO had not ended | `runs/2026-12-24-design-repairs.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -31,11 +31,11 @@ every database up to `5_2_route.odb` hashed the same as in release 1.0's run.
 Release 1.2 is in progress and **not signed off**. The RTL, model,
 testbench and documents on the main branch are release 1.2's, and its layout
 is a new build of the base layers, which had not reached sign-off when this
-file was written (run R25 at 4b9ed38, record `2026-12-24-design-repairs`). The figures
-in the targets table are therefore still release 1.1's.
+file was written (run R25 at 4b9ed38, record `2026-12-24-design-repairs`).
+The figures in the targets table are therefore still release 1.1's.
 
-What changes from release 1.1, each with a bench case that fails on the
-RTL before the change (record `2026-12-24-design-repairs`):
+What changes from release 1.1 (each of the eight repairs has a bench case or
+check that fails on the RTL before it, record `2026-12-24-design-repairs`):
 
 - A measurement's drop counts start from zero (`DROP_COUNT` is cleared one
   edge after the edge at which `SYMBOL_COUNT` restarts), and `ID` reads
