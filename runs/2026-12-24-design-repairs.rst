@@ -8,8 +8,8 @@ faults seen at the ports, two of the project's own checks and a set of
 corrections to the documents. The metal stage in ``eco/`` is not used for
 it; it runs at a0550b3. This record gives the faults, their tests, the
 placement probe P1, the area that the repairs cost, and the release runs R24
-and R25, neither of which had reached sign-off when this record was written.
-Release 1.2 is **not signed off**.
+and R25. Run R26 ran the ECO and sign-off on R25's layout, and sign-off failed
+(record ``2026-12-24-release-1.2-r26``). Release 1.2 is **not signed off**.
 
 Faults and tests
 ----------------
@@ -170,7 +170,8 @@ R25 is a fresh clone of 4b9ed38 with an empty ``build/``, running the same
 command from 02:16 UTC, and brought to b472b0e by a fast-forward pull while
 its ECO ran, so that its sign-off would judge the latest cases. Commits after
 4b9ed38 change tests, documents and records only, so its stages stand for
-them. It had not reached sign-off when this record was written.
+them. It was stopped in its ECO; run R26 then ran the ECO and sign-off in its
+folder, and sign-off failed.
 
 .. list-table::
    :header-rows: 1
@@ -196,19 +197,20 @@ them. It had not reached sign-off when this record was written.
      - before: setup -1.034 ns, hold +0.007 ns on sign-off's extraction; 498
        cells changed, 1,090 nets routed again
    * - ECO round 2
-     - under way
+     - stopped
      - before: setup -0.456 ns, hold +0.047 ns
 
 The routing stage took 52 minutes, against 3 hours in R23 at 8 threads, with
 no antenna pass after the first detailed route standing in a guide-tile
-iteration. The routed database has one clock buffer over the Liberty fanout
-limit of 8: ``clkbuf_5_10_0_core_clk_regs``, which drives an SRAM clock pin,
-has 6 loads after the tree, 7 after the diode that the global-route hook puts
-at every SRAM input, and 17 after detailed routing, whose antenna repair adds
-ten ``sg13g2_antennanp`` diodes to its net. The ECO keeps the clock network,
-so sign-off's fanout item will fail on it unless the routing stage keeps
-diodes off clock nets (for example by jumpers or by routing that net on the
-upper layers); that change needs a new routing stage.
+iteration. On the routed database the clock buffer
+``clkbuf_5_10_0_core_clk_regs``, which drives two SRAMs' clock pins, has 6
+loads and 11 antenna diodes on its net (one from the global-route hook, ten
+from detailed routing's antenna repair). Sign-off counts no antenna diode as
+a fanout load, so this is within the limit of 8; R26 (record
+``2026-12-24-release-1.2-r26``) passed the electrical group on it.
+
+R25 was stopped in its ECO's second round, and R26 continued in its folder
+from the ECO on (record ``2026-12-24-release-1.2-r26``).
 
 Mutants
 -------
