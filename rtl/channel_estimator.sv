@@ -829,34 +829,47 @@ module channel_estimator #(
   logic        arrival;
 
   // Find the highest bit below a limit that is not a continuous pilot
-  // Bit n stands for step n + 1. The search runs over eight groups of eight bits.
-  function automatic logic [5:0] highest_open_bit(input logic [63:0] mask, input logic [6:0] limit);
-    logic [63:0] open;
-    logic [7:0]  group_open;
-    logic [2:0]  group;
-    logic [7:0]  group_bits;
-    logic [2:0]  position;
+  // Bit n stands for step n + 1. The search runs over eight groups of eight
+  // bits side by side: each group finds its own highest open bit, and the
+  // highest group with an open bit gives the step. Below the limit is whole
+  // groups under the limit's group and the bits under its position in it.
+  logic [63:0] active_open;
+  logic [7:0]  group_open;
+  logic [7:0]  group_first;
+  logic [2:0]  group_position [8];
 
-    for (int n = 0; n < 64; n++) begin
-      open[n] = ~mask[n] & (7'(n) < limit);
-    end
+  always_comb begin
+    logic higher;
+    logic above;
+
     for (int g = 0; g < 8; g++) begin
-      group_open[g] = |open[8 * g +: 8];
+      for (int n = 0; n < 8; n++) begin
+        active_open[8 * g + n] = ~active_mask[8 * g + n] &
+                                 ((4'(g) < active_limit[6:3]) | ((4'(g) == active_limit[6:3]) & (3'(n) < active_limit[2:0])));
+      end
+      group_open[g] = |active_open[8 * g +: 8];
     end
 
-    group = '0;
-    for (int g = 1; g < 8; g++) begin
-      if (group_open[g]) group = 3'(g);
-    end
-    group_bits = open[8 * group +: 8];
-
-    position = '0;
-    for (int n = 1; n < 8; n++) begin
-      if (group_bits[n]) position = 3'(n);
+    higher = 1'b0;
+    for (int g = 7; g >= 0; g--) begin
+      group_first[g] = group_open[g] & ~higher;
+      higher         = higher | group_open[g];
     end
 
-    highest_open_bit = {group, position};
-  endfunction
+    for (int g = 0; g < 8; g++) begin
+      group_position[g] = '0;
+      above             = 1'b0;
+      for (int n = 7; n >= 0; n--) begin
+        if (active_open[8 * g + n] && !above) group_position[g] = 3'(n);
+        above = above | active_open[8 * g + n];
+      end
+    end
+
+    active_bit = '0;
+    for (int g = 0; g < 8; g++) begin
+      if (group_first[g]) active_bit = active_bit | {3'(g), group_position[g]};
+    end
+  end
 
   assign advance        = ~(interp_valid & newton_valid);
   assign issue          = advance & active_valid;
@@ -864,7 +877,6 @@ module channel_estimator #(
   assign active_limit   = slot_limit[active_slot];
   assign active_age     = slot_age[active_slot];
   assign active_mask    = slot_mask[active_slot];
-  assign active_bit     = highest_open_bit(active_mask, active_limit);
   assign active_done    = issue & (active_count == 7'd1);
   assign arrival        = new_valid & (new_count != 7'd0) & free_valid;
 
