@@ -437,16 +437,18 @@ puts "ECO: $sequential_masters sequential cells kept from resizing"
 shorten_rebuffer_chains 3 ECO odb
 eco_report "after the rebuffer chains"
 
-# Setup by resizing and pin swaps: clones and new buffers would leave long nets with no extracted
-# wire, so their figures here would be guesses. A swapped pin's net loses its extracted wire
-# until the next sign-off run; the setup margin stands for that.
+# Setup by resizing alone: clones, new buffers and swapped pins would leave nets with no extracted
+# wire or with part of it, so their figures here would be guesses. Pin swaps were allowed up to
+# run R26 of 2026-12-24; there a swapped net kept part of its extracted wire or none (2.9 and
+# 5.1 fF to 0), each round read a gain of 0.3 to 0.4 ns on the worst path that the next round's
+# extraction took back, and the ECO did not converge (record 2026-12-24-release-1.2-r26).
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -verbose
+    -skip_buffering -skip_buffer_removal -skip_pin_swap -verbose
 eco_report "after setup"
 repair_timing -hold -hold_margin $hold_margin -verbose
 eco_report "after hold"
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -verbose
+    -skip_buffering -skip_buffer_removal -skip_pin_swap -verbose
 eco_report "after the second setup round"
 
 # Resizing for setup adds load: the slew and capacitance rounds once more (run E of 2026-12-20
@@ -494,7 +496,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 eco_report "after the late slew and capacitance rounds"
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -verbose
+    -skip_buffering -skip_buffer_removal -skip_pin_swap -verbose
 eco_report "after the last setup round"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
