@@ -336,11 +336,21 @@ produce the figure.
      - -
    * - `release 1.2, run R25 <2026-12-24-design-repairs.rst>`_
      - 4b9ed38, fresh clone, empty ``build/``
-     - ``make signoff SIGNOFF_FLAGS=--record``: routed GDS, ECO in its second
-       round
+     - ``make signoff SIGNOFF_FLAGS=--record``: routed GDS, then stopped in
+       the ECO's second round
      - -1.034 routed (sign-off extraction), -0.456 after ECO round 1
      - -14.29 after ECO round 1
      - +0.047 after ECO round 1
      - 0
-     - 0 router violations; one clock buffer at fanout 17 (antenna diodes)
+     - 0 router violations
      - -
+   * - `release 1.2, run R26 <2026-12-24-release-1.2-r26.rst>`_
+     - 997e2c1 in R25's clone (flow inputs of 4b9ed38)
+     - ``make signoff SIGNOFF_FLAGS=--record``: ECO of four rounds, which did
+       not converge, and sign-off: SIGNOFF FAIL (slack, clocks, goals)
+     - -0.243 (sign-off)
+     - 17 endpoints miss, by 1.669 in all
+     - +0.044 (fast corner)
+     - 0
+     - 0 router violations; DRC main decks 3 of 3
+     - 1.212

@@ -1,4 +1,4 @@
-# MER analyzer: release 1.1's database
+# MER analyzer: the ECO database of the current layout
 include = ["signoff/mer_analyzer.limits.toml", "signoff/mer_analyzer.power.toml", "signoff/mer_analyzer.common.toml"]
 design = "design.json"
 
