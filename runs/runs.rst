@@ -354,3 +354,14 @@ produce the figure.
      - 0
      - 0 router violations; DRC main decks 3 of 3
      - 1.212
+   * - `release 1.2, run R27 <2026-12-24-release-1.2-r27.rst>`_
+     - ab75cd6, empty ``build/``
+     - ``make signoff SIGNOFF_FLAGS=--record``: routed, ECO round 1 done,
+       stopped in round 2 without sign-off
+     - -0.739 (routed, sign-off's extraction); -0.32 after ECO round 1
+       (probe, ``core_clk``)
+     - -35.8 (routed, all groups of the flow's SDC)
+     - +0.080 (ECO round 1's estimate)
+     - 0
+     - 0 router violations
+     - 1.198 (flow's final report, before the ECO)

@@ -19,7 +19,7 @@ for sky130 as a reference that must give bit-identical results.
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off; superseded by 1.1 | `runs/2026-12-21-release-1.0.rst` |
 | 1.1 | 4805893 | signed off: base layers ready for metal-only changes (spare cells, decap, +0.143 ns setup and +0.080 ns hold) | `runs/2026-12-23-release-1.1.rst`; the runs that led to it: `runs/2026-12-21-release-1.1-trial.rst`, `runs/2026-12-21-release-1.1-run.rst`, `runs/2026-12-22-release-1.1-eco.rst`, `runs/2026-12-22-release-1.1-rounds.rst`, `runs/2026-12-22-release-1.1-r21.rst` |
-| 1.2 | not yet | in progress: new base layers with eight design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: the base layers are routed (run R25), the ECO had not ended | `runs/2026-12-24-design-repairs.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
+| 1.2 | not yet | in progress: new base layers with eight design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: the first layout's sign-off failed (R26: setup -0.243 ns, port skew 0.502 ns), the second (R27, with the step search side by side) was stopped in the ECO's second round without sign-off | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -30,9 +30,13 @@ every database up to `5_2_route.odb` hashed the same as in release 1.0's run.
 
 Release 1.2 is in progress and **not signed off**. The RTL, model,
 testbench and documents on the main branch are release 1.2's, and its layout
-is a new build of the base layers, which had not reached sign-off when this
-file was written (run R25 at 4b9ed38, record `2026-12-24-design-repairs`).
-The figures in the targets table are therefore still release 1.1's.
+is a new build of the base layers. The first such layout (run R25 at
+4b9ed38, record `2026-12-24-design-repairs`) failed sign-off after its ECO
+(run R26, record `2026-12-24-release-1.2-r26`; see "Release 1.2 layout"
+below). A second layout (run R27 at ab75cd6, record
+`2026-12-24-release-1.2-r27`) was stopped in the ECO's second round,
+without sign-off. The figures in the targets table are therefore still
+release 1.1's.
 
 What changes from release 1.1 (each of the eight repairs has a bench case or
 check that fails on the RTL before it, record `2026-12-24-design-repairs`):
@@ -64,6 +68,60 @@ The metal change that was tried for release 1.2 on release 1.1's database
 patch and sign-off configuration stay in `eco/` and
 `signoff/mer_analyzer_1_2.toml`, outside the build and CI, and they run at
 commit a0550b3, where the main branch still held release 1.1's RTL.
+
+### Release 1.2 layout
+
+Run R26 (record `2026-12-24-release-1.2-r26`) ran the post-route ECO and
+`make signoff SIGNOFF_FLAGS=--record` at 997e2c1 on the base layers that R25
+built from an empty `build/` at 4b9ed38 (the commits between change tests,
+documents and records only). Its result:
+
+```text
+FAIL  slack        38 of 39 items passed
+        fail setup/func/slow_1p08V_125C: -0.24265 ns (at least 0), gen_lane[0].u_channel_estimator/active_slot[0]$_DFFE_PN0P_/Q to gen_lane[0].u_channel_estimator/step_bit[1]$_DFFE_PN0N_/D; 17 of 14025 endpoints miss, by 1.669 ns in all
+FAIL  clocks       15 of 16 items passed
+        fail port_skew/func/slow_1p08V_125C/core_clk: 0.50152 ns (at most 0.5), u_sc_input/beat_data[18]$_DFFE_PN0P_/CLK at 3.298, mean 2.796; 2 of 404 port registers over
+FAIL  goals        4 of 6 items passed
+        fail setup_slack_ns: -0.24265 (at least 0.1)
+        fail hold_slack_ns: 0.044443 (at least 0.05)
+SIGNOFF FAIL mer_analyzer (not signed off): 27 passed; failed: slack, clocks, goals; not applicable: frozen, rebuilt, levels, record
+```
+
+| Item | R26 at 997e2c1 (flow inputs of 4b9ed38) |
+| --- | --- |
+| Cells | 73,490 after synthesis (64,385 logic, 6,594 registers); 82,007 placed, 1.212 mm2 of cell area after the ECO |
+| ECO | four rounds, 498, 105, 17 and 11 cells; it did not converge (see below) |
+| Setup, func | -0.243 ns (slow), +1.936 (typical), +2.919 (fast) |
+| Hold, func | +0.219 ns (slow), +0.143 (typical), +0.044 (fast) |
+| Shift mode | setup +2.793 ns, hold +0.044 ns |
+| Clock | latency 2.796 ns, register clock slew 86.8 ps at most, port skew 0.502 ns (limit 0.5) |
+| Routing | 4,883,646 um of wire, 535,841 vias, 0 router violations; routing and antenna pass |
+| Power, IR drop | 77.41 mW over the sustained stream (typical): clock tree 36.46, registers 26.74, logic 10.29, SRAMs 3.92, leakage 0.09; static drop 0.141% |
+| Coverage, mutants | 98.7% of lines, 97.6% of branches; 90% of mutants caught overall and in control logic |
+| Gate-level simulation, LVS, DRC | 24 of 24, 11 of 11, main decks 3 of 3 |
+| Own checks | all pass: scan 9 chains, four-state, IHP and sky130 netlists agree (48 beats, 8,197 APB reads), SRAM clock leads 0.279 to 0.461 ns, floorplan 28 of 28 (54.0% at the start, 54.3% with spares, 57.6% final), spares 7 of 7 |
+| sky130 reference | 76,805 cells, 73,715 logic, WNS -2.968 ns, TNS -169.9 ns (no wires) |
+
+Fifteen of the 17 failing endpoints are the channel estimator's gap-store
+search and selection (`step_bit`, `slot_limit`, `active_slot`), a path of
+about 50 cells and 9.4 ns of logic; the other two are the equalizer's
+`product_ii_high[18]` and `[19]`. The ECO's rounds read about +0.15 ns after
+each repair, and each next extraction read 0.3 to 0.4 ns less: the pin swaps
+that the repair made left the swapped nets with part of their extracted wire
+or none, and sizing alone did not move the path (probes P2 and P3 of the
+record). The hold miss is on `sum_read_window_index[9]` to an SRAM address
+pin after round 4's setup changes, which the ECO did not read back.
+
+After R26 the search finds each group's highest open bit side by side with
+the highest group (77db602; a SAT proof shows the same function over all
+inputs), and the ECO repairs setup by sizing alone (ab75cd6).
+
+Run R27 (record `2026-12-24-release-1.2-r27`) built the base layers again
+at ab75cd6 from an empty `build/`. Its routed database read -0.739 ns of
+setup on sign-off's extraction (R25: -1.034 ns). After the ECO's first round
+a timing probe on the next extraction read -0.32 ns in `core_clk`, with the
+gap store's `slot_limit` and `new_w_end` still the worst endpoints. The run
+was stopped in the ECO's second round, so it has no sign-off.
 
 ## Release 1.1
 
@@ -257,7 +315,9 @@ Closed:
 - The ECO runs in rounds, each on sign-off's extraction of the database it
   starts from, and ends only at a round that reads every figure within its
   limit and setup of +0.10 ns and hold of +0.05 ns. It keeps the clock
-  network, the decap and the spare groups.
+  network, the decap and the spare groups, and repairs setup by sizing
+  alone, since the pin swaps that it made up to R26 read gains that the next
+  extraction took back.
 - Release 1.1 is signed off (see Release 1.1), with sign-off's goals on the
   margins, and the project's own checks pass on its database.
 - The spare check counts used and free spares and, with a change's list of
@@ -327,22 +387,19 @@ Open:
   shows it. That is reasoning over the RTL, not a proof, and no test can
   catch them (records `2026-12-20-third-full-pass` and
   `2026-12-23-release-1.1`).
-- Release 1.2 is not signed off. Run R25 (a fresh clone of 4b9ed38 with
-  an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`) built the base
-  layers to the routed GDS (routing 52 minutes, 0 router and antenna
-  violations; -1.034 ns setup and +0.007 ns hold on sign-off's extraction)
-  and was in the ECO's second round (-0.456 ns and +0.047 ns after the
-  first) when this file was written. On its routed database the clock
-  buffer `clkbuf_5_10_0_core_clk_regs` drives 17 loads against Liberty's
-  fanout limit of 8, because detailed routing's antenna repair put ten
-  diodes on its net; the ECO keeps the clock network, so the routing stage
-  must keep diodes off clock nets before sign-off can pass.
+- Release 1.2 is not signed off. Its first layout (R25's base layers, R26's
+  ECO and sign-off) failed on setup (-0.243 ns), on port skew (0.502 ns
+  against 0.5, `u_sc_input/beat_data[18]`) and on the goals (hold +0.044
+  ns against +0.05); see "Release 1.2 layout". The second layout (R27 at ab75cd6)
+  was stopped in the ECO's second round without sign-off, with the gap
+  store's slot selection still the worst path (-0.32 ns after the first round).
 - The starting utilization of release 1.2 is 54.0% (0.987 mm2 of cells at
   4b9ed38), at the top of the floorplan check's band of 52 +/- 2%; the
   repairs added about 11,000 um2 of cells after the estimator was made
-  smaller again. Not yet run on release 1.2: the layout,
-  sign-off, `--release`, the views, the pin table, the extra DRC rules and the
-  own checks that need a database.
+  smaller again, so a repair that adds registers must be paid for elsewhere.
+  Not yet run on release 1.2: `--release`, the views and the extra DRC
+  rules; the pin table was made on R26's database only, with the pin order
+  of release 1.1 unchanged.
 - Found while repairing and not repaired (record
   `2026-12-24-design-repairs`): a symbol cut after one beat and followed 0 to
   2 cycles later loses the earlier symbol's sums for entries 0 and 1; with
