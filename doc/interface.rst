@@ -480,6 +480,10 @@ Requests that meet
        last beat, or after a symbol cut short (one that a symbol start ended
        before its last beat)
      - It keeps the older phase and its summary sets the stale flag.
+   * - A symbol whose ``CONTROL.UPSTREAM`` differs from the previous symbol's
+     - It is derotated by phase 0 (``C = 16384``, ``S = 0``), whatever its
+       gap, and its summary sets the stale flag (see "CPE tracker" in the
+       specification).
    * - A symbol start before the previous symbol's window ended
      - The earlier symbol gives no summary. Its sums written so far stand.
        Every beat it delivered is processed whole (sum, point and pilot

@@ -576,6 +576,17 @@ phase applied before and its summary sets the stale flag. The first symbol
 after reset is derotated by phase 0 with ``C = 16384`` and ``S = 0`` (the
 CORDIC gives 16383 and 4 for phase 0) and is marked stale.
 
+A phase is applied only in the mode that measured it. A symbol whose mode
+(``CONTROL.UPSTREAM`` as taken at its first beat) differs from the mode of the
+symbol before it is derotated by phase 0 with ``C = 16384`` and ``S = 0``, as
+after reset, and is marked stale, whatever its gap. The next symbol takes the
+phase that this symbol measured, as usual. This keeps a downstream phase away
+from the first symbol of an OFDMA probe, whose host-loaded pilots would
+otherwise write that turn into the coefficients with their Newton steps.
+``PHASE[31:16]`` reads 0 from the first beat of that symbol, and
+``PHASE[15:0]`` keeps the last measured phase until the symbol's own phase is
+ready. ``COEF_INIT`` does not change the phase in force.
+
 A sum ``T`` of 0 is handled by the mode of the symbol whose sum it is
 (``CONTROL.UPSTREAM`` as taken at that symbol's first beat):
 
@@ -593,12 +604,6 @@ continuous pilot in the window apart from that symbol's scattered pilots. Phase
 the anchors would write that turn into the coefficients with their whole Newton
 step. A symbol cut short before its window ends measures no phase in either
 mode.
-
-A phase measured before the probe still turns the probe's first symbol, and
-with ``SMOOTH_SHIFT`` 0 or 1 the Newton steps of that symbol can take a turn of
-more than about 60 degrees into the coefficients for good. If a downstream
-measurement ran before the probe, set ``SMOOTH_SHIFT`` to 2 or more for the
-probe's first symbol.
 
 Symbol summary and result stream
 --------------------------------

@@ -307,6 +307,7 @@ class MerModel:
 
         self.last_phase = 0
         self.phase_held = False
+        self.previous_upstream = 0
         self.applied_phase = 0
         self.applied_rotation = (16384, 0)
         self.cut = False
@@ -594,7 +595,8 @@ class MerModel:
         symbol.sweep_phase = self.sweep_phase
 
         # Choose the phase applied to this symbol
-        if self.last_beat is None:
+        # A change of mode drops the phase of the other mode, as a reset does.
+        if self.last_beat is None or symbol.upstream != self.previous_upstream:
             self.applied_phase = 0
             self.applied_rotation = (16384, 0)
             symbol.stale = True
@@ -611,6 +613,7 @@ class MerModel:
             else:
                 raise ModelError("symbol gap depends on APB timing")
         self.cut = False
+        self.previous_upstream = symbol.upstream
         symbol.phase = self.applied_phase
         symbol.rotation = self.applied_rotation
 

@@ -336,6 +336,46 @@ def test_upstream_probe_without_continuous_pilots(lanes):
     assert min(mer_readings(records)[2:]) > 27.0
 
 
+@pytest.mark.parametrize("lanes", [1, 2])
+def test_mode_change_starts_from_phase_0(lanes):
+    model = MerModel(lanes)
+    channel = Channel(seed=23, mer_db=30.0, phase=1.3)
+    downstream = small_map()
+    probe = probe_map()
+    model.apb_write(REG_COMMAND, 1)
+
+    # Run two downstream symbols, two probe symbols from 1/H and two downstream symbols again
+    for control, entries in ((0x30, downstream), (0x1, probe), (0x30, downstream)):
+        load(model, entries)
+        model.apb_write(REG_CONTROL, control)
+        if control == 0x1:
+            value_i = round(16384 * math.cos(channel.phase))
+            value_q = round(-16384 * math.sin(channel.phase))
+            model.apb_write(REG_COEF_INIT_VALUE, (value_q & 0xFFFF) << 16 | value_i & 0xFFFF)
+        else:
+            model.apb_write(REG_COEF_INIT_VALUE, 0x4000)
+        model.apb_write(REG_COMMAND, 4)
+        model.wait(1100)
+        for _ in range(2):
+            model.stream(symbol_beats(*channel.symbol(entries), 100))
+            model.wait(256)
+        if control == 0x30:
+            assert angle_error(model.register_value(REG_PHASE) & 0xFFFF, round(1.3 * 32768 / math.pi)) < 600
+
+    # Check that the first symbol of each mode is stale at phase 0 and the probe reaches the SNR
+    records = model.take_records()
+    summaries = [data for _, data in records if data >> 60 in (1, 2)]
+    stale = [data >> 53 & 1 for data in summaries[0::2]]
+    applied = [data >> 16 & 0xFFFF for data in summaries[1::2]]
+    readings = mer_readings(records)
+    print(f"lanes {lanes}: applied {applied}, MER " + " ".join(f"{value:.1f}" for value in readings))
+    assert stale == [1, 0, 1, 0, 1, 0]
+    assert applied[0] == applied[2] == applied[3] == applied[4] == 0
+    assert angle_error(applied[1], round(1.3 * 32768 / math.pi)) < 600
+    assert angle_error(applied[5], round(1.3 * 32768 / math.pi)) < 600
+    assert min(readings[2:4]) > 27.0
+
+
 @pytest.mark.parametrize("upstream", [0, 1])
 def test_one_lane_parity_without_continuous_pilots(upstream):
     model = MerModel(1)
