@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=profiles",
       "+test=plc,late_lock",
-      "+test=upstream,upstream_pilots,upstream_gaps",
+      "+test=upstream,upstream_pilots,upstream_gaps,probe_after_downstream",
       "+test=window8k,short_gaps,held_gap",
       "+test=early,cut_first,empty_sum",
       "+test=band,band_pilots,equal_gaps",

@@ -603,6 +603,57 @@ def case_upstream_pilots():
     return case
 
 
+def coefficient_at(angle):
+    """Return the COEF_INIT_VALUE of gain 4 turned by -angle, which is 1/H at the channel's phase."""
+    value_i = round(16384 * math.cos(angle))
+    value_q = round(-16384 * math.sin(angle))
+    return (value_q & 0xFFFF) << 16 | value_i & 0xFFFF
+
+
+def case_probe_after_downstream():
+    case = CaseWriter("probe_after_downstream")
+    channel = Channel(seed=707, mer_db=30.0)
+    downstream = new_map(4096, 8)
+    mark(downstream, sorted(random.Random(707).sample(range(4096), 82)), CONTINUOUS)
+    probe = new_map(4096, 8)
+    mark(probe, [k for k in range(4096) if k % 16 in (0, 7)], HOST_PILOT)
+
+    case.comment("downstream, not locked, 2% continuous pilots, COEF_INIT_VALUE 100 degrees off 1/H, 30 dB")
+    case.write(REG_CONTROL, smooth(3))
+    case.load_map(downstream)
+    case.coef_init(coefficient_at(channel.phase - math.radians(100)))
+    case.stream(symbols(channel, downstream, 2, 100))
+    case.wait(DRAIN_CYCLES)
+    case.read(REG_PHASE)
+
+    case.comment("upstream probe, host-loaded pilots at k mod 16 = 0 and 7, no continuous pilot, 1/H")
+    case.load_map(probe)
+    case.coef_init(coefficient_at(channel.phase))
+    case.write(REG_CONTROL, UPSTREAM | smooth(0))
+
+    case.comment("two measured symbols at step 2^0, the first derotated by phase 0, then two at 2^-4")
+    case.command(MEASURE_START)
+    case.stream(symbols(channel, probe, 2, 100))
+    case.write(REG_CONTROL, UPSTREAM | smooth(4))
+    case.stream(symbols(channel, probe, 2, 100))
+    case.wait(DRAIN_CYCLES)
+
+    # Refuse a probe that starts from the downstream phase or falls short of the channel's SNR
+    # The last two symbols cover both parities of one lane.
+    for lanes, model in case.models.items():
+        readings = mer_readings(model.records)
+        first_stale = model.records[0][1] >> 53 & 1
+        first_phase = model.records[1][1] >> 16 & 0xFFFF
+        print(f"  {case.name}: {lanes} lanes, first probe symbol stale {first_stale} at phase {first_phase:#06x}, "
+              "MER " + " ".join(f"{reading:.1f}" for reading in readings) + " dB", flush=True)
+        if not first_stale or first_phase != 0 or min(readings[-2:]) < 27.0:
+            raise RuntimeError(f"{case.name}: the probe falls short of the channel's SNR with {lanes} lanes")
+    case.records()
+    case.read(REG_PHASE)
+    case.table("coefs")
+    return case
+
+
 def case_upstream_gaps():
     case = CaseWriter("upstream_gaps")
     channel = Channel(seed=606, mer_db=35.0)
@@ -1123,6 +1174,7 @@ CASES = {
     "late_lock": case_late_lock,
     "registers": case_registers,
     "upstream_pilots": case_upstream_pilots,
+    "probe_after_downstream": case_probe_after_downstream,
     "upstream_gaps": case_upstream_gaps,
     "short_gaps": case_short_gaps,
     "held_gap": case_held_gap,
