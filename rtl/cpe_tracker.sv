@@ -12,6 +12,7 @@ module cpe_tracker (
   input  logic                 beat_valid,
   input  logic                 beat_start,
   input  logic                 beat_fresh,
+  input  logic                 beat_mode_change,
 
   output logic [15:0]          applied_cos,
   output logic [15:0]          applied_sin,
@@ -237,6 +238,8 @@ module cpe_tracker (
   // A symbol that starts too soon after the previous one, or after an empty downstream sum,
   // keeps the older phase and is marked stale. A fresh start comes at least 65 cycles after
   // the previous symbol's last beat, so phase_held already belongs to that symbol's window.
+  // A symbol whose mode differs from the previous symbol's takes phase 0 as after reset,
+  // because the other mode's phase would turn the Newton steps of its pilots.
   logic apply;
 
   assign apply = beat_fresh & ~phase_held;
@@ -248,12 +251,16 @@ module cpe_tracker (
       applied_phase <= 16'd0;
       symbol_stale  <= 1'b1;
     end else if (beat_valid & beat_start) begin
-      if (apply) begin
+      if (beat_mode_change) begin
+        applied_cos   <= 16'd16384;
+        applied_sin   <= 16'd0;
+        applied_phase <= 16'd0;
+      end else if (apply) begin
         applied_cos   <= measured_cos;
         applied_sin   <= measured_sin;
         applied_phase <= measured_phase;
       end
-      symbol_stale <= ~apply;
+      symbol_stale <= ~apply | beat_mode_change;
     end
   end
 

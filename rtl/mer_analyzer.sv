@@ -214,6 +214,7 @@ module mer_analyzer #(
   logic        beat_window_last;
   logic        beat_last;
   logic        beat_fresh;
+  logic        beat_mode_change;
   mer_pkg::symbol_context_t symbol_context;
 
   sc_input #(
@@ -247,6 +248,7 @@ module mer_analyzer #(
     .beat_window_last     (beat_window_last),
     .beat_last            (beat_last),
     .beat_fresh           (beat_fresh),
+    .beat_mode_change     (beat_mode_change),
     .symbol_context       (symbol_context),
     .measuring            (measuring),
     .symbol_count         (symbol_count),
@@ -579,18 +581,19 @@ module mer_analyzer #(
   logic symbol_stale;
 
   cpe_tracker u_cpe_tracker (
-    .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
-    .scan_en        (scan_en),
-    .cpe_sample     (cpe_sample),
-    .beat_valid     (beat_valid),
-    .beat_start     (beat_start),
-    .beat_fresh     (beat_fresh),
-    .applied_cos    (applied_cos),
-    .applied_sin    (applied_sin),
-    .applied_phase  (applied_phase),
-    .symbol_stale   (symbol_stale),
-    .measured_phase (measured_phase)
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
+    .cpe_sample       (cpe_sample),
+    .beat_valid       (beat_valid),
+    .beat_start       (beat_start),
+    .beat_fresh       (beat_fresh),
+    .beat_mode_change (beat_mode_change),
+    .applied_cos      (applied_cos),
+    .applied_sin      (applied_sin),
+    .applied_phase    (applied_phase),
+    .symbol_stale     (symbol_stale),
+    .measured_phase   (measured_phase)
   );
 
   // Summary and result stream

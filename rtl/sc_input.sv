@@ -34,6 +34,7 @@ module sc_input #(
   output logic                     beat_window_last,
   output logic                     beat_last,
   output logic                     beat_fresh,
+  output logic                     beat_mode_change,
   output mer_pkg::symbol_context_t symbol_context,
 
   output logic                     measuring,
@@ -129,6 +130,12 @@ module sc_input #(
     end
   end
 
+  // Flag a first beat whose mode differs from the previous symbol's
+  // The symbol context still holds the previous symbol's mode at this first beat.
+  logic mode_change;
+
+  assign mode_change = control_upstream ^ symbol_context.upstream;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_start        <= 1'b0;
@@ -136,12 +143,14 @@ module sc_input #(
       beat_window_last  <= 1'b0;
       beat_last         <= 1'b0;
       beat_fresh        <= 1'b0;
+      beat_mode_change  <= 1'b0;
     end else begin
       beat_start        <= accept & start;
       beat_window_first <= accept & window_first;
       beat_window_last  <= accept & window_last;
       beat_last         <= accept & last;
       beat_fresh        <= accept & start & fresh;
+      beat_mode_change  <= accept & start & mode_change;
     end
   end
 
