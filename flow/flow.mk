@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS = flow/config.mk $(SDC_FILES) flow/outline.tcl flow/floorplan.t
 PLACE_INPUTS     = flow/config.mk flow/backend.mk flow/set_rc.tcl flow/place.mk flow/scan_stitch.tcl
 LEGALIZE_INPUTS  = flow/config.mk flow/backend.mk flow/place.mk
 CTS_INPUTS       = flow/config.mk flow/backend.mk flow/cts.mk $(SDC_FILES) flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl \
-                   flow/clock_repair.tcl flow/spares.tcl
+                   flow/clock_repair.tcl flow/port_clock.tcl flow/spares.tcl
 ROUTE_INPUTS     = flow/config.mk flow/backend.mk flow/route.mk flow/global_route.tcl flow/rebuffer_chains.tcl flow/decap.tcl
 FINAL_INPUTS     = flow/config.mk flow/backend.mk flow/route.mk flow/final_report.tcl
 GDS_INPUTS       = flow/config.mk flow/backend.mk flow/route.mk

@@ -20,6 +20,14 @@ set split [clock_split_fanout cts]
 set fed [clock_buffer_slow_pins $clock_tree_slew_bar cts]
 puts "clock_repair: $split buffers for fanout, $fed for slew"
 
+# Bring the port registers within the bar of their mean arrival
+# Run on R27's tree (4_1_cts.odb), a bar of 0.30 ns on the estimate moved 15 sc_input registers
+# from 0.443 to 0.231 ns after the mean; routing then added about 0.08 ns against the mean there.
+source [file join [file dirname [info script]] port_clock.tcl]
+estimate_parasitics -placement
+set moved [port_clock_balance 0.30 0.20 cts]
+puts "port_clock: $moved buffers for port registers"
+
 # Repair setup and hold with the tree's latencies, then legalize
 estimate_parasitics -placement
 repair_timing_helper
