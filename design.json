@@ -67,6 +67,7 @@
       "+test=upstream,upstream_pilots,upstream_gaps",
       "+test=window8k,short_gaps,held_gap",
       "+test=early,cut_first,empty_sum",
+      "+test=cut_beats",
       "+test=band,band_pilots,equal_gaps",
       "+test=registers",
       "+test=apb",

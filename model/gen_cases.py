@@ -964,6 +964,53 @@ def case_cut_first():
     return case
 
 
+def case_cut_beats():
+    case = CaseWriter("cut_beats")
+    pilot_map = new_map(4096, 8)
+    mark(pilot_map, range(64), HOST_PILOT)
+    data_map = new_map(4096, 8)
+    channel = Channel(seed=1212, mer_db=38.0)
+
+    # Cover every distance b + g from 1 to 14 between the beats of one entry in
+    # consecutive cut symbols, which one lane meets at twice the distance
+    pilot_grid = [(1, 0), (2, 0), (1, 1), (3, 0), (1, 2), (4, 0), (2, 2), (1, 4), (3, 2),
+                  (6, 0), (2, 4), (4, 3), (1, 6), (8, 0), (2, 6), (6, 3), (1, 8), (4, 6),
+                  (2, 8), (8, 3), (3, 8), (12, 0), (4, 8), (12, 1), (1, 12), (6, 8), (2, 12)]
+    data_grid = [(1, 0), (1, 1), (2, 1), (3, 1), (1, 3), (12, 1)]
+
+    case.comment("host-loaded pilots on 0 to 63, 256-QAM above, downstream without lock")
+    case.write(REG_CONTROL, smooth(2))
+    case.load_map(pilot_map)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, pilot_map)
+
+    case.comment("two whole symbols give every sum a value")
+    case.command(MEASURE_START)
+    case.stream(symbols(channel, pilot_map, 2, IDLE_4K))
+    case.wait(DRAIN_CYCLES)
+    case.records()
+
+    for entries, grid, name in ((pilot_map, pilot_grid, "pilots"), (data_map, data_grid, "data")):
+        if entries is data_map:
+            case.comment("data on 0 to 63")
+            case.load_map(data_map)
+        for cut, idle in grid:
+            case.comment(f"{name}: four symbols cut after {cut} beats, {idle} idle cycles before each next one")
+            case.coef_init(0x00003000)
+            case.command(MEASURE_START)
+            beats = []
+            for n in range(4):
+                beats += symbol_beats(*channel.symbol(entries), IDLE_4K if n == 0 else idle)[:cut]
+            beats += symbols(channel, entries, 1, idle)
+            case.stream(beats)
+            case.wait(DRAIN_CYCLES)
+            case.records()
+            for r in range(2 * cut + 2):
+                case.read(SUM_BASE + 4 * r)
+                case.read(COEF_BASE + 4 * r)
+    return case
+
+
 def case_empty_sum():
     case = CaseWriter("empty_sum")
     sp_offset = 22
@@ -1120,6 +1167,7 @@ CASES = {
     "band": case_band,
     "band_pilots": case_band_pilots,
     "cut_first": case_cut_first,
+    "cut_beats": case_cut_beats,
     "late_lock": case_late_lock,
     "registers": case_registers,
     "upstream_pilots": case_upstream_pilots,

@@ -48,6 +48,8 @@ RESET_VALUES = {
 
 COEF_INIT_CYCLES = 1024
 COEF_WRITE_CYCLES = 160
+PILOT_WRITE_CYCLES = 12
+PILOT_STEP_FORWARD = 4
 PHASE_GAP_CYCLES = 65
 PLC_LOCK_CYCLES = 21
 SWEEP_LEAD_IN = 16
@@ -183,14 +185,16 @@ def error_power(e_i, e_q):
     return usat((e_i * e_i + e_q * e_q + 32) >> 6, 24)
 
 
-def newton_update(w_i, w_q, z_i, z_q, sign, shift, continuous=False):
+def newton_update(w_i, w_q, z_i, z_q, sign, shift, continuous=False, base=None):
+    """Return the pilot's new coefficient, its step added to base (W unless given)."""
     e_i = 16384 - sign * z_i
     e_q = 0 if continuous else -sign * z_q
     u_i = w_i * e_i - w_q * e_q
     u_q = w_i * e_q + w_q * e_i
     rounding = 1 << (13 + shift)
-    return (sat(w_i + ((u_i + rounding) >> (14 + shift)), 16),
-            sat(w_q + ((u_q + rounding) >> (14 + shift)), 16))
+    base_i, base_q = (w_i, w_q) if base is None else base
+    return (sat(base_i + ((u_i + rounding) >> (14 + shift)), 16),
+            sat(base_q + ((u_q + rounding) >> (14 + shift)), 16))
 
 
 def interpolate(w_start, w_end, distance, offset):
@@ -271,6 +275,9 @@ class MerModel:
         self.subcarrier_map = [None] * MAP_SIZE
         self.coefficients = [None] * WINDOW_SIZE
         self.error_sums = [None] * WINDOW_SIZE
+
+        # Recent pilot updates of each entry: (beat cycle, value before, value after)
+        self.pilot_updates = {}
 
         self.registers = dict(RESET_VALUES)
         self.records = []
@@ -353,6 +360,7 @@ class MerModel:
                 raise ModelError("partial write to a coefficient of unknown value")
             old_word = pack_coefficient(*old) if old else 0
             self.coefficients[index] = unpack_coefficient(merge_bytes(old_word, data, strobe))
+            self.pilot_updates.pop(index, None)
             return True
         if SUM_BASE <= address < TABLE_END:
             self._check_tables_quiet()
@@ -398,6 +406,7 @@ class MerModel:
             raise ModelError("COEF_INIT would drop the last symbol's coefficient writes")
         value = unpack_coefficient(self.registers[REG_COEF_INIT_VALUE])
         self.coefficients = [value] * WINDOW_SIZE
+        self.pilot_updates = {}
         self.coef_init_start = self._stamp()
         self.sweep_pending = True
 
@@ -500,6 +509,7 @@ class MerModel:
         if index != symbol.next_index:
             raise ModelError(f"beat index {index} where {symbol.next_index} was due")
 
+        symbol.beat_cycles[index >> 1] = cycle
         symbol.x_i[index] = wrap(tdata, 12)
         symbol.x_q[index] = wrap(tdata >> 12, 12)
         symbol.x_i[index + 1] = wrap(tdata >> 24, 12)
@@ -560,6 +570,7 @@ class MerModel:
         symbol.plc_start = self.registers[REG_PLC_START]
         symbol.x_i = [0] * symbol.size
         symbol.x_q = [0] * symbol.size
+        symbol.beat_cycles = [None] * (symbol.size >> 1)
         symbol.next_index = 0
         symbol.window_end = None
         symbol.band_end = None
@@ -651,9 +662,10 @@ class MerModel:
     def _cut_symbol(self):
         """End a symbol at the next symbol's start.
 
-        Its beats so far add to the sums, a whole PLC band counts, and it gives no summary and
-        no phase. The model leaves out the estimator's work on a cut symbol, so it refuses
-        pilots and points in the part that arrived, and a cut after the window's end.
+        Its beats so far add to the sums and update their pilots, a whole PLC band counts, and
+        it gives no summary and no phase. The model leaves out interpolation and points on a
+        cut symbol, so it refuses anchors and points in the part that arrived, and a cut after
+        the window's end.
         """
         symbol = self.symbol
         self.symbol = None
@@ -705,6 +717,10 @@ class MerModel:
             weight = coefficients[r]
             if weight is None:
                 raise ModelError(f"coefficient {r} read before it was written")
+            step_weight = base_weight = weight
+            cycle = symbol.beat_cycles[k >> 1]
+            if r in self.pilot_updates:
+                weight, step_weight, base_weight = self._pilot_views(r, cycle)
             kind = entry >> 4 & 3
             profile = entry & 15
             scattered = scattered_phase is not None and kind != 3 and (k - scattered_phase) & 127 == 0
@@ -744,7 +760,8 @@ class MerModel:
                 continuous = kind == 1 and not scattered
                 full_step = scattered and symbol.sweep_active and self.first_sweep_full_step
                 step = 0 if full_step else shift
-                updated = newton_update(weight[0], weight[1], z_i, z_q, sign, step, continuous)
+                updated = newton_update(step_weight[0], step_weight[1], z_i, z_q, sign, step, continuous,
+                                        base_weight)
 
                 # Skip a host pilot's own write where the next anchor is due within 128
                 # The interpolation of that gap writes the entry. Where a class 3 subcarrier
@@ -754,17 +771,21 @@ class MerModel:
                             and anchors[-1][0] < WINDOW_SIZE - 128
                             and self._takes_interpolation(symbol, r, not self.interpolate_every_symbol))
                 if not withheld:
-                    pilot_writes[r] = updated
+                    pilot_writes[r] = (updated, cycle)
                 if (scattered and scattered_anchors) or (kind == 2 and upstream):
                     anchors.append((r, updated))
+                    if reached < WINDOW_SIZE:
+                        raise ModelError("anchor in the part of a cut symbol that arrived")
 
             if point_low <= k < point_high:
                 points.append(self._point_record(symbol, k, profile, z_i, z_q))
-            if reached < WINDOW_SIZE and (pilot or point_low <= k < point_high):
-                raise ModelError("pilot or point in the part of a cut symbol that arrived")
+                if reached < WINDOW_SIZE:
+                    raise ModelError("point in the part of a cut symbol that arrived")
 
         if write_sums:
             self.reach[symbol.parity] = max(reach, reached >> 1)
+        for r, (value, cycle) in pilot_writes.items():
+            self._record_pilot_update(r, value, cycle)
         if reached < WINDOW_SIZE:
             return
 
@@ -793,9 +814,8 @@ class MerModel:
                     interpolated[q] = w_first if q < first else w_last
 
         # Interpolation writes come after the pilot updates in hardware order
-        for table_writes in (pilot_writes, interpolated):
-            for r, value in table_writes.items():
-                coefficients[r] = value
+        for r, value in interpolated.items():
+            coefficients[r] = value
 
         # Measure no phase from an empty downstream sum
         cpe_i, cpe_q = wrap(cpe_i, 26), wrap(cpe_q, 26)
@@ -806,6 +826,32 @@ class MerModel:
         if symbol.measured:
             self.records.extend(points)
             self.records.extend(self._summary_records(symbol, total, count))
+
+    def _record_pilot_update(self, r, value, cycle):
+        recent = [update for update in self.pilot_updates.get(r, [])
+                  if cycle - update[0] <= PILOT_WRITE_CYCLES]
+        self.pilot_updates[r] = recent + [(cycle, self.coefficients[r], value)]
+        self.coefficients[r] = value
+
+    def _pilot_views(self, r, cycle):
+        """Return the coefficients that a beat of entry r at cycle equalizes with, steps with
+        and adds its step to, given the pilot updates of r still on their way to the table.
+
+        An update lands PILOT_WRITE_CYCLES after its beat, one cycle later on the odd lane of
+        two. A beat up to two cycles short of that is served the update with its read. A beat
+        at least PILOT_STEP_FORWARD cycles after the update takes it for its step, and a later
+        one adds its step to it.
+        """
+        landing = PILOT_WRITE_CYCLES + (self.lanes == 2 and r & 1)
+
+        def after_updates_before(distance):
+            for update_cycle, before, _ in self.pilot_updates[r]:
+                if cycle - update_cycle < distance:
+                    return before
+            return self.coefficients[r]
+
+        return (after_updates_before(landing - 2), after_updates_before(PILOT_STEP_FORWARD),
+                self.coefficients[r])
 
     def _takes_interpolation(self, symbol, q, check_visits):
         if self.lanes == 1 and q & 1 != symbol.parity:

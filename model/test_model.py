@@ -250,16 +250,52 @@ def test_cut_first_symbol_leaves_the_rest_to_a_first_visit(lanes):
     assert tables[0] == tables[1]
 
 
-def test_cut_symbol_with_a_pilot_is_refused():
+def test_cut_symbol_with_an_anchor_is_refused():
     model = MerModel(2)
     entries = small_map()
+    entries[40] = 0x20 | 8
     channel = Channel(seed=10)
     load(model, entries)
+    model.apb_write(REG_CONTROL, 0x1)
     model.apb_write(REG_COMMAND, 4)
     model.wait(1100)
     beats = symbol_beats(*channel.symbol(entries), 92)[:100]
     with pytest.raises(ModelError, match="cut symbol"):
         model.stream(beats + symbol_beats(*channel.symbol(entries), 0))
+
+
+@pytest.mark.parametrize("distance", [1, 2, 3, 4, 9, 10, 11, 12, 13])
+def test_pilot_update_of_an_entry_still_on_its_way(distance):
+    """A host-loaded pilot on entry 0 in two symbols cut after one beat, distance cycles apart."""
+    entries = bytearray([0x30] * 8192)
+    entries[:4096] = bytes([8]) * 4096
+    entries[0] = 0x20 | 8
+    model = MerModel(2)
+    channel = Channel(seed=12)
+    load(model, entries)
+    model.apb_write(REG_CONTROL, 0x20)
+    model.apb_write(REG_COEF_INIT_VALUE, 0x3000)
+    model.apb_write(REG_COMMAND, 4)
+    model.wait(1100)
+    first = symbol_beats(*channel.symbol(entries), 92)[:1]
+    second = symbol_beats(*channel.symbol(entries), distance - 1)[:1]
+    model.stream(first + second + symbol_beats(*channel.symbol(entries), 200)[:1])
+
+    def pilot_z(beat, weight):
+        x_i, x_q = wrap(beat[2], 12), wrap(beat[2] >> 12, 12)
+        return derotate(*equalize(x_i, x_q, *weight), 16384, 0)
+
+    # Entry 0 is on the even lane, whose update lands 12 cycles after its beat
+    start = unpack_coefficient(0x3000)
+    earlier = newton_update(*start, *pilot_z(first[0], start), PILOT_SIGNS[0], 2)
+    if distance >= 10:
+        expected = newton_update(*earlier, *pilot_z(second[0], earlier), PILOT_SIGNS[0], 2)
+    elif distance >= 4:
+        expected = newton_update(*earlier, *pilot_z(second[0], start), PILOT_SIGNS[0], 2)
+    else:
+        expected = newton_update(*start, *pilot_z(second[0], start), PILOT_SIGNS[0], 2, base=earlier)
+    assert model.coefficients[0] == expected
+    assert expected != earlier
 
 
 def late_lock_summaries(lanes, idle):
