@@ -12,7 +12,8 @@ module channel_estimator #(
   input  logic                   coef_init_active,
   output logic                   coef_write_valid,
   output logic [11:0]            coef_write_window_index,
-  output logic [31:0]            coef_write_data
+  output logic [31:0]            coef_write_data,
+  output mer_pkg::coef_update_t  pending_update [3]
 );
 
   localparam int SLOTS = 8;
@@ -190,6 +191,26 @@ module channel_estimator #(
   logic signed [34:0] stage9_correction_i;
   logic signed [34:0] stage9_correction_q;
 
+  // Take an update of the same entry two or three cycles ahead as the step's base
+  // That update reaches the table after this pilot's read and too late for its product, so
+  // the pilot adds its step, formed with the coefficient it read, to the update.
+  logic        base_formed_hit;
+  logic        base_held_hit;
+  logic [31:0] stage8_base;
+
+  assign base_formed_hit = pending_update[0].valid & (pending_update[0].window_index == stage8_index);
+  assign base_held_hit   = pending_update[1].valid & (pending_update[1].window_index == stage8_index);
+
+  always_comb begin
+    if (base_formed_hit) begin
+      stage8_base = pending_update[0].w;
+    end else if (base_held_hit) begin
+      stage8_base = pending_update[1].w;
+    end else begin
+      stage8_base = {stage8_w_q, stage8_w_i};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage9_valid        <= 1'b0;
@@ -219,14 +240,18 @@ module channel_estimator #(
       stage9_upstream     <= stage8_upstream;
       stage9_sweep_index  <= stage8_sweep_index;
       stage9_sweep_phase  <= stage8_sweep_phase;
-      stage9_w_i          <= stage8_w_i;
-      stage9_w_q          <= stage8_w_q;
+      stage9_w_i          <= stage8_base[15:0];
+      stage9_w_q          <= stage8_base[31:16];
       stage9_correction_i <= correction_i;
       stage9_correction_q <= correction_q;
     end
   end
 
   // Smooth the coefficient, edge 10
+  // An update of the same entry one cycle ahead is the base of this step.
+  logic               step_base_hit;
+  logic signed [15:0] base_i;
+  logic signed [15:0] base_q;
   logic signed [34:0] rounding;
   logic signed [34:0] increment_i;
   logic signed [34:0] increment_q;
@@ -239,8 +264,10 @@ module channel_estimator #(
     rounding    = 35'sd1 <<< (5'd13 + 5'(stage9_smooth_shift));
     increment_i = (stage9_correction_i + rounding) >>> (5'd14 + 5'(stage9_smooth_shift));
     increment_q = (stage9_correction_q + rounding) >>> (5'd14 + 5'(stage9_smooth_shift));
-    smoothed_i  = 35'(stage9_w_i) + increment_i;
-    smoothed_q  = 35'(stage9_w_q) + increment_q;
+    base_i      = step_base_hit ? signed'(pending_update[0].w[15:0]) : stage9_w_i;
+    base_q      = step_base_hit ? signed'(pending_update[0].w[31:16]) : stage9_w_q;
+    smoothed_i  = 35'(base_i) + increment_i;
+    smoothed_q  = 35'(base_q) + increment_q;
 
     // Saturate to 16 bits
     if (smoothed_i > 35'sd32767) begin
@@ -691,6 +718,31 @@ module channel_estimator #(
     assign newton_valid = newton_request;
     assign newton_index = stage10_index;
     assign newton_data  = stage10_w;
+  end
+
+  // Follow each pilot update until it lands in the table
+  // Element 0 is the update in the step register and element n the one n cycles older. The
+  // odd lane of two holds its update one cycle longer before the write port.
+  logic coef_write_newton;
+
+  assign step_base_hit = newton_request & (stage10_index == stage9_index);
+
+  assign pending_update[0].valid        = newton_request;
+  assign pending_update[0].window_index = stage10_index;
+  assign pending_update[0].w            = stage10_w;
+
+  if ((LANES == 2) && (LANE == 1)) begin : gen_pending_late
+    assign pending_update[1].valid        = newton_valid;
+    assign pending_update[1].window_index = newton_index;
+    assign pending_update[1].w            = newton_data;
+    assign pending_update[2].valid        = coef_write_valid & coef_write_newton;
+    assign pending_update[2].window_index = coef_write_window_index;
+    assign pending_update[2].w            = coef_write_data;
+  end else begin : gen_pending_early
+    assign pending_update[1].valid        = coef_write_valid & coef_write_newton;
+    assign pending_update[1].window_index = coef_write_window_index;
+    assign pending_update[1].w            = coef_write_data;
+    assign pending_update[2]              = '0;
   end
 
   // Hold the open gaps
@@ -1144,6 +1196,15 @@ module channel_estimator #(
     if (newton_valid || interp_valid) begin
       coef_write_window_index <= newton_valid ? newton_index : interp_index;
       coef_write_data         <= newton_valid ? newton_data : interp_data;
+    end
+  end
+
+  // Mark a write port load that carries a pilot update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_write_newton <= 1'b0;
+    end else if (newton_valid || interp_valid) begin
+      coef_write_newton <= newton_valid;
     end
   end
 

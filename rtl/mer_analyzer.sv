@@ -366,11 +366,13 @@ module mer_analyzer #(
   logic        coef_write_valid  [2];
   logic [11:0] coef_write_window_index [2];
   logic [31:0] coef_write_data   [2];
+  mer_pkg::coef_update_t pending_update [2][3];
   logic        sum_read_valid    [2];
   logic [11:0] sum_read_window_index [2];
   logic        sum_write_valid   [2];
   logic [11:0] sum_write_window_index [2];
   logic        sum_write_first   [2];
+  logic [2:0]  sum_write_forward [2];
   logic [23:0] sum_write_power   [2];
 
   // Group requests and read data
@@ -385,6 +387,7 @@ module mer_analyzer #(
   logic        group_sum_write_valid   [2];
   logic [11:0] group_sum_write_window_index [2];
   logic        group_sum_write_first   [2];
+  logic [2:0]  group_sum_write_forward [2];
   logic [23:0] group_sum_write_power   [2];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
@@ -405,6 +408,7 @@ module mer_analyzer #(
       .coef_read_valid        (coef_read_valid[lane]),
       .coef_read_window_index (coef_read_window_index[lane]),
       .coef_read_data         (coef_read_data[lane]),
+      .pending_update         (pending_update[lane]),
       .applied_cos            (applied_cos),
       .applied_sin            (applied_sin),
       .cpe_sample             (cpe_sample[lane]),
@@ -415,6 +419,7 @@ module mer_analyzer #(
       .sum_write_valid        (sum_write_valid[lane]),
       .sum_write_window_index (sum_write_window_index[lane]),
       .sum_write_first        (sum_write_first[lane]),
+      .sum_write_forward      (sum_write_forward[lane]),
       .sum_write_power        (sum_write_power[lane]),
       .lane_total             (lane_total[lane]),
       .lane_count             (lane_count[lane]),
@@ -433,7 +438,8 @@ module mer_analyzer #(
       .coef_init_active        (coef_init_active),
       .coef_write_valid        (coef_write_valid[lane]),
       .coef_write_window_index (coef_write_window_index[lane]),
-      .coef_write_data         (coef_write_data[lane])
+      .coef_write_data         (coef_write_data[lane]),
+      .pending_update          (pending_update[lane])
     );
   end
 
@@ -451,11 +457,13 @@ module mer_analyzer #(
     assign coef_write_valid[1]       = 1'b0;
     assign coef_write_window_index[1] = '0;
     assign coef_write_data[1]        = '0;
+    assign pending_update[1]         = '{default: '0};
     assign sum_read_valid[1]         = 1'b0;
     assign sum_read_window_index[1]  = '0;
     assign sum_write_valid[1]        = 1'b0;
     assign sum_write_window_index[1] = '0;
     assign sum_write_first[1]        = 1'b0;
+    assign sum_write_forward[1]      = '0;
     assign sum_write_power[1]        = '0;
   end
 
@@ -488,6 +496,7 @@ module mer_analyzer #(
       assign group_sum_write_valid[group]         = sum_write_valid[group];
       assign group_sum_write_window_index[group]  = sum_write_window_index[group];
       assign group_sum_write_first[group]         = sum_write_first[group];
+      assign group_sum_write_forward[group]       = sum_write_forward[group];
       assign group_sum_write_power[group]         = sum_write_power[group];
     end else begin : gen_routed
       assign group_coef_read_valid[group]         = coef_read_valid[0] & (coef_read_window_index[0][0] == group[0]);
@@ -500,6 +509,7 @@ module mer_analyzer #(
       assign group_sum_write_valid[group]         = sum_write_valid[0] & (sum_write_window_index[0][0] == group[0]);
       assign group_sum_write_window_index[group]  = sum_write_window_index[0];
       assign group_sum_write_first[group]         = sum_write_first[0];
+      assign group_sum_write_forward[group]       = sum_write_forward[0];
       assign group_sum_write_power[group]         = sum_write_power[0];
     end
   end
@@ -530,6 +540,7 @@ module mer_analyzer #(
     .sum_write_bank      (group_sum_write_window_index[0][1]),
     .sum_write_address   (group_sum_write_window_index[0][11:2]),
     .sum_write_first     (group_sum_write_first[0]),
+    .sum_write_forward   (group_sum_write_forward[0]),
     .sum_write_power     (group_sum_write_power[0]),
     .host_request        (table_host_request[0]),
     .host_write          (table_host_write),
@@ -563,6 +574,7 @@ module mer_analyzer #(
     .sum_write_bank      (group_sum_write_window_index[1][1]),
     .sum_write_address   (group_sum_write_window_index[1][11:2]),
     .sum_write_first     (group_sum_write_first[1]),
+    .sum_write_forward   (group_sum_write_forward[1]),
     .sum_write_power     (group_sum_write_power[1]),
     .host_request        (table_host_request[1]),
     .host_write          (table_host_write),

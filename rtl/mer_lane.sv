@@ -19,6 +19,7 @@ module mer_lane (
   output logic                     coef_read_valid,
   output logic [11:0]              coef_read_window_index,
   input  logic [31:0]              coef_read_data,
+  input  mer_pkg::coef_update_t    pending_update [3],
 
   input  logic [15:0]              applied_cos,
   input  logic [15:0]              applied_sin,
@@ -32,6 +33,7 @@ module mer_lane (
   output logic                     sum_write_valid,
   output logic [11:0]              sum_write_window_index,
   output logic                     sum_write_first,
+  output logic [2:0]               sum_write_forward,
   output logic [23:0]              sum_write_power,
 
   output logic [35:0]              lane_total,
@@ -170,6 +172,36 @@ module mer_lane (
   assign anchor              = upstream_stage[2] ? host_pilot : (scattered_update & sweep_active_stage[2]);
   assign measured_subcarrier = (map_class != 2'd3) & (update | ((map_profile != 4'd0) & (map_profile != 4'd15)));
 
+  // Replace the coefficient with a pilot update of the same entry that the read missed
+  // Element 0 of pending_update is the update in the estimator's step register and element n
+  // the one n cycles older, which is still on its way to the table. A beat that meets such an
+  // update in stages 2 to 6 takes it for its own Newton step. Its equalizer keeps the read.
+  logic        formed_hit [2:6];
+  logic        held_hit;
+  logic        late_hit;
+  logic [31:0] read_coefficient;
+
+  always_comb begin
+    for (int stage = 2; stage <= 6; stage++) begin
+      formed_hit[stage] = pending_update[0].valid & (pending_update[0].window_index == window_index_stage[stage]);
+    end
+  end
+
+  assign held_hit = pending_update[1].valid & (pending_update[1].window_index == window_index_stage[2]);
+  assign late_hit = pending_update[2].valid & (pending_update[2].window_index == window_index_stage[2]);
+
+  always_comb begin
+    if (formed_hit[2]) begin
+      read_coefficient = pending_update[0].w;
+    end else if (held_hit) begin
+      read_coefficient = pending_update[1].w;
+    end else if (late_hit) begin
+      read_coefficient = pending_update[2].w;
+    end else begin
+      read_coefficient = coef_read_data;
+    end
+  end
+
   logic        continuous_stage          [3:6];
   logic        update_stage              [3:6];
   logic        anchor_stage              [3:6];
@@ -197,13 +229,13 @@ module mer_lane (
       anchor_stage[3]              <= anchor;
       measured_subcarrier_stage[3] <= measured_subcarrier;
       profile_stage[3]             <= map_profile;
-      coefficient_stage[3]         <= coef_read_data;
+      coefficient_stage[3]         <= read_coefficient;
 
       for (int stage = 4; stage <= 6; stage++) begin
         continuous_stage[stage]  <= continuous_stage[stage - 1];
         update_stage[stage]      <= update_stage[stage - 1];
         anchor_stage[stage]      <= anchor_stage[stage - 1];
-        coefficient_stage[stage] <= coefficient_stage[stage - 1];
+        coefficient_stage[stage] <= formed_hit[stage - 1] ? pending_update[0].w : coefficient_stage[stage - 1];
       end
       for (int stage = 4; stage <= 8; stage++) begin
         measured_subcarrier_stage[stage] <= measured_subcarrier_stage[stage - 1];
@@ -286,8 +318,8 @@ module mer_lane (
   assign pilot_sample.negative     = negative_stage[6];
   assign pilot_sample.z_i          = z_i;
   assign pilot_sample.z_q          = z_q;
-  assign pilot_sample.w_i          = coefficient_stage[6][15:0];
-  assign pilot_sample.w_q          = coefficient_stage[6][31:16];
+  assign pilot_sample.w_i          = formed_hit[6] ? pending_update[0].w[15:0] : coefficient_stage[6][15:0];
+  assign pilot_sample.w_q          = formed_hit[6] ? pending_update[0].w[31:16] : coefficient_stage[6][31:16];
   assign pilot_sample.smooth_shift = (anchor_stage[6] & ~upstream_stage[6]) ? 3'd0 : smooth_shift_stage[6];
   assign pilot_sample.upstream     = upstream_stage[6];
   assign pilot_sample.sweep_index  = sweep_index_stage[6];
@@ -325,9 +357,30 @@ module mer_lane (
     .power   (power)
   );
 
+  // Find the beats one to three cycles ahead that write the same sum
+  // Their new sums reach the macro at or after this beat's read, so the sum bank adds the
+  // power to the latest of them instead of the read data. Bit n - 1 stands for n cycles ahead.
+  logic [2:0] sum_forward_stage [6:8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 6; stage <= 8; stage++) begin
+        sum_forward_stage[stage] <= '0;
+      end
+    end else begin
+      for (int ahead = 1; ahead <= 3; ahead++) begin
+        sum_forward_stage[6][ahead - 1] <= valid_stage[5 + ahead] & measured_stage[5 + ahead] &
+                                           (window_index_stage[5 + ahead] == window_index_stage[5]);
+      end
+      sum_forward_stage[7] <= sum_forward_stage[6];
+      sum_forward_stage[8] <= sum_forward_stage[7];
+    end
+  end
+
   // Read the old sum, sampled by the macro at edge 7
-  // A first visit ignores the old sum, so the read is skipped.
-  assign sum_read_valid        = valid_stage[6] & measured_stage[6] & ~first_visit_stage[6];
+  // A first visit ignores the old sum, and a forwarded sum replaces it, so the read is
+  // skipped. This also keeps the read off an entry that is written on the same edge.
+  assign sum_read_valid        = valid_stage[6] & measured_stage[6] & ~first_visit_stage[6] & ~(|sum_forward_stage[6]);
   assign sum_read_window_index = window_index_stage[6];
 
   // Send the power to the sum bank, which adds it beside the macro at edge 9
@@ -338,6 +391,7 @@ module mer_lane (
   assign sum_write_valid        = valid_stage[8] & measured_stage[8];
   assign sum_write_window_index = window_index_stage[8];
   assign sum_write_first        = first_visit_stage[8];
+  assign sum_write_forward      = sum_forward_stage[8];
   assign sum_write_power        = counted_power;
 
   // Add up the lane total, edge 9

@@ -63,6 +63,13 @@ package mer_pkg;
     logic [15:0] w_q;
   } anchor_t;
 
+  // Pilot update on its way to the coefficient table
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] window_index;
+    logic [31:0] w;
+  } coef_update_t;
+
   // Point record for the result stream, edge 6
   typedef struct packed {
     logic        valid;

@@ -26,6 +26,7 @@ module table_ports (
   input  logic        sum_write_bank,
   input  logic [9:0]  sum_write_address,
   input  logic        sum_write_first,
+  input  logic [2:0]  sum_write_forward,
   input  logic [23:0] sum_write_power,
 
   input  logic        host_request,
@@ -77,6 +78,49 @@ module table_ports (
 
   assign coef_read_meets_init = coef_init_active & (coef_read_address == coef_init_address);
 
+  // Answer a read that meets or just misses an estimator write of its entry with the write data
+  // A write on the read's edge would put both ports on one entry, so that read is kept off the
+  // macro. A write on the edge after the read lands too late for the data, so the read is
+  // served from the write as well.
+  logic        coef_read_meets_write;
+  logic        coef_read_misses_write;
+  logic        coef_read_valid_q1;
+  logic [9:0]  coef_read_address_q1;
+  logic        coef_read_met_q1;
+  logic [31:0] coef_met_data_q1;
+  logic [31:0] coef_bypass_value;
+
+  assign coef_read_meets_write  = coef_read_valid & coef_write_live & (coef_read_bank == coef_write_bank) &
+                                  (coef_read_address == coef_write_address);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_read_valid_q1 <= 1'b0;
+      coef_read_met_q1   <= 1'b0;
+    end else begin
+      coef_read_valid_q1 <= coef_read_valid;
+      coef_read_met_q1   <= coef_read_meets_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coef_read_address_q1 <= coef_read_address;
+    if (coef_read_meets_write) begin
+      coef_met_data_q1 <= coef_write_data;
+    end
+  end
+
+  // Load the bypass value for the read data register's cycle
+  always_ff @(posedge clk) begin
+    if (coef_read_misses_write) begin
+      coef_bypass_value <= coef_write_data;
+    end else if (coef_read_met_q1) begin
+      coef_bypass_value <= coef_met_data_q1;
+    end else begin
+      coef_bypass_value <= coef_init_value;
+    end
+  end
+
   // Add the power to the old sum beside each sum macro, edge 9
   // Each bank adds its own read data and writes the new sum from its own register at
   // edge 10, so the sum never travels between the macros and the lane. These registers drive
@@ -87,14 +131,29 @@ module table_ports (
   logic [1:0][31:0] sum_next_data;
   logic [1:0][31:0] sum_bank_read_data;
 
+  // Keep the new sums of the two cycles before the last
+  // A beat whose entry an earlier beat wrote one to three cycles ahead of it read the entry
+  // before that write, so it takes the earlier beat's new sum instead of its read data. The
+  // sum of the cycle before is still in its bank's register.
+  logic        sum_last_bank;
+  logic [31:0] sum_recent [2:3];
+
+  always_ff @(posedge clk) begin
+    sum_last_bank <= sum_write_bank;
+    sum_recent[2] <= sum_next_data[sum_last_bank];
+    sum_recent[3] <= sum_recent[2];
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : gen_sum_update
     logic        load;
+    logic [31:0] forwarded;
     logic [31:0] previous;
     logic [32:0] total;
 
-    assign load     = sum_write_valid & (sum_write_bank == bank[0]);
-    assign previous = sum_write_first ? 32'd0 : sum_bank_read_data[bank];
-    assign total    = 33'(previous) + 33'(sum_write_power);
+    assign load      = sum_write_valid & (sum_write_bank == bank[0]);
+    assign forwarded = sum_write_forward[0] ? sum_next_data[bank] : (sum_write_forward[1] ? sum_recent[2] : sum_recent[3]);
+    assign previous  = sum_write_first ? 32'd0 : ((|sum_write_forward) ? forwarded : sum_bank_read_data[bank]);
+    assign total     = 33'(previous) + 33'(sum_write_power);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -161,7 +220,7 @@ module table_ports (
     logic host_here;
 
     assign host_here             = ~host_table & (host_bank == bank[0]);
-    assign coef_pipe_read[bank]  = coef_read_valid & ~coef_read_meets_init & (coef_read_bank == bank[0]);
+    assign coef_pipe_read[bank]  = coef_read_valid & ~coef_read_meets_init & ~coef_read_meets_write & (coef_read_bank == bank[0]);
     assign coef_pipe_write[bank] = coef_write_live & (coef_write_bank == bank[0]);
 
     assign coef_bank_read_enable[bank]  = coef_pipe_read[bank] | (host_read_grant & host_here);
@@ -260,11 +319,14 @@ module table_ports (
       coef_read_bank_q1   <= coef_read_bank;
       coef_read_bank_q2   <= coef_read_bank_q1;
       coef_read_bypass_q1 <= coef_read_meets_init;
-      coef_read_bypass_q2 <= coef_read_bypass_q1;
+      coef_read_bypass_q2 <= coef_read_bypass_q1 | coef_read_met_q1 | coef_read_misses_write;
     end
   end
 
-  assign coef_read_data = coef_read_bypass_q2 ? coef_init_value : coef_bank_read_data[coef_read_bank_q2];
+  assign coef_read_misses_write = coef_read_valid_q1 & coef_write_live & (coef_read_bank_q1 == coef_write_bank) &
+                                  (coef_read_address_q1 == coef_write_address);
+
+  assign coef_read_data = coef_read_bypass_q2 ? coef_bypass_value : coef_bank_read_data[coef_read_bank_q2];
 
   // Complete host accesses
   // A write is done on the edge that performs it, a read one edge later with its data.
