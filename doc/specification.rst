@@ -391,6 +391,15 @@ reaches them, which starts them from 0. The lane total of a symbol is the sum
 of ``P`` over its measured subcarriers (36 bits), and its count is the number
 of measured subcarriers.
 
+The old sum is read at edge 7 and the new sum written at edge 10. After a
+symbol cut short, the next symbol that reaches an entry (with one lane, the
+next one of the same parity) can read it 1 to 3 cycles after the cut symbol's
+beat, before that beat's sum has landed. The lane compares each beat's window
+index with the three beats ahead of it, and the sum bank then adds the power
+to the new sum of the latest of them instead of the read data, whose read is
+skipped. Every delivered beat's power therefore counts, whatever the gap
+between the symbols.
+
 Channel estimator
 ~~~~~~~~~~~~~~~~~
 
@@ -513,7 +522,8 @@ than 128 above an anchor below 3,968, and that interpolation would write
 above that anchor. Where that position is of class 3, the pilot keeps its
 coefficient in that symbol.
 
-Coefficients written during symbol ``n`` apply from symbol ``n + 1``. At the
+Coefficients written during symbol ``n`` apply from symbol ``n + 1``, apart
+from the pilot updates of a symbol cut short described below. At the
 window's last beat a lane has at most 128 writes left, those of its last gap
 and of the trailing edge gap. The gap store hands them out one a cycle, and
 each reaches the table 6 cycles later, so with no other traffic the last one
@@ -538,6 +548,49 @@ and host-loaded pilots 24 to 26 apart on each parity, a gap was read stale at
 0 idle cycles, with five gaps waiting. Keep at least 92 idle cycles before
 each symbol with host-loaded maps that dense. That spacing was checked on the
 first map only.
+
+A pilot's update ``W'`` is written at edge 12 after its beat, and at edge 13
+on lane 1 of two lanes (the odd subcarriers), which holds it one cycle longer.
+Call that edge ``L``. The coefficient is read at edge 1 and used by the
+equalizer at edge 3, and the stream never stalls, so a beat of the same entry
+``d`` cycles later (after a symbol cut short, in the next symbol that reaches
+the entry) cannot always equalize with ``W'``. It takes ``W'`` as far as its
+timing allows, so that no pilot update is lost. ``W`` is the coefficient
+before the update:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - Equalized with
+     - ``u`` formed with
+     - Step added to
+   * - ``L`` and more
+     - ``W'``, read from the table
+     - ``W'``
+     - ``W'``
+   * - ``L - 2`` and ``L - 1``
+     - ``W'``, served with the read
+     - ``W'``
+     - ``W'``
+   * - 4 to ``L - 3``
+     - ``W``
+     - ``W'``
+     - ``W'``
+   * - 1 to 3
+     - ``W``
+     - ``W``
+     - ``W'``
+
+The pilot's own update is then ``sat16(B_I + ((u_I + 2^(13+m)) >>> (14+m)))``
+(same for Q), with ``B`` the coefficient of the last column. ``z`` and the
+error power come from the coefficient of the second column. Where several
+updates of the entry are still on their way, the beat equalizes with the
+latest one at least ``L - 2`` cycles ahead, forms ``u`` with the latest one at
+least 4 cycles ahead and adds its step to the latest one. A write that lands
+on the edge of the later beat's read is forwarded, so the read never meets it
+in the macro. The same service covers an interpolation write that lands on the
+read's edge or the edge after.
 
 ``COEF_INIT`` writes ``COEF_INIT_VALUE`` to all 4,096 entries in 1,024 cycles.
 Pilot updates and interpolation writes that fall in that time are dropped.
@@ -657,7 +710,9 @@ before that subcarrier's word is read.
 The two ports of a macro never address one entry in one cycle, because the
 datasheet gives no outcome for it. The table port compares the addresses, and a
 host access that would meet the pipeline's access waits one slot. Host
-accesses never stall the stream.
+accesses never stall the stream. A pipeline read that would meet the
+pipeline's own write of the entry is skipped, and the write data is forwarded
+(see "Error power and sums" and "Channel estimator").
 
 The IHP macros sample address, data and byte mask up to about 1 ns after the
 clock edge, later than a core reset can clear a register. So no register that
