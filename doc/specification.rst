@@ -391,10 +391,10 @@ reaches them, which starts them from 0. The lane total of a symbol is the sum
 of ``P`` over its measured subcarriers (36 bits), and its count is the number
 of measured subcarriers.
 
-The old sum is read at edge 7 and the new sum written at edge 10. After a
-symbol cut short, the next symbol that reaches an entry (with one lane, the
-next one of the same parity) can read it 1 to 3 cycles after the cut symbol's
-beat, before that beat's sum has landed. The lane compares each beat's window
+After a symbol cut short, the next symbol that reaches an entry (with one
+lane, the next one of the same parity) can read it 1 to 3 cycles after the cut
+symbol's beat, before that beat's new sum has been written (see the lane
+pipeline). The lane compares each beat's window
 index with the three beats ahead of it, and the sum bank then adds the power
 to the new sum of the latest of them instead of the read data, whose read is
 skipped. Every delivered beat's power therefore counts, whatever the gap
@@ -551,8 +551,8 @@ first map only.
 
 A pilot's update ``W'`` is written at edge 12 after its beat, and at edge 13
 on lane 1 of two lanes (the odd subcarriers), which holds it one cycle longer.
-Call that edge ``L``. The coefficient is read at edge 1 and used by the
-equalizer at edge 3, and the stream never stalls, so a beat of the same entry
+Call that edge ``L``. The equalizer takes the coefficient at edge 3 and the
+stream never stalls, so a beat of the same entry
 ``d`` cycles later (after a symbol cut short, in the next symbol that reaches
 the entry) cannot always equalize with ``W'``. It takes ``W'`` as far as its
 timing allows, so that no pilot update is lost. ``W`` is the coefficient
