@@ -64,10 +64,10 @@
       "+test=workload",
       "+test=profiles",
       "+test=plc,late_lock",
-      "+test=upstream,upstream_pilots,upstream_gaps",
+      "+test=upstream,upstream_pilots,upstream_gaps,dense_pilots",
       "+test=window8k,short_gaps,held_gap",
       "+test=early,cut_first,empty_sum",
-      "+test=band,band_pilots,equal_gaps",
+      "+test=band,band_pilots,equal_gaps,cut_between",
       "+test=registers",
       "+test=apb",
       "+test=backpressure",

@@ -753,6 +753,69 @@ def case_equal_gaps():
     return case
 
 
+def case_dense_pilots():
+    case = CaseWriter("dense_pilots")
+    channel = Channel(seed=929, mer_db=35.0)
+
+    # Let the next symbol's pilots take every write cycle while the last gap still waits
+    # Every subcarrier below 3,968 is a host pilot, so each lane writes an update in every
+    # cycle of a symbol until its stream reaches the top gap of 128, which closes with
+    # the window's last beat. The next symbol reads that gap about 2,000 cycles after
+    # its first beat, whatever the idle time before it.
+    entries = new_map(4096, 8)
+    mark(entries, list(range(3968)) + [4095], HOST_PILOT)
+
+    case.comment("upstream, host-loaded pilots on every subcarrier below 3968 and at 4095")
+    case.write(REG_CONTROL, UPSTREAM | smooth(2))
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, entries, idle=120)
+
+    case.comment("measured symbols 120, 92, 64 and 0 idle cycles apart")
+    case.command(MEASURE_START)
+    beats = []
+    for idle in (120, 120, 92, 92, 64, 64, 0, 0):
+        beats += symbol_beats(*channel.symbol(entries), idle)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    return case
+
+
+def case_cut_between():
+    case = CaseWriter("cut_between")
+    channel = Channel(seed=933, mer_db=35.0)
+
+    # Read a symbol's gaps again after a symbol cut short between whole ones
+    # Host pilots 30 apart on each parity give gaps of 14 steps, and the even top gap of
+    # 128 closes with the window's last beat. With one lane the whole symbol after the cut
+    # serves the parity of the whole symbol before it, and the pilot updates of its dense
+    # grid leave the store little time for that top gap before the stream reaches it.
+    even_pilots = list(range(3966 % 30, 3967, 30)) + [4094]
+    odd_pilots = list(range(4095 % 30, 4096, 30))
+    entries = new_map(4096, 8)
+    mark(entries, even_pilots + odd_pilots, HOST_PILOT)
+
+    case.comment("upstream, host-loaded pilots 30 apart on each parity from 6 and 15, even top gap 128")
+    case.write(REG_CONTROL, UPSTREAM | smooth(1))
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, entries)
+
+    case.comment("measured symbols without idle cycles, the third cut after one beat, 4 idle cycles after it")
+    case.command(MEASURE_START)
+    beats = symbols(channel, entries, 2, 0)
+    beats += symbol_beats(*channel.symbol(entries), 0)[:1]
+    beats += symbol_beats(*channel.symbol(entries), 4)
+    beats += symbols(channel, entries, 1, 0)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    return case
+
+
 def case_window8k():
     case = CaseWriter("window8k")
     sp_offset = 77
@@ -1127,6 +1190,8 @@ CASES = {
     "short_gaps": case_short_gaps,
     "held_gap": case_held_gap,
     "equal_gaps": case_equal_gaps,
+    "dense_pilots": case_dense_pilots,
+    "cut_between": case_cut_between,
     "empty_sum": case_empty_sum,
 }
 
