@@ -12,7 +12,10 @@ module channel_estimator #(
   input  logic                   coef_init_active,
   output logic                   coef_write_valid,
   output logic [11:0]            coef_write_window_index,
-  output logic [31:0]            coef_write_data
+  output logic [31:0]            coef_write_data,
+  output logic                   coef_fill_valid,
+  output logic [11:0]            coef_fill_window_index,
+  output logic [31:0]            coef_fill_data
 );
 
   localparam int SLOTS = 8;
@@ -809,15 +812,18 @@ module channel_estimator #(
     end
   end
 
-  // Step the active gap while the write port is not blocked
-  // A pilot's own write always takes the port, so the interpolation pipeline
-  // holds for that cycle when it has a write ready. A continuous pilot has
+  // Step the active gap while its bank is free
+  // A pilot's own write always takes its bank, so the interpolation pipeline
+  // holds for that cycle when its write is ready for the same bank. The next
+  // cycle's pilot write, if any, is for the other bank. A continuous pilot has
   // already spent its entry's cycle on its own write, so the stepper passes
   // over its step without a cycle of its own. A slot counts the steps left to
   // write and a limit, which is the gap's step count until the first write and
   // then the bit of the step last written. The next step is the highest open
   // bit below the limit, which exists while steps are left.
   logic        interp_valid;
+  logic [11:0] interp_index;
+  logic        bank_taken;
   logic        advance;
   logic        issue;
   logic [6:0]  active_count;
@@ -871,7 +877,8 @@ module channel_estimator #(
     end
   end
 
-  assign advance        = ~(interp_valid & newton_valid);
+  assign bank_taken     = newton_valid & (newton_index[1:0] == interp_index[1:0]);
+  assign advance        = ~(interp_valid & bank_taken);
   assign issue          = advance & active_valid;
   assign active_count   = slot_remaining[active_slot];
   assign active_limit   = slot_limit[active_slot];
@@ -1112,7 +1119,6 @@ module channel_estimator #(
     end
   end
 
-  logic [11:0] interp_index;
   logic [31:0] interp_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1127,23 +1133,33 @@ module channel_estimator #(
     end
   end
 
-  // Drive the write port from registers
-  // The table port compares the write with a host access in the same cycle, and its grant
-  // drives the macro pins, so the write leaves the estimator from flops. Writes that meet a
-  // coefficient initialization are dropped. None of them is cleared by the asynchronous
-  // reset, because the macros sample their pins after the edge.
+  // Drive the write ports from registers
+  // The table port compares the writes with a host access in the same cycle, and its grant
+  // drives the macro pins, so the writes leave the estimator from flops. A pilot update and
+  // an interpolation write in the same cycle are always for different banks. Writes that
+  // meet a coefficient initialization are dropped. None of them is cleared by the
+  // asynchronous reset, because the macros sample their pins after the edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coef_write_valid <= 1'b0;
+      coef_fill_valid  <= 1'b0;
     end else begin
-      coef_write_valid <= (newton_valid | interp_valid) & ~coef_init_active;
+      coef_write_valid <= newton_valid & ~coef_init_active;
+      coef_fill_valid  <= interp_valid & advance & ~coef_init_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (newton_valid || interp_valid) begin
-      coef_write_window_index <= newton_valid ? newton_index : interp_index;
-      coef_write_data         <= newton_valid ? newton_data : interp_data;
+    if (newton_valid) begin
+      coef_write_window_index <= newton_index;
+      coef_write_data         <= newton_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (interp_valid) begin
+      coef_fill_window_index <= interp_index;
+      coef_fill_data         <= interp_data;
     end
   end
 

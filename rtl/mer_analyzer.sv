@@ -366,6 +366,9 @@ module mer_analyzer #(
   logic        coef_write_valid  [2];
   logic [11:0] coef_write_window_index [2];
   logic [31:0] coef_write_data   [2];
+  logic        coef_fill_valid   [2];
+  logic [11:0] coef_fill_window_index [2];
+  logic [31:0] coef_fill_data    [2];
   logic        sum_read_valid    [2];
   logic [11:0] sum_read_window_index [2];
   logic        sum_write_valid   [2];
@@ -380,6 +383,9 @@ module mer_analyzer #(
   logic        group_coef_write_valid  [2];
   logic [11:0] group_coef_write_window_index [2];
   logic [31:0] group_coef_write_data   [2];
+  logic        group_coef_fill_valid   [2];
+  logic [11:0] group_coef_fill_window_index [2];
+  logic [31:0] group_coef_fill_data    [2];
   logic        group_sum_read_valid    [2];
   logic [11:0] group_sum_read_window_index [2];
   logic        group_sum_write_valid   [2];
@@ -433,7 +439,10 @@ module mer_analyzer #(
       .coef_init_active        (coef_init_active),
       .coef_write_valid        (coef_write_valid[lane]),
       .coef_write_window_index (coef_write_window_index[lane]),
-      .coef_write_data         (coef_write_data[lane])
+      .coef_write_data         (coef_write_data[lane]),
+      .coef_fill_valid         (coef_fill_valid[lane]),
+      .coef_fill_window_index  (coef_fill_window_index[lane]),
+      .coef_fill_data          (coef_fill_data[lane])
     );
   end
 
@@ -451,6 +460,9 @@ module mer_analyzer #(
     assign coef_write_valid[1]       = 1'b0;
     assign coef_write_window_index[1] = '0;
     assign coef_write_data[1]        = '0;
+    assign coef_fill_valid[1]        = 1'b0;
+    assign coef_fill_window_index[1] = '0;
+    assign coef_fill_data[1]         = '0;
     assign sum_read_valid[1]         = 1'b0;
     assign sum_read_window_index[1]  = '0;
     assign sum_write_valid[1]        = 1'b0;
@@ -483,6 +495,9 @@ module mer_analyzer #(
       assign group_coef_write_valid[group]        = coef_write_valid[group];
       assign group_coef_write_window_index[group] = coef_write_window_index[group];
       assign group_coef_write_data[group]         = coef_write_data[group];
+      assign group_coef_fill_valid[group]         = coef_fill_valid[group];
+      assign group_coef_fill_window_index[group]  = coef_fill_window_index[group];
+      assign group_coef_fill_data[group]          = coef_fill_data[group];
       assign group_sum_read_valid[group]          = sum_read_valid[group];
       assign group_sum_read_window_index[group]   = sum_read_window_index[group];
       assign group_sum_write_valid[group]         = sum_write_valid[group];
@@ -495,6 +510,9 @@ module mer_analyzer #(
       assign group_coef_write_valid[group]        = coef_write_valid[0] & (coef_write_window_index[0][0] == group[0]);
       assign group_coef_write_window_index[group] = coef_write_window_index[0];
       assign group_coef_write_data[group]         = coef_write_data[0];
+      assign group_coef_fill_valid[group]         = coef_fill_valid[0] & (coef_fill_window_index[0][0] == group[0]);
+      assign group_coef_fill_window_index[group]  = coef_fill_window_index[0];
+      assign group_coef_fill_data[group]          = coef_fill_data[0];
       assign group_sum_read_valid[group]          = sum_read_valid[0] & (sum_read_window_index[0][0] == group[0]);
       assign group_sum_read_window_index[group]   = sum_read_window_index[0];
       assign group_sum_write_valid[group]         = sum_write_valid[0] & (sum_write_window_index[0][0] == group[0]);
@@ -520,6 +538,10 @@ module mer_analyzer #(
     .coef_write_bank     (group_coef_write_window_index[0][1]),
     .coef_write_address  (group_coef_write_window_index[0][11:2]),
     .coef_write_data     (group_coef_write_data[0]),
+    .coef_fill_valid     (group_coef_fill_valid[0]),
+    .coef_fill_bank      (group_coef_fill_window_index[0][1]),
+    .coef_fill_address   (group_coef_fill_window_index[0][11:2]),
+    .coef_fill_data      (group_coef_fill_data[0]),
     .coef_init_active    (coef_init_active),
     .coef_init_address   (coef_init_address),
     .coef_init_data      (coef_init_data),
@@ -553,6 +575,10 @@ module mer_analyzer #(
     .coef_write_bank     (group_coef_write_window_index[1][1]),
     .coef_write_address  (group_coef_write_window_index[1][11:2]),
     .coef_write_data     (group_coef_write_data[1]),
+    .coef_fill_valid     (group_coef_fill_valid[1]),
+    .coef_fill_bank      (group_coef_fill_window_index[1][1]),
+    .coef_fill_address   (group_coef_fill_window_index[1][11:2]),
+    .coef_fill_data      (group_coef_fill_data[1]),
     .coef_init_active    (coef_init_active),
     .coef_init_address   (coef_init_address),
     .coef_init_data      (coef_init_data),

@@ -14,6 +14,11 @@ module table_ports (
   input  logic [9:0]  coef_write_address,
   input  logic [31:0] coef_write_data,
 
+  input  logic        coef_fill_valid,
+  input  logic        coef_fill_bank,
+  input  logic [9:0]  coef_fill_address,
+  input  logic [31:0] coef_fill_data,
+
   input  logic        coef_init_active,
   input  logic [9:0]  coef_init_address,
   input  logic [31:0] coef_init_data,
@@ -40,6 +45,7 @@ module table_ports (
 );
 
   logic        coef_write_live;
+  logic        coef_fill_live;
   logic        host_active;
   logic        host_read_grant;
   logic        host_write_grant;
@@ -56,9 +62,12 @@ module table_ports (
   logic        write_port_busy;
   logic        read_port_same_entry;
   logic        write_port_same_entry;
+  logic        fill_port_busy;
+  logic        fill_port_same_entry;
 
   // Drop estimator writes during the initialization
   assign coef_write_live = coef_write_valid & ~coef_init_active;
+  assign coef_fill_live  = coef_fill_valid & ~coef_init_active;
 
   // Keep a copy of the initialization value beside the group
   // The value register sits in the register file across the die, and its bypass path runs on
@@ -126,12 +135,17 @@ module table_ports (
   assign read_port_same_entry  = read_port_busy & (pipe_read_address == host_address);
   assign write_port_same_entry = write_port_busy & (pipe_write_address == host_address);
 
+  // Compare the interpolation write with them as well
+  // It takes the host's slot on the bank that the pilot update leaves free.
+  assign fill_port_busy       = ~host_table & coef_fill_live & (coef_fill_bank == host_bank);
+  assign fill_port_same_entry = fill_port_busy & (coef_fill_address == host_address);
+
   // Grant the host a free slot
   // A host access that would meet the pipeline on one entry through the other port waits
   // as well, because the macro gives no outcome for two ports on one entry.
   assign host_active      = host_request & ~host_read_pending_q & ~host_done_q & ~(coef_init_active & ~host_table);
-  assign host_read_grant  = host_active & ~host_write & ~read_port_busy & ~write_port_same_entry;
-  assign host_write_grant = host_active & host_write & ~write_port_busy & ~read_port_same_entry;
+  assign host_read_grant  = host_active & ~host_write & ~read_port_busy & ~write_port_same_entry & ~fill_port_same_entry;
+  assign host_write_grant = host_active & host_write & ~write_port_busy & ~fill_port_busy & ~read_port_same_entry;
 
   // Drive the coefficient banks
   // Each write enable is held off by the reset, which is the only input that can move a
@@ -140,6 +154,7 @@ module table_ports (
   // decides only whether the write at those pins is made.
   logic [1:0]       coef_pipe_read;
   logic [1:0]       coef_pipe_write;
+  logic [1:0]       coef_pipe_fill;
   logic [1:0]       coef_bank_read_enable;
   logic [1:0][9:0]  coef_bank_read_address;
   logic [1:0]       coef_bank_write_enable;
@@ -163,15 +178,16 @@ module table_ports (
     assign host_here             = ~host_table & (host_bank == bank[0]);
     assign coef_pipe_read[bank]  = coef_read_valid & ~coef_read_meets_init & (coef_read_bank == bank[0]);
     assign coef_pipe_write[bank] = coef_write_live & (coef_write_bank == bank[0]);
+    assign coef_pipe_fill[bank]  = coef_fill_live & (coef_fill_bank == bank[0]);
 
     assign coef_bank_read_enable[bank]  = coef_pipe_read[bank] | (host_read_grant & host_here);
     assign coef_bank_read_address[bank] = coef_pipe_read[bank] ? coef_read_address : host_address;
 
     // Let the initialization take both banks
-    assign coef_bank_write_enable[bank]  = rst_n & (coef_init_active | coef_pipe_write[bank] | (host_write_grant & host_here));
-    assign coef_bank_write_address[bank] = coef_pipe_write[bank] ? coef_write_address : coef_side_address;
-    assign coef_bank_write_data[bank]    = coef_pipe_write[bank] ? coef_write_data : coef_side_data;
-    assign coef_bank_write_strobe[bank]  = (coef_init_active | coef_pipe_write[bank]) ? 4'hF : host_strobe;
+    assign coef_bank_write_enable[bank]  = rst_n & (coef_init_active | coef_pipe_write[bank] | coef_pipe_fill[bank] | (host_write_grant & host_here));
+    assign coef_bank_write_address[bank] = coef_pipe_write[bank] ? coef_write_address : coef_pipe_fill[bank] ? coef_fill_address : coef_side_address;
+    assign coef_bank_write_data[bank]    = coef_pipe_write[bank] ? coef_write_data : coef_pipe_fill[bank] ? coef_fill_data : coef_side_data;
+    assign coef_bank_write_strobe[bank]  = (coef_init_active | coef_pipe_write[bank] | coef_pipe_fill[bank]) ? 4'hF : host_strobe;
   end
 
   sram_2p_1024x32 u_coef_bank0 (
