@@ -821,8 +821,8 @@ module channel_estimator #(
   // write and a limit, which is the gap's step count until the first write and
   // then the bit of the step last written. The next step is the highest open
   // bit below the limit, which exists while steps are left.
-  logic        interp_valid;
-  logic [11:0] interp_index;
+  logic        slope_valid;
+  logic [11:0] slope_index;
   logic        bank_taken;
   logic        advance;
   logic        issue;
@@ -877,8 +877,8 @@ module channel_estimator #(
     end
   end
 
-  assign bank_taken     = newton_valid & (newton_index[1:0] == interp_index[1:0]);
-  assign advance        = ~(interp_valid & bank_taken);
+  assign bank_taken     = newton_valid & (newton_index[1:0] == slope_index[1:0]);
+  assign advance        = ~(slope_valid & bank_taken);
   assign issue          = advance & active_valid;
   assign active_count   = slot_remaining[active_slot];
   assign active_limit   = slot_limit[active_slot];
@@ -1065,8 +1065,6 @@ module channel_estimator #(
   end
 
   // Multiply the coefficient difference by the weight
-  logic               slope_valid;
-  logic [11:0]        slope_index;
   logic signed [33:0] slope_i;
   logic signed [33:0] slope_q;
   logic [31:0]        slope_w_start;
@@ -1119,20 +1117,6 @@ module channel_estimator #(
     end
   end
 
-  logic [31:0] interp_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      interp_valid <= 1'b0;
-      interp_index <= '0;
-      interp_data  <= '0;
-    end else if (advance) begin
-      interp_valid <= slope_valid;
-      interp_index <= slope_index;
-      interp_data  <= {interp_q, interp_i};
-    end
-  end
-
   // Drive the write ports from registers
   // The table port compares the writes with a host access in the same cycle, and its grant
   // drives the macro pins, so the writes leave the estimator from flops. A pilot update and
@@ -1145,7 +1129,7 @@ module channel_estimator #(
       coef_fill_valid  <= 1'b0;
     end else begin
       coef_write_valid <= newton_valid & ~coef_init_active;
-      coef_fill_valid  <= interp_valid & advance & ~coef_init_active;
+      coef_fill_valid  <= slope_valid & advance & ~coef_init_active;
     end
   end
 
@@ -1157,9 +1141,9 @@ module channel_estimator #(
   end
 
   always_ff @(posedge clk) begin
-    if (interp_valid) begin
-      coef_fill_window_index <= interp_index;
-      coef_fill_data         <= interp_data;
+    if (slope_valid && advance) begin
+      coef_fill_window_index <= slope_index;
+      coef_fill_data         <= {interp_q, interp_i};
     end
   end
 
