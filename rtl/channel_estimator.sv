@@ -470,14 +470,18 @@ module channel_estimator #(
   end
 
   // Count the windows modulo 2
-  // A gap takes the count of the window it belongs to, so that the gaps of the window
-  // before can be served ahead of those of a window that starts early.
+  // A gap takes the count of the window it belongs to. In the store it is marked as a gap
+  // of an earlier window when it joins after its window or when a window starts, so that
+  // it stays ahead of the gaps of every later window, also after a symbol cut short.
+  logic window_start;
   logic window_symbol;
+
+  assign window_start = stage10_valid & stage10_window_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_symbol <= 1'b0;
-    end else if (stage10_valid && stage10_window_first) begin
+    end else if (window_start) begin
       window_symbol <= ~window_symbol;
     end
   end
@@ -710,7 +714,7 @@ module channel_estimator #(
   logic [63:0] slot_mask        [SLOTS];
   logic [6:0]  slot_limit       [SLOTS];
   logic [2:0]  slot_age         [SLOTS];
-  logic        slot_symbol      [SLOTS];
+  logic        slot_earlier     [SLOTS];
   logic        slot_behind      [SLOTS];
   logic [3:0]  slot_count;
 
@@ -749,7 +753,7 @@ module channel_estimator #(
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       candidate[slot]   = slot_valid[slot] & ~(active_valid & (active_slot == 3'(slot)));
-      slot_behind[slot] = ~crowded & (slot_symbol[slot] == window_symbol);
+      slot_behind[slot] = ~crowded & ~slot_earlier[slot];
     end
 
     for (int pair = 0; pair < 4; pair++) begin
@@ -940,7 +944,7 @@ module channel_estimator #(
         slot_mask[slot]        <= '0;
         slot_limit[slot]       <= '0;
         slot_age[slot]         <= '0;
-        slot_symbol[slot]      <= 1'b0;
+        slot_earlier[slot]     <= 1'b0;
       end
       slot_count <= '0;
     end else begin
@@ -960,6 +964,13 @@ module channel_estimator #(
         end
       end
 
+      // Mark the waiting gaps as earlier when a window starts
+      if (window_start) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          slot_earlier[slot] <= 1'b1;
+        end
+      end
+
       if (arrival) begin
         slot_valid[free_slot]       <= 1'b1;
         slot_remaining[free_slot]   <= new_count;
@@ -974,7 +985,7 @@ module channel_estimator #(
         slot_sweep_phase[free_slot] <= new_sweep_phase;
         slot_mask[free_slot]        <= new_mask;
         slot_age[free_slot]         <= 3'(slot_count - 4'(active_done));
-        slot_symbol[free_slot]      <= new_symbol;
+        slot_earlier[free_slot]     <= (new_symbol != window_symbol) | window_start;
       end
     end
   end
