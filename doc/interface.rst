@@ -379,7 +379,9 @@ transfer is complete when ``apb_pready`` is 1 in its access phase. A
 register transfer takes at most 12 ``apb_clk`` cycles. A table transfer takes
 at most 12 cycles more than a register transfer. A coefficient transfer also
 waits for a running ``COEF_INIT`` to end, and map and sum transfers keep this
-bound during it.
+bound during it. A coefficient write can also wait while the estimator writes
+interpolated coefficients beside pilot updates, for at most about 270
+``core_clk`` cycles.
 
 The core side registers a register's value at the edge where it starts the
 transfer and answers one ``core_clk`` cycle later, so a register read returns

@@ -475,24 +475,28 @@ interpolation never overwrites a smoothed value. In the upstream mode the
 subcarriers below the first anchor or above the last anchor of a symbol keep
 their coefficient. Anchors more than 128 apart are not interpolated between.
 
-Each lane writes at most one coefficient a cycle. A pilot's own update takes
-the write port in the cycle it is formed, and interpolation uses the other
-cycles. A gap between two anchors waits in the lane's gap store from its
-closing anchor on and is then written from the top down, one subcarrier of the
-lane's parity a cycle. The subcarriers that the sweep rule leaves alone take
-their cycle without a write. A continuous pilot takes no cycle of the gap,
-because its own update has used one. Every subcarrier therefore costs its lane
-at most one cycle, and the interpolation keeps pace with the stream. The
-exception is a host-loaded pilot inside a gap of the downstream sweep, which
-can take a second cycle for its step.
+Each lane writes its coefficients on two paths, one for pilot updates and one
+for interpolation. A pilot's own update is written in the cycle it is formed.
+An interpolated coefficient is written in any cycle in which no pilot update
+goes to the same bank (``{r[0], r[1]}``), and otherwise in the next cycle,
+because the pilot update after it, if any, goes to the other bank. A gap
+between two anchors waits in the lane's gap store from its closing anchor on
+and is then written from the top down, one subcarrier of the lane's parity a
+cycle. The subcarriers that the sweep rule leaves alone take their cycle
+without a write. A pilot costs the gap store at most the cycle of a hold, and a
+continuous pilot takes no cycle of the gap, because its own update has written
+it. Every subcarrier therefore costs the gap store at most one cycle, and the
+interpolation keeps pace with the stream. The exception is a host-loaded pilot
+inside a gap of the downstream sweep, which can take a second cycle for its
+step.
 
 The gaps are served in this order:
 
-#. gaps of the window before, while fewer than four gaps wait
+#. gaps of an earlier window, while fewer than four gaps wait
 #. the gap with the fewest writes left
 #. the gap that closed first
 
-The gap being written keeps the port until it is done or a gap ahead of it in
+The gap being written stays active until it is done or a gap ahead of it in
 this order arrives. The store holds eight gaps. A gap that finds all eight
 places taken is not interpolated and its subcarriers keep their coefficients,
 so host-loaded pilots must not open more than eight gaps at once. Pilots on a
@@ -515,29 +519,23 @@ coefficient in that symbol.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``. At the
 window's last beat a lane has at most 128 writes left, those of its last gap
-and of the trailing edge gap. The gap store hands them out one a cycle, and
-each reaches the table 6 cycles later, so with no other traffic the last one
-lands about 140 cycles after the beat. Each of these delays the remaining
-writes by one cycle:
+and of the trailing edge gap. The gap store hands them out one a cycle, ahead
+of the next symbol's gaps, and each reaches the table 5 cycles later. A pilot
+update of the next symbol delays a write by one cycle only when both go to the
+same bank, and never in two cycles in a row. The last write of a whole symbol
+therefore lands within about 270 cycles of its last beat, whatever pilots the
+next symbol carries, and within about 140 cycles when no pilot update meets
+the writes. Each of these adds one cycle:
 
 * a host-loaded pilot inside a gap of the symbol's downstream sweep
-* a pilot update of the next symbol in that time
 * a step of a gap of the next symbol served ahead of them while four or more
   gaps wait, which needs many short gaps at the start of an upstream symbol
-  that follows within 160 cycles
 
-Every write of a symbol is therefore complete 160 cycles after the last beat
-when the next symbol leaves the port that free, and the writes left at the last
-beat belong to the gaps that closed last, so they normally land long before
-the next symbol reads those entries. A next symbol whose pilots update in
-nearly every cycle holds them back until its stream passes its pilots. With
-host-loaded pilots on every subcarrier below the last gap and two lanes, the
-last gap of one symbol was still unwritten when the next symbol read it at 64
-idle cycles between the symbols, and was written in time at 92. With one lane
-and host-loaded pilots 24 to 26 apart on each parity, a gap was read stale at
-0 idle cycles, with five gaps waiting. Keep at least 92 idle cycles before
-each symbol with host-loaded maps that dense. That spacing was checked on the
-first map only.
+A whole symbol reads entry ``r`` at least ``r / 2`` cycles after its first
+beat, so the writes left at the last beat reach every entry from 540 up before
+the next symbol reads it, at any symbol spacing. Where the top gap closes at the
+last beat, they are that gap's writes, above 3,840. The bound assumes that the
+next symbol is whole.
 
 ``COEF_INIT`` writes ``COEF_INIT_VALUE`` to all 4,096 entries in 1,024 cycles.
 Pilot updates and interpolation writes that fall in that time are dropped.
@@ -645,8 +643,10 @@ The bank of window index ``r`` is ``{r[0], r[1]}`` and its address ``r[11:2]``
 for both lane counts. Group ``g = r[0]`` holds banks ``{g, 0}`` and
 ``{g, 1}`` of both tables. With two lanes, lane ``g`` owns group ``g``, and
 each of its macros is read every other cycle on port A and written every other
-cycle on port B, which leaves a free slot on each port for the host. With one
-lane, the lane uses the group of the parity it serves in that symbol.
+cycle on port B, which leaves a free slot on each port for the host. While the
+estimator writes an interpolated coefficient beside a pilot update, it also
+takes the host's slot on port B of the other bank. With one lane, the lane uses
+the group of the parity it serves in that symbol.
 
 The map word of subcarrier ``k`` is at address ``k[12:3]`` and byte ``k[2:0]``.
 It is read once every four beats, with the beat whose ``k[2:1]`` is 0, and the
@@ -773,9 +773,10 @@ covers the loop.
 
 **Table slots.** With two lanes each macro is read on port A at every other
 edge and written on port B at every other edge, so each port has a free slot
-at every other edge for the host. With one lane the lane touches only one
-group a symbol, so the other group's macros are free for the host for the
-whole symbol.
+at every other edge for the host. Port B loses that slot while interpolation
+writes beside pilot updates, for at most about 270 cycles at a time. With one
+lane the lane touches only one group a symbol, so the other group's macros are
+free for the host for the whole symbol.
 
 **SRAM read path.** At the slow corner the SRAMs give read data 7.41 to 7.71 ns
 after the clock, about 8.10 ns with the 5% derate. With 0.3 ns of uncertainty
