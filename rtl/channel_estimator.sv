@@ -13,7 +13,10 @@ module channel_estimator #(
   output logic                   coef_write_valid,
   output logic [11:0]            coef_write_window_index,
   output logic [31:0]            coef_write_data,
-  output mer_pkg::coef_update_t  pending_update [3]
+  output mer_pkg::coef_update_t  pending_update [3],
+  output logic                   coef_fill_valid,
+  output logic [11:0]            coef_fill_window_index,
+  output logic [31:0]            coef_fill_data
 );
 
   localparam int SLOTS = 8;
@@ -494,14 +497,18 @@ module channel_estimator #(
   end
 
   // Count the windows modulo 2
-  // A gap takes the count of the window it belongs to, so that the gaps of the window
-  // before can be served ahead of those of a window that starts early.
+  // A gap takes the count of the window it belongs to. In the store it is marked as a gap
+  // of an earlier window when it joins after its window or when a window starts, so that
+  // it stays ahead of the gaps of every later window, also after a symbol cut short.
+  logic window_start;
   logic window_symbol;
+
+  assign window_start = stage10_valid & stage10_window_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_symbol <= 1'b0;
-    end else if (stage10_valid && stage10_window_first) begin
+    end else if (window_start) begin
       window_symbol <= ~window_symbol;
     end
   end
@@ -759,7 +766,7 @@ module channel_estimator #(
   logic [63:0] slot_mask        [SLOTS];
   logic [6:0]  slot_limit       [SLOTS];
   logic [2:0]  slot_age         [SLOTS];
-  logic        slot_symbol      [SLOTS];
+  logic        slot_earlier     [SLOTS];
   logic        slot_behind      [SLOTS];
   logic [3:0]  slot_count;
 
@@ -798,7 +805,7 @@ module channel_estimator #(
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       candidate[slot]   = slot_valid[slot] & ~(active_valid & (active_slot == 3'(slot)));
-      slot_behind[slot] = ~crowded & (slot_symbol[slot] == window_symbol);
+      slot_behind[slot] = ~crowded & ~slot_earlier[slot];
     end
 
     for (int pair = 0; pair < 4; pair++) begin
@@ -861,15 +868,18 @@ module channel_estimator #(
     end
   end
 
-  // Step the active gap while the write port is not blocked
-  // A pilot's own write always takes the port, so the interpolation pipeline
-  // holds for that cycle when it has a write ready. A continuous pilot has
+  // Step the active gap while its bank is free
+  // A pilot's own write always takes its bank, so the interpolation pipeline
+  // holds for that cycle when its write is ready for the same bank. The next
+  // cycle's pilot write, if any, is for the other bank. A continuous pilot has
   // already spent its entry's cycle on its own write, so the stepper passes
   // over its step without a cycle of its own. A slot counts the steps left to
   // write and a limit, which is the gap's step count until the first write and
   // then the bit of the step last written. The next step is the highest open
   // bit below the limit, which exists while steps are left.
-  logic        interp_valid;
+  logic        slope_valid;
+  logic [11:0] slope_index;
+  logic        bank_taken;
   logic        advance;
   logic        issue;
   logic [6:0]  active_count;
@@ -923,7 +933,8 @@ module channel_estimator #(
     end
   end
 
-  assign advance        = ~(interp_valid & newton_valid);
+  assign bank_taken     = newton_valid & (newton_index[1:0] == slope_index[1:0]);
+  assign advance        = ~(slope_valid & bank_taken);
   assign issue          = advance & active_valid;
   assign active_count   = slot_remaining[active_slot];
   assign active_limit   = slot_limit[active_slot];
@@ -985,7 +996,7 @@ module channel_estimator #(
         slot_mask[slot]        <= '0;
         slot_limit[slot]       <= '0;
         slot_age[slot]         <= '0;
-        slot_symbol[slot]      <= 1'b0;
+        slot_earlier[slot]     <= 1'b0;
       end
       slot_count <= '0;
     end else begin
@@ -1005,6 +1016,13 @@ module channel_estimator #(
         end
       end
 
+      // Mark the waiting gaps as earlier when a window starts
+      if (window_start) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          slot_earlier[slot] <= 1'b1;
+        end
+      end
+
       if (arrival) begin
         slot_valid[free_slot]       <= 1'b1;
         slot_remaining[free_slot]   <= new_count;
@@ -1019,7 +1037,7 @@ module channel_estimator #(
         slot_sweep_phase[free_slot] <= new_sweep_phase;
         slot_mask[free_slot]        <= new_mask;
         slot_age[free_slot]         <= 3'(slot_count - 4'(active_done));
-        slot_symbol[free_slot]      <= new_symbol;
+        slot_earlier[free_slot]     <= (new_symbol != window_symbol) | window_start;
       end
     end
   end
@@ -1110,8 +1128,6 @@ module channel_estimator #(
   end
 
   // Multiply the coefficient difference by the weight
-  logic               slope_valid;
-  logic [11:0]        slope_index;
   logic signed [33:0] slope_i;
   logic signed [33:0] slope_q;
   logic [31:0]        slope_w_start;
@@ -1164,38 +1180,33 @@ module channel_estimator #(
     end
   end
 
-  logic [11:0] interp_index;
-  logic [31:0] interp_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      interp_valid <= 1'b0;
-      interp_index <= '0;
-      interp_data  <= '0;
-    end else if (advance) begin
-      interp_valid <= slope_valid;
-      interp_index <= slope_index;
-      interp_data  <= {interp_q, interp_i};
-    end
-  end
-
-  // Drive the write port from registers
-  // The table port compares the write with a host access in the same cycle, and its grant
-  // drives the macro pins, so the write leaves the estimator from flops. Writes that meet a
-  // coefficient initialization are dropped. None of them is cleared by the asynchronous
-  // reset, because the macros sample their pins after the edge.
+  // Drive the write ports from registers
+  // The table port compares the writes with a host access in the same cycle, and its grant
+  // drives the macro pins, so the writes leave the estimator from flops. A pilot update and
+  // an interpolation write in the same cycle are always for different banks. Writes that
+  // meet a coefficient initialization are dropped. None of them is cleared by the
+  // asynchronous reset, because the macros sample their pins after the edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coef_write_valid <= 1'b0;
+      coef_fill_valid  <= 1'b0;
     end else begin
-      coef_write_valid <= (newton_valid | interp_valid) & ~coef_init_active;
+      coef_write_valid <= newton_valid & ~coef_init_active;
+      coef_fill_valid  <= slope_valid & advance & ~coef_init_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (newton_valid || interp_valid) begin
-      coef_write_window_index <= newton_valid ? newton_index : interp_index;
-      coef_write_data         <= newton_valid ? newton_data : interp_data;
+    if (newton_valid) begin
+      coef_write_window_index <= newton_index;
+      coef_write_data         <= newton_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slope_valid && advance) begin
+      coef_fill_window_index <= slope_index;
+      coef_fill_data         <= {interp_q, interp_i};
     end
   end
 

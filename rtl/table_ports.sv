@@ -14,6 +14,11 @@ module table_ports (
   input  logic [9:0]  coef_write_address,
   input  logic [31:0] coef_write_data,
 
+  input  logic        coef_fill_valid,
+  input  logic        coef_fill_bank,
+  input  logic [9:0]  coef_fill_address,
+  input  logic [31:0] coef_fill_data,
+
   input  logic        coef_init_active,
   input  logic [9:0]  coef_init_address,
   input  logic [31:0] coef_init_data,
@@ -41,6 +46,7 @@ module table_ports (
 );
 
   logic        coef_write_live;
+  logic        coef_fill_live;
   logic        host_active;
   logic        host_read_grant;
   logic        host_write_grant;
@@ -57,9 +63,12 @@ module table_ports (
   logic        write_port_busy;
   logic        read_port_same_entry;
   logic        write_port_same_entry;
+  logic        fill_port_busy;
+  logic        fill_port_same_entry;
 
   // Drop estimator writes during the initialization
   assign coef_write_live = coef_write_valid & ~coef_init_active;
+  assign coef_fill_live  = coef_fill_valid & ~coef_init_active;
 
   // Keep a copy of the initialization value beside the group
   // The value register sits in the register file across the die, and its bypass path runs on
@@ -81,8 +90,13 @@ module table_ports (
   // Answer a read that meets or just misses an estimator write of its entry with the write data
   // A write on the read's edge would put both ports on one entry, so that read is kept off the
   // macro. A write on the edge after the read lands too late for the data, so the read is
-  // served from the write as well.
+  // served from the write as well. Pilot updates and interpolation never write one bank in the
+  // same cycle, so at most one of them matches.
+  logic        coef_read_meets_update;
+  logic        coef_read_meets_fill;
   logic        coef_read_meets_write;
+  logic        coef_read_misses_update;
+  logic        coef_read_misses_fill;
   logic        coef_read_misses_write;
   logic        coef_read_valid_q1;
   logic [9:0]  coef_read_address_q1;
@@ -90,8 +104,11 @@ module table_ports (
   logic [31:0] coef_met_data_q1;
   logic [31:0] coef_bypass_value;
 
-  assign coef_read_meets_write  = coef_read_valid & coef_write_live & (coef_read_bank == coef_write_bank) &
+  assign coef_read_meets_update = coef_read_valid & coef_write_live & (coef_read_bank == coef_write_bank) &
                                   (coef_read_address == coef_write_address);
+  assign coef_read_meets_fill   = coef_read_valid & coef_fill_live & (coef_read_bank == coef_fill_bank) &
+                                  (coef_read_address == coef_fill_address);
+  assign coef_read_meets_write  = coef_read_meets_update | coef_read_meets_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,15 +122,19 @@ module table_ports (
 
   always_ff @(posedge clk) begin
     coef_read_address_q1 <= coef_read_address;
-    if (coef_read_meets_write) begin
+    if (coef_read_meets_update) begin
       coef_met_data_q1 <= coef_write_data;
+    end else if (coef_read_meets_fill) begin
+      coef_met_data_q1 <= coef_fill_data;
     end
   end
 
   // Load the bypass value for the read data register's cycle
   always_ff @(posedge clk) begin
-    if (coef_read_misses_write) begin
+    if (coef_read_misses_update) begin
       coef_bypass_value <= coef_write_data;
+    end else if (coef_read_misses_fill) begin
+      coef_bypass_value <= coef_fill_data;
     end else if (coef_read_met_q1) begin
       coef_bypass_value <= coef_met_data_q1;
     end else begin
@@ -185,12 +206,17 @@ module table_ports (
   assign read_port_same_entry  = read_port_busy & (pipe_read_address == host_address);
   assign write_port_same_entry = write_port_busy & (pipe_write_address == host_address);
 
+  // Compare the interpolation write with them as well
+  // It takes the host's slot on the bank that the pilot update leaves free.
+  assign fill_port_busy       = ~host_table & coef_fill_live & (coef_fill_bank == host_bank);
+  assign fill_port_same_entry = fill_port_busy & (coef_fill_address == host_address);
+
   // Grant the host a free slot
   // A host access that would meet the pipeline on one entry through the other port waits
   // as well, because the macro gives no outcome for two ports on one entry.
   assign host_active      = host_request & ~host_read_pending_q & ~host_done_q & ~(coef_init_active & ~host_table);
-  assign host_read_grant  = host_active & ~host_write & ~read_port_busy & ~write_port_same_entry;
-  assign host_write_grant = host_active & host_write & ~write_port_busy & ~read_port_same_entry;
+  assign host_read_grant  = host_active & ~host_write & ~read_port_busy & ~write_port_same_entry & ~fill_port_same_entry;
+  assign host_write_grant = host_active & host_write & ~write_port_busy & ~fill_port_busy & ~read_port_same_entry;
 
   // Drive the coefficient banks
   // Each write enable is held off by the reset, which is the only input that can move a
@@ -199,6 +225,7 @@ module table_ports (
   // decides only whether the write at those pins is made.
   logic [1:0]       coef_pipe_read;
   logic [1:0]       coef_pipe_write;
+  logic [1:0]       coef_pipe_fill;
   logic [1:0]       coef_bank_read_enable;
   logic [1:0][9:0]  coef_bank_read_address;
   logic [1:0]       coef_bank_write_enable;
@@ -222,15 +249,16 @@ module table_ports (
     assign host_here             = ~host_table & (host_bank == bank[0]);
     assign coef_pipe_read[bank]  = coef_read_valid & ~coef_read_meets_init & ~coef_read_meets_write & (coef_read_bank == bank[0]);
     assign coef_pipe_write[bank] = coef_write_live & (coef_write_bank == bank[0]);
+    assign coef_pipe_fill[bank]  = coef_fill_live & (coef_fill_bank == bank[0]);
 
     assign coef_bank_read_enable[bank]  = coef_pipe_read[bank] | (host_read_grant & host_here);
     assign coef_bank_read_address[bank] = coef_pipe_read[bank] ? coef_read_address : host_address;
 
     // Let the initialization take both banks
-    assign coef_bank_write_enable[bank]  = rst_n & (coef_init_active | coef_pipe_write[bank] | (host_write_grant & host_here));
-    assign coef_bank_write_address[bank] = coef_pipe_write[bank] ? coef_write_address : coef_side_address;
-    assign coef_bank_write_data[bank]    = coef_pipe_write[bank] ? coef_write_data : coef_side_data;
-    assign coef_bank_write_strobe[bank]  = (coef_init_active | coef_pipe_write[bank]) ? 4'hF : host_strobe;
+    assign coef_bank_write_enable[bank]  = rst_n & (coef_init_active | coef_pipe_write[bank] | coef_pipe_fill[bank] | (host_write_grant & host_here));
+    assign coef_bank_write_address[bank] = coef_pipe_write[bank] ? coef_write_address : coef_pipe_fill[bank] ? coef_fill_address : coef_side_address;
+    assign coef_bank_write_data[bank]    = coef_pipe_write[bank] ? coef_write_data : coef_pipe_fill[bank] ? coef_fill_data : coef_side_data;
+    assign coef_bank_write_strobe[bank]  = (coef_init_active | coef_pipe_write[bank] | coef_pipe_fill[bank]) ? 4'hF : host_strobe;
   end
 
   sram_2p_1024x32 u_coef_bank0 (
@@ -323,8 +351,11 @@ module table_ports (
     end
   end
 
-  assign coef_read_misses_write = coef_read_valid_q1 & coef_write_live & (coef_read_bank_q1 == coef_write_bank) &
-                                  (coef_read_address_q1 == coef_write_address);
+  assign coef_read_misses_update = coef_read_valid_q1 & coef_write_live & (coef_read_bank_q1 == coef_write_bank) &
+                                   (coef_read_address_q1 == coef_write_address);
+  assign coef_read_misses_fill   = coef_read_valid_q1 & coef_fill_live & (coef_read_bank_q1 == coef_fill_bank) &
+                                   (coef_read_address_q1 == coef_fill_address);
+  assign coef_read_misses_write  = coef_read_misses_update | coef_read_misses_fill;
 
   assign coef_read_data = coef_read_bypass_q2 ? coef_bypass_value : coef_bank_read_data[coef_read_bank_q2];
 
