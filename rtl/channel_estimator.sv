@@ -730,8 +730,6 @@ module channel_estimator #(
   // Follow each pilot update until it lands in the table
   // Element 0 is the update in the step register and element n the one n cycles older. The
   // odd lane of two holds its update one cycle longer before the write port.
-  logic coef_write_newton;
-
   assign step_base_hit = newton_request & (stage10_index == stage9_index);
 
   assign pending_update[0].valid        = newton_request;
@@ -742,11 +740,11 @@ module channel_estimator #(
     assign pending_update[1].valid        = newton_valid;
     assign pending_update[1].window_index = newton_index;
     assign pending_update[1].w            = newton_data;
-    assign pending_update[2].valid        = coef_write_valid & coef_write_newton;
+    assign pending_update[2].valid        = coef_write_valid;
     assign pending_update[2].window_index = coef_write_window_index;
     assign pending_update[2].w            = coef_write_data;
   end else begin : gen_pending_early
-    assign pending_update[1].valid        = coef_write_valid & coef_write_newton;
+    assign pending_update[1].valid        = coef_write_valid;
     assign pending_update[1].window_index = coef_write_window_index;
     assign pending_update[1].w            = coef_write_data;
     assign pending_update[2]              = '0;
@@ -1207,15 +1205,6 @@ module channel_estimator #(
     if (slope_valid && advance) begin
       coef_fill_window_index <= slope_index;
       coef_fill_data         <= {interp_q, interp_i};
-    end
-  end
-
-  // Mark a write port load that carries a pilot update
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_write_newton <= 1'b0;
-    end else if (newton_valid || interp_valid) begin
-      coef_write_newton <= newton_valid;
     end
   end
 
