@@ -159,7 +159,8 @@ interleave.
    * - 52:40
      - count of measured subcarriers
    * - 53
-     - stale: the symbol kept an older phase
+     - stale: no phase measured by the symbol before it was applied (it kept an
+       older phase, or took phase 0 at a mode change or after reset)
    * - 54
      - window (``CONTROL.WINDOW``)
    * - 55
@@ -481,7 +482,8 @@ Requests that meet
    * - A symbol that starts less than 65 cycles after the previous symbol's
        last beat, or after a symbol cut short (one that a symbol start ended
        before its last beat)
-     - It keeps the older phase and its summary sets the stale flag.
+     - In the previous symbol's mode, it keeps the older phase and its summary
+       sets the stale flag (in the other mode, see the next row).
    * - A symbol whose ``CONTROL.UPSTREAM`` differs from the previous symbol's
      - It is derotated by phase 0 (``C = 16384``, ``S = 0``), whatever its
        gap, and its summary sets the stale flag (see "CPE tracker" in the

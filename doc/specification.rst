@@ -530,22 +530,31 @@ Coefficients written during symbol ``n`` apply from symbol ``n + 1``, apart
 from the pilot updates of a symbol cut short described below. At the
 window's last beat a lane has at most 128 writes left, those of its last gap
 and of the trailing edge gap. The gap store hands them out one a cycle, ahead
-of the next symbol's gaps, and each reaches the table 5 cycles later. A pilot
-update of the next symbol delays a write by one cycle only when both go to the
-same bank, and never in two cycles in a row. The last write of a whole symbol
-therefore lands within about 270 cycles of its last beat, whatever pilots the
-next symbol carries, and within about 140 cycles when no pilot update meets
-the writes. Each of these adds one cycle:
-
-* a host-loaded pilot inside a gap of the symbol's downstream sweep
-* a step of a gap of the next symbol served ahead of them while four or more
-  gaps wait, which needs many short gaps at the start of an upstream symbol
+of the next symbol's gaps while fewer than four gaps wait, and each reaches the
+table 5 cycles later. A pilot update of the next symbol delays a write by one
+cycle only when both go to the same bank, and within one symbol never in two
+cycles in a row. A host-loaded pilot inside a gap of the symbol's downstream
+sweep adds one cycle. The last write of a whole symbol therefore lands within
+about 270 cycles of its last beat, and within about 140 cycles when no pilot
+update meets the writes, as long as the next symbol keeps fewer than four of
+its own gaps waiting.
 
 A whole symbol reads entry ``r`` at least ``r / 2`` cycles after its first
-beat, so the writes left at the last beat reach every entry from 540 up before
-the next symbol reads it, at any symbol spacing. Where the top gap closes at the
-last beat, they are that gap's writes, above 3,840. The bound assumes that the
-next symbol is whole.
+beat, so under that condition the writes left at the last beat reach every
+entry from 540 up before the next symbol reads it, at any symbol spacing.
+Where the top gap closes at the last beat, they are that gap's writes, above
+3,840. The bound assumes that the next symbol is whole.
+
+Only host-loaded pilots can break the condition: an upstream map whose pilots
+stand on every subcarrier of one parity opens a one-step gap on the other
+parity at every beat, so four gaps wait from the next symbol's fourth beat on,
+and the gap with the fewest writes left goes first. The earlier symbol's
+remaining writes then wait until the next symbol's stream has passed them, and
+the next symbol reads those entries before they are written. A last gap of 64
+steps is handed out within about 80 cycles of the last beat (12 for the closing
+pilot's update, 64 steps, and any holds), so with the 92 idle cycles of the
+shortest 4K symbol period (see Budgets) it is written before the next symbol
+starts. The stale read needs a shorter spacing.
 
 A pilot's update ``W'`` is written at edge 12 after its beat, and at edge 13
 on lane 1 of two lanes (the odd subcarriers), which holds it one cycle longer.
@@ -622,8 +631,9 @@ second 16-step CORDIC its cosine and sine. With ``A_i = round(atan(2^-i) *
 The phase is ready within 48 cycles of the window's last beat. The derotator
 applies it to the next symbol if the previous symbol measured a phase and the
 next symbol's first beat is accepted at least 65 cycles after the previous
-symbol's last beat (at least 64 idle cycles). Otherwise the symbol keeps the
-phase applied before and its summary sets the stale flag. The first symbol
+symbol's last beat (at least 64 idle cycles). Otherwise a symbol in the same
+mode as the one before it keeps the phase applied before, and its summary sets
+the stale flag. The first symbol
 after reset is derotated by phase 0 with ``C = 16384`` and ``S = 0`` (the
 CORDIC gives 16383 and 4 for phase 0) and is marked stale.
 
@@ -647,7 +657,7 @@ A sum ``T`` of 0 is handled by the mode of the symbol whose sum it is
   phase through their own Newton steps, which include ``e_Q``.
 * In the downstream mode the symbol measures no phase, and ``PHASE[15:0]``
   keeps the phase measured before. The next symbol therefore keeps the phase
-  applied before and is marked stale.
+  applied before, or takes phase 0 if its mode differs, and is marked stale.
 
 With one lane the downstream case arises in a symbol whose parity has no
 continuous pilot in the window apart from that symbol's scattered pilots. Phase

@@ -868,8 +868,8 @@ module channel_estimator #(
 
   // Step the active gap while its bank is free
   // A pilot's own write always takes its bank, so the interpolation pipeline
-  // holds for that cycle when its write is ready for the same bank. The next
-  // cycle's pilot write, if any, is for the other bank. A continuous pilot has
+  // holds for that cycle when its write is ready for the same bank. Within one
+  // symbol the next cycle's pilot write is for the other bank. A continuous pilot has
   // already spent its entry's cycle on its own write, so the stepper passes
   // over its step without a cycle of its own. A slot counts the steps left to
   // write and a limit, which is the gap's step count until the first write and
