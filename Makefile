@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/mer_analyzer.toml
 export TMPDIR := /tmp
 
-.PHONY: ci help bench bench-sky130 lanes2 reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
+.PHONY: ci help bench bench-sky130 lanes2 bench-misses reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
         own-checks macro-pins macro-pins-fault four-state four-state-fault scan-shift scan-fault compare-netlists compare-fault check-spares spare-fault \
         sram-clock-lead power-sources views pin-table pin-table-fault pictures clean
 
@@ -14,6 +14,7 @@ help:
 	@echo "make model-check    model self-checks and the echo study"
 	@echo "make bench          every bench run on the RTL (Verilator)"
 	@echo "make lanes2         LANES=2 build against the model's two-lane results"
+	@echo "make bench-misses   the listed misses, cases that the RTL is known to fail"
 	@echo "make reference      sky130 reference synthesis and its slow-corner timing"
 	@echo "make synth|floorplan|place|cts|route|final|gds|eco   IHP flow stages; eco gives the database that sign-off judges"
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
@@ -38,6 +39,10 @@ bench-sky130:
 # The two-lane build against the model's two-lane results
 lanes2:
 	scripts/run_bench.sh --lanes 2
+
+# Listed misses: cases that the RTL is known to fail, run outside CI (see the README)
+bench-misses:
+	scripts/run_bench.sh --lanes 2 starved_gap
 
 # sky130 reference
 reference:

@@ -834,6 +834,36 @@ def case_dense_pilots():
     return case
 
 
+def case_starved_gap():
+    case = CaseWriter("starved_gap")
+    channel = Channel(seed=929, mer_db=35.0)
+
+    # Keep four of the next symbol's gaps waiting while the last gap still has writes left
+    # Host pilots on every even subcarrier open a one-step gap on the odd parity at every
+    # beat. From the next symbol's fourth beat on, four gaps wait and the shortest goes first,
+    # so the earlier symbol's top gap (3,966 to 4,094) waits until the stream passes it. The
+    # two-lane build reads that gap stale at 0 idle cycles. This case is a listed miss.
+    entries = new_map(4096, 8)
+    mark(entries, list(range(0, 3968, 2)) + [4094], HOST_PILOT)
+
+    case.comment("upstream, host-loaded pilots on every even subcarrier below 3968 and at 4094")
+    case.write(REG_CONTROL, UPSTREAM | smooth(2))
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, entries, idle=120)
+
+    case.comment("measured symbols 120, 92, 64 and 0 idle cycles apart")
+    case.command(MEASURE_START)
+    beats = []
+    for idle in (120, 120, 92, 64, 0, 0):
+        beats += symbol_beats(*channel.symbol(entries), idle)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    return case
+
+
 def case_cut_between():
     case = CaseWriter("cut_between")
     channel = Channel(seed=933, mer_db=35.0)
@@ -1291,6 +1321,7 @@ CASES = {
     "held_gap": case_held_gap,
     "equal_gaps": case_equal_gaps,
     "dense_pilots": case_dense_pilots,
+    "starved_gap": case_starved_gap,
     "cut_between": case_cut_between,
     "empty_sum": case_empty_sum,
 }
