@@ -21,7 +21,7 @@ help:
 	@echo "make signoff-early  signoff --early on the placed database"
 	@echo "make signoff        sign-off of the routed database after the ECO, with the own checks"
 	@echo "make own-checks     scan shift, four-state run, macro pins, netlist comparison, floorplan and spare checks"
-	@echo "make macro-pins     macro write pins against the asynchronous core reset, on the RTL"
+	@echo "make macro-pins     macro pins against the asynchronous core reset, on the RTL"
 	@echo "make pin-table      pin-order and clock-cell tables of the integration notes"
 	@echo "make pictures       the routed GDS's wires, and the placement with the spare groups, in build/pictures"
 
@@ -82,7 +82,7 @@ own-checks: eco reference
 	openroad -exit -no_init -no_splash -python scripts/check_floorplan.py $(SIGNED_RESULTS)/6_final.odb $(PLACED_ODB) || status=1; \
 	exit $$status
 
-# Macro write pins on the RTL at both lane counts, and the check on a reset address and an ungated enable
+# Macro pins on the RTL at both lane counts, and the check on a reset address, a reset-gated enable and a kept flag
 macro-pins:
 	scripts/check_macro_pins.py --lanes 1 --build build/macro_pins/lanes1
 	scripts/check_macro_pins.py --lanes 2 --build build/macro_pins/lanes2

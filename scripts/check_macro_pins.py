@@ -9,18 +9,18 @@ import subprocess
 import sys
 import time
 
-# Write pins of each macro: address, data and mask must come from registers without
-# asynchronous reset; the enables must read "no write" whenever the core reset is asserted.
-# A read-only port is held to its tied write enable.
+# Pins of each macro that must come from registers without asynchronous reset and constants
+# The write enables must also read "no write" after the first clock edge in reset, and a
+# read-only port must keep its write enable tied off.
 MACROS = {
     "RM_IHPSG13_2P_1024x32_c2_bm_bist": {
-        "data": ["B_ADDR", "B_DIN", "B_BM"],
-        "enable": [("B_MEN", 0), ("B_WEN", 0)],
+        "pins": ["A_MEN", "A_REN", "A_ADDR", "B_MEN", "B_WEN", "B_ADDR", "B_DIN", "B_BM"],
+        "write": [("B_MEN", 0), ("B_WEN", 0)],
         "tied": [("A_WEN", 0)],
     },
     "RM_IHPSG13_1P_1024x64_c2_bm_bist": {
-        "data": ["A_ADDR", "A_DIN", "A_BM"],
-        "enable": [("A_WEN", 0)],
+        "pins": ["A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN", "A_BM"],
+        "write": [("A_WEN", 0)],
         "tied": [],
     },
 }
@@ -56,9 +56,10 @@ def read_list(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Fails when a macro's address, data or mask pin depends, "
-                                     "through logic, on a register with an asynchronous reset, or when a "
-                                     "write enable can be active while the core reset is asserted.")
+    parser = argparse.ArgumentParser(description="Fails when a macro's enable, address, data or mask pin "
+                                     "depends, through logic, on a register with an asynchronous reset or "
+                                     "on a top-level input, or when a write enable can still be active "
+                                     "after the first clock edge in core reset.")
     parser.add_argument("--files", default="rtl/files_ihp.f", help="RTL file list (default rtl/files_ihp.f)")
     parser.add_argument("--lanes", type=int, default=0, help="LANES of the top level (default: the RTL's own)")
     parser.add_argument("--build", default="build/macro_pins", help="work folder")
@@ -128,11 +129,20 @@ def main():
         names = sorted({bit_names.get(bit, "?").split("[")[0] for bit in bits if isinstance(bit, int)})
         return ",".join(names) or cell
 
+    input_bits = {}
+    for name, port in design["ports"].items():
+        if port["direction"] == "input":
+            for bit in port["bits"]:
+                if isinstance(bit, int):
+                    input_bits[bit] = name
+
     # Walk back from a pin through logic to the registers
-    # A kit cell in the way would hide what drives it, so it is reported instead.
+    # A kit cell in the way would hide what drives it, so it is reported instead. A top-level
+    # input reached through logic alone, such as core_rst_n, moves the pin between edges.
     def registers_behind(bits):
         found = set()
         hidden = set()
+        reached = set()
         seen = set()
         stack = [bit for bit in bits if isinstance(bit, int)]
         while stack:
@@ -140,6 +150,8 @@ def main():
             if bit in seen:
                 continue
             seen.add(bit)
+            if bit in input_bits:
+                reached.add(input_bits[bit])
             cell = driver.get(bit)
             if cell is None:
                 continue
@@ -154,39 +166,45 @@ def main():
             for port, inputs in cells[cell]["connections"].items():
                 if directions.get(port) == "input":
                     stack.extend(b for b in inputs if isinstance(b, int))
-        return found, hidden
+        return found, hidden, reached
 
     macros = [(name, cell) for name, cell in sorted(cells.items()) if cell["type"] in MACROS]
     if not macros:
         fail("no macro instance found")
     print(f"{len(macros)} macro instances, {len(cells)} cells in the flattened design")
 
-    # Check the address, data and mask pins
+    # Check every enable, address, data and mask pin
     failures = 0
     proofs = []
     print()
-    print(f"{'macro':58} {'pin':7} {'registers':>9} {'async':>5}  result")
+    print(f"{'macro':58} {'pin':7} {'registers':>9} {'async':>5} {'inputs':>6}  result")
     for name, cell in macros:
         pins = MACROS[cell["type"]]
-        for pin in pins["data"]:
-            registers, hidden = registers_behind(cell["connections"][pin])
+        for pin in pins["pins"]:
+            bits = cell["connections"][pin]
+            registers, hidden, inputs = registers_behind(bits)
             reset = sorted(register_name(r) for r in registers if cells[r]["type"] in ASYNC_TYPES)
-            result = "PASS" if registers and not reset and not hidden else "FAIL"
-            print(f"{name:58} {pin:7} {len(registers):9} {len(reset):5}  {result}")
+            tied = not any(isinstance(bit, int) for bit in bits)
+            sourced = registers or tied
+            result = "PASS" if sourced and not reset and not hidden and not inputs else "FAIL"
+            print(f"{name:58} {pin:7} {len(registers):9} {len(reset):5} {len(inputs):6}  {result}")
             if result == "FAIL":
                 failures += 1
             for register in reset:
                 print(f"    asynchronous reset: {register}")
+            for port in sorted(inputs):
+                print(f"    top-level input through logic: {port}")
             for blocker in sorted(hidden):
                 print(f"    behind kit cell {blocker} ({cells[blocker]['type']})")
-            if not registers:
+            if not sourced:
                 print("    no register found behind the pin")
-        for pin, idle in pins["enable"] + pins["tied"]:
+        for pin, idle in pins["write"] + pins["tied"]:
             proofs.append((name, pin, idle, cell["connections"][pin]))
 
-    # Prove that no enable is active in reset, whatever the registers hold
+    # Prove that no write enable is active after the first edge in reset, whatever the registers held
     # In its first step sat leaves the output of every register without asynchronous reset free,
-    # which stands for any content. A register with one reads its reset value in reset.
+    # which stands for any content. A register with one reads its reset value in reset. The
+    # second step follows one clock edge with the reset asserted.
     for number, (name, pin, idle, bits) in enumerate(proofs):
         if isinstance(bits[0], int):
             design["netnames"][f"pin_check_{number}"] = {"hide_name": 0, "bits": bits[:1], "attributes": {}}
@@ -202,9 +220,10 @@ def main():
         for number, (name, pin, idle, bits) in enumerate(proofs):
             if isinstance(bits[0], int):
                 out.write(f"log PIN_CHECK {number}\n")
-                out.write(f"sat -seq 1 -set test_mode 0 -set {RESET_NET} 0 -prove pin_check_{number} {idle}\n")
+                out.write(f"sat -seq 2 -prove-skip 1 -set test_mode 0 -set {RESET_NET} 0 "
+                          f"-prove pin_check_{number} {idle}\n")
     log = f"{args.build}/enables.log"
-    print(f"\nproving {sum(isinstance(p[3][0], int) for p in proofs)} enables with yosys sat")
+    print(f"\nproving {sum(isinstance(p[3][0], int) for p in proofs)} write enables with yosys sat")
     with open(log, "w") as out:
         code = subprocess.call(["yosys", "-m", "slang", "-s", script], stdout=out, stderr=subprocess.STDOUT)
     if code != 0:
@@ -221,7 +240,7 @@ def main():
                 verdicts[current] = "FAIL"
 
     print()
-    print(f"{'macro':58} {'pin':7} {'in reset':>9}  result")
+    print(f"{'macro':58} {'pin':7} {'edge 1 in reset':>15}  result")
     for number, (name, pin, idle, bits) in enumerate(proofs):
         if not isinstance(bits[0], int):
             value = bits[0]
@@ -232,15 +251,16 @@ def main():
             state = f"held {idle}" if result == "PASS" else "free"
         else:
             fail(f"no sat verdict for {name} {pin}, see {log}")
-        print(f"{name:58} {pin:7} {state:>9}  {result}")
+        print(f"{name:58} {pin:7} {state:>15}  {result}")
         failures += result == "FAIL"
 
     seconds = time.time() - start
     print()
     if failures:
-        fail(f"{failures} pins depend on the reset's arrival or may write in reset ({seconds:.0f} s)")
-    print(f"PASS  macro pin check: {len(macros)} macros, no write pin behind an asynchronous reset, "
-          f"no write enable active in reset ({seconds:.0f} s)")
+        fail(f"{failures} pins depend on the reset's arrival or may write after the first edge in reset "
+             f"({seconds:.0f} s)")
+    print(f"PASS  macro pin check: {len(macros)} macros, no pin behind an asynchronous reset or a top-level "
+          f"input, no write enable active after the first edge in reset ({seconds:.0f} s)")
 
 
 if __name__ == "__main__":
