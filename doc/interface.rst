@@ -403,10 +403,13 @@ the other domain asynchronously, and a pulse of any length has the full effect.
      - Every core register returns to its reset value. The measurement stops,
        the PLC lock is cleared, ``sc_tready`` and ``res_tvalid`` are 0, and a
        record in progress is abandoned. Table contents stay as they are,
-       and no table or map entry is written while ``core_rst_n`` is low,
-       whether ``core_clk`` runs or not. A write at the ``core_clk`` edge
-       that the reset meets leaves its own entry with the old or the new
-       word, and no other entry changes.
+       apart from the writes that follow. A table or map write set up at a
+       ``core_clk`` edge before the reset arrives is performed whole at the
+       next edge, also when ``core_clk`` stops and restarts with
+       ``core_rst_n`` still low. The first edge in reset sets up no write,
+       so no entry changes after it. If the reset arrives within the setup
+       or hold time of an edge, that edge may still set up a write in any of
+       the macros, to an undefined entry with an undefined word.
      - A pending transfer ends with ``apb_pslverr``, unless the core side had
        already answered it, and is never performed after the reset. A table
        write that ends this way may have been performed before it. A transfer
@@ -423,7 +426,8 @@ the other domain asynchronously, and a pulse of any length has the full effect.
 These rows hold in functional operation, with ``test_mode`` at 0. With
 ``test_mode`` at 1 the reset synchronizers are bypassed. A core reset pulse
 then still ends a pending transfer with ``apb_pslverr``, but the cycle counts
-below do not apply.
+below do not apply. A pulse that no ``core_clk`` edge samples leaves a table or
+map access that waits at its port to be performed after the pulse.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``sc_tready`` rises after the third rising edge of ``core_clk`` at which

@@ -659,18 +659,52 @@ datasheet gives no outcome for it. The table port compares the addresses, and a
 host access that would meet the pipeline's access waits one slot. Host
 accesses never stall the stream.
 
-The IHP macros sample address, data and byte mask up to about 1 ns after the
-clock edge, later than a core reset can clear a register. So no register that
-drives these write pins or selects their source has an asynchronous reset.
-These are ``sum_next_*``, ``coef_write_*``, the initialization flag and
-address, the host's captured address, data and strobes, and the input stage's
-beat index and valid flags. The valid and initialization flags are cleared at
-the ``core_clk`` edges in reset. The reset synchronizer holds the internal
-reset for two edges after ``core_rst_n`` rises, so these flags are clear before
-any write can start, even when ``core_clk`` stopped during the reset. Every
-write enable is gated with the synchronized core reset. The reset therefore
-moves only the enables between edges, and no entry is written while it is
-asserted. ``make macro-pins`` checks both rules on the RTL.
+The IHP macros sample their pins up to about 1 ns after the clock edge. The
+slow-corner Liberty of RM_IHPSG13_2P_1024x32_c2_bm_bist (slow_1p08V_125C) gives
+hold times of up to 1.38 ns on ``B_ADDR``, 1.20 ns on ``B_DIN`` and ``B_BM``
+and 0.91 ns on ``B_MEN`` and ``B_WEN``. A core reset can clear a register
+within that time, and the datasheet gives no outcome for a pin that moves in
+it. So every enable, address, data and mask pin of the nine macros comes from
+registers without asynchronous reset and from constants, and no pin has a
+combinational path from ``core_rst_n`` or the synchronized reset. The flags
+that request an access are cleared at the ``core_clk`` edges in reset, and the
+tags they qualify have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cleared at the edges in reset
+     - No reset
+   * - ``sc_input``
+     - ``beat_valid``, ``beat_in_window``, ``symbol_parity``
+     - ``beat_index``
+   * - ``mer_lane``
+     - ``valid_stage``
+     - ``window_index_stage``, ``measured_stage``, ``first_visit_stage``
+   * - ``channel_estimator``
+     - ``coef_write_valid``
+     - ``coef_write_window_index``, ``coef_write_data``
+   * - ``register_file``
+     - ``write_sampled``, ``map_request_q``, ``table_request_q``,
+       ``coef_init_active_q``
+     - ``address_sampled``, ``write_data_sampled``, ``strobe_sampled``,
+       ``coef_init_address_q``
+   * - ``table_ports``, ``map_reader``
+     - ``sum_next_valid``, ``host_read_pending_q``, ``host_done_q``
+     - ``sum_next_address``, ``sum_next_data``, ``coef_init_value``
+
+The reset therefore moves no macro pin between edges. A write set up before
+the reset arrives is performed whole at the next edge, and the first edge in
+reset sets up none. The reset synchronizer holds the internal reset for two
+edges after ``core_rst_n`` rises, so the flags are clear before any access can
+start, even when ``core_clk`` stopped during the reset. When the reset arrives
+within the setup or hold time of an edge, the flags and tags captured at that
+edge may each take their value from before or after it, and the write they set
+up has an undefined entry and word. ``make macro-pins`` checks the pins on the
+RTL at both lane counts and proves that every write enable is 0 after one edge
+in reset, whatever the registers held. Every testbench run fails when a macro
+pin changes other than at a rising ``core_clk`` edge.
 
 The wrappers ``sram_1p_1024x64`` and ``sram_2p_1024x32`` give both kits the same
 behaviour at their boundary: the address is sampled at edge ``N`` and the read

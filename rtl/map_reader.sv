@@ -43,9 +43,8 @@ module map_reader (
 
   // Drive the macro
   // A host word is one half of a map word, so it is written through that half's strobes.
-  // The write is held off by the reset, which moves no other write pin between edges.
   assign map_enable       = pipe_read | host_grant;
-  assign map_write        = rst_n & host_grant & host_write;
+  assign map_write        = host_grant & host_write;
   assign map_address      = pipe_read ? beat_index[12:3] : host_word[10:1];
   assign map_write_data   = {host_write_data, host_write_data};
   assign map_write_strobe = host_word[0] ? {host_strobe, 4'h0} : {4'h0, host_strobe};
@@ -103,7 +102,9 @@ module map_reader (
   assign map_entry[1] = entry_pair[15:8];
 
   // Complete host accesses
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The flags take part in the grant, which drives the macro's enables, so they are cleared at
+  // the edges in reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_read_pending_q <= 1'b0;
       host_done_q         <= 1'b0;

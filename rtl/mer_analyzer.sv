@@ -215,6 +215,7 @@ module mer_analyzer #(
   logic        beat_last;
   logic        beat_fresh;
   mer_pkg::symbol_context_t symbol_context;
+  logic        symbol_parity;
 
   sc_input #(
     .LANES (LANES)
@@ -248,6 +249,7 @@ module mer_analyzer #(
     .beat_last            (beat_last),
     .beat_fresh           (beat_fresh),
     .symbol_context       (symbol_context),
+    .symbol_parity        (symbol_parity),
     .measuring            (measuring),
     .symbol_count         (symbol_count),
     .measurement_begins   (measurement_begins),
@@ -335,7 +337,7 @@ module mer_analyzer #(
     logic parity_q1;
     logic parity_q2;
 
-    assign parity    = (LANES == 2) ? lane[0] : symbol_context.parity;
+    assign parity    = (LANES == 2) ? lane[0] : symbol_parity;
     assign parity_q1 = (LANES == 2) ? lane[0] : lane_parity_q1;
     assign parity_q2 = (LANES == 2) ? lane[0] : lane_parity_q2;
 

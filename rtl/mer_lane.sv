@@ -74,15 +74,39 @@ module mer_lane (
   logic        scattered_stage;
   logic        negative_stage         [2:6];
 
+  // Carry the table request tags
+  // Stage 6 requests the sum read, which reaches the sum macro pins and takes part in the
+  // host's grant, so these tags have no asynchronous reset. The valid bits are cleared at the
+  // edges in reset, and every use of the others is qualified by them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= 8; stage++) begin
+        valid_stage[stage] <= 1'b0;
+      end
+    end else begin
+      valid_stage[1] <= lane_valid;
+      for (int stage = 2; stage <= 8; stage++) begin
+        valid_stage[stage] <= valid_stage[stage - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_index_stage[1] <= lane_window_index;
+    measured_stage[1]     <= symbol_context.measured;
+    first_visit_stage[1]  <= symbol_context.first_visit;
+    for (int stage = 2; stage <= 8; stage++) begin
+      window_index_stage[stage] <= window_index_stage[stage - 1];
+      measured_stage[stage]     <= measured_stage[stage - 1];
+      first_visit_stage[stage]  <= first_visit_stage[stage - 1];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= 8; stage++) begin
-        valid_stage[stage]        <= 1'b0;
-        window_index_stage[stage] <= '0;
         window_first_stage[stage] <= 1'b0;
         window_last_stage[stage]  <= 1'b0;
-        measured_stage[stage]     <= 1'b0;
-        first_visit_stage[stage]  <= 1'b0;
       end
       for (int stage = 1; stage <= 6; stage++) begin
         index_stage[stage]        <= '0;
@@ -103,13 +127,9 @@ module mer_lane (
       end
       scattered_stage <= 1'b0;
     end else begin
-      valid_stage[1]            <= lane_valid;
       index_stage[1]            <= lane_index;
-      window_index_stage[1]     <= lane_window_index;
       window_first_stage[1]     <= beat_window_first;
       window_last_stage[1]      <= beat_window_last;
-      measured_stage[1]         <= symbol_context.measured;
-      first_visit_stage[1]      <= symbol_context.first_visit;
       number_stage[1]           <= symbol_context.number[3:0];
       point_stage[1]            <= point_selected;
       upstream_stage[1]         <= symbol_context.upstream;
@@ -121,12 +141,8 @@ module mer_lane (
       sample_stage[1]           <= lane_sample;
 
       for (int stage = 2; stage <= 8; stage++) begin
-        valid_stage[stage]        <= valid_stage[stage - 1];
-        window_index_stage[stage] <= window_index_stage[stage - 1];
         window_first_stage[stage] <= window_first_stage[stage - 1];
         window_last_stage[stage]  <= window_last_stage[stage - 1];
-        measured_stage[stage]     <= measured_stage[stage - 1];
-        first_visit_stage[stage]  <= first_visit_stage[stage - 1];
       end
       for (int stage = 2; stage <= 6; stage++) begin
         index_stage[stage]        <= index_stage[stage - 1];

@@ -137,8 +137,9 @@ module register_file (
 
   // Capture the transfer on the core side
   // The request qualifies the capture. The ports work from these copies, so a transfer taken
-  // after an APB reset cannot change an access that still waits at a port. The address, data
-  // and strobes reach the table and map macro pins, so they have no reset.
+  // after an APB reset cannot change an access that still waits at a port. The copies reach
+  // the table and map macro pins, so the address, data and strobes have no reset and the
+  // write flag is cleared at the edges in reset.
   logic [15:2] address_sampled;
   logic        write_sampled;
   logic [31:0] write_data_sampled;
@@ -149,7 +150,7 @@ module register_file (
 
   assign capture = request_valid & ~busy & ~captured;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_sampled <= 1'b0;
     end else if (capture) begin
@@ -206,7 +207,9 @@ module register_file (
 
   // Hand table transfers to their port
   // Coefficients and sums are split into two groups by the lowest bit of the window index.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The requests drive the ports' grants and with them the macro enables, so they are cleared
+  // at the edges in reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       map_request_q      <= 1'b0;
       table_request_q[0] <= 1'b0;

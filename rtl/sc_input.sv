@@ -35,6 +35,7 @@ module sc_input #(
   output logic                     beat_last,
   output logic                     beat_fresh,
   output mer_pkg::symbol_context_t symbol_context,
+  output logic                     symbol_parity,
 
   output logic                     measuring,
   output logic [15:0]              symbol_count,
@@ -376,6 +377,17 @@ module sc_input #(
       symbol_context.sweep_phase      <= sweep_phase_next;
     end else if (accept) begin
       symbol_context.first_visit      <= first_visit_next;
+    end
+  end
+
+  // Copy the parity for the table reads
+  // With one lane the parity selects the group and entry of the lane's table reads, which reach
+  // the macro pins, so this copy is cleared at the edges in reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_parity <= 1'b0;
+    end else if (symbol_begins) begin
+      symbol_parity <= parity_next;
     end
   end
 

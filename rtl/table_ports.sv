@@ -134,10 +134,9 @@ module table_ports (
   assign host_write_grant = host_active & host_write & ~write_port_busy & ~read_port_same_entry;
 
   // Drive the coefficient banks
-  // Each write enable is held off by the reset, which is the only input that can move a
-  // write pin between edges. Addresses, data, strobes and their selects come from registers
-  // without asynchronous reset, so a reset that arrives while the macro samples its pins
-  // decides only whether the write at those pins is made.
+  // Every macro pin, the enables included, comes from registers without asynchronous reset.
+  // The macros sample their pins up to about 1 ns after the edge, so a reset arriving then
+  // must not move any of them. The valid and grant flags are cleared at the edges in reset.
   logic [1:0]       coef_pipe_read;
   logic [1:0]       coef_pipe_write;
   logic [1:0]       coef_bank_read_enable;
@@ -168,7 +167,7 @@ module table_ports (
     assign coef_bank_read_address[bank] = coef_pipe_read[bank] ? coef_read_address : host_address;
 
     // Let the initialization take both banks
-    assign coef_bank_write_enable[bank]  = rst_n & (coef_init_active | coef_pipe_write[bank] | (host_write_grant & host_here));
+    assign coef_bank_write_enable[bank]  = coef_init_active | coef_pipe_write[bank] | (host_write_grant & host_here);
     assign coef_bank_write_address[bank] = coef_pipe_write[bank] ? coef_write_address : coef_side_address;
     assign coef_bank_write_data[bank]    = coef_pipe_write[bank] ? coef_write_data : coef_side_data;
     assign coef_bank_write_strobe[bank]  = (coef_init_active | coef_pipe_write[bank]) ? 4'hF : host_strobe;
@@ -216,7 +215,7 @@ module table_ports (
     assign sum_bank_read_enable[bank]  = sum_pipe_read[bank] | (host_read_grant & host_here);
     assign sum_bank_read_address[bank] = sum_pipe_read[bank] ? sum_read_address : host_address;
 
-    assign sum_bank_write_enable[bank]  = rst_n & (sum_pipe_write[bank] | (host_write_grant & host_here));
+    assign sum_bank_write_enable[bank]  = sum_pipe_write[bank] | (host_write_grant & host_here);
     assign sum_bank_write_address[bank] = sum_pipe_write[bank] ? sum_next_address[bank] : host_address;
     assign sum_bank_write_data[bank]    = sum_pipe_write[bank] ? sum_next_data[bank] : host_write_data;
     assign sum_bank_write_strobe[bank]  = sum_pipe_write[bank] ? 4'hF : host_strobe;
@@ -267,8 +266,9 @@ module table_ports (
   assign coef_read_data = coef_read_bypass_q2 ? coef_init_value : coef_bank_read_data[coef_read_bank_q2];
 
   // Complete host accesses
-  // A write is done on the edge that performs it, a read one edge later with its data.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A write is done on the edge that performs it, a read one edge later with its data. Both
+  // flags hold off the next grant, so they are cleared at the edges in reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_read_pending_q <= 1'b0;
       host_done_q         <= 1'b0;
