@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Macro pin check against a sum address with its reset back and an enable without the reset
+# Macro pin check against planted faults
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -48,20 +48,49 @@ if [ "$address_status" -eq 0 ] || ! grep -q 'asynchronous reset: .*sum_next_addr
 fi
 cp rtl/table_ports.sv "$work/rtl/table_ports.sv"
 
-echo "== sum write enable without the reset"
-sed -i 's/assign sum_bank_write_enable\[bank\]  = rst_n & (sum_pipe_write\[bank\] | (host_write_grant & host_here));/assign sum_bank_write_enable[bank]  = sum_pipe_write[bank] | (host_write_grant \& host_here);/' \
-    "$work/rtl/table_ports.sv"
-if grep -q 'sum_bank_write_enable\[bank\]  = rst_n' "$work/rtl/table_ports.sv"; then
-    echo "FAIL  the sum write enable was not edited"
-    exit 1
-fi
-scripts/check_macro_pins.py --files "$work/files_ihp.f" --build "$work/enable" > "$work/enable.log" 2>&1
-enable_status=$?
-grep -E 'sum_bank[01].u_macro +B_WEN .* FAIL$' "$work/enable.log"
-if [ "$enable_status" -eq 0 ] || ! grep -q -E 'sum_bank[01].u_macro +B_WEN +free +FAIL$' "$work/enable.log"; then
-    echo "FAIL  the check does not find the sum write enable free in reset"
+echo "== sum write enable gated by the reset"
+python3 - "$work/rtl/table_ports.sv" <<'PYTHON' || exit 1
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = "assign sum_bank_write_enable[bank]  = sum_pipe_write[bank] | (host_write_grant & host_here);"
+new = "assign sum_bank_write_enable[bank]  = rst_n & (sum_pipe_write[bank] | (host_write_grant & host_here));"
+if text.count(old) != 1:
+    sys.exit("FAIL  the sum write enable was not found in table_ports.sv")
+open(path, "w").write(text.replace(old, new))
+PYTHON
+scripts/check_macro_pins.py --files "$work/files_ihp.f" --build "$work/gated" > "$work/gated.log" 2>&1
+gated_status=$?
+grep -E 'sum_bank[01].u_macro +B_WEN .* FAIL$' "$work/gated.log"
+grep -m 1 'top-level input through logic: core_rst_n' "$work/gated.log"
+if [ "$gated_status" -eq 0 ] || ! grep -q -E 'sum_bank[01].u_macro +B_WEN .* FAIL$' "$work/gated.log" \
+        || ! grep -q 'top-level input through logic: core_rst_n' "$work/gated.log"; then
+    echo "FAIL  the check does not find core_rst_n behind the sum write enables"
     fail=1
 fi
+cp rtl/table_ports.sv "$work/rtl/table_ports.sv"
 
-[ "$fail" -eq 0 ] && echo "PASS  the clean copy passes, and both planted faults are caught"
+echo "== coefficient initialization flag kept through the reset"
+python3 - "$work/rtl/register_file.sv" <<'PYTHON' || exit 1
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = """    if (!rst_n) begin
+      coef_init_active_q <= 1'b0;
+    end else if (coef_init_start) begin"""
+new = """    if (coef_init_start) begin"""
+if text.count(old) != 1:
+    sys.exit("FAIL  the initialization flag was not found in register_file.sv")
+open(path, "w").write(text.replace(old, new))
+PYTHON
+scripts/check_macro_pins.py --files "$work/files_ihp.f" --build "$work/init" > "$work/init.log" 2>&1
+init_status=$?
+grep -E 'coef_bank[01].u_macro +B_WEN .* FAIL$' "$work/init.log"
+if [ "$init_status" -eq 0 ] || ! grep -q -E 'coef_bank[01].u_macro +B_WEN +free +FAIL$' "$work/init.log"; then
+    echo "FAIL  the check does not find the coefficient write enables free after the first edge in reset"
+    fail=1
+fi
+cp rtl/register_file.sv "$work/rtl/register_file.sv"
+
+[ "$fail" -eq 0 ] && echo "PASS  the clean copy passes, and all three planted faults are caught"
 exit $fail
