@@ -681,7 +681,8 @@ tags they qualify have no reset.
      - ``beat_index``
    * - ``mer_lane``
      - ``valid_stage``
-     - ``window_index_stage``, ``measured_stage``, ``first_visit_stage``
+     - ``index_stage``, ``window_index_stage``, ``measured_stage``,
+       ``first_visit_stage``
    * - ``channel_estimator``
      - ``coef_write_valid``
      - ``coef_write_window_index``, ``coef_write_data``

@@ -91,7 +91,11 @@ module mer_lane (
     end
   end
 
+  // Carry the tags without reset
+  // The window index repeats the low bits of the subcarrier index, so both go without reset
+  // to let synthesis share the flops of stages 1 to 6.
   always_ff @(posedge clk) begin
+    index_stage[1]        <= lane_index;
     window_index_stage[1] <= lane_window_index;
     measured_stage[1]     <= symbol_context.measured;
     first_visit_stage[1]  <= symbol_context.first_visit;
@@ -99,6 +103,9 @@ module mer_lane (
       window_index_stage[stage] <= window_index_stage[stage - 1];
       measured_stage[stage]     <= measured_stage[stage - 1];
       first_visit_stage[stage]  <= first_visit_stage[stage - 1];
+    end
+    for (int stage = 2; stage <= 6; stage++) begin
+      index_stage[stage] <= index_stage[stage - 1];
     end
   end
 
@@ -109,7 +116,6 @@ module mer_lane (
         window_last_stage[stage]  <= 1'b0;
       end
       for (int stage = 1; stage <= 6; stage++) begin
-        index_stage[stage]        <= '0;
         number_stage[stage]       <= '0;
         point_stage[stage]        <= 1'b0;
         upstream_stage[stage]     <= 1'b0;
@@ -127,7 +133,6 @@ module mer_lane (
       end
       scattered_stage <= 1'b0;
     end else begin
-      index_stage[1]            <= lane_index;
       window_first_stage[1]     <= beat_window_first;
       window_last_stage[1]      <= beat_window_last;
       number_stage[1]           <= symbol_context.number[3:0];
@@ -145,7 +150,6 @@ module mer_lane (
         window_last_stage[stage]  <= window_last_stage[stage - 1];
       end
       for (int stage = 2; stage <= 6; stage++) begin
-        index_stage[stage]        <= index_stage[stage - 1];
         number_stage[stage]       <= number_stage[stage - 1];
         point_stage[stage]        <= point_stage[stage - 1];
         upstream_stage[stage]     <= upstream_stage[stage - 1];
