@@ -400,7 +400,8 @@ the other domain asynchronously, and a pulse of any length has the full effect.
      - Core side
      - APB side
    * - ``core_rst_n`` low
-     - Every core register returns to its reset value. The measurement stops,
+     - Every core register that has a reset value returns to it, at the
+       latest at the first ``core_clk`` edge in reset. The measurement stops,
        the PLC lock is cleared, ``sc_tready`` and ``res_tvalid`` are 0, and a
        record in progress is abandoned. Table contents stay as they are,
        apart from the writes that follow. A table or map write set up at a
