@@ -750,12 +750,13 @@ tags they qualify have no reset.
      - ``beat_valid``, ``beat_in_window``, ``symbol_parity``
      - ``beat_index``
    * - ``mer_lane``
-     - ``valid_stage``
+     - ``valid_stage``, ``sum_forward_stage``
      - ``index_stage``, ``window_index_stage``, ``measured_stage``,
        ``first_visit_stage``
    * - ``channel_estimator``
-     - ``coef_write_valid``
-     - ``coef_write_window_index``, ``coef_write_data``
+     - ``coef_write_valid``, ``coef_fill_valid``
+     - ``coef_write_window_index``, ``coef_write_data``,
+       ``coef_fill_window_index``, ``coef_fill_data``
    * - ``register_file``
      - ``write_sampled``, ``map_request_q``, ``table_request_q``,
        ``coef_init_active_q``

@@ -382,7 +382,8 @@ module mer_lane (
   // power to the latest of them instead of the read data. Bit n - 1 stands for n cycles ahead.
   logic [2:0] sum_forward_stage [6:8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clear these at the edges in reset, since they select the sum macros' write data
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int stage = 6; stage <= 8; stage++) begin
         sum_forward_stage[stage] <= '0;
