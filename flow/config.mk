@@ -59,6 +59,12 @@ export ABC_AREA = 1
 # ABC took over 35 minutes on the flat netlist of the multiplier-heavy lane and did not finish;
 # module by module it takes about 10. Modules under 1,000 gate equivalents are still flattened.
 export SYNTH_HIERARCHICAL = 1
+# Map multipliers to Booth form and adder chains to trees, for area and for speed. Cells at global
+# placement: 1.034 mm2 without the options (38af000, starting utilization 54.7%, over the band),
+# 0.977 mm2 with both (ab634fd, 53.8%). Worst setup and TNS at the slow corner after repair_design
+# on the global placement: -14.43 and -5,694 ns on R27's netlist (ab75cd6, without), -12.13 and
+# -4,152 ns with -booth alone and -9.82 and -3,832 ns with both (ab634fd).
+export SYNTH_ARGS = -booth -arith_tree
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 # flow.sdc sources the functional SDC, so the platform cannot scrape the period from it
 export ABC_CLOCK_PERIOD_IN_PS = 9766
