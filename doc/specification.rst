@@ -775,8 +775,10 @@ within the setup or hold time of an edge, the flags and tags captured at that
 edge may each take their value from before or after it, and the write they set
 up has an undefined entry and word. ``make macro-pins`` checks the pins on the
 RTL at both lane counts and proves that every write enable is 0 after one edge
-in reset, whatever the registers held. Every testbench run fails when a macro
-pin changes other than at a rising ``core_clk`` edge.
+in reset, whatever the registers held. Each SRAM wrapper holds a simulation
+assertion that fails when one of its pins changes other than in the time step
+of a rising ``core_clk`` edge. It runs in every testbench run on the RTL, and
+synthesis does not read it.
 
 The wrappers ``sram_1p_1024x64`` and ``sram_2p_1024x32`` give both kits the same
 behaviour at their boundary: the address is sampled at edge ``N`` and the read

@@ -61,4 +61,20 @@ module sram_1p_1024x64 (
 
   assign read_data = read_data_q;
 
+  // Check that the pins move only at clock edges
+  // The IHP macros sample their pins up to about 1 ns after the edge, so a pin that moves between
+  // edges, as one moved by the reset's arrival would, has no defined outcome.
+`ifndef SYNTHESIS
+  realtime edge_time = -1.0;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  always @(enable or write or address or write_data or write_strobe) begin
+    assert (edge_time < 0.0 || $realtime == edge_time)
+      else $error("sram_1p_1024x64: a macro pin changed between clock edges");
+  end
+`endif
+
 endmodule

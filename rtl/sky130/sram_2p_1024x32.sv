@@ -56,4 +56,20 @@ module sram_2p_1024x32 (
 
   assign read_data = read_data_q;
 
+  // Check that the pins move only at clock edges
+  // The IHP macros sample their pins up to about 1 ns after the edge, so a pin that moves between
+  // edges, as one moved by the reset's arrival would, has no defined outcome.
+`ifndef SYNTHESIS
+  realtime edge_time = -1.0;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  always @(read_enable or read_address or write_enable or write_address or write_data or write_strobe) begin
+    assert (edge_time < 0.0 || $realtime == edge_time)
+      else $error("sram_2p_1024x32: a macro pin changed between clock edges");
+  end
+`endif
+
 endmodule
