@@ -8,7 +8,9 @@ R12 to R16, and the review of the plan for release 1.1 (spare cells, decap
 and timing margin on the base layers) gave R17 to R21. The review of the first plan
 for release 1.2, a change of the register interface made in metal on release
 1.1's database, gave R22 to R24. Release 1.2 was then built as new base layers
-instead, with that change in the RTL. Each row gives the failing case that was shown, its severity, the fix
+instead, with that change in the RTL. The review of the plan changes for the
+last four repairs of release 1.2 (forwarding after a cut symbol, the second
+coefficient write path, the phase at a mode change) gave R25 to R31. Each row gives the failing case that was shown, its severity, the fix
 that the specification now carries, and the test or run that covers it.
 
 .. list-table::
@@ -260,3 +262,61 @@ that the specification now carries, and the test or run that covers it.
        every layer that the change does not use.
      - the change's sign-off (frozen, goals, slack) and the list of changed
        GDS layers in its run record
+   * - R25
+     - Host-loaded pilots on every even subcarrier below 3,966 and at 4,094,
+       upstream, two lanes, next symbol 0 idle cycles later: from its fourth
+       beat four one-step gaps wait, the shortest goes first, and the
+       earlier symbol's top gap waits about 1,900 cycles past the stated
+       270-cycle bound, so the next symbol reads entries above 3,967 stale.
+     - moderate
+     - Not repaired: the fill path writes one coefficient a cycle, and this
+       map asks for one a cycle from the next symbol alone. The
+       specification states the bound's condition and that 92 idle cycles
+       (the shortest 4K symbol period) keep it.
+     - listed miss ``starved_gap`` (``make bench-misses``), failing at two
+       lanes
+   * - R26
+     - A downstream sweep symbol cut after its anchor at 129: its gap of 64
+       steps is written top down and reaches entry 2 about 143 cycles after
+       its start, after the next symbol's scattered pilot at 2 has written
+       its own update, which is then overwritten.
+     - moderate
+     - Not repaired. The model refuses anchors in cut symbols, so no case
+       exists; the README lists it.
+     - none (reasoning only)
+   * - R27
+     - A downstream symbol followed 10 idle cycles later by an upstream one:
+       the 65-cycle rule gave the older phase and the mode rule phase 0, and
+       the stale flag was defined as keeping an older phase.
+     - minor
+     - The 65-cycle rule and the empty-sum rule name the mode, and the stale
+       flag means that no phase measured by the symbol before was applied.
+     - ``probe_after_downstream``
+   * - R28
+     - A pilot update dropped by a ``COEF_INIT`` that ends 12 cycles later
+       is still forwarded as the base of the next beat's update of its
+       entry, which then stands.
+     - minor
+     - Not repaired; the README lists it.
+     - none (reasoning only)
+   * - R29
+     - The list of registers behind macro pins without asynchronous reset
+       named no interpolation write register.
+     - minor
+     - The specification's table names ``coef_fill_*`` and
+       ``sum_forward_stage``.
+     - ``make macro-pins``
+   * - R30
+     - A cut symbol's last pilot at r = 4 and the next symbol's first at
+       r = 0 write bank {0, 0} in two cycles in a row, against "never in two
+       cycles in a row".
+     - minor
+     - The sentence holds within one symbol, and says so; the hold is
+       decided again every cycle.
+     - ``cut_between``, ``cut_beats``
+   * - R31
+     - The host's wait for a coefficient write is given as about 270
+       ``core_clk`` cycles, which no test can hold to.
+     - minor
+     - Not repaired; the README lists it.
+     - none
