@@ -804,64 +804,51 @@ def case_equal_gaps():
     return case
 
 
-def case_dense_pilots():
-    case = CaseWriter("dense_pilots")
+def upstream_spacing_case(name, pilots, map_text, idles):
+    """Host pilots at the given subcarriers, upstream, measured symbols at the given idle cycles."""
+    case = CaseWriter(name)
     channel = Channel(seed=929, mer_db=35.0)
+    entries = new_map(4096, 8)
+    mark(entries, pilots, HOST_PILOT)
 
+    case.comment(f"upstream, host-loaded pilots {map_text}")
+    case.write(REG_CONTROL, UPSTREAM | smooth(2))
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, entries, idle=120)
+
+    case.comment("measured symbols 120, 92, 64 and 0 idle cycles apart")
+    case.command(MEASURE_START)
+    beats = []
+    for idle in idles:
+        beats += symbol_beats(*channel.symbol(entries), idle)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    return case
+
+
+def case_dense_pilots():
     # Let the next symbol's pilots take every write cycle while the last gap still waits
     # Every subcarrier below 3,968 is a host pilot, so each lane writes an update in every
     # cycle of a symbol until its stream reaches the top gap of 128, which closes with
     # the window's last beat. The next symbol reads that gap about 2,000 cycles after
     # its first beat, whatever the idle time before it.
-    entries = new_map(4096, 8)
-    mark(entries, list(range(3968)) + [4095], HOST_PILOT)
-
-    case.comment("upstream, host-loaded pilots on every subcarrier below 3968 and at 4095")
-    case.write(REG_CONTROL, UPSTREAM | smooth(2))
-    case.load_map(entries)
-    case.coef_init(0x00004000)
-    warm_up(case, channel, entries, idle=120)
-
-    case.comment("measured symbols 120, 92, 64 and 0 idle cycles apart")
-    case.command(MEASURE_START)
-    beats = []
-    for idle in (120, 120, 92, 92, 64, 64, 0, 0):
-        beats += symbol_beats(*channel.symbol(entries), idle)
-    case.stream(beats)
-    case.wait(DRAIN_CYCLES)
-    case.records()
-    case.table("coefs")
-    return case
+    return upstream_spacing_case("dense_pilots", list(range(3968)) + [4095],
+                                 "on every subcarrier below 3968 and at 4095",
+                                 (120, 120, 92, 92, 64, 64, 0, 0))
 
 
 def case_starved_gap():
-    case = CaseWriter("starved_gap")
-    channel = Channel(seed=929, mer_db=35.0)
-
     # Keep four of the next symbol's gaps waiting while the last gap still has writes left
     # Host pilots on every even subcarrier open a one-step gap on the odd parity at every
     # beat. From the next symbol's fourth beat on, four gaps wait and the shortest goes first,
     # so the earlier symbol's top gap (3,966 to 4,094) waits until the stream passes it. The
     # two-lane build reads that gap stale at 0 idle cycles. This case is a listed miss.
-    entries = new_map(4096, 8)
-    mark(entries, list(range(0, 3968, 2)) + [4094], HOST_PILOT)
-
-    case.comment("upstream, host-loaded pilots on every even subcarrier below 3968 and at 4094")
-    case.write(REG_CONTROL, UPSTREAM | smooth(2))
-    case.load_map(entries)
-    case.coef_init(0x00004000)
-    warm_up(case, channel, entries, idle=120)
-
-    case.comment("measured symbols 120, 92, 64 and 0 idle cycles apart")
-    case.command(MEASURE_START)
-    beats = []
-    for idle in (120, 120, 92, 64, 0, 0):
-        beats += symbol_beats(*channel.symbol(entries), idle)
-    case.stream(beats)
-    case.wait(DRAIN_CYCLES)
-    case.records()
-    case.table("coefs")
-    return case
+    return upstream_spacing_case("starved_gap", list(range(0, 3968, 2)) + [4094],
+                                 "on every even subcarrier below 3968 and at 4094",
+                                 (120, 120, 92, 64, 0, 0))
 
 
 def case_cut_between():
