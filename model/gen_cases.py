@@ -771,16 +771,10 @@ def case_held_gap():
     return case
 
 
-def case_equal_gaps():
-    case = CaseWriter("equal_gaps")
-    channel = Channel(seed=919, mer_db=35.0)
-
-    # Keep five equal gaps waiting and read their entries one symbol later
-    # Host pilots 30 apart on each parity give gaps of 14 steps, and the even top gap of
-    # 128 closes with the window's last beat, so five gaps wait early in every odd symbol.
-    # With one lane the even symbol cut after one beat reaches no pilot, so the next odd
-    # symbol reads the entries of the odd symbol before. A store that lost the arrival
-    # order of equal gaps would leave one of them waiting until the stream had passed it.
+def grid30_case(name, seed, stream_text, build_beats):
+    """Host pilots 30 apart on each parity, upstream, with the stream that build_beats gives."""
+    case = CaseWriter(name)
+    channel = Channel(seed=seed, mer_db=35.0)
     even_pilots = list(range(3966 % 30, 3967, 30)) + [4094]
     odd_pilots = list(range(4095 % 30, 4096, 30))
     entries = new_map(4096, 8)
@@ -792,16 +786,30 @@ def case_equal_gaps():
     case.coef_init(0x00004000)
     warm_up(case, channel, entries)
 
-    case.comment("measured symbols without idle cycles, the fourth cut after one beat")
+    case.comment(stream_text)
     case.command(MEASURE_START)
-    beats = symbols(channel, entries, 3, 0)
-    beats += symbol_beats(*channel.symbol(entries), 0)[:1]
-    beats += symbols(channel, entries, 1, 0)
-    case.stream(beats)
+    case.stream(build_beats(channel, entries))
     case.wait(DRAIN_CYCLES)
     case.records()
     case.table("coefs")
     return case
+
+
+def case_equal_gaps():
+    # Keep five equal gaps waiting and read their entries one symbol later
+    # Host pilots 30 apart on each parity give gaps of 14 steps, and the even top gap of
+    # 128 closes with the window's last beat, so five gaps wait early in every odd symbol.
+    # With one lane the even symbol cut after one beat reaches no pilot, so the next odd
+    # symbol reads the entries of the odd symbol before. A store that lost the arrival
+    # order of equal gaps would leave one of them waiting until the stream had passed it.
+    def build_beats(channel, entries):
+        beats = symbols(channel, entries, 3, 0)
+        beats += symbol_beats(*channel.symbol(entries), 0)[:1]
+        beats += symbols(channel, entries, 1, 0)
+        return beats
+
+    return grid30_case("equal_gaps", 919, "measured symbols without idle cycles, the fourth cut after one beat",
+                       build_beats)
 
 
 def upstream_spacing_case(name, pilots, map_text, idles):
@@ -852,36 +860,21 @@ def case_starved_gap():
 
 
 def case_cut_between():
-    case = CaseWriter("cut_between")
-    channel = Channel(seed=933, mer_db=35.0)
-
     # Read a symbol's gaps again after a symbol cut short between whole ones
     # Host pilots 30 apart on each parity give gaps of 14 steps, and the even top gap of
     # 128 closes with the window's last beat. With one lane the whole symbol after the cut
     # serves the parity of the whole symbol before it, and the pilot updates of its dense
     # grid leave the store little time for that top gap before the stream reaches it.
-    even_pilots = list(range(3966 % 30, 3967, 30)) + [4094]
-    odd_pilots = list(range(4095 % 30, 4096, 30))
-    entries = new_map(4096, 8)
-    mark(entries, even_pilots + odd_pilots, HOST_PILOT)
+    def build_beats(channel, entries):
+        beats = symbols(channel, entries, 2, 0)
+        beats += symbol_beats(*channel.symbol(entries), 0)[:1]
+        beats += symbol_beats(*channel.symbol(entries), 4)
+        beats += symbols(channel, entries, 1, 0)
+        return beats
 
-    case.comment("upstream, host-loaded pilots 30 apart on each parity from 6 and 15, even top gap 128")
-    case.write(REG_CONTROL, UPSTREAM | smooth(1))
-    case.load_map(entries)
-    case.coef_init(0x00004000)
-    warm_up(case, channel, entries)
-
-    case.comment("measured symbols without idle cycles, the third cut after one beat, 4 idle cycles after it")
-    case.command(MEASURE_START)
-    beats = symbols(channel, entries, 2, 0)
-    beats += symbol_beats(*channel.symbol(entries), 0)[:1]
-    beats += symbol_beats(*channel.symbol(entries), 4)
-    beats += symbols(channel, entries, 1, 0)
-    case.stream(beats)
-    case.wait(DRAIN_CYCLES)
-    case.records()
-    case.table("coefs")
-    return case
+    return grid30_case("cut_between", 933,
+                       "measured symbols without idle cycles, the third cut after one beat, 4 idle cycles after it",
+                       build_beats)
 
 
 def case_window8k():
