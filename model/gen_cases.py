@@ -344,7 +344,8 @@ def case_profiles():
     case.comment("four measured symbols, points in the removed corners of profiles 5 to 13")
     case.comment("full-scale inputs at the recorded points of the last two, which saturate the derotator")
     case.write(REG_POINT_FIRST, 1184)
-    case.write(REG_POINT_COUNT, 8)
+    case.comment("POINT_COUNT above 8 records eight points")
+    case.write(REG_POINT_COUNT, 15)
     case.command(MEASURE_START)
     beats = []
     for n in range(4):
@@ -1268,6 +1269,8 @@ def case_registers():
         case.write(address, 0x01234567, 0x9)
         case.read(address)
         case.write(address + 4, 0xFEDCBA98)
+        case.read(address + 4)
+        case.write(address + 4, 0x01234567, 0x9)
         case.read(address + 4)
 
     case.comment("COEF_INIT fills the table, host reads wait for it")
