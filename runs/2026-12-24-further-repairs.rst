@@ -120,6 +120,23 @@ that the tool advises for gate simulation and mutants). ``make macro-pins`` pass
 on 0ad4822, whose RTL differs from b0355ea only in the wrappers' simulation
 assertions.
 
+Sign-off's mutant draw on b0355ea caught 25 of 30 overall, under the limit:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1638 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+
+Two survivors had no stimulus: the clamp of ``POINT_COUNT`` to 8
+(``mer_lane.sv``) and byte strobe 2 of an even map word (``map_reader.sv``).
+``profiles`` now sets ``POINT_COUNT`` to 15, and ``registers`` writes an even
+word of each table with a partial strobe. Both mutants, planted by hand in a
+copy, fail those cases (``profiles`` records0 beat 4; ``registers`` APB read
+0x2490, 0x0123ba67 for 0x01dcba67). On 695cb3f the lock, design, bench,
+coverage and mutants groups pass on a clean clone with an empty ``HOME``:
+27 of 30 caught overall and 15 of 20 in control logic. The README lists the
+survivors.
+
 Design review
 -------------
 
