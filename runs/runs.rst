@@ -365,3 +365,13 @@ produce the figure.
      - 0
      - 0 router violations
      - 1.198 (flow's final report, before the ECO)
+   * - `release 1.2, run R28 <2026-12-24-release-1.2-r28.rst>`_
+     - b0355ea, empty ``build/``
+     - ``make signoff SIGNOFF_FLAGS=--record``: stopped after global route,
+       which could not close
+     - -2.071 (global route, after its repairs)
+     - -52.9 (endpoints, global route)
+     - +0.100 (global route)
+     - 0
+     - -
+     - 3.276 with macros after synthesis

@@ -19,7 +19,7 @@ for sky130 as a reference that must give bit-identical results.
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off; superseded by 1.1 | `runs/2026-12-21-release-1.0.rst` |
 | 1.1 | 4805893 | signed off: base layers ready for metal-only changes (spare cells, decap, +0.143 ns setup and +0.080 ns hold) | `runs/2026-12-23-release-1.1.rst`; the runs that led to it: `runs/2026-12-21-release-1.1-trial.rst`, `runs/2026-12-21-release-1.1-run.rst`, `runs/2026-12-22-release-1.1-eco.rst`, `runs/2026-12-22-release-1.1-rounds.rst`, `runs/2026-12-22-release-1.1-r21.rst` |
-| 1.2 | not yet | in progress: new base layers with eight design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: the first layout's sign-off failed (R26: setup -0.243 ns, port skew 0.502 ns), the second (R27, with the step search side by side) was stopped in the ECO's second round without sign-off | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
+| 1.2 | not yet | in progress: new base layers with twelve design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: the first layout's sign-off failed (R26: setup -0.243 ns, port skew 0.502 ns), the second (R27, with the step search side by side) was stopped in the ECO's second round without sign-off, and the third (R28, with all twelve repairs) was stopped after global route at -2.071 ns, on a path that the cut-symbol forwarding added | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-further-repairs.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`, `runs/2026-12-24-release-1.2-r28.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -35,11 +35,16 @@ is a new build of the base layers. The first such layout (run R25 at
 (run R26, record `2026-12-24-release-1.2-r26`; see "Release 1.2 layout"
 below). A second layout (run R27 at ab75cd6, record
 `2026-12-24-release-1.2-r27`) was stopped in the ECO's second round,
-without sign-off. The figures in the targets table are therefore still
-release 1.1's.
+without sign-off. Four more repairs followed, and the third layout, run R28
+at b0355ea, carries all twelve (record `2026-12-24-release-1.2-r28`).
+R28 read -2.071 ns of setup after global route's repairs (R27: -0.197 ns),
+on a new path from the estimator's pilot-update index through the lane's
+coefficient forwarding, and was stopped there without sign-off. The figures in the targets table are therefore still release
+1.1's.
 
-What changes from release 1.1 (each of the eight repairs has a bench case or
-check that fails on the RTL before it, record `2026-12-24-design-repairs`):
+What changes from release 1.1 (each of the twelve repairs has a bench case
+or check that fails on the RTL before it, records `2026-12-24-design-repairs`
+for the first eight and `2026-12-24-further-repairs` for the last four):
 
 - A measurement's drop counts start from zero (`DROP_COUNT` is cleared one
   edge after the edge at which `SYMBOL_COUNT` restarts), and `ID` reads
@@ -54,14 +59,43 @@ check that fails on the RTL before it, record `2026-12-24-design-repairs`):
   count `c` with the frame.
 - Interpolation writes no continuous pilot in either mode, a continuous pilot
   costs its gap no cycle, and gaps are served in a fair order.
-- No register behind an SRAM address, data or mask pin has an asynchronous
-  reset, so a core reset in mid-traffic changes no other entry than the one
-  written at that edge (`make macro-pins`).
+- Every SRAM pin, the write enables included, comes from registers without
+  an asynchronous reset and has no path from the reset, so the reset moves
+  no pin between clock edges. A write set up before the reset arrives is
+  performed whole, and one set up at an edge that the reset meets inside its
+  setup or hold time is undefined (`make macro-pins`, and an assertion in
+  each SRAM wrapper that fails in simulation on a pin that changes between
+  `core_clk` edges).
+- A symbol that starts a few beats after a symbol cut short adds its power to
+  the earlier symbol's new sums at every distance, and builds its pilot
+  updates on the earlier ones. It equalizes with the earlier update where
+  that lands in time, at least 10 cycles after the earlier beat (11 on the
+  odd subcarriers of two lanes), and with the coefficient before it where
+  it does not (case `cut_beats`).
+- Interpolation writes on a path of its own beside the pilot updates, taking
+  the host's slot of the other bank, and the gaps of an earlier window go
+  first, so that a symbol's last gap is written before the next symbol reads
+  it under the condition that the specification states (cases
+  `dense_pilots` and `cut_between`; the listed miss `starved_gap` is outside
+  that condition).
+- A symbol whose mode (`CONTROL.UPSTREAM`) differs from the symbol before it
+  is derotated by phase 0 and marked stale, so a downstream phase never
+  turns the first symbol of an OFDMA probe (case `probe_after_downstream`).
 - The testbench checks at every reset of one domain that no handshake
   register of the other domain moves at any point of its own clock period,
   and sign-off plants a fault that it must catch.
 - The interface and specification correct one row and two sentences and
   fill eleven gaps.
+
+The third layout also changes the flow in three places. Synthesis maps
+multipliers to Booth form and adder chains to trees (`SYNTH_ARGS` in
+`flow/config.mk`), which took the cells at global placement from 1.034 to
+0.977 mm2 on the RTL of the twelve repairs and the starting utilization from
+54.7%, over the floorplan check's band, to 53.8%. After the clock tree, port
+registers that the estimate puts more than 0.30 ns after the mean are moved
+under a new buffer on an ancestor net of their leaf (`flow/port_clock.tcl`),
+for R26's port skew: on R27's tree it moved 15 `sc_input` registers from
+0.443 to 0.231 ns after the mean. The ECO repairs setup by sizing alone.
 
 The metal change that was tried for release 1.2 on release 1.1's database
 (trial T, record `2026-12-23-release-1.2-trial`) is not used. Its stage,
@@ -122,6 +156,16 @@ setup on sign-off's extraction (R25: -1.034 ns). After the ECO's first round
 a timing probe on the next extraction read -0.32 ns in `core_clk`, with the
 gap store's `slot_limit` and `new_w_end` still the worst endpoints. The run
 was stopped in the ECO's second round, so it has no sign-off.
+
+Run R28 (record `2026-12-24-release-1.2-r28`) built the base layers with all
+twelve repairs at b0355ea from an empty `build/`. Synthesis with Booth
+multipliers gave 3,276,007 um2 with macros (R27: 3,334,493) and a starting
+utilization of 53.8%, and the floorplan check passed 28 of 28. After the
+tree's repair setup read -1.193 ns (R27: -2.117 ns), but global route read
+-3.033 ns and its repairs ended at -2.071 ns with 957 endpoints failing
+(R27: -0.197 ns). The worst path runs from the pilot update's index register
+through the cut-symbol forwarding's compare in the lane and back into the
+estimator in one cycle. The run was stopped after global route.
 
 ## Release 1.1
 
@@ -284,19 +328,21 @@ corner (1.08 V, 125 C) with 5% OCV unless the row says otherwise.
 
 Closed:
 
-- The specification, interface, design review (R1 to R24), floorplan and
+- The specification, interface, design review (R1 to R31), floorplan and
   integration notes are in `doc/`. The integration notes give the pin order
   along each edge (generated by `make pin-table`), the kit map, the port
   budgets, clocks, resets, supply, scan and the outline.
 - The bit-accurate model (`model/`) writes the testbench's cases
   (`tests/cases/`). The self-checking testbench passes all twelve runs at
-  both lane counts on release 1.2's RTL (790d132); a run names one case or a
-  list of cases, since sign-off allows twelve runs.
-- The eight design repairs of release 1.2 each have a case that fails on the
-  RTL before the repair and passes after it, on IHP at both lane counts and
-  on sky130 (record `2026-12-24-design-repairs`). The macro pin check
-  (`make macro-pins`, in CI) fails on release 1.1's RTL and on two planted
-  faults, and the restored reset-domain check catches sign-off's planted
+  both lane counts on release 1.2's RTL (695cb3f); a run names one case
+  or a list of cases, since sign-off allows twelve runs.
+- The twelve design repairs of release 1.2 each have a case or check that
+  fails on the RTL before the repair and passes after it, on IHP at both
+  lane counts and on sky130 (records `2026-12-24-design-repairs` and
+  `2026-12-24-further-repairs`). The macro pin check
+  (`make macro-pins`, in CI) covers every enable, address, data and mask
+  pin; it fails on the RTL before the last repair (43 pins at `LANES=1`) and
+  on three planted faults (`make macro-pins-fault`), and the restored reset-domain check catches sign-off's planted
   fault that the earlier assertion let through.
 - The RTL of every unit is in `rtl/`, with IHP and sky130 wrappers. It was
   frozen at commit 846c887; the record `2026-12-20-second-full-pass` gives
@@ -374,7 +420,21 @@ Open:
 - The size, 63,508 logic cells in release 1.1, is about twice the planned
   31,000, because the plan did not count the multipliers that the arithmetic
   needs.
-- Release 1.2's mutant draw passes with tests for three survivors in the new
+- The mutant draw of 695cb3f passes (sign-off's lock, design, bench,
+  coverage and mutants groups on a clean clone): 27 of 30 caught overall
+  (90%) and 15 of 20 in control logic. Survivors: the two equivalent ones
+  known from release 1.1 (slicer corner constant, derotator saturation
+  compare); bit 5 of a constant in the estimator's `closing_marks`;
+  `window_start` inverted in the earlier-window flag `slot_earlier`, which
+  only changes the order of gaps in cases no stimulus has found; a pipeline
+  read left on the macro when it meets a write of its entry on the other port
+  (`coef_read_meets_write`), whose data the bypass serves anyway, so only an
+  assertion on the two ports' addresses in the SRAM wrapper, not yet written,
+  can catch it; the tags `window_first_stage` and `update_stage` never reset;
+  and `candidate[1]` below. Two earlier survivors, the `POINT_COUNT` clamp
+  and byte strobe 2 of an even map word, got stimulus in `profiles` and
+  `registers` (record `2026-12-24-further-repairs`).
+- Release 1.2's mutant draw of 4b9ed38 passed with tests for three survivors in the new
   gap store; `candidate[1]` stuck at 0 in its selection tree still survives,
   since no stimulus found made the changed order visible (record
   `2026-12-24-design-repairs`).
@@ -393,28 +453,48 @@ Open:
   ns against +0.05); see "Release 1.2 layout". The second layout (R27 at ab75cd6)
   was stopped in the ECO's second round without sign-off, with the gap
   store's slot selection still the worst path (-0.32 ns after the first round).
-- The starting utilization of release 1.2 is 54.0% (0.987 mm2 of cells at
-  4b9ed38), at the top of the floorplan check's band of 52 +/- 2%; the
-  repairs added about 11,000 um2 of cells after the estimator was made
-  smaller again, so a repair that adds registers must be paid for elsewhere.
-  Not yet run on release 1.2: `--release`, the views and the extra DRC
+  The third layout (R28 at b0355ea) was stopped after global route at
+  -2.071 ns: the cut-symbol forwarding compares the estimator's
+  `newton_index` and returns through the lane into `stage7_w_difference` in
+  one cycle, and that path must be registered before the next layout
+  (record `2026-12-24-release-1.2-r28`).
+- The starting utilization of release 1.2 is 53.8% (0.976 mm2 of cells at b0355ea, run R28), inside the floorplan
+  check's band of 52 +/- 2% only since synthesis maps multipliers to Booth
+  form; the twelve repairs took it to 54.7% before. Not yet run on release 1.2: `--release`, the views and the extra DRC
   rules; the pin table was made on R26's database only, with the pin order
   of release 1.1 unchanged.
-- Found while repairing and not repaired (record
-  `2026-12-24-design-repairs`): a symbol cut after one beat and followed 0 to
-  2 cycles later loses the earlier symbol's sums for entries 0 and 1; with
-  one lane, 0 idle cycles and dense host-loaded pilots, a symbol cut short
-  between whole ones, or pilots 24 to 26 apart on each parity, let a later
-  symbol read a gap before it is written; a map
-  with host-loaded pilots on every subcarrier and fewer than 92 idle cycles
-  between symbols lets the next symbol read a symbol's last gap stale with
-  two lanes (the specification gives the rule); the write enables still move
-  with the reset's arrival, and the outcome stated for a write at that edge
-  assumes a whole-word write, which the kit's datasheet does not give; the
-  reset-domain check passes a change in the very time step of an own clock
-  edge; the lowest data subcarrier above a class 3 band at the bottom of the
-  window is not filled by the leading edge gap; the testbench's `apb`,
-  `core_reset` and `apb_reset` runs see only stale symbols.
+- Found while repairing and not repaired (records
+  `2026-12-24-design-repairs` and `2026-12-24-further-repairs`):
+  - The listed miss `starved_gap` (`make bench-misses`, outside CI): with
+    host-loaded pilots on every even subcarrier, a next symbol 0 idle cycles
+    later keeps four one-step gaps waiting, so the earlier symbol's last gap
+    is written only after the two-lane build has read it (records0 beat 8:
+    expected `0_103000000046f978`, received `0_1030000000473a00`). The
+    specification states the condition; DOCSIS 4K symbols leave 92 idle
+    cycles, and the case needs fewer than about 80.
+  - A beat of the same entry fewer than 10 cycles (11 on the odd
+    subcarriers of two lanes) after a pilot of a symbol cut short equalizes
+    with the coefficient before that pilot's update, because the stream
+    never stalls and the summary latency leaves no stage to wait in. The
+    specification gives the outcome, and the model and `cut_beats` follow it.
+  - By the design review (R26, reasoning only): a cut symbol's gap that is
+    still waiting is written after the next symbol's own pilot update of an
+    entry inside it, and overwrites it. The model refuses anchors in cut
+    symbols, so no case covers it.
+  - By the design review (R28, reasoning only): a pilot update dropped by a
+    `COEF_INIT` can still be the base of the next beat's forwarded update.
+  - The host's wait for a coefficient write is bounded at about 270
+    `core_clk` cycles, not an exact figure, and the testbench allows 24
+    `apb_clk` cycles a table transfer; no run came near that.
+  - A core reset inside the setup or hold time of a `core_clk` edge leaves
+    the write set up at that edge undefined, as the interface states.
+  - One-lane maps with host-loaded pilots 24 to 26 apart on each parity at
+    0 idle cycles, earlier listed as read stale, did not fail on 15 maps tried
+    before the repair of the write paths.
+  - The reset-domain check passes a change in the very time step of an own
+    clock edge; the lowest data subcarrier above a class 3 band at the bottom
+    of the window is not filled by the leading edge gap; the testbench's
+    `apb`, `core_reset` and `apb_reset` runs see only stale symbols.
 - Icarus 13 stops on `rtl/cpe_tracker.sv` line 33, so the four-state run
   cannot take the RTL (`scripts/four_state.sh --rtl`); it runs on the flow's
   netlist.
@@ -447,8 +527,9 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make eco` | the post-route ECO in rounds in the flow variant `eco`, each on sign-off's extraction of the database it starts from, until one finds nothing to repair and reads both margins; its database is the one that sign-off judges |
 | `make signoff` | the whole sign-off of the ECO database, with the project's own checks beside it (log `build/signoff/own-checks.log`); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make own-checks` | scan shift, four-state run, macro pin check, IHP/sky130 netlist comparison, SRAM clock lead, floorplan check and spare check on the ECO database |
-| `make macro-pins` | on the RTL at both lane counts: no macro address, data or mask pin behind a register with an asynchronous reset, and no write enable active in reset |
-| `make macro-pins-fault` | the macro pin check on a copy with a sum address reset again and on one with an ungated sum write enable; both must fail |
+| `make macro-pins` | on the RTL at both lane counts: no macro pin behind a register with an asynchronous reset or a top-level input, and no write enable active after the first edge in reset |
+| `make macro-pins-fault` | the macro pin check on copies with a sum address reset asynchronously, a sum write enable gated by the reset and an initialization flag kept through the reset; each must fail |
+| `make bench-misses` | the listed misses, cases that the RTL is known to fail (`starved_gap` at two lanes), outside CI |
 | `make check-spares` | the spare groups on the ECO database: groups, cells, grid, ties, clock, scan and dont_touch |
 | `make spare-fault` | the spare check on a copy with a group removed and on one with a spare input floating; both must fail |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), read back by `make views-check` |
