@@ -14,6 +14,7 @@ module channel_estimator #(
   output logic [11:0]            coef_write_window_index,
   output logic [31:0]            coef_write_data,
   output mer_pkg::coef_update_t  pending_update [3],
+  output logic [11:0]            next_update_index,
   output logic                   coef_fill_valid,
   output logic [11:0]            coef_fill_window_index,
   output logic [31:0]            coef_fill_data
@@ -27,6 +28,22 @@ module channel_estimator #(
   logic signed [15:0] pilot_z_q;
 
   assign pilot_z_q = pilot_sample.continuous ? 16'sd0 : signed'(pilot_sample.z_q);
+
+  // Take the pilot update in the step register for a beat of the same entry
+  // Both coefficients get their sum and difference, so the late request only selects.
+  logic               newton_request;
+  logic [31:0]        stage10_w;
+  logic               step_forward;
+  logic signed [16:0] sample_w_sum;
+  logic signed [16:0] sample_w_difference;
+  logic signed [16:0] step_w_sum;
+  logic signed [16:0] step_w_difference;
+
+  assign step_forward        = newton_request & pilot_sample.step_match;
+  assign sample_w_sum        = 17'(signed'(pilot_sample.w_i)) + 17'(signed'(pilot_sample.w_q));
+  assign sample_w_difference = 17'(signed'(pilot_sample.w_q)) - 17'(signed'(pilot_sample.w_i));
+  assign step_w_sum          = 17'(signed'(stage10_w[15:0])) + 17'(signed'(stage10_w[31:16]));
+  assign step_w_difference   = 17'(signed'(stage10_w[31:16])) - 17'(signed'(stage10_w[15:0]));
 
   // Form the pre-sums of the three-product multiply, edge 7
   logic               stage7_valid;
@@ -83,13 +100,13 @@ module channel_estimator #(
       stage7_upstream     <= pilot_sample.upstream;
       stage7_sweep_index  <= pilot_sample.sweep_index;
       stage7_sweep_phase  <= pilot_sample.sweep_phase;
-      stage7_w_i          <= pilot_sample.w_i;
-      stage7_w_q          <= pilot_sample.w_q;
+      stage7_w_i          <= step_forward ? stage10_w[15:0] : pilot_sample.w_i;
+      stage7_w_q          <= step_forward ? stage10_w[31:16] : pilot_sample.w_q;
       stage7_z_i          <= pilot_sample.z_i;
       stage7_z_q          <= pilot_z_q;
       stage7_z_sum        <= 17'(signed'(pilot_sample.z_i)) + 17'(pilot_z_q);
-      stage7_w_sum        <= 17'(signed'(pilot_sample.w_i)) + 17'(signed'(pilot_sample.w_q));
-      stage7_w_difference <= 17'(signed'(pilot_sample.w_q)) - 17'(signed'(pilot_sample.w_i));
+      stage7_w_sum        <= step_forward ? step_w_sum : sample_w_sum;
+      stage7_w_difference <= step_forward ? step_w_difference : sample_w_difference;
     end
   end
 
@@ -300,7 +317,6 @@ module channel_estimator #(
   logic        stage10_upstream;
   logic [7:0]  stage10_sweep_index;
   logic [6:0]  stage10_sweep_phase;
-  logic [31:0] stage10_w;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -425,7 +441,6 @@ module channel_estimator #(
   logic [6:0]  sweep_offset;
   logic        unswept;
   logic        covered;
-  logic        newton_request;
 
   always_comb begin
     if ((LANE == 1) && other_anchor.valid) begin
@@ -731,6 +746,8 @@ module channel_estimator #(
   // Element 0 is the update in the step register and element n the one n cycles older. The
   // odd lane of two holds its update one cycle longer before the write port.
   assign step_base_hit = newton_request & (stage10_index == stage9_index);
+
+  assign next_update_index = stage9_index;
 
   assign pending_update[0].valid        = newton_request;
   assign pending_update[0].window_index = stage10_index;

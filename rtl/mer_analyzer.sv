@@ -371,6 +371,7 @@ module mer_analyzer #(
   logic [11:0] coef_write_window_index [2];
   logic [31:0] coef_write_data   [2];
   mer_pkg::coef_update_t pending_update [2][3];
+  logic [11:0] next_update_index [2];
   logic        coef_fill_valid   [2];
   logic [11:0] coef_fill_window_index [2];
   logic [31:0] coef_fill_data    [2];
@@ -419,6 +420,7 @@ module mer_analyzer #(
       .coef_read_window_index (coef_read_window_index[lane]),
       .coef_read_data         (coef_read_data[lane]),
       .pending_update         (pending_update[lane]),
+      .next_update_index      (next_update_index[lane]),
       .applied_cos            (applied_cos),
       .applied_sin            (applied_sin),
       .cpe_sample             (cpe_sample[lane]),
@@ -450,6 +452,7 @@ module mer_analyzer #(
       .coef_write_window_index (coef_write_window_index[lane]),
       .coef_write_data         (coef_write_data[lane]),
       .pending_update          (pending_update[lane]),
+      .next_update_index       (next_update_index[lane]),
       .coef_fill_valid         (coef_fill_valid[lane]),
       .coef_fill_window_index  (coef_fill_window_index[lane]),
       .coef_fill_data          (coef_fill_data[lane])
@@ -471,6 +474,7 @@ module mer_analyzer #(
     assign coef_write_window_index[1] = '0;
     assign coef_write_data[1]        = '0;
     assign pending_update[1]         = '{default: '0};
+    assign next_update_index[1]      = '0;
     assign coef_fill_valid[1]        = 1'b0;
     assign coef_fill_window_index[1] = '0;
     assign coef_fill_data[1]         = '0;

@@ -20,6 +20,7 @@ module mer_lane (
   output logic [11:0]              coef_read_window_index,
   input  logic [31:0]              coef_read_data,
   input  mer_pkg::coef_update_t    pending_update [3],
+  input  logic [11:0]              next_update_index,
 
   input  logic [15:0]              applied_cos,
   input  logic [15:0]              applied_sin,
@@ -196,14 +197,24 @@ module mer_lane (
   // Element 0 of pending_update is the update in the estimator's step register and element n
   // the one n cycles older, which is still on its way to the table. A beat that meets such an
   // update in stages 2 to 6 takes it for its own Newton step. Its equalizer keeps the read.
+  // In stage 6 the estimator makes the swap itself, on step_match.
+  logic        step_match [2:6];
   logic        formed_hit [2:6];
   logic        held_hit;
   logic        late_hit;
   logic [31:0] read_coefficient;
 
+  // Compare the entries with the update's index a cycle early
+  // The compare then starts from flops, and the estimator's request gates the match alone.
+  always_ff @(posedge clk) begin
+    for (int stage = 2; stage <= 6; stage++) begin
+      step_match[stage] <= next_update_index == window_index_stage[stage - 1];
+    end
+  end
+
   always_comb begin
     for (int stage = 2; stage <= 6; stage++) begin
-      formed_hit[stage] = pending_update[0].valid & (pending_update[0].window_index == window_index_stage[stage]);
+      formed_hit[stage] = pending_update[0].valid & step_match[stage];
     end
   end
 
@@ -338,8 +349,9 @@ module mer_lane (
   assign pilot_sample.negative     = negative_stage[6];
   assign pilot_sample.z_i          = z_i;
   assign pilot_sample.z_q          = z_q;
-  assign pilot_sample.w_i          = formed_hit[6] ? pending_update[0].w[15:0] : coefficient_stage[6][15:0];
-  assign pilot_sample.w_q          = formed_hit[6] ? pending_update[0].w[31:16] : coefficient_stage[6][31:16];
+  assign pilot_sample.w_i          = coefficient_stage[6][15:0];
+  assign pilot_sample.w_q          = coefficient_stage[6][31:16];
+  assign pilot_sample.step_match   = step_match[6];
   assign pilot_sample.smooth_shift = (anchor_stage[6] & ~upstream_stage[6]) ? 3'd0 : smooth_shift_stage[6];
   assign pilot_sample.upstream     = upstream_stage[6];
   assign pilot_sample.sweep_index  = sweep_index_stage[6];

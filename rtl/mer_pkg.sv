@@ -49,6 +49,7 @@ package mer_pkg;
     logic [15:0] z_q;
     logic [15:0] w_i;
     logic [15:0] w_q;
+    logic        step_match;
     logic [2:0]  smooth_shift;
     logic        upstream;
     logic [7:0]  sweep_index;
