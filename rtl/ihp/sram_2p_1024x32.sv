@@ -86,6 +86,13 @@ module sram_2p_1024x32 (
     assert (edge_time < 0.0 || $realtime == edge_time)
       else $error("sram_2p_1024x32: a macro pin changed between clock edges");
   end
+
+  // Check that a read never meets a write of its entry
+  // The table ports serve such a read from their bypass and keep it off the macro.
+  always @(posedge clk) begin
+    assert (!(read_enable && write_enable && read_address == write_address))
+      else $error("sram_2p_1024x32: a read and a write of entry %0d in one cycle", read_address);
+  end
 `endif
 
 endmodule
