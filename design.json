@@ -67,7 +67,7 @@
       "+test=upstream,upstream_pilots,upstream_gaps,probe_after_downstream,dense_pilots",
       "+test=window8k,short_gaps,held_gap",
       "+test=early,cut_first,empty_sum,cut_beats",
-      "+test=band,band_pilots,equal_gaps,cut_between",
+      "+test=band,band_pilots,equal_gaps,cut_between,guard_bands",
       "+test=registers",
       "+test=apb",
       "+test=backpressure",

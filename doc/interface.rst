@@ -496,14 +496,15 @@ Requests that meet
    * - A symbol start before the previous symbol's window ended
      - The earlier symbol gives no summary. Its sums written so far stand.
        Every beat it delivered is processed whole (sum, point and pilot
-       update, and interpolation between the anchors it delivered), and it
+       update, and interpolation and holds up to the last position of the
+       scattered pattern it delivered), and it
        measures no phase. The next symbol that reaches one of its entries
        adds to that entry's sum and steps from its pilot update, however
        soon it follows. It is equalized with the updated coefficient only
        where its beat comes at least 10 cycles after the earlier symbol's
        beat of that entry (11 on the odd subcarriers with two lanes), as
        "Channel estimator" in the specification gives in full. A pilot
-       above its last anchor may keep its coefficient (see "Channel estimator" in the specification). Entries
+       above that position may keep its coefficient (see "Channel estimator" in the specification). Entries
        beyond the cut that the measurement has not reached before start from 0
        in the next symbol that reaches them.
    * - A symbol start before the lock decision on the previous symbol's PLC

@@ -467,13 +467,14 @@ symbol, and up to 0.99 with two lanes.
 Interpolation never writes the coefficient of a continuous pilot (class 1), in
 either mode. The pilot keeps its own gain updates and takes the whole step
 when a scattered pilot falls on it, because rewriting its coefficient would
-move the phase reference of the CPE tracker. In the downstream sweep the
-subcarriers below the symbol's first anchor take the first anchor's new
-coefficient, and those above its last anchor take the last one's, under the
-same rule ``v > j``. The fill below the first anchor is written once that
-anchor has passed. A symbol cut short makes no fill above its last anchor, and
-a pilot there keeps its coefficient or takes its own update (either outcome is
-allowed).
+move the phase reference of the CPE tracker. In the downstream sweep an
+anchor also holds its new coefficient on each side where the next position of
+the pattern is vacant (see below) or lies outside the window. The subcarriers
+up to 127 on that side take the anchor's coefficient, under the same rule
+``v > j``. A hold below an anchor is written once that anchor has passed. A
+symbol cut short writes nothing above the last position of the pattern that
+arrived, and a pilot there keeps its coefficient or takes its own update
+(either outcome is allowed).
 
 The first sweep begins with the first symbol after the lock, with the first
 symbol that starts after a ``COEF_INIT`` has finished, and with the first
@@ -482,7 +483,8 @@ the symbol before, because the table then holds the other window's
 coefficients. After the first sweep ``W`` changes only at pilots, so
 interpolation never overwrites a smoothed value. In the upstream mode the
 subcarriers below the first anchor or above the last anchor of a symbol keep
-their coefficient. Anchors more than 128 apart are not interpolated between.
+their coefficient. Anchors more than 128 apart are not interpolated between,
+and in the upstream mode the subcarriers between them keep their coefficients.
 
 Each lane writes its coefficients on two paths, one for pilot updates and one
 for interpolation. A pilot's own update is written in the cycle it is formed.
@@ -512,19 +514,23 @@ so host-loaded pilots must not open more than eight gaps at once. Pilots on a
 regular grid with anchors 2 to 128 apart never come near that, whatever
 continuous pilots lie between them.
 
-A class 3 subcarrier in the scattered pattern is no anchor. In the downstream
-sweep the anchors on either side of it are then more than 128 apart, and the
-subcarriers between them keep their coefficients in that symbol. They are
-interpolated in the symbols in which the pattern lies outside class 3. An edge
-gap is at most 128 long. The subcarriers below the first anchor are therefore
-filled only where that anchor lies below 128, and those above the last anchor
-up to 127 above it. Where class 3 holds the pattern's lowest positions, the
-subcarriers below the first anchor keep their coefficients in that symbol.
+A class 3 subcarrier in the scattered pattern is no anchor and never updates
+its coefficient. In the downstream sweep the lane still passes it to the
+estimator as a vacant anchor, which has no coefficient of its own. A gap
+between an anchor and a vacant anchor is a hold of the anchor, written like an
+interpolation with the anchor's coefficient at both ends, and a gap between
+two vacant anchors is not written. Because the positions of the pattern are
+128 apart, every subcarrier within 127 of an anchor lies in an interpolated or
+held gap of that symbol, whatever the width of the class 3 bands around it,
+and the subcarriers beside a wide band converge like every other. The first
+position of the pattern lies below 128 and the last from 3,968 up, so the
+subcarriers below an anchor that is the first position are held down to 0,
+and those above an anchor that is the last position up to 4,095.
+
 While the downstream sweep runs, a host-loaded pilot (class 2) that lies less
 than 128 above an anchor below 3,968, and that interpolation would write
-(``v > j``), takes no update of its own, because the gap is expected to end 128
-above that anchor. Where that position is of class 3, the pilot keeps its
-coefficient in that symbol.
+(``v > j``), takes no update of its own, because the interpolation or the hold
+that follows the anchor writes it.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``, apart
 from the pilot updates of a symbol cut short described below. At the

@@ -13,7 +13,7 @@ from channel import PILOT_AMPLITUDE, Channel, symbol_beats
 from mer_model import (COEF_BASE, MAP_BASE, PROFILES, REG_COEF_INIT_VALUE, REG_COMMAND, REG_CONTROL,
                        REG_DROP_COUNT, REG_ID, REG_PHASE, REG_PLC_START, REG_PLC_THRESHOLD,
                        REG_POINT_COUNT, REG_POINT_FIRST, REG_SP_OFFSET, REG_STATUS,
-                       REG_SYMBOL_COUNT, SUM_BASE, MerModel, preamble_bit)
+                       REG_SYMBOL_COUNT, SUM_BASE, SWEEP_SYMBOLS, MerModel, preamble_bit)
 
 UPSTREAM = 0x1
 FFT_8K = 0x2
@@ -1058,6 +1058,50 @@ def case_band_pilots():
     return case
 
 
+def case_guard_bands():
+    case = CaseWriter("guard_bands")
+    sp_offset = 0
+    plc_start = 2106
+    bands = [(0, 148), (1500, 1700), (plc_start, plc_start + 8), (3000, 3040), (3948, 4096)]
+    entries = new_map(4096, 10)
+    for low, high in bands:
+        mark(entries, range(low, high), EXCLUDED)
+    mark(entries, spread(152, 3940, 64, avoid=[(low - 4, high + 4) for low, high in bands]), CONTINUOUS)
+    mark(entries, [200, 1460, 1750], HOST_PILOT)
+    channel = Channel(seed=515, echo=True, mer_db=38.0, phase_step=0.003)
+    transmitted = outside_class_3(channel, entries, sp_offset, plc_start)
+
+    case.comment("guard bands below 148 and from 3948, exclusion bands at 1500 to 1699 and 3000 to 3039")
+    case.comment("PLC at 2106, host-loaded pilots at 200, 1460 and 1750 beside the bands")
+    case.comment("0.5 us echo at -25 dBc, 38 dB, coefficients from 0.7 / H")
+    case.write(REG_CONTROL, PLC_ENABLE | smooth(3))
+    case.write(REG_SP_OFFSET, sp_offset)
+    case.write(REG_PLC_START, plc_start)
+    case.load_map(entries)
+    case.coef_init(round(0.7 / channel.gain * 4096))
+
+    acquire_lock(case, transmitted, 95)
+
+    case.comment("the whole first sweep")
+    case.command(MEASURE_START)
+    beats = []
+    for c in range(SWEEP_SYMBOLS):
+        beats += symbol_beats(*transmitted(c), 95)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+
+    # Report the data coefficients furthest from 1 / |H|
+    data = [k for k in range(4096) if entries[k] >> 4 == DATA]
+    for lanes, model in case.models.items():
+        errors = sorted(((abs(abs(complex(*model.coefficients[k])) / 4096 * abs(channel.response[k]) - 1), k)
+                         for k in data), reverse=True)
+        worst = ", ".join(f"{k} {100 * error:.1f}%" for error, k in errors[:4])
+        print(f"  {case.name}, {lanes} lanes: data coefficients furthest from 1 / |H|: {worst}", flush=True)
+    return case
+
+
 def case_cut_first():
     case = CaseWriter("cut_first")
     cut = 300
@@ -1306,6 +1350,7 @@ CASES = {
     "dense_pilots": case_dense_pilots,
     "starved_gap": case_starved_gap,
     "cut_between": case_cut_between,
+    "guard_bands": case_guard_bands,
     "empty_sum": case_empty_sum,
 }
 

@@ -767,8 +767,8 @@ class MerModel:
                                         base_weight)
 
                 # Skip a host pilot's own write where the next anchor is due within 128
-                # The interpolation of that gap writes the entry. Where a class 3 subcarrier
-                # takes the anchor's place, the gap is too long and the entry keeps its value.
+                # The interpolation of that gap writes the entry, or the hold of the anchor where
+                # a class 3 subcarrier takes the next anchor's place.
                 withheld = (kind == 2 and not scattered and scattered_anchors and not upstream
                             and anchors and r - anchors[-1][0] < 128
                             and anchors[-1][0] < WINDOW_SIZE - 128
@@ -804,17 +804,20 @@ class MerModel:
                     interpolated[q] = (interpolate(w_start[0], w_end[0], distance, q - start),
                                        interpolate(w_start[1], w_end[1], distance, q - start))
 
-        # Carry the outer anchors out to the window edges
-        # The leading edge is a gap from index -1, so it is filled only up to an anchor below
-        # 128. The trailing edge ends 128 above the last anchor or at the window's end. Either
-        # limit matters only where class 3 holds the pattern's outermost positions.
+        # Hold the anchors beside class 3 and the window edges
+        # Where the pattern position next to an anchor is of class 3 or outside the window,
+        # the subcarriers up to 127 on that side take the anchor's coefficient.
         if self.hold_edges and check_visits and anchors:
-            (first, w_first), (last, w_last) = anchors[0], anchors[-1]
-            below = list(range(first)) if first < 128 else []
-            above = list(range(last + 1, min(last + 128, WINDOW_SIZE)))
-            for q in below + above:
-                if self._takes_interpolation(symbol, q, check_visits):
-                    interpolated[q] = w_first if q < first else w_last
+            bounded = [(-WINDOW_SIZE, None)] + anchors + [(2 * WINDOW_SIZE, None)]
+            for (below, _), (r, w_anchor), (above, _) in zip(bounded, bounded[1:], bounded[2:]):
+                held = []
+                if r - below > 128:
+                    held += range(max(0, r - 127), r)
+                if above - r > 128:
+                    held += range(r + 1, min(r + 128, WINDOW_SIZE))
+                for q in held:
+                    if self._takes_interpolation(symbol, q, check_visits):
+                        interpolated[q] = w_anchor
 
         # Interpolation writes come after the pilot updates in hardware order
         for r, value in interpolated.items():

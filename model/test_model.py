@@ -714,37 +714,44 @@ def test_excluded_position_is_no_anchor(lanes):
     sp_offset = 5
     for k in range(250, 270):
         entries[k] = 0x30
-    entries[200] = 0x28
+    entries[201] = 0x28
     model, send = locked_model(lanes, entries, sp_offset)
 
-    # Symbol c = 0 has its pattern on 133, 261 (class 3) and 389, so the gap from 133 to 389
-    # is too long and only the continuous pilots inside it change
+    # Symbol c = 0 has its pattern on 133, 261 (class 3) and 389, so nothing is interpolated
+    # across 261 and the anchors on either side hold their coefficients up to it
+    send(0)
+    after = model.table("coefs")
+    own_parity = [r for r in range(4096) if lanes == 2 or r & 1 == sp_offset & 1]
+    held_low = [r for r in own_parity if 133 < r < 261 and entries[r] >> 4 != 1]
+    held_high = [r for r in own_parity if 261 < r < 389 and entries[r] >> 4 != 1]
+    interpolated = [r for r in own_parity if 5 < r < 133 and entries[r] >> 4 != 1]
+    assert 201 in held_low
+    assert [r for r in held_low if after[r] != after[133]] == []
+    assert [r for r in held_high if after[r] != after[389]] == []
+    assert len({after[r] for r in interpolated}) > 1
+
+
+@pytest.mark.parametrize("lanes", [2, 1])
+def test_holds_beside_class_3(lanes):
+    entries = acquisition_map()
+    sp_offset = 5
+    for k in list(range(0, 136)) + list(range(1500, 1700)) + list(range(3960, 4096)):
+        entries[k] = 0x30
+    model, send = locked_model(lanes, entries, sp_offset)
+
+    # Symbol c = 0 has its pattern on 5, 133, 1541, 1669 and 3973 in class 3, so 261 holds
+    # down to 134, 1413 up to 1540, 1797 down to 1670 and 3845 up to 3972
     before = model.table("coefs")
     send(0)
     after = model.table("coefs")
     own_parity = [r for r in range(4096) if lanes == 2 or r & 1 == sp_offset & 1]
-    kept = [r for r in own_parity if 133 < r < 389 and entries[r] >> 4 != 1]
-    interpolated = [r for r in own_parity if 5 < r < 133 and entries[r] >> 4 != 1]
-    assert [r for r in kept if after[r] != before[r]] == []
-    assert [r for r in interpolated if after[r] == before[r]] == []
-
-
-def test_edge_gaps_beside_class_3():
-    entries = acquisition_map()
-    sp_offset = 5
-    for k in list(range(0, 136)) + list(range(3960, 4096)):
-        entries[k] = 0x30
-    model, send = locked_model(2, entries, sp_offset)
-
-    # Symbol c = 0 has its pattern on 5, 133 and 3973 in class 3, so its anchors run
-    # from 261 to 3845, the leading edge is too long and the trailing one ends at 3972
-    before = model.table("coefs")
-    send(0)
-    after = model.table("coefs")
-    changed = [r for r in range(4096) if after[r] != before[r] and entries[r] >> 4 != 1]
-    assert changed[0] == 261
-    assert changed[-1] == 3972
-    assert [r for r in range(3846, 3973) if after[r] != after[3845] and entries[r] >> 4 != 1] == []
+    changed = [r for r in own_parity if after[r] != before[r] and entries[r] >> 4 != 1]
+    assert changed[0] == min(r for r in own_parity if r > 133)
+    assert changed[-1] == max(r for r in own_parity if r < 3973)
+    assert [r for r in changed if 1540 < r < 1670] == []
+    for anchor, low, high in ((261, 134, 261), (1413, 1414, 1541), (1797, 1670, 1797), (3845, 3846, 3973)):
+        assert [r for r in own_parity if low <= r < high and entries[r] >> 4 != 1
+                and after[r] != after[anchor]] == []
 
 
 def test_window_change_restarts_sweep():
