@@ -332,6 +332,7 @@ module channel_estimator #(
 
   // Publish the anchor to the other estimator
   assign own_anchor.valid        = stage10_valid & stage10_anchor;
+  assign own_anchor.vacant       = ~stage10_update;
   assign own_anchor.window_index = stage10_index;
   assign own_anchor.w_i          = stage10_w[15:0];
   assign own_anchor.w_q          = stage10_w[31:16];
@@ -342,9 +343,11 @@ module channel_estimator #(
   // hold subcarriers.
   logic        own_first;
   logic        lower_valid;
+  logic        lower_vacant;
   logic [11:0] lower_index;
   logic [31:0] lower_w;
   logic        upper_valid;
+  logic        upper_vacant;
   logic [11:0] upper_index;
   logic [31:0] upper_w;
 
@@ -352,74 +355,68 @@ module channel_estimator #(
 
   always_comb begin
     if (own_first) begin
-      lower_valid = own_anchor.valid;
-      lower_index = stage10_index;
-      lower_w     = stage10_w;
-      upper_valid = other_anchor.valid;
-      upper_index = other_anchor.window_index;
-      upper_w     = {other_anchor.w_q, other_anchor.w_i};
+      lower_valid  = own_anchor.valid;
+      lower_vacant = own_anchor.vacant;
+      lower_index  = stage10_index;
+      lower_w      = stage10_w;
+      upper_valid  = other_anchor.valid;
+      upper_vacant = other_anchor.vacant;
+      upper_index  = other_anchor.window_index;
+      upper_w      = {other_anchor.w_q, other_anchor.w_i};
     end else begin
-      lower_valid = other_anchor.valid;
-      lower_index = other_anchor.window_index;
-      lower_w     = {other_anchor.w_q, other_anchor.w_i};
-      upper_valid = own_anchor.valid;
-      upper_index = stage10_index;
-      upper_w     = stage10_w;
+      lower_valid  = other_anchor.valid;
+      lower_vacant = other_anchor.vacant;
+      lower_index  = other_anchor.window_index;
+      lower_w      = {other_anchor.w_q, other_anchor.w_i};
+      upper_valid  = own_anchor.valid;
+      upper_vacant = own_anchor.vacant;
+      upper_index  = stage10_index;
+      upper_w      = stage10_w;
     end
   end
 
   // Track the last anchor of the symbol
+  // A vacant anchor is a class 3 position of the sweep's pattern. Its coefficient is
+  // meaningless, so the gaps on either side of it take the coefficient of their other end.
   logic        track_valid;
+  logic        track_vacant;
   logic [11:0] track_index;
   logic [31:0] track_w;
   logic        base_valid;
   logic        beat_has_anchor;
+  logic        gap_end_vacant;
   logic [11:0] gap_end_index;
   logic [31:0] gap_end_w;
 
   assign base_valid      = track_valid & ~(stage10_valid & stage10_window_first);
   assign beat_has_anchor = lower_valid | upper_valid;
+  assign gap_end_vacant  = lower_valid ? lower_vacant : upper_vacant;
   assign gap_end_index   = lower_valid ? lower_index : upper_index;
   assign gap_end_w       = lower_valid ? lower_w : upper_w;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      track_valid <= 1'b0;
-      track_index <= '0;
-      track_w     <= '0;
+      track_valid  <= 1'b0;
+      track_vacant <= 1'b0;
+      track_index  <= '0;
+      track_w      <= '0;
     end else begin
       track_valid <= base_valid | beat_has_anchor;
       if (beat_has_anchor) begin
-        track_index <= upper_valid ? upper_index : lower_index;
-        track_w     <= upper_valid ? upper_w : lower_w;
+        track_vacant <= upper_valid ? upper_vacant : lower_vacant;
+        track_index  <= upper_valid ? upper_index : lower_index;
+        track_w      <= upper_valid ? upper_w : lower_w;
       end
-    end
-  end
-
-  // End the trailing edge at most 128 above the last anchor
-  // The last anchor lies below 3,968 only where class 3 holds the pattern's top
-  // positions. An anchor below the top 128 entries ends its edge 128 above it, and
-  // one within them ends it at 4,096. Whether the anchor lies in the top 128
-  // entries is registered with it to keep the gap description's path short.
-  logic [11:0] track_next_index;
-  logic        track_top;
-
-  assign track_next_index = upper_valid ? upper_index : lower_index;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      track_top <= 1'b0;
-    end else if (beat_has_anchor) begin
-      track_top <= &track_next_index[11:7];
     end
   end
 
   // Withhold updates that interpolation will overwrite
   // In the downstream sweep the next anchor is due 128 above the last one, so a
   // pilot between them is taken to be interpolated when it arrives. Writing its
-  // update as well would cost a second write slot for the same entry. Where a
-  // class 3 subcarrier holds that position, the entry keeps its old value.
+  // update as well would cost a second write slot for the same entry. Where that
+  // anchor is vacant, the last one's fill writes the entry.
   logic        previous_valid;
+  logic        previous_vacant;
   logic [11:0] previous_index;
   logic [11:0] previous_distance;
   logic [6:0]  sweep_offset;
@@ -429,11 +426,13 @@ module channel_estimator #(
 
   always_comb begin
     if ((LANE == 1) && other_anchor.valid) begin
-      previous_valid = 1'b1;
-      previous_index = other_anchor.window_index;
+      previous_valid  = 1'b1;
+      previous_vacant = other_anchor.vacant;
+      previous_index  = other_anchor.window_index;
     end else begin
-      previous_valid = base_valid;
-      previous_index = track_index;
+      previous_valid  = base_valid;
+      previous_vacant = track_vacant;
+      previous_index  = track_index;
     end
   end
 
@@ -446,7 +445,7 @@ module channel_estimator #(
   assign sweep_offset      = 7'(stage10_index) - stage10_sweep_phase;
   assign own_pilot_symbol  = {sweep_offset < 7'd16, sweep_offset};
   assign unswept           = own_pilot_symbol > stage10_sweep_index;
-  assign covered           = ~stage10_upstream & ~stage10_anchor & ~stage10_continuous & previous_valid & (previous_distance < 12'd128) & (previous_index < 12'd3968) & unswept;
+  assign covered           = ~stage10_upstream & ~stage10_anchor & ~stage10_continuous & previous_valid & ~previous_vacant & (previous_distance < 12'd128) & (previous_index < 12'd3968) & unswept;
   assign newton_request    = stage10_valid & stage10_update & ~covered;
 
   // Mark the continuous pilots of the open gap
@@ -516,7 +515,9 @@ module channel_estimator #(
   // Hold the edge gaps of the downstream sweep for one cycle
   // The entries below the symbol's first anchor take its coefficient and those above its
   // last anchor take the last one's. An edge gap joins the store one cycle after its anchor
-  // or after the window's last beat, where no other gap can arrive.
+  // or after the window's last beat, where no other gap can arrive. A vacant anchor
+  // follows every anchor below the top 128 entries, so the trailing edge opens only above
+  // an anchor within them and ends at 4,096.
   logic        leading_open;
   logic        leading_valid;
   logic [11:0] leading_index;
@@ -533,8 +534,8 @@ module channel_estimator #(
   logic        trailing_symbol;
   logic        trailing_valid;
 
-  assign leading_open   = ~stage10_upstream & ~base_valid & beat_has_anchor;
-  assign trailing_valid = trailing_pending & track_valid;
+  assign leading_open   = ~stage10_upstream & ~base_valid & beat_has_anchor & ~gap_end_vacant;
+  assign trailing_valid = trailing_pending & track_valid & ~track_vacant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -575,8 +576,8 @@ module channel_estimator #(
   // Describe the gap that opens in this cycle
   // A gap is stepped downwards over the subcarriers of its lane's parity. Step n writes
   // start + 2n - 1, or start + 2n when the start has that parity. The leading edge starts
-  // at index -1 and the trailing edge ends at 4,096 or 128 above its anchor. The count
-  // leaves out the continuous pilots.
+  // at index -1 and the trailing edge ends at 4,096. The count leaves out the continuous
+  // pilots.
   logic [11:0] gap_start;
   logic [31:0] gap_start_w;
   logic [11:0] gap_origin;
@@ -602,7 +603,7 @@ module channel_estimator #(
     if (trailing_valid) begin
       gap_start       = track_index;
       gap_start_w     = track_w;
-      gap_origin      = {5'd0, track_top ? track_index[6:0] : 7'd0};
+      gap_origin      = {5'd0, track_index[6:0]};
       gap_stop        = 12'd128;
       gap_stop_w      = track_w;
       gap_parity      = trailing_parity;
@@ -627,10 +628,10 @@ module channel_estimator #(
       gap_sweep_phase = leading_sweep_phase;
     end else begin
       gap_start       = track_index;
-      gap_start_w     = track_w;
+      gap_start_w     = track_vacant ? gap_end_w : track_w;
       gap_origin      = track_index;
       gap_stop        = gap_end_index;
-      gap_stop_w      = gap_end_w;
+      gap_stop_w      = gap_end_vacant ? track_w : gap_end_w;
       gap_parity      = own_parity;
       gap_mask        = closing_mask;
       gap_marks       = closing_marks;
@@ -641,7 +642,7 @@ module channel_estimator #(
     end
   end
 
-  assign gap_opens     = trailing_valid | leading_valid | (base_valid & beat_has_anchor);
+  assign gap_opens     = trailing_valid | leading_valid | (base_valid & beat_has_anchor & ~(track_vacant & gap_end_vacant));
   assign gap_distance  = gap_stop - gap_origin;
   assign gap_span      = 7'(gap_distance - 12'd1);
   assign gap_first_two = (gap_start[0] == gap_parity);

@@ -173,7 +173,9 @@ module mer_lane (
 
   // Decode the map entry
   // A scattered pilot overrides classes 0 to 2. A class 3 subcarrier carries no
-  // pilot, so it neither updates its coefficient nor serves as an anchor.
+  // pilot, so it never updates its coefficient. A class 3 position of the sweep's
+  // pattern still goes to the estimator as an anchor without update, because the
+  // anchors beside it hold their coefficients up to it.
   logic [3:0] map_profile;
   logic [1:0] map_class;
   logic       continuous;
@@ -189,7 +191,7 @@ module mer_lane (
   assign host_pilot          = ~scattered_stage & (map_class == 2'd2);
   assign scattered_update    = scattered_stage & scattered_enable_stage[2] & (map_class != 2'd3);
   assign update              = scattered_update | continuous | host_pilot;
-  assign anchor              = upstream_stage[2] ? host_pilot : (scattered_update & sweep_active_stage[2]);
+  assign anchor              = upstream_stage[2] ? host_pilot : (scattered_stage & scattered_enable_stage[2] & sweep_active_stage[2]);
   assign measured_subcarrier = (map_class != 2'd3) & (update | ((map_profile != 4'd0) & (map_profile != 4'd15)));
 
   // Replace the coefficient with a pilot update of the same entry that the read missed

@@ -58,6 +58,7 @@ package mer_pkg;
   // Updated anchor coefficient, shared by both estimators
   typedef struct packed {
     logic        valid;
+    logic        vacant;
     logic [11:0] window_index;
     logic [15:0] w_i;
     logic [15:0] w_q;
