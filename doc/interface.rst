@@ -496,7 +496,7 @@ Requests that meet
    * - A symbol start before the previous symbol's window ended
      - The earlier symbol gives no summary. Its sums written so far stand.
        Every beat it delivered is processed whole (sum, point and pilot
-       update, and interpolation and holds up to the last position of the
+       update, and interpolation and fills up to the last position of the
        scattered pattern it delivered), and it
        measures no phase. The next symbol that reaches one of its entries
        adds to that entry's sum and steps from its pilot update, however

@@ -468,11 +468,10 @@ Interpolation never writes the coefficient of a continuous pilot (class 1), in
 either mode. The pilot keeps its own gain updates and takes the whole step
 when a scattered pilot falls on it, because rewriting its coefficient would
 move the phase reference of the CPE tracker. In the downstream sweep an
-anchor also holds its new coefficient on each side where the next position of
-the pattern is vacant (see below) or lies outside the window. The subcarriers
-up to 127 on that side take the anchor's coefficient, under the same rule
-``v > j``. A hold below an anchor is written once that anchor has passed. A
-symbol cut short writes nothing above the last position of the pattern that
+anchor's new coefficient also fills the subcarriers up to 127 on each side
+where the next position of the pattern is vacant (see below) or lies outside
+the window, under the same rule ``v > j``. A fill below an anchor is written
+once that anchor has passed. A symbol cut short writes nothing above the last position of the pattern that
 arrived, and a pilot there keeps its coefficient or takes its own update
 (either outcome is allowed).
 
@@ -517,19 +516,20 @@ continuous pilots lie between them.
 A class 3 subcarrier in the scattered pattern is no anchor and never updates
 its coefficient. In the downstream sweep the lane still passes it to the
 estimator as a vacant anchor, which has no coefficient of its own. A gap
-between an anchor and a vacant anchor is a hold of the anchor, written like an
-interpolation with the anchor's coefficient at both ends, and a gap between
-two vacant anchors is not written. Because the positions of the pattern are
-128 apart, every subcarrier within 127 of an anchor lies in an interpolated or
-held gap of that symbol, whatever the width of the class 3 bands around it,
-and the subcarriers beside a wide band converge like every other. The first
-position of the pattern lies below 128 and the last from 3,968 up, so the
-subcarriers below an anchor that is the first position are held down to 0,
-and those above an anchor that is the last position up to 4,095.
+between an anchor and a vacant anchor is filled with the anchor's coefficient,
+written like an interpolation with that coefficient at both ends, and a gap
+between two vacant anchors is not written. Because the positions of the
+pattern are 128 apart, every subcarrier within 127 of an anchor lies in an
+interpolated or filled gap of that symbol, whatever the width of the class 3
+bands around it, and the subcarriers beside a wide band converge like every
+other. The first position of the pattern lies below 128 and the last from
+3,968 up, so the subcarriers below an anchor that is the first position are
+filled down to 0, and those above an anchor that is the last position up to
+4,095.
 
 While the downstream sweep runs, a host-loaded pilot (class 2) that lies less
 than 128 above an anchor below 3,968, and that interpolation would write
-(``v > j``), takes no update of its own, because the interpolation or the hold
+(``v > j``), takes no update of its own, because the interpolation or the fill
 that follows the anchor writes it.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``, apart

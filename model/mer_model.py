@@ -767,8 +767,8 @@ class MerModel:
                                         base_weight)
 
                 # Skip a host pilot's own write where the next anchor is due within 128
-                # The interpolation of that gap writes the entry, or the hold of the anchor where
-                # a class 3 subcarrier takes the next anchor's place.
+                # The interpolation of that gap writes the entry, or the anchor's fill where a
+                # class 3 subcarrier takes the next anchor's place.
                 withheld = (kind == 2 and not scattered and scattered_anchors and not upstream
                             and anchors and r - anchors[-1][0] < 128
                             and anchors[-1][0] < WINDOW_SIZE - 128
@@ -804,18 +804,18 @@ class MerModel:
                     interpolated[q] = (interpolate(w_start[0], w_end[0], distance, q - start),
                                        interpolate(w_start[1], w_end[1], distance, q - start))
 
-        # Hold the anchors beside class 3 and the window edges
+        # Fill beside class 3 and the window edges
         # Where the pattern position next to an anchor is of class 3 or outside the window,
         # the subcarriers up to 127 on that side take the anchor's coefficient.
         if self.hold_edges and check_visits and anchors:
             bounded = [(-WINDOW_SIZE, None)] + anchors + [(2 * WINDOW_SIZE, None)]
             for (below, _), (r, w_anchor), (above, _) in zip(bounded, bounded[1:], bounded[2:]):
-                held = []
+                filled = []
                 if r - below > 128:
-                    held += range(max(0, r - 127), r)
+                    filled += range(max(0, r - 127), r)
                 if above - r > 128:
-                    held += range(r + 1, min(r + 128, WINDOW_SIZE))
-                for q in held:
+                    filled += range(r + 1, min(r + 128, WINDOW_SIZE))
+                for q in filled:
                     if self._takes_interpolation(symbol, q, check_visits):
                         interpolated[q] = w_anchor
 

@@ -718,29 +718,29 @@ def test_excluded_position_is_no_anchor(lanes):
     model, send = locked_model(lanes, entries, sp_offset)
 
     # Symbol c = 0 has its pattern on 133, 261 (class 3) and 389, so nothing is interpolated
-    # across 261 and the anchors on either side hold their coefficients up to it
+    # across 261 and the anchors on either side fill up to it
     send(0)
     after = model.table("coefs")
     own_parity = [r for r in range(4096) if lanes == 2 or r & 1 == sp_offset & 1]
-    held_low = [r for r in own_parity if 133 < r < 261 and entries[r] >> 4 != 1]
-    held_high = [r for r in own_parity if 261 < r < 389 and entries[r] >> 4 != 1]
+    filled_low = [r for r in own_parity if 133 < r < 261 and entries[r] >> 4 != 1]
+    filled_high = [r for r in own_parity if 261 < r < 389 and entries[r] >> 4 != 1]
     interpolated = [r for r in own_parity if 5 < r < 133 and entries[r] >> 4 != 1]
-    assert 201 in held_low
-    assert [r for r in held_low if after[r] != after[133]] == []
-    assert [r for r in held_high if after[r] != after[389]] == []
+    assert 201 in filled_low
+    assert [r for r in filled_low if after[r] != after[133]] == []
+    assert [r for r in filled_high if after[r] != after[389]] == []
     assert len({after[r] for r in interpolated}) > 1
 
 
 @pytest.mark.parametrize("lanes", [2, 1])
-def test_holds_beside_class_3(lanes):
+def test_fills_beside_class_3(lanes):
     entries = acquisition_map()
     sp_offset = 5
     for k in list(range(0, 136)) + list(range(1500, 1700)) + list(range(3960, 4096)):
         entries[k] = 0x30
     model, send = locked_model(lanes, entries, sp_offset)
 
-    # Symbol c = 0 has its pattern on 5, 133, 1541, 1669 and 3973 in class 3, so 261 holds
-    # down to 134, 1413 up to 1540, 1797 down to 1670 and 3845 up to 3972
+    # Symbol c = 0 has its pattern on 5, 133, 1541, 1669 and 3973 in class 3, so the fills
+    # run from 261 down to 134, 1413 up to 1540, 1797 down to 1670 and 3845 up to 3972
     before = model.table("coefs")
     send(0)
     after = model.table("coefs")
