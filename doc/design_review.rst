@@ -281,9 +281,13 @@ that the specification now carries, and the test or run that covers it.
        its start, after the next symbol's scattered pilot at 2 has written
        its own update, which is then overwritten.
      - moderate
-     - Not repaired. The model refuses anchors in cut symbols, so no case
-       exists; the README lists it.
-     - none (reasoning only)
+     - Gaps are written from the bottom up, in the order of the next
+       symbol's reads, so a cut symbol's gap is written ahead of them where
+       that symbol's beat of the gap's ``n``-th entry comes at least
+       ``14 + n`` cycles after the closing anchor's beat. In the case shown
+       the next symbol reads entry 2 before the closing anchor's update is
+       formed, and the specification gives that outcome.
+     - ``cut_gap`` (gaps from 28, next symbol 0 idle cycles later)
    * - R27
      - A downstream symbol followed 10 idle cycles later by an upstream one:
        the 65-cycle rule gave the older phase and the mode rule phase 0, and

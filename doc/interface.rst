@@ -502,7 +502,10 @@ Requests that meet
        soon it follows. It is equalized with the updated coefficient only
        where its beat comes at least 10 cycles after the earlier symbol's
        beat of that entry (11 on the odd subcarriers with two lanes), as
-       "Channel estimator" in the specification gives in full. A pilot
+       "Channel estimator" in the specification gives in full. It reads the
+       interpolation of a gap that the earlier symbol closed where its beat of
+       the gap's ``n``-th entry comes at least ``14 + n`` cycles after the
+       beat of the closing anchor, as the specification gives. A pilot
        above its last anchor may keep its coefficient (see "Channel estimator" in the specification). Entries
        beyond the cut that the measurement has not reached before start from 0
        in the next symbol that reaches them.

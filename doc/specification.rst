@@ -490,8 +490,8 @@ An interpolated coefficient is written in any cycle in which no pilot update
 goes to the same bank (``{r[0], r[1]}``), and otherwise in the next cycle,
 because the pilot update after it, if any, goes to the other bank. A gap
 between two anchors waits in the lane's gap store from its closing anchor on
-and is then written from the top down, one subcarrier of the lane's parity a
-cycle. The subcarriers that the sweep rule leaves alone take their cycle
+and is then written from the bottom up, one subcarrier of the lane's parity a
+cycle, in the order in which a later symbol reads it. The subcarriers that the sweep rule leaves alone take their cycle
 without a write. A pilot costs the gap store at most the cycle of a hold, and a
 continuous pilot takes no cycle of the gap, because its own update has written
 it. Every subcarrier therefore costs the gap store at most one cycle, and the
@@ -544,6 +544,29 @@ beat, so under that condition the writes left at the last beat reach every
 entry from 540 up before the next symbol reads it, at any symbol spacing.
 Where the top gap closes at the last beat, they are that gap's writes, above
 3,840. The bound assumes that the next symbol is whole.
+
+A symbol cut short interpolates between the anchors it delivered, and below its
+first anchor in the downstream sweep, as a whole symbol does. The first write
+of a gap lands at edge 17 after the beat of its closing anchor, and at edge 18
+for the gap below the first anchor, which joins the store one cycle later. Each
+further subcarrier of the lane's parity lands one edge later, and a continuous
+pilot takes no edge. The next symbol that reaches an entry reads it at edge 1
+of its beat, and the table port serves that read with a write that lands on the
+same edge or the next one. That symbol therefore equalizes and steps with the
+interpolated coefficient where its beat of the gap's ``n``-th entry, counted
+from the bottom over the subcarriers that the gap writes, comes at least
+``14 + n`` cycles after the beat of the closing anchor (``15 + n`` below the
+first anchor). The writes and that symbol's reads both climb by one subcarrier
+of the lane's parity a cycle, so the condition holds for the whole gap when it
+holds for its lowest entry. A gap that closes with the cut symbol's last beat
+and whose lower anchor lies at 28 or above meets it at 0 idle cycles. These
+figures hold for a gap that waits behind no other gap and meets no pilot
+update in its bank, each of which holds a write for one cycle.
+
+Where the next symbol reads an entry sooner, the closing anchor's update may
+not even be formed, so the beat equalizes and steps with the coefficient before
+the interpolation, and the interpolation write lands afterwards, over a pilot
+update of that beat.
 
 Only host-loaded pilots can break the condition: an upstream map whose pilots
 stand on every subcarrier of one parity opens a one-step gap on the other

@@ -878,6 +878,70 @@ def case_cut_between():
                        build_beats)
 
 
+def case_cut_gap():
+    # Read the gap that a cut symbol closed with its last beat, in the symbol right after it
+    # Symbol c = 21 has its scattered pilots on 28, 156 and up and is cut after 79 beats, so
+    # its gap from 28 to 156 closes with its last beat. With two lanes the next symbol follows
+    # at once and has its pilot on 29, the gap's lowest odd entry. With one lane a symbol cut
+    # after one beat comes between, and the pilot of c = 23 lies on 30, the gap's lowest even
+    # entry. A store that wrote the gap from the top down would land those entries after the
+    # pilot's read and then overwrite its update.
+    case = CaseWriter("cut_gap")
+    sp_offset = 7
+    plc_start = 4088
+    entries = new_map(4096, 8)
+    mark(entries, range(plc_start, plc_start + 8), EXCLUDED)
+    channel = Channel(seed=1414, echo=True, mer_db=40.0)
+
+    def transmitted(c, preamble_symbol=None):
+        return channel.symbol(entries, scattered_phase=(sp_offset + c) % 128,
+                              plc_start=plc_start, preamble_symbol=preamble_symbol)
+
+    case.comment("PLC at 4088, scattered pilots from SP_OFFSET 7, 0.5 us echo at -25 dBc, no continuous pilot")
+    case.write(REG_CONTROL, PLC_ENABLE | smooth(3))
+    case.write(REG_SP_OFFSET, sp_offset)
+    case.write(REG_PLC_START, plc_start)
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    acquire_lock(case, transmitted, 95)
+
+    for tail, text in ((("whole",), "the next symbol follows at once"),
+                       (("beat", "whole"), "a symbol cut after one beat follows at once, then a whole one")):
+        if tail != ("whole",):
+            case.comment("relock on a new preamble, which starts the first sweep again")
+            case.command(MEASURE_STOP)
+            case.command(PLC_RELOCK)
+            beats = []
+            for j in range(8):
+                beats += symbol_beats(*transmitted(j - 8, j), 95)
+            case.stream(beats)
+            case.wait(DRAIN_CYCLES)
+
+        case.comment("first sweep from c = 0, symbols 95 idle cycles apart")
+        case.command(MEASURE_START)
+        beats = []
+        for c in range(21):
+            beats += symbol_beats(*transmitted(c), 95)
+        case.stream(beats)
+        case.wait(DRAIN_CYCLES)
+        case.records()
+
+        case.comment(f"c = 21 cut after 79 beats, closing its gap from 28 to 156, {text}")
+        beats = symbol_beats(*transmitted(21), 95)[:79]
+        c = 22
+        for kind in tail:
+            whole = symbol_beats(*transmitted(c), 0)
+            beats += whole if kind == "whole" else whole[:1]
+            c += 1
+        for c in range(c, c + 2):
+            beats += symbol_beats(*transmitted(c), 95)
+        case.stream(beats)
+        case.wait(DRAIN_CYCLES)
+        case.records()
+        case.table("coefs")
+    return case
+
+
 def case_window8k():
     case = CaseWriter("window8k")
     sp_offset = 77
@@ -1306,6 +1370,7 @@ CASES = {
     "dense_pilots": case_dense_pilots,
     "starved_gap": case_starved_gap,
     "cut_between": case_cut_between,
+    "cut_gap": case_cut_gap,
     "empty_sum": case_empty_sum,
 }
 

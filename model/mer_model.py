@@ -49,6 +49,7 @@ RESET_VALUES = {
 COEF_INIT_CYCLES = 1024
 COEF_WRITE_CYCLES = 160
 PILOT_WRITE_CYCLES = 12
+INTERPOLATION_WRITE_CYCLES = 17
 PILOT_STEP_FORWARD = 4
 PHASE_GAP_CYCLES = 65
 PLC_LOCK_CYCLES = 21
@@ -279,6 +280,9 @@ class MerModel:
         # Recent pilot updates of each entry: (beat cycle, value before, value after)
         self.pilot_updates = {}
 
+        # Edge at which each interpolation write of a symbol cut short lands
+        self.interpolation_landing = {}
+
         self.registers = dict(RESET_VALUES)
         self.records = []
         self.cycle = 0
@@ -408,6 +412,7 @@ class MerModel:
         value = unpack_coefficient(self.registers[REG_COEF_INIT_VALUE])
         self.coefficients = [value] * WINDOW_SIZE
         self.pilot_updates = {}
+        self.interpolation_landing = {}
         self.coef_init_start = self._stamp()
         self.sweep_pending = True
 
@@ -665,10 +670,10 @@ class MerModel:
     def _cut_symbol(self):
         """End a symbol at the next symbol's start.
 
-        Its beats so far add to the sums and update their pilots, a whole PLC band counts, and
-        it gives no summary and no phase. The model leaves out interpolation and points on a
-        cut symbol, so it refuses anchors and points in the part that arrived, and a cut after
-        the window's end.
+        Its beats so far add to the sums, update their pilots and interpolate between the
+        anchors that arrived, a whole PLC band counts, and it gives no summary and no phase.
+        The model leaves out points on a cut symbol, so it refuses points in the part that
+        arrived, and a cut after the window's end.
         """
         symbol = self.symbol
         self.symbol = None
@@ -722,6 +727,9 @@ class MerModel:
                 raise ModelError(f"coefficient {r} read before it was written")
             step_weight = base_weight = weight
             cycle = symbol.beat_cycles[k >> 1]
+            landing = self.interpolation_landing.get(r)
+            if landing is not None and cycle < landing - 2:
+                raise ModelError(f"beat of coefficient {r} before the interpolation of a cut symbol lands")
             if r in self.pilot_updates:
                 weight, step_weight, base_weight = self._pilot_views(r, cycle)
             kind = entry >> 4 & 3
@@ -777,8 +785,6 @@ class MerModel:
                     pilot_writes[r] = (updated, cycle)
                 if (scattered and scattered_anchors) or (kind == 2 and upstream):
                     anchors.append((r, updated))
-                    if reached < WINDOW_SIZE:
-                        raise ModelError("anchor in the part of a cut symbol that arrived")
 
             if point_low <= k < point_high:
                 points.append(self._point_record(symbol, k, profile, z_i, z_q))
@@ -789,11 +795,10 @@ class MerModel:
             self.reach[symbol.parity] = max(reach, reached >> 1)
         for r, (value, cycle) in pilot_writes.items():
             self._record_pilot_update(r, value, cycle)
-        if reached < WINDOW_SIZE:
-            return
 
         # Interpolate between anchors
         interpolated = {}
+        landing = {}
         check_visits = not upstream and not self.interpolate_every_symbol
         for (start, w_start), (end, w_end) in zip(anchors, anchors[1:]):
             distance = end - start
@@ -803,22 +808,31 @@ class MerModel:
                 if self._takes_interpolation(symbol, q, check_visits):
                     interpolated[q] = (interpolate(w_start[0], w_end[0], distance, q - start),
                                        interpolate(w_start[1], w_end[1], distance, q - start))
+            self._time_gap(symbol, start, end, base + end, 0, landing)
 
         # Carry the outer anchors out to the window edges
         # The leading edge is a gap from index -1, so it is filled only up to an anchor below
         # 128. The trailing edge ends 128 above the last anchor or at the window's end. Either
-        # limit matters only where class 3 holds the pattern's outermost positions.
+        # limit matters only where class 3 holds the pattern's outermost positions. A symbol
+        # cut short has no trailing edge.
         if self.hold_edges and check_visits and anchors:
             (first, w_first), (last, w_last) = anchors[0], anchors[-1]
             below = list(range(first)) if first < 128 else []
-            above = list(range(last + 1, min(last + 128, WINDOW_SIZE)))
+            above = list(range(last + 1, min(last + 128, WINDOW_SIZE))) if reached == WINDOW_SIZE else []
             for q in below + above:
                 if self._takes_interpolation(symbol, q, check_visits):
                     interpolated[q] = w_first if q < first else w_last
+            if below:
+                self._time_gap(symbol, -1, first, base + first, 1, landing)
 
         # Interpolation writes come after the pilot updates in hardware order
         for r, value in interpolated.items():
             coefficients[r] = value
+            self.interpolation_landing.pop(r, None)
+        if reached < WINDOW_SIZE:
+            for r in interpolated:
+                self.interpolation_landing[r] = landing[r]
+            return
 
         # Measure no phase from an empty downstream sum
         cpe_i, cpe_q = wrap(cpe_i, 26), wrap(cpe_q, 26)
@@ -855,6 +869,22 @@ class MerModel:
 
         return (after_updates_before(landing - 2), after_updates_before(PILOT_STEP_FORWARD),
                 self.coefficients[r])
+
+    def _time_gap(self, symbol, start, end, closing_k, delay, landing):
+        """Give each entry of a gap the edge at which its write lands.
+
+        A gap is written from the bottom up, one subcarrier of each lane's parity a cycle
+        from INTERPOLATION_WRITE_CYCLES after its closing anchor's beat (an edge gap one cycle
+        later), and a continuous pilot takes no cycle. The figure holds for a gap that meets
+        no other gap and no pilot update in its bank, which a case must keep to where a later
+        beat reads the entry within the gap's writes.
+        """
+        closing = symbol.beat_cycles[closing_k >> 1] + INTERPOLATION_WRITE_CYCLES + delay
+        for parity in ((symbol.parity,) if self.lanes == 1 else (0, 1)):
+            steps = [q for q in range(start + 1, end) if q & 1 == parity
+                     and self.subcarrier_map[symbol.window_base + q] >> 4 & 3 != 1]
+            for n, q in enumerate(steps):
+                landing[q] = closing + n
 
     def _takes_interpolation(self, symbol, q, check_visits):
         if self.lanes == 1 and q & 1 != symbol.parity:

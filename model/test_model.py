@@ -250,18 +250,40 @@ def test_cut_first_symbol_leaves_the_rest_to_a_first_visit(lanes):
     assert tables[0] == tables[1]
 
 
-def test_cut_symbol_with_an_anchor_is_refused():
+def upstream_cut_scenario(idle):
+    """Cut an upstream symbol after its host pilots on 4 and 8, then start one more symbol.
+
+    The next symbol is cut after one beat, so it reads only entries 0 and 1.
+    """
     model = MerModel(2)
     entries = small_map()
-    entries[40] = 0x20 | 8
+    entries[4] = entries[8] = 0x20 | 8
     channel = Channel(seed=10)
     load(model, entries)
     model.apb_write(REG_CONTROL, 0x1)
     model.apb_write(REG_COMMAND, 4)
     model.wait(1100)
-    beats = symbol_beats(*channel.symbol(entries), 92)[:100]
-    with pytest.raises(ModelError, match="cut symbol"):
-        model.stream(beats + symbol_beats(*channel.symbol(entries), 0))
+    before = list(model.coefficients)
+    beats = symbol_beats(*channel.symbol(entries), 92)[:5]
+    model.stream(beats + symbol_beats(*channel.symbol(entries), idle)[:1])
+    return model, before
+
+
+def test_cut_symbol_interpolates_between_its_anchors():
+    model, before = upstream_cut_scenario(0)
+    w_start, w_end = model.coefficients[4], model.coefficients[8]
+    for q in (5, 6, 7):
+        assert model.coefficients[q] == tuple(interpolate(w_start[n], w_end[n], 4, q - 4) for n in (0, 1))
+    assert model.coefficients[6] != before[6]
+    assert model.coefficients[9] == before[9]
+
+
+def test_read_before_a_cut_symbol_interpolation_lands_is_refused():
+    model, _ = upstream_cut_scenario(0)
+    channel = Channel(seed=10)
+    with pytest.raises(ModelError, match="interpolation of a cut symbol"):
+        model.stream(symbol_beats(*channel.symbol(small_map()), 0)[:4]
+                     + symbol_beats(*channel.symbol(small_map()), 0)[:1])
 
 
 @pytest.mark.parametrize("distance", [1, 2, 3, 4, 9, 10, 11, 12, 13])

@@ -573,7 +573,7 @@ module channel_estimator #(
   end
 
   // Describe the gap that opens in this cycle
-  // A gap is stepped downwards over the subcarriers of its lane's parity. Step n writes
+  // A gap is stepped upwards over the subcarriers of its lane's parity. Step n writes
   // start + 2n - 1, or start + 2n when the start has that parity. The leading edge starts
   // at index -1 and the trailing edge ends at 4,096 or 128 above its anchor. The count
   // leaves out the continuous pilots.
@@ -653,7 +653,6 @@ module channel_estimator #(
   // Register the new gap before it joins the store
   // The gap's description and the store's eight load enables would not fit in one cycle.
   logic        new_valid;
-  logic [6:0]  new_steps;
   logic [6:0]  new_count;
   logic        new_symbol;
   logic        new_first_two;
@@ -669,7 +668,6 @@ module channel_estimator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       new_valid       <= 1'b0;
-      new_steps       <= '0;
       new_count       <= '0;
       new_symbol      <= 1'b0;
       new_first_two   <= 1'b0;
@@ -684,7 +682,6 @@ module channel_estimator #(
     end else begin
       new_valid <= gap_new;
       if (gap_new) begin
-        new_steps       <= gap_steps;
         new_count       <= gap_count;
         new_symbol      <= gap_symbol;
         new_first_two   <= gap_first_two;
@@ -762,7 +759,7 @@ module channel_estimator #(
   logic [7:0]  slot_sweep_index [SLOTS];
   logic [6:0]  slot_sweep_phase [SLOTS];
   logic [63:0] slot_mask        [SLOTS];
-  logic [6:0]  slot_limit       [SLOTS];
+  logic [6:0]  slot_floor       [SLOTS];
   logic [2:0]  slot_age         [SLOTS];
   logic        slot_earlier     [SLOTS];
   logic        slot_behind      [SLOTS];
@@ -871,57 +868,58 @@ module channel_estimator #(
   // holds for that cycle when its write is ready for the same bank. Within one
   // symbol the next cycle's pilot write is for the other bank. A continuous pilot has
   // already spent its entry's cycle on its own write, so the stepper passes
-  // over its step without a cycle of its own. A slot counts the steps left to
-  // write and a limit, which is the gap's step count until the first write and
-  // then the bit of the step last written. The next step is the highest open
-  // bit below the limit, which exists while steps are left.
+  // over its step without a cycle of its own. A gap is written from the bottom
+  // up, in the order in which the next symbol reads it. A slot counts the steps
+  // left to write and a floor, which is 0 until the first write and then the bit
+  // above the step last written. The next step is the lowest open bit at or
+  // above the floor, which exists while steps are left.
   logic        slope_valid;
   logic [11:0] slope_index;
   logic        bank_taken;
   logic        advance;
   logic        issue;
   logic [6:0]  active_count;
-  logic [6:0]  active_limit;
+  logic [6:0]  active_floor;
   logic [5:0]  active_bit;
   logic [2:0]  active_age;
   logic [63:0] active_mask;
   logic        active_done;
   logic        arrival;
 
-  // Find the highest bit below a limit that is not a continuous pilot
+  // Find the lowest bit from the floor up that is not a continuous pilot
   // Bit n stands for step n + 1. The search runs over eight groups of eight
-  // bits side by side: each group finds its own highest open bit, and the
-  // highest group with an open bit gives the step. Below the limit is whole
-  // groups under the limit's group and the bits under its position in it.
+  // bits side by side: each group finds its own lowest open bit, and the
+  // lowest group with an open bit gives the step. From the floor up is whole
+  // groups above the floor's group and the bits from its position in it.
   logic [63:0] active_open;
   logic [7:0]  group_open;
   logic [7:0]  group_first;
   logic [2:0]  group_position [8];
 
   always_comb begin
-    logic higher;
-    logic above;
+    logic lower;
+    logic below;
 
     for (int g = 0; g < 8; g++) begin
       for (int n = 0; n < 8; n++) begin
         active_open[8 * g + n] = ~active_mask[8 * g + n] &
-                                 ((4'(g) < active_limit[6:3]) | ((4'(g) == active_limit[6:3]) & (3'(n) < active_limit[2:0])));
+                                 ((4'(g) > active_floor[6:3]) | ((4'(g) == active_floor[6:3]) & (3'(n) >= active_floor[2:0])));
       end
       group_open[g] = |active_open[8 * g +: 8];
     end
 
-    higher = 1'b0;
-    for (int g = 7; g >= 0; g--) begin
-      group_first[g] = group_open[g] & ~higher;
-      higher         = higher | group_open[g];
+    lower = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      group_first[g] = group_open[g] & ~lower;
+      lower          = lower | group_open[g];
     end
 
     for (int g = 0; g < 8; g++) begin
       group_position[g] = '0;
-      above             = 1'b0;
-      for (int n = 7; n >= 0; n--) begin
-        if (active_open[8 * g + n] && !above) group_position[g] = 3'(n);
-        above = above | active_open[8 * g + n];
+      below             = 1'b0;
+      for (int n = 0; n < 8; n++) begin
+        if (active_open[8 * g + n] && !below) group_position[g] = 3'(n);
+        below = below | active_open[8 * g + n];
       end
     end
 
@@ -935,7 +933,7 @@ module channel_estimator #(
   assign advance        = ~(slope_valid & bank_taken);
   assign issue          = advance & active_valid;
   assign active_count   = slot_remaining[active_slot];
-  assign active_limit   = slot_limit[active_slot];
+  assign active_floor   = slot_floor[active_slot];
   assign active_age     = slot_age[active_slot];
   assign active_mask    = slot_mask[active_slot];
   assign active_done    = issue & (active_count == 7'd1);
@@ -992,7 +990,7 @@ module channel_estimator #(
         slot_sweep_index[slot] <= '0;
         slot_sweep_phase[slot] <= '0;
         slot_mask[slot]        <= '0;
-        slot_limit[slot]       <= '0;
+        slot_floor[slot]       <= '0;
         slot_age[slot]         <= '0;
         slot_earlier[slot]     <= 1'b0;
       end
@@ -1000,7 +998,7 @@ module channel_estimator #(
     end else begin
       if (issue) begin
         slot_remaining[active_slot] <= active_count - 7'd1;
-        slot_limit[active_slot]     <= 7'(active_bit);
+        slot_floor[active_slot]     <= 7'(active_bit) + 7'd1;
       end
       if (active_done) begin
         slot_valid[active_slot] <= 1'b0;
@@ -1024,7 +1022,7 @@ module channel_estimator #(
       if (arrival) begin
         slot_valid[free_slot]       <= 1'b1;
         slot_remaining[free_slot]   <= new_count;
-        slot_limit[free_slot]       <= new_steps;
+        slot_floor[free_slot]       <= '0;
         slot_first_two[free_slot]   <= new_first_two;
         slot_start[free_slot]       <= new_start;
         slot_span[free_slot]        <= new_span;
