@@ -269,12 +269,14 @@ that the specification now carries, and the test or run that covers it.
        earlier symbol's top gap waits about 1,900 cycles past the stated
        270-cycle bound, so the next symbol reads entries above 3,967 stale.
      - moderate
-     - Not repaired: the fill path writes one coefficient a cycle, and this
-       map asks for one a cycle from the next symbol alone. The
-       specification states the bound's condition and that 92 idle cycles
-       (the shortest 4K symbol period) keep it.
-     - listed miss ``starved_gap`` (``make bench-misses``), failing at two
-       lanes
+     - A one-step gap of the upstream mode is written on the pilot
+       update's path when that path has no update, so this map puts no gap
+       of the odd parity into the store, and the top gap goes first at any
+       spacing. Not repaired for gaps of two or more steps on a grid that
+       leaves a lane's fill path no spare cycle: the fill path still writes
+       one coefficient a cycle.
+     - ``starved_gap``, ``starved_spacing``; listed miss ``starved_grid``
+       (``make bench-misses``), failing at two lanes at 0 idle cycles
    * - R26
      - A downstream sweep symbol cut after its anchor at 129: its gap of 64
        steps is written top down and reaches entry 2 about 143 cycles after

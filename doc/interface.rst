@@ -380,9 +380,10 @@ transfer is complete when ``apb_pready`` is 1 in its access phase. A
 register transfer takes at most 12 ``apb_clk`` cycles. A table transfer takes
 at most 12 cycles more than a register transfer. A coefficient transfer also
 waits for a running ``COEF_INIT`` to end, and map and sum transfers keep this
-bound during it. A coefficient write can also wait while the estimator writes
-interpolated coefficients beside pilot updates, for at most about 270
-``core_clk`` cycles.
+bound during it. A coefficient write can also wait for the estimator's writes
+to its bank, for at most 19 ``core_clk`` cycles and one more for each symbol
+that reads the same entry meanwhile ("Table slots" in the specification
+derives the bound).
 
 The core side registers a register's value at the edge where it starts the
 transfer and answers one ``core_clk`` cycle later, so a register read returns
@@ -455,7 +456,9 @@ Requests that meet
      - Outcome
    * - Host and pipeline on one macro port in one cycle
      - The pipeline goes first and the host access waits for the next free
-       slot. The stream never stalls.
+       slot. The stream never stalls. A coefficient write that has waited 16
+       cycles holds the estimator's interpolation writes off its bank until
+       it is granted.
    * - Host and pipeline on one table entry in one cycle, on the two ports
      - Never happens: the host access waits one slot.
    * - Host write to a coefficient that the pipeline reads or the estimator

@@ -499,6 +499,16 @@ interpolation keeps pace with the stream. The exception is a host-loaded pilot
 inside a gap of the downstream sweep, which can take a second cycle for its
 step.
 
+In the upstream mode a gap with a single write at the midpoint of its anchors
+(anchors 2 apart, or 4 apart with the middle subcarrier on the lane's parity)
+does not need the store. Its entry takes
+``W'(p0) + ((W'(p1) - W'(p0) + 1) >>> 1)``, which is the formula above at that
+offset, and it is written on the pilot update's path in the cycle after the gap
+closes, at edge 13 after the closing anchor's beat, provided that path has no
+update of its own in that cycle. Otherwise the gap joins the store. Host-loaded
+pilots on every subcarrier of one parity therefore put no gap of the other
+parity into the store.
+
 The gaps are served in this order:
 
 #. gaps of an earlier window, while fewer than four gaps wait
@@ -527,23 +537,27 @@ above that anchor. Where that position is of class 3, the pilot keeps its
 coefficient in that symbol.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``, apart
-from the pilot updates of a symbol cut short described below. At the
-window's last beat a lane has at most 128 writes left, those of its last gap
-and of the trailing edge gap. The gap store hands them out one a cycle, ahead
-of the next symbol's gaps while fewer than four gaps wait, and each reaches the
-table 5 cycles later. A pilot update of the next symbol delays a write by one
-cycle only when both go to the same bank, and within one symbol never in two
-cycles in a row. A host-loaded pilot inside a gap of the symbol's downstream
-sweep adds one cycle. The last write of a whole symbol therefore lands within
-about 270 cycles of its last beat, and within about 140 cycles when no pilot
-update meets the writes, as long as the next symbol keeps fewer than four of
-its own gaps waiting.
+from the pilot updates and the interpolation of a symbol cut short described
+below. At the window's last beat a lane has at most 128 writes left in its gap
+store, those of its last gap and of the trailing edge gap. The gap store hands
+them out one a cycle, ahead of the next symbol's gaps while fewer than four
+gaps wait, and each reaches the table 5 cycles later. A pilot update of the
+next symbol delays a write by one cycle only when both go to the same bank, and
+within one symbol never in two cycles in a row. A host-loaded pilot inside a
+gap of the symbol's downstream sweep adds one cycle, and each host coefficient
+write that claims the bank adds at most four (see Budgets). The last write of a
+whole symbol therefore lands within about 270 cycles of its last beat, and
+within about 140 cycles when no pilot update meets the writes, as long as the
+next symbol keeps fewer than four of its own gaps waiting.
 
 A whole symbol reads entry ``r`` at least ``r / 2`` cycles after its first
 beat, so under that condition the writes left at the last beat reach every
 entry from 540 up before the next symbol reads it, at any symbol spacing.
 Where the top gap closes at the last beat, they are that gap's writes, above
-3,840. The bound assumes that the next symbol is whole.
+3,840, and they land in the order in which the next symbol reads them. In the
+upstream mode the one-step gaps of a map with pilots on every subcarrier of one
+parity leave the store, as above, so that map keeps the condition at any
+spacing.
 
 A symbol cut short interpolates between the anchors it delivered, and below its
 first anchor in the downstream sweep, as a whole symbol does. The first write
@@ -561,23 +575,13 @@ of the lane's parity a cycle, so the condition holds for the whole gap when it
 holds for its lowest entry. A gap that closes with the cut symbol's last beat
 and whose lower anchor lies at 28 or above meets it at 0 idle cycles. These
 figures hold for a gap that waits behind no other gap and meets no pilot
-update in its bank, each of which holds a write for one cycle.
+update or host claim in its bank, which hold a write for one cycle and up to
+four cycles.
 
 Where the next symbol reads an entry sooner, the closing anchor's update may
 not even be formed, so the beat equalizes and steps with the coefficient before
 the interpolation, and the interpolation write lands afterwards, over a pilot
 update of that beat.
-
-Only host-loaded pilots can break the condition: an upstream map whose pilots
-stand on every subcarrier of one parity opens a one-step gap on the other
-parity at every beat, so four gaps wait from the next symbol's fourth beat on,
-and the gap with the fewest writes left goes first. The earlier symbol's
-remaining writes then wait until the next symbol's stream has passed them, and
-the next symbol reads those entries before they are written. A last gap of 64
-steps is handed out within about 80 cycles of the last beat (12 for the closing
-pilot's update, 64 steps, and any holds), so with the 92 idle cycles of the
-shortest 4K symbol period (see Budgets) it is written before the next symbol
-starts. The stale read needs a shorter spacing.
 
 A pilot's update ``W'`` is written at edge 12 after its beat, and at edge 13
 on lane 1 of two lanes (the odd subcarriers), which holds it one cycle longer.
@@ -904,10 +908,23 @@ covers the loop.
 
 **Table slots.** With two lanes each macro is read on port A at every other
 edge and written on port B at every other edge, so each port has a free slot
-at every other edge for the host. Port B loses that slot while interpolation
-writes beside pilot updates, for at most about 270 cycles at a time. With one
-lane the lane touches only one group a symbol, so the other group's macros are
-free for the host for the whole symbol.
+at every other edge for the host. In one cycle a lane writes at most a pilot
+update (or a one-step gap) and an interpolated coefficient, one to each bank of
+a group, so while both paths run a coefficient write of the host can find
+neither bank free. The pilot update's path takes one bank in at most two cycles
+in a row, a one-step gap followed by the next beat's update. A coefficient
+write that has waited 16 cycles raises a claim, which is registered, and from
+the next cycle the fill path holds any write to that bank until the host is
+granted. The write is therefore granted after at most 19 cycles of waiting: 17
+until the claim has emptied the fill path's register of that bank, and at most
+two more for pilot updates. A cycle in which the pipeline reads the same entry
+on port A adds one, and that happens once for each symbol that reaches the
+entry. The claim holds the interpolation in at most four cycles, from the
+claim's first cycle to the grant, and one more for each such read.
+``table_ports`` holds a simulation assertion of the 19 cycles, which runs in
+every testbench run on the RTL. With one lane the lane touches only one group
+a symbol, so the other group's macros are free for the host for the whole
+symbol, apart from the earlier symbol's last interpolation writes.
 
 **SRAM read path.** At the slow corner the SRAMs give read data 7.41 to 7.71 ns
 after the clock, about 8.10 ns with the 5% derate. With 0.3 ns of uncertainty

@@ -850,14 +850,76 @@ def case_dense_pilots():
 
 
 def case_starved_gap():
-    # Keep four of the next symbol's gaps waiting while the last gap still has writes left
+    # Open a one-step gap at every beat while the last gap still has writes left
     # Host pilots on every even subcarrier open a one-step gap on the odd parity at every
-    # beat. From the next symbol's fourth beat on, four gaps wait and the shortest goes first,
-    # so the earlier symbol's top gap (3,966 to 4,094) waits until the stream passes it. The
-    # two-lane build reads that gap stale at 0 idle cycles. This case is a listed miss.
+    # beat. Those go out on the pilot update's path, so the store is left to the earlier
+    # symbol's top gap (3,966 to 4,094), which must be written before the next symbol reads it.
     return upstream_spacing_case("starved_gap", list(range(0, 3968, 2)) + [4094],
                                  "on every even subcarrier below 3968 and at 4094",
                                  (120, 120, 92, 64, 0, 0))
+
+
+def case_starved_spacing():
+    # Step the spacing of starved_gap's symbols down to 32 idle cycles
+    # The even host pilots open a one-step gap on the odd parity at every beat, and the top
+    # gap from 3,968 to 4,094 closes with the window's last beat. Each next symbol must still
+    # read that gap's new coefficients, whatever its spacing.
+    case = CaseWriter("starved_spacing")
+    channel = Channel(seed=939, mer_db=30.0)
+    entries = new_map(4096, 6)
+    mark(entries, list(range(0, 3968, 2)) + [4094], HOST_PILOT)
+
+    case.comment("upstream, 64-QAM, host-loaded pilots on every even subcarrier below 3968 and at 4094, 30 dB")
+    case.write(REG_CONTROL, UPSTREAM | smooth(2))
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, entries, idle=120)
+
+    case.comment("four unmeasured symbols")
+    case.stream(symbols(channel, entries, 4, 120))
+    case.wait(DRAIN_CYCLES)
+
+    case.comment("measured symbols in groups of four, 120, 92, 80, 64 and 32 idle cycles apart")
+    case.command(MEASURE_START)
+    beats = []
+    for idle in (120, 92, 80, 64, 32):
+        beats += symbols(channel, entries, 4, idle)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    return case
+
+
+def case_starved_grid():
+    # Keep four gaps of two steps waiting on the odd parity while the last gap has writes left
+    # Host pilots on every fourth subcarrier open a two-step gap on the odd parity every
+    # other beat, which leaves that lane's fill path no spare cycle, and the top gap from
+    # 3,968 to 4,094 closes with the window's last beat. The two-lane build reads that gap
+    # stale at 0 idle cycles. This case is a listed miss.
+    case = CaseWriter("starved_grid")
+    channel = Channel(seed=949, mer_db=30.0)
+    entries = new_map(4096, 6)
+    mark(entries, list(range(0, 3969, 4)) + [4094], HOST_PILOT)
+
+    case.comment("upstream, 64-QAM, host-loaded pilots on every fourth subcarrier up to 3968 and at 4094, 30 dB")
+    case.write(REG_CONTROL, UPSTREAM | smooth(2))
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, entries, idle=120)
+    case.stream(symbols(channel, entries, 2, 120))
+    case.wait(DRAIN_CYCLES)
+
+    case.comment("measured symbols in groups of three, 120, 64, 32 and 0 idle cycles apart")
+    case.command(MEASURE_START)
+    beats = []
+    for idle in (120, 64, 32, 0):
+        beats += symbols(channel, entries, 3, idle)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    return case
 
 
 def case_cut_between():
@@ -1369,6 +1431,8 @@ CASES = {
     "equal_gaps": case_equal_gaps,
     "dense_pilots": case_dense_pilots,
     "starved_gap": case_starved_gap,
+    "starved_spacing": case_starved_spacing,
+    "starved_grid": case_starved_grid,
     "cut_between": case_cut_between,
     "cut_gap": case_cut_gap,
     "empty_sum": case_empty_sum,

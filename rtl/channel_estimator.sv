@@ -16,7 +16,9 @@ module channel_estimator #(
   output mer_pkg::coef_update_t  pending_update [3],
   output logic                   coef_fill_valid,
   output logic [11:0]            coef_fill_window_index,
-  output logic [31:0]            coef_fill_data
+  output logic [31:0]            coef_fill_data,
+  input  logic [1:0]             host_claim,
+  input  logic                   host_claim_bank
 );
 
   localparam int SLOTS = 8;
@@ -724,6 +726,32 @@ module channel_estimator #(
     assign newton_data  = stage10_w;
   end
 
+  // Write a one-step gap of the upstream mode on the pilot update's path
+  // With host pilots on one parity a lane can open a one-step gap at every beat, which
+  // would keep the fill path from the earlier window's gaps. Its one entry lies midway
+  // between the anchors, W(q) = W'(p0) + ((W'(p1) - W'(p0) + 1) >>> 1), and goes out in
+  // place of a pilot update when the lane has none in this cycle. Otherwise the gap joins
+  // the store as usual.
+  logic               pass_ready;
+  logic               pass_taken;
+  logic [11:0]        pass_index;
+  logic signed [17:0] pass_delta_i;
+  logic signed [17:0] pass_delta_q;
+  logic signed [15:0] pass_w_i;
+  logic signed [15:0] pass_w_q;
+  logic               write_valid;
+  logic [1:0]         write_bank;
+
+  assign pass_ready   = new_valid & new_upstream & (new_count == 7'd1) & ((new_span == 7'd1) | ((new_span == 7'd3) & new_first_two));
+  assign pass_taken   = pass_ready & ~newton_valid;
+  assign pass_index   = new_start + (new_span[1] ? 12'd2 : 12'd1);
+  assign pass_delta_i = 18'(signed'(new_w_end[15:0])) - 18'(signed'(new_w_start[15:0])) + 18'sd1;
+  assign pass_delta_q = 18'(signed'(new_w_end[31:16])) - 18'(signed'(new_w_start[31:16])) + 18'sd1;
+  assign pass_w_i     = 16'(18'(signed'(new_w_start[15:0])) + (pass_delta_i >>> 1));
+  assign pass_w_q     = 16'(18'(signed'(new_w_start[31:16])) + (pass_delta_q >>> 1));
+  assign write_valid  = newton_valid | pass_taken;
+  assign write_bank   = newton_valid ? newton_index[1:0] : (new_start[1:0] + (new_span[1] ? 2'd2 : 2'd1));
+
   // Follow each pilot update until it lands in the table
   // Element 0 is the update in the step register and element n the one n cycles older. The
   // odd lane of two holds its update one cycle longer before the write port.
@@ -759,7 +787,8 @@ module channel_estimator #(
   logic [7:0]  slot_sweep_index [SLOTS];
   logic [6:0]  slot_sweep_phase [SLOTS];
   logic [63:0] slot_mask        [SLOTS];
-  logic [6:0]  slot_floor       [SLOTS];
+  logic [5:0]  slot_last        [SLOTS];
+  logic        slot_started     [SLOTS];
   logic [2:0]  slot_age         [SLOTS];
   logic        slot_earlier     [SLOTS];
   logic        slot_behind      [SLOTS];
@@ -870,27 +899,29 @@ module channel_estimator #(
   // already spent its entry's cycle on its own write, so the stepper passes
   // over its step without a cycle of its own. A gap is written from the bottom
   // up, in the order in which the next symbol reads it. A slot counts the steps
-  // left to write and a floor, which is 0 until the first write and then the bit
-  // above the step last written. The next step is the lowest open bit at or
-  // above the floor, which exists while steps are left.
+  // left to write and keeps the bit of the step last written. The next step is
+  // the lowest open bit, above that bit once the gap has started, which exists
+  // while steps are left.
   logic        slope_valid;
   logic [11:0] slope_index;
   logic        bank_taken;
+  logic        bank_claimed;
   logic        advance;
   logic        issue;
   logic [6:0]  active_count;
-  logic [6:0]  active_floor;
+  logic [5:0]  active_last;
+  logic        active_started;
   logic [5:0]  active_bit;
   logic [2:0]  active_age;
   logic [63:0] active_mask;
   logic        active_done;
   logic        arrival;
 
-  // Find the lowest bit from the floor up that is not a continuous pilot
+  // Find the lowest bit above the last step that is not a continuous pilot
   // Bit n stands for step n + 1. The search runs over eight groups of eight
   // bits side by side: each group finds its own lowest open bit, and the
-  // lowest group with an open bit gives the step. From the floor up is whole
-  // groups above the floor's group and the bits from its position in it.
+  // lowest group with an open bit gives the step. Above the last step is whole
+  // groups above its group and the bits above its position in it.
   logic [63:0] active_open;
   logic [7:0]  group_open;
   logic [7:0]  group_first;
@@ -903,7 +934,7 @@ module channel_estimator #(
     for (int g = 0; g < 8; g++) begin
       for (int n = 0; n < 8; n++) begin
         active_open[8 * g + n] = ~active_mask[8 * g + n] &
-                                 ((4'(g) > active_floor[6:3]) | ((4'(g) == active_floor[6:3]) & (3'(n) >= active_floor[2:0])));
+                                 (~active_started | (3'(g) > active_last[5:3]) | ((3'(g) == active_last[5:3]) & (3'(n) > active_last[2:0])));
       end
       group_open[g] = |active_open[8 * g +: 8];
     end
@@ -929,15 +960,17 @@ module channel_estimator #(
     end
   end
 
-  assign bank_taken     = newton_valid & (newton_index[1:0] == slope_index[1:0]);
-  assign advance        = ~(slope_valid & bank_taken);
+  assign bank_taken     = write_valid & (write_bank == slope_index[1:0]);
+  assign bank_claimed   = host_claim[slope_index[0]] & (host_claim_bank == slope_index[1]);
+  assign advance        = ~(slope_valid & (bank_taken | bank_claimed));
   assign issue          = advance & active_valid;
   assign active_count   = slot_remaining[active_slot];
-  assign active_floor   = slot_floor[active_slot];
+  assign active_last    = slot_last[active_slot];
+  assign active_started = slot_started[active_slot];
   assign active_age     = slot_age[active_slot];
   assign active_mask    = slot_mask[active_slot];
   assign active_done    = issue & (active_count == 7'd1);
-  assign arrival        = new_valid & (new_count != 7'd0) & free_valid;
+  assign arrival        = new_valid & (new_count != 7'd0) & free_valid & ~pass_taken;
 
   // Choose the next active gap
   logic       keep_valid;
@@ -990,7 +1023,8 @@ module channel_estimator #(
         slot_sweep_index[slot] <= '0;
         slot_sweep_phase[slot] <= '0;
         slot_mask[slot]        <= '0;
-        slot_floor[slot]       <= '0;
+        slot_last[slot]        <= '0;
+        slot_started[slot]     <= 1'b0;
         slot_age[slot]         <= '0;
         slot_earlier[slot]     <= 1'b0;
       end
@@ -998,7 +1032,8 @@ module channel_estimator #(
     end else begin
       if (issue) begin
         slot_remaining[active_slot] <= active_count - 7'd1;
-        slot_floor[active_slot]     <= 7'(active_bit) + 7'd1;
+        slot_last[active_slot]      <= active_bit;
+        slot_started[active_slot]   <= 1'b1;
       end
       if (active_done) begin
         slot_valid[active_slot] <= 1'b0;
@@ -1022,7 +1057,7 @@ module channel_estimator #(
       if (arrival) begin
         slot_valid[free_slot]       <= 1'b1;
         slot_remaining[free_slot]   <= new_count;
-        slot_floor[free_slot]       <= '0;
+        slot_started[free_slot]     <= 1'b0;
         slot_first_two[free_slot]   <= new_first_two;
         slot_start[free_slot]       <= new_start;
         slot_span[free_slot]        <= new_span;
@@ -1187,7 +1222,7 @@ module channel_estimator #(
       coef_write_valid <= 1'b0;
       coef_fill_valid  <= 1'b0;
     end else begin
-      coef_write_valid <= newton_valid & ~coef_init_active;
+      coef_write_valid <= write_valid & ~coef_init_active;
       coef_fill_valid  <= slope_valid & advance & ~coef_init_active;
     end
   end
@@ -1196,6 +1231,9 @@ module channel_estimator #(
     if (newton_valid) begin
       coef_write_window_index <= newton_index;
       coef_write_data         <= newton_data;
+    end else if (pass_taken) begin
+      coef_write_window_index <= pass_index;
+      coef_write_data         <= {pass_w_q, pass_w_i};
     end
   end
 

@@ -142,6 +142,7 @@ module mer_analyzer #(
   logic [31:0] table_host_write_data;
   logic [3:0]  table_host_strobe;
   logic        table_host_done [2];
+  logic [1:0]  table_host_claim;
   logic [31:0] table_host_read_data [2];
 
   register_file u_register_file (
@@ -452,7 +453,9 @@ module mer_analyzer #(
       .pending_update          (pending_update[lane]),
       .coef_fill_valid         (coef_fill_valid[lane]),
       .coef_fill_window_index  (coef_fill_window_index[lane]),
-      .coef_fill_data          (coef_fill_data[lane])
+      .coef_fill_data          (coef_fill_data[lane]),
+      .host_claim              (table_host_claim),
+      .host_claim_bank         (table_host_bank)
     );
   end
 
@@ -576,7 +579,8 @@ module mer_analyzer #(
     .host_write_data     (table_host_write_data),
     .host_strobe         (table_host_strobe),
     .host_done           (table_host_done[0]),
-    .host_read_data      (table_host_read_data[0])
+    .host_read_data      (table_host_read_data[0]),
+    .host_claim          (table_host_claim[0])
   );
 
   table_ports u_table_group1 (
@@ -614,7 +618,8 @@ module mer_analyzer #(
     .host_write_data     (table_host_write_data),
     .host_strobe         (table_host_strobe),
     .host_done           (table_host_done[1]),
-    .host_read_data      (table_host_read_data[1])
+    .host_read_data      (table_host_read_data[1]),
+    .host_claim          (table_host_claim[1])
   );
 
   // Common phase error

@@ -42,7 +42,8 @@ module table_ports (
   input  logic [31:0] host_write_data,
   input  logic [3:0]  host_strobe,
   output logic        host_done,
-  output logic [31:0] host_read_data
+  output logic [31:0] host_read_data,
+  output logic        host_claim
 );
 
   logic        coef_write_live;
@@ -218,6 +219,33 @@ module table_ports (
   assign host_read_grant  = host_active & ~host_write & ~read_port_busy & ~write_port_same_entry & ~fill_port_same_entry;
   assign host_write_grant = host_active & host_write & ~write_port_busy & ~fill_port_busy & ~read_port_same_entry;
 
+  // Claim the bank for a coefficient write that has waited
+  // The fill path can write one bank in every other cycle for as long as it has gaps left,
+  // and pilot updates can take the cycles between, so a host write could wait for the
+  // whole of that. From its seventeenth cycle of waiting, the claim holds the fill path's
+  // writes to the host's bank until the host is granted. The estimator sees the bank on
+  // host_bank.
+  localparam int HOST_PATIENCE = 16;
+
+  logic       host_coef_waiting;
+  logic [4:0] host_wait_q;
+
+  assign host_coef_waiting = host_active & host_write & ~host_table & ~host_write_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_wait_q <= '0;
+      host_claim  <= 1'b0;
+    end else begin
+      if (!host_coef_waiting) begin
+        host_wait_q <= '0;
+      end else if (host_wait_q != 5'd31) begin
+        host_wait_q <= host_wait_q + 5'd1;
+      end
+      host_claim <= host_coef_waiting & (host_wait_q >= 5'(HOST_PATIENCE - 1));
+    end
+  end
+
   // Drive the coefficient banks
   // Every macro pin, the enables included, comes from registers without asynchronous reset.
   // The macros sample their pins up to about 1 ns after the edge, so a reset arriving then
@@ -373,5 +401,23 @@ module table_ports (
 
   assign host_done      = host_done_q;
   assign host_read_data = host_table ? sum_bank_read_data[host_bank] : coef_bank_read_data[host_bank];
+
+  // Check the bound on a coefficient write's wait
+  // The claim takes effect on the fill path from the eighteenth cycle of waiting, and pilot
+  // updates then take the host's bank in at most two cycles in a row, so at most 19 cycles
+  // wait for the estimator. Cycles in which the pipeline reads the entry itself are not counted.
+`ifndef SYNTHESIS
+  int host_coef_wait_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!host_coef_waiting) begin
+      host_coef_wait_cycles = 0;
+    end else if (!read_port_same_entry) begin
+      host_coef_wait_cycles++;
+      assert (host_coef_wait_cycles <= 19)
+        else $error("table_ports: a coefficient write waited %0d cycles for the estimator", host_coef_wait_cycles);
+    end
+  end
+`endif
 
 endmodule
