@@ -382,8 +382,8 @@ at most 12 cycles more than a register transfer. A coefficient transfer also
 waits for a running ``COEF_INIT`` to end, and map and sum transfers keep this
 bound during it. A coefficient write can also wait for the estimator's writes
 to its bank, for at most 19 ``core_clk`` cycles and one more for each symbol
-that reads the same entry meanwhile ("Table slots" in the specification
-derives the bound).
+start and for each read of the same entry by the pipeline in that time ("Table
+slots" in the specification derives the bound).
 
 The core side registers a register's value at the edge where it starts the
 transfer and answers one ``core_clk`` cycle later, so a register read returns

@@ -917,12 +917,14 @@ write that has waited 16 cycles raises a claim, which is registered, and from
 the next cycle the fill path holds any write to that bank until the host is
 granted. The write is therefore granted after at most 19 cycles of waiting: 17
 until the claim has emptied the fill path's register of that bank, and at most
-two more for pilot updates. A cycle in which the pipeline reads the same entry
-on port A adds one, and that happens once for each symbol that reaches the
-entry. The claim holds the interpolation in at most four cycles, from the
-claim's first cycle to the grant, and one more for each such read.
-``table_ports`` holds a simulation assertion of the 19 cycles, which runs in
-every testbench run on the RTL. With one lane the lane touches only one group
+two more for pilot updates. Each symbol start adds at most one, because the
+next symbol's first update can take the same bank again, and so does each read
+of the same entry on port A, at most one a symbol. A stream of symbols cut
+after one beat, each with a pilot in that bank, can therefore hold the write
+for as long as it lasts. The claim holds the interpolation in at most four
+cycles, from the claim's first cycle to the grant, and one more for each such
+start or read. ``table_ports`` holds a simulation assertion of this bound,
+which runs in every testbench run on the RTL. With one lane the lane touches only one group
 a symbol, so the other group's macros are free for the host for the whole
 symbol, apart from the earlier symbol's last interpolation writes.
 

@@ -580,7 +580,8 @@ module mer_analyzer #(
     .host_strobe         (table_host_strobe),
     .host_done           (table_host_done[0]),
     .host_read_data      (table_host_read_data[0]),
-    .host_claim          (table_host_claim[0])
+    .host_claim          (table_host_claim[0]),
+    .symbol_start        (beat_start)
   );
 
   table_ports u_table_group1 (
@@ -619,7 +620,8 @@ module mer_analyzer #(
     .host_strobe         (table_host_strobe),
     .host_done           (table_host_done[1]),
     .host_read_data      (table_host_read_data[1]),
-    .host_claim          (table_host_claim[1])
+    .host_claim          (table_host_claim[1]),
+    .symbol_start        (beat_start)
   );
 
   // Common phase error

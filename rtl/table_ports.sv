@@ -43,7 +43,9 @@ module table_ports (
   input  logic [3:0]  host_strobe,
   output logic        host_done,
   output logic [31:0] host_read_data,
-  output logic        host_claim
+  output logic        host_claim,
+
+  input  logic        symbol_start
 );
 
   logic        coef_write_live;
@@ -404,19 +406,30 @@ module table_ports (
 
   // Check the bound on a coefficient write's wait
   // The claim takes effect on the fill path from the eighteenth cycle of waiting, and pilot
-  // updates then take the host's bank in at most two cycles in a row, so at most 19 cycles
-  // wait for the estimator. Cycles in which the pipeline reads the entry itself are not counted.
+  // updates then take the host's bank in at most two cycles in a row within a symbol, so at
+  // most 19 cycles wait for the estimator. Each symbol start can add one, because the next
+  // symbol's first update may take the same bank again; a start up to 14 cycles before the
+  // wait counts, since its update reaches the port 11 or 12 cycles after the beat. Cycles in
+  // which the pipeline reads the entry itself are not counted. symbol_start serves this check
+  // alone.
 `ifndef SYNTHESIS
-  int host_coef_wait_cycles = 0;
+  int          host_coef_wait_cycles = 0;
+  int          host_coef_wait_starts = 0;
+  logic [13:0] recent_starts = '0;
 
   always @(posedge clk) begin
     if (!host_coef_waiting) begin
       host_coef_wait_cycles = 0;
-    end else if (!read_port_same_entry) begin
-      host_coef_wait_cycles++;
-      assert (host_coef_wait_cycles <= 19)
-        else $error("table_ports: a coefficient write waited %0d cycles for the estimator", host_coef_wait_cycles);
+      host_coef_wait_starts = $countones(recent_starts);
+    end else begin
+      host_coef_wait_starts += int'(symbol_start);
+      if (!read_port_same_entry) begin
+        host_coef_wait_cycles++;
+        assert (host_coef_wait_cycles <= 19 + host_coef_wait_starts)
+          else $error("table_ports: a coefficient write waited %0d cycles for the estimator", host_coef_wait_cycles);
+      end
     end
+    recent_starts = {recent_starts[12:0], symbol_start};
   end
 `endif
 
