@@ -486,18 +486,20 @@ their coefficient. Anchors more than 128 apart are not interpolated between.
 
 Each lane writes its coefficients on two paths, one for pilot updates and one
 for interpolation. A pilot's own update is written in the cycle it is formed.
-An interpolated coefficient is written in any cycle in which no pilot update
-goes to the same bank (``{r[0], r[1]}``), and otherwise in the next cycle,
-because the pilot update after it, if any, goes to the other bank. A gap
-between two anchors waits in the lane's gap store from its closing anchor on
-and is then written from the bottom up, one subcarrier of the lane's parity a
-cycle, in the order in which a later symbol reads it. The subcarriers that the sweep rule leaves alone take their cycle
-without a write. A pilot costs the gap store at most the cycle of a hold, and a
-continuous pilot takes no cycle of the gap, because its own update has written
-it. Every subcarrier therefore costs the gap store at most one cycle, and the
-interpolation keeps pace with the stream. The exception is a host-loaded pilot
-inside a gap of the downstream sweep, which can take a second cycle for its
-step.
+An interpolated coefficient is written in any cycle in which the pilot update's
+path writes no entry of the same bank (``{r[0], r[1]}``), and otherwise waits.
+Within one symbol that path takes one bank in at most two cycles in a row (a
+one-step gap, described below, followed by the next beat's update), and
+otherwise its writes in consecutive cycles go to opposite banks. A gap between
+two anchors waits in the lane's gap store from its closing anchor on and is
+then written from the bottom up, one subcarrier of the lane's parity a cycle,
+in the order in which a later symbol reads it. The subcarriers that the sweep
+rule leaves alone take their cycle without a write. A pilot costs the gap store
+at most the cycle of a hold, and a continuous pilot takes no cycle of the gap,
+because its own update has written it. Every subcarrier therefore costs the gap
+store at most one cycle, and the interpolation keeps pace with the stream. The
+exception is a host-loaded pilot inside a gap of the downstream sweep, which
+can take a second cycle for its step.
 
 In the upstream mode a gap with a single write at the midpoint of its anchors
 (anchors 2 apart, or 4 apart with the middle subcarrier on the lane's parity)
@@ -541,14 +543,14 @@ from the pilot updates and the interpolation of a symbol cut short described
 below. At the window's last beat a lane has at most 128 writes left in its gap
 store, those of its last gap and of the trailing edge gap. The gap store hands
 them out one a cycle, ahead of the next symbol's gaps while fewer than four
-gaps wait, and each reaches the table 5 cycles later. A pilot update of the
-next symbol delays a write by one cycle only when both go to the same bank, and
-within one symbol never in two cycles in a row. A host-loaded pilot inside a
-gap of the symbol's downstream sweep adds one cycle, and each host coefficient
-write that claims the bank adds at most four (see Budgets). The last write of a
-whole symbol therefore lands within about 270 cycles of its last beat, and
-within about 140 cycles when no pilot update meets the writes, as long as the
-next symbol keeps fewer than four of its own gaps waiting.
+gaps wait, and each reaches the table 5 cycles later. The next symbol's pilot
+update path delays a write only when both go to the same bank, and by at most
+two cycles in a row. A host-loaded pilot inside a gap of the symbol's
+downstream sweep adds one cycle, and each host coefficient write that claims
+the bank adds at most four (see Budgets). The last write of a whole symbol
+therefore lands within about 270 cycles of its last beat, and within about 140
+cycles when no pilot update meets the writes, as long as the next symbol keeps
+fewer than four of its own gaps waiting.
 
 A whole symbol reads entry ``r`` at least ``r / 2`` cycles after its first
 beat, so under that condition the writes left at the last beat reach every
