@@ -269,21 +269,27 @@ that the specification now carries, and the test or run that covers it.
        earlier symbol's top gap waits about 1,900 cycles past the stated
        270-cycle bound, so the next symbol reads entries above 3,967 stale.
      - moderate
-     - Not repaired: the fill path writes one coefficient a cycle, and this
-       map asks for one a cycle from the next symbol alone. The
-       specification states the bound's condition and that 92 idle cycles
-       (the shortest 4K symbol period) keep it.
-     - listed miss ``starved_gap`` (``make bench-misses``), failing at two
-       lanes
+     - A one-step gap of the upstream mode is written on the pilot
+       update's path when that path has no update, so this map puts no gap
+       of the odd parity into the store, and the top gap goes first at any
+       spacing. Not repaired for gaps of two or more steps on a grid that
+       leaves a lane's fill path no spare cycle: the fill path still writes
+       one coefficient a cycle.
+     - ``starved_gap``, ``starved_spacing``; listed miss ``starved_grid``
+       (``make bench-misses``), failing at two lanes at 0 idle cycles
    * - R26
      - A downstream sweep symbol cut after its anchor at 129: its gap of 64
        steps is written top down and reaches entry 2 about 143 cycles after
        its start, after the next symbol's scattered pilot at 2 has written
        its own update, which is then overwritten.
      - moderate
-     - Not repaired. The model refuses anchors in cut symbols, so no case
-       exists; the README lists it.
-     - none (reasoning only)
+     - Gaps are written from the bottom up, in the order of the next
+       symbol's reads, so a cut symbol's gap is written ahead of them where
+       that symbol's beat of the gap's ``n``-th entry comes at least
+       ``14 + n`` cycles after the closing anchor's beat. In the case shown
+       the next symbol reads entry 2 before the closing anchor's update is
+       formed, and the specification gives that outcome.
+     - ``cut_gap`` (gaps from 28, next symbol 0 idle cycles later)
    * - R27
      - A downstream symbol followed 10 idle cycles later by an upstream one:
        the 65-cycle rule gave the older phase and the mode rule phase 0, and

@@ -380,9 +380,10 @@ transfer is complete when ``apb_pready`` is 1 in its access phase. A
 register transfer takes at most 12 ``apb_clk`` cycles. A table transfer takes
 at most 12 cycles more than a register transfer. A coefficient transfer also
 waits for a running ``COEF_INIT`` to end, and map and sum transfers keep this
-bound during it. A coefficient write can also wait while the estimator writes
-interpolated coefficients beside pilot updates, for at most about 270
-``core_clk`` cycles.
+bound during it. A coefficient write can also wait for the estimator's writes
+to its bank, for at most 19 ``core_clk`` cycles and one more for each symbol
+start and for each read of the same entry by the pipeline in that time ("Table
+slots" in the specification derives the bound).
 
 The core side registers a register's value at the edge where it starts the
 transfer and answers one ``core_clk`` cycle later, so a register read returns
@@ -455,7 +456,9 @@ Requests that meet
      - Outcome
    * - Host and pipeline on one macro port in one cycle
      - The pipeline goes first and the host access waits for the next free
-       slot. The stream never stalls.
+       slot. The stream never stalls. A coefficient write that has waited 16
+       cycles holds the estimator's interpolation writes off its bank until
+       it is granted.
    * - Host and pipeline on one table entry in one cycle, on the two ports
      - Never happens: the host access waits one slot.
    * - Host write to a coefficient that the pipeline reads or the estimator
@@ -503,7 +506,10 @@ Requests that meet
        soon it follows. It is equalized with the updated coefficient only
        where its beat comes at least 10 cycles after the earlier symbol's
        beat of that entry (11 on the odd subcarriers with two lanes), as
-       "Channel estimator" in the specification gives in full. A pilot
+       "Channel estimator" in the specification gives in full. It reads the
+       interpolation of a gap that the earlier symbol closed where its beat of
+       the gap's ``n``-th entry comes at least ``14 + n`` cycles after the
+       beat of the closing anchor, as the specification gives. A pilot
        above that position may keep its coefficient (see "Channel estimator" in the specification). Entries
        beyond the cut that the measurement has not reached before start from 0
        in the next symbol that reaches them.

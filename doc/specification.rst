@@ -487,18 +487,30 @@ and in the upstream mode the subcarriers between them keep their coefficients.
 
 Each lane writes its coefficients on two paths, one for pilot updates and one
 for interpolation. A pilot's own update is written in the cycle it is formed.
-An interpolated coefficient is written in any cycle in which no pilot update
-goes to the same bank (``{r[0], r[1]}``), and otherwise in the next cycle,
-because the pilot update after it, if any, goes to the other bank. A gap
-between two anchors waits in the lane's gap store from its closing anchor on
-and is then written from the top down, one subcarrier of the lane's parity a
-cycle. The subcarriers that the sweep rule leaves alone take their cycle
-without a write. A pilot costs the gap store at most the cycle of a hold, and a
-continuous pilot takes no cycle of the gap, because its own update has written
-it. Every subcarrier therefore costs the gap store at most one cycle, and the
-interpolation keeps pace with the stream. The exception is a host-loaded pilot
-inside a gap of the downstream sweep, which can take a second cycle for its
-step.
+An interpolated coefficient is written in any cycle in which the pilot update's
+path writes no entry of the same bank (``{r[0], r[1]}``), and otherwise waits.
+Within one symbol that path takes one bank in at most two cycles in a row (a
+one-step gap, described below, followed by the next beat's update), and
+otherwise its writes in consecutive cycles go to opposite banks. A gap between
+two anchors waits in the lane's gap store from its closing anchor on and is
+then written from the bottom up, one subcarrier of the lane's parity a cycle,
+in the order in which a later symbol reads it. The subcarriers that the sweep
+rule leaves alone take their cycle without a write. A pilot costs the gap store
+at most the cycle of a hold, and a continuous pilot takes no cycle of the gap,
+because its own update has written it. Every subcarrier therefore costs the gap
+store at most one cycle, and the interpolation keeps pace with the stream. The
+exception is a host-loaded pilot inside a gap of the downstream sweep, which
+can take a second cycle for its step.
+
+In the upstream mode a gap with a single write at the midpoint of its anchors
+(anchors 2 apart, or 4 apart with the middle subcarrier on the lane's parity)
+does not need the store. Its entry takes
+``W'(p0) + ((W'(p1) - W'(p0) + 1) >>> 1)``, which is the formula above at that
+offset, and it is written on the pilot update's path in the cycle after the gap
+closes, at edge 13 after the closing anchor's beat, provided that path has no
+update of its own in that cycle. Otherwise the gap joins the store. Host-loaded
+pilots on every subcarrier of one parity therefore put no gap of the other
+parity into the store.
 
 The gaps are served in this order:
 
@@ -533,34 +545,51 @@ than 128 above an anchor below 3,968, and that interpolation would write
 that follows the anchor writes it.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``, apart
-from the pilot updates of a symbol cut short described below. At the
-window's last beat a lane has at most 128 writes left, those of its last gap
-and of the trailing edge gap. The gap store hands them out one a cycle, ahead
-of the next symbol's gaps while fewer than four gaps wait, and each reaches the
-table 5 cycles later. A pilot update of the next symbol delays a write by one
-cycle only when both go to the same bank, and within one symbol never in two
-cycles in a row. A host-loaded pilot inside a gap of the symbol's downstream
-sweep adds one cycle. The last write of a whole symbol therefore lands within
-about 270 cycles of its last beat, and within about 140 cycles when no pilot
-update meets the writes, as long as the next symbol keeps fewer than four of
-its own gaps waiting.
+from the pilot updates and the interpolation of a symbol cut short described
+below. At the window's last beat a lane has at most 128 writes left in its gap
+store, those of its last gap and of the trailing edge gap. The gap store hands
+them out one a cycle, ahead of the next symbol's gaps while fewer than four
+gaps wait, and each reaches the table 5 cycles later. The next symbol's pilot
+update path delays a write only when both go to the same bank, and by at most
+two cycles in a row. A host-loaded pilot inside a gap of the symbol's
+downstream sweep adds one cycle, and each host coefficient write that claims
+the bank adds at most four (see Budgets). The last write of a whole symbol
+therefore lands within about 270 cycles of its last beat, and within about 140
+cycles when no pilot update meets the writes, as long as the next symbol keeps
+fewer than four of its own gaps waiting.
 
 A whole symbol reads entry ``r`` at least ``r / 2`` cycles after its first
 beat, so under that condition the writes left at the last beat reach every
 entry from 540 up before the next symbol reads it, at any symbol spacing.
 Where the top gap closes at the last beat, they are that gap's writes, above
-3,840. The bound assumes that the next symbol is whole.
+3,840, and they land in the order in which the next symbol reads them. In the
+upstream mode the one-step gaps of a map with pilots on every subcarrier of one
+parity leave the store, as above, so that map keeps the condition at any
+spacing.
 
-Only host-loaded pilots can break the condition: an upstream map whose pilots
-stand on every subcarrier of one parity opens a one-step gap on the other
-parity at every beat, so four gaps wait from the next symbol's fourth beat on,
-and the gap with the fewest writes left goes first. The earlier symbol's
-remaining writes then wait until the next symbol's stream has passed them, and
-the next symbol reads those entries before they are written. A last gap of 64
-steps is handed out within about 80 cycles of the last beat (12 for the closing
-pilot's update, 64 steps, and any holds), so with the 92 idle cycles of the
-shortest 4K symbol period (see Budgets) it is written before the next symbol
-starts. The stale read needs a shorter spacing.
+A symbol cut short interpolates between the anchors it delivered, and below its
+first anchor in the downstream sweep, as a whole symbol does. The first write
+of a gap lands at edge 17 after the beat of its closing anchor, and at edge 18
+for the gap below the first anchor, which joins the store one cycle later. Each
+further subcarrier of the lane's parity lands one edge later, and a continuous
+pilot takes no edge. The next symbol that reaches an entry reads it at edge 1
+of its beat, and the table port serves that read with a write that lands on the
+same edge or the next one. That symbol therefore equalizes and steps with the
+interpolated coefficient where its beat of the gap's ``n``-th entry, counted
+from the bottom over the subcarriers that the gap writes, comes at least
+``14 + n`` cycles after the beat of the closing anchor (``15 + n`` below the
+first anchor). The writes and that symbol's reads both climb by one subcarrier
+of the lane's parity a cycle, so the condition holds for the whole gap when it
+holds for its lowest entry. A gap that closes with the cut symbol's last beat
+and whose lower anchor lies at 28 or above meets it at 0 idle cycles. These
+figures hold for a gap that waits behind no other gap and meets no pilot
+update or host claim in its bank, which hold a write for one cycle and up to
+four cycles.
+
+Where the next symbol reads an entry sooner, the closing anchor's update may
+not even be formed, so the beat equalizes and steps with the coefficient before
+the interpolation, and the interpolation write lands afterwards, over a pilot
+update of that beat.
 
 A pilot's update ``W'`` is written at edge 12 after its beat, and at edge 13
 on lane 1 of two lanes (the odd subcarriers), which holds it one cycle longer.
@@ -887,10 +916,25 @@ covers the loop.
 
 **Table slots.** With two lanes each macro is read on port A at every other
 edge and written on port B at every other edge, so each port has a free slot
-at every other edge for the host. Port B loses that slot while interpolation
-writes beside pilot updates, for at most about 270 cycles at a time. With one
-lane the lane touches only one group a symbol, so the other group's macros are
-free for the host for the whole symbol.
+at every other edge for the host. In one cycle a lane writes at most a pilot
+update (or a one-step gap) and an interpolated coefficient, one to each bank of
+a group, so while both paths run a coefficient write of the host can find
+neither bank free. The pilot update's path takes one bank in at most two cycles
+in a row, a one-step gap followed by the next beat's update. A coefficient
+write that has waited 16 cycles raises a claim, which is registered, and from
+the next cycle the fill path holds any write to that bank until the host is
+granted. The write is therefore granted after at most 19 cycles of waiting: 17
+until the claim has emptied the fill path's register of that bank, and at most
+two more for pilot updates. Each symbol start adds at most one, because the
+next symbol's first update can take the same bank again, and so does each read
+of the same entry on port A, at most one a symbol. A stream of symbols cut
+after one beat, each with a pilot in that bank, can therefore hold the write
+for as long as it lasts. The claim holds the interpolation in at most four
+cycles, from the claim's first cycle to the grant, and one more for each such
+start or read. ``table_ports`` holds a simulation assertion of this bound,
+which runs in every testbench run on the RTL. With one lane the lane touches only one group
+a symbol, so the other group's macros are free for the host for the whole
+symbol, apart from the earlier symbol's last interpolation writes.
 
 **SRAM read path.** At the slow corner the SRAMs give read data 7.41 to 7.71 ns
 after the clock, about 8.10 ns with the 5% derate. With 0.3 ns of uncertainty

@@ -17,7 +17,9 @@ module channel_estimator #(
   output logic [11:0]            next_update_index,
   output logic                   coef_fill_valid,
   output logic [11:0]            coef_fill_window_index,
-  output logic [31:0]            coef_fill_data
+  output logic [31:0]            coef_fill_data,
+  input  logic [1:0]             host_claim,
+  input  logic                   host_claim_bank
 );
 
   localparam int SLOTS = 8;
@@ -589,7 +591,7 @@ module channel_estimator #(
   end
 
   // Describe the gap that opens in this cycle
-  // A gap is stepped downwards over the subcarriers of its lane's parity. Step n writes
+  // A gap is stepped upwards over the subcarriers of its lane's parity. Step n writes
   // start + 2n - 1, or start + 2n when the start has that parity. The leading edge starts
   // at index -1 and the trailing edge ends at 4,096. The count leaves out the continuous
   // pilots.
@@ -669,7 +671,6 @@ module channel_estimator #(
   // Register the new gap before it joins the store
   // The gap's description and the store's eight load enables would not fit in one cycle.
   logic        new_valid;
-  logic [6:0]  new_steps;
   logic [6:0]  new_count;
   logic        new_symbol;
   logic        new_first_two;
@@ -685,7 +686,6 @@ module channel_estimator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       new_valid       <= 1'b0;
-      new_steps       <= '0;
       new_count       <= '0;
       new_symbol      <= 1'b0;
       new_first_two   <= 1'b0;
@@ -700,7 +700,6 @@ module channel_estimator #(
     end else begin
       new_valid <= gap_new;
       if (gap_new) begin
-        new_steps       <= gap_steps;
         new_count       <= gap_count;
         new_symbol      <= gap_symbol;
         new_first_two   <= gap_first_two;
@@ -743,6 +742,32 @@ module channel_estimator #(
     assign newton_data  = stage10_w;
   end
 
+  // Write a one-step gap of the upstream mode on the pilot update's path
+  // With host pilots on one parity a lane can open a one-step gap at every beat, which
+  // would keep the fill path from the earlier window's gaps. Its one entry lies midway
+  // between the anchors, W(q) = W'(p0) + ((W'(p1) - W'(p0) + 1) >>> 1), and goes out in
+  // place of a pilot update when the lane has none in this cycle. Otherwise the gap joins
+  // the store as usual.
+  logic               pass_ready;
+  logic               pass_taken;
+  logic [11:0]        pass_index;
+  logic signed [17:0] pass_delta_i;
+  logic signed [17:0] pass_delta_q;
+  logic signed [15:0] pass_w_i;
+  logic signed [15:0] pass_w_q;
+  logic               write_valid;
+  logic [1:0]         write_bank;
+
+  assign pass_ready   = new_valid & new_upstream & (new_count == 7'd1) & ((new_span == 7'd1) | ((new_span == 7'd3) & new_first_two));
+  assign pass_taken   = pass_ready & ~newton_valid;
+  assign pass_index   = new_start + (new_span[1] ? 12'd2 : 12'd1);
+  assign pass_delta_i = 18'(signed'(new_w_end[15:0])) - 18'(signed'(new_w_start[15:0])) + 18'sd1;
+  assign pass_delta_q = 18'(signed'(new_w_end[31:16])) - 18'(signed'(new_w_start[31:16])) + 18'sd1;
+  assign pass_w_i     = 16'(18'(signed'(new_w_start[15:0])) + (pass_delta_i >>> 1));
+  assign pass_w_q     = 16'(18'(signed'(new_w_start[31:16])) + (pass_delta_q >>> 1));
+  assign write_valid  = newton_valid | pass_taken;
+  assign write_bank   = newton_valid ? newton_index[1:0] : (new_start[1:0] + (new_span[1] ? 2'd2 : 2'd1));
+
   // Follow each pilot update until it lands in the table
   // Element 0 is the update in the step register and element n the one n cycles older. The
   // odd lane of two holds its update one cycle longer before the write port.
@@ -780,7 +805,8 @@ module channel_estimator #(
   logic [7:0]  slot_sweep_index [SLOTS];
   logic [6:0]  slot_sweep_phase [SLOTS];
   logic [63:0] slot_mask        [SLOTS];
-  logic [6:0]  slot_limit       [SLOTS];
+  logic [5:0]  slot_last        [SLOTS];
+  logic        slot_started     [SLOTS];
   logic [2:0]  slot_age         [SLOTS];
   logic        slot_earlier     [SLOTS];
   logic        slot_behind      [SLOTS];
@@ -889,57 +915,60 @@ module channel_estimator #(
   // holds for that cycle when its write is ready for the same bank. Within one
   // symbol the next cycle's pilot write is for the other bank. A continuous pilot has
   // already spent its entry's cycle on its own write, so the stepper passes
-  // over its step without a cycle of its own. A slot counts the steps left to
-  // write and a limit, which is the gap's step count until the first write and
-  // then the bit of the step last written. The next step is the highest open
-  // bit below the limit, which exists while steps are left.
+  // over its step without a cycle of its own. A gap is written from the bottom
+  // up, in the order in which the next symbol reads it. A slot counts the steps
+  // left to write and keeps the bit of the step last written. The next step is
+  // the lowest open bit, above that bit once the gap has started, which exists
+  // while steps are left.
   logic        slope_valid;
   logic [11:0] slope_index;
   logic        bank_taken;
+  logic        bank_claimed;
   logic        advance;
   logic        issue;
   logic [6:0]  active_count;
-  logic [6:0]  active_limit;
+  logic [5:0]  active_last;
+  logic        active_started;
   logic [5:0]  active_bit;
   logic [2:0]  active_age;
   logic [63:0] active_mask;
   logic        active_done;
   logic        arrival;
 
-  // Find the highest bit below a limit that is not a continuous pilot
+  // Find the lowest bit above the last step that is not a continuous pilot
   // Bit n stands for step n + 1. The search runs over eight groups of eight
-  // bits side by side: each group finds its own highest open bit, and the
-  // highest group with an open bit gives the step. Below the limit is whole
-  // groups under the limit's group and the bits under its position in it.
+  // bits side by side: each group finds its own lowest open bit, and the
+  // lowest group with an open bit gives the step. Above the last step is whole
+  // groups above its group and the bits above its position in it.
   logic [63:0] active_open;
   logic [7:0]  group_open;
   logic [7:0]  group_first;
   logic [2:0]  group_position [8];
 
   always_comb begin
-    logic higher;
-    logic above;
+    logic lower;
+    logic below;
 
     for (int g = 0; g < 8; g++) begin
       for (int n = 0; n < 8; n++) begin
         active_open[8 * g + n] = ~active_mask[8 * g + n] &
-                                 ((4'(g) < active_limit[6:3]) | ((4'(g) == active_limit[6:3]) & (3'(n) < active_limit[2:0])));
+                                 (~active_started | (3'(g) > active_last[5:3]) | ((3'(g) == active_last[5:3]) & (3'(n) > active_last[2:0])));
       end
       group_open[g] = |active_open[8 * g +: 8];
     end
 
-    higher = 1'b0;
-    for (int g = 7; g >= 0; g--) begin
-      group_first[g] = group_open[g] & ~higher;
-      higher         = higher | group_open[g];
+    lower = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      group_first[g] = group_open[g] & ~lower;
+      lower          = lower | group_open[g];
     end
 
     for (int g = 0; g < 8; g++) begin
       group_position[g] = '0;
-      above             = 1'b0;
-      for (int n = 7; n >= 0; n--) begin
-        if (active_open[8 * g + n] && !above) group_position[g] = 3'(n);
-        above = above | active_open[8 * g + n];
+      below             = 1'b0;
+      for (int n = 0; n < 8; n++) begin
+        if (active_open[8 * g + n] && !below) group_position[g] = 3'(n);
+        below = below | active_open[8 * g + n];
       end
     end
 
@@ -949,15 +978,17 @@ module channel_estimator #(
     end
   end
 
-  assign bank_taken     = newton_valid & (newton_index[1:0] == slope_index[1:0]);
-  assign advance        = ~(slope_valid & bank_taken);
+  assign bank_taken     = write_valid & (write_bank == slope_index[1:0]);
+  assign bank_claimed   = host_claim[slope_index[0]] & (host_claim_bank == slope_index[1]);
+  assign advance        = ~(slope_valid & (bank_taken | bank_claimed));
   assign issue          = advance & active_valid;
   assign active_count   = slot_remaining[active_slot];
-  assign active_limit   = slot_limit[active_slot];
+  assign active_last    = slot_last[active_slot];
+  assign active_started = slot_started[active_slot];
   assign active_age     = slot_age[active_slot];
   assign active_mask    = slot_mask[active_slot];
   assign active_done    = issue & (active_count == 7'd1);
-  assign arrival        = new_valid & (new_count != 7'd0) & free_valid;
+  assign arrival        = new_valid & (new_count != 7'd0) & free_valid & ~pass_taken;
 
   // Choose the next active gap
   logic       keep_valid;
@@ -1010,7 +1041,8 @@ module channel_estimator #(
         slot_sweep_index[slot] <= '0;
         slot_sweep_phase[slot] <= '0;
         slot_mask[slot]        <= '0;
-        slot_limit[slot]       <= '0;
+        slot_last[slot]        <= '0;
+        slot_started[slot]     <= 1'b0;
         slot_age[slot]         <= '0;
         slot_earlier[slot]     <= 1'b0;
       end
@@ -1018,7 +1050,8 @@ module channel_estimator #(
     end else begin
       if (issue) begin
         slot_remaining[active_slot] <= active_count - 7'd1;
-        slot_limit[active_slot]     <= 7'(active_bit);
+        slot_last[active_slot]      <= active_bit;
+        slot_started[active_slot]   <= 1'b1;
       end
       if (active_done) begin
         slot_valid[active_slot] <= 1'b0;
@@ -1042,7 +1075,7 @@ module channel_estimator #(
       if (arrival) begin
         slot_valid[free_slot]       <= 1'b1;
         slot_remaining[free_slot]   <= new_count;
-        slot_limit[free_slot]       <= new_steps;
+        slot_started[free_slot]     <= 1'b0;
         slot_first_two[free_slot]   <= new_first_two;
         slot_start[free_slot]       <= new_start;
         slot_span[free_slot]        <= new_span;
@@ -1207,7 +1240,7 @@ module channel_estimator #(
       coef_write_valid <= 1'b0;
       coef_fill_valid  <= 1'b0;
     end else begin
-      coef_write_valid <= newton_valid & ~coef_init_active;
+      coef_write_valid <= write_valid & ~coef_init_active;
       coef_fill_valid  <= slope_valid & advance & ~coef_init_active;
     end
   end
@@ -1216,6 +1249,9 @@ module channel_estimator #(
     if (newton_valid) begin
       coef_write_window_index <= newton_index;
       coef_write_data         <= newton_data;
+    end else if (pass_taken) begin
+      coef_write_window_index <= pass_index;
+      coef_write_data         <= {pass_w_q, pass_w_i};
     end
   end
 
