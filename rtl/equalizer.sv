@@ -14,6 +14,8 @@ module equalizer (
   // Multiply by the coefficient's halves, edge 3
   // The coefficient comes from one of four macros across the die, so the products are split
   // at bit 8 of W and added in the next stage, which halves the multiplier's depth here.
+  // Synthesis Booth-encodes the second operand of each product, so W comes first and the
+  // encoders sit on the early sample instead of the macro's late read data.
   logic signed [8:0]  w_i_low;
   logic signed [8:0]  w_q_low;
   logic signed [7:0]  w_i_high;
@@ -43,14 +45,14 @@ module equalizer (
       product_iq_high <= '0;
       product_qi_high <= '0;
     end else begin
-      product_ii_low  <= x_i * w_i_low;
-      product_qq_low  <= x_q * w_q_low;
-      product_iq_low  <= x_i * w_q_low;
-      product_qi_low  <= x_q * w_i_low;
-      product_ii_high <= x_i * w_i_high;
-      product_qq_high <= x_q * w_q_high;
-      product_iq_high <= x_i * w_q_high;
-      product_qi_high <= x_q * w_i_high;
+      product_ii_low  <= w_i_low * x_i;
+      product_qq_low  <= w_q_low * x_q;
+      product_iq_low  <= w_q_low * x_i;
+      product_qi_low  <= w_i_low * x_q;
+      product_ii_high <= w_i_high * x_i;
+      product_qq_high <= w_q_high * x_q;
+      product_iq_high <= w_q_high * x_i;
+      product_qi_high <= w_i_high * x_q;
     end
   end
 
