@@ -42,17 +42,21 @@ on a new path from the estimator's pilot-update index through the lane's
 coefficient forwarding, and was stopped there without sign-off. The figures in the targets table are therefore still release
 1.1's.
 
-What changes from release 1.1 (each of the twelve repairs has a bench case
+What changes from release 1.1 (each of the fifteen repairs has a bench case
 or check that fails on the RTL before it, records `2026-12-24-design-repairs`
-for the first eight and `2026-12-24-further-repairs` for the last four):
+for the first eight, `2026-12-24-further-repairs` for the next four and
+`2026-12-25-coefficient-writes` for the last three):
 
 - A measurement's drop counts start from zero (`DROP_COUNT` is cleared one
   edge after the edge at which `SYMBOL_COUNT` restarts), and `ID` reads
   0x4D455202.
 - A measurement whose first symbol is cut short starts every sum entry that
   the cut symbol did not reach from 0 in the next symbol that reaches it.
-- A scattered-pilot position in class 3 is no pilot for the estimator and no
-  anchor.
+- A scattered-pilot position in class 3 is no pilot for the estimator. It
+  stands as a vacant anchor: the anchor beside it fills the subcarriers up to
+  127 on that side, so the data subcarriers beside a class 3 band of 128 or
+  more converge like every other (case `guard_bands`, with guard bands of
+  148 and an exclusion band of 200 inside the window).
 - A symbol whose continuous-pilot sum is 0 measures phase 0 in the upstream
   mode and no phase in the downstream mode, where the phase in force stays.
 - A symbol that starts before the PLC lock decision keeps the pilot pattern's
@@ -74,10 +78,20 @@ for the first eight and `2026-12-24-further-repairs` for the last four):
   it does not (case `cut_beats`).
 - Interpolation writes on a path of its own beside the pilot updates, taking
   the host's slot of the other bank, and the gaps of an earlier window go
-  first, so that a symbol's last gap is written before the next symbol reads
-  it under the condition that the specification states (cases
-  `dense_pilots` and `cut_between`; the listed miss `starved_gap` is outside
-  that condition).
+  first. Each gap is written from the bottom up, in the order in which the
+  next symbol reads it, and in the upstream mode a gap of one step goes out
+  on the pilot update's path when that path is idle. A symbol's last gap is
+  then written before the next symbol reads it under the condition that the
+  specification states (cases `dense_pilots`, `cut_between`, `starved_gap`
+  and `starved_spacing`; the listed miss `starved_grid` is outside it).
+- A symbol cut short interpolates between the anchors it delivered. The next
+  symbol steps from that interpolation, and its own update stands, where its
+  beat of the gap's `n`-th entry comes at least `14 + n` cycles after the
+  closing anchor's beat (case `cut_gap`).
+- A host write to a coefficient table waits at most 19 `core_clk` cycles,
+  plus one for each symbol start and each pipeline read of that entry in that
+  time: after 16 cycles a claim holds the interpolation off that bank
+  (an assertion in `rtl/table_ports.sv` checks the bound in every RTL run).
 - A symbol whose mode (`CONTROL.UPSTREAM`) differs from the symbol before it
   is derotated by phase 0 and marked stale, so a downstream phase never
   turns the first symbol of an OFDMA probe (case `probe_after_downstream`).
@@ -465,36 +479,47 @@ Open:
   of release 1.1 unchanged.
 - Found while repairing and not repaired (records
   `2026-12-24-design-repairs` and `2026-12-24-further-repairs`):
-  - The listed miss `starved_gap` (`make bench-misses`, outside CI): with
-    host-loaded pilots on every even subcarrier, a next symbol 0 idle cycles
-    later keeps four one-step gaps waiting, so the earlier symbol's last gap
-    is written only after the two-lane build has read it (records0 beat 8:
-    expected `0_103000000046f978`, received `0_1030000000473a00`). The
-    specification states the condition; DOCSIS 4K symbols leave 92 idle
-    cycles, and the case needs fewer than about 80.
+  - The listed miss `starved_grid` (`make bench-misses`, outside CI): with
+    host-loaded pilots on every fourth subcarrier, gaps of two steps leave a
+    lane's interpolation path no spare cycle, so at 0 idle cycles the
+    two-lane build reads the earlier symbol's last gap before it is written
+    (records0 beat 18: expected `0_103000000046629c`, received
+    `0_10300000004687b8`). One write a cycle and eight gaps in the store
+    cannot serve both symbols; a second interpolation datapath or a larger
+    store would. The specification states the condition.
+  - A next symbol that reaches the `n`-th entry of a cut symbol's last gap
+    sooner than `14 + n` cycles after the closing anchor's beat (at 0 idle
+    cycles, a gap whose lower anchor lies below 28) reads it before the
+    closing anchor's update exists: it steps from the older coefficient, and
+    the interpolation then overwrites its update. The stream never stalls, so
+    the specification states this outcome. Design review R26's own example
+    is of this kind.
+  - By reasoning only, untested: at 0 idle cycles a downstream window whose
+    last anchor lies below about 30 may have its trailing edge read before
+    it is written.
   - A beat of the same entry fewer than 10 cycles (11 on the odd
     subcarriers of two lanes) after a pilot of a symbol cut short equalizes
     with the coefficient before that pilot's update, because the stream
     never stalls and the summary latency leaves no stage to wait in. The
     specification gives the outcome, and the model and `cut_beats` follow it.
-  - By the design review (R26, reasoning only): a cut symbol's gap that is
-    still waiting is written after the next symbol's own pilot update of an
-    entry inside it, and overwrites it. The model refuses anchors in cut
-    symbols, so no case covers it.
   - By the design review (R28, reasoning only): a pilot update dropped by a
     `COEF_INIT` can still be the base of the next beat's forwarded update.
-  - The host's wait for a coefficient write is bounded at about 270
-    `core_clk` cycles, not an exact figure, and the testbench allows 24
-    `apb_clk` cycles a table transfer; no run came near that.
+  - No bench run raises the host's claim on a coefficient bank, since no
+    case writes coefficients while the estimator is busy, so the claim's
+    bound is checked by its assertion but not exercised. Symbols cut after
+    one beat, each with a pilot in that bank, can hold a host write for as
+    long as they continue.
   - A core reset inside the setup or hold time of a `core_clk` edge leaves
     the write set up at that edge undefined, as the interface states.
   - One-lane maps with host-loaded pilots 24 to 26 apart on each parity at
     0 idle cycles, earlier listed as read stale, did not fail on 15 maps tried
     before the repair of the write paths.
   - The reset-domain check passes a change in the very time step of an own
-    clock edge; the lowest data subcarrier above a class 3 band at the bottom
-    of the window is not filled by the leading edge gap; the testbench's
-    `apb`, `core_reset` and `apb_reset` runs see only stale symbols.
+    clock edge; the testbench's `apb`, `core_reset` and `apb_reset` runs see
+    only stale symbols.
+  - At two lanes, the withholding of a host-loaded pilot where lane 0's
+    anchor of the same beat is vacant is exercised by no case (reasoning over
+    the RTL only).
 - Icarus 13 stops on `rtl/cpe_tracker.sv` line 33, so the four-state run
   cannot take the RTL (`scripts/four_state.sh --rtl`); it runs on the flow's
   netlist.
@@ -529,7 +554,7 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make own-checks` | scan shift, four-state run, macro pin check, IHP/sky130 netlist comparison, SRAM clock lead, floorplan check and spare check on the ECO database |
 | `make macro-pins` | on the RTL at both lane counts: no macro pin behind a register with an asynchronous reset or a top-level input, and no write enable active after the first edge in reset |
 | `make macro-pins-fault` | the macro pin check on copies with a sum address reset asynchronously, a sum write enable gated by the reset and an initialization flag kept through the reset; each must fail |
-| `make bench-misses` | the listed misses, cases that the RTL is known to fail (`starved_gap` at two lanes), outside CI |
+| `make bench-misses` | the listed misses, cases that the RTL is known to fail (`starved_grid` at two lanes), outside CI |
 | `make check-spares` | the spare groups on the ECO database: groups, cells, grid, ties, clock, scan and dont_touch |
 | `make spare-fault` | the spare check on a copy with a group removed and on one with a spare input floating; both must fail |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), read back by `make views-check` |
