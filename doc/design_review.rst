@@ -10,7 +10,11 @@ for release 1.2, a change of the register interface made in metal on release
 1.1's database, gave R22 to R24. Release 1.2 was then built as new base layers
 instead, with that change in the RTL. The review of the plan changes for the
 last four repairs of release 1.2 (forwarding after a cut symbol, the second
-coefficient write path, the phase at a mode change) gave R25 to R31. Each row gives the failing case that was shown, its severity, the fix
+coefficient write path, the phase at a mode change) gave R25 to R31, and the
+review of the plan changes for the three repairs of the coefficient writes
+that followed (gaps written from the bottom up, one-step gaps on the pilot
+update's path, vacant anchors beside class 3, the host's claim) gave R32 to
+R34. Each row gives the failing case that was shown, its severity, the fix
 that the specification now carries, and the test or run that covers it.
 
 .. list-table::
@@ -324,5 +328,32 @@ that the specification now carries, and the test or run that covers it.
      - The host's wait for a coefficient write is given as about 270
        ``core_clk`` cycles, which no test can hold to.
      - minor
+     - A host write that has waited 16 cycles claims its bank from the
+       interpolation path, which bounds the wait at 19 cycles plus one for
+       each symbol start and each pipeline read of that entry in that time.
+     - assertion in ``rtl/table_ports.sv`` in every RTL run; no run raises
+       the claim
+   * - R32
+     - Symbols cut after one beat, each with a pilot in the claimed bank,
+       add one cycle each to the host's bound, so they can hold a host
+       coefficient write for as long as they continue.
+     - minor
+     - The interface states the bound with its terms per symbol start and
+       per pipeline read.
+     - none (reasoning only)
+   * - R33
+     - At 0 idle cycles a downstream window whose last anchor lies below
+       about 30 may have its trailing edge read by the next symbol before it
+       is written.
+     - minor
      - Not repaired; the README lists it.
-     - none
+     - none (reasoning only)
+   * - R34
+     - A fill beside a vacant anchor writes class 3 entries up to 127 into
+       the band, and at two lanes a host-loaded pilot beside lane 0's vacant
+       anchor of the same beat takes a branch of the withholding rule that
+       no case reaches.
+     - minor
+     - Class 3 entries are never measured, so their coefficients do not
+       matter. The withholding branch is argued from the RTL.
+     - ``guard_bands`` (fills); none for the branch
