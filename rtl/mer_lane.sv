@@ -306,17 +306,18 @@ module mer_lane (
 
   // Hold the symbol's phase for the derotator
   // The tracker may switch to the next symbol's phase while this symbol's
-  // last beats are still ahead of the derotator.
-  logic signed [15:0] symbol_cos;
-  logic signed [15:0] symbol_sin;
+  // last beats are still ahead of the derotator. The phase is held as Booth
+  // digits to keep the encoder off the derotator's adder path.
+  mer_pkg::booth_digits_t symbol_cos_digits;
+  mer_pkg::booth_digits_t symbol_sin_digits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_cos <= 16'sd16384;
-      symbol_sin <= 16'sd0;
+      symbol_cos_digits <= mer_pkg::booth_encode(16'sd16384);
+      symbol_sin_digits <= mer_pkg::booth_encode(16'sd0);
     end else if (valid_stage[3] && window_first_stage[3]) begin
-      symbol_cos <= applied_cos;
-      symbol_sin <= applied_sin;
+      symbol_cos_digits <= mer_pkg::booth_encode(applied_cos);
+      symbol_sin_digits <= mer_pkg::booth_encode(applied_sin);
     end
   end
 
@@ -327,16 +328,16 @@ module mer_lane (
   logic signed [15:0] z_q;
 
   derotator u_derotator (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .y_i       (y_i),
-    .y_q       (y_q),
-    .cosine    (symbol_cos),
-    .sine      (symbol_sin),
-    .rotated_i (rotated_i),
-    .rotated_q (rotated_q),
-    .z_i       (z_i),
-    .z_q       (z_q)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .y_i        (y_i),
+    .y_q        (y_q),
+    .cos_digits (symbol_cos_digits),
+    .sin_digits (symbol_sin_digits),
+    .rotated_i  (rotated_i),
+    .rotated_q  (rotated_q),
+    .z_i        (z_i),
+    .z_q        (z_q)
   );
 
   // Send the pilot sample and the point record, edge 6

@@ -78,4 +78,28 @@ package mer_pkg;
     logic [63:0] data;
   } point_record_t;
 
+  // Radix-4 Booth digit of a multiplier operand
+  // A zero digit never has negative set.
+  typedef struct packed {
+    logic negative;
+    logic two;
+    logic one;
+  } booth_digit_t;
+
+  typedef booth_digit_t [7:0] booth_digits_t;
+
+  // Encode a 16-bit signed operand, least significant digit first
+  function automatic booth_digits_t booth_encode (input logic [15:0] value);
+    logic [16:0] bits;
+    logic [2:0]  triple;
+
+    bits = {value, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      triple                   = bits[2 * k +: 3];
+      booth_encode[k].one      = triple[1] ^ triple[0];
+      booth_encode[k].two      = (triple == 3'b100) || (triple == 3'b011);
+      booth_encode[k].negative = triple[2] && (triple[1:0] != 2'b11);
+    end
+  endfunction
+
 endpackage
