@@ -375,3 +375,13 @@ produce the figure.
      - 0
      - -
      - 3.276 with macros after synthesis
+   * - `release 1.2, run R29 <2026-12-25-release-1.2-r29.rst>`_
+     - eb9180e, empty ``build/``
+     - ``make signoff SIGNOFF_FLAGS=--record``: stopped in detailed routing,
+       with the derotator's Booth encoders the only failing path
+     - -1.59 (global route, the flow's report)
+     - -22.06 (global route, the flow's report)
+     - +0.100 (the tree's repair)
+     - 0
+     - -
+     - 3.274 with macros after synthesis
