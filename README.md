@@ -442,9 +442,10 @@ Open:
   `window_start` inverted in the earlier-window flag `slot_earlier`, which
   only changes the order of gaps in cases no stimulus has found; a pipeline
   read left on the macro when it meets a write of its entry on the other port
-  (`coef_read_meets_write`), whose data the bypass serves anyway, so only an
-  assertion on the two ports' addresses in the SRAM wrapper, not yet written,
-  can catch it; the tags `window_first_stage` and `update_stage` never reset;
+  (`coef_read_meets_write`), whose data the bypass serves anyway; each SRAM
+  wrapper now asserts that a read never meets a write of its entry in one
+  cycle, and a copy of 7aa25ed with that mutant fails the cut-symbol run
+  (`cut_gap`, entry 13 of a coefficient bank) at one lane; the tags `window_first_stage` and `update_stage` never reset;
   and `candidate[1]` below. Two earlier survivors, the `POINT_COUNT` clamp
   and byte strobe 2 of an even map word, got stimulus in `profiles` and
   `registers` (record `2026-12-24-further-repairs`).
