@@ -348,12 +348,12 @@ Closed:
   budgets, clocks, resets, supply, scan and the outline.
 - The bit-accurate model (`model/`) writes the testbench's cases
   (`tests/cases/`). The self-checking testbench passes all twelve runs at
-  both lane counts on release 1.2's RTL (695cb3f); a run names one case
+  both lane counts on release 1.2's RTL (7aa25ed); a run names one case
   or a list of cases, since sign-off allows twelve runs.
-- The twelve design repairs of release 1.2 each have a case or check that
+- The fifteen design repairs of release 1.2 each have a case or check that
   fails on the RTL before the repair and passes after it, on IHP at both
-  lane counts and on sky130 (records `2026-12-24-design-repairs` and
-  `2026-12-24-further-repairs`). The macro pin check
+  lane counts and on sky130 (records `2026-12-24-design-repairs`,
+  `2026-12-24-further-repairs` and `2026-12-25-coefficient-writes`). The macro pin check
   (`make macro-pins`, in CI) covers every enable, address, data and mask
   pin; it fails on the RTL before the last repair (43 pins at `LANES=1`) and
   on three planted faults (`make macro-pins-fault`), and the restored reset-domain check catches sign-off's planted
@@ -364,7 +364,10 @@ Closed:
   1.1 changes it once more, at f495841: a register stage after the register
   read multiplexer, for the worst path of release 1.0's routed report before
   the ECO (-1.393 ns, record `2026-12-20-third-full-pass`). Release 1.2 changes
-  it again for the drop-count clear and the eight repairs (see Release 1.2).
+  it again for the drop-count clear and the fifteen repairs, and for three
+  timing changes found on R28 and R29: the pilot update's index compared a
+  cycle early, the derotator's phase held as Booth digits and the
+  equalizer's coefficient as the Booth-free operand (see Release 1.2).
 - The flow takes the block from synthesis through the L floorplan, the power
   grid, scan (nine chains), spare groups, placement, the clock tree, repair on
   a first global route, decap, routing and fill to GDS, and then through the
