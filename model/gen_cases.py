@@ -859,36 +859,46 @@ def case_starved_gap():
                                  (120, 120, 92, 64, 0, 0))
 
 
-def case_starved_spacing():
-    # Step the spacing of starved_gap's symbols down to 32 idle cycles
-    # The even host pilots open a one-step gap on the odd parity at every beat, and the top
-    # gap from 3,968 to 4,094 closes with the window's last beat. Each next symbol must still
-    # read that gap's new coefficients, whatever its spacing.
-    case = CaseWriter("starved_spacing")
-    channel = Channel(seed=939, mer_db=30.0)
+def grouped_spacing_case(name, seed, pilots, map_text, warm_symbols, warm_comment, group, idles,
+                         groups_text):
+    """Host pilots on a 64-QAM upstream map, measured symbols in groups at falling spacings."""
+    case = CaseWriter(name)
+    channel = Channel(seed=seed, mer_db=30.0)
     entries = new_map(4096, 6)
-    mark(entries, list(range(0, 3968, 2)) + [4094], HOST_PILOT)
+    mark(entries, pilots, HOST_PILOT)
 
-    case.comment("upstream, 64-QAM, host-loaded pilots on every even subcarrier below 3968 and at 4094, 30 dB")
+    case.comment(f"upstream, 64-QAM, host-loaded pilots {map_text}, 30 dB")
     case.write(REG_CONTROL, UPSTREAM | smooth(2))
     case.load_map(entries)
     case.coef_init(0x00004000)
     warm_up(case, channel, entries, idle=120)
 
-    case.comment("four unmeasured symbols")
-    case.stream(symbols(channel, entries, 4, 120))
+    if warm_comment:
+        case.comment(warm_comment)
+    case.stream(symbols(channel, entries, warm_symbols, 120))
     case.wait(DRAIN_CYCLES)
 
-    case.comment("measured symbols in groups of four, 120, 92, 80, 64 and 32 idle cycles apart")
+    case.comment(f"measured symbols in groups of {groups_text}")
     case.command(MEASURE_START)
     beats = []
-    for idle in (120, 92, 80, 64, 32):
-        beats += symbols(channel, entries, 4, idle)
+    for idle in idles:
+        beats += symbols(channel, entries, group, idle)
     case.stream(beats)
     case.wait(DRAIN_CYCLES)
     case.records()
     case.table("coefs")
     return case
+
+
+def case_starved_spacing():
+    # Step the spacing of starved_gap's symbols down to 32 idle cycles
+    # The even host pilots open a one-step gap on the odd parity at every beat, and the top
+    # gap from 3,968 to 4,094 closes with the window's last beat. Each next symbol must still
+    # read that gap's new coefficients, whatever its spacing.
+    return grouped_spacing_case("starved_spacing", 939, list(range(0, 3968, 2)) + [4094],
+                                "on every even subcarrier below 3968 and at 4094",
+                                4, "four unmeasured symbols", 4, (120, 92, 80, 64, 32),
+                                "four, 120, 92, 80, 64 and 32 idle cycles apart")
 
 
 def case_starved_grid():
@@ -897,29 +907,10 @@ def case_starved_grid():
     # other beat, which leaves that lane's fill path no spare cycle, and the top gap from
     # 3,968 to 4,094 closes with the window's last beat. The two-lane build reads that gap
     # stale at 0 idle cycles. This case is a listed miss.
-    case = CaseWriter("starved_grid")
-    channel = Channel(seed=949, mer_db=30.0)
-    entries = new_map(4096, 6)
-    mark(entries, list(range(0, 3969, 4)) + [4094], HOST_PILOT)
-
-    case.comment("upstream, 64-QAM, host-loaded pilots on every fourth subcarrier up to 3968 and at 4094, 30 dB")
-    case.write(REG_CONTROL, UPSTREAM | smooth(2))
-    case.load_map(entries)
-    case.coef_init(0x00004000)
-    warm_up(case, channel, entries, idle=120)
-    case.stream(symbols(channel, entries, 2, 120))
-    case.wait(DRAIN_CYCLES)
-
-    case.comment("measured symbols in groups of three, 120, 64, 32 and 0 idle cycles apart")
-    case.command(MEASURE_START)
-    beats = []
-    for idle in (120, 64, 32, 0):
-        beats += symbols(channel, entries, 3, idle)
-    case.stream(beats)
-    case.wait(DRAIN_CYCLES)
-    case.records()
-    case.table("coefs")
-    return case
+    return grouped_spacing_case("starved_grid", 949, list(range(0, 3969, 4)) + [4094],
+                                "on every fourth subcarrier up to 3968 and at 4094",
+                                2, None, 3, (120, 64, 32, 0),
+                                "three, 120, 64, 32 and 0 idle cycles apart")
 
 
 def case_cut_between():
