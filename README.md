@@ -39,8 +39,15 @@ without sign-off. Four more repairs followed, and the third layout, run R28
 at b0355ea, carries all twelve (record `2026-12-24-release-1.2-r28`).
 R28 read -2.071 ns of setup after global route's repairs (R27: -0.197 ns),
 on a new path from the estimator's pilot-update index through the lane's
-coefficient forwarding, and was stopped there without sign-off. The figures in the targets table are therefore still release
-1.1's.
+coefficient forwarding, and was stopped there without sign-off. With that
+compare registered, run R29 at eb9180e (record `2026-12-25-release-1.2-r29`)
+ended global route at -1.59 ns on the derotator alone, whose Booth encoders
+sat on the symbol phase's path, and was stopped in detailed routing. Three
+more repairs of the coefficient writes followed (record
+`2026-12-25-coefficient-writes`), with the derotator and equalizer changed
+for Booth timing, and the fifth layout, run R30 at 7aa25ed, carries all
+fifteen repairs (see "Release 1.2 layout"). The figures in the targets table
+are therefore still release 1.1's.
 
 What changes from release 1.1 (each of the fifteen repairs has a bench case
 or check that fails on the RTL before it, records `2026-12-24-design-repairs`
@@ -110,6 +117,14 @@ registers that the estimate puts more than 0.30 ns after the mean are moved
 under a new buffer on an ancestor net of their leaf (`flow/port_clock.tcl`),
 for R26's port skew: on R27's tree it moved 15 `sc_input` registers from
 0.443 to 0.231 ns after the mean. The ECO repairs setup by sizing alone.
+Three RTL changes for timing follow R28 and R29, each with the same outputs
+for every input: the lane compares the pilot update's index a cycle early
+and the estimator selects the forwarded coefficient after its stage-7 sum
+and difference (242fbd7); the lane holds the symbol's cosine and sine as
+radix-4 Booth digits, so the derotator's encoders leave the path (462d926,
+16.96 million vectors against the previous RTL); and each equalizer product
+takes the coefficient as its first operand, so that Booth encodes the
+early sample and not the macros' read data (bdd6d2e).
 
 The metal change that was tried for release 1.2 on release 1.1's database
 (trial T, record `2026-12-23-release-1.2-trial`) is not used. Its stage,
