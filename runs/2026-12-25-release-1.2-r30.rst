@@ -1,0 +1,82 @@
+Release 1.2, run R30: all fifteen repairs with the Booth timing changes
+======================================================================
+
+R30 builds the base layers of release 1.2 with the RTL of all fifteen repairs
+(records ``2026-12-24-design-repairs``, ``2026-12-24-further-repairs`` and
+``2026-12-25-coefficient-writes``) and the three timing changes that R28 and
+R29 called for (record ``2026-12-25-release-1.2-r29``). Global route ended
+at -0.67 ns on the flow's report, against -1.59 ns in R29 and -2.07 ns in R28,
+and a probe on the placement's wires found a single endpoint at -0.16 ns.
+
+Run
+---
+
+A fresh clone of 7aa25ed (``/work/r30``) with an empty ``build/`` ran ``make
+signoff SIGNOFF_FLAGS=--record`` from 00:41 UTC. The commits after 7aa25ed
+change documents, records and the case generator (its files unchanged), and
+no flow input, so their layout is R30's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Figures
+   * - synthesis
+     - 00:44
+     - 3,266,867 um2 with macros (R29: 3,273,924)
+   * - floorplan, global placement
+     - 00:49
+     - floorplan check 28 of 28 on ``3_3_place_gp.odb``, starting
+       utilization 53.6% (0.967 mm2 cells + 2.377 mm2 macros over the
+       6.233 mm2 L)
+   * - placement repair, legalization
+     - 01:01
+     -
+   * - clock tree and its repair
+     - 01:23
+     - setup repair from -8.187 ns (15,087 endpoints) to -1.032 ns (3,642
+       endpoints, the equalizer's ``product_qi_high[17]``); 462 hold
+       buffers, hold +0.100 ns; the port step found no port register more
+       than 0.30 ns after the mean (400 registers, mean 2.996 ns)
+   * - global route and its repairs
+     - 02:00
+     - first setup repair from -1.948 ns (8,316 endpoints) to -0.951 ns on
+       the gap store's ``slot_last[37]``, whose path carried two chains of
+       about 12 ``rebuffer`` cells each; with the chains shortened, the
+       second repair went from -0.549 to -0.505 ns (55 endpoints under the
+       0.2 ns margin); 97 hold buffers; the flow's report: WNS -0.67 ns,
+       TNS -8.81 ns; 0 overflow, 6,315,321 um of wire
+   * - detailed route
+     - running at 02:10
+     -
+
+The probe of record R29 (``constraints/func.sdc``, propagated clocks, both
+corners, the flow's wire RC on the placement) read ``5_1_grt.odb`` at
+-0.16 ns, with one failing endpoint:
+
+.. code-block:: text
+
+   wns max -0.16
+   tns max -0.16
+   -0.16  1 endpoint  gen_lane[0].u_lane/u_equalizer/product_ii_low
+
+The derotator, R29's only failing family, is no longer among the failing
+endpoints. After the tree the worst families on the same probe were the
+equalizer's products (-1.04 ns, from the coefficient bank's read select
+``coef_read_bank_q2`` through an ``a22oi_1`` driving 0.15 pF), the
+derotator (-0.97 ns, from the Booth digit registers through a fanout tree of
+``buf_1``), the slicer's ``error_q``, the estimator's ``slope_*`` and the
+sum bank's ``sum_next_data``; the repairs at global route closed all but
+one on the probe.
+
+The gap store's step search
+---------------------------
+
+The first repair at global route stopped at -0.951 ns on ``slot_last``: the
+path from ``active_slot`` through the 8:1 selection of the active gap's mask
+and last step, the open-bit compare and the group search, back into
+``slot_last``, is about 50 cells long, and the repair strung buffer chains on
+it. Shortening the chains took it out of the worst list, but the same loop was
+R26's failing path at sign-off (-0.243 ns), so it has the least margin to
+give in routing.

@@ -19,7 +19,7 @@ for sky130 as a reference that must give bit-identical results.
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off; superseded by 1.1 | `runs/2026-12-21-release-1.0.rst` |
 | 1.1 | 4805893 | signed off: base layers ready for metal-only changes (spare cells, decap, +0.143 ns setup and +0.080 ns hold) | `runs/2026-12-23-release-1.1.rst`; the runs that led to it: `runs/2026-12-21-release-1.1-trial.rst`, `runs/2026-12-21-release-1.1-run.rst`, `runs/2026-12-22-release-1.1-eco.rst`, `runs/2026-12-22-release-1.1-rounds.rst`, `runs/2026-12-22-release-1.1-r21.rst` |
-| 1.2 | not yet | in progress: new base layers with twelve design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: the first layout's sign-off failed (R26: setup -0.243 ns, port skew 0.502 ns), the second (R27, with the step search side by side) was stopped in the ECO's second round without sign-off, and the third (R28, with all twelve repairs) was stopped after global route at -2.071 ns, on a path that the cut-symbol forwarding added | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-further-repairs.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`, `runs/2026-12-24-release-1.2-r28.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
+| 1.2 | not yet | in progress: new base layers with fifteen design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: the first layout's sign-off failed (R26: setup -0.243 ns, port skew 0.502 ns), the second (R27) was stopped in the ECO's second round, the third (R28) after global route at -2.071 ns and the fourth (R29) in detailed routing at -1.59 ns after global route; the fifth (R30, all fifteen repairs) reached -0.67 ns at global route and is not finished | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-further-repairs.rst`, `runs/2026-12-25-coefficient-writes.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`, `runs/2026-12-24-release-1.2-r28.rst`, `runs/2026-12-25-release-1.2-r29.rst`, `runs/2026-12-25-release-1.2-r30.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -195,6 +195,19 @@ tree's repair setup read -1.193 ns (R27: -2.117 ns), but global route read
 (R27: -0.197 ns). The worst path runs from the pilot update's index register
 through the cut-symbol forwarding's compare in the lane and back into the
 estimator in one cycle. The run was stopped after global route.
+
+Run R29 (record `2026-12-25-release-1.2-r29`) at eb9180e, with that compare
+registered, ended global route at -1.59 ns (TNS -22.06 ns) and a probe on
+the placement's wires found only the derotator failing: Booth encoding of
+the symbol's cosine and sine put chains of single-strength XOR cells on its
+path, which repair cannot size. It was stopped in detailed routing.
+
+Run R30 (record `2026-12-25-release-1.2-r30`) at 7aa25ed carries all
+fifteen repairs and the three timing changes. Its starting utilization is
+53.6% (floorplan check 28 of 28), and global route ended at -0.67 ns on the
+flow's report (TNS -8.81 ns, 0 overflow), with one endpoint failing at
+-0.16 ns on the placement-wire probe. Detailed routing, the ECO and sign-off
+of R30 had not ended when this README was written.
 
 ## Release 1.1
 
