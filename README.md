@@ -500,13 +500,17 @@ Open:
   was stopped in the ECO's second round without sign-off, with the gap
   store's slot selection still the worst path (-0.32 ns after the first round).
   The third layout (R28 at b0355ea) was stopped after global route at
-  -2.071 ns: the cut-symbol forwarding compares the estimator's
-  `newton_index` and returns through the lane into `stage7_w_difference` in
-  one cycle, and that path must be registered before the next layout
-  (record `2026-12-24-release-1.2-r28`).
-- The starting utilization of release 1.2 is 53.8% (0.976 mm2 of cells at b0355ea, run R28), inside the floorplan
+  -2.071 ns on the cut-symbol forwarding, the fourth (R29 at eb9180e) in
+  detailed routing with the derotator's Booth encoders at -1.59 ns, and the
+  fifth (R30 at 7aa25ed, all fifteen repairs) was still routing when this
+  README was written (records `2026-12-24-release-1.2-r28`,
+  `2026-12-25-release-1.2-r29` and `2026-12-25-release-1.2-r30`). The gap
+  store's step search (`slot_last`) is the loop with the least margin: R30's
+  first repair at global route stopped on it at -0.951 ns until its buffer
+  chains were shortened.
+- The starting utilization of release 1.2 is 53.6% (0.967 mm2 of cells at 7aa25ed, run R30), inside the floorplan
   check's band of 52 +/- 2% only since synthesis maps multipliers to Booth
-  form; the twelve repairs took it to 54.7% before. Not yet run on release 1.2: `--release`, the views and the extra DRC
+  form; the twelve repairs of R28 took it to 54.7% before. Not yet run on release 1.2: `--release`, the views and the extra DRC
   rules; the pin table was made on R26's database only, with the pin order
   of release 1.1 unchanged.
 - Found while repairing and not repaired (records
