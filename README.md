@@ -465,20 +465,23 @@ Open:
 - The size, 63,508 logic cells in release 1.1, is about twice the planned
   31,000, because the plan did not count the multipliers that the arithmetic
   needs.
-- The mutant draw of 695cb3f passes (sign-off's lock, design, bench,
-  coverage and mutants groups on a clean clone): 27 of 30 caught overall
-  (90%) and 15 of 20 in control logic. Survivors: the two equivalent ones
-  known from release 1.1 (slicer corner constant, derotator saturation
-  compare); bit 5 of a constant in the estimator's `closing_marks`;
+- The mutant draw of 939c04c passes (sign-off's lock, design, bench,
+  coverage and mutants groups of `.ci/run` on a clean clone with an empty
+  `HOME`): 28 of 30 caught overall (93.3%; 2 proved equivalent, 1 set aside)
+  and 15 of 20 in control logic (75%). Survivors: the slicer's corner
+  constant; bit 5 of a constant in the estimator's `closing_marks`;
   `window_start` inverted in the earlier-window flag `slot_earlier`, which
-  only changes the order of gaps in cases no stimulus has found; a pipeline
-  read left on the macro when it meets a write of its entry on the other port
-  (`coef_read_meets_write`), whose data the bypass serves anyway; each SRAM
-  wrapper now asserts that a read never meets a write of its entry in one
-  cycle, and a copy of 7aa25ed with that mutant fails the cut-symbol run
-  (`cut_gap`, entry 13 of a coefficient bank) at one lane; the tags `window_first_stage` and `update_stage` never reset;
-  and `candidate[1]` below. Two earlier survivors, the `POINT_COUNT` clamp
-  and byte strobe 2 of an even map word, got stimulus in `profiles` and
+  only changes the order of gaps in cases no stimulus has found; the tags
+  `window_first_stage` and `update_stage` never reset; `candidate[1]`
+  below; and a pipeline read left on the macro when it meets a write of its
+  entry on the other port (`coef_read_meets_write` stuck at 0), whose data
+  the bypass serves anyway, so no output changes. Each SRAM wrapper now
+  asserts that a read never meets a write of its entry in one cycle, and a
+  copy of 7aa25ed with that mutant fails the cut-symbol run (`cut_gap`,
+  entry 13 of a coefficient bank) at one lane in `make bench`, but sign-off
+  simulates its mutants without assertions, so its draw still counts the
+  mutant as a survivor. Two earlier survivors, the `POINT_COUNT` clamp and
+  byte strobe 2 of an even map word, got stimulus in `profiles` and
   `registers` (record `2026-12-24-further-repairs`).
 - Release 1.2's mutant draw of 4b9ed38 passed with tests for three survivors in the new
   gap store; `candidate[1]` stuck at 0 in its selection tree still survives,
