@@ -7,6 +7,10 @@ R30 builds the base layers of release 1.2 with the RTL of all fifteen repairs
 R29 called for (record ``2026-12-25-release-1.2-r29``). Global route ended
 at -0.67 ns on the flow's report, against -1.59 ns in R29 and -2.07 ns in R28,
 and a probe on the placement's wires found a single endpoint at -0.16 ns.
+Detailed routing ended with no violation, and the flow's final report read
+-0.64 ns (TNS -2.58 ns; R27: -0.739 ns and -35.8 ns on sign-off's
+extraction). The post-route ECO was running when this record was written, so
+R30 has no sign-off yet.
 
 Run
 ---
@@ -48,8 +52,15 @@ no flow input, so their layout is R30's.
        0.2 ns margin); 97 hold buffers; the flow's report: WNS -0.67 ns,
        TNS -8.81 ns; 0 overflow, 6,315,321 um of wire
    * - detailed route
-     - running at 02:10
-     -
+     - 03:20
+     - 0 violations after the router's iterations; the route stage with
+       decap and antenna repair took 7,021 s
+   * - final report, GDS
+     - 03:34
+     - the flow's extraction: WNS -0.64 ns, TNS -2.58 ns
+   * - post-route ECO
+     - running at 03:34
+     - round 1 began with sign-off's extraction
 
 The probe of record R29 (``constraints/func.sdc``, propagated clocks, both
 corners, the flow's wire RC on the placement) read ``5_1_grt.odb`` at
@@ -80,3 +91,14 @@ and last step, the open-bit compare and the group search, back into
 it. Shortening the chains took it out of the worst list, but the same loop was
 R26's failing path at sign-off (-0.243 ns), so it has the least margin to
 give in routing.
+
+A bit-exact restructure of the loop was tried on a branch: each gap kept
+its remaining open steps as a mask, and the active gap's mask was carried
+in registers of its own, so the 8:1 selection and the compare left the
+loop. It matched the previous estimator on every cycle of every bench case
+(6,335,654 cycles at one lane and 12,673,678 at two, 0 mismatches, and a
+planted change caught), but it added about 22k um2 an estimator, against
+about 12k um2 that the floorplan has to spare for the whole block, and a
+synthesis of the estimator alone with buffering read the loop at 4.59 ns
+against 4.61 ns. It was not merged. A cheaper form, without a second write
+port into every slot's mask, is still to be found.

@@ -387,12 +387,11 @@ produce the figure.
      - 3.274 with macros after synthesis
    * - `release 1.2, run R30 <2026-12-25-release-1.2-r30.rst>`_
      - 7aa25ed, empty ``build/``
-     - ``make signoff SIGNOFF_FLAGS=--record``: global route done, detailed
-       routing running
-     - -0.67 (global route, the flow's report); -0.16 (probe, placement
-       wires)
-     - -8.81 (global route, the flow's report)
+     - ``make signoff SIGNOFF_FLAGS=--record``: routed and GDS written, the
+       ECO running
+     - -0.64 (routed, the flow's extraction); -0.67 at global route
+     - -2.58 (routed, the flow's extraction)
      - +0.100 (global route)
      - 0
-     - -
+     - 0 router violations
      - 3.267 with macros after synthesis
