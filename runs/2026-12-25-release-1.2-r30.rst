@@ -102,3 +102,16 @@ about 12k um2 that the floorplan has to spare for the whole block, and a
 synthesis of the estimator alone with buffering read the loop at 4.59 ns
 against 4.61 ns. It was not merged. A cheaper form, without a second write
 port into every slot's mask, is still to be found.
+
+Picture
+-------
+
+``2026-12-25-release-1.2-r30-routed.png`` is R30's routed GDS before the
+ECO (``6_final.gds`` of the base variant), drawn by ``scripts/gds_image.py``:
+Metal2 red, Metal3 green, Metal4 blue, Metal5 orange, TopMetal1 grey.
+
+Not run
+-------
+
+The ECO's rounds, sign-off and the own checks on R30's layout had not ended
+when this record was written.
