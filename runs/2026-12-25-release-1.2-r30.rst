@@ -9,8 +9,10 @@ at -0.67 ns on the flow's report, against -1.59 ns in R29 and -2.07 ns in R28,
 and a probe on the placement's wires found a single endpoint at -0.16 ns.
 Detailed routing ended with no violation, and the flow's final report read
 -0.64 ns (TNS -2.58 ns; R27: -0.739 ns and -35.8 ns on sign-off's
-extraction). The post-route ECO was running when this record was written, so
-R30 has no sign-off yet.
+extraction). Sign-off's extraction of the same database, which the ECO reads,
+gave -1.126 ns, and the ECO's first round, which repairs by sizing, ended at
+-1.067 ns on the equalizer's products. R30 cannot reach the +0.10 ns goal
+without a change in the RTL or the floorplan, and has no sign-off.
 
 Run
 ---
@@ -58,9 +60,12 @@ no flow input, so their layout is R30's.
    * - final report, GDS
      - 03:34
      - the flow's extraction: WNS -0.64 ns, TNS -2.58 ns
-   * - post-route ECO
-     - running at 03:34
-     - round 1 began with sign-off's extraction
+   * - post-route ECO, round 1
+     - 03:46
+     - on sign-off's extraction: setup -1.126 ns and hold +0.005 ns before,
+       -1.067 ns (TNS -9.18 ns, 55 endpoints) and +0.082 ns after; 404 new
+       or resized cells, 703 nets routed again; round 2 was running at
+       landing
 
 The probe of record R29 (``constraints/func.sdc``, propagated clocks, both
 corners, the flow's wire RC on the placement) read ``5_1_grt.odb`` at
@@ -103,6 +108,31 @@ synthesis of the estimator alone with buffering read the loop at 4.59 ns
 against 4.61 ns. It was not merged. A cheaper form, without a second write
 port into every slot's mask, is still to be found.
 
+The routed database
+-------------------
+
+The probe on ``6_final.odb`` with sign-off's slow extraction of ECO round 1
+(``constraints/func.sdc``) reads:
+
+.. code-block:: text
+
+   wns max -1.13
+   tns max -18.59
+   -1.13  8 endpoints  gen_lane[0].u_lane/u_equalizer/product_qi_low
+   -1.11  7 endpoints  gen_lane[0].u_lane/u_equalizer/product_ii_low
+   -0.72  5 endpoints  u_register_file.xfer_read_data
+   -0.47 29 endpoints  gen_lane[0].u_channel_estimator/slot_last
+   -0.31  4 endpoints  gen_lane[0].u_channel_estimator/step_bit
+   -0.23  1 endpoint   u_table_group0/u_sum_bank0/u_macro/A_MEN
+
+The equalizer's products lead, as after the tree: their path starts at the
+coefficient banks' read registers and the bank select (``coef_read_bank_q2``)
+in the table groups, whose select gate (an ``a22oi_1`` on 0.15 pF after the
+tree) drives the read data across the die into the lane. The next layout
+needs that path shorter: the lane's equalizer placed by the coefficient
+banks, or the bank select moved so that one register stands at the
+equalizer's end of the wire. The gap store's loop comes next (-0.47 ns).
+
 Picture
 -------
 
@@ -113,5 +143,5 @@ Metal2 red, Metal3 green, Metal4 blue, Metal5 orange, TopMetal1 grey.
 Not run
 -------
 
-The ECO's rounds, sign-off and the own checks on R30's layout had not ended
-when this record was written.
+The ECO's later rounds, sign-off and the own checks on R30's layout had not
+ended when this record was written.

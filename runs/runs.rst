@@ -387,11 +387,12 @@ produce the figure.
      - 3.274 with macros after synthesis
    * - `release 1.2, run R30 <2026-12-25-release-1.2-r30.rst>`_
      - 7aa25ed, empty ``build/``
-     - ``make signoff SIGNOFF_FLAGS=--record``: routed and GDS written, the
-       ECO running
-     - -0.64 (routed, the flow's extraction); -0.67 at global route
-     - -2.58 (routed, the flow's extraction)
-     - +0.100 (global route)
+     - ``make signoff SIGNOFF_FLAGS=--record``: routed, ECO round 1 done,
+       round 2 running; no sign-off
+     - -1.126 routed (sign-off's extraction), -1.067 after ECO round 1;
+       -0.64 on the flow's extraction
+     - -9.18 after ECO round 1
+     - +0.082 after ECO round 1
      - 0
      - 0 router violations
      - 3.267 with macros after synthesis

@@ -19,7 +19,7 @@ for sky130 as a reference that must give bit-identical results.
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off; superseded by 1.1 | `runs/2026-12-21-release-1.0.rst` |
 | 1.1 | 4805893 | signed off: base layers ready for metal-only changes (spare cells, decap, +0.143 ns setup and +0.080 ns hold) | `runs/2026-12-23-release-1.1.rst`; the runs that led to it: `runs/2026-12-21-release-1.1-trial.rst`, `runs/2026-12-21-release-1.1-run.rst`, `runs/2026-12-22-release-1.1-eco.rst`, `runs/2026-12-22-release-1.1-rounds.rst`, `runs/2026-12-22-release-1.1-r21.rst` |
-| 1.2 | not yet | in progress: new base layers with fifteen design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: the first layout's sign-off failed (R26: setup -0.243 ns, port skew 0.502 ns), the second (R27) was stopped in the ECO's second round, the third (R28) after global route at -2.071 ns and the fourth (R29) in detailed routing at -1.59 ns after global route; the fifth (R30, all fifteen repairs) was routed at -0.64 ns and is in its post-route ECO | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-further-repairs.rst`, `runs/2026-12-25-coefficient-writes.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`, `runs/2026-12-24-release-1.2-r28.rst`, `runs/2026-12-25-release-1.2-r29.rst`, `runs/2026-12-25-release-1.2-r30.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
+| 1.2 | not yet | in progress: new base layers with fifteen design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: the first layout's sign-off failed (R26: setup -0.243 ns, port skew 0.502 ns), the second (R27) was stopped in the ECO's second round, the third (R28) after global route at -2.071 ns and the fourth (R29) in detailed routing at -1.59 ns after global route; the fifth (R30, all fifteen repairs) was routed and read -1.067 ns after the ECO's first round | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-further-repairs.rst`, `runs/2026-12-25-coefficient-writes.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`, `runs/2026-12-24-release-1.2-r28.rst`, `runs/2026-12-25-release-1.2-r29.rst`, `runs/2026-12-25-release-1.2-r30.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -207,9 +207,13 @@ fifteen repairs and the three timing changes. Its starting utilization is
 53.6% (floorplan check 28 of 28), and global route ended at -0.67 ns on the
 flow's report (TNS -8.81 ns, 0 overflow), with one endpoint failing at
 -0.16 ns on the placement-wire probe. Detailed routing ended with no
-violation, and the flow's final report read -0.64 ns (TNS -2.58 ns). The
-post-route ECO and sign-off of R30 had not ended when this README was
-written.
+violation, and the flow's final report read -0.64 ns (TNS -2.58 ns), but
+sign-off's extraction read -1.126 ns and the ECO's first round ended at
+-1.067 ns (hold +0.082 ns), on the equalizer's products, whose read data
+crosses the die from the coefficient banks' select. R30 therefore cannot
+reach the setup goal by ECO; it has no sign-off, and its ECO's later rounds
+had not ended when this README was written. The next layout needs that path
+and the gap store's step search (-0.47 ns) shortened.
 
 ## Release 1.1
 
@@ -507,8 +511,9 @@ Open:
   The third layout (R28 at b0355ea) was stopped after global route at
   -2.071 ns on the cut-symbol forwarding, the fourth (R29 at eb9180e) in
   detailed routing with the derotator's Booth encoders at -1.59 ns, and the
-  fifth (R30 at 7aa25ed, all fifteen repairs) was routed at -0.64 ns (the
-  flow's extraction) and in its post-route ECO when this README was written (records `2026-12-24-release-1.2-r28`,
+  fifth (R30 at 7aa25ed, all fifteen repairs) was routed at -1.126 ns on
+  sign-off's extraction and read -1.067 ns after the ECO's first round, on
+  the equalizer's products (records `2026-12-24-release-1.2-r28`,
   `2026-12-25-release-1.2-r29` and `2026-12-25-release-1.2-r30`). The gap
   store's step search (`slot_last`) is the loop with the least margin: R30's
   first repair at global route stopped on it at -0.951 ns until its buffer
