@@ -64,8 +64,8 @@ no flow input, so their layout is R30's.
      - 03:46
      - on sign-off's extraction: setup -1.126 ns and hold +0.005 ns before,
        -1.067 ns (TNS -9.18 ns, 55 endpoints) and +0.082 ns after; 404 new
-       or resized cells, 703 nets routed again; round 2 was running at
-       landing
+       or resized cells, 703 nets routed again; the run was stopped in
+       round 2, since sizing could not reach the goal
 
 The probe of record R29 (``constraints/func.sdc``, propagated clocks, both
 corners, the flow's wire RC on the placement) read ``5_1_grt.odb`` at
@@ -143,5 +143,4 @@ Metal2 red, Metal3 green, Metal4 blue, Metal5 orange, TopMetal1 grey.
 Not run
 -------
 
-The ECO's later rounds, sign-off and the own checks on R30's layout had not
-ended when this record was written.
+The ECO's later rounds, sign-off and the own checks on R30's layout.

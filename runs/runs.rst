@@ -388,7 +388,7 @@ produce the figure.
    * - `release 1.2, run R30 <2026-12-25-release-1.2-r30.rst>`_
      - 7aa25ed, empty ``build/``
      - ``make signoff SIGNOFF_FLAGS=--record``: routed, ECO round 1 done,
-       round 2 running; no sign-off
+       stopped in round 2; no sign-off
      - -1.126 routed (sign-off's extraction), -1.067 after ECO round 1;
        -0.64 on the flow's extraction
      - -9.18 after ECO round 1

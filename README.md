@@ -211,8 +211,8 @@ violation, and the flow's final report read -0.64 ns (TNS -2.58 ns), but
 sign-off's extraction read -1.126 ns and the ECO's first round ended at
 -1.067 ns (hold +0.082 ns), on the equalizer's products, whose read data
 crosses the die from the coefficient banks' select. R30 therefore cannot
-reach the setup goal by ECO; it has no sign-off, and its ECO's later rounds
-had not ended when this README was written. The next layout needs that path
+reach the setup goal by ECO; it was stopped in the ECO's second round and has
+no sign-off. The next layout needs that path
 and the gap store's step search (-0.47 ns) shortened.
 
 ## Release 1.1
