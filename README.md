@@ -565,6 +565,10 @@ Open:
   - The reset-domain check passes a change in the very time step of an own
     clock edge; the testbench's `apb`, `core_reset` and `apb_reset` runs see
     only stale symbols.
+  - The bench runs take 93 s together on sign-off's bench check (CI
+    rehearsal at e702f74), over the 40 s that sign-off advises for its gate
+    and mutant runs; the new cases (`guard_bands` and the cut and spacing
+    cases) added to it. Sign-off notes it and passes.
   - At two lanes, the withholding of a host-loaded pilot where lane 0's
     anchor of the same beat is vacant is exercised by no case (reasoning over
     the RTL only).
