@@ -6,6 +6,12 @@ source constraints/func.sdc
 # chains get hold repair and the reset bypass is timed too. Sign-off fixes them per mode instead.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Keep slews well inside the library's 2.5 ns limit while the flow repairs. Its repairs size on
+# estimated wires, and weak gates that they left on long nets (an a22oi_1 into 0.15 to 0.22 pF)
+# read 0.5 to 1.1 ns slower on sign-off's extraction than on the flow's estimate (runs R26 to
+# R30). Sign-off keeps the library's limit.
+set_max_transition 1.5 [current_design]
+
 # Give the chain tails the shift clock's four core periods. scan_out is scan_en AND the chain's
 # last flop, so it is constant 0 in functional mode, and sign-off times it only in shift mode at
 # 40 ns. Timed here at the functional period, a tail placed far from the west-edge pins missed
