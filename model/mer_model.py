@@ -50,6 +50,7 @@ COEF_INIT_CYCLES = 1024
 COEF_WRITE_CYCLES = 160
 PILOT_WRITE_CYCLES = 12
 INTERPOLATION_WRITE_CYCLES = 17
+MIDPOINT_WRITE_CYCLES = 13
 PILOT_STEP_FORWARD = 4
 PHASE_GAP_CYCLES = 65
 PLC_LOCK_CYCLES = 21
@@ -280,8 +281,14 @@ class MerModel:
         # Recent pilot updates of each entry: (beat cycle, value before, value after)
         self.pilot_updates = {}
 
-        # Edge at which each interpolation write of a symbol cut short lands
+        # Edge at which each interpolation write of a symbol cut short lands, with the value
+        # that the entry holds until then
         self.interpolation_landing = {}
+
+        # Landing edge of each such write that a later pilot update overrides, and of the one
+        # that each lane's guard still has to drop
+        self.overridden_landing = {}
+        self.guarded_landing = {}
 
         self.registers = dict(RESET_VALUES)
         self.records = []
@@ -413,6 +420,8 @@ class MerModel:
         self.coefficients = [value] * WINDOW_SIZE
         self.pilot_updates = {}
         self.interpolation_landing = {}
+        self.overridden_landing = {}
+        self.guarded_landing = {}
         self.coef_init_start = self._stamp()
         self.sweep_pending = True
 
@@ -727,11 +736,22 @@ class MerModel:
                 raise ModelError(f"coefficient {r} read before it was written")
             step_weight = base_weight = weight
             cycle = symbol.beat_cycles[k >> 1]
-            landing = self.interpolation_landing.get(r)
-            if landing is not None and cycle < landing - 2:
+
+            # Read the coefficient before a cut symbol's interpolation that has not landed
+            pending = self.interpolation_landing.get(r)
+            early = pending is not None and cycle < pending[0][0] - 2
+            if pending is not None and pending[0][0] - 2 <= cycle < pending[0][1] - 2:
                 raise ModelError(f"beat of coefficient {r} before the interpolation of a cut symbol lands")
             if r in self.pilot_updates:
                 weight, step_weight, base_weight = self._pilot_views(r, cycle)
+                close = cycle - self.pilot_updates[r][-1][0] <= PILOT_WRITE_CYCLES
+                if early and close:
+                    raise ModelError(f"beat of coefficient {r} meets a pilot update and an interpolation on their way")
+                overridden = self.overridden_landing.get(r)
+                if close and overridden is not None and cycle >= overridden - 2:
+                    raise ModelError(f"beat of coefficient {r} may read an interpolation that a pilot update overrides")
+            if early:
+                weight = step_weight = base_weight = pending[1]
             kind = entry >> 4 & 3
             profile = entry & 15
             scattered = scattered_phase is not None and kind != 3 and (k - scattered_phase) & 127 == 0
@@ -782,7 +802,7 @@ class MerModel:
                             and anchors[-1][0] < WINDOW_SIZE - 128
                             and self._takes_interpolation(symbol, r, not self.interpolate_every_symbol))
                 if not withheld:
-                    pilot_writes[r] = (updated, cycle)
+                    pilot_writes[r] = (updated, cycle, weight if early else None, continuous)
                 if (scattered and scattered_anchors) or (kind == 2 and upstream):
                     anchors.append((r, updated))
 
@@ -793,8 +813,8 @@ class MerModel:
 
         if write_sums:
             self.reach[symbol.parity] = max(reach, reached >> 1)
-        for r, (value, cycle) in pilot_writes.items():
-            self._record_pilot_update(r, value, cycle)
+        for r, (value, cycle, before, continuous) in pilot_writes.items():
+            self._record_pilot_update(r, value, cycle, before, continuous)
 
         # Interpolate between anchors
         interpolated = {}
@@ -831,11 +851,13 @@ class MerModel:
 
         # Interpolation writes come after the pilot updates in hardware order
         for r, value in interpolated.items():
+            if reached < WINDOW_SIZE:
+                self.interpolation_landing[r] = (landing[r], coefficients[r])
+            else:
+                self.interpolation_landing.pop(r, None)
+            self.overridden_landing.pop(r, None)
             coefficients[r] = value
-            self.interpolation_landing.pop(r, None)
         if reached < WINDOW_SIZE:
-            for r in interpolated:
-                self.interpolation_landing[r] = landing[r]
             return
 
         # Measure no phase from an empty downstream sum
@@ -848,10 +870,28 @@ class MerModel:
             self.records.extend(points)
             self.records.extend(self._summary_records(symbol, total, count))
 
-    def _record_pilot_update(self, r, value, cycle):
+    def _record_pilot_update(self, r, value, cycle, before=None, continuous=False):
+        """Write a pilot update of entry r, whose beat at cycle read it as before.
+
+        Where the beat read r before a cut symbol's interpolation landed (before is given), the
+        update stands: the lane keeps it as its latest update, and the estimator drops that
+        interpolation write if it would land later. The lane's next update other than a
+        continuous pilot's replaces it, so it must come late enough.
+        """
+        lane = r & 1 if self.lanes == 2 else 0
+        if not continuous:
+            guarded = self.guarded_landing.pop(lane, None)
+            if guarded is not None and cycle + PILOT_WRITE_CYCLES < guarded:
+                raise ModelError(f"pilot update of coefficient {r} replaces the lane's guard too early")
+        if before is None:
+            before = self.coefficients[r]
+        else:
+            earliest, latest = self.interpolation_landing.pop(r)[0]
+            self.overridden_landing[r] = earliest
+            self.guarded_landing[lane] = latest
         recent = [update for update in self.pilot_updates.get(r, [])
                   if cycle - update[0] <= PILOT_WRITE_CYCLES]
-        self.pilot_updates[r] = recent + [(cycle, self.coefficients[r], value)]
+        self.pilot_updates[r] = recent + [(cycle, before, value)]
         self.coefficients[r] = value
 
     def _pilot_views(self, r, cycle):
@@ -881,14 +921,19 @@ class MerModel:
         from INTERPOLATION_WRITE_CYCLES after its closing anchor's beat (an edge gap one cycle
         later), and a continuous pilot takes no cycle. The figure holds for a gap that meets
         no other gap and no pilot update in its bank, which a case must keep to where a later
-        beat reads the entry within the gap's writes.
+        beat reads the entry within the gap's writes. Each entry gets the earliest and the
+        latest edge: an upstream gap with its single write at the midpoint may instead go
+        out on the pilot update's path at MIDPOINT_WRITE_CYCLES.
         """
-        closing = symbol.beat_cycles[closing_k >> 1] + INTERPOLATION_WRITE_CYCLES + delay
+        beat = symbol.beat_cycles[closing_k >> 1]
+        closing = beat + INTERPOLATION_WRITE_CYCLES + delay
         for parity in ((symbol.parity,) if self.lanes == 1 else (0, 1)):
             steps = [q for q in range(start + 1, end) if q & 1 == parity
                      and self.subcarrier_map[symbol.window_base + q] >> 4 & 3 != 1]
             for n, q in enumerate(steps):
-                landing[q] = closing + n
+                landing[q] = (closing + n, closing + n)
+            if symbol.upstream and len(steps) == 1 and end - start in (2, 4) and steps[0] == (start + end) // 2:
+                landing[steps[0]] = (beat + MIDPOINT_WRITE_CYCLES, closing)
 
     def _takes_interpolation(self, symbol, q, check_visits):
         if self.lanes == 1 and q & 1 != symbol.parity:

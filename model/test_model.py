@@ -278,12 +278,51 @@ def test_cut_symbol_interpolates_between_its_anchors():
     assert model.coefficients[9] == before[9]
 
 
-def test_read_before_a_cut_symbol_interpolation_lands_is_refused():
+def test_read_before_a_cut_symbol_interpolation_lands():
     model, _ = upstream_cut_scenario(0)
+    interpolated = list(model.coefficients)
     channel = Channel(seed=10)
+    model.stream(symbol_beats(*channel.symbol(small_map()), 0)[:4]
+                 + symbol_beats(*channel.symbol(small_map()), 0)[:1])
+    assert model.coefficients[5:8] == interpolated[5:8]
+
+
+def later_pilots_scenario(pilots, idle=0):
+    """Cut an upstream symbol after its host pilots on 4 and 8, and follow it idle cycles later
+    with one that has host pilots also on pilots, cut after four beats."""
+    model = MerModel(2)
+    entries = small_map()
+    entries[4] = entries[8] = 0x20 | 8
+    channel = Channel(seed=10)
+    load(model, entries)
+    model.apb_write(REG_CONTROL, 0x1)
+    model.apb_write(REG_COMMAND, 4)
+    model.wait(1100)
+    before = list(model.coefficients)
+    model.stream(symbol_beats(*channel.symbol(entries), 92)[:5])
+    model.stream(symbol_beats(*channel.symbol(entries), idle)[:4])
+    for k in pilots:
+        model.subcarrier_map[k] = 0x20 | 8
+    model.stream(symbol_beats(*channel.symbol(entries), 0)[:1])
+    return model, before
+
+
+def test_pilot_update_before_a_cut_symbol_interpolation_lands_stands():
+    model, before = later_pilots_scenario([6])
+    cycle, base, value = model.pilot_updates[6][-1]
+    assert base == before[6]
+    assert model.coefficients[6] == value
+
+
+def test_next_pilot_update_of_the_lane_too_early_is_refused():
+    with pytest.raises(ModelError, match="guard"):
+        later_pilots_scenario([5, 7])
+
+
+def test_read_while_a_midpoint_write_may_land_is_refused():
+    # Entry 6 goes out on the pilot update's path at edge 13 or joins the store
     with pytest.raises(ModelError, match="interpolation of a cut symbol"):
-        model.stream(symbol_beats(*channel.symbol(small_map()), 0)[:4]
-                     + symbol_beats(*channel.symbol(small_map()), 0)[:1])
+        later_pilots_scenario([], idle=8)
 
 
 @pytest.mark.parametrize("distance", [1, 2, 3, 4, 9, 10, 11, 12, 13])

@@ -1229,6 +1229,51 @@ module channel_estimator #(
     end
   end
 
+  // Keep the latest pilot update off older gaps
+  // A symbol that closely follows a cut symbol can update an entry before the cut symbol's
+  // gap writes it. The lane keeps its latest update, continuous pilots aside, with the
+  // number of gaps then in the store or on the way to the table, and drops their writes
+  // of that entry. An edge gap joins a cycle late, so one opened by an earlier beat is
+  // counted ahead.
+  logic        guard_new;
+  logic [11:0] guard_index;
+  logic [3:0]  guard_gaps;
+  logic        guard_step;
+  logic        guard_weight;
+  logic        guard_slope;
+  logic        guard_hit;
+
+  assign guard_new = newton_request & ~stage10_continuous;
+  assign guard_hit = guard_slope & (slope_index == guard_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_index  <= '0;
+      guard_gaps   <= '0;
+      guard_step   <= 1'b0;
+      guard_weight <= 1'b0;
+      guard_slope  <= 1'b0;
+    end else begin
+      if (guard_new) begin
+        guard_index <= stage10_index;
+        guard_gaps  <= slot_count + 4'(arrival) - 4'(active_done) + 4'(gap_new & (leading_valid | trailing_valid));
+      end else if (active_done && (4'(active_age) < guard_gaps)) begin
+        guard_gaps <= guard_gaps - 4'd1;
+      end
+
+      // Mark the writes issued from the older gaps
+      if (advance) begin
+        guard_step   <= guard_new | (4'(active_age) < guard_gaps);
+        guard_weight <= guard_new | guard_step;
+        guard_slope  <= guard_new | guard_weight;
+      end else begin
+        guard_step   <= guard_new | guard_step;
+        guard_weight <= guard_new | guard_weight;
+        guard_slope  <= guard_new | guard_slope;
+      end
+    end
+  end
+
   // Drive the write ports from registers
   // The table port compares the writes with a host access in the same cycle, and its grant
   // drives the macro pins, so the writes leave the estimator from flops. A pilot update and
@@ -1241,7 +1286,7 @@ module channel_estimator #(
       coef_fill_valid  <= 1'b0;
     end else begin
       coef_write_valid <= write_valid & ~coef_init_active;
-      coef_fill_valid  <= slope_valid & advance & ~coef_init_active;
+      coef_fill_valid  <= slope_valid & advance & ~coef_init_active & ~guard_hit;
     end
   end
 
