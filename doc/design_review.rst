@@ -292,8 +292,11 @@ that the specification now carries, and the test or run that covers it.
        that symbol's beat of the gap's ``n``-th entry comes at least
        ``14 + n`` cycles after the closing anchor's beat. In the case shown
        the next symbol reads entry 2 before the closing anchor's update is
-       formed, and the specification gives that outcome.
-     - ``cut_gap`` (gaps from 28, next symbol 0 idle cycles later)
+       formed. It steps from the coefficient before the interpolation, and
+       each lane keeps its latest pilot update and drops the writes of older
+       gaps to that entry, so the update stands.
+     - ``cut_gap`` (gaps from 28, next symbol 0 idle cycles later),
+       ``cut_low`` (gap from 2)
    * - R27
      - A downstream symbol followed 10 idle cycles later by an upstream one:
        the 65-cycle rule gave the older phase and the mode rule phase 0, and

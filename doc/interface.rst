@@ -509,7 +509,9 @@ Requests that meet
        "Channel estimator" in the specification gives in full. It reads the
        interpolation of a gap that the earlier symbol closed where its beat of
        the gap's ``n``-th entry comes at least ``14 + n`` cycles after the
-       beat of the closing anchor, as the specification gives. A pilot
+       beat of the closing anchor, as the specification gives. Where it comes
+       sooner, it reads the coefficient before the interpolation, and a pilot
+       update that it forms there stands. A pilot
        above that position may keep its coefficient (see "Channel estimator" in the specification). Entries
        beyond the cut that the measurement has not reached before start from 0
        in the next symbol that reaches them.

@@ -586,10 +586,20 @@ figures hold for a gap that waits behind no other gap and meets no pilot
 update or host claim in its bank, which hold a write for one cycle and up to
 four cycles.
 
-Where the next symbol reads an entry sooner, the closing anchor's update may
-not even be formed, so the beat equalizes and steps with the coefficient before
-the interpolation, and the interpolation write lands afterwards, over a pilot
-update of that beat.
+Where the next symbol reads an entry sooner, the beat equalizes and steps with
+the coefficient before the interpolation, which lands afterwards. The single
+midpoint write of an upstream gap that goes out on the pilot update's path
+lands at edge 13 instead, and is read from 11 cycles after the closing
+anchor's beat. A pilot update
+that such a beat forms stands all the same. Each lane keeps the index of its
+latest pilot update other than a continuous pilot's, taken at edge 10 after the
+beat, and drops every write of that index by a gap that was in its store or on
+its way to the table at that edge, if the write would land after the update. A
+gap of the symbol that forms the update never holds that entry at that edge, so
+its own interpolation and fills are not affected. A dropped write keeps its
+cycle, so the timing above does not change. The next pilot update of the lane,
+continuous pilots aside, takes the place of the kept one, so a write that lands
+13 or more cycles after the beat of that next update is not dropped.
 
 A pilot's update ``W'`` is written at edge 12 after its beat, and at edge 13
 on lane 1 of two lanes (the odd subcarriers), which holds it one cycle longer.

@@ -94,7 +94,10 @@ for the first eight, `2026-12-24-further-repairs` for the next four and
 - A symbol cut short interpolates between the anchors it delivered. The next
   symbol steps from that interpolation, and its own update stands, where its
   beat of the gap's `n`-th entry comes at least `14 + n` cycles after the
-  closing anchor's beat (case `cut_gap`).
+  closing anchor's beat (case `cut_gap`). Where the beat comes sooner, the
+  symbol steps from the coefficient before the interpolation, and its update
+  still stands: each lane keeps its latest pilot update and drops the writes
+  of older gaps to that entry (case `cut_low`).
 - A host write to a coefficient table waits at most 19 `core_clk` cycles,
   plus one for each symbol start and each pipeline read of that entry in that
   time: after 16 cycles a claim holds the interpolation off that bank
@@ -533,13 +536,13 @@ Open:
     `0_10300000004687b8`). One write a cycle and eight gaps in the store
     cannot serve both symbols; a second interpolation datapath or a larger
     store would. The specification states the condition.
-  - A next symbol that reaches the `n`-th entry of a cut symbol's last gap
-    sooner than `14 + n` cycles after the closing anchor's beat (at 0 idle
-    cycles, a gap whose lower anchor lies below 28) reads it before the
-    closing anchor's update exists: it steps from the older coefficient, and
-    the interpolation then overwrites its update. The stream never stalls, so
-    the specification states this outcome. Design review R26's own example
-    is of this kind.
+  - A lane keeps only its latest pilot update against the writes of older
+    gaps. Where a later symbol updates two entries of one lane before a cut
+    symbol's gap writes them, and the second update's beat comes 13 or more
+    cycles before the gap's write of the first entry lands (host-loaded
+    pilots of an upstream symbol right after a cut downstream one, for
+    example), that write still lands over the first update. The model
+    refuses such input, and no case covers it.
   - By reasoning only, untested: at 0 idle cycles a downstream window whose
     last anchor lies below about 30 may have its trailing edge read before
     it is written.
