@@ -995,6 +995,91 @@ def case_cut_gap():
     return case
 
 
+def case_cut_low():
+    # Update a pilot that a cut symbol's gap or fill low in the window has not written yet
+    # Symbol c = 21 has its scattered pilots on 2, 130 and up and is cut after 66 beats, so
+    # its gap from 2 to 130 closes with its last beat. With two lanes the next symbol follows
+    # at once and updates its pilot on 3 at edge 15 after that beat, before the gap's first
+    # write lands at edge 17. With one lane a symbol cut after one beat comes between, and
+    # the pilot of c = 23 on 4 is updated at edge 16. The same holds for the fill below a
+    # first anchor on 127 and for the fill beside a vacant position on 130. Each update must
+    # stand.
+    case = CaseWriter("cut_low")
+    plc_start = 1000
+    channel = Channel(seed=1717, echo=True, mer_db=38.0)
+
+    def band_map(bands):
+        entries = new_map(4096, 6)
+        for low, high in bands:
+            mark(entries, range(low, high), EXCLUDED)
+        mark(entries, spread(400, 4090, 83, avoid=[(low - 4, high + 4) for low, high in bands]), CONTINUOUS)
+        return entries
+
+    def sweep_and_cut(entries, sp_offset, cut, tail, text, relock=True):
+        transmitted = outside_class_3(channel, entries, sp_offset, plc_start)
+        if relock:
+            case.comment("relock on a new preamble, which starts the first sweep again")
+            case.command(MEASURE_STOP)
+            case.command(PLC_RELOCK)
+            beats = []
+            for j in range(8):
+                beats += symbol_beats(*transmitted(j - 8, j), 95)
+            case.stream(beats)
+            case.wait(DRAIN_CYCLES)
+
+        case.comment("first sweep from c = 0, symbols 95 idle cycles apart")
+        case.command(MEASURE_START)
+        beats = []
+        for c in range(21):
+            beats += symbol_beats(*transmitted(c), 95)
+        case.stream(beats)
+        case.wait(DRAIN_CYCLES)
+        case.records()
+
+        case.comment(f"c = 21 cut after {cut} beats, {text}")
+        beats = symbol_beats(*transmitted(21), 95)[:cut]
+        c = 22
+        for kind in tail:
+            whole = symbol_beats(*transmitted(c), 0)
+            beats += whole if kind == "whole" else whole[:1]
+            c += 1
+        for c in range(c, c + 3):
+            beats += symbol_beats(*transmitted(c), 95)
+        case.stream(beats)
+        case.wait(DRAIN_CYCLES)
+        case.records()
+        case.table("coefs")
+
+    bands = [(plc_start, plc_start + 8), (3000, 3040)]
+    entries = band_map(bands)
+    case.comment("data on 0 to 399, continuous pilots on 1.2% above, PLC at 1000, exclusion band at 3000 to 3039")
+    case.comment("0.5 us echo at -25 dBc, 38 dB")
+    case.write(REG_CONTROL, PLC_ENABLE | smooth(3))
+    case.write(REG_SP_OFFSET, 109)
+    case.write(REG_PLC_START, plc_start)
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    acquire_lock(case, outside_class_3(channel, entries, 109, plc_start), 95)
+
+    sweep_and_cut(entries, 109, 66, ("whole",), "closing its gap from 2 to 130, the next symbol follows at once",
+                  relock=False)
+    sweep_and_cut(entries, 109, 66, ("beat", "whole"),
+                  "closing its gap from 2 to 130, a symbol cut after one beat follows at once, then a whole one")
+
+    case.comment("SP_OFFSET 106, so that c = 21 has its first anchor on 127")
+    case.write(REG_SP_OFFSET, 106)
+    sweep_and_cut(entries, 106, 64, ("beat", "whole"),
+                  "closing its fill below 127, a symbol cut after one beat follows at once, then a whole one")
+
+    case.comment("SP_OFFSET 109 and class 3 on 130, a vacant position of c = 21")
+    entries = band_map(bands + [(130, 131)])
+    case.write(REG_SP_OFFSET, 109)
+    case.load_map(entries)
+    sweep_and_cut(entries, 109, 66, ("beat", "whole"),
+                  "closing its fill from 2 to 130, a symbol cut after one beat follows at once, then a whole one")
+    return case
+
+
 def case_window8k():
     case = CaseWriter("window8k")
     sp_offset = 77
@@ -1471,6 +1556,7 @@ CASES = {
     "cut_between": case_cut_between,
     "guard_bands": case_guard_bands,
     "cut_gap": case_cut_gap,
+    "cut_low": case_cut_low,
     "empty_sum": case_empty_sum,
 }
 
