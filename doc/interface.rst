@@ -511,7 +511,8 @@ Requests that meet
        the gap's ``n``-th entry comes at least ``14 + n`` cycles after the
        beat of the closing anchor, as the specification gives. Where it comes
        sooner, it reads the coefficient before the interpolation, and a pilot
-       update that it forms there stands. A pilot
+       update that it forms there stands, within the limit that the
+       specification gives. A pilot
        above that position may keep its coefficient (see "Channel estimator" in the specification). Entries
        beyond the cut that the measurement has not reached before start from 0
        in the next symbol that reaches them.
