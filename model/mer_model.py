@@ -813,8 +813,12 @@ class MerModel:
 
         if write_sums:
             self.reach[symbol.parity] = max(reach, reached >> 1)
+        symbol.update_landings = {}
         for r, (value, cycle, before, continuous) in pilot_writes.items():
             self._record_pilot_update(r, value, cycle, before, continuous)
+            lane = r & 1 if self.lanes == 2 else symbol.parity
+            symbol.update_landings.setdefault(lane, []).append(
+                cycle + PILOT_WRITE_CYCLES + (self.lanes == 2 and r & 1))
 
         # Interpolate between anchors
         interpolated = {}
@@ -922,18 +926,21 @@ class MerModel:
         later), and a continuous pilot takes no cycle. The figure holds for a gap that meets
         no other gap and no pilot update in its bank, which a case must keep to where a later
         beat reads the entry within the gap's writes. Each entry gets the earliest and the
-        latest edge: an upstream gap with its single write at the midpoint may instead go
-        out on the pilot update's path at MIDPOINT_WRITE_CYCLES.
+        latest edge: an update of the symbol's own pilots on the lane's pilot update path in
+        that time may hold each write for a cycle, and an upstream gap with its single write
+        at the midpoint may instead go out on that path at MIDPOINT_WRITE_CYCLES.
         """
         beat = symbol.beat_cycles[closing_k >> 1]
         closing = beat + INTERPOLATION_WRITE_CYCLES + delay
         for parity in ((symbol.parity,) if self.lanes == 1 else (0, 1)):
             steps = [q for q in range(start + 1, end) if q & 1 == parity
                      and self.subcarrier_map[symbol.window_base + q] >> 4 & 3 != 1]
+            holds = sum(closing <= edge < closing + 2 * len(steps)
+                        for edge in symbol.update_landings.get(parity, []))
             for n, q in enumerate(steps):
-                landing[q] = (closing + n, closing + n)
+                landing[q] = (closing + n, closing + n + holds)
             if symbol.upstream and len(steps) == 1 and end - start in (2, 4) and steps[0] == (start + end) // 2:
-                landing[steps[0]] = (beat + MIDPOINT_WRITE_CYCLES, closing)
+                landing[steps[0]] = (beat + MIDPOINT_WRITE_CYCLES, closing + holds)
 
     def _takes_interpolation(self, symbol, q, check_visits):
         if self.lanes == 1 and q & 1 != symbol.parity:
