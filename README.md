@@ -543,6 +543,13 @@ Open:
     pilots of an upstream symbol right after a cut downstream one, for
     example), that write still lands over the first update. The model
     refuses such input, and no case covers it.
+  - The model times each gap of a cut symbol as if it waited behind no
+    other gap. In the upstream mode a short gap that closes while a longer
+    one of the same lane is being written goes first and delays the rest of
+    the longer one, so a next symbol that reads the longer gap near the
+    model's edge gets an expectation that the RTL does not meet (host-loaded
+    pilots on 0, 4, 6, 10, 16, 30 and 34, cut after 18 beats, next symbol 5
+    idle cycles later, two lanes). No case comes near it.
   - By reasoning only, untested: at 0 idle cycles a downstream window whose
     last anchor lies below about 30 may have its trailing edge read before
     it is written.
