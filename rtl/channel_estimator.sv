@@ -748,8 +748,14 @@ module channel_estimator #(
   // between the anchors, W(q) = W'(p0) + ((W'(p1) - W'(p0) + 1) >>> 1), and goes out in
   // place of a pilot update when the lane has none in this cycle. Otherwise the gap joins
   // the store as usual.
+  // Anchors 4 apart on the other parity give the same lane two steps every other beat,
+  // which takes the fill path in every cycle. The lower step,
+  // W'(p0) + ((W'(p1) - W'(p0) + 2) >>> 2), goes out the same way, and the gap joins
+  // the store with its upper step alone.
   logic               pass_ready;
   logic               pass_taken;
+  logic               pass_lower;
+  logic               pass_whole;
   logic [11:0]        pass_index;
   logic signed [17:0] pass_delta_i;
   logic signed [17:0] pass_delta_q;
@@ -757,16 +763,25 @@ module channel_estimator #(
   logic signed [15:0] pass_w_q;
   logic               write_valid;
   logic [1:0]         write_bank;
+  logic               free_valid;
+  logic [6:0]         store_count;
+  logic [63:0]        store_mask;
 
-  assign pass_ready   = new_valid & new_upstream & (new_count == 7'd1) & ((new_span == 7'd1) | ((new_span == 7'd3) & new_first_two));
+  assign pass_lower   = (new_count == 7'd2) & (new_span == 7'd3) & ~new_first_two;
+  assign pass_ready   = new_valid & new_upstream & (((new_count == 7'd1) & ((new_span == 7'd1) | ((new_span == 7'd3) & new_first_two))) | (pass_lower & free_valid));
   assign pass_taken   = pass_ready & ~newton_valid;
-  assign pass_index   = new_start + (new_span[1] ? 12'd2 : 12'd1);
-  assign pass_delta_i = 18'(signed'(new_w_end[15:0])) - 18'(signed'(new_w_start[15:0])) + 18'sd1;
-  assign pass_delta_q = 18'(signed'(new_w_end[31:16])) - 18'(signed'(new_w_start[31:16])) + 18'sd1;
-  assign pass_w_i     = 16'(18'(signed'(new_w_start[15:0])) + (pass_delta_i >>> 1));
-  assign pass_w_q     = 16'(18'(signed'(new_w_start[31:16])) + (pass_delta_q >>> 1));
+  assign pass_whole   = pass_taken & ~pass_lower;
+  assign pass_index   = new_start + (new_first_two ? 12'd2 : 12'd1);
+  assign pass_delta_i = 18'(signed'(new_w_end[15:0])) - 18'(signed'(new_w_start[15:0])) + (pass_lower ? 18'sd2 : 18'sd1);
+  assign pass_delta_q = 18'(signed'(new_w_end[31:16])) - 18'(signed'(new_w_start[31:16])) + (pass_lower ? 18'sd2 : 18'sd1);
+  assign pass_w_i     = 16'(18'(signed'(new_w_start[15:0])) + (pass_lower ? (pass_delta_i >>> 2) : (pass_delta_i >>> 1)));
+  assign pass_w_q     = 16'(18'(signed'(new_w_start[31:16])) + (pass_lower ? (pass_delta_q >>> 2) : (pass_delta_q >>> 1)));
   assign write_valid  = newton_valid | pass_taken;
-  assign write_bank   = newton_valid ? newton_index[1:0] : (new_start[1:0] + (new_span[1] ? 2'd2 : 2'd1));
+  assign write_bank   = newton_valid ? newton_index[1:0] : (new_start[1:0] + (new_first_two ? 2'd2 : 2'd1));
+
+  // Mark the lower step as written for the store
+  assign store_count = pass_taken ? 7'd1 : new_count;
+  assign store_mask  = new_mask | 64'(pass_taken);
 
   // Follow each pilot update until it lands in the table
   // Element 0 is the update in the step register and element n the one n cycles older. The
@@ -896,7 +911,6 @@ module channel_estimator #(
   end
 
   // Find a free slot for a new gap
-  logic       free_valid;
   logic [2:0] free_slot;
 
   always_comb begin
@@ -988,7 +1002,7 @@ module channel_estimator #(
   assign active_age     = slot_age[active_slot];
   assign active_mask    = slot_mask[active_slot];
   assign active_done    = issue & (active_count == 7'd1);
-  assign arrival        = new_valid & (new_count != 7'd0) & free_valid & ~pass_taken;
+  assign arrival        = new_valid & (new_count != 7'd0) & free_valid & ~pass_whole;
 
   // Choose the next active gap
   logic       keep_valid;
@@ -1017,7 +1031,7 @@ module channel_estimator #(
     if (!rst_n) begin
       active_valid <= 1'b0;
       active_slot  <= '0;
-    end else if (arrival && (!keep_valid || ({new_behind, new_count} < {keep_behind, keep_count}))) begin
+    end else if (arrival && (!keep_valid || ({new_behind, store_count} < {keep_behind, keep_count}))) begin
       active_valid <= 1'b1;
       active_slot  <= free_slot;
     end else begin
@@ -1074,7 +1088,7 @@ module channel_estimator #(
 
       if (arrival) begin
         slot_valid[free_slot]       <= 1'b1;
-        slot_remaining[free_slot]   <= new_count;
+        slot_remaining[free_slot]   <= store_count;
         slot_started[free_slot]     <= 1'b0;
         slot_first_two[free_slot]   <= new_first_two;
         slot_start[free_slot]       <= new_start;
@@ -1084,7 +1098,7 @@ module channel_estimator #(
         slot_upstream[free_slot]    <= new_upstream;
         slot_sweep_index[free_slot] <= new_sweep_index;
         slot_sweep_phase[free_slot] <= new_sweep_phase;
-        slot_mask[free_slot]        <= new_mask;
+        slot_mask[free_slot]        <= store_mask;
         slot_age[free_slot]         <= 3'(slot_count - 4'(active_done));
         slot_earlier[free_slot]     <= (new_symbol != window_symbol) | window_start;
       end
