@@ -751,11 +751,13 @@ module channel_estimator #(
   // Anchors 4 apart on the other parity give the same lane two steps every other beat,
   // which takes the fill path in every cycle. The lower step,
   // W'(p0) + ((W'(p1) - W'(p0) + 2) >>> 2), goes out the same way, and the gap joins
-  // the store with its upper step alone.
+  // the store with its upper step alone. With one lane every anchor has the lane's
+  // parity, so that case cannot arise and is left out of the build.
   logic               pass_ready;
   logic               pass_taken;
   logic               pass_lower;
   logic               pass_whole;
+  logic               pass_split;
   logic [11:0]        pass_index;
   logic signed [17:0] pass_delta_i;
   logic signed [17:0] pass_delta_q;
@@ -767,21 +769,22 @@ module channel_estimator #(
   logic [6:0]         store_count;
   logic [63:0]        store_mask;
 
-  assign pass_lower   = (new_count == 7'd2) & (new_span == 7'd3) & ~new_first_two;
+  assign pass_lower   = (LANES == 2) & (new_count == 7'd2) & (new_span == 7'd3) & ~new_first_two;
   assign pass_ready   = new_valid & new_upstream & (((new_count == 7'd1) & ((new_span == 7'd1) | ((new_span == 7'd3) & new_first_two))) | (pass_lower & free_valid));
   assign pass_taken   = pass_ready & ~newton_valid;
   assign pass_whole   = pass_taken & ~pass_lower;
-  assign pass_index   = new_start + (new_first_two ? 12'd2 : 12'd1);
+  assign pass_split   = pass_taken & pass_lower;
+  assign pass_index   = new_start + ((new_span[1] & ~pass_lower) ? 12'd2 : 12'd1);
   assign pass_delta_i = 18'(signed'(new_w_end[15:0])) - 18'(signed'(new_w_start[15:0])) + (pass_lower ? 18'sd2 : 18'sd1);
   assign pass_delta_q = 18'(signed'(new_w_end[31:16])) - 18'(signed'(new_w_start[31:16])) + (pass_lower ? 18'sd2 : 18'sd1);
   assign pass_w_i     = 16'(18'(signed'(new_w_start[15:0])) + (pass_lower ? (pass_delta_i >>> 2) : (pass_delta_i >>> 1)));
   assign pass_w_q     = 16'(18'(signed'(new_w_start[31:16])) + (pass_lower ? (pass_delta_q >>> 2) : (pass_delta_q >>> 1)));
   assign write_valid  = newton_valid | pass_taken;
-  assign write_bank   = newton_valid ? newton_index[1:0] : (new_start[1:0] + (new_first_two ? 2'd2 : 2'd1));
+  assign write_bank   = newton_valid ? newton_index[1:0] : (new_start[1:0] + ((new_span[1] & ~pass_lower) ? 2'd2 : 2'd1));
 
   // Mark the lower step as written for the store
-  assign store_count = pass_taken ? 7'd1 : new_count;
-  assign store_mask  = new_mask | 64'(pass_taken);
+  assign store_count = pass_split ? 7'd1 : new_count;
+  assign store_mask  = new_mask | 64'(pass_split);
 
   // Follow each pilot update until it lands in the table
   // Element 0 is the update in the step register and element n the one n cycles older. The
