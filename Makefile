@@ -42,7 +42,7 @@ lanes2:
 
 # Listed misses: cases that the RTL is known to fail, run outside CI (see the README)
 bench-misses:
-	scripts/run_bench.sh --lanes 2 starved_grid
+	scripts/run_bench.sh --lanes 2 starved_grid6
 
 # sky130 reference
 reference:

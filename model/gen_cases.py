@@ -860,14 +860,14 @@ def case_starved_gap():
 
 
 def grouped_spacing_case(name, seed, pilots, map_text, warm_symbols, warm_comment, group, idles,
-                         groups_text):
+                         groups_text, echo=False, drain=False):
     """Host pilots on a 64-QAM upstream map, measured symbols in groups at falling spacings."""
     case = CaseWriter(name)
-    channel = Channel(seed=seed, mer_db=30.0)
+    channel = Channel(seed=seed, mer_db=30.0, echo=echo)
     entries = new_map(4096, 6)
     mark(entries, pilots, HOST_PILOT)
 
-    case.comment(f"upstream, 64-QAM, host-loaded pilots {map_text}, 30 dB")
+    case.comment(f"upstream, 64-QAM, host-loaded pilots {map_text}, 30 dB{', echo' if echo else ''}")
     case.write(REG_CONTROL, UPSTREAM | smooth(2))
     case.load_map(entries)
     case.coef_init(0x00004000)
@@ -883,8 +883,13 @@ def grouped_spacing_case(name, seed, pilots, map_text, warm_symbols, warm_commen
     beats = []
     for idle in idles:
         beats += symbols(channel, entries, group, idle)
-    case.stream(beats)
-    case.wait(DRAIN_CYCLES)
+        if drain:
+            case.stream(beats)
+            case.wait(DRAIN_CYCLES)
+            beats = []
+    if beats:
+        case.stream(beats)
+        case.wait(DRAIN_CYCLES)
     case.records()
     case.table("coefs")
     return case
@@ -902,15 +907,30 @@ def case_starved_spacing():
 
 
 def case_starved_grid():
-    # Keep four gaps of two steps waiting on the odd parity while the last gap has writes left
-    # Host pilots on every fourth subcarrier open a two-step gap on the odd parity every
-    # other beat, which leaves that lane's fill path no spare cycle, and the top gap from
-    # 3,968 to 4,094 closes with the window's last beat. The two-lane build reads that gap
-    # stale at 0 idle cycles. This case is a listed miss.
+    # Open a two-step gap on the odd parity every other beat while the last gap has writes left
+    # Host pilots on every fourth subcarrier give the odd lane two steps every other beat,
+    # which would take its fill path in every cycle, and the top gap from 3,968 to 4,094
+    # closes with the window's last beat. The lower step of each short gap goes out on the
+    # pilot update's path, so each next symbol reads the top gap as written, down to 0 idle
+    # cycles.
     return grouped_spacing_case("starved_grid", 949, list(range(0, 3969, 4)) + [4094],
                                 "on every fourth subcarrier up to 3968 and at 4094",
-                                2, None, 3, (120, 64, 32, 0),
-                                "three, 120, 64, 32 and 0 idle cycles apart")
+                                4, "four unmeasured symbols", 4, (120, 92, 80, 64, 32, 16, 0),
+                                "four, 120, 92, 80, 64, 32, 16 and 0 idle cycles apart, drained between groups",
+                                echo=True, drain=True)
+
+
+def case_starved_grid6():
+    # Open a three-step gap on the odd parity every third beat while the last gap has writes left
+    # Host pilots on every sixth subcarrier give the odd lane three steps every third beat,
+    # which take its fill path in every cycle, and the top gap from 3,966 to 4,094 closes
+    # with the window's last beat. The two-lane build reads that gap stale at 0 idle cycles.
+    # This case is a listed miss.
+    return grouped_spacing_case("starved_grid6", 951, list(range(0, 3969, 6)) + [4094],
+                                "on every sixth subcarrier up to 3966 and at 4094",
+                                4, "four unmeasured symbols", 4, (120, 92, 80, 64, 32, 16, 0),
+                                "four, 120, 92, 80, 64, 32, 16 and 0 idle cycles apart, drained between groups",
+                                echo=True, drain=True)
 
 
 def case_cut_between():
@@ -1468,6 +1488,7 @@ CASES = {
     "starved_gap": case_starved_gap,
     "starved_spacing": case_starved_spacing,
     "starved_grid": case_starved_grid,
+    "starved_grid6": case_starved_grid6,
     "cut_between": case_cut_between,
     "guard_bands": case_guard_bands,
     "cut_gap": case_cut_gap,
