@@ -490,8 +490,8 @@ for interpolation. A pilot's own update is written in the cycle it is formed.
 An interpolated coefficient is written in any cycle in which the pilot update's
 path writes no entry of the same bank (``{r[0], r[1]}``), and otherwise waits.
 Within one symbol that path takes one bank in at most two cycles in a row (a
-one-step gap, described below, followed by the next beat's update), and
-otherwise its writes in consecutive cycles go to opposite banks. A gap between
+gap's write on that path, described below, followed by the next beat's
+update), and otherwise its writes in consecutive cycles go to opposite banks. A gap between
 two anchors waits in the lane's gap store from its closing anchor on and is
 then written from the bottom up, one subcarrier of the lane's parity a cycle,
 in the order in which a later symbol reads it. The subcarriers that the sweep
@@ -511,6 +511,14 @@ closes, at edge 13 after the closing anchor's beat, provided that path has no
 update of its own in that cycle. Otherwise the gap joins the store. Host-loaded
 pilots on every subcarrier of one parity therefore put no gap of the other
 parity into the store.
+
+With two lanes, anchors 4 apart with the middle subcarrier on the other parity
+give the lane two writes, at ``p0 + 1`` and ``p0 + 3``. Under the same proviso,
+and when the store has a free place, the lower one takes
+``W'(p0) + ((W'(p1) - W'(p0) + 2) >>> 2)`` on the pilot update's path at edge
+13, and the gap joins the store with the upper write alone. Host-loaded pilots
+on every fourth subcarrier of one parity therefore put one write of the other
+parity into the store every other beat instead of two.
 
 The gaps are served in this order:
 
@@ -562,10 +570,21 @@ A whole symbol reads entry ``r`` at least ``r / 2`` cycles after its first
 beat, so under that condition the writes left at the last beat reach every
 entry from 540 up before the next symbol reads it, at any symbol spacing.
 Where the top gap closes at the last beat, they are that gap's writes, above
-3,840, and they land in the order in which the next symbol reads them. In the
-upstream mode the one-step gaps of a map with pilots on every subcarrier of one
-parity leave the store, as above, so that map keeps the condition at any
-spacing.
+3,840, and they land in the order in which the next symbol reads them.
+
+Once four gaps wait, the gap with the fewest writes left goes first, and the
+earlier window's writes take only the cycles of the fill path that the next
+symbol's gaps leave free. In the upstream mode the maps with host-loaded pilots
+on every subcarrier or on every fourth subcarrier of one parity leave the fill
+path at least every other cycle, as above, so their writes left at the last
+beat still reach every entry before the next symbol reads it, at any spacing.
+With pilots on every fourth subcarrier up to 3,968 and at 4,094 the last of
+them lands at edge 135 after the last beat at 0 idle cycles. Where the next
+symbol's gaps take a lane's fill path in every cycle, the earlier window's
+writes wait until the next window ends, and a next symbol that follows with
+few idle cycles reads them before they are written. With two lanes,
+host-loaded pilots on a regular grid 5, 6, 7, 8, 12 or 16 subcarriers apart
+do so at 0 idle cycles.
 
 A symbol cut short interpolates between the anchors it delivered, and below its
 first anchor in the downstream sweep, as a whole symbol does. The first write
@@ -917,11 +936,11 @@ covers the loop.
 **Table slots.** With two lanes each macro is read on port A at every other
 edge and written on port B at every other edge, so each port has a free slot
 at every other edge for the host. In one cycle a lane writes at most a pilot
-update (or a one-step gap) and an interpolated coefficient, one to each bank of
-a group, so while both paths run a coefficient write of the host can find
-neither bank free. The pilot update's path takes one bank in at most two cycles
-in a row, a one-step gap followed by the next beat's update. A coefficient
-write that has waited 16 cycles raises a claim, which is registered, and from
+update (or a gap's write on that path) and an interpolated coefficient, one to
+each bank of a group, so while both paths run a coefficient write of the host
+can find neither bank free. The pilot update's path takes one bank in at most
+two cycles in a row, a gap's write followed by the next beat's update. A
+coefficient write that has waited 16 cycles raises a claim, which is registered, and from
 the next cycle the fill path holds any write to that bank until the host is
 granted. The write is therefore granted after at most 19 cycles of waiting: 17
 until the claim has emptied the fill path's register of that bank, and at most

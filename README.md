@@ -86,11 +86,13 @@ for the first eight, `2026-12-24-further-repairs` for the next four and
 - Interpolation writes on a path of its own beside the pilot updates, taking
   the host's slot of the other bank, and the gaps of an earlier window go
   first. Each gap is written from the bottom up, in the order in which the
-  next symbol reads it, and in the upstream mode a gap of one step goes out
-  on the pilot update's path when that path is idle. A symbol's last gap is
-  then written before the next symbol reads it under the condition that the
-  specification states (cases `dense_pilots`, `cut_between`, `starved_gap`
-  and `starved_spacing`; the listed miss `starved_grid` is outside it).
+  next symbol reads it, and in the upstream mode a gap of one step, and with
+  two lanes the lower write of a gap of two steps between anchors 4 apart,
+  goes out on the pilot update's path when that path is idle. A symbol's last
+  gap is then written before the next symbol reads it under the condition
+  that the specification states (cases `dense_pilots`, `cut_between`,
+  `starved_gap`, `starved_spacing` and `starved_grid`; the listed miss
+  `starved_grid6` is outside it).
 - A symbol cut short interpolates between the anchors it delivered. The next
   symbol steps from that interpolation, and its own update stands, where its
   beat of the gap's `n`-th entry comes at least `14 + n` cycles after the
@@ -523,16 +525,19 @@ Open:
   form; the twelve repairs of R28 took it to 54.7% before. Not yet run on release 1.2: `--release`, the views and the extra DRC
   rules; the pin table was made on R26's database only, with the pin order
   of release 1.1 unchanged.
+- The listed miss `starved_grid6` (`make bench-misses`, outside CI): with
+  host-loaded pilots on every sixth subcarrier, gaps of three steps leave the
+  odd lane's fill path no spare cycle, so at 0 idle cycles the two-lane build
+  reads the earlier symbol's last gap before it is written (records0 beat 50:
+  expected `0_103000000056c2a3`, received `0_103000000056cfe9`). Stimulus of
+  the same form fails the same way with grids 5, 7, 8, 12 and 16 apart and
+  passes with grids 3, 4 and 32 apart. The pilot update's path takes only the
+  cheap cases, one-step gaps and the lower write of a two-step gap 4 apart. A
+  second interpolation datapath for the earlier window's gaps would serve both
+  symbols, and built for `LANES = 2` only it would add no cell to the one-lane
+  block that the flow places.
 - Found while repairing and not repaired (records
   `2026-12-24-design-repairs` and `2026-12-24-further-repairs`):
-  - The listed miss `starved_grid` (`make bench-misses`, outside CI): with
-    host-loaded pilots on every fourth subcarrier, gaps of two steps leave a
-    lane's interpolation path no spare cycle, so at 0 idle cycles the
-    two-lane build reads the earlier symbol's last gap before it is written
-    (records0 beat 18: expected `0_103000000046629c`, received
-    `0_10300000004687b8`). One write a cycle and eight gaps in the store
-    cannot serve both symbols; a second interpolation datapath or a larger
-    store would. The specification states the condition.
   - A next symbol that reaches the `n`-th entry of a cut symbol's last gap
     sooner than `14 + n` cycles after the closing anchor's beat (at 0 idle
     cycles, a gap whose lower anchor lies below 28) reads it before the
@@ -606,7 +611,7 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make own-checks` | scan shift, four-state run, macro pin check, IHP/sky130 netlist comparison, SRAM clock lead, floorplan check and spare check on the ECO database |
 | `make macro-pins` | on the RTL at both lane counts: no macro pin behind a register with an asynchronous reset or a top-level input, and no write enable active after the first edge in reset |
 | `make macro-pins-fault` | the macro pin check on copies with a sum address reset asynchronously, a sum write enable gated by the reset and an initialization flag kept through the reset; each must fail |
-| `make bench-misses` | the listed misses, cases that the RTL is known to fail (`starved_grid` at two lanes), outside CI |
+| `make bench-misses` | the listed misses, cases that the RTL is known to fail (`starved_grid6` at two lanes), outside CI |
 | `make check-spares` | the spare groups on the ECO database: groups, cells, grid, ties, clock, scan and dont_touch |
 | `make spare-fault` | the spare check on a copy with a group removed and on one with a spare input floating; both must fail |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), read back by `make views-check` |
