@@ -510,8 +510,9 @@ Requests that meet
        interpolation of a gap that the earlier symbol closed where its beat of
        the gap's ``n``-th entry comes at least ``14 + n`` cycles after the
        beat of the closing anchor, as the specification gives. Where it comes
-       sooner, it reads the coefficient before the interpolation, and a pilot
-       update that it forms there stands, within the limit that the
+       sooner, it reads the coefficient before the interpolation, apart from
+       the upstream writes that go out early on the pilot update's path, and
+       a pilot update that it forms there stands, within the limits that the
        specification gives. A pilot
        above that position may keep its coefficient (see "Channel estimator" in the specification). Entries
        beyond the cut that the measurement has not reached before start from 0

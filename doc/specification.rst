@@ -606,13 +606,14 @@ update or host claim in its bank, which hold a write for one cycle and up to
 four cycles.
 
 Where the next symbol reads an entry sooner, the beat equalizes and steps with
-the coefficient before the interpolation, which lands afterwards. The single
-midpoint write of an upstream gap that goes out on the pilot update's path
-lands at edge 13 instead, and is read from 11 cycles after the closing
-anchor's beat. A pilot update
-that such a beat forms stands all the same. Each lane keeps the index of its
-latest pilot update other than a continuous pilot's, taken at edge 10 after the
-beat, and drops every write of that index by a gap that was in its store or on
+the coefficient before the interpolation, which lands afterwards. The writes
+that go out on the pilot update's path in the upstream mode, the single
+midpoint write of a gap and the lower write of a two-step gap, land at edge 13
+instead and are read from 11 cycles after the closing anchor's beat. The upper
+write of such a two-step gap is then the store's first write, at edge 17. A
+pilot update that such a beat forms stands all the same. Each lane keeps the
+index of its latest pilot update other than a continuous pilot's, taken at
+edge 10 after the beat, and drops every write of that index by a gap that was in its store or on
 its way to the table at that edge, if the write would land after the update. A
 gap of the symbol that forms the update never holds that entry at that edge, so
 its own interpolation and fills are not affected. A dropped write keeps its

@@ -928,7 +928,9 @@ class MerModel:
         beat reads the entry within the gap's writes. Each entry gets the earliest and the
         latest edge: an update of the symbol's own pilots on the lane's pilot update path in
         that time may hold each write for a cycle, and an upstream gap with its single write
-        at the midpoint may instead go out on that path at MIDPOINT_WRITE_CYCLES.
+        at the midpoint may instead go out on that path at MIDPOINT_WRITE_CYCLES. With two
+        lanes the lower of two steps between anchors 4 apart may go out the same way, and the
+        upper one is then the store's first write.
         """
         beat = symbol.beat_cycles[closing_k >> 1]
         closing = beat + INTERPOLATION_WRITE_CYCLES + delay
@@ -941,6 +943,9 @@ class MerModel:
                 landing[q] = (closing + n, closing + n + holds)
             if symbol.upstream and len(steps) == 1 and end - start in (2, 4) and steps[0] == (start + end) // 2:
                 landing[steps[0]] = (beat + MIDPOINT_WRITE_CYCLES, closing + holds)
+            if self.lanes == 2 and symbol.upstream and end - start == 4 and steps == [start + 1, start + 3]:
+                landing[start + 1] = (beat + MIDPOINT_WRITE_CYCLES, closing + holds)
+                landing[start + 3] = (closing, closing + 1 + holds)
 
     def _takes_interpolation(self, symbol, q, check_visits):
         if self.lanes == 1 and q & 1 != symbol.parity:

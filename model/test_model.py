@@ -325,6 +325,12 @@ def test_read_while_a_midpoint_write_may_land_is_refused():
         later_pilots_scenario([], idle=8)
 
 
+def test_read_while_a_lower_step_write_may_land_is_refused():
+    # Entry 5 goes out on the pilot update's path at edge 13 or joins the store with entry 7
+    with pytest.raises(ModelError, match="interpolation of a cut symbol"):
+        later_pilots_scenario([], idle=11)
+
+
 @pytest.mark.parametrize("distance", [1, 2, 3, 4, 9, 10, 11, 12, 13])
 def test_pilot_update_of_an_entry_still_on_its_way(distance):
     """A host-loaded pilot on entry 0 in two symbols cut after one beat, distance cycles apart."""

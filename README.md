@@ -97,8 +97,9 @@ for the first eight, `2026-12-24-further-repairs` for the next four and
   symbol steps from that interpolation, and its own update stands, where its
   beat of the gap's `n`-th entry comes at least `14 + n` cycles after the
   closing anchor's beat (case `cut_gap`). Where the beat comes sooner, the
-  symbol steps from the coefficient before the interpolation, and its update
-  still stands: each lane keeps its latest pilot update and drops the writes
+  symbol steps from the coefficient before the interpolation, unless the
+  write went out early on the pilot update's path, and its update still
+  stands: each lane keeps its latest pilot update and drops the writes
   of older gaps to that entry (case `cut_low`).
 - A host write to a coefficient table waits at most 19 `core_clk` cycles,
   plus one for each symbol start and each pipeline read of that entry in that
