@@ -396,3 +396,14 @@ produce the figure.
      - 0
      - 0 router violations
      - 3.267 with macros after synthesis
+   * - `release 1.2, run R31 <2026-12-25-release-1.2-r31.rst>`_
+     - 413f535, empty ``build/``
+     - ``make signoff SIGNOFF_FLAGS=--record``: routed, stopped in the ECO's
+       third round with router violations; no sign-off
+     - -0.612 routed (sign-off's extraction), -0.104 before ECO round 3;
+       +0.06 on the flow's extraction
+     - -0.10 before ECO round 3
+     - +0.073 before ECO round 3
+     - 0
+     - 0 router violations routed; 1,890 and 997 after ECO rounds 2 and 3
+     - 3.256 with macros after synthesis

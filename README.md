@@ -19,7 +19,7 @@ for sky130 as a reference that must give bit-identical results.
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off; superseded by 1.1 | `runs/2026-12-21-release-1.0.rst` |
 | 1.1 | 4805893 | signed off: base layers ready for metal-only changes (spare cells, decap, +0.143 ns setup and +0.080 ns hold) | `runs/2026-12-23-release-1.1.rst`; the runs that led to it: `runs/2026-12-21-release-1.1-trial.rst`, `runs/2026-12-21-release-1.1-run.rst`, `runs/2026-12-22-release-1.1-eco.rst`, `runs/2026-12-22-release-1.1-rounds.rst`, `runs/2026-12-22-release-1.1-r21.rst` |
-| 1.2 | not yet | in progress: new base layers with fifteen design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: the first layout's sign-off failed (R26: setup -0.243 ns, port skew 0.502 ns), the second (R27) was stopped in the ECO's second round, the third (R28) after global route at -2.071 ns and the fourth (R29) in detailed routing at -1.59 ns after global route; the fifth (R30, all fifteen repairs) was routed and read -1.067 ns after the ECO's first round | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-further-repairs.rst`, `runs/2026-12-25-coefficient-writes.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`, `runs/2026-12-24-release-1.2-r28.rst`, `runs/2026-12-25-release-1.2-r29.rst`, `runs/2026-12-25-release-1.2-r30.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
+| 1.2 | not yet | in progress: new base layers with seventeen design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: R26 failed sign-off (setup -0.243 ns, port skew 0.502 ns), R27 to R30 were stopped before sign-off, and R31 (413f535, the first fifteen repairs) was routed clean at -0.612 ns before the ECO, whose later rounds left router violations | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-further-repairs.rst`, `runs/2026-12-25-coefficient-writes.rst`, `runs/2026-12-26-cut-symbol-and-grid-writes.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`, `runs/2026-12-24-release-1.2-r28.rst`, `runs/2026-12-25-release-1.2-r29.rst`, `runs/2026-12-25-release-1.2-r30.rst`, `runs/2026-12-25-release-1.2-r31.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -30,29 +30,25 @@ every database up to `5_2_route.odb` hashed the same as in release 1.0's run.
 
 Release 1.2 is in progress and **not signed off**. The RTL, model,
 testbench and documents on the main branch are release 1.2's, and its layout
-is a new build of the base layers. The first such layout (run R25 at
-4b9ed38, record `2026-12-24-design-repairs`) failed sign-off after its ECO
-(run R26, record `2026-12-24-release-1.2-r26`; see "Release 1.2 layout"
-below). A second layout (run R27 at ab75cd6, record
-`2026-12-24-release-1.2-r27`) was stopped in the ECO's second round,
-without sign-off. Four more repairs followed, and the third layout, run R28
-at b0355ea, carries all twelve (record `2026-12-24-release-1.2-r28`).
-R28 read -2.071 ns of setup after global route's repairs (R27: -0.197 ns),
-on a new path from the estimator's pilot-update index through the lane's
-coefficient forwarding, and was stopped there without sign-off. With that
-compare registered, run R29 at eb9180e (record `2026-12-25-release-1.2-r29`)
-ended global route at -1.59 ns on the derotator alone, whose Booth encoders
-sat on the symbol phase's path, and was stopped in detailed routing. Three
-more repairs of the coefficient writes followed (record
-`2026-12-25-coefficient-writes`), with the derotator and equalizer changed
-for Booth timing, and the fifth layout, run R30 at 7aa25ed, carries all
-fifteen repairs (see "Release 1.2 layout"). The figures in the targets table
-are therefore still release 1.1's.
+is a new build of the base layers. The last signed-off layout is release 1.1
+(4805893), which carries none of the repairs below.
 
-What changes from release 1.1 (each of the fifteen repairs has a bench case
+The latest layout, run R31 (record `2026-12-25-release-1.2-r31`), was built
+from an empty `build/` at 413f535, which carries the first fifteen repairs.
+The last two repairs below (a later symbol's pilot update kept over a cut
+symbol's gap, and the lower step of a two-step gap on the pilot update's
+path) came after it and have not been laid out. R31 is routed with no
+violation and read -0.612 ns of setup on sign-off's extraction before the
+ECO (R30: -1.126 ns), but it has no sign-off: the ECO's later rounds left
+the router with violations, and the map SRAM's clock pin is over its slew
+limit (see "Release 1.2 layout"). The figures in the targets table are
+therefore still release 1.1's.
+
+What changes from release 1.1 (each of the seventeen repairs has a bench case
 or check that fails on the RTL before it, records `2026-12-24-design-repairs`
-for the first eight, `2026-12-24-further-repairs` for the next four and
-`2026-12-25-coefficient-writes` for the last three):
+for the first eight, `2026-12-24-further-repairs` for the next four,
+`2026-12-25-coefficient-writes` for the next three and
+`2026-12-26-cut-symbol-and-grid-writes` for the last two):
 
 - A measurement's drop counts start from zero (`DROP_COUNT` is cleared one
   edge after the edge at which `SYMBOL_COUNT` restarts), and `ID` reads
@@ -140,86 +136,50 @@ commit a0550b3, where the main branch still held release 1.1's RTL.
 
 ### Release 1.2 layout
 
-Run R26 (record `2026-12-24-release-1.2-r26`) ran the post-route ECO and
-`make signoff SIGNOFF_FLAGS=--record` at 997e2c1 on the base layers that R25
-built from an empty `build/` at 4b9ed38 (the commits between change tests,
-documents and records only). Its result:
+Each layout of release 1.2 was built from an empty `build/`, and none has
+passed sign-off. Setup is at the slow corner on sign-off's extraction unless
+the row says otherwise.
 
-```text
-FAIL  slack        38 of 39 items passed
-        fail setup/func/slow_1p08V_125C: -0.24265 ns (at least 0), gen_lane[0].u_channel_estimator/active_slot[0]$_DFFE_PN0P_/Q to gen_lane[0].u_channel_estimator/step_bit[1]$_DFFE_PN0N_/D; 17 of 14025 endpoints miss, by 1.669 ns in all
-FAIL  clocks       15 of 16 items passed
-        fail port_skew/func/slow_1p08V_125C/core_clk: 0.50152 ns (at most 0.5), u_sc_input/beat_data[18]$_DFFE_PN0P_/CLK at 3.298, mean 2.796; 2 of 404 port registers over
-FAIL  goals        4 of 6 items passed
-        fail setup_slack_ns: -0.24265 (at least 0.1)
-        fail hold_slack_ns: 0.044443 (at least 0.05)
-SIGNOFF FAIL mer_analyzer (not signed off): 27 passed; failed: slack, clocks, goals; not applicable: frozen, rebuilt, levels, record
-```
+| Run | Commit | Reached | Result | Record |
+| --- | --- | --- | --- | --- |
+| R25, R26 | 4b9ed38, 997e2c1 | sign-off | `SIGNOFF FAIL`: setup -0.243 ns on the gap store's search, port skew 0.502 ns, hold +0.044 ns against the +0.05 ns goal | `2026-12-24-release-1.2-r26` |
+| R27 | ab75cd6 | ECO round 2 | -0.739 ns routed, about -0.32 ns after round 1 | `2026-12-24-release-1.2-r27` |
+| R28 | b0355ea | global route | -2.071 ns on the flow's report, on the cut-symbol forwarding | `2026-12-24-release-1.2-r28` |
+| R29 | eb9180e | detailed route | -1.59 ns at global route, on the derotator's Booth encoders | `2026-12-25-release-1.2-r29` |
+| R30 | 7aa25ed | ECO round 2 | -1.126 ns routed, -1.067 ns after round 1, on the equalizer's products | `2026-12-25-release-1.2-r30` |
+| R31 | 413f535 | ECO round 3 | -0.612 ns routed; rounds 2 and 3 left 1,890 and 997 router violations | `2026-12-25-release-1.2-r31` |
 
-| Item | R26 at 997e2c1 (flow inputs of 4b9ed38) |
-| --- | --- |
-| Cells | 73,490 after synthesis (64,385 logic, 6,594 registers); 82,007 placed, 1.212 mm2 of cell area after the ECO |
-| ECO | four rounds, 498, 105, 17 and 11 cells; it did not converge (see below) |
-| Setup, func | -0.243 ns (slow), +1.936 (typical), +2.919 (fast) |
-| Hold, func | +0.219 ns (slow), +0.143 (typical), +0.044 (fast) |
-| Shift mode | setup +2.793 ns, hold +0.044 ns |
-| Clock | latency 2.796 ns, register clock slew 86.8 ps at most, port skew 0.502 ns (limit 0.5) |
-| Routing | 4,883,646 um of wire, 535,841 vias, 0 router violations; routing and antenna pass |
-| Power, IR drop | 77.41 mW over the sustained stream (typical): clock tree 36.46, registers 26.74, logic 10.29, SRAMs 3.92, leakage 0.09; static drop 0.141% |
-| Coverage, mutants | 98.7% of lines, 97.6% of branches; 90% of mutants caught overall and in control logic |
-| Gate-level simulation, LVS, DRC | 24 of 24, 11 of 11, main decks 3 of 3 |
-| Own checks | all pass: scan 9 chains, four-state, IHP and sky130 netlists agree (48 beats, 8,197 APB reads), SRAM clock leads 0.279 to 0.461 ns, floorplan 28 of 28 (54.0% at the start, 54.3% with spares, 57.6% final), spares 7 of 7 |
-| sky130 reference | 76,805 cells, 73,715 logic, WNS -2.968 ns, TNS -169.9 ns (no wires) |
+R31 carries two changes for R30's worst paths. The equalizer adds its
+partial products in carry-save form and registers the sum and carry, so the
+coefficient's read data, which crosses the die, meets no carry chain before
+its register (dc6f05b, equal outputs on 20 million cycles against the
+previous equalizer). The flow sets a slew limit of 1.5 ns in its own
+constraints, so that its repairs buffer weak gates on long nets, and
+sign-off keeps the library's 2.5 ns (413f535). Global route ended at
+-0.01 ns on the flow's report (R30: -0.67 ns), detailed routing took 32
+minutes with no violation (R30: 117), and the flow's final report read
++0.06 ns.
 
-Fifteen of the 17 failing endpoints are the channel estimator's gap-store
-search and selection (`step_bit`, `slot_limit`, `active_slot`), a path of
-about 50 cells and 9.4 ns of logic; the other two are the equalizer's
-`product_ii_high[18]` and `[19]`. The ECO's rounds read about +0.15 ns after
-each repair, and each next extraction read 0.3 to 0.4 ns less: the pin swaps
-that the repair made left the swapped nets with part of their extracted wire
-or none, and sizing alone did not move the path (probes P2 and P3 of the
-record). The hold miss is on `sum_read_window_index[9]` to an SRAM address
-pin after round 4's setup changes, which the ECO did not read back.
+Three faults stand between R31 and sign-off:
 
-After R26 the search finds each group's highest open bit side by side with
-the highest group (77db602; a SAT proof shows the same function over all
-inputs), and the ECO repairs setup by sizing alone (ab75cd6).
-
-Run R27 (record `2026-12-24-release-1.2-r27`) built the base layers again
-at ab75cd6 from an empty `build/`. Its routed database read -0.739 ns of
-setup on sign-off's extraction (R25: -1.034 ns). After the ECO's first round
-a timing probe on the next extraction read -0.32 ns in `core_clk`, with the
-gap store's `slot_limit` and `new_w_end` still the worst endpoints. The run
-was stopped in the ECO's second round, so it has no sign-off.
-
-Run R28 (record `2026-12-24-release-1.2-r28`) built the base layers with all
-twelve repairs at b0355ea from an empty `build/`. Synthesis with Booth
-multipliers gave 3,276,007 um2 with macros (R27: 3,334,493) and a starting
-utilization of 53.8%, and the floorplan check passed 28 of 28. After the
-tree's repair setup read -1.193 ns (R27: -2.117 ns), but global route read
--3.033 ns and its repairs ended at -2.071 ns with 957 endpoints failing
-(R27: -0.197 ns). The worst path runs from the pilot update's index register
-through the cut-symbol forwarding's compare in the lane and back into the
-estimator in one cycle. The run was stopped after global route.
-
-Run R29 (record `2026-12-25-release-1.2-r29`) at eb9180e, with that compare
-registered, ended global route at -1.59 ns (TNS -22.06 ns) and a probe on
-the placement's wires found only the derotator failing: Booth encoding of
-the symbol's cosine and sine put chains of single-strength XOR cells on its
-path, which repair cannot size. It was stopped in detailed routing.
-
-Run R30 (record `2026-12-25-release-1.2-r30`) at 7aa25ed carries all
-fifteen repairs and the three timing changes. Its starting utilization is
-53.6% (floorplan check 28 of 28), and global route ended at -0.67 ns on the
-flow's report (TNS -8.81 ns, 0 overflow), with one endpoint failing at
--0.16 ns on the placement-wire probe. Detailed routing ended with no
-violation, and the flow's final report read -0.64 ns (TNS -2.58 ns), but
-sign-off's extraction read -1.126 ns and the ECO's first round ended at
--1.067 ns (hold +0.082 ns), on the equalizer's products, whose read data
-crosses the die from the coefficient banks' select. R30 therefore cannot
-reach the setup goal by ECO; it was stopped in the ECO's second round and has
-no sign-off. The next layout needs that path
-and the gap store's step search (-0.47 ns) shortened.
+- The ECO's detailed route did not converge after its first round. Rounds 2
+  and 3 changed 38 and 8 cells and routed 74 and 16 nets again, yet each
+  route ended its 64 iterations with violations (1,890 and 997), mostly
+  spacing and shorts on Metal2 and Metal3. Round 3's violations lie in two
+  windows, 361 of them around the equalizer (x 1,200 to 1,400 um, y 1,400
+  to 1,600 um) on three of its buffered nets, and 267 at x 800 to 1,000 um,
+  y 600 to 800 um.
+- The map SRAM's `A_CLK` is over its Liberty slew limit (0.55 ns against
+  0.38 ns at the slow corner on the flow's final report). The SRAM clock
+  join put it straight on the leaf-level net `clknet_8_223_0_core_clk_regs`,
+  whose driver stands about 1.1 mm away, with a lead of 0.184 ns, under the
+  0.2 ns that the SRAM clock check asks for, and the port step then added
+  two buffers to that net. The ECO keeps the clock network and cannot mend
+  it. The join needs a slew check of its own and a buffered tap higher in
+  the tree.
+- Setup after each round: -0.612, -0.139 and -0.104 ns on sign-off's
+  extraction before rounds 1, 2 and 3, each round repairing to about
+  +0.13 ns on its own reading; hold +0.030, +0.016 and +0.073 ns.
 
 ## Release 1.1
 
@@ -388,12 +348,13 @@ Closed:
   budgets, clocks, resets, supply, scan and the outline.
 - The bit-accurate model (`model/`) writes the testbench's cases
   (`tests/cases/`). The self-checking testbench passes all twelve runs at
-  both lane counts on release 1.2's RTL (7aa25ed); a run names one case
+  both lane counts on release 1.2's RTL (30dbdea); a run names one case
   or a list of cases, since sign-off allows twelve runs.
-- The fifteen design repairs of release 1.2 each have a case or check that
+- The seventeen design repairs of release 1.2 each have a case or check that
   fails on the RTL before the repair and passes after it, on IHP at both
   lane counts and on sky130 (records `2026-12-24-design-repairs`,
-  `2026-12-24-further-repairs` and `2026-12-25-coefficient-writes`). The macro pin check
+  `2026-12-24-further-repairs`, `2026-12-25-coefficient-writes` and
+  `2026-12-26-cut-symbol-and-grid-writes`). The macro pin check
   (`make macro-pins`, in CI) covers every enable, address, data and mask
   pin; it fails on the RTL before the last repair (43 pins at `LANES=1`) and
   on three planted faults (`make macro-pins-fault`), and the restored reset-domain check catches sign-off's planted
@@ -404,10 +365,11 @@ Closed:
   1.1 changes it once more, at f495841: a register stage after the register
   read multiplexer, for the worst path of release 1.0's routed report before
   the ECO (-1.393 ns, record `2026-12-20-third-full-pass`). Release 1.2 changes
-  it again for the drop-count clear and the fifteen repairs, and for three
-  timing changes found on R28 and R29: the pilot update's index compared a
-  cycle early, the derotator's phase held as Booth digits and the
-  equalizer's coefficient as the Booth-free operand (see Release 1.2).
+  it again for the drop-count clear and the seventeen repairs, and for four
+  timing changes found on R28 to R30: the pilot update's index compared a
+  cycle early, the derotator's phase held as Booth digits, the equalizer's
+  coefficient as the Booth-free operand, and the equalizer's sum registered
+  in carry-save form (see Release 1.2).
 - The flow takes the block from synthesis through the L floorplan, the power
   grid, scan (nine chains), spare groups, placement, the clock tree, repair on
   a first global route, decap, routing and fill to GDS, and then through the
@@ -508,23 +470,15 @@ Open:
   shows it. That is reasoning over the RTL, not a proof, and no test can
   catch them (records `2026-12-20-third-full-pass` and
   `2026-12-23-release-1.1`).
-- Release 1.2 is not signed off. Its first layout (R25's base layers, R26's
-  ECO and sign-off) failed on setup (-0.243 ns), on port skew (0.502 ns
-  against 0.5, `u_sc_input/beat_data[18]`) and on the goals (hold +0.044
-  ns against +0.05); see "Release 1.2 layout". The second layout (R27 at ab75cd6)
-  was stopped in the ECO's second round without sign-off, with the gap
-  store's slot selection still the worst path (-0.32 ns after the first round).
-  The third layout (R28 at b0355ea) was stopped after global route at
-  -2.071 ns on the cut-symbol forwarding, the fourth (R29 at eb9180e) in
-  detailed routing with the derotator's Booth encoders at -1.59 ns, and the
-  fifth (R30 at 7aa25ed, all fifteen repairs) was routed at -1.126 ns on
-  sign-off's extraction and read -1.067 ns after the ECO's first round, on
-  the equalizer's products (records `2026-12-24-release-1.2-r28`,
-  `2026-12-25-release-1.2-r29` and `2026-12-25-release-1.2-r30`). The gap
-  store's step search (`slot_last`) is the loop with the least margin: R30's
-  first repair at global route stopped on it at -0.951 ns until its buffer
-  chains were shortened.
-- The starting utilization of release 1.2 is 53.6% (0.967 mm2 of cells at 7aa25ed, run R30), inside the floorplan
+- Release 1.2 is not signed off. No layout of it has passed: R26 failed
+  sign-off, R27 to R30 were stopped before it, and R31 (413f535) stopped in
+  the ECO's third round with router violations after rounds 2 and 3, the
+  map SRAM's clock pin over its slew limit and its clock lead short (see
+  "Release 1.2 layout"). The last two repairs (30dbdea) have not been laid
+  out. The gap store's step search (`slot_last`) is still the loop with the
+  least margin: R30's first repair at global route stopped on it at
+  -0.951 ns until its buffer chains were shortened.
+- The starting utilization of release 1.2 is 53.4% (0.954 mm2 of cells at 413f535, run R31; 53.5% at 30dbdea in the CI rehearsal), inside the floorplan
   check's band of 52 +/- 2% only since synthesis maps multipliers to Booth
   form; the twelve repairs of R28 took it to 54.7% before. Not yet run on release 1.2: `--release`, the views and the extra DRC
   rules; the pin table was made on R26's database only, with the pin order
@@ -581,10 +535,9 @@ Open:
   - The reset-domain check passes a change in the very time step of an own
     clock edge; the testbench's `apb`, `core_reset` and `apb_reset` runs see
     only stale symbols.
-  - The bench runs take 93 s together on sign-off's bench check (CI
-    rehearsal at e702f74), over the 40 s that sign-off advises for its gate
-    and mutant runs; the new cases (`guard_bands` and the cut and spacing
-    cases) added to it. Sign-off notes it and passes.
+  - The bench runs take 47 s together on sign-off's bench check (CI
+    rehearsal at 30dbdea), over the 40 s that sign-off advises for its gate
+    and mutant runs. Sign-off notes it and passes.
   - At two lanes, the withholding of a host-loaded pilot where lane 0's
     anchor of the same beat is vacant is exercised by no case (reasoning over
     the RTL only).
