@@ -951,6 +951,42 @@ def case_cut_between():
                        build_beats)
 
 
+def sweep_then_cut(case, transmitted, cut, tail, text, trailing, relock):
+    # Sweep from c = 0, cut c = 21 and follow it by the tail and trailing whole symbols
+    if relock:
+        case.comment("relock on a new preamble, which starts the first sweep again")
+        case.command(MEASURE_STOP)
+        case.command(PLC_RELOCK)
+        beats = []
+        for j in range(8):
+            beats += symbol_beats(*transmitted(j - 8, j), 95)
+        case.stream(beats)
+        case.wait(DRAIN_CYCLES)
+
+    case.comment("first sweep from c = 0, symbols 95 idle cycles apart")
+    case.command(MEASURE_START)
+    beats = []
+    for c in range(21):
+        beats += symbol_beats(*transmitted(c), 95)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+
+    case.comment(f"c = 21 cut after {cut} beats, {text}")
+    beats = symbol_beats(*transmitted(21), 95)[:cut]
+    c = 22
+    for kind in tail:
+        whole = symbol_beats(*transmitted(c), 0)
+        beats += whole if kind == "whole" else whole[:1]
+        c += 1
+    for c in range(c, c + trailing):
+        beats += symbol_beats(*transmitted(c), 95)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+
+
 def case_cut_gap():
     # Read the gap that a cut symbol closed with its last beat, in the symbol right after it
     # Symbol c = 21 has its scattered pilots on 28, 156 and up and is cut after 79 beats, so
@@ -980,38 +1016,8 @@ def case_cut_gap():
 
     for tail, text in ((("whole",), "the next symbol follows at once"),
                        (("beat", "whole"), "a symbol cut after one beat follows at once, then a whole one")):
-        if tail != ("whole",):
-            case.comment("relock on a new preamble, which starts the first sweep again")
-            case.command(MEASURE_STOP)
-            case.command(PLC_RELOCK)
-            beats = []
-            for j in range(8):
-                beats += symbol_beats(*transmitted(j - 8, j), 95)
-            case.stream(beats)
-            case.wait(DRAIN_CYCLES)
-
-        case.comment("first sweep from c = 0, symbols 95 idle cycles apart")
-        case.command(MEASURE_START)
-        beats = []
-        for c in range(21):
-            beats += symbol_beats(*transmitted(c), 95)
-        case.stream(beats)
-        case.wait(DRAIN_CYCLES)
-        case.records()
-
-        case.comment(f"c = 21 cut after 79 beats, closing its gap from 28 to 156, {text}")
-        beats = symbol_beats(*transmitted(21), 95)[:79]
-        c = 22
-        for kind in tail:
-            whole = symbol_beats(*transmitted(c), 0)
-            beats += whole if kind == "whole" else whole[:1]
-            c += 1
-        for c in range(c, c + 2):
-            beats += symbol_beats(*transmitted(c), 95)
-        case.stream(beats)
-        case.wait(DRAIN_CYCLES)
-        case.records()
-        case.table("coefs")
+        sweep_then_cut(case, transmitted, 79, tail, f"closing its gap from 28 to 156, {text}", 2,
+                       relock=tail != ("whole",))
     return case
 
 
@@ -1036,39 +1042,7 @@ def case_cut_low():
         return entries
 
     def sweep_and_cut(entries, sp_offset, cut, tail, text, relock=True):
-        transmitted = outside_class_3(channel, entries, sp_offset, plc_start)
-        if relock:
-            case.comment("relock on a new preamble, which starts the first sweep again")
-            case.command(MEASURE_STOP)
-            case.command(PLC_RELOCK)
-            beats = []
-            for j in range(8):
-                beats += symbol_beats(*transmitted(j - 8, j), 95)
-            case.stream(beats)
-            case.wait(DRAIN_CYCLES)
-
-        case.comment("first sweep from c = 0, symbols 95 idle cycles apart")
-        case.command(MEASURE_START)
-        beats = []
-        for c in range(21):
-            beats += symbol_beats(*transmitted(c), 95)
-        case.stream(beats)
-        case.wait(DRAIN_CYCLES)
-        case.records()
-
-        case.comment(f"c = 21 cut after {cut} beats, {text}")
-        beats = symbol_beats(*transmitted(21), 95)[:cut]
-        c = 22
-        for kind in tail:
-            whole = symbol_beats(*transmitted(c), 0)
-            beats += whole if kind == "whole" else whole[:1]
-            c += 1
-        for c in range(c, c + 3):
-            beats += symbol_beats(*transmitted(c), 95)
-        case.stream(beats)
-        case.wait(DRAIN_CYCLES)
-        case.records()
-        case.table("coefs")
+        sweep_then_cut(case, outside_class_3(channel, entries, sp_offset, plc_start), cut, tail, text, 3, relock)
 
     bands = [(plc_start, plc_start + 8), (3000, 3040)]
     entries = band_map(bands)

@@ -250,11 +250,8 @@ def test_cut_first_symbol_leaves_the_rest_to_a_first_visit(lanes):
     assert tables[0] == tables[1]
 
 
-def upstream_cut_scenario(idle):
-    """Cut an upstream symbol after its host pilots on 4 and 8, then start one more symbol.
-
-    The next symbol is cut after one beat, so it reads only entries 0 and 1.
-    """
+def upstream_pilots_4_and_8():
+    """Load host pilots on 4 and 8 at two lanes and start an upstream measurement."""
     model = MerModel(2)
     entries = small_map()
     entries[4] = entries[8] = 0x20 | 8
@@ -264,6 +261,15 @@ def upstream_cut_scenario(idle):
     model.apb_write(REG_COMMAND, 4)
     model.wait(1100)
     before = list(model.coefficients)
+    return model, entries, channel, before
+
+
+def upstream_cut_scenario(idle):
+    """Cut an upstream symbol after its host pilots on 4 and 8, then start one more symbol.
+
+    The next symbol is cut after one beat, so it reads only entries 0 and 1.
+    """
+    model, entries, channel, before = upstream_pilots_4_and_8()
     beats = symbol_beats(*channel.symbol(entries), 92)[:5]
     model.stream(beats + symbol_beats(*channel.symbol(entries), idle)[:1])
     return model, before
@@ -290,15 +296,7 @@ def test_read_before_a_cut_symbol_interpolation_lands():
 def later_pilots_scenario(pilots, idle=0):
     """Cut an upstream symbol after its host pilots on 4 and 8, and follow it idle cycles later
     with one that has host pilots also on pilots, cut after four beats."""
-    model = MerModel(2)
-    entries = small_map()
-    entries[4] = entries[8] = 0x20 | 8
-    channel = Channel(seed=10)
-    load(model, entries)
-    model.apb_write(REG_CONTROL, 0x1)
-    model.apb_write(REG_COMMAND, 4)
-    model.wait(1100)
-    before = list(model.coefficients)
+    model, entries, channel, before = upstream_pilots_4_and_8()
     model.stream(symbol_beats(*channel.symbol(entries), 92)[:5])
     model.stream(symbol_beats(*channel.symbol(entries), idle)[:4])
     for k in pilots:
