@@ -772,6 +772,39 @@ def case_held_gap():
     return case
 
 
+def case_held_cut():
+    # Keep a cut symbol's gaps ahead of the chain of the next symbol of its parity
+    # Each parity has host pilots 24 apart up to 480, a gap of 38 steps above it and one of
+    # 12 steps above that. The third symbol is cut when the short gap closes and a symbol cut
+    # after one beat follows, so the next symbol of the cut symbol's parity reads the long gap
+    # right after its own chain from the bottom has passed. A store that served that chain
+    # before the cut symbol's gaps would leave the long gap unwritten there.
+    case = CaseWriter("held_cut")
+    channel = Channel(seed=818, mer_db=35.0)
+    even_pilots = list(range(0, 481, 24)) + [558, 584] + list(range(608, 3966, 24)) + [3966, 4094]
+    odd_pilots = [pilot + 1 for pilot in even_pilots]
+    entries = new_map(4096, 8)
+    mark(entries, even_pilots + odd_pilots, HOST_PILOT)
+
+    case.comment("upstream, host-loaded pilots 24 apart on each parity but for gaps of 78 and 26 above 480")
+    case.write(REG_CONTROL, UPSTREAM | smooth(1))
+    case.load_map(entries)
+    case.coef_init(0x00004000)
+    warm_up(case, channel, entries)
+
+    case.comment("measured symbols without idle cycles, the third cut after 293 beats, the fourth after one beat")
+    case.command(MEASURE_START)
+    beats = symbols(channel, entries, 2, 0)
+    beats += symbol_beats(*channel.symbol(entries), 0)[:293]
+    beats += symbol_beats(*channel.symbol(entries), 0)[:1]
+    beats += symbols(channel, entries, 1, 0)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+    case.records()
+    case.table("coefs")
+    return case
+
+
 def grid30_case(name, seed, stream_text, build_beats):
     """Host pilots 30 apart on each parity, upstream, with the stream that build_beats gives."""
     case = CaseWriter(name)
@@ -1568,6 +1601,7 @@ CASES = {
     "upstream_gaps": case_upstream_gaps,
     "short_gaps": case_short_gaps,
     "held_gap": case_held_gap,
+    "held_cut": case_held_cut,
     "equal_gaps": case_equal_gaps,
     "dense_pilots": case_dense_pilots,
     "starved_gap": case_starved_gap,
