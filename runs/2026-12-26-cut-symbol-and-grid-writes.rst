@@ -94,7 +94,10 @@ macro-pins`` at both lane counts, and ``make bench-misses`` fails on
 ``starved_grid6`` alone (records0 beat 50). A CI rehearsal of ``.ci/run`` on
 a clean clone of 30dbdea with an empty ``HOME`` passed; its mutant draw
 caught 29 of 30 overall and 14 of 20 in control logic, with a new survivor in
-the kept-update logic (``guard_gaps[1]`` stuck at 0 in its decrement).
+the kept-update logic (``guard_gaps[1]`` stuck at 0 in its decrement). The
+case ``held_cut`` (cb01e50) then caught the survivor ``window_start``
+inverted in ``slot_earlier``, and the rehearsal at cb01e50 caught 28 of 30
+and 15 of 20; ``guard_gaps[1]`` still survives.
 
 Not run: a layout of these two repairs, and a synthesis with the PDK's cells.
 A generic Yosys synthesis of the estimator alone gave 19 more flops in the

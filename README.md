@@ -348,7 +348,7 @@ Closed:
   budgets, clocks, resets, supply, scan and the outline.
 - The bit-accurate model (`model/`) writes the testbench's cases
   (`tests/cases/`). The self-checking testbench passes all twelve runs at
-  both lane counts on release 1.2's RTL (30dbdea); a run names one case
+  both lane counts on release 1.2's RTL (cb01e50); a run names one case
   or a list of cases, since sign-off allows twelve runs.
 - The seventeen design repairs of release 1.2 each have a case or check that
   fails on the RTL before the repair and passes after it, on IHP at both
@@ -439,24 +439,28 @@ Open:
 - The size, 63,508 logic cells in release 1.1, is about twice the planned
   31,000, because the plan did not count the multipliers that the arithmetic
   needs.
-- The mutant draw of 939c04c passes (sign-off's lock, design, bench,
+- The mutant draw of cb01e50 passes (sign-off's lock, design, bench,
   coverage and mutants groups of `.ci/run` on a clean clone with an empty
-  `HOME`): 28 of 30 caught overall (93.3%; 2 proved equivalent, 1 set aside)
-  and 15 of 20 in control logic (75%). Survivors: the slicer's corner
-  constant; bit 5 of a constant in the estimator's `closing_marks`;
-  `window_start` inverted in the earlier-window flag `slot_earlier`, which
-  only changes the order of gaps in cases no stimulus has found; the tags
+  `HOME`): 28 of 30 caught overall (2 proved equivalent, 1 set aside) and
+  15 of 20 in control logic. Survivors: the slicer's corner constant; bit 5
+  of a constant in the estimator's `closing_marks`; the tags
   `window_first_stage` and `update_stage` never reset; `candidate[1]`
-  below; and a pipeline read left on the macro when it meets a write of its
+  below; a pipeline read left on the macro when it meets a write of its
   entry on the other port (`coef_read_meets_write` stuck at 0), whose data
-  the bypass serves anyway, so no output changes. Each SRAM wrapper now
-  asserts that a read never meets a write of its entry in one cycle, and a
-  copy of 7aa25ed with that mutant fails the cut-symbol run (`cut_gap`,
-  entry 13 of a coefficient bank) at one lane in `make bench`, but sign-off
-  simulates its mutants without assertions, so its draw still counts the
-  mutant as a survivor. Two earlier survivors, the `POINT_COUNT` clamp and
-  byte strobe 2 of an even map word, got stimulus in `profiles` and
-  `registers` (record `2026-12-24-further-repairs`).
+  the bypass serves anyway; and `guard_gaps[1]` stuck at 0 in the kept
+  update's count of older gaps. That count goes wrong only when it is
+  decremented from 2 or more, which the bench reaches only in the upstream
+  mode, where no older gap covers a newer pilot, so no stimulus found shows
+  it (reasoning and a shadow counter in an instrumented RTL, not a proof).
+  Each SRAM wrapper asserts that a read never meets a write of its entry in
+  one cycle, and a copy of 7aa25ed with that mutant fails `cut_gap` at one
+  lane in `make bench`, but sign-off simulates its mutants without
+  assertions. The earlier-window flag's survivor (`window_start` inverted in
+  `slot_earlier`) is caught by `held_cut`, where the cut symbol's long gap
+  must be written before the next chain of the same parity reads it. Two
+  earlier survivors, the `POINT_COUNT` clamp and byte strobe 2 of an even
+  map word, got stimulus in `profiles` and `registers` (record
+  `2026-12-24-further-repairs`).
 - Release 1.2's mutant draw of 4b9ed38 passed with tests for three survivors in the new
   gap store; `candidate[1]` stuck at 0 in its selection tree still survives,
   since no stimulus found made the changed order visible (record
@@ -535,8 +539,8 @@ Open:
   - The reset-domain check passes a change in the very time step of an own
     clock edge; the testbench's `apb`, `core_reset` and `apb_reset` runs see
     only stale symbols.
-  - The bench runs take 47 s together on sign-off's bench check (CI
-    rehearsal at 30dbdea), over the 40 s that sign-off advises for its gate
+  - The bench runs take 72 s together on sign-off's bench check (CI
+    rehearsal at cb01e50, beside other runs), over the 40 s that sign-off advises for its gate
     and mutant runs. Sign-off notes it and passes.
   - At two lanes, the withholding of a host-loaded pilot where lane 0's
     anchor of the same beat is vacant is exercised by no case (reasoning over
