@@ -5,10 +5,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Join the SRAM clock pins
-source [file join [file dirname [info script]] sram_clock.tcl]
-sram_clock_join
-
 # Hold the tree to the fanout limit and the register clock pins to a slew bar on the estimate
 # The post-route ECO fails on a register clock pin over 0.165 ns at the slow corner on the
 # extracted wire. Over the 1,052 clock nets of release 1.0, routing added at most 0.079 ns to
@@ -27,6 +23,14 @@ source [file join [file dirname [info script]] port_clock.tcl]
 estimate_parasitics -placement
 set moved [port_clock_balance 0.30 0.20 cts]
 puts "port_clock: $moved buffers for port registers"
+
+# Join the SRAM clock pins
+# The fanout split, the slew feed and the port step above move the capture flops' clocks, so
+# the SRAMs join the tree after them. Joined before them on R31's tree, the map SRAM's lead
+# went from 0.336 to 0.580 ns and two coefficient banks' to 0.50 and 0.53 ns by the stage's end.
+estimate_parasitics -placement
+source [file join [file dirname [info script]] sram_clock.tcl]
+sram_clock_join
 
 # Repair setup and hold with the tree's latencies, then legalize
 estimate_parasitics -placement

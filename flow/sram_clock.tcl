@@ -8,8 +8,20 @@
 
 set ::sram_lead_min 0.2
 set ::sram_lead_max 0.5
+# Timing repair and legalization after the join moved the capture flops' clocks later by up to
+# 0.135 ns on R31's tree, so the join aims under the window's centre.
+set ::sram_lead_target 0.28
+set ::sram_lead_tolerance 0.06
 set ::sram_clock_pins {A_CLK B_CLK}
 set ::sram_buffer sg13g2_buf_8
+# The SRAMs' clock pins allow 0.38 ns of slew at the slow corner. Run R31 joined the map SRAM
+# straight to a net whose driver stood 2.1 mm away, and its pin read 0.59 ns on this estimate
+# and 0.55 ns routed, so a tap is measured for slew too and kept under 0.30 ns.
+set ::sram_clock_slew_max 0.30
+# Taps beside the SRAM are tried as well as those above its capture flops, and the lead is
+# predicted with 0.1 ns for each mm from the tap's driver to the pin (0.22 ns for R31's 2.1 mm).
+set ::sram_tap_radius 300
+set ::sram_wire_ns_per_um 1e-4
 
 # Find the STA pin of an instance terminal
 proc sram_sta_pin {iterm} {
@@ -70,6 +82,38 @@ proc sram_tree_drivers {clock_iterm} {
 
 proc sram_arrival {iterm} {
     return [get_property [sram_sta_pin $iterm] arrival_max_rise]
+}
+
+proc sram_slew {iterm} {
+    return [get_property [sram_sta_pin $iterm] slew_max_rise]
+}
+
+proc um_distance {box_a box_b} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {(abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])) / double($dbu)}]
+}
+
+# Drivers of tree nets within a radius of a pin, with buffers alone up to the given root
+proc sram_nearby_drivers {pin_box radius root} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} continue
+        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        if {[um_distance [[$driver getInst] getBBox] $pin_box] > $radius} continue
+        set chain [sram_tree_drivers $driver]
+        if {[lindex $chain end] ne $root} continue
+        set ungated 1
+        foreach upper $chain {
+            if {![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} { set ungated 0 }
+        }
+        if {$ungated} { lappend found $driver }
+    }
+    return $found
 }
 
 proc sram_load_count {net} {
@@ -150,38 +194,52 @@ proc sram_clock_join {} {
         [$buffer findITerm X] connect $out_net
         global_connect
 
-        # Rank the tree nets above the latest capture flop by their predicted lead
+        # Rank the tree nets above the latest capture flop and beside the SRAM by predicted lead
         # Each try needs a new parasitic estimate, which takes minutes at this size, so the lead
         # is first predicted from the tap's own arrival with 0.15 ns for the buffer and its wire
-        # (0.05 ns straight), and at most three candidates nearest 0.35 ns are measured.
+        # (0.05 ns straight) and the wire from the tap's driver, and at most three candidates
+        # nearest the target are measured.
         set candidates {}
         sram_clock_apply $pins $buffer $out_net "" detached
-        foreach driver [sram_tree_drivers $latest_iterm] {
+        set pin_box [[lindex $pins 0] getBBox]
+        set above [sram_tree_drivers $latest_iterm]
+        set beside [sram_nearby_drivers $pin_box $::sram_tap_radius [lindex $above end]]
+        foreach driver [concat $above $beside] {
             set tap [$driver getNet]
             set tap_arrival [sram_arrival $driver]
             set loads [sram_load_count $tap]
+            set driver_box [[$driver getInst] getBBox]
+            set distance [expr {[um_distance $driver_box $pin_box]}]
+            set wire [expr {$distance * $::sram_wire_ns_per_um}]
             if {$loads + 1 <= 8} {
-                lappend candidates [list [expr {abs($latest - $tap_arrival - 0.15 - 0.35)}] $tap buffered]
+                lappend candidates [list [expr {abs($latest - $tap_arrival - $wire - 0.15 - $::sram_lead_target)}] $tap buffered]
             }
             if {$loads + [llength $pins] <= 8} {
-                lappend candidates [list [expr {abs($latest - $tap_arrival - 0.05 - 0.35)}] $tap direct]
+                lappend candidates [list [expr {abs($latest - $tap_arrival - $wire - 0.05 - $::sram_lead_target)}] $tap direct]
             }
         }
-        # A measured lead within 0.08 ns of the window's centre is taken at once, else the nearest
+        set candidates [lsort -unique $candidates]
+        # A measured lead within the tolerance of the target is taken at once, else the nearest
         # of the three. Taking the first lead inside the window left the map SRAM at 0.224 ns
-        # here and 0.166 ns after routing (run D of 2026-12-20).
+        # here and 0.166 ns after routing (run D of 2026-12-20). A tap whose pin slew is over
+        # the bar ranks behind every tap under it.
         set best ""
         set best_lead -1e9
+        set best_fast 0
         foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
             lassign $candidate distance tap mode
             sram_clock_apply $pins $buffer $out_net $tap $mode
             set applied [list $tap $mode]
             set lead [expr {$latest - [sram_arrival [lindex $pins 0]]}]
-            if {$best eq "" || abs($lead - 0.35) < abs($best_lead - 0.35)} {
+            set slew [sram_slew [lindex $pins 0]]
+            set fast [expr {$slew <= $::sram_clock_slew_max}]
+            puts [format "sram_clock: %-40s tried %s from %s: lead %.3f ns, slew %.3f ns" [$inst getName] $mode [$tap getName] $lead $slew]
+            if {$best eq "" || $fast > $best_fast || ($fast == $best_fast && abs($lead - $::sram_lead_target) < abs($best_lead - $::sram_lead_target))} {
                 set best [list $tap $mode]
                 set best_lead $lead
+                set best_fast $fast
             }
-            if {abs($lead - 0.35) <= 0.08} break
+            if {$fast && abs($lead - $::sram_lead_target) <= $::sram_lead_tolerance} break
         }
         if {$best eq ""} { error "sram_clock: no tree net with a free load for [$inst getName]" }
         lassign $best net mode

@@ -151,8 +151,44 @@ straight for a lead of 0.184 ns. That net's driver stands at (2,699,
 under two new buffers on the same net. The flow's final report reads the
 pin's slew at 0.55 ns against the SRAM's Liberty limit of 0.38 ns (0.66 ns
 at global route). The ECO repairs no clock net, so the pin stayed over its
-limit in every round. The join must check the pin's slew and, where the
-branch gives no lead in the window, take a buffered tap higher in the tree.
+limit in every round.
+
+The join now measures each tried tap's pin slew and ranks a tap over 0.30 ns
+behind every tap under it, also tries the tree nets whose drivers lie within
+300 um of the SRAM's pin, and predicts each tap's lead with 0.1 ns per mm of
+wire from its driver. On R31's tree the SRAMs' leads then grew by up to
+0.135 ns between the join and the stage's end, as timing repair and
+legalization moved the capture flops' clocks, so the join now comes after
+the tree's fanout split, slew feed and port step and aims at 0.28 ns
+(within 0.06 ns) instead of 0.35 ns. Each trial ran the tree stage again on
+R31's legal placement in a copy of its build folder (clone of 413f535 with
+the changed scripts), and a probe on each ``4_cts.odb`` (``constraints/func.sdc``,
+the flow's wire RC on the placement) read the SRAM clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Map SRAM's ``A_CLK``
+     - All nine SRAMs
+   * - R31 (413f535)
+     - lead 0.256 ns, slew 0.590 ns, straight from
+       ``clknet_8_223_0_core_clk_regs``
+     - leads 0.256 to 0.456 ns, slews up to 0.590 ns
+   * - slew check and nearby taps, join first
+     - lead 0.580 ns, slew 0.055 ns
+     - leads 0.322 to 0.580 ns (three over 0.5), slews up to 0.214 ns
+   * - the same, join after the port step
+     - lead 0.468 ns, slew 0.055 ns
+     - leads 0.322 to 0.538 ns (two over 0.5), slews up to 0.190 ns
+   * - the same, aimed at 0.28 ns (committed)
+     - lead 0.460 ns, slew 0.055 ns, through its own buffer from
+       ``clknet_5_27_0_core_clk_regs``
+     - leads 0.281 to 0.460 ns, slews up to 0.096 ns
+
+The last trial's setup repair after the tree ended at -0.372 ns (R31:
+-0.294 ns). No trial went on to global route, so the routed leads and slews
+of the change are not known.
 
 Picture
 -------

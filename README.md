@@ -171,12 +171,13 @@ Three faults stand between R31 and sign-off:
   y 600 to 800 um.
 - The map SRAM's `A_CLK` is over its Liberty slew limit (0.55 ns against
   0.38 ns at the slow corner on the flow's final report). The SRAM clock
-  join put it straight on the leaf-level net `clknet_8_223_0_core_clk_regs`,
-  whose driver stands about 1.1 mm away, with a lead of 0.184 ns, under the
-  0.2 ns that the SRAM clock check asks for, and the port step then added
-  two buffers to that net. The ECO keeps the clock network and cannot mend
-  it. The join needs a slew check of its own and a buffered tap higher in
-  the tree.
+  join put it straight on a leaf-level net whose driver stands 2.1 mm away.
+  The ECO keeps the clock network and cannot mend it. The join now measures
+  each tap's slew, also tries taps beside the SRAM, comes after the port
+  step and aims at a lead of 0.28 ns. Run on R31's placement to the end of
+  the tree stage, it put all nine SRAMs at leads of 0.281 to 0.460 ns with
+  at most 0.096 ns of slew (R31: 0.256 to 0.456 ns, the map at 0.590 ns),
+  but no layout has been routed with it yet.
 - Setup after each round: -0.612, -0.139 and -0.104 ns on sign-off's
   extraction before rounds 1, 2 and 3, each round repairing to about
   +0.13 ns on its own reading; hold +0.030, +0.016 and +0.073 ns.
