@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/mer_analyzer.toml
 export TMPDIR := /tmp
 
-.PHONY: ci help bench bench-sky130 lanes2 bench-misses reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
+.PHONY: ci help bench bench-sky130 lanes2 lanes2-fault ci-lanes2 bench-misses reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
         own-checks macro-pins macro-pins-fault four-state four-state-fault scan-shift scan-fault compare-netlists compare-fault check-spares spare-fault \
         sram-clock-lead power-sources views pin-table pin-table-fault pictures clean
 
@@ -14,6 +14,7 @@ help:
 	@echo "make model-check    model self-checks and the echo study"
 	@echo "make bench          every bench run on the RTL (Verilator)"
 	@echo "make lanes2         LANES=2 build against the model's two-lane results"
+	@echo "make lanes2-fault   the two-lane bench on a copy without the lanes' sum read addresses; it must fail"
 	@echo "make bench-misses   the listed misses, cases that the RTL is known to fail"
 	@echo "make reference      sky130 reference synthesis and its slow-corner timing"
 	@echo "make synth|floorplan|place|cts|route|final|gds|eco   IHP flow stages; eco gives the database that sign-off judges"
@@ -37,8 +38,17 @@ bench-sky130:
 	scripts/run_bench.sh --kit sky130 workload
 
 # The two-lane build against the model's two-lane results
+# Sign-off's bench and mutant draw build only the LANES default, so this is the only bench run of the two-lane branches
 lanes2:
 	scripts/run_bench.sh --lanes 2
+
+lanes2-fault:
+	tests/lanes2_fault/run.sh build/tb/lanes2_fault
+
+# The two-lane bench, then its planted fault, one after the other
+ci-lanes2:
+	$(MAKE) lanes2
+	$(MAKE) lanes2-fault
 
 # Listed misses: cases that the RTL is known to fail, run outside CI (see the README)
 bench-misses:
@@ -48,10 +58,10 @@ bench-misses:
 reference:
 	scripts/run_reference.sh
 
-# CI: sign-off of the sources and bench, and the flow through global placement
-# The sign-off of the sources runs beside the flow, which holds 12 threads at its few parallel steps
+# CI: sign-off of the sources and bench, the two-lane bench, and the flow through global placement
+# The sign-off of the sources and the two-lane bench run beside the flow, which holds 12 threads at its few parallel steps
 ci:
-	$(MAKE) -j 2 signoff-ci place
+	$(MAKE) -j 3 signoff-ci place ci-lanes2
 	$(MAKE) check-floorplan
 	$(MAKE) macro-pins
 	$(MAKE) signoff-early
