@@ -360,6 +360,19 @@ Closed:
   pin; it fails on the RTL before the last repair (43 pins at `LANES=1`) and
   on three planted faults (`make macro-pins-fault`), and the restored reset-domain check catches sign-off's planted
   fault that the earlier assertion let through.
+- The two-lane build runs in CI (`make lanes2`, twelve runs; 12 of 12 pass at
+  34c37e8). Sign-off's bench, coverage and mutant draw build the top level at
+  its `LANES` default of 1, which switches the two-lane branches off, so no
+  sign-off check can show a fault in them. `make lanes2-fault`, also in CI,
+  removes the assignment of `group_sum_read_window_index` in the two-lane
+  routing from a copy of the top level and needs the two-lane workload run to
+  fail: it fails at the sum SRAM model's assertion on a read and a write of
+  entry 0 in one cycle, and, run again with every assertion off, on the
+  error sums read back over APB (entry 2: expected 0x000001c5, received
+  0x0000003c). Each of the sixteen assignments of the two-lane routing,
+  removed alone, fails at least one of three two-lane runs
+  (`runs/2026-12-27-two-lane-routing-sweep.sh`; record
+  `2026-12-27-two-lane-bench-in-ci`).
 - The RTL of every unit is in `rtl/`, with IHP and sky130 wrappers. It was
   frozen at commit 846c887; the record `2026-12-20-second-full-pass` gives
   each change after the freeze up to 9223088 with its report lines. Release
@@ -462,6 +475,15 @@ Open:
   earlier survivors, the `POINT_COUNT` clamp and byte strobe 2 of an even
   map word, got stimulus in `profiles` and `registers` (record
   `2026-12-24-further-repairs`).
+- No mutant draw reaches the logic that only the two-lane build has: the
+  second lane, the two-lane request routing of the top level, the
+  estimator's late branches for lane 1 (`gen_newton_late`,
+  `gen_pending_late`), its lower-step path (`pass_lower`) and the input
+  stage's two-lane path. Sign-off draws at the `LANES` default of 1, and the
+  project has no own mutant run at two lanes. The two-lane bench has been
+  seen to fail on the one planted fault of `make lanes2-fault` and on each
+  of the sixteen one-line removals of the routing sweep (record
+  `2026-12-27-two-lane-bench-in-ci`), and on nothing else planted.
 - Release 1.2's mutant draw of 4b9ed38 passed with tests for three survivors in the new
   gap store; `candidate[1]` stuck at 0 in its selection tree still survives,
   since no stimulus found made the changed order visible (record
@@ -563,9 +585,10 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | what CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage, the flow through global placement, the floorplan check, the macro pin check and `signoff run --early` |
+| `make ci` | what CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage, the two-lane bench and its planted fault, the flow through global placement, the floorplan check, the macro pin check and `signoff run --early` |
 | `make bench` | every bench run on the RTL at the default lane count |
-| `make lanes2` | the two-lane build against the model's two-lane results |
+| `make lanes2` | the two-lane build against the model's two-lane results (in CI) |
+| `make lanes2-fault` | the two-lane workload run on a copy of the top level without the lanes' sum read addresses, with assertions on and off; it must fail both times, the second on an output (in CI) |
 | `make bench-sky130` | the sustained run with the sky130 wrappers |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make model-check` | the model's self-checks, the echo study and the acquisition study |
