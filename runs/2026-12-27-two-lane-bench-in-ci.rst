@@ -89,6 +89,14 @@ Excerpt of the sweep's output (first failing run of each line, cut at
        FAIL  early,cut_first,empty_sum,cut_beats,cut_gap,cut_low: ERROR [5585135.3 ns] APB read 0x8000 (tests/cases/cut_beats/lanes2/script.txt line 29): expected 0x00
    0 survivors
 
+CI
+--
+
+``.ci/run`` on a clean clone of 6bbb661 with an empty ``HOME``: exit 0 in
+21 min 5 s (15 min 8 s at 34c37e8 without the two-lane runs), with the
+two-lane bench 12 of 12, the fault check passing, and sign-off's mutant draw
+unchanged at 28 of 30 and 15 of 20.
+
 What is still open
 ------------------
 
