@@ -68,6 +68,7 @@
       "+test=window8k,short_gaps,held_gap,held_cut",
       "+test=early,cut_first,empty_sum,cut_beats,cut_gap,cut_low",
       "+test=band,band_pilots,equal_gaps,cut_between,guard_bands",
+      "+test=parity_phase",
       "+test=registers",
       "+test=apb",
       "+test=backpressure",

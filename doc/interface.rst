@@ -490,8 +490,9 @@ Requests that meet
    * - A symbol that starts less than 65 cycles after the previous symbol's
        last beat, or after a symbol cut short (one that a symbol start ended
        before its last beat)
-     - In the previous symbol's mode, it keeps the older phase and its summary
-       sets the stale flag (in the other mode, see the next row).
+     - In the previous symbol's mode, it takes its parity's phase from the
+       phases in force (with two lanes, it keeps the older phase), and its
+       summary sets the stale flag (in the other mode, see the next row).
    * - A symbol whose ``CONTROL.UPSTREAM`` differs from the previous symbol's
      - It is derotated by phase 0 (``C = 16384``, ``S = 0``), whatever its
        gap, and its summary sets the stale flag (see "CPE tracker" in the

@@ -54,7 +54,8 @@ first symbol after it).
 
 Each lane reads the subcarrier's class and profile from the subcarrier map and
 its coefficient from the coefficient table, equalizes, derotates by the
-previous symbol's common phase error, slices, computes the error power and
+previous symbol's common phase error (with one lane, in the phase reference of
+the symbol's own parity), slices, computes the error power and
 updates the subcarrier's error sum. The channel estimator updates the
 coefficients from the pilots. The CPE tracker measures the phase of every
 symbol from its continuous pilots. The symbol summary adds up the lanes' totals
@@ -693,20 +694,47 @@ second 16-step CORDIC its cosine and sine. With ``A_i = round(atan(2^-i) *
        else:      x, y, a = x + (y >>> i), y - (x >>> i), a + A_i
    C, S = sat16(x), sat16(y)
 
-The phase is ready within 48 cycles of the window's last beat. The derotator
-applies it to the next symbol if the previous symbol measured a phase and the
-next symbol's first beat is accepted at least 65 cycles after the previous
-symbol's last beat (at least 64 idle cycles). Otherwise a symbol in the same
-mode as the one before it keeps the phase applied before, and its summary sets
-the stale flag. The first symbol
-after reset is derotated by phase 0 with ``C = 16384`` and ``S = 0`` (the
-CORDIC gives 16383 and 4 for phase 0) and is marked stale.
+With one lane a symbol sums only the continuous pilots of the parity it
+serves, equalized by that parity's coefficients. The two parities'
+coefficients hold phase references of their own, because a continuous pilot
+keeps its phase (under an echo, ``COEF_INIT`` already starts the two parities'
+continuous pilots at different mean phases). A phase measured on one parity
+therefore does not derotate the other parity. The tracker keeps the last phase
+measured on each parity, and from each measured phase ``phi`` it forms one
+phase for the next symbol of each parity (16-bit binary angles, wrapping)::
+
+   same parity as phi:   phi
+   other parity:         P_other + ((phi - P_same) >>> 1)
+
+Here ``P_other`` is the last phase measured on the other parity and
+``P_same`` the phase measured on the parity of ``phi`` before it. Where the
+parities alternate, ``(phi - P_same) >>> 1`` is one symbol's drift, so the
+other parity's phase is its own reference taken forward to the measured
+symbol, and the derotation lags by one symbol's drift as with two lanes. Until
+both parities have a phase, the other parity also takes ``phi``. A phase
+measured in the other mode (``CONTROL.UPSTREAM`` as taken at the measured
+symbol's first beat) first clears the phases kept. With two lanes both phases
+are ``phi``. A second 16-step CORDIC pass gives the cosine and sine of the
+other parity's phase. With one lane a step of the carrier phase between two
+symbols reaches the next symbol by half and the one after by one and a half,
+and is followed exactly from the third.
+
+Both phases are ready within 60 cycles of the window's last beat. A symbol is
+derotated by the phase of its own parity (with two lanes, parity 0). It takes
+the phases just formed if the previous symbol measured a phase and the
+symbol's first beat is accepted at least 65 cycles after the previous symbol's
+last beat (at least 64 idle cycles), and they become the phases in force.
+Otherwise a symbol in the same mode as the one before it takes its parity's
+phase from the phases in force, and its summary sets the stale flag. The
+first symbol after reset is derotated by phase 0 with ``C = 16384`` and
+``S = 0`` (the CORDIC gives 16383 and 4 for phase 0) and is marked stale.
 
 A phase is applied only in the mode that measured it. A symbol whose mode
 (``CONTROL.UPSTREAM`` as taken at its first beat) differs from the mode of the
 symbol before it is derotated by phase 0 with ``C = 16384`` and ``S = 0``, as
-after reset, and is marked stale, whatever its gap. The next symbol takes the
-phase that this symbol measured, as usual. This keeps a downstream phase away
+after reset, and is marked stale, whatever its gap. Phase 0 becomes the phase
+in force for both parities. The next symbol takes the phase that this symbol
+measured, as usual. This keeps a downstream phase away
 from the first symbol of an OFDMA probe, whose host-loaded pilots would
 otherwise write that turn into the coefficients with their Newton steps.
 ``PHASE[31:16]`` reads 0 from the first beat of that symbol, and
@@ -716,13 +744,15 @@ ready. ``COEF_INIT`` does not change the phase in force.
 A sum ``T`` of 0 is handled by the mode of the symbol whose sum it is
 (``CONTROL.UPSTREAM`` as taken at that symbol's first beat):
 
-* In the upstream mode the symbol measures phase 0, and the next symbol is
-  derotated by phase 0. This is the normal case there, because an OFDMA probe
+* In the upstream mode the symbol measures phase 0, which counts as any
+  measured phase does, so a probe without continuous pilots is derotated by
+  phase 0 throughout. This is the normal case there, because an OFDMA probe
   carries no continuous pilot. The host-loaded pilots then correct the common
   phase through their own Newton steps, which include ``e_Q``.
 * In the downstream mode the symbol measures no phase, and ``PHASE[15:0]``
-  keeps the phase measured before. The next symbol therefore keeps the phase
-  applied before, or takes phase 0 if its mode differs, and is marked stale.
+  keeps the phase measured before. The next symbol therefore takes its
+  parity's phase from the phases in force, or phase 0 if its mode differs, and
+  is marked stale.
 
 With one lane the downstream case arises in a symbol whose parity has no
 continuous pilot in the window apart from that symbol's scattered pilots. Phase
@@ -938,8 +968,10 @@ power is registered at edge 8 and the lane totals at edge 9. Beat 0 enters the
 output register at edge 10 and beat 1 is transferred at edge 12: 12 cycles
 against the limit of 13.
 
-**Phase loop.** The CORDIC needs 1 cycle to load and 32 steps, and its result
-is ready within 48 cycles of the window's last beat. The next symbol's first
+**Phase loop.** The CORDIC needs 1 cycle to load and 32 steps, and with one
+lane 1 more cycle and 16 steps for the other parity's phase. The last result
+is registered at edge 57 after the window's last beat (edge 40 with two lanes),
+within 60 cycles. The next symbol's first
 beat reaches the derotator 5 cycles after it is accepted. A gap of 64 idle
 cycles, which the shortest symbol period leaves with 28 to spare, therefore
 covers the loop.

@@ -30,6 +30,10 @@ IDLE_8K = 184
 DRAIN_CYCLES = 256
 INIT_CYCLES = 1100
 
+# One lane's MER after the first sweep against two lanes' and the channel's, in dB
+PARITY_MER_TOLERANCE_DB = 0.3
+CHANNEL_MER_TOLERANCE_DB = 1.8
+
 DATA = 0
 CONTINUOUS = 1
 HOST_PILOT = 2
@@ -1331,6 +1335,67 @@ def case_guard_bands():
     return case
 
 
+def case_parity_phase():
+    case = CaseWriter("parity_phase")
+    sp_offset = 90
+    plc_start = 3306
+    bands = [(0, 40), (1500, 1700), (plc_start, plc_start + 8), (3000, 3040), (4056, 4096)]
+    entries = new_map(4096, 6)
+    for low, high in bands:
+        mark(entries, range(low, high), EXCLUDED)
+    mark(entries, spread(50, 4050, 81, avoid=[(low - 4, high + 4) for low, high in bands]), CONTINUOUS)
+    mer_db = 45.0
+    channel = Channel(seed=2002, gain=0.3, phase=0.4, echo=True, mer_db=mer_db, phase_step=0.0, phase_jitter=0.0)
+    transmitted = outside_class_3(channel, entries, sp_offset, plc_start)
+    flat = 0.7 / channel.gain * complex(math.cos(channel.phase), -math.sin(channel.phase))
+
+    case.comment("64-QAM, continuous pilots on 1.2% of both parities, guard bands of 40 at each end")
+    case.comment("exclusion bands at 1500 to 1699 and 3000 to 3039, PLC at 3306")
+    case.comment("0.5 us echo at -25 dBc, 45 dB, no carrier offset, coefficients from 0.7 / H0")
+    case.write(REG_CONTROL, PLC_ENABLE | smooth(3))
+    case.write(REG_SP_OFFSET, sp_offset)
+    case.write(REG_PLC_START, plc_start)
+    case.load_map(entries)
+    case.coef_init((round(flat.real * 4096) & 0xFFFF) | (round(flat.imag * 4096) & 0xFFFF) << 16)
+
+    case.comment("ten symbols ahead of the first PLC frame")
+    beats = []
+    for c in range(-18, -8):
+        beats += symbol_beats(*transmitted(c), 95)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+
+    case.comment("the preamble and the first sweep, measured from its last four symbols to eight after it")
+    beats = []
+    for j in range(8):
+        beats += symbol_beats(*transmitted(j - 8, j), 95)
+    for c in range(SWEEP_SYMBOLS - 4):
+        beats += symbol_beats(*transmitted(c), 95)
+    case.stream(beats)
+    case.command(MEASURE_START)
+    beats = []
+    for c in range(SWEEP_SYMBOLS - 4, SWEEP_SYMBOLS + 8):
+        beats += symbol_beats(*transmitted(c), 95)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+
+    # Hold one lane's MER after the sweep to two lanes' and to the channel's
+    readings = {}
+    for lanes, model in case.models.items():
+        readings[lanes] = mer_readings(model.records)
+        phases = [data >> 16 & 0xFFFF for _, data in model.records if data >> 60 == 2]
+        print(f"  {case.name}, {lanes} lanes: MER {' '.join(f'{mer:.2f}' for mer in readings[lanes])} dB, "
+              f"phases applied {' '.join(str(phase - (phase >> 15 << 16)) for phase in phases)}", flush=True)
+    after = {lanes: sum(values[4:]) / len(values[4:]) for lanes, values in readings.items()}
+    if after[1] < after[2] - PARITY_MER_TOLERANCE_DB or after[1] < mer_db - CHANNEL_MER_TOLERANCE_DB:
+        raise RuntimeError(f"{case.name}: one lane reads {after[1]:.2f} dB after the sweep, two lanes "
+                           f"{after[2]:.2f} dB and the channel {mer_db:.1f} dB")
+    print(f"  {case.name}: after the sweep one lane reads {after[1]:.2f} dB, two lanes {after[2]:.2f} dB", flush=True)
+    case.records()
+    case.read(REG_PHASE)
+    return case
+
+
 def case_cut_first():
     case = CaseWriter("cut_first")
     cut = 300
@@ -1587,6 +1652,7 @@ CASES = {
     "cut_gap": case_cut_gap,
     "cut_low": case_cut_low,
     "empty_sum": case_empty_sum,
+    "parity_phase": case_parity_phase,
 }
 
 

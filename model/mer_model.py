@@ -330,6 +330,12 @@ class MerModel:
         self.applied_rotation = (16384, 0)
         self.cut = False
 
+        # Phases for the next symbol of each parity, as measured and as in force
+        self.parity_phases = [None, None]
+        self.history_upstream = 0
+        self.next_rotations = [(0, (16384, 0))] * 2
+        self.rotations_in_force = [(0, (16384, 0))] * 2
+
     # Timing bookkeeping
 
     def _stamp(self):
@@ -619,29 +625,6 @@ class MerModel:
         symbol.sweep_symbol = self.sweep_symbol
         symbol.sweep_phase = self.sweep_phase
 
-        # Choose the phase applied to this symbol
-        # A change of mode drops the phase of the other mode, as a reset does.
-        if self.last_beat is None or symbol.upstream != self.previous_upstream:
-            self.applied_phase = 0
-            self.applied_rotation = (16384, 0)
-            symbol.stale = True
-        elif self.cut or self.phase_held:
-            symbol.stale = True
-        else:
-            gap, exact = self._elapsed(self.last_beat)
-            if gap >= PHASE_GAP_CYCLES:
-                self.applied_phase = self.last_phase
-                self.applied_rotation = cordic_cos_sin(self.last_phase)
-                symbol.stale = False
-            elif exact:
-                symbol.stale = True
-            else:
-                raise ModelError("symbol gap depends on APB timing")
-        self.cut = False
-        self.previous_upstream = symbol.upstream
-        symbol.phase = self.applied_phase
-        symbol.rotation = self.applied_rotation
-
         # Pick the parity served by one lane
         if self.lanes == 1:
             if symbol.scattered_phase is not None:
@@ -651,6 +634,29 @@ class MerModel:
         else:
             symbol.parity = 0
         self.symbols_since_reset += 1
+
+        # Choose the phase applied to this symbol
+        # A change of mode drops the phases of the other mode, as a reset does. A stale symbol
+        # takes its own parity's phase from the pair in force.
+        if self.last_beat is None or symbol.upstream != self.previous_upstream:
+            self.rotations_in_force = [(0, (16384, 0))] * 2
+            symbol.stale = True
+        elif self.cut or self.phase_held:
+            symbol.stale = True
+        else:
+            gap, exact = self._elapsed(self.last_beat)
+            if gap >= PHASE_GAP_CYCLES:
+                self.rotations_in_force = list(self.next_rotations)
+                symbol.stale = False
+            elif exact:
+                symbol.stale = True
+            else:
+                raise ModelError("symbol gap depends on APB timing")
+        self.applied_phase, self.applied_rotation = self.rotations_in_force[symbol.parity]
+        self.cut = False
+        self.previous_upstream = symbol.upstream
+        symbol.phase = self.applied_phase
+        symbol.rotation = self.applied_rotation
 
         # Number the measured symbol
         symbol.measured = self.measuring
@@ -869,10 +875,33 @@ class MerModel:
         self.phase_held = cpe_i == 0 and cpe_q == 0 and not upstream
         if not self.phase_held:
             self.last_phase = cordic_angle(cpe_i, cpe_q)
+            self._prepare_rotations(symbol.parity, upstream)
 
         if symbol.measured:
             self.records.extend(points)
             self.records.extend(self._summary_records(symbol, total, count))
+
+    def _prepare_rotations(self, parity, upstream):
+        """Form the phases for the next symbol of each parity from the phase just measured.
+
+        With one lane a symbol measures its phase against its own parity's coefficients. The
+        other parity's phase is its last measured one, advanced by half the change between this
+        parity's last two phases, which is one symbol's drift where the parities alternate.
+        """
+        phase = self.last_phase
+        other = phase
+        if self.lanes == 1:
+            history = self.parity_phases
+            if upstream != self.history_upstream:
+                history[0] = history[1] = None
+                self.history_upstream = upstream
+            if history[0] is not None and history[1] is not None:
+                other = wrap(history[1 - parity] + (wrap(phase - history[parity], 16) >> 1), 16)
+            history[parity] = phase
+        rotations = [None, None]
+        rotations[parity] = (phase, cordic_cos_sin(phase))
+        rotations[1 - parity] = (other, cordic_cos_sin(other))
+        self.next_rotations = rotations
 
     def _record_pilot_update(self, r, value, cycle, before=None, continuous=False):
         """Write a pilot update of entry r, whose beat at cycle read it as before.

@@ -505,10 +505,13 @@ def test_one_lane_parity_without_continuous_pilots(upstream):
     assert angle_error(measured[2], phase) < 300
 
     # Check that an empty sum gives phase 0 upstream and keeps the phase in force downstream
+    # Upstream the odd parity's phase 0 counts as its own, so symbol 3 takes it forward by half
+    # the change of the even parity's phase.
     if upstream:
         assert measured[1] == measured[3] == 0
         assert stale == [1, 0, 0, 0]
-        assert applied == [0, measured[0], 0, measured[2]]
+        drift = (((measured[2] - measured[0]) & 0xFFFF) ^ 0x8000) - 0x8000 >> 1
+        assert applied == [0, measured[0], 0, drift & 0xFFFF]
     else:
         assert measured[1] == measured[0] and measured[3] == measured[2]
         assert stale == [1, 0, 1, 0]

@@ -1,6 +1,8 @@
 // Common phase error tracker
 
-module cpe_tracker (
+module cpe_tracker #(
+  parameter int LANES = 1
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
@@ -13,6 +15,7 @@ module cpe_tracker (
   input  logic                 beat_start,
   input  logic                 beat_fresh,
   input  logic                 beat_mode_change,
+  input  logic                 symbol_parity,
 
   output logic [15:0]          applied_cos,
   output logic [15:0]          applied_sin,
@@ -67,6 +70,27 @@ module cpe_tracker (
     end
   end
 
+  // Keep the parity of the symbol whose window is summed, then of the one being measured
+  // With one lane a symbol's continuous pilots are equalized by its own parity's coefficients,
+  // whose phase reference differs from the other parity's. The next symbol can start while the
+  // CORDIC still runs, so the measured parity is held from the window's last beat.
+  logic sum_parity;
+  logic window_parity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_parity    <= 1'b0;
+      window_parity <= 1'b0;
+    end else begin
+      if (window_first) begin
+        sum_parity <= (LANES == 1) & symbol_parity;
+      end
+      if (window_last) begin
+        window_parity <= sum_parity;
+      end
+    end
+  end
+
   // Look up atan(2^-i) in binary angle
   logic [3:0]  step;
   logic [15:0] step_angle;
@@ -104,6 +128,7 @@ module cpe_tracker (
   } cordic_state_t;
 
   cordic_state_t      state;
+  logic               second_pass;
   logic               cordic_enable;
   logic               cordic_clk;
   logic signed [27:0] x;
@@ -115,12 +140,15 @@ module cpe_tracker (
   logic               total_zero;
   logic               phase_held;
   logic        [15:0] vector_angle;
+  logic        [15:0] turn_angle;
   logic               fold;
+  logic        [15:0] next_phase [2];
 
   assign x_shifted       = x >>> step;
   assign y_shifted       = y >>> step;
   assign toward_positive = (state == VECTOR) ? ~y[27] : angle[15];
-  assign fold            = vector_angle[15] ^ vector_angle[14];
+  assign turn_angle      = (state == TURN) ? vector_angle : next_phase[~window_parity];
+  assign fold            = turn_angle[15] ^ turn_angle[14];
   assign cordic_enable   = total_ready | (state != IDLE);
 
   // Take phase 0 for an empty upstream pilot sum
@@ -138,8 +166,20 @@ module cpe_tracker (
         VECTOR:  state <= (step == 4'd15) ? TURN : VECTOR;
         TURN:    state <= ROTATE;
         ROTATE:  state <= (step == 4'd15) ? FINISH : ROTATE;
+        FINISH:  state <= (LANES == 1 && !second_pass) ? ROTATE : IDLE;
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // Run the second sine and cosine pass for the other parity
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_pass <= 1'b0;
+    end else if (state == TURN) begin
+      second_pass <= 1'b0;
+    end else if (state == FINISH) begin
+      second_pass <= 1'b1;
     end
   end
 
@@ -176,11 +216,11 @@ module cpe_tracker (
           total_zero <= (total_i == 26'sd0) & (total_q == 26'sd0);
           phase_held <= (total_i == 26'sd0) & (total_q == 26'sd0) & ~total_upstream;
         end
-        TURN: begin
-          // Start the sine and cosine pass from the measured angle
+        TURN, FINISH: begin
+          // Start a sine and cosine pass, from the measured angle and then from the other parity's
           x     <= fold ? -28'sd9949 : 28'sd9949;
           y     <= 28'sd0;
-          angle <= fold ? vector_angle ^ 16'h8000 : vector_angle;
+          angle <= fold ? turn_angle ^ 16'h8000 : turn_angle;
           step  <= 4'd0;
         end
         default: begin
@@ -199,9 +239,7 @@ module cpe_tracker (
     end
   end
 
-  // Keep the measured phase, cosine and sine
-  logic [15:0] measured_cos;
-  logic [15:0] measured_sin;
+  // Saturate the sine and cosine
   logic [15:0] x_saturated;
   logic [15:0] y_saturated;
 
@@ -218,47 +256,108 @@ module cpe_tracker (
     end
   end
 
+  // Form the other parity's phase
+  // It is that parity's last phase, advanced by half the change between this parity's last two
+  // phases, which is one symbol's drift where the parities alternate. A phase of the other mode
+  // starts the history anew.
+  logic [15:0] parity_phase [2];
+  logic [1:0]  parity_known;
+  logic        history_upstream;
+  logic [15:0] drift;
+  logic [15:0] other_phase;
+  logic        history_fresh;
+
+  assign history_fresh = total_upstream ^ history_upstream;
+  assign drift         = 16'($signed(vector_angle - parity_phase[window_parity]) >>> 1);
+  assign other_phase   = (&parity_known && !history_fresh) ? parity_phase[~window_parity] + drift : vector_angle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity_phase[0]  <= 16'd0;
+      parity_phase[1]  <= 16'd0;
+      parity_known     <= 2'b00;
+      history_upstream <= 1'b0;
+    end else if (LANES == 1 && state == TURN && !phase_held) begin
+      parity_phase[window_parity] <= vector_angle;
+      parity_known                <= history_fresh ? (2'b01 << window_parity) : (parity_known | (2'b01 << window_parity));
+      history_upstream            <= total_upstream;
+    end
+  end
+
+  // Keep the measured phase and the next symbol's phase, cosine and sine for each parity
+  logic [15:0] next_cos [2];
+  logic [15:0] next_sin [2];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       measured_phase <= 16'd0;
-      measured_cos   <= 16'd16384;
-      measured_sin   <= 16'd0;
-    end else begin
-      if (state == TURN && !phase_held) begin
-        measured_phase <= vector_angle;
+      for (int parity = 0; parity < 2; parity++) begin
+        next_phase[parity] <= 16'd0;
+        next_cos[parity]   <= 16'd16384;
+        next_sin[parity]   <= 16'd0;
       end
-      if (state == FINISH && !phase_held) begin
-        measured_cos <= x_saturated;
-        measured_sin <= y_saturated;
+    end else if (!phase_held) begin
+      if (state == TURN) begin
+        measured_phase              <= vector_angle;
+        next_phase[window_parity]   <= vector_angle;
+        next_phase[~window_parity]  <= (LANES == 1) ? other_phase : vector_angle;
+      end
+      if (state == FINISH && !second_pass) begin
+        next_cos[window_parity] <= x_saturated;
+        next_sin[window_parity] <= y_saturated;
+      end
+      if (state == FINISH && (second_pass || LANES != 1)) begin
+        next_cos[~window_parity] <= x_saturated;
+        next_sin[~window_parity] <= y_saturated;
       end
     end
   end
 
   // Apply the phase at the symbol start
   // A symbol that starts too soon after the previous one, or after an empty downstream sum,
-  // keeps the older phase and is marked stale. A fresh start comes at least 65 cycles after
-  // the previous symbol's last beat, so phase_held already belongs to that symbol's window.
-  // A symbol whose mode differs from the previous symbol's takes phase 0 as after reset,
-  // because the other mode's phase would turn the Newton steps of its pilots.
-  logic apply;
+  // takes its parity's phase from the pair in force and is marked stale. A fresh start comes at
+  // least 65 cycles after the previous symbol's last beat, so phase_held and both passes already
+  // belong to that symbol's window. A symbol whose mode differs from the previous symbol's takes
+  // phase 0 as after reset, because the other mode's phase would turn the Newton steps of its pilots.
+  logic        apply;
+  logic [15:0] force_phase [2];
+  logic [15:0] force_cos [2];
+  logic [15:0] force_sin [2];
 
   assign apply = beat_fresh & ~phase_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        force_phase[parity] <= 16'd0;
+        force_cos[parity]   <= 16'd16384;
+        force_sin[parity]   <= 16'd0;
+      end
       applied_cos   <= 16'd16384;
       applied_sin   <= 16'd0;
       applied_phase <= 16'd0;
       symbol_stale  <= 1'b1;
     end else if (beat_valid & beat_start) begin
       if (beat_mode_change) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          force_phase[parity] <= 16'd0;
+          force_cos[parity]   <= 16'd16384;
+          force_sin[parity]   <= 16'd0;
+        end
         applied_cos   <= 16'd16384;
         applied_sin   <= 16'd0;
         applied_phase <= 16'd0;
       end else if (apply) begin
-        applied_cos   <= measured_cos;
-        applied_sin   <= measured_sin;
-        applied_phase <= measured_phase;
+        force_phase   <= next_phase;
+        force_cos     <= next_cos;
+        force_sin     <= next_sin;
+        applied_cos   <= next_cos[symbol_parity & (LANES == 1)];
+        applied_sin   <= next_sin[symbol_parity & (LANES == 1)];
+        applied_phase <= next_phase[symbol_parity & (LANES == 1)];
+      end else begin
+        applied_cos   <= force_cos[symbol_parity & (LANES == 1)];
+        applied_sin   <= force_sin[symbol_parity & (LANES == 1)];
+        applied_phase <= force_phase[symbol_parity & (LANES == 1)];
       end
       symbol_stale <= ~apply | beat_mode_change;
     end

@@ -631,7 +631,9 @@ module mer_analyzer #(
   // Common phase error
   logic symbol_stale;
 
-  cpe_tracker u_cpe_tracker (
+  cpe_tracker #(
+    .LANES (LANES)
+  ) u_cpe_tracker (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
     .scan_en          (scan_en),
@@ -640,6 +642,7 @@ module mer_analyzer #(
     .beat_start       (beat_start),
     .beat_fresh       (beat_fresh),
     .beat_mode_change (beat_mode_change),
+    .symbol_parity    (symbol_context.parity),
     .applied_cos      (applied_cos),
     .applied_sin      (applied_sin),
     .applied_phase    (applied_phase),

@@ -304,20 +304,38 @@ module mer_lane (
   assign cpe_sample.y_i          = y_i;
   assign cpe_sample.y_q          = y_q;
 
-  // Hold the symbol's phase for the derotator
-  // The tracker may switch to the next symbol's phase while this symbol's
-  // last beats are still ahead of the derotator. The phase is held as Booth
-  // digits to keep the encoder off the derotator's adder path.
+  // Carry the symbol's phase to the derotator
+  // The phase is taken at the window's first beat in the first stage, the edge after the
+  // tracker applied it, because a symbol cut after one beat can be followed at once by one
+  // of the other parity. It moves with that beat and is held from the third stage, since the
+  // previous symbol's last beats are still ahead of the derotator until then. It is held as
+  // Booth digits to keep the encoder off the derotator's adder path.
+  logic [15:0] phase_cos_stage [1:2];
+  logic [15:0] phase_sin_stage [1:2];
   mer_pkg::booth_digits_t symbol_cos_digits;
   mer_pkg::booth_digits_t symbol_sin_digits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int stage = 1; stage <= 2; stage++) begin
+        phase_cos_stage[stage] <= 16'sd16384;
+        phase_sin_stage[stage] <= 16'sd0;
+      end
       symbol_cos_digits <= mer_pkg::booth_encode(16'sd16384);
       symbol_sin_digits <= mer_pkg::booth_encode(16'sd0);
-    end else if (valid_stage[3] && window_first_stage[3]) begin
-      symbol_cos_digits <= mer_pkg::booth_encode(applied_cos);
-      symbol_sin_digits <= mer_pkg::booth_encode(applied_sin);
+    end else begin
+      if (valid_stage[1] && window_first_stage[1]) begin
+        phase_cos_stage[1] <= applied_cos;
+        phase_sin_stage[1] <= applied_sin;
+      end
+      if (valid_stage[2] && window_first_stage[2]) begin
+        phase_cos_stage[2] <= phase_cos_stage[1];
+        phase_sin_stage[2] <= phase_sin_stage[1];
+      end
+      if (valid_stage[3] && window_first_stage[3]) begin
+        symbol_cos_digits <= mer_pkg::booth_encode(phase_cos_stage[2]);
+        symbol_sin_digits <= mer_pkg::booth_encode(phase_sin_stage[2]);
+      end
     end
   end
 
