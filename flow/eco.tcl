@@ -597,7 +597,7 @@ global_route -end_incremental
 # second one, after the diodes, stood in one worker's guide-tile iteration for over an hour
 # (runs R12 and R13 of 2026-12-22).
 repair_antennas -ratio_margin 30
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 32 -verbose 1]
 
 # The router can stop with DRT-1231 on a pin that has no access point (fanout7831/X, 1.5
 # minutes into run R14's first detailed route on 2026-12-22, after the diodes above). As the
@@ -634,8 +634,51 @@ proc detailed_route_with_access {route_args} {
         global_route -end_incremental
     }
 }
-set access_nets [detailed_route_with_access $route_args]
-puts "ECO: $access_nets nets routed again for pins without access"
+
+# Nets that the router's violations name, clock and supply nets aside
+proc violating_nets {report} {
+    set block [ord::get_db_block]
+    if {[catch {open $report} channel]} { error "ECO: router violations left, and $report cannot be read" }
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach word [regexp -all -inline {\S+} $sources] {
+            set net [$block findNet $word]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $word]] }
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $::clock_nets [$net getName]]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+
+# Route a round's nets, then the nets of any violations left with new global routes
+# Rounds 2 and 3 of run R31 (2026-12-25) stopped at the router's 64-iteration limit with 1,890
+# and 997 violations, most of them on three buffered nets in one window of the equalizer, where
+# round 1 converged in 9 iterations. A route that stops with violations after 32 iterations
+# therefore gives the nets that they name new global routes and routes them again, up to three
+# times. Clock nets keep their wires.
+proc route_round {route_args} {
+    set report [file join $::env(REPORTS_DIR) eco_route_drc.rpt]
+    set access [detailed_route_with_access $route_args]
+    for {set attempt 1} {[detailed_route_num_drvs] > 0 && $attempt <= 3} {incr attempt} {
+        set nets [violating_nets $report]
+        puts "ECO: [detailed_route_num_drvs] router violations left on [dict size $nets] nets, routing them again (attempt $attempt)"
+        if {![dict size $nets]} break
+        global_route -start_incremental
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        incr access [detailed_route_with_access $route_args]
+    }
+    return $access
+}
+
+set access_nets [route_round $route_args]
+puts "ECO: $access_nets nets routed again for pins without access, [detailed_route_num_drvs] router violations left"
 # The first detailed route's database, from which the antenna passes below can be studied alone
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 
@@ -645,7 +688,7 @@ set antenna_rounds 0
 # Each pass's report names the nets over the ratio
 while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_pass$antenna_rounds.log] && $antenna_rounds < 3} {
     repair_antennas -ratio_margin 30
-    incr access_nets [detailed_route_with_access $route_args]
+    incr access_nets [route_round $route_args]
     incr antenna_rounds
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
@@ -677,5 +720,5 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 set status [open $status_file w]
-puts $status "changed [llength $changed] cells, [dict size $rerouted] nets routed again, $clock_changed clock nets with another wire"
+puts $status "changed [llength $changed] cells, [dict size $rerouted] nets routed again, $clock_changed clock nets with another wire, [detailed_route_num_drvs] router violations"
 close $status
