@@ -67,6 +67,10 @@ repair_timing -setup -setup_margin 0.2 -verbose
 # 2026-12-22-release-1.1-rounds).
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 if {[shorten_rebuffer_chains 3 global_route rsz]} {
+    # Route globally again, since the removed buffers leave their nets' global routes in pieces
+    # (GRT-0267 on net14147 of the estimator in run R33, where the repair below then stopped)
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.2 -skip_buffering -verbose
     puts "global_route: [llength [rebuffer_chains 3]] rebuffer chains after the second setup repair"
 }
