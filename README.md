@@ -104,6 +104,17 @@ for the first eight, `2026-12-24-further-repairs` for the next four,
 - A symbol whose mode (`CONTROL.UPSTREAM`) differs from the symbol before it
   is derotated by phase 0 and marked stale, so a downstream phase never
   turns the first symbol of an OFDMA probe (case `probe_after_downstream`).
+- With one lane, each symbol is derotated in the phase reference of its own
+  parity's coefficients. The tracker keeps each parity's last phase, and the
+  next symbol of the other parity takes that parity's phase taken forward by
+  half the change between the measured parity's last two phases, one
+  symbol's drift. A stale symbol takes its own parity's phase from the
+  phases in force. Each lane carries the applied cosine and sine with the
+  window's first beat, so a symbol cut after one beat and followed at once
+  by the other parity keeps its own. On case `parity_phase` (64-QAM, 45 dB,
+  0.5 us echo at -25 dBc, no carrier offset) one lane reads 43.58 dB over
+  the eight symbols after the first sweep, where two lanes read 43.79 dB,
+  against 43.33 dB before (record `2026-12-27-one-lane-phase-reference`).
 - The testbench checks at every reset of one domain that no handshake
   register of the other domain moves at any point of its own clock period,
   and sign-off plants a fault that it must catch.
