@@ -66,11 +66,17 @@ repair_timing -setup -setup_margin 0.2 -verbose
 # taking the whole chains out instead read -1.332 ns (probes of 2026-12-22, record
 # 2026-12-22-release-1.1-rounds).
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
-if {[shorten_rebuffer_chains 3 global_route rsz]} {
-    # Route globally again, since the removed buffers leave their nets' global routes in pieces
-    # (GRT-0267 on net14147 of the estimator in run R33, where the repair below then stopped)
+# The chains are removed on placement parasitics and the design is then routed globally again:
+# removed under global-route parasitics, they left a net's global route in pieces, and the
+# resizer's own parasitics update stopped the stage (GRT-0267 on net14147 of the estimator, run
+# R33).
+estimate_parasitics -placement
+set shortened [shorten_rebuffer_chains 3 global_route rsz]
+if {$shortened} {
     global_route -congestion_iterations 30
-    estimate_parasitics -global_routing
+}
+estimate_parasitics -global_routing
+if {$shortened} {
     repair_timing -setup -setup_margin 0.2 -skip_buffering -verbose
     puts "global_route: [llength [rebuffer_chains 3]] rebuffer chains after the second setup repair"
 }
