@@ -1335,23 +1335,24 @@ def case_guard_bands():
     return case
 
 
-def case_parity_phase():
-    case = CaseWriter("parity_phase")
-    sp_offset = 90
-    plc_start = 3306
+def parity_phase_stream(case, seed, sp_offset, plc_start, pilot_start, pilot_step, mer_db):
+    """Lock on a 64-QAM channel with an echo and no carrier offset, and run the first sweep.
+
+    The measurement runs from the sweep's last four symbols to eight after it.
+    """
     bands = [(0, 40), (1500, 1700), (plc_start, plc_start + 8), (3000, 3040), (4056, 4096)]
     entries = new_map(4096, 6)
     for low, high in bands:
         mark(entries, range(low, high), EXCLUDED)
-    mark(entries, spread(50, 4050, 81, avoid=[(low - 4, high + 4) for low, high in bands]), CONTINUOUS)
-    mer_db = 45.0
-    channel = Channel(seed=2002, gain=0.3, phase=0.4, echo=True, mer_db=mer_db, phase_step=0.0, phase_jitter=0.0)
+    mark(entries, spread(pilot_start, 4050, pilot_step, avoid=[(low - 4, high + 4) for low, high in bands]),
+         CONTINUOUS)
+    channel = Channel(seed=seed, gain=0.3, phase=0.4, echo=True, mer_db=mer_db, phase_step=0.0, phase_jitter=0.0)
     transmitted = outside_class_3(channel, entries, sp_offset, plc_start)
     flat = 0.7 / channel.gain * complex(math.cos(channel.phase), -math.sin(channel.phase))
 
     case.comment("64-QAM, continuous pilots on 1.2% of both parities, guard bands of 40 at each end")
-    case.comment("exclusion bands at 1500 to 1699 and 3000 to 3039, PLC at 3306")
-    case.comment("0.5 us echo at -25 dBc, 45 dB, no carrier offset, coefficients from 0.7 / H0")
+    case.comment(f"exclusion bands at 1500 to 1699 and 3000 to 3039, PLC at {plc_start}")
+    case.comment(f"0.5 us echo at -25 dBc, {mer_db:.0f} dB, no carrier offset, coefficients from 0.7 / H0")
     case.write(REG_CONTROL, PLC_ENABLE | smooth(3))
     case.write(REG_SP_OFFSET, sp_offset)
     case.write(REG_PLC_START, plc_start)
@@ -1378,6 +1379,12 @@ def case_parity_phase():
         beats += symbol_beats(*transmitted(c), 95)
     case.stream(beats)
     case.wait(DRAIN_CYCLES)
+
+
+def case_parity_phase():
+    case = CaseWriter("parity_phase")
+    mer_db = 45.0
+    parity_phase_stream(case, 2002, 90, 3306, 50, 81, mer_db)
 
     # Hold one lane's MER after the sweep to two lanes' and to the channel's
     readings = {}
