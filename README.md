@@ -19,7 +19,7 @@ for sky130 as a reference that must give bit-identical results.
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off; superseded by 1.1 | `runs/2026-12-21-release-1.0.rst` |
 | 1.1 | 4805893 | signed off: base layers ready for metal-only changes (spare cells, decap, +0.143 ns setup and +0.080 ns hold) | `runs/2026-12-23-release-1.1.rst`; the runs that led to it: `runs/2026-12-21-release-1.1-trial.rst`, `runs/2026-12-21-release-1.1-run.rst`, `runs/2026-12-22-release-1.1-eco.rst`, `runs/2026-12-22-release-1.1-rounds.rst`, `runs/2026-12-22-release-1.1-r21.rst` |
-| 1.2 | not yet | in progress: new base layers with seventeen design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: R26 failed sign-off (setup -0.243 ns, port skew 0.502 ns), R27 to R30 were stopped before sign-off, and R31 (413f535, the first fifteen repairs) was routed clean at -0.612 ns before the ECO, whose later rounds left router violations | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-further-repairs.rst`, `runs/2026-12-25-coefficient-writes.rst`, `runs/2026-12-26-cut-symbol-and-grid-writes.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`, `runs/2026-12-24-release-1.2-r28.rst`, `runs/2026-12-25-release-1.2-r29.rst`, `runs/2026-12-25-release-1.2-r30.rst`, `runs/2026-12-25-release-1.2-r31.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
+| 1.2 | not yet | in progress: new base layers with eighteen design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: R26 failed sign-off (setup -0.243 ns, port skew 0.502 ns), R27 to R31 were stopped before sign-off, and R33 (all eighteen repairs) had not reached sign-off when these figures were written (see Release 1.2 layout) | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-further-repairs.rst`, `runs/2026-12-25-coefficient-writes.rst`, `runs/2026-12-26-cut-symbol-and-grid-writes.rst`, `runs/2026-12-27-one-lane-phase-reference.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`, `runs/2026-12-24-release-1.2-r28.rst`, `runs/2026-12-25-release-1.2-r29.rst`, `runs/2026-12-25-release-1.2-r30.rst`, `runs/2026-12-25-release-1.2-r31.rst`, `runs/2026-12-27-release-1.2-r33.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -33,22 +33,24 @@ testbench and documents on the main branch are release 1.2's, and its layout
 is a new build of the base layers. The last signed-off layout is release 1.1
 (4805893), which carries none of the repairs below.
 
-The latest layout, run R31 (record `2026-12-25-release-1.2-r31`), was built
-from an empty `build/` at 413f535, which carries the first fifteen repairs.
-The last two repairs below (a later symbol's pilot update kept over a cut
-symbol's gap, and the lower step of a two-step gap on the pilot update's
-path) came after it and have not been laid out. R31 is routed with no
-violation and read -0.612 ns of setup on sign-off's extraction before the
-ECO (R30: -1.126 ns), but it has no sign-off: the ECO's later rounds left
-the router with violations, and the map SRAM's clock pin is over its slew
-limit (see "Release 1.2 layout"). The figures in the targets table are
-therefore still release 1.1's.
+The latest layout, run R33 (record `2026-12-27-release-1.2-r33`), was built
+from an empty `build/` at 4a66862, which carries all eighteen repairs, and
+its flow was brought forward to 9da2f35 for two changes to the global-route
+stage. R33 routed with no violation and no antenna violation, and its flow
+report read -0.07 ns. Sign-off's extraction read -0.600 ns of setup and
+-0.024 ns of hold before the ECO (R31: -0.612 and +0.030 ns). The ECO's
+first round repaired to -0.067 ns on its own reading, by sizing, and its
+detailed route of 911 nets was still running when this was written (22,713
+violations after its first iteration), so R33 has no sign-off. The figures
+in the targets table are therefore still
+release 1.1's.
 
-What changes from release 1.1 (each of the seventeen repairs has a bench case
+What changes from release 1.1 (each of the eighteen repairs has a bench case
 or check that fails on the RTL before it, records `2026-12-24-design-repairs`
 for the first eight, `2026-12-24-further-repairs` for the next four,
-`2026-12-25-coefficient-writes` for the next three and
-`2026-12-26-cut-symbol-and-grid-writes` for the last two):
+`2026-12-25-coefficient-writes` for the next three,
+`2026-12-26-cut-symbol-and-grid-writes` for the next two and
+`2026-12-27-one-lane-phase-reference` for the last):
 
 - A measurement's drop counts start from zero (`DROP_COUNT` is cleared one
   edge after the edge at which `SYMBOL_COUNT` restarts), and `ID` reads
@@ -159,6 +161,7 @@ the row says otherwise.
 | R29 | eb9180e | detailed route | -1.59 ns at global route, on the derotator's Booth encoders | `2026-12-25-release-1.2-r29` |
 | R30 | 7aa25ed | ECO round 2 | -1.126 ns routed, -1.067 ns after round 1, on the equalizer's products | `2026-12-25-release-1.2-r30` |
 | R31 | 413f535 | ECO round 3 | -0.612 ns routed; rounds 2 and 3 left 1,890 and 997 router violations | `2026-12-25-release-1.2-r31` |
+| R33 | 4a66862, flow at 9da2f35 | ECO round 1, detailed route | -0.600 ns routed, -0.067 ns on round 1's reading after its repair; 0 router and antenna violations before the ECO | `2026-12-27-release-1.2-r33` |
 
 R31 carries two changes for R30's worst paths. The equalizer adds its
 partial products in carry-save form and registers the sum and carry, so the
@@ -171,27 +174,33 @@ sign-off keeps the library's 2.5 ns (413f535). Global route ended at
 minutes with no violation (R30: 117), and the flow's final report read
 +0.06 ns.
 
-Three faults stand between R31 and sign-off:
+R33 builds all eighteen repairs with three flow changes since R31. The SRAM
+clock join measures each tap's pin slew, also tries taps beside the SRAM,
+comes after the tree's port step and aims at a lead of 0.28 ns (34c37e8):
+on R33's tree it put all nine SRAMs at leads of 0.268 to 0.313 ns, against
+R31's map SRAM on a leaf net 2.1 mm away (0.55 ns of slew routed, over the
+Liberty limit of 0.38 ns). The ECO's detailed route stops at 32 iterations,
+and if violations are left the nets that they name get new global routes and
+are routed again, up to three times (4a66862), for R31's rounds 2 and 3,
+which ended their 64 iterations with 1,890 and 997 violations. The
+global-route stage shortens the rebuffer chains on placement parasitics and
+then routes globally again (9da2f35): twice R33's stage stopped there with
+GRT-0267, a net's global route left in pieces by the removed buffers.
 
-- The ECO's detailed route did not converge after its first round. Rounds 2
-  and 3 changed 38 and 8 cells and routed 74 and 16 nets again, yet each
-  route ended its 64 iterations with violations (1,890 and 997), mostly
-  spacing and shorts on Metal2 and Metal3. Round 3's violations lie in two
-  windows, 361 of them around the equalizer (x 1,200 to 1,400 um, y 1,400
-  to 1,600 um) on three of its buffered nets, and 267 at x 800 to 1,000 um,
-  y 600 to 800 um.
-- The map SRAM's `A_CLK` is over its Liberty slew limit (0.55 ns against
-  0.38 ns at the slow corner on the flow's final report). The SRAM clock
-  join put it straight on a leaf-level net whose driver stands 2.1 mm away.
-  The ECO keeps the clock network and cannot mend it. The join now measures
-  each tap's slew, also tries taps beside the SRAM, comes after the port
-  step and aims at a lead of 0.28 ns. Run on R31's placement to the end of
-  the tree stage, it put all nine SRAMs at leads of 0.281 to 0.460 ns with
-  at most 0.096 ns of slew (R31: 0.256 to 0.456 ns, the map at 0.590 ns),
-  but no layout has been routed with it yet.
-- Setup after each round: -0.612, -0.139 and -0.104 ns on sign-off's
-  extraction before rounds 1, 2 and 3, each round repairing to about
-  +0.13 ns on its own reading; hold +0.030, +0.016 and +0.073 ns.
+What stands between R33 and sign-off:
+
+- The gap store's service selection (`newton_index` through the candidate
+  comparisons into `active_slot`) is the one path class that sizing left
+  negative in the ECO's first round (-0.067 ns on its own reading). The
+  slicer's decision and the result stream's `res_tready` path, the worst
+  after the tree (-0.59 and -0.60 ns on the placement estimate), were
+  repaired there.
+- Whether the ECO's route converges, and whether the rerouting of violating
+  nets is needed, is not known yet: the first round's route had 22,713
+  violations after its first iteration (R31's first round: 21,842, 0 after
+  9 iterations).
+- The SRAM clock pins' routed slew and lead have not been read yet on R33
+  (`make sram-clock-lead` runs with sign-off's own checks).
 
 ## Release 1.1
 
@@ -360,13 +369,17 @@ Closed:
   budgets, clocks, resets, supply, scan and the outline.
 - The bit-accurate model (`model/`) writes the testbench's cases
   (`tests/cases/`). The self-checking testbench passes all twelve runs at
-  both lane counts on release 1.2's RTL (cb01e50); a run names one case
-  or a list of cases, since sign-off allows twelve runs.
-- The seventeen design repairs of release 1.2 each have a case or check that
+  both lane counts on release 1.2's RTL (CI rehearsal at bf8d384); a run
+  names one case or a list of cases, since sign-off allows twelve runs.
+- The eighteen design repairs of release 1.2 each have a case or check that
   fails on the RTL before the repair and passes after it, on IHP at both
-  lane counts and on sky130 (records `2026-12-24-design-repairs`,
-  `2026-12-24-further-repairs`, `2026-12-25-coefficient-writes` and
-  `2026-12-26-cut-symbol-and-grid-writes`). The macro pin check
+  lane counts (records `2026-12-24-design-repairs`,
+  `2026-12-24-further-repairs`, `2026-12-25-coefficient-writes`,
+  `2026-12-26-cut-symbol-and-grid-writes` and
+  `2026-12-27-one-lane-phase-reference`). The first seventeen also passed on
+  sky130. After the last, `make bench-sky130` (the sustained workload on
+  the sky130 reference RTL) passes at 9da2f35; the other cases were not run
+  on sky130. The macro pin check
   (`make macro-pins`, in CI) covers every enable, address, data and mask
   pin; it fails on the RTL before the last repair (43 pins at `LANES=1`) and
   on three planted faults (`make macro-pins-fault`), and the restored reset-domain check catches sign-off's planted
@@ -390,7 +403,7 @@ Closed:
   1.1 changes it once more, at f495841: a register stage after the register
   read multiplexer, for the worst path of release 1.0's routed report before
   the ECO (-1.393 ns, record `2026-12-20-third-full-pass`). Release 1.2 changes
-  it again for the drop-count clear and the seventeen repairs, and for four
+  it again for the drop-count clear and the eighteen repairs, and for four
   timing changes found on R28 to R30: the pilot update's index compared a
   cycle early, the derotator's phase held as Booth digits, the equalizer's
   coefficient as the Booth-free operand, and the equalizer's sum registered
@@ -464,10 +477,10 @@ Open:
 - The size, 63,508 logic cells in release 1.1, is about twice the planned
   31,000, because the plan did not count the multipliers that the arithmetic
   needs.
-- The mutant draw of cb01e50 passes (sign-off's lock, design, bench,
+- The mutant draw of bf8d384 passes (sign-off's lock, design, bench,
   coverage and mutants groups of `.ci/run` on a clean clone with an empty
   `HOME`): 28 of 30 caught overall (2 proved equivalent, 1 set aside) and
-  15 of 20 in control logic. Survivors: the slicer's corner constant; bit 5
+  15 of 20 in control logic, with the same survivors as at cb01e50. Survivors: the slicer's corner constant; bit 5
   of a constant in the estimator's `closing_marks`; the tags
   `window_first_stage` and `update_stage` never reset; `candidate[1]`
   below; a pipeline read left on the macro when it meets a write of its
@@ -509,18 +522,18 @@ Open:
   catch them (records `2026-12-20-third-full-pass` and
   `2026-12-23-release-1.1`).
 - Release 1.2 is not signed off. No layout of it has passed: R26 failed
-  sign-off, R27 to R30 were stopped before it, and R31 (413f535) stopped in
-  the ECO's third round with router violations after rounds 2 and 3, the
-  map SRAM's clock pin over its slew limit and its clock lead short (see
-  "Release 1.2 layout"). The last two repairs (30dbdea) have not been laid
-  out. The gap store's step search (`slot_last`) is still the loop with the
-  least margin: R30's first repair at global route stopped on it at
-  -0.951 ns until its buffer chains were shortened.
-- The starting utilization of release 1.2 is 53.4% (0.954 mm2 of cells at 413f535, run R31; 53.5% at 30dbdea in the CI rehearsal), inside the floorplan
-  check's band of 52 +/- 2% only since synthesis maps multipliers to Booth
-  form; the twelve repairs of R28 took it to 54.7% before. Not yet run on release 1.2: `--release`, the views and the extra DRC
-  rules; the pin table was made on R26's database only, with the pin order
-  of release 1.1 unchanged.
+  sign-off, R27 to R31 were stopped before it, and R33 (4a66862, all
+  eighteen repairs) was in the ECO's first round, repaired to -0.067 ns
+  on its own reading, when these figures were written (see "Release 1.2
+  layout"). The gap store's
+  step search is still the loop with the least margin: R33's repairs at
+  global route stopped on the estimator's `stage9_correction_q` and
+  `active_slot`.
+- The starting utilization of release 1.2 is 53.9% (0.984 mm2 of cells at
+  4a66862, run R33), inside the floorplan check's band of 52 +/- 2% only
+  since synthesis maps multipliers to Booth form. Not yet run on release
+  1.2: `--release`, the views and the extra DRC rules; the pin table was
+  made on R26's database only, with the pin order of release 1.1 unchanged.
 - The listed miss `starved_grid6` (`make bench-misses`, outside CI): with
   host-loaded pilots on every sixth subcarrier, gaps of three steps leave the
   odd lane's fill path no spare cycle, so at 0 idle cycles the two-lane build
@@ -540,7 +553,17 @@ Open:
     cycles before the gap's write of the first entry lands (host-loaded
     pilots of an upstream symbol right after a cut downstream one, for
     example), that write still lands over the first update. The model
-    refuses such input, and no case covers it.
+    refuses such input, and no case on the main branch covers it. Branch
+    `writes` (ac118c8, on 36911d1) repairs it with a mask of overtaken
+    entries in each waiting gap and adds case `cut_upstream`, which fails
+    on the RTL before it at both lane counts. It is not merged and no layout carries it:
+    the masks add 7,130 cells (32%) and 567 flops to a generic synthesis of
+    the one-lane estimator. Scaled by that share, the estimator's 0.335 mm2
+    in R33's synthesis would grow by about 0.11 mm2 and take the starting
+    utilization from 53.9% to about 55.6%, over the floorplan band (an
+    estimate; the branch was not synthesized for IHP). Coefficient 4 of that case
+    reads 0xff4e3cde (one lane) and 0xfff43d24 (two lanes) on the branch's
+    model.
   - The model times each gap of a cut symbol as if it waited behind no
     other gap. In the upstream mode a short gap that closes while a longer
     one of the same lane is being written goes first and delays the rest of
@@ -573,9 +596,10 @@ Open:
   - The reset-domain check passes a change in the very time step of an own
     clock edge; the testbench's `apb`, `core_reset` and `apb_reset` runs see
     only stale symbols.
-  - The bench runs take 72 s together on sign-off's bench check (CI
-    rehearsal at cb01e50, beside other runs), over the 40 s that sign-off advises for its gate
-    and mutant runs. Sign-off notes it and passes.
+  - The bench runs take 116 s together on sign-off's bench check (CI
+    rehearsal at bf8d384, beside other runs; 72 s at cb01e50 before
+    `parity_phase`), over the 40 s that sign-off advises for its gate and
+    mutant runs. Sign-off notes it and passes.
   - At two lanes, the withholding of a host-loaded pilot where lane 0's
     anchor of the same beat is vacant is exercised by no case (reasoning over
     the RTL only).
