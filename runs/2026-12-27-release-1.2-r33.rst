@@ -68,20 +68,24 @@ machine up to 04:15 (the bench, sign-off's source groups and a CI rehearsal).
      - worst slack -0.07 ns on the flow's extraction (R31: +0.06 ns),
        3,591,074 um2
    * - post-route ECO, round 1
-     - route running at 06:58
+     - antenna pass running at 07:22
      - on sign-off's extraction before: setup -0.600 ns (R31: -0.612 ns),
-       hold -0.024 ns; on the round's own reading after repair: setup
-       -0.067 ns on the estimator's ``active_slot[0]``, hold +0.080 ns;
-       546 new or resized cells (197 drivers buffered, 329 resized, 31 weak
-       gates buffered), 911 nets to route again; one pin without access point
-       (DRT-1231 on the estimator's ``_34505_/A1``) had its net routed again, and
-       the route read 22,713 violations after its first iteration (R31's round
-       1: 21,842, then 0 after 9 iterations)
+       hold -0.024 ns, TNS -6.38 ns; on the round's own reading after
+       repair: setup -0.067 ns on the estimator's ``active_slot[0]``, hold
+       +0.080 ns; 546 new or resized cells (197 drivers buffered, 329
+       resized, 31 weak gates buffered), 911 nets to route again; one pin
+       without access point (DRT-1231 on the estimator's ``_34505_/A1``)
+       had its net routed again; the route went from 22,713 violations
+       after its first iteration to 0 after its sixth (R31's round 1:
+       21,842, 0 after 9), so no violating net was routed again; 33 nets
+       over the antenna ratio then went to the antenna pass
 
-Sign-off's placement (3 of 3 items) and antenna (1 of 1) groups pass on the
-routed database before the ECO (``signoff run --only placement,macros,grid,routing,antenna,power,ir,drc,lvs``
-on the base variant, run beside the ECO). The other groups of that run
-had not ended when this record was written.
+Sign-off's placement (3 of 3 items), antenna (1 of 1), grid (7 of 7) and
+LVS (11 of 11, the SRAMs as the kit's black boxes) groups pass on the routed
+database before the ECO (``signoff run --only
+placement,macros,grid,routing,antenna,power,ir,drc,lvs`` on the base
+variant, run beside the ECO). Its macros, routing, power, IR and DRC
+groups had not ended when this record was written.
 
 The worst path
 --------------

@@ -410,12 +410,12 @@ produce the figure.
    * - `release 1.2, run R33 <2026-12-27-release-1.2-r33.rst>`_
      - 4a66862, empty ``build/``; flow at 9da2f35 from global route on
      - ``make signoff SIGNOFF_FLAGS=--record``: routed, in the ECO's first
-       round's detailed route at the record; no sign-off
+       round's antenna pass at the record; no sign-off
      - -0.600 routed (sign-off's extraction), -0.067 on ECO round 1's
        reading after its repair; -0.07 on the flow's extraction
      - -6.38 routed (sign-off's extraction)
      - -0.024 routed, +0.080 on ECO round 1's reading after its repair
      - 0
-     - 0 router violations and 0 antenna violations routed; 22,713 after
-       the first iteration of ECO round 1's route
+     - 0 router violations and 0 antenna violations routed; 0 after ECO
+       round 1's route (22,713 after its first iteration)
      - 3.284 with macros after synthesis

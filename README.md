@@ -40,8 +40,9 @@ stage. R33 routed with no violation and no antenna violation, and its flow
 report read -0.07 ns. Sign-off's extraction read -0.600 ns of setup and
 -0.024 ns of hold before the ECO (R31: -0.612 and +0.030 ns). The ECO's
 first round repaired to -0.067 ns on its own reading, by sizing, and its
-detailed route of 911 nets was still running when this was written (22,713
-violations after its first iteration), so R33 has no sign-off. The figures
+detailed route of 911 nets converged to 0 violations in 6 iterations (from
+22,713). Its antenna pass was still running when this was written, so R33
+has no sign-off. The figures
 in the targets table are therefore still
 release 1.1's.
 
@@ -161,7 +162,7 @@ the row says otherwise.
 | R29 | eb9180e | detailed route | -1.59 ns at global route, on the derotator's Booth encoders | `2026-12-25-release-1.2-r29` |
 | R30 | 7aa25ed | ECO round 2 | -1.126 ns routed, -1.067 ns after round 1, on the equalizer's products | `2026-12-25-release-1.2-r30` |
 | R31 | 413f535 | ECO round 3 | -0.612 ns routed; rounds 2 and 3 left 1,890 and 997 router violations | `2026-12-25-release-1.2-r31` |
-| R33 | 4a66862, flow at 9da2f35 | ECO round 1, detailed route | -0.600 ns routed, -0.067 ns on round 1's reading after its repair; 0 router and antenna violations before the ECO | `2026-12-27-release-1.2-r33` |
+| R33 | 4a66862, flow at 9da2f35 | ECO round 1, antenna pass | -0.600 ns routed, -0.067 ns on round 1's reading after its repair; 0 router and antenna violations before the ECO, 0 router violations after round 1's first route | `2026-12-27-release-1.2-r33` |
 
 R31 carries two changes for R30's worst paths. The equalizer adds its
 partial products in carry-save form and registers the sum and carry, so the
@@ -195,10 +196,12 @@ What stands between R33 and sign-off:
   slicer's decision and the result stream's `res_tready` path, the worst
   after the tree (-0.59 and -0.60 ns on the placement estimate), were
   repaired there.
-- Whether the ECO's route converges, and whether the rerouting of violating
-  nets is needed, is not known yet: the first round's route had 22,713
-  violations after its first iteration (R31's first round: 21,842, 0 after
-  9 iterations).
+- Whether the ECO's later rounds converge is not known yet. The first
+  round's route reached 0 violations in 6 iterations without rerouting any
+  violating net (R31's first round: 9 iterations), and its antenna pass
+  (33 nets over the ratio) was running when this was written. On the
+  routed database before the ECO, sign-off's placement, antenna, grid and
+  LVS groups pass (3 of 3, 1 of 1, 7 of 7 and 11 of 11 items).
 - The SRAM clock pins' routed slew and lead have not been read yet on R33
   (`make sram-clock-lead` runs with sign-off's own checks).
 
@@ -524,7 +527,8 @@ Open:
 - Release 1.2 is not signed off. No layout of it has passed: R26 failed
   sign-off, R27 to R31 were stopped before it, and R33 (4a66862, all
   eighteen repairs) was in the ECO's first round, repaired to -0.067 ns
-  on its own reading, when these figures were written (see "Release 1.2
+  on its own reading and routed again with no violation, when these figures
+  were written (see "Release 1.2
   layout"). The gap store's
   step search is still the loop with the least margin: R33's repairs at
   global route stopped on the estimator's `stage9_correction_q` and
