@@ -699,25 +699,34 @@ serves, equalized by that parity's coefficients. The two parities'
 coefficients hold phase references of their own, because a continuous pilot
 keeps its phase (under an echo, ``COEF_INIT`` already starts the two parities'
 continuous pilots at different mean phases). A phase measured on one parity
-therefore does not derotate the other parity. The tracker keeps the last phase
-measured on each parity, and from each measured phase ``phi`` it forms one
-phase for the next symbol of each parity (16-bit binary angles, wrapping)::
+therefore does not derotate the other parity directly. The tracker moves it by
+an estimate ``D`` of the difference between the two parities' references
+(parity 1 less parity 0). From each measured phase ``phi`` it forms one phase
+for the next symbol of each parity (16-bit binary angles, wrapping)::
 
    same parity as phi:   phi
-   other parity:         P_other + ((phi - P_same) >>> 1)
+   other parity:         phi + floor(D)    if phi was measured on parity 0
+                         phi - floor(D)    if phi was measured on parity 1
 
-Here ``P_other`` is the last phase measured on the other parity and
-``P_same`` the phase measured on the parity of ``phi`` before it. Where the
-parities alternate, ``(phi - P_same) >>> 1`` is one symbol's drift, so the
-other parity's phase is its own reference taken forward to the measured
-symbol, and the derotation lags by one symbol's drift as with two lanes. Until
-both parities have a phase, the other parity also takes ``phi``. A phase
-measured in the other mode (``CONTROL.UPSTREAM`` as taken at the measured
-symbol's first beat) first clears the phases kept. With two lanes both phases
-are ``phi``. A second 16-step CORDIC pass gives the cosine and sine of the
-other parity's phase. With one lane a step of the carrier phase between two
-symbols reaches the next symbol by half and the one after by one and a half,
-and is followed exactly from the third.
+So a change of the common phase at one symbol is in the whole phase applied to
+the next, as with two lanes. Each measured phase for which the other parity
+already has a phase gives a sample of the difference, ``P1 - P0``, the last
+phases measured on parity 1 and parity 0 (the new phase among them). A sample
+also holds one symbol's change of the common phase. ``D`` follows the samples
+with a gain of 1/16 on an error clamped to +/-64, so a step of the common phase
+moves it by 4 at most and the noise of single measurements averages out. ``D``
+has four fraction bits (20 bits, wrapping)::
+
+   e = clamp(16 * (P1 - P0) - D, -1024, 1023)
+   D = D + (e >>> 4)                     before the phase is formed
+   floor(D) = D >>> 4
+
+Reset, ``COEF_INIT`` and a phase measured in the other mode
+(``CONTROL.UPSTREAM`` as taken at the measured symbol's first beat) set ``D``
+to 0 and clear the phases kept, because ``COEF_INIT``
+starts both parities in one reference. With two lanes both phases are ``phi``.
+A second 16-step CORDIC pass gives the cosine and sine of the other parity's
+phase.
 
 Both phases are ready within 60 cycles of the window's last beat. A symbol is
 derotated by the phase of its own parity (with two lanes, parity 0). It takes

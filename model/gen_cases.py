@@ -34,6 +34,9 @@ INIT_CYCLES = 1100
 PARITY_MER_TOLERANCE_DB = 0.3
 CHANNEL_MER_TOLERANCE_DB = 1.8
 
+# Phase applied after a step of the common phase against the step, in binary angle (0.35 degree)
+STEP_TOLERANCE = 64
+
 DATA = 0
 CONTINUOUS = 1
 HOST_PILOT = 2
@@ -225,6 +228,11 @@ class CaseWriter:
         for name, lines in files.items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
+
+
+def wrap_angle(value):
+    value &= 0xFFFF
+    return value - (value >> 15 << 16)
 
 
 def mer_readings(records):
@@ -1335,10 +1343,12 @@ def case_guard_bands():
     return case
 
 
-def parity_phase_stream(case, seed, sp_offset, plc_start, pilot_start, pilot_step, mer_db):
+def parity_phase_stream(case, seed, sp_offset, plc_start, pilot_start, pilot_step, mer_db, phase_walk=0.0,
+                        measured=(4, 8)):
     """Lock on a 64-QAM channel with an echo and no carrier offset, and run the first sweep.
 
-    The measurement runs from the sweep's last four symbols to eight after it.
+    The measurement runs from the sweep's last measured[0] symbols to measured[1] after it, and
+    the common phase takes a Gaussian step of phase_walk rad rms in every symbol.
     """
     bands = [(0, 40), (1500, 1700), (plc_start, plc_start + 8), (3000, 3040), (4056, 4096)]
     entries = new_map(4096, 6)
@@ -1346,7 +1356,8 @@ def parity_phase_stream(case, seed, sp_offset, plc_start, pilot_start, pilot_ste
         mark(entries, range(low, high), EXCLUDED)
     mark(entries, spread(pilot_start, 4050, pilot_step, avoid=[(low - 4, high + 4) for low, high in bands]),
          CONTINUOUS)
-    channel = Channel(seed=seed, gain=0.3, phase=0.4, echo=True, mer_db=mer_db, phase_step=0.0, phase_jitter=0.0)
+    channel = Channel(seed=seed, gain=0.3, phase=0.4, echo=True, mer_db=mer_db, phase_step=0.0,
+                      phase_jitter=phase_walk)
     transmitted = outside_class_3(channel, entries, sp_offset, plc_start)
     flat = 0.7 / channel.gain * complex(math.cos(channel.phase), -math.sin(channel.phase))
 
@@ -1366,19 +1377,23 @@ def parity_phase_stream(case, seed, sp_offset, plc_start, pilot_start, pilot_ste
     case.stream(beats)
     case.wait(DRAIN_CYCLES)
 
-    case.comment("the preamble and the first sweep, measured from its last four symbols to eight after it")
+    before, after = measured
+    case.comment(f"the preamble and the first sweep, measured from its last {before} symbols to {after} after it")
     beats = []
     for j in range(8):
         beats += symbol_beats(*transmitted(j - 8, j), 95)
-    for c in range(SWEEP_SYMBOLS - 4):
+    for c in range(SWEEP_SYMBOLS - before):
         beats += symbol_beats(*transmitted(c), 95)
     case.stream(beats)
     case.command(MEASURE_START)
-    beats = []
-    for c in range(SWEEP_SYMBOLS - 4, SWEEP_SYMBOLS + 8):
-        beats += symbol_beats(*transmitted(c), 95)
-    case.stream(beats)
-    case.wait(DRAIN_CYCLES)
+
+    # Stream in parts of 64 symbols, so that the result stream drains between them
+    for start in range(SWEEP_SYMBOLS - before, SWEEP_SYMBOLS + after, 64):
+        beats = []
+        for c in range(start, min(start + 64, SWEEP_SYMBOLS + after)):
+            beats += symbol_beats(*transmitted(c), 95)
+        case.stream(beats)
+        case.wait(DRAIN_CYCLES)
 
 
 def case_parity_phase():
@@ -1398,6 +1413,44 @@ def case_parity_phase():
         raise RuntimeError(f"{case.name}: one lane reads {after[1]:.2f} dB after the sweep, two lanes "
                            f"{after[2]:.2f} dB and the channel {mer_db:.1f} dB")
     print(f"  {case.name}: after the sweep one lane reads {after[1]:.2f} dB, two lanes {after[2]:.2f} dB", flush=True)
+    case.records()
+    case.read(REG_PHASE)
+    return case
+
+
+def case_phase_step():
+    case = CaseWriter("phase_step")
+    steps = {10: 3663, 20: 5965}
+    entries = new_map(4096, 6)
+    mark(entries, sorted(random.Random(52).sample(range(4096), 82)), CONTINUOUS)
+    channel = Channel(seed=52, gain=0.3, phase=0.0, mer_db=35.0, phase_step=0.0, phase_jitter=0.0)
+
+    case.comment("64-QAM, continuous pilots on 2% of the subcarriers, no PLC, coefficients from 1 / H")
+    case.write(REG_CONTROL, smooth(3))
+    case.load_map(entries)
+    case.coef_init(round(4096 / channel.gain) & 0xFFFF)
+    warm_up(case, channel, entries, idle=120)
+
+    case.comment("30 symbols, the common phase stepped to 3663 at symbol 10 and to 5965 at symbol 20")
+    case.command(MEASURE_START)
+    beats = []
+    phase = 0
+    for m in range(30):
+        phase = steps.get(m, phase)
+        channel.phase = phase * math.pi / 32768
+        beats += symbol_beats(*channel.symbol(entries), 120)
+    case.stream(beats)
+    case.wait(DRAIN_CYCLES)
+
+    # Hold the two symbols after each step to the whole step at both lane counts
+    for lanes, model in case.models.items():
+        applied = [wrap_angle(data >> 16) for _, data in model.records if data >> 60 == 2]
+        print(f"  {case.name}, {lanes} lanes: phases applied {' '.join(str(value) for value in applied)}", flush=True)
+        for m, value in steps.items():
+            for after in (m + 1, m + 2):
+                if abs(applied[after] - value) > STEP_TOLERANCE:
+                    raise RuntimeError(f"{case.name}: {lanes} lanes apply {applied[after]} to symbol {after}, "
+                                       f"the common phase is {value}")
     case.records()
     case.read(REG_PHASE)
     return case
@@ -1660,6 +1713,7 @@ CASES = {
     "cut_low": case_cut_low,
     "empty_sum": case_empty_sum,
     "parity_phase": case_parity_phase,
+    "phase_step": case_phase_step,
 }
 
 

@@ -56,6 +56,14 @@ PHASE_GAP_CYCLES = 65
 PLC_LOCK_CYCLES = 21
 SWEEP_LEAD_IN = 16
 SWEEP_SYMBOLS = 128 + SWEEP_LEAD_IN
+
+# Parities' reference difference with one lane: gain 2^-4 on an error clamped to +/-64, four
+# fraction bits
+REFERENCE_SHIFT = 4
+REFERENCE_FRACTION = 4
+REFERENCE_BITS = 16 + REFERENCE_FRACTION
+REFERENCE_LIMIT = 64
+
 POINT_MARGIN = 32
 
 # Slicer constants per profile: levels I, levels Q, corner, D_b, G_b
@@ -331,8 +339,8 @@ class MerModel:
         self.cut = False
 
         # Phases for the next symbol of each parity, as measured and as in force
-        self.parity_phases = [None, None]
         self.history_upstream = 0
+        self._clear_reference()
         self.next_rotations = [(0, (16384, 0))] * 2
         self.rotations_in_force = [(0, (16384, 0))] * 2
 
@@ -428,6 +436,7 @@ class MerModel:
         self.interpolation_landing = {}
         self.overridden_landing = {}
         self.guarded_landing = {}
+        self._clear_reference()
         self.coef_init_start = self._stamp()
         self.sweep_pending = True
 
@@ -885,23 +894,37 @@ class MerModel:
         """Form the phases for the next symbol of each parity from the phase just measured.
 
         With one lane a symbol measures its phase against its own parity's coefficients. The
-        other parity's phase is its last measured one, advanced by half the change between this
-        parity's last two phases, which is one symbol's drift where the parities alternate.
+        other parity's phase is the measured one, moved by the difference between the two
+        parities' phase references. Each measurement gives a sample of that difference, the
+        parities' last phases, which also holds one symbol's change of the common phase. The
+        difference follows the samples with a gain of 1/16 and at most 4 a symbol, so that it
+        takes neither a step of the common phase nor one measurement's noise.
         """
         phase = self.last_phase
         other = phase
         if self.lanes == 1:
-            history = self.parity_phases
             if upstream != self.history_upstream:
-                history[0] = history[1] = None
+                self._clear_reference()
                 self.history_upstream = upstream
-            if history[0] is not None and history[1] is not None:
-                other = wrap(history[1 - parity] + (wrap(phase - history[parity], 16) >> 1), 16)
+            history = self.parity_phases
             history[parity] = phase
+            if history[1 - parity] is not None:
+                sample = wrap(history[1] - history[0], 16)
+                error = wrap((sample << REFERENCE_FRACTION) - self.reference_difference, REFERENCE_BITS)
+                error = clamp(error, -REFERENCE_LIMIT << REFERENCE_FRACTION, (REFERENCE_LIMIT << REFERENCE_FRACTION) - 1)
+                self.reference_difference = wrap(self.reference_difference + (error >> REFERENCE_SHIFT),
+                                                 REFERENCE_BITS)
+            difference = self.reference_difference >> REFERENCE_FRACTION
+            other = wrap(phase - difference if parity else phase + difference, 16)
         rotations = [None, None]
         rotations[parity] = (phase, cordic_cos_sin(phase))
         rotations[1 - parity] = (other, cordic_cos_sin(other))
         self.next_rotations = rotations
+
+    def _clear_reference(self):
+        """Start the parities' phase references anew, as after reset or COEF_INIT."""
+        self.parity_phases = [None, None]
+        self.reference_difference = 0
 
     def _record_pilot_update(self, r, value, cycle, before=None, continuous=False):
         """Write a pilot update of entry r, whose beat at cycle read it as before.

@@ -477,6 +477,14 @@ def test_mode_change_starts_from_phase_0(lanes):
     assert min(readings[2:4]) > 27.0
 
 
+def follow_difference(difference, sample):
+    """Return the reference difference after one sample, by the rule of the specification."""
+    sample = (sample & 0xFFFF) - ((sample & 0x8000) << 1)
+    error = ((sample << 4) - difference) & 0xFFFFF
+    error -= (error & 0x80000) << 1
+    return difference + (max(-1024, min(1023, error)) >> 4)
+
+
 @pytest.mark.parametrize("upstream", [0, 1])
 def test_one_lane_parity_without_continuous_pilots(upstream):
     model = MerModel(1)
@@ -505,13 +513,16 @@ def test_one_lane_parity_without_continuous_pilots(upstream):
     assert angle_error(measured[2], phase) < 300
 
     # Check that an empty sum gives phase 0 upstream and keeps the phase in force downstream
-    # Upstream the odd parity's phase 0 counts as its own, so symbol 3 takes it forward by half
-    # the change of the even parity's phase.
+    # Upstream the odd parity's phase 0 counts as a measured phase, so each symbol from symbol 1
+    # on samples the reference difference as 0 less the even parity's phase. The difference
+    # then moves by -4 a symbol, the clamp's limit.
     if upstream:
         assert measured[1] == measured[3] == 0
         assert stale == [1, 0, 0, 0]
-        drift = (((measured[2] - measured[0]) & 0xFFFF) ^ 0x8000) - 0x8000 >> 1
-        assert applied == [0, measured[0], 0, drift & 0xFFFF]
+        first = follow_difference(0, -measured[0])
+        second = follow_difference(first, -measured[2])
+        assert first >> 4 == -4 and second >> 4 == -8
+        assert applied == [0, measured[0], -(first >> 4) & 0xFFFF, (measured[2] + (second >> 4)) & 0xFFFF]
     else:
         assert measured[1] == measured[0] and measured[3] == measured[2]
         assert stale == [1, 0, 1, 0]

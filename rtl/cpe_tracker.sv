@@ -16,6 +16,7 @@ module cpe_tracker #(
   input  logic                 beat_fresh,
   input  logic                 beat_mode_change,
   input  logic                 symbol_parity,
+  input  logic                 coef_init_active,
 
   output logic [15:0]          applied_cos,
   output logic [15:0]          applied_sin,
@@ -257,30 +258,75 @@ module cpe_tracker #(
   end
 
   // Form the other parity's phase
-  // It is that parity's last phase, advanced by half the change between this parity's last two
-  // phases, which is one symbol's drift where the parities alternate. A phase of the other mode
-  // starts the history anew.
+  // It is the measured phase moved by the difference between the parities' phase references.
+  // Each measurement samples that difference as the parities' last phases, where one symbol's
+  // change of the common phase shows too. The difference follows the samples with gain 1/16 and
+  // at most 4 a symbol, so a step of the common phase reaches it by 4 at most. It is updated in
+  // the first rotation cycle and the phase formed in the second, ahead of the second pass. A phase
+  // of the other mode, COEF_INIT or reset starts the history anew.
   logic [15:0] parity_phase [2];
   logic [1:0]  parity_known;
   logic        history_upstream;
-  logic [15:0] drift;
-  logic [15:0] other_phase;
   logic        history_fresh;
+  logic        sample_ready;
+  logic        other_pending;
+  logic        first_rotation;
+  logic [15:0] sample;
+  logic [19:0] reference_error;
+  logic [10:0] error_clamped;
+  logic [19:0] reference_difference;
+  logic [15:0] other_phase;
 
-  assign history_fresh = total_upstream ^ history_upstream;
-  assign drift         = 16'($signed(vector_angle - parity_phase[window_parity]) >>> 1);
-  assign other_phase   = (&parity_known && !history_fresh) ? parity_phase[~window_parity] + drift : vector_angle;
+  assign history_fresh   = total_upstream ^ history_upstream;
+  assign first_rotation  = (LANES == 1) && state == ROTATE && !second_pass;
+  assign sample          = parity_phase[1] - parity_phase[0];
+  assign reference_error = {sample, 4'd0} - reference_difference;
+
+  // Clamp the error to +/-64
+  always_comb begin
+    if (reference_error[19:10] == {10{reference_error[19]}}) begin
+      error_clamped = reference_error[10:0];
+    end else begin
+      error_clamped = reference_error[19] ? 11'h400 : 11'h3FF;
+    end
+  end
+
+  // Subtract on parity 1 as an addition of the inverse plus one
+  assign other_phase = measured_phase + (reference_difference[19:4] ^ {16{window_parity}}) + {15'd0, window_parity};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      parity_phase[0]  <= 16'd0;
-      parity_phase[1]  <= 16'd0;
-      parity_known     <= 2'b00;
-      history_upstream <= 1'b0;
+      parity_phase[0]      <= 16'd0;
+      parity_phase[1]      <= 16'd0;
+      parity_known         <= 2'b00;
+      history_upstream     <= 1'b0;
+      sample_ready         <= 1'b0;
+      other_pending        <= 1'b0;
+      reference_difference <= 20'd0;
+    end else if (coef_init_active) begin
+      parity_known         <= 2'b00;
+      sample_ready         <= 1'b0;
+      other_pending        <= 1'b0;
+      reference_difference <= 20'd0;
     end else if (LANES == 1 && state == TURN && !phase_held) begin
       parity_phase[window_parity] <= vector_angle;
-      parity_known                <= history_fresh ? (2'b01 << window_parity) : (parity_known | (2'b01 << window_parity));
       history_upstream            <= total_upstream;
+      other_pending               <= 1'b1;
+      if (history_fresh) begin
+        parity_known         <= 2'b01 << window_parity;
+        sample_ready         <= 1'b0;
+        reference_difference <= 20'd0;
+      end else begin
+        parity_known <= parity_known | (2'b01 << window_parity);
+        sample_ready <= parity_known[~window_parity];
+      end
+    end else if (first_rotation && step == 4'd0) begin
+      if (sample_ready) begin
+        reference_difference <= reference_difference + 20'($signed(error_clamped[10:4]));
+      end
+      sample_ready <= 1'b0;
+    end else if (first_rotation && step == 4'd1) begin
+      other_pending <= 1'b0;
     end
   end
 
@@ -300,7 +346,10 @@ module cpe_tracker #(
       if (state == TURN) begin
         measured_phase              <= vector_angle;
         next_phase[window_parity]   <= vector_angle;
-        next_phase[~window_parity]  <= (LANES == 1) ? other_phase : vector_angle;
+        next_phase[~window_parity]  <= vector_angle;
+      end
+      if (first_rotation && step == 4'd1 && other_pending) begin
+        next_phase[~window_parity] <= other_phase;
       end
       if (state == FINISH && !second_pass) begin
         next_cos[window_parity] <= x_saturated;

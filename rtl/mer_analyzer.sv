@@ -643,6 +643,7 @@ module mer_analyzer #(
     .beat_fresh       (beat_fresh),
     .beat_mode_change (beat_mode_change),
     .symbol_parity    (symbol_context.parity),
+    .coef_init_active (coef_init_active),
     .applied_cos      (applied_cos),
     .applied_sin      (applied_sin),
     .applied_phase    (applied_phase),
