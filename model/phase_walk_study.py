@@ -2,11 +2,11 @@
 # One lane against two lanes under a random walk of the common phase
 
 import argparse
-import math
 import sys
 import time
 from concurrent.futures import ProcessPoolExecutor
 
+from echo_study import reading
 from gen_cases import PARITY_MER_TOLERANCE_DB, CaseWriter, parity_phase_stream
 
 # Channel of case parity_phase, measured over the symbols after the first sweep
@@ -21,22 +21,13 @@ MEASURED_SYMBOLS = 260
 CONDITIONS = [(45.0, 0.01), (45.0, 0.004), (38.0, 0.01)]
 
 
-def pooled_mer(records):
-    errors = points = 0
-    for _, data in records:
-        if data >> 60 == 1:
-            errors += data & (1 << 40) - 1
-            points += data >> 40 & 0x1FFF
-    return 10 * math.log10(points * (1 << 20) / errors)
-
-
 def run(condition):
     mer_db, phase_walk = condition
     started = time.time()
     case = CaseWriter("phase_walk")
     parity_phase_stream(case, SEED, SP_OFFSET, PLC_START, PILOT_START, PILOT_STEP, mer_db,
                         phase_walk=phase_walk, measured=(0, MEASURED_SYMBOLS))
-    readings = {lanes: pooled_mer(model.records) for lanes, model in case.models.items()}
+    readings = {lanes: reading(model.records) for lanes, model in case.models.items()}
     return condition, readings, time.time() - started
 
 
