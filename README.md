@@ -46,12 +46,14 @@ has no sign-off. The figures
 in the targets table are therefore still
 release 1.1's.
 
-What changes from release 1.1 (each of the eighteen repairs has a bench case
+What changes from release 1.1 (each of the nineteen repairs has a bench case
 or check that fails on the RTL before it, records `2026-12-24-design-repairs`
 for the first eight, `2026-12-24-further-repairs` for the next four,
 `2026-12-25-coefficient-writes` for the next three,
-`2026-12-26-cut-symbol-and-grid-writes` for the next two and
-`2026-12-27-one-lane-phase-reference` for the last):
+`2026-12-26-cut-symbol-and-grid-writes` for the next two,
+`2026-12-27-one-lane-phase-reference` for the eighteenth and
+`2026-12-28-one-lane-phase-step` for the nineteenth, which no layout
+carries yet):
 
 - A measurement's drop counts start from zero (`DROP_COUNT` is cleared one
   edge after the edge at which `SYMBOL_COUNT` restarts), and `ID` reads
@@ -108,16 +110,21 @@ for the first eight, `2026-12-24-further-repairs` for the next four,
   is derotated by phase 0 and marked stale, so a downstream phase never
   turns the first symbol of an OFDMA probe (case `probe_after_downstream`).
 - With one lane, each symbol is derotated in the phase reference of its own
-  parity's coefficients. The tracker keeps each parity's last phase, and the
-  next symbol of the other parity takes that parity's phase taken forward by
-  half the change between the measured parity's last two phases, one
-  symbol's drift. A stale symbol takes its own parity's phase from the
-  phases in force. Each lane carries the applied cosine and sine with the
-  window's first beat, so a symbol cut after one beat and followed at once
-  by the other parity keeps its own. On case `parity_phase` (64-QAM, 45 dB,
-  0.5 us echo at -25 dBc, no carrier offset) one lane reads 43.58 dB over
-  the eight symbols after the first sweep, where two lanes read 43.79 dB,
-  against 43.33 dB before (record `2026-12-27-one-lane-phase-reference`).
+  parity's coefficients, and a change of the common phase measured at one
+  symbol is in the whole phase applied to the next. The next symbol of the
+  other parity takes the measured phase moved by the difference of the two
+  parities' references, which follows the parities' last phases with gain
+  1/16 on an error clamped to +/-64 (binary angle). A stale symbol takes its
+  own parity's phase from the phases in force. Each lane carries the applied
+  cosine and sine with the window's first beat, so a symbol cut after one
+  beat and followed at once by the other parity keeps its own. On case
+  `phase_step` the symbol after a step of 3,663 gets 3,662 with one lane,
+  where the rule of a408577 gave 1,824. Under a random walk of the common
+  phase one lane reads 0.05 to 0.10 dB below two lanes
+  (`model/phase_walk_study.py`), against 0.90 to 1.41 dB with that rule. On
+  case `parity_phase` one lane reads 43.63 dB over the eight symbols after
+  the first sweep, where two lanes read 43.79 dB (records
+  `2026-12-27-one-lane-phase-reference` and `2026-12-28-one-lane-phase-step`).
 - The testbench checks at every reset of one domain that no handshake
   register of the other domain moves at any point of its own clock period,
   and sign-off plants a fault that it must catch.
@@ -372,23 +379,24 @@ Closed:
   budgets, clocks, resets, supply, scan and the outline.
 - The bit-accurate model (`model/`) writes the testbench's cases
   (`tests/cases/`). The self-checking testbench passes all twelve runs at
-  both lane counts on release 1.2's RTL (CI rehearsal at bf8d384); a run
+  both lane counts on release 1.2's RTL (CI rehearsal at cb7b836); a run
   names one case or a list of cases, since sign-off allows twelve runs.
-- The eighteen design repairs of release 1.2 each have a case or check that
+- The nineteen design repairs of release 1.2 each have a case or check that
   fails on the RTL before the repair and passes after it, on IHP at both
   lane counts (records `2026-12-24-design-repairs`,
   `2026-12-24-further-repairs`, `2026-12-25-coefficient-writes`,
-  `2026-12-26-cut-symbol-and-grid-writes` and
-  `2026-12-27-one-lane-phase-reference`). The first seventeen also passed on
+  `2026-12-26-cut-symbol-and-grid-writes`,
+  `2026-12-27-one-lane-phase-reference` and
+  `2026-12-28-one-lane-phase-step`). The first seventeen also passed on
   sky130. After the last, `make bench-sky130` (the sustained workload on
-  the sky130 reference RTL) passes at 9da2f35; the other cases were not run
+  the sky130 reference RTL) passes at e73a8bb; the other cases were not run
   on sky130. The macro pin check
   (`make macro-pins`, in CI) covers every enable, address, data and mask
   pin; it fails on the RTL before the last repair (43 pins at `LANES=1`) and
   on three planted faults (`make macro-pins-fault`), and the restored reset-domain check catches sign-off's planted
   fault that the earlier assertion let through.
 - The two-lane build runs in CI (`make lanes2`, twelve runs; 12 of 12 pass at
-  34c37e8). Sign-off's bench, coverage and mutant draw build the top level at
+  e73a8bb). Sign-off's bench, coverage and mutant draw build the top level at
   its `LANES` default of 1, which switches the two-lane branches off, so no
   sign-off check can show a fault in them. `make lanes2-fault`, also in CI,
   removes the assignment of `group_sum_read_window_index` in the two-lane
@@ -406,7 +414,7 @@ Closed:
   1.1 changes it once more, at f495841: a register stage after the register
   read multiplexer, for the worst path of release 1.0's routed report before
   the ECO (-1.393 ns, record `2026-12-20-third-full-pass`). Release 1.2 changes
-  it again for the drop-count clear and the eighteen repairs, and for four
+  it again for the drop-count clear and the nineteen repairs, and for four
   timing changes found on R28 to R30: the pilot update's index compared a
   cycle early, the derotator's phase held as Booth digits, the equalizer's
   coefficient as the Booth-free operand, and the equalizer's sum registered
@@ -480,12 +488,11 @@ Open:
 - The size, 63,508 logic cells in release 1.1, is about twice the planned
   31,000, because the plan did not count the multipliers that the arithmetic
   needs.
-- The mutant draw of bf8d384 passes (sign-off's lock, design, bench,
+- The mutant draw of cb7b836 passes (sign-off's lock, design, bench,
   coverage and mutants groups of `.ci/run` on a clean clone with an empty
-  `HOME`): 28 of 30 caught overall (2 proved equivalent, 1 set aside) and
-  15 of 20 in control logic, with the same survivors as at cb01e50. Survivors: the slicer's corner constant; bit 5
-  of a constant in the estimator's `closing_marks`; the tags
-  `window_first_stage` and `update_stage` never reset; `candidate[1]`
+  `HOME`): 29 of 30 caught overall (2 proved equivalent, 2 set aside) and
+  15 of 20 in control logic. Survivors: the slicer's corner constant; the
+  tags `window_first_stage` and `update_stage` never reset; `candidate[1]`
   below; a pipeline read left on the macro when it meets a write of its
   entry on the other port (`coef_read_meets_write` stuck at 0), whose data
   the bypass serves anyway; and `guard_gaps[1]` stuck at 0 in the kept
@@ -493,6 +500,10 @@ Open:
   decremented from 2 or more, which the bench reaches only in the upstream
   mode, where no older gap covers a newer pilot, so no stimulus found shows
   it (reasoning and a shadow counter in an instrumented RTL, not a proof).
+  The draw of bf8d384 also left bit 5 of a constant in the estimator's
+  `closing_marks`. Sign-off set that mutant aside in the draw of cb7b836, by
+  its rule for changes to idle or unused RAM pins and without proof, so it
+  stays a survivor with no test.
   Each SRAM wrapper asserts that a read never meets a write of its entry in
   one cycle, and a copy of 7aa25ed with that mutant fails `cut_gap` at one
   lane in `make bench`, but sign-off simulates its mutants without
@@ -533,11 +544,14 @@ Open:
   step search is still the loop with the least margin: R33's repairs at
   global route stopped on the estimator's `stage9_correction_q` and
   `active_slot`.
-- The starting utilization of release 1.2 is 53.9% (0.984 mm2 of cells at
-  4a66862, run R33), inside the floorplan check's band of 52 +/- 2% only
-  since synthesis maps multipliers to Booth form. Not yet run on release
-  1.2: `--release`, the views and the extra DRC rules; the pin table was
-  made on R26's database only, with the pin order of release 1.1 unchanged.
+- The starting utilization of the main branch is 54.0% (0.986 mm2 of cells
+  and 2.377 mm2 of macros over the 6.233 mm2 L, floorplan check 28 of 28 at
+  e73a8bb), at the upper bound of the floorplan check's band of 52 +/- 2%,
+  and inside it only since synthesis maps multipliers to Booth form. R33 and
+  R34, at 4a66862 and 4410cd9, start at 53.9%. About 2,800 um2 of cells are
+  left before the bound. Not yet run on release 1.2: `--release`, the views
+  and the extra DRC rules; the pin table was made on R26's database only,
+  with the pin order of release 1.1 unchanged.
 - The listed miss `starved_grid6` (`make bench-misses`, outside CI): with
   host-loaded pilots on every sixth subcarrier, gaps of three steps leave the
   odd lane's fill path no spare cycle, so at 0 idle cycles the two-lane build
@@ -557,17 +571,16 @@ Open:
     cycles before the gap's write of the first entry lands (host-loaded
     pilots of an upstream symbol right after a cut downstream one, for
     example), that write still lands over the first update. The model
-    refuses such input, and no case on the main branch covers it. Branch
-    `writes` (ac118c8, on 36911d1) repairs it with a mask of overtaken
-    entries in each waiting gap and adds case `cut_upstream`, which fails
-    on the RTL before it at both lane counts. It is not merged and no layout carries it:
-    the masks add 7,130 cells (32%) and 567 flops to a generic synthesis of
-    the one-lane estimator. Scaled by that share, the estimator's 0.335 mm2
-    in R33's synthesis would grow by about 0.11 mm2 and take the starting
-    utilization from 53.9% to about 55.6%, over the floorplan band (an
-    estimate; the branch was not synthesized for IHP). Coefficient 4 of that case
-    reads 0xff4e3cde (one lane) and 0xfff43d24 (two lanes) on the branch's
-    model.
+    refuses such input, and no case on the main branch covers it. A repair
+    with a mask of overtaken entries in each waiting gap (ac118c8, on
+    36911d1, with case `cut_upstream`, which failed on the RTL before it at
+    both lane counts) is not in this repository's history and no layout
+    carries it. Its masks added 7,130 cells (32%) and 567 flops to a generic
+    synthesis of the one-lane estimator, about 1.7 points of starting
+    utilization by scaling (an estimate). The block has no room for it: the
+    starting utilization is 54.0% against the band's bound of 54%, and the
+    die is at the 7,881,000 um2 of its area goal, so a repair of this size
+    needs area recovered elsewhere first.
   - The model times each gap of a cut symbol as if it waited behind no
     other gap. In the upstream mode a short gap that closes while a longer
     one of the same lane is being written goes first and delays the rest of
@@ -600,10 +613,10 @@ Open:
   - The reset-domain check passes a change in the very time step of an own
     clock edge; the testbench's `apb`, `core_reset` and `apb_reset` runs see
     only stale symbols.
-  - The bench runs take 116 s together on sign-off's bench check (CI
-    rehearsal at bf8d384, beside other runs; 72 s at cb01e50 before
-    `parity_phase`), over the 40 s that sign-off advises for its gate and
-    mutant runs. Sign-off notes it and passes.
+  - The bench runs take 149 s together on sign-off's bench check (CI
+    rehearsal at cb7b836, beside the routing of run R34), over the 40 s
+    that sign-off advises for its gate and mutant runs. Sign-off notes it
+    and passes.
   - At two lanes, the withholding of a host-loaded pilot where lane 0's
     anchor of the same beat is vacant is exercised by no case (reasoning over
     the RTL only).
