@@ -843,6 +843,23 @@ module channel_estimator #(
   logic [2:0] active_slot;
   logic       crowded;
 
+  // The earlier window's path, built with two lanes (see below)
+  logic        earlier_valid;
+  logic [2:0]  earlier_slot;
+  logic        earlier_issue;
+  logic        earlier_done;
+  logic [2:0]  earlier_age;
+  logic [6:0]  earlier_count;
+  logic [5:0]  earlier_bit;
+  logic        earlier_write;
+  logic [1:0]  earlier_bank;
+  logic        earlier_to_write;
+  logic        earlier_to_fill;
+  logic [11:0] earlier_write_index;
+  logic [31:0] earlier_write_data;
+  logic        active_next_valid;
+  logic [2:0]  active_next_slot;
+
   assign crowded = (slot_count >= 4'd4);
 
   // Find the first of the other gaps
@@ -864,7 +881,8 @@ module channel_estimator #(
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      candidate[slot]   = slot_valid[slot] & ~(active_valid & (active_slot == 3'(slot)));
+      candidate[slot]   = slot_valid[slot] & ~(active_valid & (active_slot == 3'(slot))) &
+                          ~(earlier_valid & (earlier_slot == 3'(slot)));
       slot_behind[slot] = ~crowded & ~slot_earlier[slot];
     end
 
@@ -995,7 +1013,7 @@ module channel_estimator #(
     end
   end
 
-  assign bank_taken     = write_valid & (write_bank == slope_index[1:0]);
+  assign bank_taken     = (write_valid & (write_bank == slope_index[1:0])) | (earlier_write & (earlier_bank == slope_index[1:0]));
   assign bank_claimed   = host_claim[slope_index[0]] & (host_claim_bank == slope_index[1]);
   assign advance        = ~(slope_valid & (bank_taken | bank_claimed));
   assign issue          = advance & active_valid;
@@ -1030,16 +1048,23 @@ module channel_estimator #(
 
   assign new_behind = ~crowded & (new_symbol == window_symbol);
 
+  always_comb begin
+    if (arrival && (!keep_valid || ({new_behind, store_count} < {keep_behind, keep_count}))) begin
+      active_next_valid = 1'b1;
+      active_next_slot  = free_slot;
+    end else begin
+      active_next_valid = keep_valid;
+      active_next_slot  = keep_slot;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_valid <= 1'b0;
       active_slot  <= '0;
-    end else if (arrival && (!keep_valid || ({new_behind, store_count} < {keep_behind, keep_count}))) begin
-      active_valid <= 1'b1;
-      active_slot  <= free_slot;
     end else begin
-      active_valid <= keep_valid;
-      active_slot  <= keep_slot;
+      active_valid <= active_next_valid;
+      active_slot  <= active_next_slot;
     end
   end
 
@@ -1073,12 +1098,20 @@ module channel_estimator #(
       if (active_done) begin
         slot_valid[active_slot] <= 1'b0;
       end
+      if (earlier_issue) begin
+        slot_remaining[earlier_slot] <= earlier_count - 7'd1;
+        slot_last[earlier_slot]      <= earlier_bit;
+        slot_started[earlier_slot]   <= 1'b1;
+      end
+      if (earlier_done) begin
+        slot_valid[earlier_slot] <= 1'b0;
+      end
 
-      // Age the younger gaps when one finishes
-      slot_count <= slot_count + 4'(arrival) - 4'(active_done);
+      // Age the younger gaps when one finishes, or two on both paths
+      slot_count <= slot_count + 4'(arrival) - 4'(active_done) - 4'(earlier_done);
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (active_done && slot_valid[slot] && (slot_age[slot] > active_age)) begin
-          slot_age[slot] <= slot_age[slot] - 3'd1;
+        if (slot_valid[slot] && ((active_done && (slot_age[slot] > active_age)) || (earlier_done && (slot_age[slot] > earlier_age)))) begin
+          slot_age[slot] <= slot_age[slot] - 3'(active_done && (slot_age[slot] > active_age)) - 3'(earlier_done && (slot_age[slot] > earlier_age));
         end
       end
 
@@ -1102,7 +1135,7 @@ module channel_estimator #(
         slot_sweep_index[free_slot] <= new_sweep_index;
         slot_sweep_phase[free_slot] <= new_sweep_phase;
         slot_mask[free_slot]        <= store_mask;
-        slot_age[free_slot]         <= 3'(slot_count - 4'(active_done));
+        slot_age[free_slot]         <= 3'(slot_count - 4'(active_done) - 4'(earlier_done));
         slot_earlier[free_slot]     <= (new_symbol != window_symbol) | window_start;
       end
     end
@@ -1259,9 +1292,11 @@ module channel_estimator #(
   logic        guard_weight;
   logic        guard_slope;
   logic        guard_hit;
+  logic [1:0]  guard_finished;
 
-  assign guard_new = newton_request & ~stage10_continuous;
-  assign guard_hit = guard_slope & (slope_index == guard_index);
+  assign guard_new      = newton_request & ~stage10_continuous;
+  assign guard_hit      = guard_slope & (slope_index == guard_index);
+  assign guard_finished = 2'(active_done & (4'(active_age) < guard_gaps)) + 2'(earlier_done & (4'(earlier_age) < guard_gaps));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1273,9 +1308,9 @@ module channel_estimator #(
     end else begin
       if (guard_new) begin
         guard_index <= stage10_index;
-        guard_gaps  <= slot_count + 4'(arrival) - 4'(active_done) + 4'(gap_new & (leading_valid | trailing_valid));
-      end else if (active_done && (4'(active_age) < guard_gaps)) begin
-        guard_gaps <= guard_gaps - 4'd1;
+        guard_gaps  <= slot_count + 4'(arrival) - 4'(active_done) - 4'(earlier_done) + 4'(gap_new & (leading_valid | trailing_valid));
+      end else if (guard_finished != 2'd0) begin
+        guard_gaps <= guard_gaps - 4'(guard_finished);
       end
 
       // Mark the writes issued from the older gaps
@@ -1291,6 +1326,256 @@ module channel_estimator #(
     end
   end
 
+  // Write the earlier window's gaps on a path of their own
+  // With two lanes a lane can take its fill path in every cycle with gaps of the next symbol
+  // (three steps every third beat with host pilots 6 apart), while the gaps that its earlier
+  // window left wait behind them. A second stepper and interpolator serves the earlier
+  // window's gaps, the oldest first, apart from the one on the fill path. Its write goes out
+  // on the pilot update's path when that path has no write, and otherwise on the fill path
+  // when the pilot update's bank is the other one. It takes its bank ahead of the fill path
+  // and waits only for a pilot update's write or a gap's write on that path in its bank, or
+  // for a host claim of its bank. With one lane the next symbol serves the other parity, so
+  // the path is left out of the build.
+  if (LANES == 2) begin : gen_earlier_path
+    // Choose the earlier window's gap, away from the fill path's current and next gap
+    logic       eligible [SLOTS];
+    logic       pick_valid;
+    logic [2:0] pick_slot;
+    logic [2:0] pick_age;
+    logic       advance_path;
+
+    always_comb begin
+      pick_valid = 1'b0;
+      pick_slot  = '0;
+      pick_age   = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        eligible[slot] = slot_valid[slot] & slot_earlier[slot] &
+                         ~(active_valid & (active_slot == 3'(slot))) &
+                         ~(active_next_valid & (active_next_slot == 3'(slot))) &
+                         ~(earlier_valid & (earlier_slot == 3'(slot)));
+        if (eligible[slot] && (!pick_valid || (slot_age[slot] < pick_age))) begin
+          pick_valid = 1'b1;
+          pick_slot  = 3'(slot);
+          pick_age   = slot_age[slot];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        earlier_valid <= 1'b0;
+        earlier_slot  <= '0;
+      end else if (earlier_valid && !earlier_done) begin
+        earlier_valid <= 1'b1;
+      end else begin
+        earlier_valid <= pick_valid;
+        earlier_slot  <= pick_slot;
+      end
+    end
+
+    // Find the lowest open bit above the last step, as the fill path does
+    logic [63:0] open_bits;
+    logic [63:0] path_mask;
+    logic [5:0]  path_last;
+    logic        path_started;
+
+    assign path_mask    = slot_mask[earlier_slot];
+    assign path_last    = slot_last[earlier_slot];
+    assign path_started = slot_started[earlier_slot];
+
+    always_comb begin
+      for (int n = 0; n < 64; n++) begin
+        open_bits[n] = ~path_mask[n] & (~path_started | (6'(n) > path_last));
+      end
+      earlier_bit = '0;
+      for (int n = 63; n >= 0; n--) begin
+        if (open_bits[n]) earlier_bit = 6'(n);
+      end
+    end
+
+    assign earlier_count = slot_remaining[earlier_slot];
+    assign earlier_age   = slot_age[earlier_slot];
+    assign earlier_issue = advance_path & earlier_valid;
+    assign earlier_done  = earlier_issue & (earlier_count == 7'd1);
+
+    // Read out the step
+    logic        step_valid_e;
+    logic [11:0] step_start_e;
+    logic [5:0]  step_bit_e;
+    logic        step_first_two_e;
+    logic [6:0]  step_span_e;
+    logic [31:0] step_w_start_e;
+    logic [31:0] step_w_end_e;
+    logic        step_upstream_e;
+    logic [7:0]  step_sweep_index_e;
+    logic [6:0]  step_sweep_phase_e;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_valid_e       <= 1'b0;
+        step_start_e       <= '0;
+        step_bit_e         <= '0;
+        step_first_two_e   <= 1'b0;
+        step_span_e        <= '0;
+        step_w_start_e     <= '0;
+        step_w_end_e       <= '0;
+        step_upstream_e    <= 1'b0;
+        step_sweep_index_e <= '0;
+        step_sweep_phase_e <= '0;
+      end else if (advance_path) begin
+        step_valid_e       <= earlier_valid;
+        step_start_e       <= slot_start[earlier_slot];
+        step_bit_e         <= earlier_bit;
+        step_first_two_e   <= slot_first_two[earlier_slot];
+        step_span_e        <= slot_span[earlier_slot];
+        step_w_start_e     <= slot_w_start[earlier_slot];
+        step_w_end_e       <= slot_w_end[earlier_slot];
+        step_upstream_e    <= slot_upstream[earlier_slot];
+        step_sweep_index_e <= slot_sweep_index[earlier_slot];
+        step_sweep_phase_e <= slot_sweep_phase[earlier_slot];
+      end
+    end
+
+    // Apply the sweep rule and form the weight
+    logic [6:0]         step_offset_e;
+    logic [11:0]        step_index_e;
+    logic [6:0]         step_sweep_offset_e;
+    logic               step_write_e;
+    logic signed [16:0] step_weight_e;
+
+    assign step_offset_e       = {step_bit_e, 1'b1} + 7'(step_first_two_e);
+    assign step_index_e        = step_start_e + 12'(step_offset_e);
+    assign step_sweep_offset_e = 7'(step_index_e) - step_sweep_phase_e;
+    assign step_write_e        = step_upstream_e | ({step_sweep_offset_e < 7'd16, step_sweep_offset_e} > step_sweep_index_e);
+    assign step_weight_e       = 17'(signed'({1'b0, reciprocal_table[step_span_e]}) * signed'({1'b0, step_offset_e}));
+
+    logic               weight_valid_e;
+    logic [11:0]        weight_index_e;
+    logic signed [16:0] weight_e;
+    logic signed [16:0] weight_delta_i_e;
+    logic signed [16:0] weight_delta_q_e;
+    logic [31:0]        weight_w_start_e;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        weight_valid_e   <= 1'b0;
+        weight_index_e   <= '0;
+        weight_e         <= '0;
+        weight_delta_i_e <= '0;
+        weight_delta_q_e <= '0;
+        weight_w_start_e <= '0;
+      end else if (advance_path) begin
+        weight_valid_e   <= step_valid_e & step_write_e;
+        weight_index_e   <= step_index_e;
+        weight_e         <= step_weight_e;
+        weight_delta_i_e <= 17'(signed'(step_w_end_e[15:0])) - 17'(signed'(step_w_start_e[15:0]));
+        weight_delta_q_e <= 17'(signed'(step_w_end_e[31:16])) - 17'(signed'(step_w_start_e[31:16]));
+        weight_w_start_e <= step_w_start_e;
+      end
+    end
+
+    // Multiply the coefficient difference by the weight
+    logic               slope_valid_e;
+    logic [11:0]        slope_index_e;
+    logic signed [33:0] slope_i_e;
+    logic signed [33:0] slope_q_e;
+    logic [31:0]        slope_w_start_e;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slope_valid_e   <= 1'b0;
+        slope_index_e   <= '0;
+        slope_i_e       <= '0;
+        slope_q_e       <= '0;
+        slope_w_start_e <= '0;
+      end else if (advance_path) begin
+        slope_valid_e   <= weight_valid_e;
+        slope_index_e   <= weight_index_e;
+        slope_i_e       <= weight_delta_i_e * weight_e;
+        slope_q_e       <= weight_delta_q_e * weight_e;
+        slope_w_start_e <= weight_w_start_e;
+      end
+    end
+
+    // Round, add the start coefficient and saturate
+    logic signed [33:0] level_i_e;
+    logic signed [33:0] level_q_e;
+    logic signed [15:0] interp_i_e;
+    logic signed [15:0] interp_q_e;
+
+    always_comb begin
+      level_i_e = 34'(signed'(slope_w_start_e[15:0])) + ((slope_i_e + 34'sd32768) >>> 16);
+      level_q_e = 34'(signed'(slope_w_start_e[31:16])) + ((slope_q_e + 34'sd32768) >>> 16);
+      if (level_i_e > 34'sd32767) begin
+        interp_i_e = 16'sh7fff;
+      end else if (level_i_e < -34'sd32768) begin
+        interp_i_e = 16'sh8000;
+      end else begin
+        interp_i_e = 16'(level_i_e);
+      end
+      if (level_q_e > 34'sd32767) begin
+        interp_q_e = 16'sh7fff;
+      end else if (level_q_e < -34'sd32768) begin
+        interp_q_e = 16'sh8000;
+      end else begin
+        interp_q_e = 16'(level_q_e);
+      end
+    end
+
+    // Take the bank unless the pilot update's path writes it or the host claims it
+    logic bank_taken_e;
+    logic bank_claimed_e;
+
+    assign earlier_bank   = slope_index_e[1:0];
+    assign bank_taken_e   = write_valid & (write_bank == earlier_bank);
+    assign bank_claimed_e = host_claim[earlier_bank[0]] & (host_claim_bank == earlier_bank[1]);
+    assign advance_path   = ~(slope_valid_e & (bank_taken_e | bank_claimed_e));
+    assign earlier_write  = slope_valid_e & advance_path;
+
+    // Keep the latest pilot update off this path's writes of older gaps, as on the fill path
+    logic guard_step_e;
+    logic guard_weight_e;
+    logic guard_slope_e;
+    logic guard_hit_e;
+
+    assign guard_hit_e = guard_slope_e & (slope_index_e == guard_index);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        guard_step_e   <= 1'b0;
+        guard_weight_e <= 1'b0;
+        guard_slope_e  <= 1'b0;
+      end else if (advance_path) begin
+        guard_step_e   <= guard_new | (4'(earlier_age) < guard_gaps);
+        guard_weight_e <= guard_new | guard_step_e;
+        guard_slope_e  <= guard_new | guard_weight_e;
+      end else begin
+        guard_step_e   <= guard_new | guard_step_e;
+        guard_weight_e <= guard_new | guard_weight_e;
+        guard_slope_e  <= guard_new | guard_slope_e;
+      end
+    end
+
+    assign earlier_to_write    = earlier_write & ~write_valid & ~guard_hit_e;
+    assign earlier_to_fill     = earlier_write & write_valid & ~guard_hit_e;
+    assign earlier_write_index = slope_index_e;
+    assign earlier_write_data  = {interp_q_e, interp_i_e};
+  end else begin : gen_no_earlier_path
+    assign earlier_valid       = 1'b0;
+    assign earlier_slot        = '0;
+    assign earlier_issue       = 1'b0;
+    assign earlier_done        = 1'b0;
+    assign earlier_age         = '0;
+    assign earlier_count       = '0;
+    assign earlier_bit         = '0;
+    assign earlier_write       = 1'b0;
+    assign earlier_bank        = '0;
+    assign earlier_to_write    = 1'b0;
+    assign earlier_to_fill     = 1'b0;
+    assign earlier_write_index = '0;
+    assign earlier_write_data  = '0;
+  end
+
   // Drive the write ports from registers
   // The table port compares the writes with a host access in the same cycle, and its grant
   // drives the macro pins, so the writes leave the estimator from flops. A pilot update and
@@ -1302,8 +1587,8 @@ module channel_estimator #(
       coef_write_valid <= 1'b0;
       coef_fill_valid  <= 1'b0;
     end else begin
-      coef_write_valid <= write_valid & ~coef_init_active;
-      coef_fill_valid  <= slope_valid & advance & ~coef_init_active & ~guard_hit;
+      coef_write_valid <= (write_valid | earlier_to_write) & ~coef_init_active;
+      coef_fill_valid  <= ((slope_valid & advance & ~guard_hit) | earlier_to_fill) & ~coef_init_active;
     end
   end
 
@@ -1314,6 +1599,9 @@ module channel_estimator #(
     end else if (pass_taken) begin
       coef_write_window_index <= pass_index;
       coef_write_data         <= {pass_w_q, pass_w_i};
+    end else if (earlier_write) begin
+      coef_write_window_index <= earlier_write_index;
+      coef_write_data         <= earlier_write_data;
     end
   end
 
@@ -1321,6 +1609,9 @@ module channel_estimator #(
     if (slope_valid && advance) begin
       coef_fill_window_index <= slope_index;
       coef_fill_data         <= {interp_q, interp_i};
+    end else if (earlier_write && write_valid) begin
+      coef_fill_window_index <= earlier_write_index;
+      coef_fill_data         <= earlier_write_data;
     end
   end
 
