@@ -843,20 +843,21 @@ module channel_estimator #(
   logic [2:0] active_slot;
   logic       crowded;
 
-  // The earlier window's path, built with two lanes (see below)
-  logic        earlier_valid;
-  logic [2:0]  earlier_slot;
-  logic        earlier_issue;
-  logic        earlier_done;
-  logic [2:0]  earlier_age;
-  logic [6:0]  earlier_count;
-  logic [5:0]  earlier_bit;
-  logic        earlier_write;
-  logic [1:0]  earlier_bank;
-  logic        earlier_to_write;
-  logic        earlier_to_fill;
-  logic [11:0] earlier_write_index;
-  logic [31:0] earlier_write_data;
+  // The second fill path, built with two lanes (see below)
+  logic        second_valid;
+  logic [2:0]  second_slot;
+  logic        second_issue;
+  logic        second_done;
+  logic [2:0]  second_age;
+  logic [6:0]  second_count;
+  logic [5:0]  second_bit;
+  logic        second_write;
+  logic [1:0]  second_bank;
+  logic        second_to_write;
+  logic        second_to_fill;
+  logic [11:0] second_write_index;
+  logic [31:0] second_write_data;
+  logic        active_next_preempt;
   logic        active_next_valid;
   logic [2:0]  active_next_slot;
 
@@ -881,8 +882,12 @@ module channel_estimator #(
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      candidate[slot]   = slot_valid[slot] & ~(active_valid & (active_slot == 3'(slot))) &
-                          ~(earlier_valid & (earlier_slot == 3'(slot)));
+      if (LANES == 2) begin
+        candidate[slot] = slot_valid[slot] & ~(active_valid & (active_slot == 3'(slot))) &
+                          ~(second_valid & (second_slot == 3'(slot)));
+      end else begin
+        candidate[slot] = slot_valid[slot] & ~(active_valid & (active_slot == 3'(slot)));
+      end
       slot_behind[slot] = ~crowded & ~slot_earlier[slot];
     end
 
@@ -1013,7 +1018,11 @@ module channel_estimator #(
     end
   end
 
-  assign bank_taken     = (write_valid & (write_bank == slope_index[1:0])) | (earlier_write & (earlier_bank == slope_index[1:0]));
+  if (LANES == 2) begin : gen_bank_taken_two
+    assign bank_taken = (write_valid & (write_bank == slope_index[1:0])) | (second_write & (second_bank == slope_index[1:0]));
+  end else begin : gen_bank_taken_one
+    assign bank_taken = write_valid & (write_bank == slope_index[1:0]);
+  end
   assign bank_claimed   = host_claim[slope_index[0]] & (host_claim_bank == slope_index[1]);
   assign advance        = ~(slope_valid & (bank_taken | bank_claimed));
   assign issue          = advance & active_valid;
@@ -1048,23 +1057,16 @@ module channel_estimator #(
 
   assign new_behind = ~crowded & (new_symbol == window_symbol);
 
-  always_comb begin
-    if (arrival && (!keep_valid || ({new_behind, store_count} < {keep_behind, keep_count}))) begin
-      active_next_valid = 1'b1;
-      active_next_slot  = free_slot;
-    end else begin
-      active_next_valid = keep_valid;
-      active_next_slot  = keep_slot;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_valid <= 1'b0;
       active_slot  <= '0;
+    end else if (arrival && (!keep_valid || ({new_behind, store_count} < {keep_behind, keep_count}))) begin
+      active_valid <= 1'b1;
+      active_slot  <= free_slot;
     end else begin
-      active_valid <= active_next_valid;
-      active_slot  <= active_next_slot;
+      active_valid <= keep_valid;
+      active_slot  <= keep_slot;
     end
   end
 
@@ -1098,20 +1100,29 @@ module channel_estimator #(
       if (active_done) begin
         slot_valid[active_slot] <= 1'b0;
       end
-      if (earlier_issue) begin
-        slot_remaining[earlier_slot] <= earlier_count - 7'd1;
-        slot_last[earlier_slot]      <= earlier_bit;
-        slot_started[earlier_slot]   <= 1'b1;
+      if ((LANES == 2) && second_issue) begin
+        slot_remaining[second_slot] <= second_count - 7'd1;
+        slot_last[second_slot]      <= second_bit;
+        slot_started[second_slot]   <= 1'b1;
       end
-      if (earlier_done) begin
-        slot_valid[earlier_slot] <= 1'b0;
+      if ((LANES == 2) && second_done) begin
+        slot_valid[second_slot] <= 1'b0;
       end
 
-      // Age the younger gaps when one finishes, or two on both paths
-      slot_count <= slot_count + 4'(arrival) - 4'(active_done) - 4'(earlier_done);
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (slot_valid[slot] && ((active_done && (slot_age[slot] > active_age)) || (earlier_done && (slot_age[slot] > earlier_age)))) begin
-          slot_age[slot] <= slot_age[slot] - 3'(active_done && (slot_age[slot] > active_age)) - 3'(earlier_done && (slot_age[slot] > earlier_age));
+      // Age the younger gaps when one finishes, or two with two lanes
+      if (LANES == 2) begin
+        slot_count <= slot_count + 4'(arrival) - 4'(active_done) - 4'(second_done);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (slot_valid[slot] && ((active_done && (slot_age[slot] > active_age)) || (second_done && (slot_age[slot] > second_age)))) begin
+            slot_age[slot] <= slot_age[slot] - 3'(active_done && (slot_age[slot] > active_age)) - 3'(second_done && (slot_age[slot] > second_age));
+          end
+        end
+      end else begin
+        slot_count <= slot_count + 4'(arrival) - 4'(active_done);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (active_done && slot_valid[slot] && (slot_age[slot] > active_age)) begin
+            slot_age[slot] <= slot_age[slot] - 3'd1;
+          end
         end
       end
 
@@ -1135,7 +1146,11 @@ module channel_estimator #(
         slot_sweep_index[free_slot] <= new_sweep_index;
         slot_sweep_phase[free_slot] <= new_sweep_phase;
         slot_mask[free_slot]        <= store_mask;
-        slot_age[free_slot]         <= 3'(slot_count - 4'(active_done) - 4'(earlier_done));
+        if (LANES == 2) begin
+          slot_age[free_slot]       <= 3'(slot_count - 4'(active_done) - 4'(second_done));
+        end else begin
+          slot_age[free_slot]       <= 3'(slot_count - 4'(active_done));
+        end
         slot_earlier[free_slot]     <= (new_symbol != window_symbol) | window_start;
       end
     end
@@ -1296,7 +1311,6 @@ module channel_estimator #(
 
   assign guard_new      = newton_request & ~stage10_continuous;
   assign guard_hit      = guard_slope & (slope_index == guard_index);
-  assign guard_finished = 2'(active_done & (4'(active_age) < guard_gaps)) + 2'(earlier_done & (4'(earlier_age) < guard_gaps));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1306,11 +1320,20 @@ module channel_estimator #(
       guard_weight <= 1'b0;
       guard_slope  <= 1'b0;
     end else begin
-      if (guard_new) begin
-        guard_index <= stage10_index;
-        guard_gaps  <= slot_count + 4'(arrival) - 4'(active_done) - 4'(earlier_done) + 4'(gap_new & (leading_valid | trailing_valid));
-      end else if (guard_finished != 2'd0) begin
-        guard_gaps <= guard_gaps - 4'(guard_finished);
+      if (LANES == 2) begin
+        if (guard_new) begin
+          guard_index <= stage10_index;
+          guard_gaps  <= slot_count + 4'(arrival) - 4'(active_done) - 4'(second_done) + 4'(gap_new & (leading_valid | trailing_valid));
+        end else if (guard_finished != 2'd0) begin
+          guard_gaps <= guard_gaps - 4'(guard_finished);
+        end
+      end else begin
+        if (guard_new) begin
+          guard_index <= stage10_index;
+          guard_gaps  <= slot_count + 4'(arrival) - 4'(active_done) + 4'(gap_new & (leading_valid | trailing_valid));
+        end else if (active_done && (4'(active_age) < guard_gaps)) begin
+          guard_gaps <= guard_gaps - 4'd1;
+        end
       end
 
       // Mark the writes issued from the older gaps
@@ -1326,50 +1349,63 @@ module channel_estimator #(
     end
   end
 
-  // Write the earlier window's gaps on a path of their own
+  // Serve a second gap on a fill path of its own
   // With two lanes a lane can take its fill path in every cycle with gaps of the next symbol
   // (three steps every third beat with host pilots 6 apart), while the gaps that its earlier
-  // window left wait behind them. A second stepper and interpolator serves the earlier
-  // window's gaps, the oldest first, apart from the one on the fill path. Its write goes out
-  // on the pilot update's path when that path has no write, and otherwise on the fill path
-  // when the pilot update's bank is the other one. It takes its bank ahead of the fill path
-  // and waits only for a pilot update's write or a gap's write on that path in its bank, or
-  // for a host claim of its bank. With one lane the next symbol serves the other parity, so
-  // the path is left out of the build.
-  if (LANES == 2) begin : gen_earlier_path
-    // Choose the earlier window's gap, away from the fill path's current and next gap
+  // window left, or a long gap that shorter ones overtake, wait behind them. A second
+  // stepper and interpolator serves the gap that the fill path neither writes nor takes
+  // next, those of an earlier window first and then the oldest, and keeps it until it is
+  // done or, for a gap of the current window, until a gap of an earlier window waits. Its write goes out on the pilot update's path when that path has no write, and
+  // otherwise on the fill path's port, whose bank is then the other one. It takes its bank
+  // ahead of the fill path and waits only for a write of the pilot update's path in its
+  // bank, or for a host claim of its bank. With one lane the path is left out of the build.
+  if (LANES == 2) begin : gen_second_path
+    // Find the fill path's next gap, which this path leaves alone
+    assign active_next_preempt = arrival & (~keep_valid | ({new_behind, store_count} < {keep_behind, keep_count}));
+    assign active_next_valid   = active_next_preempt | keep_valid;
+    assign active_next_slot    = active_next_preempt ? free_slot : keep_slot;
+
+    // Count the gaps that finish on both paths for the guard
+    assign guard_finished = 2'(active_done & (4'(active_age) < guard_gaps)) + 2'(second_done & (4'(second_age) < guard_gaps));
+
+    // Choose the gap, away from the fill path's current and next gap
     logic       eligible [SLOTS];
     logic       pick_valid;
     logic [2:0] pick_slot;
-    logic [2:0] pick_age;
+    logic [3:0] pick_key;
     logic       advance_path;
 
     always_comb begin
       pick_valid = 1'b0;
       pick_slot  = '0;
-      pick_age   = '0;
+      pick_key   = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        eligible[slot] = slot_valid[slot] & slot_earlier[slot] &
+        eligible[slot] = slot_valid[slot] &
                          ~(active_valid & (active_slot == 3'(slot))) &
                          ~(active_next_valid & (active_next_slot == 3'(slot))) &
-                         ~(earlier_valid & (earlier_slot == 3'(slot)));
-        if (eligible[slot] && (!pick_valid || (slot_age[slot] < pick_age))) begin
+                         ~(second_valid & (second_slot == 3'(slot)));
+        if (eligible[slot] && (!pick_valid || ({~slot_earlier[slot], slot_age[slot]} < pick_key))) begin
           pick_valid = 1'b1;
           pick_slot  = 3'(slot);
-          pick_age   = slot_age[slot];
+          pick_key   = {~slot_earlier[slot], slot_age[slot]};
         end
       end
     end
 
+    // Leave a gap of the current window for one of an earlier window, which then goes first
+    logic switch_path;
+
+    assign switch_path = second_valid & ~slot_earlier[second_slot] & pick_valid & slot_earlier[pick_slot];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        earlier_valid <= 1'b0;
-        earlier_slot  <= '0;
-      end else if (earlier_valid && !earlier_done) begin
-        earlier_valid <= 1'b1;
+        second_valid <= 1'b0;
+        second_slot  <= '0;
+      end else if (second_valid && !second_done && !switch_path) begin
+        second_valid <= 1'b1;
       end else begin
-        earlier_valid <= pick_valid;
-        earlier_slot  <= pick_slot;
+        second_valid <= pick_valid;
+        second_slot  <= pick_slot;
       end
     end
 
@@ -1379,24 +1415,24 @@ module channel_estimator #(
     logic [5:0]  path_last;
     logic        path_started;
 
-    assign path_mask    = slot_mask[earlier_slot];
-    assign path_last    = slot_last[earlier_slot];
-    assign path_started = slot_started[earlier_slot];
+    assign path_mask    = slot_mask[second_slot];
+    assign path_last    = slot_last[second_slot];
+    assign path_started = slot_started[second_slot];
 
     always_comb begin
       for (int n = 0; n < 64; n++) begin
         open_bits[n] = ~path_mask[n] & (~path_started | (6'(n) > path_last));
       end
-      earlier_bit = '0;
+      second_bit = '0;
       for (int n = 63; n >= 0; n--) begin
-        if (open_bits[n]) earlier_bit = 6'(n);
+        if (open_bits[n]) second_bit = 6'(n);
       end
     end
 
-    assign earlier_count = slot_remaining[earlier_slot];
-    assign earlier_age   = slot_age[earlier_slot];
-    assign earlier_issue = advance_path & earlier_valid;
-    assign earlier_done  = earlier_issue & (earlier_count == 7'd1);
+    assign second_count = slot_remaining[second_slot];
+    assign second_age   = slot_age[second_slot];
+    assign second_issue = advance_path & second_valid;
+    assign second_done  = second_issue & (second_count == 7'd1);
 
     // Read out the step
     logic        step_valid_e;
@@ -1423,16 +1459,16 @@ module channel_estimator #(
         step_sweep_index_e <= '0;
         step_sweep_phase_e <= '0;
       end else if (advance_path) begin
-        step_valid_e       <= earlier_valid;
-        step_start_e       <= slot_start[earlier_slot];
-        step_bit_e         <= earlier_bit;
-        step_first_two_e   <= slot_first_two[earlier_slot];
-        step_span_e        <= slot_span[earlier_slot];
-        step_w_start_e     <= slot_w_start[earlier_slot];
-        step_w_end_e       <= slot_w_end[earlier_slot];
-        step_upstream_e    <= slot_upstream[earlier_slot];
-        step_sweep_index_e <= slot_sweep_index[earlier_slot];
-        step_sweep_phase_e <= slot_sweep_phase[earlier_slot];
+        step_valid_e       <= second_valid;
+        step_start_e       <= slot_start[second_slot];
+        step_bit_e         <= second_bit;
+        step_first_two_e   <= slot_first_two[second_slot];
+        step_span_e        <= slot_span[second_slot];
+        step_w_start_e     <= slot_w_start[second_slot];
+        step_w_end_e       <= slot_w_end[second_slot];
+        step_upstream_e    <= slot_upstream[second_slot];
+        step_sweep_index_e <= slot_sweep_index[second_slot];
+        step_sweep_phase_e <= slot_sweep_phase[second_slot];
       end
     end
 
@@ -1526,11 +1562,11 @@ module channel_estimator #(
     logic bank_taken_e;
     logic bank_claimed_e;
 
-    assign earlier_bank   = slope_index_e[1:0];
-    assign bank_taken_e   = write_valid & (write_bank == earlier_bank);
-    assign bank_claimed_e = host_claim[earlier_bank[0]] & (host_claim_bank == earlier_bank[1]);
+    assign second_bank   = slope_index_e[1:0];
+    assign bank_taken_e   = write_valid & (write_bank == second_bank);
+    assign bank_claimed_e = host_claim[second_bank[0]] & (host_claim_bank == second_bank[1]);
     assign advance_path   = ~(slope_valid_e & (bank_taken_e | bank_claimed_e));
-    assign earlier_write  = slope_valid_e & advance_path;
+    assign second_write  = slope_valid_e & advance_path;
 
     // Keep the latest pilot update off this path's writes of older gaps, as on the fill path
     logic guard_step_e;
@@ -1546,7 +1582,7 @@ module channel_estimator #(
         guard_weight_e <= 1'b0;
         guard_slope_e  <= 1'b0;
       end else if (advance_path) begin
-        guard_step_e   <= guard_new | (4'(earlier_age) < guard_gaps);
+        guard_step_e   <= guard_new | (4'(second_age) < guard_gaps);
         guard_weight_e <= guard_new | guard_step_e;
         guard_slope_e  <= guard_new | guard_weight_e;
       end else begin
@@ -1556,24 +1592,28 @@ module channel_estimator #(
       end
     end
 
-    assign earlier_to_write    = earlier_write & ~write_valid & ~guard_hit_e;
-    assign earlier_to_fill     = earlier_write & write_valid & ~guard_hit_e;
-    assign earlier_write_index = slope_index_e;
-    assign earlier_write_data  = {interp_q_e, interp_i_e};
-  end else begin : gen_no_earlier_path
-    assign earlier_valid       = 1'b0;
-    assign earlier_slot        = '0;
-    assign earlier_issue       = 1'b0;
-    assign earlier_done        = 1'b0;
-    assign earlier_age         = '0;
-    assign earlier_count       = '0;
-    assign earlier_bit         = '0;
-    assign earlier_write       = 1'b0;
-    assign earlier_bank        = '0;
-    assign earlier_to_write    = 1'b0;
-    assign earlier_to_fill     = 1'b0;
-    assign earlier_write_index = '0;
-    assign earlier_write_data  = '0;
+    assign second_to_write    = second_write & ~write_valid & ~guard_hit_e;
+    assign second_to_fill     = second_write & write_valid & ~guard_hit_e;
+    assign second_write_index = slope_index_e;
+    assign second_write_data  = {interp_q_e, interp_i_e};
+  end else begin : gen_no_second_path
+    assign active_next_preempt = 1'b0;
+    assign active_next_valid   = 1'b0;
+    assign active_next_slot    = '0;
+    assign guard_finished      = '0;
+    assign second_valid       = 1'b0;
+    assign second_slot        = '0;
+    assign second_issue       = 1'b0;
+    assign second_done        = 1'b0;
+    assign second_age         = '0;
+    assign second_count       = '0;
+    assign second_bit         = '0;
+    assign second_write       = 1'b0;
+    assign second_bank        = '0;
+    assign second_to_write    = 1'b0;
+    assign second_to_fill     = 1'b0;
+    assign second_write_index = '0;
+    assign second_write_data  = '0;
   end
 
   // Drive the write ports from registers
@@ -1587,8 +1627,13 @@ module channel_estimator #(
       coef_write_valid <= 1'b0;
       coef_fill_valid  <= 1'b0;
     end else begin
-      coef_write_valid <= (write_valid | earlier_to_write) & ~coef_init_active;
-      coef_fill_valid  <= ((slope_valid & advance & ~guard_hit) | earlier_to_fill) & ~coef_init_active;
+      if (LANES == 2) begin
+        coef_write_valid <= (write_valid | second_to_write) & ~coef_init_active;
+        coef_fill_valid  <= ((slope_valid & advance & ~guard_hit) | second_to_fill) & ~coef_init_active;
+      end else begin
+        coef_write_valid <= write_valid & ~coef_init_active;
+        coef_fill_valid  <= slope_valid & advance & ~coef_init_active & ~guard_hit;
+      end
     end
   end
 
@@ -1599,9 +1644,9 @@ module channel_estimator #(
     end else if (pass_taken) begin
       coef_write_window_index <= pass_index;
       coef_write_data         <= {pass_w_q, pass_w_i};
-    end else if (earlier_write) begin
-      coef_write_window_index <= earlier_write_index;
-      coef_write_data         <= earlier_write_data;
+    end else if ((LANES == 2) && second_write) begin
+      coef_write_window_index <= second_write_index;
+      coef_write_data         <= second_write_data;
     end
   end
 
@@ -1609,9 +1654,9 @@ module channel_estimator #(
     if (slope_valid && advance) begin
       coef_fill_window_index <= slope_index;
       coef_fill_data         <= {interp_q, interp_i};
-    end else if (earlier_write && write_valid) begin
-      coef_fill_window_index <= earlier_write_index;
-      coef_fill_data         <= earlier_write_data;
+    end else if ((LANES == 2) && second_write && write_valid) begin
+      coef_fill_window_index <= second_write_index;
+      coef_fill_data         <= second_write_data;
     end
   end
 

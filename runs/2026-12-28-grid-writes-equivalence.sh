@@ -8,7 +8,7 @@
 # equiv_make and proven with two cycles of induction. The script exits non-zero unless
 # equiv_status finds every matched signal proven.
 #     runs/2026-12-28-grid-writes-equivalence.sh [--fault] [WORK]
-# --fault plants a difference in the gate (the guard's drop of a fill write is removed),
+# --fault plants a difference in the gate (the guard's drop of a one-lane fill write is removed),
 # and the proof must then fail. Run from the project's root.
 set -u
 cd "$(dirname "$0")/.."
@@ -34,11 +34,11 @@ if ! grep -q '^module estimator_gold ' "$work/gold.sv" || ! grep -q '^module est
 fi
 
 if [ "$fault" -eq 1 ]; then
-    # Plant a difference: fill writes of the guarded entry are no longer dropped
-    planted='coef_fill_valid  <= ((slope_valid \& advance \& ~guard_hit) | earlier_to_fill) \& ~coef_init_active;'
-    replaced='coef_fill_valid  <= ((slope_valid \& advance) | earlier_to_fill) \& ~coef_init_active;'
+    # Plant a difference: the one-lane fill writes of the guarded entry are no longer dropped
+    planted='coef_fill_valid  <= slope_valid \& advance \& ~coef_init_active \& ~guard_hit;'
+    replaced='coef_fill_valid  <= slope_valid \& advance \& ~coef_init_active;'
     sed -i "s/$planted/$replaced/" "$work/gate.sv"
-    if ! grep -q 'coef_fill_valid  <= ((slope_valid & advance) | earlier_to_fill)' "$work/gate.sv"; then
+    if ! grep -q 'coef_fill_valid  <= slope_valid & advance & ~coef_init_active;' "$work/gate.sv"; then
         echo "FAIL  cannot plant the fault"
         exit 1
     fi
