@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/mer_analyzer.toml
 export TMPDIR := /tmp
 
-.PHONY: ci help bench bench-sky130 lanes2 lanes2-fault ci-lanes2 bench-misses reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
+.PHONY: ci help bench bench-sky130 lanes2 lanes2-fault ci-lanes2 reference check-floorplan signoff-ci signoff-early signoff signoff-tool \
         own-checks macro-pins macro-pins-fault four-state four-state-fault scan-shift scan-fault compare-netlists compare-fault check-spares spare-fault \
         sram-clock-lead power-sources views pin-table pin-table-fault pictures clean
 
@@ -15,7 +15,6 @@ help:
 	@echo "make bench          every bench run on the RTL (Verilator)"
 	@echo "make lanes2         LANES=2 build against the model's two-lane results"
 	@echo "make lanes2-fault   the two-lane bench on a copy without the lanes' sum read addresses; it must fail"
-	@echo "make bench-misses   the listed misses, cases that the RTL is known to fail"
 	@echo "make reference      sky130 reference synthesis and its slow-corner timing"
 	@echo "make synth|floorplan|place|cts|route|final|gds|eco   IHP flow stages; eco gives the database that sign-off judges"
 	@echo "make check-floorplan   floorplan and scan targets on the placed design"
@@ -49,10 +48,6 @@ lanes2-fault:
 ci-lanes2:
 	$(MAKE) lanes2
 	$(MAKE) lanes2-fault
-
-# Listed misses: cases that the RTL is known to fail, run outside CI (see the README)
-bench-misses:
-	scripts/run_bench.sh --lanes 2 starved_grid6
 
 # sky130 reference
 reference:

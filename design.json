@@ -65,7 +65,7 @@
       "+test=profiles",
       "+test=plc,late_lock",
       "+test=upstream,upstream_pilots,upstream_gaps,probe_after_downstream,dense_pilots,starved_gap,starved_spacing,starved_grid",
-      "+test=window8k,short_gaps,held_gap,held_cut",
+      "+test=window8k,short_gaps,held_gap,held_cut,starved_grid6,starved_grids",
       "+test=early,cut_first,empty_sum,cut_beats,cut_gap,cut_low,phase_step",
       "+test=band,band_pilots,equal_gaps,cut_between,guard_bands,parity_phase",
       "+test=registers",

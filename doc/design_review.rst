@@ -277,13 +277,13 @@ that the specification now carries, and the test or run that covers it.
        update's path when that path has no update, so this map puts no gap
        of the odd parity into the store, and the top gap goes first at any
        spacing. With two lanes a gap of two steps between anchors 4 apart
-       sends its lower write the same way. Not repaired for the other gaps of
-       a grid that leaves a lane's fill path no spare cycle, such as grids 5,
-       6, 7, 8, 12 and 16 apart: the fill path still writes one coefficient
-       a cycle.
-     - ``starved_gap``, ``starved_spacing``, ``starved_grid``; listed miss
-       ``starved_grid6`` (``make bench-misses``), failing at two lanes at 0
-       idle cycles
+       sends its lower write the same way. For the other gaps of a grid
+       that leaves a lane's fill path no spare cycle, such as grids 5, 6, 7,
+       8, 12 and 16 apart, each lane of two has a second stepper and
+       interpolator for the earlier window's gaps, which takes its bank
+       ahead of the fill path and waits only for the pilot update's path.
+     - ``starved_gap``, ``starved_spacing``, ``starved_grid``,
+       ``starved_grid6``, ``starved_grids``
    * - R26
      - A downstream sweep symbol cut after its anchor at 129: its gap of 64
        steps is written top down and reaches entry 2 about 143 cycles after

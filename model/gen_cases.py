@@ -28,6 +28,9 @@ PLC_RELOCK = 0x8
 IDLE_4K = 92
 IDLE_8K = 184
 DRAIN_CYCLES = 256
+
+# Grids of host pilots that case starved_grids steps through
+STARVED_GRIDS = (5, 7, 8, 12, 16)
 INIT_CYCLES = 1100
 
 # One lane's MER after the first sweep against two lanes' and the channel's, in dB
@@ -969,13 +972,46 @@ def case_starved_grid6():
     # Open a three-step gap on the odd parity every third beat while the last gap has writes left
     # Host pilots on every sixth subcarrier give the odd lane three steps every third beat,
     # which take its fill path in every cycle, and the top gap from 3,966 to 4,094 closes
-    # with the window's last beat. The two-lane build reads that gap stale at 0 idle cycles.
-    # This case is a listed miss.
+    # with the window's last beat. The earlier window's path writes that gap while the fill
+    # path serves the next symbol's gaps, so each next symbol reads it as written, down to
+    # 0 idle cycles.
     return grouped_spacing_case("starved_grid6", 951, list(range(0, 3969, 6)) + [4094],
                                 "on every sixth subcarrier up to 3966 and at 4094",
                                 4, "four unmeasured symbols", 4, (120, 92, 80, 64, 32, 16, 0),
                                 "four, 120, 92, 80, 64, 32, 16 and 0 idle cycles apart, drained between groups",
                                 echo=True, drain=True)
+
+
+def case_starved_grids():
+    # Repeat the 0-idle pair of starved_grid6 on grids 5, 7, 8, 12 and 16 apart
+    # Each grid of host pilots ends at 3,966, so the top gap up to 4,094 spans 128 and closes
+    # with the window's last beat, while the next symbol's gaps of two or more steps keep a
+    # lane's fill path busy in most cycles. Each grid gets a fresh map and COEF_INIT, two
+    # symbols 120 idle cycles apart, then three measured symbols without idle cycles.
+    case = CaseWriter("starved_grids")
+    channel = Channel(seed=953, mer_db=30.0, echo=True)
+    case.comment("upstream, 64-QAM, host-loaded pilots on grids ending at 3966 and at 4094, 30 dB, echo")
+    case.write(REG_CONTROL, UPSTREAM | smooth(2))
+    first = True
+    for spacing in STARVED_GRIDS:
+        entries = new_map(4096, 6)
+        mark(entries, list(range(3966 % spacing, 3967, spacing)) + [4094], HOST_PILOT)
+        case.comment(f"grid of {spacing}: pilots from {3966 % spacing} to 3966 and at 4094")
+        case.load_map(entries)
+        case.coef_init(0x00004000)
+        if first:
+            warm_up(case, channel, entries, idle=120)
+            first = False
+        case.stream(symbols(channel, entries, 2, 120))
+        case.wait(DRAIN_CYCLES)
+        case.comment(f"grid of {spacing}: three measured symbols without idle cycles")
+        case.command(MEASURE_START)
+        case.stream(symbols(channel, entries, 3, 0))
+        case.wait(DRAIN_CYCLES)
+        case.records()
+        case.command(MEASURE_STOP)
+    case.table("coefs")
+    return case
 
 
 def case_cut_between():
@@ -1707,6 +1743,7 @@ CASES = {
     "starved_spacing": case_starved_spacing,
     "starved_grid": case_starved_grid,
     "starved_grid6": case_starved_grid6,
+    "starved_grids": case_starved_grids,
     "cut_between": case_cut_between,
     "guard_bands": case_guard_bands,
     "cut_gap": case_cut_gap,

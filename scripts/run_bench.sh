@@ -41,7 +41,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 
-all_tests=(workload profiles plc,late_lock upstream,upstream_pilots,upstream_gaps,probe_after_downstream,dense_pilots,starved_gap,starved_spacing,starved_grid window8k,short_gaps,held_gap,held_cut early,cut_first,empty_sum,cut_beats,cut_gap,cut_low,phase_step band,band_pilots,equal_gaps,cut_between,guard_bands,parity_phase registers apb backpressure core_reset apb_reset)
+all_tests=(workload profiles plc,late_lock upstream,upstream_pilots,upstream_gaps,probe_after_downstream,dense_pilots,starved_gap,starved_spacing,starved_grid window8k,short_gaps,held_gap,held_cut,starved_grid6,starved_grids early,cut_first,empty_sum,cut_beats,cut_gap,cut_low,phase_step band,band_pilots,equal_gaps,cut_between,guard_bands,parity_phase registers apb backpressure core_reset apb_reset)
 if [ ${#tests[@]} -eq 0 ]; then
     tests=("${all_tests[@]}")
 fi

@@ -92,8 +92,7 @@ carries yet):
   goes out on the pilot update's path when that path is idle. A symbol's last
   gap is then written before the next symbol reads it under the condition
   that the specification states (cases `dense_pilots`, `cut_between`,
-  `starved_gap`, `starved_spacing` and `starved_grid`; the listed miss
-  `starved_grid6` is outside it).
+  `starved_gap`, `starved_spacing`, `starved_grid` and `starved_grid6`).
 - A symbol cut short interpolates between the anchors it delivered. The next
   symbol steps from that interpolation, and its own update stands, where its
   beat of the gap's `n`-th entry comes at least `14 + n` cycles after the
@@ -552,17 +551,6 @@ Open:
   left before the bound. Not yet run on release 1.2: `--release`, the views
   and the extra DRC rules; the pin table was made on R26's database only,
   with the pin order of release 1.1 unchanged.
-- The listed miss `starved_grid6` (`make bench-misses`, outside CI): with
-  host-loaded pilots on every sixth subcarrier, gaps of three steps leave the
-  odd lane's fill path no spare cycle, so at 0 idle cycles the two-lane build
-  reads the earlier symbol's last gap before it is written (records0 beat 50:
-  expected `0_103000000056c2a3`, received `0_103000000056cfe9`). Stimulus of
-  the same form fails the same way with grids 5, 7, 8, 12 and 16 apart and
-  passes with grids 3, 4 and 32 apart. The pilot update's path takes only the
-  cheap cases, one-step gaps and the lower write of a two-step gap 4 apart. A
-  second interpolation datapath for the earlier window's gaps would serve both
-  symbols, and built for `LANES = 2` only it would add no cell to the one-lane
-  block that the flow places.
 - Found while repairing and not repaired (records
   `2026-12-24-design-repairs` and `2026-12-24-further-repairs`):
   - A lane keeps only its latest pilot update against the writes of older
@@ -655,7 +643,6 @@ Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 | `make own-checks` | scan shift, four-state run, macro pin check, IHP/sky130 netlist comparison, SRAM clock lead, floorplan check and spare check on the ECO database |
 | `make macro-pins` | on the RTL at both lane counts: no macro pin behind a register with an asynchronous reset or a top-level input, and no write enable active after the first edge in reset |
 | `make macro-pins-fault` | the macro pin check on copies with a sum address reset asynchronously, a sum write enable gated by the reset and an initialization flag kept through the reset; each must fail |
-| `make bench-misses` | the listed misses, cases that the RTL is known to fail (`starved_grid6` at two lanes), outside CI |
 | `make check-spares` | the spare groups on the ECO database: groups, cells, grid, ties, clock, scan and dont_touch |
 | `make spare-fault` | the spare check on a copy with a group removed and on one with a spare input floating; both must fail |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), read back by `make views-check` |
