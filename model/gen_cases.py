@@ -984,19 +984,19 @@ def case_starved_grid6():
 
 def case_starved_grids():
     # Repeat the 0-idle pair of starved_grid6 on grids 5, 7, 8, 12 and 16 apart
-    # Each grid of host pilots ends at 3,966, so the top gap up to 4,094 spans 128 and closes
+    # Each grid of host pilots ends at 3,968, so the top gap up to 4,094 spans 126 and closes
     # with the window's last beat, while the next symbol's gaps of two or more steps keep a
     # lane's fill path busy in most cycles. Each grid gets a fresh map and COEF_INIT, two
     # symbols 120 idle cycles apart, then three measured symbols without idle cycles.
     case = CaseWriter("starved_grids")
     channel = Channel(seed=953, mer_db=30.0, echo=True)
-    case.comment("upstream, 64-QAM, host-loaded pilots on grids ending at 3966 and at 4094, 30 dB, echo")
+    case.comment("upstream, 64-QAM, host-loaded pilots on grids ending at 3968 and at 4094, 30 dB, echo")
     case.write(REG_CONTROL, UPSTREAM | smooth(2))
     first = True
     for spacing in STARVED_GRIDS:
         entries = new_map(4096, 6)
-        mark(entries, list(range(3966 % spacing, 3967, spacing)) + [4094], HOST_PILOT)
-        case.comment(f"grid of {spacing}: pilots from {3966 % spacing} to 3966 and at 4094")
+        mark(entries, list(range(3968 % spacing, 3969, spacing)) + [4094], HOST_PILOT)
+        case.comment(f"grid of {spacing}: pilots from {3968 % spacing} to 3968 and at 4094")
         case.load_map(entries)
         case.coef_init(0x00004000)
         if first:
