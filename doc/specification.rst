@@ -528,7 +528,23 @@ The gaps are served in this order:
 #. the gap that closed first
 
 The gap being written stays active until it is done or a gap ahead of it in
-this order arrives. The store holds eight gaps. A gap that finds all eight
+this order arrives.
+
+With two lanes each lane has a second stepper and interpolator, the second
+fill path. It takes a gap that the fill path neither writes nor takes next,
+one of an earlier window first and otherwise the oldest, keeps it until it is
+done, or a gap of the current window until one of an earlier window waits,
+and writes it like the fill path: from the bottom up, one subcarrier of
+the lane's parity a cycle, with the formula above, and 5 cycles from the store
+to the table. Its write goes out on the pilot update's path in a cycle in which
+that path has no write, and otherwise on the fill path's port, to the other
+bank. It takes its bank ahead of the fill path and waits only while the pilot
+update's path writes that bank or a host claim holds it (see Budgets), so the
+fill path waits for a write of either path in its bank. A gap that the fill
+path leaves, because a gap ahead of it in the order above arrived, can pass to
+the second fill path. With one lane that path is not built.
+
+The store holds eight gaps. A gap that finds all eight
 places taken is not interpolated and its subcarriers keep their coefficients,
 so host-loaded pilots must not open more than eight gaps at once. Pilots on a
 regular grid with anchors 2 to 128 apart never come near that, whatever
@@ -555,37 +571,46 @@ that follows the anchor writes it.
 
 Coefficients written during symbol ``n`` apply from symbol ``n + 1``, apart
 from the pilot updates and the interpolation of a symbol cut short described
-below. At the window's last beat a lane has at most 128 writes left in its gap
-store, those of its last gap and of the trailing edge gap. The gap store hands
-them out one a cycle, ahead of the next symbol's gaps while fewer than four
-gaps wait, and each reaches the table 5 cycles later. The next symbol's pilot
-update path delays a write only when both go to the same bank, and by at most
-two cycles in a row. A host-loaded pilot inside a gap of the symbol's
-downstream sweep adds one cycle, and each host coefficient write that claims
-the bank adds at most four (see Budgets). The last write of a whole symbol
-therefore lands within about 270 cycles of its last beat, and within about 140
-cycles when no pilot update meets the writes, as long as the next symbol keeps
-fewer than four of its own gaps waiting.
+below. At the window's last beat a lane has at most 128 steps left in its gap
+store, those of its last gap and of the trailing edge gap, and a gap that
+closes with the last beat leaves the store at edge 12 after it, so that its
+first write reaches the table at edge 17. Until the next window starts, at edge
+10 after the next symbol's first beat, the fill path serves them as gaps of
+their own window. From then on they are gaps of an earlier window.
+
+With two lanes each of these writes waits only for a write of the pilot
+update's path in its bank, for a write of the second fill path in its bank,
+which is then one of these writes, or for a host claim of its bank. Within a
+symbol the pilot updates and the gap writes on the pilot update's path take
+one bank in at most two cycles in a row, and in at most three across a symbol
+start. While steps are left, one of the
+two interpolation paths holds one of them, apart from the cycle in which a gap
+passes from the fill path to the second fill path, at most once for each of
+the two gaps. Without host claims, one of these steps therefore leaves the
+store in at least every third cycle, and the last leaves it at most
+12 + 3 x 127 + 3 = 396 cycles after the last beat, 3 for the one symbol start
+and the two passings. The last write of a whole symbol therefore lands at
+most 401 cycles after its last beat, at any symbol spacing, whatever the map
+and the next symbol's gaps and pilot updates. Each host coefficient write that
+claims a bank in that time adds at most four cycles, and one more for each symbol start or read of its entry
+while it waits (see Budgets).
 
 A whole symbol reads entry ``r`` at least ``r / 2`` cycles after its first
-beat, so under that condition the writes left at the last beat reach every
-entry from 540 up before the next symbol reads it, at any symbol spacing.
-Where the top gap closes at the last beat, they are that gap's writes, above
-3,840, and they land in the order in which the next symbol reads them.
+beat, which comes at least one cycle after the last beat of the symbol before,
+and the table port serves a read with a write that lands on the same edge or
+the next one. With two lanes the writes left at the last beat therefore reach
+every entry from 800 up before the next symbol reads it, at any symbol
+spacing. Where the top gap closes at the last beat, they are that gap's
+writes, above 3,840, and each gap is written from the bottom up, in the order
+in which the next symbol reads it. So with host-loaded pilots on a regular grid up to 3,966 and at 4,094,
+whose top gap closes with the last beat, the next symbol reads that gap as
+written at 0 idle cycles, whatever the grid's spacing.
 
-Once four gaps wait, the gap with the fewest writes left goes first, and the
-earlier window's writes take only the cycles of the fill path that the next
-symbol's gaps leave free. In the upstream mode the maps with host-loaded pilots
-on every subcarrier or on every fourth subcarrier of one parity leave the fill
-path at least every other cycle, as above, so their writes left at the last
-beat still reach every entry before the next symbol reads it, at any spacing.
-With pilots on every fourth subcarrier up to 3,968 and at 4,094 the last of
-them lands at edge 135 after the last beat at 0 idle cycles. Where the next
-symbol's gaps take a lane's fill path in every cycle, the earlier window's
-writes wait until the next window ends, and a next symbol that follows with
-few idle cycles reads them before they are written. With two lanes,
-host-loaded pilots on a regular grid 5, 6, 7, 8, 12 or 16 subcarriers apart
-do so at 0 idle cycles.
+With one lane the second fill path is not built and no such bound is
+given. The fill path serves the earlier window's writes ahead of the next
+symbol's gaps while fewer than four gaps wait, and otherwise in the cycles that
+those gaps leave it. A next symbol of the other parity reads none of their
+entries.
 
 A symbol cut short interpolates between the anchors it delivered, and below its
 first anchor in the downstream sweep, as a whole symbol does. The first write
@@ -988,14 +1013,15 @@ covers the loop.
 **Table slots.** With two lanes each macro is read on port A at every other
 edge and written on port B at every other edge, so each port has a free slot
 at every other edge for the host. In one cycle a lane writes at most a pilot
-update (or a gap's write on that path) and an interpolated coefficient, one to
-each bank of a group, so while both paths run a coefficient write of the host
+update (or a gap's write on that path, or one of the second fill path)
+and an interpolated coefficient, one to each bank of a group, so while both paths run a coefficient write of the host
 can find neither bank free. The pilot update's path takes one bank in at most
 two cycles in a row, a gap's write followed by the next beat's update. A
 coefficient write that has waited 16 cycles raises a claim, which is registered, and from
-the next cycle the fill path holds any write to that bank until the host is
-granted. The write is therefore granted after at most 19 cycles of waiting: 17
-until the claim has emptied the fill path's register of that bank, and at most
+the next cycle the fill path, and with two lanes the second fill path,
+holds any write to that bank until the host is granted. The write is therefore granted after at most 19 cycles of waiting: 17
+until the claim has emptied the interpolation writes of that bank from the
+write registers, and at most
 two more for pilot updates. Each symbol start adds at most one, because the
 next symbol's first update can take the same bank again, and so does each read
 of the same entry on port A, at most one a symbol. A stream of symbols cut

@@ -983,6 +983,14 @@ class MerModel:
         at the midpoint may instead go out on that path at MIDPOINT_WRITE_CYCLES. With two
         lanes the lower of two steps between anchors 4 apart may go out the same way, and the
         upper one is then the store's first write.
+
+        With two lanes a waiting gap that the fill path neither writes nor takes next goes to
+        the lane's second fill path, those of an earlier window first. That path has the same
+        stages, steps a gap the same way and waits only for the pilot update's path in its
+        bank, so a gap on it keeps these figures. The fill path waits for its writes as for
+        another gap's, which these figures leave out. Whole symbols need no timing here: with
+        two lanes their writes left at the last beat land at most 401 cycles after it, before
+        the next symbol reads any entry from 800 up (specification, "Interpolation").
         """
         beat = symbol.beat_cycles[closing_k >> 1]
         closing = beat + INTERPOLATION_WRITE_CYCLES + delay
