@@ -1309,8 +1309,8 @@ module channel_estimator #(
   logic        guard_hit;
   logic [1:0]  guard_finished;
 
-  assign guard_new      = newton_request & ~stage10_continuous;
-  assign guard_hit      = guard_slope & (slope_index == guard_index);
+  assign guard_new = newton_request & ~stage10_continuous;
+  assign guard_hit = guard_slope & (slope_index == guard_index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1354,11 +1354,12 @@ module channel_estimator #(
   // (three steps every third beat with host pilots 6 apart), while the gaps that its earlier
   // window left, or a long gap that shorter ones overtake, wait behind them. A second
   // stepper and interpolator serves the gap that the fill path neither writes nor takes
-  // next, those of an earlier window first and then the oldest, and keeps it until it is
-  // done or, for a gap of the current window, until a gap of an earlier window waits. Its write goes out on the pilot update's path when that path has no write, and
-  // otherwise on the fill path's port, whose bank is then the other one. It takes its bank
-  // ahead of the fill path and waits only for a write of the pilot update's path in its
-  // bank, or for a host claim of its bank. With one lane the path is left out of the build.
+  // next, those of an earlier window first and then the oldest. It keeps the gap until it
+  // is done, or a gap of the current window until one of an earlier window waits. Its write
+  // goes out on the pilot update's path when that path has no write, and otherwise on the
+  // fill path's port, whose bank is then the other one. It takes its bank ahead of the fill
+  // path and waits only for a write of the pilot update's path in its bank, or for a host
+  // claim of its bank. With one lane the path is left out of the build.
   if (LANES == 2) begin : gen_second_path
     // Find the fill path's next gap, which this path leaves alone
     assign active_next_preempt = arrival & (~keep_valid | ({new_behind, store_count} < {keep_behind, keep_count}));
