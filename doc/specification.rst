@@ -573,8 +573,8 @@ Coefficients written during symbol ``n`` apply from symbol ``n + 1``, apart
 from the pilot updates and the interpolation of a symbol cut short described
 below. At the window's last beat a lane has at most 128 steps left in its gap
 store, those of its last gap and of the trailing edge gap, and a gap that
-closes with the last beat leaves the store at edge 12 after it, so that its
-first write reaches the table at edge 17. Until the next window starts, at edge
+closes with the last beat joins the store at edge 12 after it, leaves it from
+edge 13 and reaches the table from edge 17. Until the next window starts, at edge
 10 after the next symbol's first beat, the fill path serves them as gaps of
 their own window. From then on they are gaps of an earlier window.
 
@@ -586,12 +586,15 @@ one bank in at most two cycles in a row, and in at most three across a symbol
 start. While steps are left, one of the
 two interpolation paths holds one of them, apart from the cycle in which a gap
 passes from the fill path to the second fill path, at most once for each of
-the two gaps. Without host claims, one of these steps therefore leaves the
-store in at least every third cycle, and the last leaves it at most
-12 + 3 x 127 + 3 = 396 cycles after the last beat, 3 for the one symbol start
-and the two passings. The last write of a whole symbol therefore lands at
-most 401 cycles after its last beat, at any symbol spacing, whatever the map
-and the next symbol's gaps and pilot updates. Each host coefficient write that
+the two gaps. Without host claims, one of these writes therefore reaches the
+table in at least every third cycle from edge 17, and the last of the 128 at
+most 17 + 3 x 127 + 3 = 401 cycles after the last beat, 3 for the one symbol
+start and the two passings. The last write of a whole symbol therefore lands
+at most 401 cycles after its last beat, at any symbol spacing, whatever the
+map and the next symbol's gaps and pilot updates. A simulation assertion in
+the estimator checks this with two lanes in every testbench run on the RTL: no
+gap of a whole window is left in the store at edge 398 after its last beat,
+leaving out the cycles of host claims. Each host coefficient write that
 claims a bank in that time adds at most four cycles, and one more for each symbol start or read of its entry
 while it waits (see Budgets).
 

@@ -1597,6 +1597,48 @@ module channel_estimator #(
     assign second_to_fill     = second_write & write_valid & ~guard_hit_e;
     assign second_write_index = slope_index_e;
     assign second_write_data  = {interp_q_e, interp_i_e};
+
+    // Check the bound on a whole symbol's last write
+    // The specification lets the last write of a whole symbol land at most 401 cycles after
+    // its last beat, leaving out the cycles of host claims. The first write of a gap that
+    // closes with the last beat lands at edge 17 and leaves the store at edge 13, so the
+    // window's last step leaves it at edge 397 at the latest, and no gap of that window may
+    // still be in the store at edge 398. Each gap carries the count of its window here; the
+    // check starts at edge 11, when the last beat's pilot stage is seen, and counts the
+    // cycles without a claim. Synthesis does not read it.
+`ifndef SYNTHESIS
+    localparam int LAST_STEP_CYCLES = 398 - 11;
+
+    int window_number = 0;
+    int slot_window [SLOTS];
+    int tracked_window = -1;
+    int tracked_cycles = 0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        tracked_window = -1;
+      end else begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if ((tracked_window >= 0) && slot_valid[slot] && (slot_window[slot] == tracked_window)) begin
+            assert (tracked_cycles < LAST_STEP_CYCLES)
+              else $error("channel_estimator: a gap of a whole window is still in the store %0d cycles after its last beat", tracked_cycles + 11);
+          end
+        end
+        if (arrival) begin
+          slot_window[free_slot] = (new_symbol == window_symbol) ? window_number : window_number - 1;
+        end
+        if (stage10_valid && stage10_window_last) begin
+          tracked_window = window_number;
+          tracked_cycles = 0;
+        end else if ((tracked_window >= 0) && (host_claim == 2'b00)) begin
+          tracked_cycles++;
+        end
+        if (window_start) begin
+          window_number++;
+        end
+      end
+    end
+`endif
   end else begin : gen_no_second_path
     assign active_next_preempt = 1'b0;
     assign active_next_valid   = 1'b0;
