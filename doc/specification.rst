@@ -535,8 +535,8 @@ fill path. It takes a gap that the fill path neither writes nor takes next,
 one of an earlier window first and otherwise the oldest, keeps it until it is
 done, or a gap of the current window until one of an earlier window waits,
 and writes it like the fill path: from the bottom up, one subcarrier of
-the lane's parity a cycle, with the formula above, and 5 cycles from the store
-to the table. Its write goes out on the pilot update's path in a cycle in which
+the lane's parity a cycle, with the formula above, and 4 cycles from leaving
+the store to the table. Its write goes out on the pilot update's path in a cycle in which
 that path has no write, and otherwise on the fill path's port, to the other
 bank. It takes its bank ahead of the fill path and waits only while the pilot
 update's path writes that bank or a host claim holds it (see Budgets), so the
@@ -574,19 +574,18 @@ from the pilot updates and the interpolation of a symbol cut short described
 below. At the window's last beat a lane has at most 128 steps left in its gap
 store, those of its last gap and of the trailing edge gap, and a gap that
 closes with the last beat joins the store at edge 12 after it, leaves it from
-edge 13 and reaches the table from edge 17. Until the next window starts, at edge
-10 after the next symbol's first beat, the fill path serves them as gaps of
-their own window. From then on they are gaps of an earlier window.
+edge 13 and reaches the table from edge 17. Until the next window starts, at
+edge 10 after the next symbol's first beat, the fill path serves them as gaps
+of their own window. From then on they are gaps of an earlier window.
 
 With two lanes each of these writes waits only for a write of the pilot
 update's path in its bank, for a write of the second fill path in its bank,
 which is then one of these writes, or for a host claim of its bank. Within a
 symbol the pilot updates and the gap writes on the pilot update's path take
 one bank in at most two cycles in a row, and in at most three across a symbol
-start. While steps are left, one of the
-two interpolation paths holds one of them, apart from the cycle in which a gap
-passes from the fill path to the second fill path, at most once for each of
-the two gaps. Without host claims, one of these writes therefore reaches the
+start. While steps are left, one of the two interpolation paths holds one of
+them, apart from the cycle in which a gap passes from the fill path to the
+second fill path, at most once for each of the two gaps. Without host claims, one of these writes therefore reaches the
 table in at least every third cycle from edge 17, and the last of the 128 at
 most 17 + 3 x 127 + 3 = 401 cycles after the last beat, 3 for the one symbol
 start and the two passings. The last write of a whole symbol therefore lands
@@ -595,8 +594,8 @@ map and the next symbol's gaps and pilot updates. A simulation assertion in
 the estimator checks this with two lanes in every testbench run on the RTL: no
 gap of a whole window is left in the store at edge 398 after its last beat,
 leaving out the cycles of host claims. Each host coefficient write that
-claims a bank in that time adds at most four cycles, and one more for each symbol start or read of its entry
-while it waits (see Budgets).
+claims a bank in that time adds at most four cycles, and one more for each
+symbol start or read of its entry while it waits (see Budgets).
 
 A whole symbol reads entry ``r`` at least ``r / 2`` cycles after its first
 beat, which comes at least one cycle after the last beat of the symbol before,
@@ -605,9 +604,10 @@ the next one. With two lanes the writes left at the last beat therefore reach
 every entry from 800 up before the next symbol reads it, at any symbol
 spacing. Where the top gap closes at the last beat, they are that gap's
 writes, above 3,840, and each gap is written from the bottom up, in the order
-in which the next symbol reads it. So with host-loaded pilots on a regular grid up to 3,966 and at 4,094,
-whose top gap closes with the last beat, the next symbol reads that gap as
-written at 0 idle cycles, whatever the grid's spacing.
+in which the next symbol reads it. So with host-loaded pilots on a regular
+grid whose top gap ends at 4,094 and closes with the last beat, the next
+symbol reads that gap as written at 0 idle cycles, whatever the grid's
+spacing.
 
 With one lane the second fill path is not built and no such bound is
 given. The fill path serves the earlier window's writes ahead of the next
@@ -1016,16 +1016,17 @@ covers the loop.
 **Table slots.** With two lanes each macro is read on port A at every other
 edge and written on port B at every other edge, so each port has a free slot
 at every other edge for the host. In one cycle a lane writes at most a pilot
-update (or a gap's write on that path, or one of the second fill path)
-and an interpolated coefficient, one to each bank of a group, so while both paths run a coefficient write of the host
-can find neither bank free. The pilot update's path takes one bank in at most
-two cycles in a row, a gap's write followed by the next beat's update. A
+update (or a gap's write on that path, or one of the second fill path) and an
+interpolated coefficient, one to each bank of a group, so while both paths run
+a coefficient write of the host can find neither bank free. The pilot updates
+and the gap writes on that path take one bank in at most two cycles in a row,
+a gap's write followed by the next beat's update. A
 coefficient write that has waited 16 cycles raises a claim, which is registered, and from
-the next cycle the fill path, and with two lanes the second fill path,
-holds any write to that bank until the host is granted. The write is therefore granted after at most 19 cycles of waiting: 17
-until the claim has emptied the interpolation writes of that bank from the
-write registers, and at most
-two more for pilot updates. Each symbol start adds at most one, because the
+the next cycle the fill path, and with two lanes the second fill path, holds
+any write to that bank until the host is granted. The write is therefore
+granted after at most 19 cycles of waiting: 17 until the claim has emptied the
+interpolation writes of that bank from the write registers, and at most two
+more for pilot updates. Each symbol start adds at most one, because the
 next symbol's first update can take the same bank again, and so does each read
 of the same entry on port A, at most one a symbol. A stream of symbols cut
 after one beat, each with a pilot in that bank, can therefore hold the write
