@@ -4,11 +4,11 @@ Grid writes: a second fill path for two lanes
 The rule "coefficients written during symbol n apply from symbol n + 1"
 failed at two lanes on the listed miss ``starved_grid6``: upstream, host
 pilots on every multiple of 6 up to 3,966 and at 4,094, groups of four
-symbols down to 0 idle cycles. The second symbol of the 0-idle group gave a
-summary total of 3,776,613 where the rule gives 3,778,642. The repair is in
+symbols down to 0 idle cycles. The summary of the second symbol of the 0-idle
+group differed from the rule's (records0 beat 50, table below). The repair is in
 the RTL at 6a0df43 and 2be295a (77f3c2d changes only its comments), the cases
-at a16c018 and bea6c9f, and the specification and the model's notes at
-d80f392.
+at a16c018 and bea6c9f, the specification and the model's notes at d80f392,
+and an assertion of the new bound at 967e650.
 
 Cause
 -----
@@ -44,12 +44,17 @@ constant ``LANES`` condition that keeps the one-lane text as it was.
 
 The specification now states a bound with no condition on waiting gaps
 (section "Interpolation"). With two lanes the last write of a whole symbol
-lands at most 401 cycles after its last beat: at most 128 steps are left,
-one leaves the store in at least every third cycle from edge 12, with 3
-cycles for the symbol start and the two passings, and each takes 5 cycles to
-the table. Each host claim adds at most four cycles. So the writes left at
-the last beat reach every entry from 800 up before the next symbol reads it,
-at any spacing. With one lane no such bound is given.
+lands at most 401 cycles after its last beat. At most 128 writes are left,
+the first reaches the table at edge 17, and one follows in at least every
+third cycle: 17 + 3 x 127, plus 3 cycles for the symbol start and the two
+passings. Each host claim adds at most four cycles. So the writes left at the
+last beat reach every entry from 800 up before the next symbol reads it, at
+any spacing. With one lane no such bound is given.
+
+A simulation assertion in the second path's block (two lanes only) checks the
+bound in every RTL run: no gap of a whole window may still be in the store
+at edge 398 after the window's last beat, host claim cycles aside. A step
+leaves the store 4 cycles before its write lands.
 
 Before and after
 ----------------
@@ -59,7 +64,7 @@ Before and after
 
    * - Check
      - RTL of 6fa92a6
-     - RTL of 77f3c2d
+     - RTL of 967e650
    * - ``starved_grid6``, two lanes (``scripts/run_bench.sh --lanes 2 --files build/old-6fa92a6/files_ihp.f --build build/tb/old-6fa92a6 starved_grid6``; after: ``make lanes2``)
      - fails: records0 beat 50, ``0_103000000056c2a3`` expected, ``0_103000000056cfe9`` received
      - passes
@@ -77,7 +82,7 @@ Before and after
      - 12 of 12, with the two cases
    * - ``make lanes2-fault``
      - not run here
-     - passes: the two-lane workload run fails with the sum read address dropped
+     - passes at 77f3c2d: the two-lane workload run fails with the sum read address dropped
    * - ``make cases``
      - 
      - no existing case file changes at either lane count
@@ -87,6 +92,12 @@ Before and after
    * - ``runs/2026-12-28-grid-writes-equivalence.sh``: one-lane estimator against 6fa92a6
      - 
      - proven: 7,024 of 7,024 ``$equiv`` cells. With ``--fault`` (the one-lane guard drop removed): 1 unproven, exit 1
+   * - the assertion, on a copy whose second path never takes a gap (``build/assert-fault``, ``scripts/run_bench.sh --lanes 2 --files ...``)
+     - 
+     - ``starved_grid6`` fails on the assertion (a gap of a whole window still in the store 398 cycles after its last beat), and ``starved_grid`` passes
+   * - latest edge at which the store still held a gap of a whole window, over all twelve two-lane runs (a copy of 967e650's estimator that prints it, ``build/last-write``)
+     - 
+     - 77 (``parity_phase``, lane 1), so the last write landed by edge 80, against the bound's 401
    * - ``scripts/check_macro_pins.py --lanes 2``
      - 
      - passes (9 macros), run at 2be295a's RTL
@@ -113,9 +124,10 @@ Left open and unchecked
   +105 um2 are within a band of about +/-40 cells that changes no logic. The
   flow's own synthesis and placement of this commit were not run, so the
   one-lane cell area in the layout is not measured.
-- The 401-cycle bound is argued from the RTL's rules and not measured. No
-  bench check times the last write. It relies on the specification's
-  earlier statement that at most 128 steps are left at the last beat.
+- The 401-cycle bound is argued from the RTL's rules. The assertion checks
+  it only on the bench's inputs, where the store was empty by edge 77 at the
+  latest. The argument relies on the specification's earlier statement that
+  at most 128 steps are left at the last beat.
 - One lane keeps the old behaviour. The fill path serves the earlier
   window's writes first only while fewer than four gaps wait. Where two
   symbols of one parity follow each other, the next symbol can read those
