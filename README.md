@@ -46,14 +46,14 @@ has no sign-off. The figures
 in the targets table are therefore still
 release 1.1's.
 
-What changes from release 1.1 (each of the nineteen repairs has a bench case
+What changes from release 1.1 (each of the twenty repairs has a bench case
 or check that fails on the RTL before it, records `2026-12-24-design-repairs`
 for the first eight, `2026-12-24-further-repairs` for the next four,
 `2026-12-25-coefficient-writes` for the next three,
 `2026-12-26-cut-symbol-and-grid-writes` for the next two,
 `2026-12-27-one-lane-phase-reference` for the eighteenth and
-`2026-12-28-one-lane-phase-step` for the nineteenth, which no layout
-carries yet):
+`2026-12-28-one-lane-phase-step` and `2026-12-28-grid-writes` for the
+nineteenth and twentieth, which no layout carries yet):
 
 - A measurement's drop counts start from zero (`DROP_COUNT` is cleared one
   edge after the edge at which `SYMBOL_COUNT` restarts), and `ID` reads
@@ -89,10 +89,19 @@ carries yet):
   first. Each gap is written from the bottom up, in the order in which the
   next symbol reads it, and in the upstream mode a gap of one step, and with
   two lanes the lower write of a gap of two steps between anchors 4 apart,
-  goes out on the pilot update's path when that path is idle. A symbol's last
-  gap is then written before the next symbol reads it under the condition
-  that the specification states (cases `dense_pilots`, `cut_between`,
-  `starved_gap`, `starved_spacing`, `starved_grid` and `starved_grid6`).
+  goes out on the pilot update's path when that path is idle. With two
+  lanes each lane also has a second fill path, which writes a waiting gap,
+  an earlier window's first, on the pilot update's port when that is idle
+  and otherwise to the other bank. The last write of a whole symbol then
+  lands at most 401 cycles after its last beat for any map and spacing, so
+  the next symbol reads every entry from 800 up as written (cases
+  `dense_pilots`, `cut_between`, `starved_gap`, `starved_spacing`,
+  `starved_grid`, `starved_grid6` and `starved_grids`, with grids 5, 6, 7,
+  8, 12 and 16 apart at 0 idle cycles, record `2026-12-28-grid-writes`).
+  The path is built only with two lanes: the one-lane estimator is proven
+  equal to that of 6fa92a6 (`runs/2026-12-28-grid-writes-equivalence.sh`),
+  and one lane keeps the fill path's order, for which the specification
+  gives no bound.
 - A symbol cut short interpolates between the anchors it delivered. The next
   symbol steps from that interpolation, and its own update stands, where its
   beat of the gap's `n`-th entry comes at least `14 + n` cycles after the
@@ -380,16 +389,16 @@ Closed:
   (`tests/cases/`). The self-checking testbench passes all twelve runs at
   both lane counts on release 1.2's RTL (CI rehearsal at cb7b836); a run
   names one case or a list of cases, since sign-off allows twelve runs.
-- The nineteen design repairs of release 1.2 each have a case or check that
+- The twenty design repairs of release 1.2 each have a case or check that
   fails on the RTL before the repair and passes after it, on IHP at both
   lane counts (records `2026-12-24-design-repairs`,
   `2026-12-24-further-repairs`, `2026-12-25-coefficient-writes`,
   `2026-12-26-cut-symbol-and-grid-writes`,
-  `2026-12-27-one-lane-phase-reference` and
-  `2026-12-28-one-lane-phase-step`). The first seventeen also passed on
-  sky130. After the last, `make bench-sky130` (the sustained workload on
-  the sky130 reference RTL) passes at e73a8bb; the other cases were not run
-  on sky130. The macro pin check
+  `2026-12-27-one-lane-phase-reference`,
+  `2026-12-28-one-lane-phase-step` and `2026-12-28-grid-writes`). The first
+  seventeen also passed on sky130. `make bench-sky130` (the sustained
+  workload on the sky130 reference RTL) passes at e73a8bb, before the
+  twentieth; the other cases were not run on sky130. The macro pin check
   (`make macro-pins`, in CI) covers every enable, address, data and mask
   pin; it fails on the RTL before the last repair (43 pins at `LANES=1`) and
   on three planted faults (`make macro-pins-fault`), and the restored reset-domain check catches sign-off's planted
@@ -413,7 +422,7 @@ Closed:
   1.1 changes it once more, at f495841: a register stage after the register
   read multiplexer, for the worst path of release 1.0's routed report before
   the ECO (-1.393 ns, record `2026-12-20-third-full-pass`). Release 1.2 changes
-  it again for the drop-count clear and the nineteen repairs, and for four
+  it again for the drop-count clear and the twenty repairs, and for four
   timing changes found on R28 to R30: the pilot update's index compared a
   cycle early, the derotator's phase held as Booth digits, the equalizer's
   coefficient as the Booth-free operand, and the equalizer's sum registered
@@ -569,6 +578,14 @@ Open:
     starting utilization is 54.0% against the band's bound of 54%, and the
     die is at the 7,881,000 um2 of its area goal, so a repair of this size
     needs area recovered elsewhere first.
+  - The bound of 401 cycles on a whole symbol's last write at two lanes is
+    argued in the specification, not proven. A simulation assertion checks
+    it in every two-lane bench run, and it rests on the specification's
+    statement that at most 128 steps are left at the last beat. With one
+    lane no bound is given: where two symbols of the same parity follow each
+    other (possible at a change between the modes), the second may read the
+    first one's last gap before it is written. No case covers it (record
+    `2026-12-28-grid-writes`).
   - The model times each gap of a cut symbol as if it waited behind no
     other gap. In the upstream mode a short gap that closes while a longer
     one of the same lane is being written goes first and delays the rest of
