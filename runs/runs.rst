@@ -419,3 +419,35 @@ produce the figure.
      - 0 router violations and 0 antenna violations routed; 0 after ECO
        round 1's route (22,713 after its first iteration)
      - 3.284 with macros after synthesis
+   * - `one lane: the phase step <2026-12-28-one-lane-phase-step.rst>`_
+     - e73a8bb
+     - model, bench and ``model/phase_walk_study.py``; floorplan check on
+       the placed database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3.284 with macros after synthesis (+0.0006 against 4410cd9);
+       starting utilization 54.0%
+   * - `grid writes <2026-12-28-grid-writes.rst>`_
+     - 10ff532
+     - model, bench at both lane counts; one-lane estimator proven equal
+     - -
+     - -
+     - -
+     - -
+     - -
+     - starting utilization 54.0% (0.987 mm2 of cells) in the CI rehearsal
+   * - `release 1.2, run R34 <2026-12-28-release-1.2-r34.rst>`_
+     - 4410cd9 (RTL of 4a66862, flow of 9da2f35), empty ``build/``
+     - ``make signoff SIGNOFF_FLAGS=--record``: routed, in the ECO's first
+       round's antenna passes at the record; no sign-off
+     - -0.600 routed (sign-off's extraction), -0.067 on ECO round 1's
+       reading after its repair; -0.07 on the flow's extraction
+     - -6.38 routed (sign-off's extraction)
+     - -0.024 routed, +0.080 on ECO round 1's reading after its repair
+     - 0
+     - 0 router violations and 0 antenna violations routed; 0 router
+       violations after ECO round 1's route and first antenna pass
+     - 3.284 with macros after synthesis

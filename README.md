@@ -19,7 +19,7 @@ for sky130 as a reference that must give bit-identical results.
 | --- | --- | --- | --- |
 | 1.0 | 1b1b93f | signed off; superseded by 1.1 | `runs/2026-12-21-release-1.0.rst` |
 | 1.1 | 4805893 | signed off: base layers ready for metal-only changes (spare cells, decap, +0.143 ns setup and +0.080 ns hold) | `runs/2026-12-23-release-1.1.rst`; the runs that led to it: `runs/2026-12-21-release-1.1-trial.rst`, `runs/2026-12-21-release-1.1-run.rst`, `runs/2026-12-22-release-1.1-eco.rst`, `runs/2026-12-22-release-1.1-rounds.rst`, `runs/2026-12-22-release-1.1-r21.rst` |
-| 1.2 | not yet | in progress: new base layers with eighteen design repairs, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: R26 failed sign-off (setup -0.243 ns, port skew 0.502 ns), R27 to R31 were stopped before sign-off, and R33 (all eighteen repairs) had not reached sign-off when these figures were written (see Release 1.2 layout) | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-further-repairs.rst`, `runs/2026-12-25-coefficient-writes.rst`, `runs/2026-12-26-cut-symbol-and-grid-writes.rst`, `runs/2026-12-27-one-lane-phase-reference.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`, `runs/2026-12-24-release-1.2-r28.rst`, `runs/2026-12-25-release-1.2-r29.rst`, `runs/2026-12-25-release-1.2-r30.rst`, `runs/2026-12-25-release-1.2-r31.rst`, `runs/2026-12-27-release-1.2-r33.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
+| 1.2 | not yet | in progress: new base layers with twenty design repairs on the main branch, `DROP_COUNT` cleared at each measurement's start and `ID` 0x4D455202; **not signed off**: R26 failed sign-off (setup -0.243 ns, port skew 0.502 ns), R27 to R31 were stopped before sign-off, and R33 and R34 (eighteen repairs, RTL of 4a66862) had not reached sign-off when these figures were written (see Release 1.2 layout) | `runs/2026-12-24-design-repairs.rst`, `runs/2026-12-24-further-repairs.rst`, `runs/2026-12-25-coefficient-writes.rst`, `runs/2026-12-26-cut-symbol-and-grid-writes.rst`, `runs/2026-12-27-one-lane-phase-reference.rst`, `runs/2026-12-28-one-lane-phase-step.rst`, `runs/2026-12-28-grid-writes.rst`, `runs/2026-12-24-release-1.2-r26.rst`, `runs/2026-12-24-release-1.2-r27.rst`, `runs/2026-12-24-release-1.2-r28.rst`, `runs/2026-12-25-release-1.2-r29.rst`, `runs/2026-12-25-release-1.2-r30.rst`, `runs/2026-12-25-release-1.2-r31.rst`, `runs/2026-12-27-release-1.2-r33.rst`, `runs/2026-12-28-release-1.2-r34.rst`; the metal trial that was not released: `runs/2026-12-23-release-1.2-trial.rst` |
 
 A release is its commit. To rebuild one, clone the repository, check out the
 commit, make `build/` an empty folder and run `make signoff`. On 2026-12-21
@@ -33,18 +33,21 @@ testbench and documents on the main branch are release 1.2's, and its layout
 is a new build of the base layers. The last signed-off layout is release 1.1
 (4805893), which carries none of the repairs below.
 
-The latest layout, run R33 (record `2026-12-27-release-1.2-r33`), was built
-from an empty `build/` at 4a66862, which carries all eighteen repairs, and
-its flow was brought forward to 9da2f35 for two changes to the global-route
-stage. R33 routed with no violation and no antenna violation, and its flow
-report read -0.07 ns. Sign-off's extraction read -0.600 ns of setup and
--0.024 ns of hold before the ECO (R31: -0.612 and +0.030 ns). The ECO's
-first round repaired to -0.067 ns on its own reading, by sizing, and its
-detailed route of 911 nets converged to 0 violations in 6 iterations (from
-22,713). Its antenna pass was still running when this was written, so R33
-has no sign-off. The figures
-in the targets table are therefore still
-release 1.1's.
+The latest layout, run R34 (record `2026-12-28-release-1.2-r34`), was built
+from an empty `build/` at 4410cd9, with R33's RTL (4a66862, the first
+eighteen repairs) and flow (9da2f35). It repeated R33's figures stage by
+stage: no router or antenna violation after detailed routing, -0.07 ns on
+the flow's report, and -0.600 ns of setup and -0.024 ns of hold on
+sign-off's extraction before the ECO. The ECO's first round repaired to
+-0.067 ns on its own reading, by sizing, and its route of 911 nets
+converged to 0 violations. Its antenna passes were still running at
+20:32 UTC, when these figures were written, so no round after the
+first, no sign-off and no hand-off view exists for R34. On R34's routed
+database before the ECO, sign-off's macros group (11 of 11 items) and power
+group (4 of 4) pass; R33's run gave placement, antenna, grid and LVS passes
+on the same database. The nineteenth and twentieth repairs (e73a8bb and
+2be295a) landed after R34 had started, and no layout carries them. The
+figures in the targets table are therefore still release 1.1's.
 
 What changes from release 1.1 (each of the twenty repairs has a bench case
 or check that fails on the RTL before it, records `2026-12-24-design-repairs`
@@ -178,6 +181,7 @@ the row says otherwise.
 | R30 | 7aa25ed | ECO round 2 | -1.126 ns routed, -1.067 ns after round 1, on the equalizer's products | `2026-12-25-release-1.2-r30` |
 | R31 | 413f535 | ECO round 3 | -0.612 ns routed; rounds 2 and 3 left 1,890 and 997 router violations | `2026-12-25-release-1.2-r31` |
 | R33 | 4a66862, flow at 9da2f35 | ECO round 1, antenna pass | -0.600 ns routed, -0.067 ns on round 1's reading after its repair; 0 router and antenna violations before the ECO, 0 router violations after round 1's first route | `2026-12-27-release-1.2-r33` |
+| R34 | 4410cd9 (RTL of 4a66862, flow of 9da2f35) | ECO round 1, antenna passes | every figure as R33's up to the ECO's first round: -0.600 ns routed, -0.067 ns on round 1's reading after its repair, 0 router violations after round 1's first route | `2026-12-28-release-1.2-r34` |
 
 R31 carries two changes for R30's worst paths. The equalizer adds its
 partial products in carry-save form and registers the sum and carry, so the
@@ -203,22 +207,24 @@ global-route stage shortens the rebuffer chains on placement parasitics and
 then routes globally again (9da2f35): twice R33's stage stopped there with
 GRT-0267, a net's global route left in pieces by the removed buffers.
 
-What stands between R33 and sign-off:
+What stands between R34 and sign-off:
 
-- The gap store's service selection (`newton_index` through the candidate
-  comparisons into `active_slot`) is the one path class that sizing left
-  negative in the ECO's first round (-0.067 ns on its own reading). The
-  slicer's decision and the result stream's `res_tready` path, the worst
-  after the tree (-0.59 and -0.60 ns on the placement estimate), were
-  repaired there.
-- Whether the ECO's later rounds converge is not known yet. The first
-  round's route reached 0 violations in 6 iterations without rerouting any
-  violating net (R31's first round: 9 iterations), and its antenna pass
-  (33 nets over the ratio) was running when this was written. On the
-  routed database before the ECO, sign-off's placement, antenna, grid and
-  LVS groups pass (3 of 3, 1 of 1, 7 of 7 and 11 of 11 items).
-- The SRAM clock pins' routed slew and lead have not been read yet on R33
-  (`make sram-clock-lead` runs with sign-off's own checks).
+- The gap store's service selection (`newton_index` and the slots' ages
+  through the candidate comparisons into `active_slot`) is the one path
+  class that sizing left negative in the ECO's first round (-0.067 ns on
+  its own reading, in R33 and R34 alike). On a synthesized netlist without
+  wires, choosing the next gap for both values of `advance` ahead of it
+  gained only 0.08 ns for 2,785 um2, so that change was not kept. The path
+  is three levels of 11-bit comparisons of the slots' order keys.
+- Whether the ECO's later rounds converge is not known. The first round's
+  route reached 0 violations, and its antenna passes (33 nets over the
+  ratio) were running when these figures were written.
+- The SRAM clock pins' routed slew and lead have not been read on R33 or
+  R34 (`make sram-clock-lead` runs with sign-off's own checks).
+- A whole rebuild takes longer than the time left after the RTL changes of
+  a day: R34 took 3 hours 17 minutes from an empty `build/` to the ECO,
+  with other work beside it, and its first ECO round took over 1 hour 50
+  minutes with its antenna passes.
 
 ## Release 1.1
 
@@ -387,7 +393,7 @@ Closed:
   budgets, clocks, resets, supply, scan and the outline.
 - The bit-accurate model (`model/`) writes the testbench's cases
   (`tests/cases/`). The self-checking testbench passes all twelve runs at
-  both lane counts on release 1.2's RTL (CI rehearsal at cb7b836); a run
+  both lane counts on release 1.2's RTL (CI rehearsal at 10ff532); a run
   names one case or a list of cases, since sign-off allows twelve runs.
 - The twenty design repairs of release 1.2 each have a case or check that
   fails on the RTL before the repair and passes after it, on IHP at both
@@ -403,8 +409,8 @@ Closed:
   pin; it fails on the RTL before the last repair (43 pins at `LANES=1`) and
   on three planted faults (`make macro-pins-fault`), and the restored reset-domain check catches sign-off's planted
   fault that the earlier assertion let through.
-- The two-lane build runs in CI (`make lanes2`, twelve runs; 12 of 12 pass at
-  e73a8bb). Sign-off's bench, coverage and mutant draw build the top level at
+- The two-lane build runs in CI (`make lanes2`, twelve runs; 12 of 12 pass in
+  the CI rehearsal of 10ff532). Sign-off's bench, coverage and mutant draw build the top level at
   its `LANES` default of 1, which switches the two-lane branches off, so no
   sign-off check can show a fault in them. `make lanes2-fault`, also in CI,
   removes the assignment of `group_sum_read_window_index` in the two-lane
@@ -496,7 +502,7 @@ Open:
 - The size, 63,508 logic cells in release 1.1, is about twice the planned
   31,000, because the plan did not count the multipliers that the arithmetic
   needs.
-- The mutant draw of cb7b836 passes (sign-off's lock, design, bench,
+- The mutant draws of cb7b836 and 10ff532 pass (sign-off's lock, design, bench,
   coverage and mutants groups of `.ci/run` on a clean clone with an empty
   `HOME`): 29 of 30 caught overall (2 proved equivalent, 2 set aside) and
   15 of 20 in control logic. Survivors: the slicer's corner constant; the
@@ -509,7 +515,7 @@ Open:
   mode, where no older gap covers a newer pilot, so no stimulus found shows
   it (reasoning and a shadow counter in an instrumented RTL, not a proof).
   The draw of bf8d384 also left bit 5 of a constant in the estimator's
-  `closing_marks`. Sign-off set that mutant aside in the draw of cb7b836, by
+  `closing_marks`. Sign-off set that mutant aside in the draws of cb7b836 and 10ff532, by
   its rule for changes to idle or unused RAM pins and without proof, so it
   stays a survivor with no test.
   Each SRAM wrapper asserts that a read never meets a write of its entry in
@@ -544,20 +550,19 @@ Open:
   catch them (records `2026-12-20-third-full-pass` and
   `2026-12-23-release-1.1`).
 - Release 1.2 is not signed off. No layout of it has passed: R26 failed
-  sign-off, R27 to R31 were stopped before it, and R33 (4a66862, all
-  eighteen repairs) was in the ECO's first round, repaired to -0.067 ns
-  on its own reading and routed again with no violation, when these figures
-  were written (see "Release 1.2
-  layout"). The gap store's
-  step search is still the loop with the least margin: R33's repairs at
-  global route stopped on the estimator's `stage9_correction_q` and
-  `active_slot`.
-- The starting utilization of the main branch is 54.0% (0.986 mm2 of cells
-  and 2.377 mm2 of macros over the 6.233 mm2 L, floorplan check 28 of 28 at
-  e73a8bb), at the upper bound of the floorplan check's band of 52 +/- 2%,
-  and inside it only since synthesis maps multipliers to Booth form. R33 and
-  R34, at 4a66862 and 4410cd9, start at 53.9%. About 2,800 um2 of cells are
-  left before the bound. Not yet run on release 1.2: `--release`, the views
+  sign-off, R27 to R31 were stopped before it, and R33 and R34 (4a66862's
+  RTL, eighteen repairs) were in the ECO's first round, repaired to
+  -0.067 ns on its own reading, when these figures were written (see
+  "Release 1.2 layout"). No layout carries the nineteenth and twentieth
+  repairs. The gap store's selection is still the loop with the least
+  margin: R33's and R34's repairs at global route stopped on the
+  estimator's `stage9_correction_q` and `active_slot`.
+- The starting utilization of the main branch is 54.0% (0.987 mm2 of cells
+  and 2.377 mm2 of macros over the 6.233 mm2 L, floorplan check 28 of 28 in
+  the CI rehearsal of 10ff532), at the upper bound of the floorplan check's
+  band of 52 +/- 2%, and inside it only since synthesis maps multipliers to
+  Booth form. R33 and R34, with 4a66862's RTL, start at 53.9%. About
+  1,800 um2 of cells are left before the bound. Not yet run on release 1.2: `--release`, the views
   and the extra DRC rules; the pin table was made on R26's database only,
   with the pin order of release 1.1 unchanged.
 - Found while repairing and not repaired (records
@@ -618,8 +623,8 @@ Open:
   - The reset-domain check passes a change in the very time step of an own
     clock edge; the testbench's `apb`, `core_reset` and `apb_reset` runs see
     only stale symbols.
-  - The bench runs take 149 s together on sign-off's bench check (CI
-    rehearsal at cb7b836, beside the routing of run R34), over the 40 s
+  - The bench runs take 242 s together on sign-off's bench check (CI
+    rehearsal at 10ff532, beside R34's ECO; 149 s at cb7b836), over the 40 s
     that sign-off advises for its gate and mutant runs. Sign-off notes it
     and passes.
   - At two lanes, the withholding of a host-loaded pilot where lane 0's
