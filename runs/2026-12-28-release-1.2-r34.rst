@@ -53,7 +53,7 @@ count leads one to expect:
      - 18:43
      - worst slack -0.07 ns on the flow's extraction (R33: -0.07 ns)
    * - post-route ECO, round 1
-     - second antenna pass running at 20:32
+     - 20:40
      - before: setup -0.600 ns, hold -0.024 ns, TNS -6.38 ns on sign-off's
        extraction (R33: the same); 13 scan ports buffered, 329 drivers
        resized and 197 buffered for slew and capacitance; after the setup,
@@ -63,14 +63,42 @@ count leads one to expect:
        (``_34505_/A1`` of the estimator) routed again; 0 router violations;
        the first antenna pass (33 nets) routed to 0 violations in
        29 minutes and left 3 antenna violations, which got 3 diodes and a
-       second pass, running at 20:32
+       second pass, after which none were left; the router moved the wires
+       of 583 clock nets
+   * - post-route ECO, round 2
+     - running at 20:50
+     - before, on sign-off's extraction of round 1's database: setup
+       -0.276 ns, hold +0.046 ns, TNS -22.77 ns, 81 slew, capacitance and
+       fanout violations; after its repair, on its own reading: setup
+       -0.150 ns, hold +0.081 ns, TNS -0.58 ns; 154 new or resized cells,
+       272 nets to route again
 
 Sign-off's groups on R34's routed database before the ECO (``signoff run
 --only macros,routing,power,ir`` on the base variant, ``-j 3``, beside the
-ECO): macros 11 of 11 items, routing 6 of 6 and power 4 of 4 pass, each
-after about 51 to 54 minutes. IR had not ended when this record was
-written. R33's run gave placement 3 of 3, antenna 1 of 1, grid 7 of 7 and
+ECO): macros 11 of 11 items, routing 6 of 6, power 4 of 4 (85.5 mW) and
+IR 2 of 2 pass, each after 51 to 65 minutes. R33's run gave placement 3 of 3, antenna 1 of 1, grid 7 of 7 and
 LVS 11 of 11 on the same database.
+
+Round 1 did not hold
+--------------------
+
+Round 1 read -0.067 ns after its repair, but sign-off's extraction of the
+routed result read -0.276 ns, and TNS fell from -6.38 to -22.77 ns. Round 1
+buffered 197 drivers for slew and capacitance with ``buffer_at_driver``,
+which moves every load of a net behind one new buffer. Round 2's report
+lists those buffers over the fanout limit of 8::
+
+   eco1_drive_buffer_3314709/X               8     40    -32 (VIOLATED)
+   eco1_drive_buffer_3014706/X               8     31    -23 (VIOLATED)
+   gen_lane[0].u_channel_estimator/eco1_drive_buffer_5814734/X      8     26    -18 (VIOLATED)
+
+Round 1's own figures rested on estimated wire for those new nets. Their
+routed wires and fanout are the likely cause of the 0.21 ns that the
+extraction took back, which was not yet shown path by path. The rounds do
+not converge towards the +0.10 ns goal as they stand.
+Splitting the loads of a weak driver between several buffers, and reading
+each new net's routed wire before the next repair, are the changes to try
+next. Neither was tried in R34.
 
 The worst path
 --------------
@@ -96,7 +124,7 @@ Metal2 red, Metal3 green, Metal4 blue, Metal5 orange, TopMetal1 grey.
 Not run
 -------
 
-The ECO was still in its first round's antenna passes when this record was
-written, so its later rounds, sign-off, ``--release``, the views, the SRAM
-clock leads and the own checks have not run on R34's layout. Sign-off's DRC
+The ECO was in its second round's route when this record was written, so
+its later rounds, sign-off, ``--release``, the views, the SRAM clock leads
+and the own checks have not run on R34's layout. Sign-off's DRC
 group was not run on the routed database before the ECO.

@@ -441,13 +441,14 @@ produce the figure.
      - starting utilization 54.0% (0.987 mm2 of cells) in the CI rehearsal
    * - `release 1.2, run R34 <2026-12-28-release-1.2-r34.rst>`_
      - 4410cd9 (RTL of 4a66862, flow of 9da2f35), empty ``build/``
-     - ``make signoff SIGNOFF_FLAGS=--record``: routed, in the ECO's first
-       round's antenna passes at the record; no sign-off
+     - ``make signoff SIGNOFF_FLAGS=--record``: routed, in the ECO's second
+       round at the record; no sign-off
      - -0.600 routed (sign-off's extraction), -0.067 on ECO round 1's
-       reading after its repair; -0.07 on the flow's extraction
-     - -6.38 routed (sign-off's extraction)
-     - -0.024 routed, +0.080 on ECO round 1's reading after its repair
+       reading after its repair, -0.276 on sign-off's extraction after
+       round 1; -0.07 on the flow's extraction
+     - -6.38 routed, -22.77 after ECO round 1 (sign-off's extraction)
+     - -0.024 routed, +0.046 after ECO round 1 (sign-off's extraction)
      - 0
-     - 0 router violations and 0 antenna violations routed; 0 router
-       violations after ECO round 1's route and first antenna pass
+     - 0 router violations and 0 antenna violations routed and after ECO
+       round 1
      - 3.284 with macros after synthesis

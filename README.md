@@ -39,13 +39,15 @@ eighteen repairs) and flow (9da2f35). It repeated R33's figures stage by
 stage: no router or antenna violation after detailed routing, -0.07 ns on
 the flow's report, and -0.600 ns of setup and -0.024 ns of hold on
 sign-off's extraction before the ECO. The ECO's first round repaired to
--0.067 ns on its own reading, by sizing, and its route of 911 nets
-converged to 0 violations. Its antenna passes were still running at
-20:32 UTC, when these figures were written, so no round after the
-first, no sign-off and no hand-off view exists for R34. On R34's routed
-database before the ECO, sign-off's macros group (11 of 11 items) and power
-group (4 of 4) pass; R33's run gave placement, antenna, grid and LVS passes
-on the same database. The nineteenth and twentieth repairs (e73a8bb and
+-0.067 ns on its own reading, by sizing and by buffering weak drivers, and
+routed with no router or antenna violation. Sign-off's extraction of that
+round's database then read -0.276 ns of setup, +0.046 ns of hold and
+-22.77 ns of TNS (-6.38 ns before the ECO): the rounds do not converge
+towards the +0.10 ns goal. The second round was routing when these figures
+were written (20:50 UTC), so R34 has no sign-off and no hand-off view. On
+R34's routed database before the ECO, sign-off's macros (11 of 11 items),
+routing (6 of 6), power (4 of 4) and IR (2 of 2) groups pass; R33's run gave
+placement, antenna, grid and LVS passes on the same database. The nineteenth and twentieth repairs (e73a8bb and
 2be295a) landed after R34 had started, and no layout carries them. The
 figures in the targets table are therefore still release 1.1's.
 
@@ -181,7 +183,7 @@ the row says otherwise.
 | R30 | 7aa25ed | ECO round 2 | -1.126 ns routed, -1.067 ns after round 1, on the equalizer's products | `2026-12-25-release-1.2-r30` |
 | R31 | 413f535 | ECO round 3 | -0.612 ns routed; rounds 2 and 3 left 1,890 and 997 router violations | `2026-12-25-release-1.2-r31` |
 | R33 | 4a66862, flow at 9da2f35 | ECO round 1, antenna pass | -0.600 ns routed, -0.067 ns on round 1's reading after its repair; 0 router and antenna violations before the ECO, 0 router violations after round 1's first route | `2026-12-27-release-1.2-r33` |
-| R34 | 4410cd9 (RTL of 4a66862, flow of 9da2f35) | ECO round 1, antenna passes | every figure as R33's up to the ECO's first round: -0.600 ns routed, -0.067 ns on round 1's reading after its repair, 0 router violations after round 1's first route | `2026-12-28-release-1.2-r34` |
+| R34 | 4410cd9 (RTL of 4a66862, flow of 9da2f35) | ECO round 2 | every figure as R33's up to the ECO: -0.600 ns routed; -0.067 ns on round 1's own reading, -0.276 ns (TNS -22.77 ns) on sign-off's extraction after round 1 | `2026-12-28-release-1.2-r34` |
 
 R31 carries two changes for R30's worst paths. The equalizer adds its
 partial products in carry-save form and registers the sum and carry, so the
@@ -216,9 +218,14 @@ What stands between R34 and sign-off:
   wires, choosing the next gap for both values of `advance` ahead of it
   gained only 0.08 ns for 2,785 um2, so that change was not kept. The path
   is three levels of 11-bit comparisons of the slots' order keys.
-- Whether the ECO's later rounds converge is not known. The first round's
-  route reached 0 violations, and its antenna passes (33 nets over the
-  ratio) were running when these figures were written.
+- The ECO's rounds do not converge. Round 1 read -0.067 ns on its own
+  figures and -0.276 ns on sign-off's extraction of its routed result. Its
+  slew and capacitance step puts every load of a weak driver behind one new
+  buffer (`buffer_at_driver`), and round 2 found those buffers driving up to
+  40 loads against the fanout limit of 8. Their routed wire and fanout are
+  the likely cause of the 0.21 ns that the extraction took back, which was
+  not shown path by path. Splitting the loads between buffers and reading
+  each new net's routed wire before the next repair were not tried.
 - The SRAM clock pins' routed slew and lead have not been read on R33 or
   R34 (`make sram-clock-lead` runs with sign-off's own checks).
 - A whole rebuild takes longer than the time left after the RTL changes of
@@ -551,8 +558,9 @@ Open:
   `2026-12-23-release-1.1`).
 - Release 1.2 is not signed off. No layout of it has passed: R26 failed
   sign-off, R27 to R31 were stopped before it, and R33 and R34 (4a66862's
-  RTL, eighteen repairs) were in the ECO's first round, repaired to
-  -0.067 ns on its own reading, when these figures were written (see
+  RTL, eighteen repairs) stopped in the ECO: R34's first round repaired to
+  -0.067 ns on its own reading and -0.276 ns on sign-off's extraction, and
+  its second round was routing when these figures were written (see
   "Release 1.2 layout"). No layout carries the nineteenth and twentieth
   repairs. The gap store's selection is still the loop with the least
   margin: R33's and R34's repairs at global route stopped on the
